@@ -191,22 +191,28 @@ Rate matching
 ~~~~~~~~~~~~~
 
 Received blocks enter a FIFO of 32 entries of two blocks. The transmit side
-takes two blocks a transfer.
+takes two blocks a transfer. The FIFO level counts the entries written and
+not yet read from the SRAMs; a few blocks more wait in the compactor's head
+queue.
 
 * Start. After reset or after the FIFO runs empty, the transmit side sends
   idle blocks until the FIFO holds 15 entries.
 * Insertion. With ``cfg_rm_enable`` at 1, while the FIFO holds fewer than 15
-  entries and the last block sent is between packets, idle blocks are sent
-  in place of FIFO reads.
+  entries and no packet is open (the last block sent was a terminate, an
+  error or a block between packets), idle blocks are sent in place of FIFO
+  reads.
 * Deletion. With ``cfg_rm_enable`` at 1, while the FIFO holds more than 29
   entries, an idle block at the FIFO head is deleted and the gap is closed.
   Up to two blocks can be deleted a cycle.
-* Drop. A frame whose start block arrives while the FIFO holds 30 entries or
-  more is discarded whole, up to and including its terminate block, and
-  ``stat_frame_dropped`` pulses once. If the FIFO is full when any other
-  block arrives, that block and the rest of its frame up to its terminate
-  block are discarded, an error block is stored in their place, and
-  ``stat_frame_dropped`` pulses once.
+* Drop. A frame whose start block arrives while the FIFO is full (32
+  entries) is discarded whole, up to and including its terminate block, and
+  ``stat_frame_dropped`` pulses once. The entries between the high-water
+  level and full give deletion time to act first.
+* Overflow. If the FIFO is full when a block inside a stored frame arrives,
+  that block and the rest of its frame up to its terminate block are
+  discarded, an error block is stored in their place when room returns, and
+  ``stat_frame_dropped`` pulses once. A block between packets that finds
+  the FIFO full is discarded without a pulse.
 * Underrun. If the FIFO is empty inside a packet, an error block is sent,
   which ends the packet, and idle blocks follow.
 

@@ -49,7 +49,7 @@ package pcs_pkg;
   localparam int RM_ENTRIES = 32;
   localparam int RM_START_LEVEL = 15;
   localparam int RM_HIGH_LEVEL = 29;
-  localparam int RM_DROP_LEVEL = 30;
+  localparam int RM_DROP_LEVEL = 32;
 
   // Field multiply
   function automatic logic [9:0] gf_mul(input logic [9:0] a, input logic [9:0] b);

@@ -1,0 +1,170 @@
+// Rate matcher
+
+module rm_matcher (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         cfg_rm_enable,
+  input  logic [131:0] db_data,
+  input  logic [1:0]   db_valid,
+  output logic [131:0] rm_data,
+  output logic         rm_valid,
+  input  logic         rm_ready,
+  output logic         frame_dropped
+);
+
+  import pcs_pkg::*;
+
+  localparam logic [131:0] PAIR_IDLE = {BLOCK_IDLE, BLOCK_IDLE};
+  localparam logic [131:0] PAIR_ERROR_IDLE = {BLOCK_IDLE, BLOCK_ERROR};
+
+  // FIFO level
+  logic [5:0]   level;
+  logic         commit;
+  logic         room;
+  logic         drop_start;
+  logic         low_level;
+  logic         delete_enable;
+  logic         entry_available;
+
+  // RAM ports
+  logic         wr_en;
+  logic [4:0]   wr_addr;
+  logic [137:0] wr_data;
+  logic         rd_en;
+  logic [4:0]   rd_addr;
+  logic [137:0] rd_data;
+
+  // Head of the FIFO
+  logic [131:0] head_data;
+  logic [3:0]   head_flags;
+  logic [2:0]   head_count;
+  logic [1:0]   pop_count;
+
+  // Output side
+  logic         started;
+  logic         out_frame;
+  logic         transfer;
+  logic         insert;
+  logic         middle_frame;
+  logic [131:0] next_pair;
+  logic         next_out_frame;
+  logic         run_empty;
+
+  // Write side
+  rm_writer u_writer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .db_data       (db_data),
+    .db_valid      (db_valid),
+    .room          (room),
+    .drop_start    (drop_start),
+    .commit        (commit),
+    .wr_en         (wr_en),
+    .wr_addr       (wr_addr),
+    .wr_data       (wr_data),
+    .frame_dropped (frame_dropped)
+  );
+
+  // FIFO storage, two blocks and six flags an entry
+  for (genvar m = 0; m < 3; m++) begin : g_ram
+    ram_2p_32x46 u_ram (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .wr_en   (wr_en),
+      .wr_addr (wr_addr),
+      .wr_data (wr_data[46*m +: 46]),
+      .rd_en   (rd_en),
+      .rd_addr (rd_addr),
+      .rd_data (rd_data[46*m +: 46])
+    );
+  end
+
+  // Count RAM entries between commit and read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level <= '0;
+    end else begin
+      level <= level + 6'(commit) - 6'(rd_en);
+    end
+  end
+
+  // An entry is readable once its write cycle has passed
+  assign entry_available = level > 6'(wr_en);
+
+  // Compare the level with the rate-matching thresholds
+  // Blocks already prefetched towards the output are not counted, which keeps
+  // about four entries of margin over a received marker gap.
+  assign room = level < 6'(RM_ENTRIES);
+  assign drop_start = level >= 6'(RM_DROP_LEVEL);
+  assign low_level = level < 6'(RM_START_LEVEL);
+  assign delete_enable = cfg_rm_enable && level > 6'(RM_HIGH_LEVEL);
+
+  // Read side
+  rm_compactor u_compactor (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .delete_enable   (delete_enable),
+    .entry_available (entry_available),
+    .rd_en           (rd_en),
+    .rd_addr         (rd_addr),
+    .rd_data         (rd_data),
+    .pop_count       (pop_count),
+    .head_data       (head_data),
+    .head_flags      (head_flags),
+    .head_count      (head_count)
+  );
+
+  // Choose the pair that follows the one on the output
+  assign transfer = rm_valid && rm_ready;
+  assign insert = cfg_rm_enable && low_level && !out_frame;
+  assign middle_frame = head_flags[0] || (out_frame && !head_flags[1]);
+
+  always_comb begin
+    next_pair = PAIR_IDLE;
+    next_out_frame = 1'b0;
+    pop_count = 2'd0;
+    run_empty = 1'b0;
+    if (!started || insert) begin
+      next_pair = PAIR_IDLE;
+    end else if (head_count >= 3'd2) begin
+      next_pair = head_data;
+      next_out_frame = head_flags[2] || (middle_frame && !head_flags[3]);
+      pop_count = transfer ? 2'd2 : 2'd0;
+    end else if (head_count == 3'd1) begin
+      // Close an open packet behind the last block
+      next_pair = {middle_frame ? BLOCK_ERROR : BLOCK_IDLE, head_data[65:0]};
+      pop_count = transfer ? 2'd1 : 2'd0;
+      run_empty = 1'b1;
+    end else begin
+      // Close an open packet on underrun
+      next_pair = out_frame ? PAIR_ERROR_IDLE : PAIR_IDLE;
+      run_empty = 1'b1;
+    end
+  end
+
+  // Output pair and packet state after its last block
+  // Idles may follow a terminate or error block at once, so that the FIFO can
+  // refill before the next start block even when only one idle separates them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rm_valid <= 1'b0;
+      rm_data <= PAIR_IDLE;
+      out_frame <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      rm_valid <= 1'b1;
+      if (transfer) begin
+        rm_data <= next_pair;
+        out_frame <= next_out_frame;
+      end
+      if (transfer && run_empty) begin
+        started <= 1'b0;
+      end else if (!low_level && head_count >= 3'd2) begin
+        started <= 1'b1;
+      end
+    end
+  end
+
+endmodule
