@@ -59,9 +59,16 @@ Four 66-bit blocks, block 0 first, become one 257-bit block x as follows.
 
 The receiver restores the lower nibble of the first control block's type
 from its upper nibble, using the 15 types 0x1E, 0x2D, 0x33, 0x4B, 0x55,
-0x66, 0x78, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 and 0xFF. An upper
-nibble of 0, or any other sync header than the two above, turns the whole
-257-bit block into four error blocks.
+0x66, 0x78, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 and 0xFF. A 257-bit
+block with x[0] = 0 is invalid when all four flags are 1 (no control block)
+or when the upper nibble of its first control block is 0, and the receiver
+turns an invalid block into four error blocks.
+
+The transmitter sends a 66-bit block whose sync header is neither 2'b10 nor
+2'b01 as an error block, and the other three blocks of its group are not
+affected. It transcodes every control block as it stands, so a first control
+block whose type has an upper nibble of 0 reaches the partner as an invalid
+257-bit block.
 
 Named blocks:
 
@@ -113,118 +120,197 @@ Port partition ``pcs_port``
 Ports
 ~~~~~
 
-================  =====  =====  ================================================
-Port              Dir    Width  Function
-================  =====  =====  ================================================
-clk_core          in     1      core clock, 1.03125 GHz
-rst_core_n        in     1      synchronous reset, active low, registered by the top
-rx_data           in     160    receive lanes, lane n in bits [40n+39:40n]
-rx_valid          in     4      lane n word valid; no ready
-tx_data           out    160    transmit lanes, lane n in bits [40n+39:40n]
-tx_valid          out    4      lane n word valid
-tx_ready          in     4      lane n word accepted when tx_valid is also 1
-cfg_am_spacing    in     14     codewords from one marker codeword to the next
-cfg_rm_enable     in     1      1: idle insertion and deletion are on
-sts_lane_locked   out    4      lane n has marker lock
-sts_aligned       out    1      all lanes locked and deskewed, decoding runs
-stat_valid        out    1      one-cycle pulse when a codeword's verdict is known
-stat_uncorrectable out   1      with stat_valid: the codeword is uncorrectable
-stat_error_count  out    3      with stat_valid: symbols corrected (0 to 7)
-stat_lane_errors  out    12     with stat_valid: symbols corrected on lane n in [3n+2:3n]
-stat_frame_dropped out   1      one-cycle pulse for each frame that rate matching drops
-stat_skew_error   out    1      one-cycle pulse when lane skew exceeds the buffer
-scan_en           in     1      scan shift enable, also the clock gates' test enable
-scan_in           in     8      scan chain inputs
-scan_out          out    8      scan chain outputs
-================  =====  =====  ================================================
+==================  =====  =====  ================================================
+Port                Dir    Width  Function
+==================  =====  =====  ================================================
+clk_core            in     1      core clock, 1.03125 GHz
+rst_core_n          in     1      synchronous reset, active low, registered by the top
+rx_data             in     160    receive lanes, lane n in bits [40n+39:40n]
+rx_valid            in     4      lane n word valid; no ready
+tx_data             out    160    transmit lanes, lane n in bits [40n+39:40n]
+tx_valid            out    4      lane n word valid
+tx_ready            in     4      lane n word accepted when tx_valid is also 1
+cfg_am_spacing      in     14     codewords from one marker codeword to the next
+cfg_rm_enable       in     1      1: idle insertion and deletion are on
+sts_lane_locked     out    4      lane n has marker lock
+sts_aligned         out    1      all lanes locked and deskewed, decoding runs
+stat_valid          out    1      one-cycle pulse when a codeword's verdict is known
+stat_uncorrectable  out    1      with stat_valid: the codeword is uncorrectable
+stat_error_count    out    3      with stat_valid: symbols corrected (0 to 7)
+stat_lane_errors    out    12     with stat_valid: symbols corrected on lane n in [3n+2:3n]
+stat_frame_dropped  out    1      one-cycle pulse for each frame that rate matching drops
+stat_skew_error     out    1      one-cycle pulse when lane skew exceeds the buffer
+scan_en             in     1      scan shift enable, also the clock gates' test enable
+scan_in             in     8      scan chain inputs
+scan_out            out    8      scan chain outputs
+==================  =====  =====  ================================================
 
-The configuration inputs are static while the port runs. The top changes
-them only while the value is in transit through its configuration crossing,
-and the port samples them afresh at each use. A value of ``cfg_am_spacing``
-below 4 acts as 4.
+The port has one parameter, ``KES_PE`` (8 to 22, default 11), which sets
+only the decoder latency (section Latency). ``pcs_top`` uses the default.
+
+The configuration inputs are held in registers of the top, which change
+only when a new value arrives from the register slave, and the port samples
+them afresh at each use. A value of ``cfg_am_spacing`` below 4 acts as 4.
+A change of ``cfg_rm_enable`` acts on the next rate-matching decision. A
+change of ``cfg_am_spacing`` acts in the transmitter from its next marker
+decision (section Transmit), and in the receiver from the next expected
+marker of each lane. Blocks received around a change can be lost or
+corrupted until every lane has locked and deskewed again at the new
+spacing. To avoid this, hold the port in reset while the spacing changes.
 
 Reset
 ~~~~~
 
-While ``rst_core_n`` is low at a clock edge, every register of the port
-returns to its reset state at that edge. Throughout the reset and in the
-first cycle after it, ``tx_valid`` and all ``sts_*`` and ``stat_*`` outputs
-are 0, and ``rx_data`` is ignored. After reset the transmit lanes send idle
-blocks (in codewords with markers) until received data reaches them.
+The port registers ``rst_core_n`` once more before its fan-out, so every
+register of the port returns to its reset state one clock edge after the
+first edge at which ``rst_core_n`` is low, and leaves it one edge after
+``rst_core_n`` rises. From then on until two cycles after ``rst_core_n``
+rises, ``tx_valid``, ``tx_data`` and all ``sts_*`` and ``stat_*`` outputs
+are 0, and ``rx_data`` is ignored. After reset the transmit lanes send
+idle blocks (in codewords with markers) until received data reaches them.
 
 Receive
 ~~~~~~~
 
 Each lane searches its bit stream for its own pattern at every bit offset.
-It locks when it finds the pattern twice, exactly ``cfg_am_spacing`` x 33
-lane words apart, at the same offset. A locked lane counts lane words and
-checks the pattern at each expected marker position. It loses lock after
-three expected markers in a row fail to match, and then searches again. A
-lane does not look for the patterns of other lanes, so the lanes must arrive
-in order.
+Only words with ``rx_valid`` at 1 count. The search window holds the newest
+lane word in bits [79:40] and the valid word before it in bits [39:0], and
+at offset s (0 to 39) the candidate is bits [s+40:s+1] of the window, so
+every candidate ends in the newest word. When several offsets match, the
+lowest is taken. The lane locks when the pattern matches again at the same
+offset exactly ``cfg_am_spacing`` x 33 lane words later. If that compare
+misses but the pattern matches at another offset, the lane takes it as a new
+first match, and if the pattern matches nowhere, the lane searches again.
 
-Deskew starts when a lane locks. From its next marker on, the lane writes
-its aligned words into its own buffer. The buffer holds 4096 bits, or 102
-lane words, so a lane can lead the slowest lane by up to 100 lane words
-(155 ns at 25.78125 Gb/s). Decoding starts once every lane has written its
-marker word, and ``sts_aligned`` then rises. If a lane's buffer overflows
-before that, or any lane loses lock afterwards, the port pulses
-``stat_skew_error`` (overflow only), clears ``sts_aligned``, empties the
-buffers and waits for the next marker of every locked lane.
+A locked lane cuts its stream into aligned words that start at the pattern,
+so that each holds four whole symbols. It counts lane words and checks the
+pattern at each expected marker position. It loses lock at the third
+expected marker in a row that fails to match, and then searches again. A
+lane does not look for the patterns of other lanes, so the lanes must
+arrive in order.
+
+Each lane writes its aligned words into its own deskew buffer of 4096 bits
+(64 entries of 64 bits), starting with a marker word. After lock this is
+the marker word that completes the lock. Decoding starts once every lane
+has written its marker word, and ``sts_aligned`` rises one cycle later. The
+first codeword after alignment is a marker codeword, and the receiver
+counts every ``cfg_am_spacing``-th codeword after it as a marker codeword,
+whatever its content. The marker group of a marker codeword is not passed
+on.
+
+With ``rx_valid`` in the regular line-rate pattern, five valid words in
+every eight cycles, a lane can be up to 100 lane words (155 ns at
+25.78125 Gb/s) ahead of the slowest lane of its port. Words that arrive
+early in a burst take buffer room as well, so a burstier pattern lowers the
+tolerated skew. Five valid words in a row followed by three idle cycles
+still allow 100 words, and ten in a row followed by six idle cycles do not.
+The skew must also stay below ``cfg_am_spacing`` x 33 - 100 lane words, or
+the lanes can deskew to markers of different codewords. This limits the
+skew only at a spacing below 7 (31 lane words at a spacing of 4).
+
+Deskew restarts in two cases:
+
+* A lane buffer overflows, that is, a lane writes an entry while 64 entries
+  are unread and none is read in the same cycle. This can happen before or
+  after alignment, and ``stat_skew_error`` pulses once.
+* A lane that has started writing loses lock. There is no pulse.
+
+On a restart ``sts_aligned`` falls, the buffers are emptied, and every
+locked lane starts again at its next marker word. While a lane relocks, the
+other lanes keep writing and can overflow, and every such overflow pulses
+``stat_skew_error``.
 
 Decode
 ~~~~~~
 
 The decoder takes 11 symbols a cycle, one codeword every 48 cycles at most.
-It corrects up to seven symbol errors a codeword. A codeword is
-uncorrectable when its locator has degree above 7, or when the number of
-locator roots among the 528 positions differs from its degree. The verdict
-of each codeword is reported once on ``stat_*`` and is known before any of
-its blocks leave the decoder. Every 66-bit block of an uncorrectable codeword
-leaves as an error block.
+It corrects up to seven symbol errors a codeword. The locator has up to 15
+coefficients. A codeword is uncorrectable when a locator coefficient above
+degree 7 is nonzero, or when the number of locator roots among the 528
+positions differs from the locator's degree (its highest nonzero
+coefficient). The verdict of each codeword, marker codewords included, is
+reported once on ``stat_*`` and is known before any of its blocks leave the
+decoder. Verdicts come in codeword order, at least 48 cycles apart. Every
+66-bit block of an uncorrectable codeword leaves as an error block.
 
 ``stat_lane_errors`` counts the corrected symbols by lane (symbol k on lane
 k mod 4). For an uncorrectable codeword ``stat_error_count`` and
 ``stat_lane_errors`` are 0.
 
+A codeword cut short by a deskew restart is dropped without a verdict, and
+none of its blocks leave.
+
 Rate matching
 ~~~~~~~~~~~~~
 
-Received blocks enter a FIFO of 32 entries of two blocks. The transmit side
-takes two blocks a transfer. The FIFO level counts the entries written and
-not yet read from the SRAMs; a few blocks more wait in the compactor's head
-queue.
+Received blocks enter a FIFO of 32 entries of two blocks. When an odd
+number of blocks has arrived, the write side holds the last one back until
+its partner comes. The transmit side takes two blocks a transfer from a head
+queue of up to seven blocks, which the FIFO refills. The FIFO level counts
+the entries written and not yet read into the head queue. The head queue,
+two reads in flight and the pair waiting for the transmit side hold about
+4.5 entries more, which the level does not count. The rules compare the
+level with 15 entries (start and low water), 29 (high water) and 32 (full).
 
-* Start. After reset or after the FIFO runs empty, the transmit side sends
-  idle blocks until the FIFO holds 15 entries.
-* Insertion. With ``cfg_rm_enable`` at 1, while the FIFO holds fewer than 15
-  entries and no packet is open (the last block sent was a terminate, an
-  error or a block between packets), idle blocks are sent in place of FIFO
-  reads.
-* Deletion. With ``cfg_rm_enable`` at 1, while the FIFO holds more than 29
-  entries, an idle block at the FIFO head is deleted and the gap is closed.
-  Up to two blocks can be deleted a cycle.
-* Drop. A frame whose start block arrives while the FIFO is full (32
-  entries) is discarded whole, up to and including its terminate block, and
-  ``stat_frame_dropped`` pulses once. The entries between the high-water
-  level and full give deletion time to act first.
-* Overflow. If the FIFO is full when a block inside a stored frame arrives,
-  that block and the rest of its frame up to its terminate block are
-  discarded, an error block is stored in their place when room returns, and
-  ``stat_frame_dropped`` pulses once. A block between packets that finds
-  the FIFO full is discarded without a pulse.
-* Underrun. If the FIFO is empty inside a packet, an error block is sent,
-  which ends the packet, and idle blocks follow.
+* Start. After reset, and after an underrun, the transmit side sends idle
+  blocks until the level reaches 15 entries.
+* Insertion. With ``cfg_rm_enable`` at 1, while the level is below 15 and no
+  packet is open after the last block chosen for transmission, a pair of
+  idle blocks is sent in place of a FIFO read. Idle blocks can therefore
+  follow a terminate or error block at once.
+* Deletion. With ``cfg_rm_enable`` at 1, while the level is above 29, idle
+  blocks are deleted as entries move from the FIFO into the head queue, and
+  the gap is closed. An idle block is deleted only once the block after it
+  has been read, whatever that block is, and only while at least four
+  blocks stay queued or on their way. At most two blocks are deleted a
+  cycle.
+* Drop. A frame whose start block arrives while the FIFO is full is
+  discarded whole, up to and including the next terminate or error block,
+  and ``stat_frame_dropped`` pulses once. While a dropped frame passes, a
+  held-back block is stored with an idle block after it. The entries
+  between high water and full give deletion time to act first.
+* Overflow. A received block cannot be stored when the FIFO is full and
+  the write side already holds a block back. If such a block is inside a
+  packet, or is a start block that the drop rule does not cover, it and the
+  rest of its frame up to the next terminate or error block are discarded,
+  ``stat_frame_dropped`` pulses once, and an error block is stored in their
+  place as soon as there is room, ahead of any later block. A block between
+  packets that cannot be stored is discarded without a pulse.
+* Underrun. The FIFO has run empty when the head queue holds fewer than two
+  blocks as the transmit side takes a pair. A single remaining block is sent
+  with an error block after it if its packet is open, or with an idle block
+  otherwise. With no block left, an error block and an idle block are sent
+  if a packet is open, or two idle blocks otherwise. The start rule then
+  applies again.
+
+In the cycle in which a waiting error block is stored beside a held-back
+block, only the first of the two blocks received in that cycle can be
+stored with them, and the second is treated as a block that cannot be
+stored. When two frames are dropped in one cycle, ``stat_frame_dropped``
+pulses in two consecutive cycles.
+
+With ``cfg_rm_enable`` at 0 there is no insertion and no deletion, and the
+start, drop, overflow and underrun rules still apply.
 
 Transmit
 ~~~~~~~~
 
 The transmit side transcodes, inserts a marker codeword every
 ``cfg_am_spacing`` codewords (the first codeword after reset is one),
-RS-encodes, and distributes the symbols to the four lanes as above. Lane n's
-word transfers when ``tx_valid[n]`` and ``tx_ready[n]`` are both 1. The lanes
-are filled in step, so a lane whose ``tx_ready`` stays low stops the other
-lanes within a few words. ``tx_valid`` never falls without a transfer.
+RS-encodes, and distributes the symbols to the four lanes as above. It
+decides whether a codeword is a marker codeword while it builds the
+codeword before, when that codeword's last 257-bit block is taken. The next
+codeword is a marker codeword when its distance from the last marker
+codeword, in codewords, is at least the value of ``cfg_am_spacing`` at that
+moment. A new, smaller value therefore takes effect at once.
+
+Lane n's word transfers when ``tx_valid[n]`` and ``tx_ready[n]`` are both
+1, and ``tx_data`` holds the word until then. ``tx_valid`` never falls
+without a transfer. The lanes are filled in step, one word on every lane at
+a time, with a queue of three words a lane, so a lane whose ``tx_ready``
+stays low stops the other lanes within three words. With ``tx_ready`` held
+at 1 the port sends a codeword every 49 cycles (33 words a lane), faster
+than the line rate.
 
 Latency
 ~~~~~~~
@@ -232,7 +318,9 @@ Latency
 With lanes aligned, equal rates and no idle inserted, the first bit of a
 codeword's first 66-bit block leaves on ``tx_data`` at most 160 cycles after
 symbol 0 of that codeword enters on ``rx_data``. The first bit of a block is
-taken as bit 0 of the 257-bit block that carries it.
+taken as bit 0 of the 257-bit block that carries it. This holds for
+``KES_PE`` = 11 to 22. ``KES_PE`` = 22 makes the decoder 14 cycles faster,
+and ``KES_PE`` = 8 to 10 makes it 14 cycles slower, which breaks the limit.
 
 Top level ``pcs_top``
 ---------------------
@@ -273,65 +361,121 @@ scan_out          out    36     as scan_in
 Resets
 ~~~~~~
 
-``rst_core_n`` enters the core domain through a two-flop reset synchronizer
-and is released two ``clk_core`` edges after it rises. Each port's
-``rst_core_n`` is a register of the top, low while the core domain is in
-reset or the port's bit in ``PORT_RESET`` is set. ``rst_fabric_n`` resets
-the fabric domain directly at the next ``clk_fabric`` edge.
+``rst_core_n`` enters the core domain through a two-flop reset synchronizer,
+so the core domain enters reset two ``clk_core`` edges after it falls and
+leaves reset two edges after it rises. No register has an asynchronous
+reset, so ``clk_core`` must run during the reset and ``rst_core_n`` must be
+low for at least one ``clk_core`` cycle. Each port's ``rst_core_n`` is a
+register of the top, low while the core domain is in reset or the port's
+bit in ``PORT_RESET`` is set. A ``PORT_RESET`` bit reaches it through a
+two-flop synchronizer. ``rst_fabric_n`` resets the fabric domain directly
+at the next ``clk_fabric`` edge.
 
-A reset of one domain alone leaves the other domain working:
+A reset of one domain alone leaves the other domain working.
 
-* Core reset alone. Ports stop and restart from reset. The fabric registers
-  keep their values. Accesses to core-side resources (counter low words and
-  ``STAT_CTRL``) end at once with an ERROR response while the core domain is
-  in reset, and one in flight when the reset comes ends with ERROR. After the
-  core reset ends, the statistics engine clears every counter and the fabric
-  sends the whole configuration again, so ports run with the programmed
-  values.
-* Fabric reset alone. Every fabric register returns to its reset value,
-  ``irq`` falls, and the ports keep running with the configuration they hold.
-  A counter read in flight is abandoned at both ends. After the fabric reset
-  ends, the fabric sends the whole configuration again, so the ports take the
-  reset values. The reset never changes the ports' configuration by itself.
+Core reset alone. The ports stop and restart from reset, and the fabric
+registers keep their values. After the core reset ends:
 
-In the first ``clk_fabric`` cycle after ``rst_fabric_n`` rises the slave
-accepts a transfer.
+* The ports leave reset at once, with the reset configuration
+  (``AM_SPACING`` 4096, ``RM_CTRL`` 1). A port whose ``PORT_RESET`` bit is
+  set leaves reset for two cycles before the bit takes hold again.
+* The statistics engine starts to clear every counter (section Counters).
+* 8 cycles after the reset ends, the core domain reports itself running,
+  and ``CORE_STATUS[0]`` falls two or three ``clk_fabric`` cycles later.
+* The fabric domain then sends the whole configuration again, and it
+  reaches the ports within 12 ``clk_fabric`` cycles of ``CORE_STATUS[0]``
+  falling.
+
+Fabric reset alone. Every fabric register returns to its reset value, so
+``irq`` falls, the interrupt flags and enables and the counter snapshot are
+cleared, and ``PORT_RESET`` returns to 0, which releases any port held in
+reset. ``hreadyout`` is 1 from the first ``clk_fabric`` edge of the reset.
+The ports keep running with the configuration they hold, and a counter read
+in flight is abandoned at both ends. The reset never changes the ports'
+configuration by itself.
+
+After ``rst_fabric_n`` rises, the slave accepts a transfer in the first
+``clk_fabric`` cycle. For the first four cycles the synchronizers from the
+core domain are still filling. In that time ``PORT_STATUS`` and
+``CORE_STATUS[0]`` can still read their reset values, core-side accesses
+get wait states (section AHB-Lite transfers), and events from the ports are
+not flagged in ``INT_STATUS``. In the fourth cycle the fabric sends the
+whole configuration, so the ports take the reset values of ``AM_SPACING``
+and ``RM_CTRL``, or the values you have written by then. Write them again
+after a fabric reset if you need other values.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
 
 The slave takes NONSEQ and SEQ transfers with ``hsel``, ``hready`` and
-``htrans[1]`` at 1. Register accesses complete without wait states. A counter
-low-word read inserts wait states until the value returns from the core
-domain, within 40 ``clk_fabric`` cycles. A transfer with ``hsize`` other than
-word, or a core-side access while the core domain is in reset, gets the
-two-cycle ERROR response. Other addresses read as zero and ignore writes,
-with OKAY. ``hburst`` and ``hprot`` are ignored.
+``htrans[1]`` at 1, and ignores ``haddr[1:0]``, ``hburst`` and ``hprot``. A
+write takes ``hwdata`` in its data phase. A transfer with ``hsize`` other
+than word gets the two-cycle ERROR response at any address. Addresses
+without a register read as zero and ignore writes, with OKAY.
+
+Register accesses complete in one data-phase cycle without wait states.
+Core-side accesses are reads of a counter low word and writes to
+``STAT_CTRL``, whatever the data. Their response depends on the state of
+the core domain when the transfer is taken:
+
+===============================================  ===========================================
+State                                            Response
+===============================================  ===========================================
+Core running (``CORE_STATUS[0]`` at 0)           A ``STAT_CTRL`` write completes without
+                                                 wait states. A counter read inserts wait
+                                                 states until the value returns, within 40
+                                                 ``clk_fabric`` cycles
+``CORE_STATUS[0]`` at 1                          Two-cycle ERROR response
+First four ``clk_fabric`` cycles after a         Wait states until the four cycles have
+fabric reset                                     passed, then as in the two rows above
+Core reset during a counter read                 OKAY with the value if it reaches the
+                                                 fabric before the reset state does,
+                                                 otherwise ERROR
+===============================================  ===========================================
 
 Registers
 ~~~~~~~~~
 
-============  ===========  ====  =========  ==========================================
-Offset        Name         Type  Reset      Fields
-============  ===========  ====  =========  ==========================================
-0x000         ID           RO    0x4D504353 identification
-0x004         SCRATCH      RW    0          32-bit scratch
-0x008         PORT_RESET   RW    0          [3:0] 1 holds port p in reset
-0x00C         AM_SPACING   RW    4096       [13:0] marker spacing in codewords
-0x010         RM_CTRL      RW    1          [0] rate matching enable
-0x020         PORT_STATUS  RO    0          byte p: [3:0] lane locked, [4] aligned, [5] in reset
-0x024         CORE_STATUS  RO    1          [0] core domain in reset, [1] counter clear busy
-0x030         INT_STATUS   W1C   0          [3:0] reserved, [7:4] uncorrectable on port p, [11:8] frame dropped on port p
-0x034         INT_ENABLE   RW    0          [3:0] reserved, [11:4] enables of INT_STATUS
-0x040         STAT_CTRL    WO    -          [0] write 1 to clear every counter
-0x400-0x7FC   COUNTER      RO    -          counter c: low word at 0x400+8c, high word at 0x404+8c
-============  ===========  ====  =========  ==========================================
+============  ===========  ====  ==========  ==========================================
+Offset        Name         Type  Reset       Fields
+============  ===========  ====  ==========  ==========================================
+0x000         ID           RO    0x4D504353  identification
+0x004         SCRATCH      RW    0           32-bit scratch
+0x008         PORT_RESET   RW    0           [3:0] 1 holds port p in reset
+0x00C         AM_SPACING   RW    4096        [13:0] marker spacing in codewords
+0x010         RM_CTRL      RW    1           [0] rate matching enable
+0x020         PORT_STATUS  RO    0           byte p: [3:0] lane locked, [4] aligned, [5] in reset
+0x024         CORE_STATUS  RO    1           [0] core domain not running, [1] counter clear busy
+0x030         INT_STATUS   W1C   0           [3:0] reserved, [7:4] uncorrectable on port p, [11:8] frame dropped on port p
+0x034         INT_ENABLE   RW    0           [3:0] reserved, [11:4] enables of INT_STATUS
+0x040         STAT_CTRL    WO    -           [0] write 1 to clear every counter
+0x400-0x7FC   COUNTER      RO    -           counter c: low word at 0x400+8c, high word at 0x404+8c
+============  ===========  ====  ==========  ==========================================
 
-Reserved bits read as zero and ignore writes. ``irq`` is 1 while any bit of
-``INT_STATUS`` and the same bit of ``INT_ENABLE`` are both 1. Status bits
+Reserved bits read as zero and ignore writes, and ``STAT_CTRL`` reads as
+zero. ``AM_SPACING`` reads back as written, and a value below 4 acts as 4.
+``PORT_RESET`` acts on a port within five ``clk_core`` cycles.
+
+``CORE_STATUS[0]`` is 1 while the core domain is in reset and for the 8
+cycles after it, as seen through a synchronizer. ``CORE_STATUS[1]`` is 1
+while the statistics engine clears the counters. After a write of 1 to
+``STAT_CTRL`` it reads 1 from the next transfer on until that clear has
+ended, and for 12 ``clk_fabric`` cycles at least. During a core reset the
+engine is idle, so ``CORE_STATUS[1]`` shows only that 12-cycle hold, and
+``PORT_STATUS`` reads 0x20202020. Status bits
 pass two-flop synchronizers and lag the ports by up to three ``clk_fabric``
-cycles. A write to ``AM_SPACING`` or ``RM_CTRL`` reaches every port within 12
-``clk_fabric`` cycles.
+cycles and one ``clk_core`` cycle. A write to ``AM_SPACING`` or ``RM_CTRL``
+reaches every port within 12 ``clk_fabric`` cycles.
+
+An uncorrectable codeword on port p sets ``INT_STATUS`` bit 4+p, and a frame
+dropped by port p sets bit 8+p, within five ``clk_fabric`` cycles of the
+event. ``irq`` is registered, and it is 1 from one ``clk_fabric`` cycle
+after any bit of ``INT_STATUS`` and the same bit of ``INT_ENABLE`` are both
+1 until one cycle after that ends. Events cross to the fabric as toggles,
+so frame drops on one port less than about one ``clk_fabric`` cycle apart
+can merge, and an even number of them in that time may leave the flag
+unchanged, while counter 16p+10 counts every drop. Events are not flagged
+while ``CORE_STATUS[0]`` is 1.
 
 Counters
 ~~~~~~~~
@@ -339,38 +483,58 @@ Counters
 The statistics engine keeps 64-bit counters that wrap. Reading the low word
 of counter c fetches the whole value, returns bits [31:0] and stores bits
 [63:32] in a snapshot. Reading any high-word address returns the snapshot,
-so read the low word first. Counters for port p:
+so read the low word first. A low-word read that ends with ERROR leaves the
+snapshot as it was. Counters for port p:
 
 =============  ==========================================================
 Counter c      Counts
 =============  ==========================================================
 16p            codewords corrected, with 1 to 7 symbol errors
 16p+1          uncorrectable codewords
-16p+2+b        codewords with exactly b corrected symbol errors, b = 0 to 7
+16p+2+b        correctable codewords with exactly b corrected symbol
+               errors, b = 0 to 7 (bin 0 counts error-free codewords)
 16p+10         frames dropped by rate matching
 16p+11         lane skew errors
 64+16p+n       symbol errors corrected on lane n, n = 0 to 3
 =============  ==========================================================
 
-Other counter numbers read as zero. After the core reset ends, and after a
-write to ``STAT_CTRL``, the engine clears every counter in 64 cycles, with
-``CORE_STATUS[1]`` at 1. Events that arrive during a clear are lost.
+Every verdict is counted in exactly one of 16p+1 and the eight bins. Other
+counter numbers read as zero once they have been cleared. After the core
+reset ends, and after a write of 1 to ``STAT_CTRL`` once it reaches the
+core, the engine clears every counter in 64 cycles, with ``CORE_STATUS[1]``
+at 1. Events that arrive during a clear, and events not yet written to
+their counter when it starts, are lost. A counter that the clear has not
+reached yet reads its old value, which is undefined after power-up, so wait
+for ``CORE_STATUS`` to read 0 before you rely on the counters.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==============================================  ==========================================
-Case                                            Outcome
-==============================================  ==========================================
-Counter update and AHB read of that counter     The read returns the value before or after
-                                                the update; the order is free, and no
-                                                update is lost
-Two updates to one counter in adjacent cycles   Both count
-New event and W1C write to the same flag        The flag stays set
-W1C write and INT_ENABLE write in one transfer  Not possible; each register has its own address
-Configuration write during a port reset         The port takes the new value when it leaves
-                                                reset
-Configuration write during a core reset         Sent again after the reset ends
-STAT_CTRL write during a clear                  The clear restarts
-Counter read during a clear                     Returns the value at that moment (0 or old)
-==============================================  ==========================================
+Where requests can meet on one address or resource, the outcome is as
+follows.
+
+================================================  ===========================================
+Case                                              Outcome
+================================================  ===========================================
+Counter update and AHB read of that counter       The read returns the value before or after
+                                                  the update. The order is free, and no
+                                                  update is lost
+Events for one counter in consecutive cycles      Every one counts
+New event and W1C write to the same flag          The flag stays set
+W1C write and INT_ENABLE write in one transfer    Not possible, because each register has
+                                                  its own address
+Configuration writes under 4 fabric cycles apart  Each send carries the values current at
+                                                  that moment. The ports end with the last
+                                                  values and may never take the earlier ones
+Configuration write during a port reset           The port takes the new value when it leaves
+                                                  reset
+Configuration write during a core reset           Completes with OKAY, and is sent again
+                                                  once the core reports itself running
+STAT_CTRL write during a clear                    The clear restarts from counter 0
+Counter read during a clear                       Returns the value at that moment (0 or old)
+Counter read right after a STAT_CTRL write        Returns the old value or 0, because the
+                                                  clear may not have reached that counter
+Fabric reset during a counter read                The read is abandoned at both ends
+Frame drops on one port within a fabric cycle     The flag may be set or not, and the
+                                                  counter counts each drop
+================================================  ===========================================

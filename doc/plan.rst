@@ -1,8 +1,253 @@
 Meionite-PCS design plan
 ========================
 
-.. This file is extended unit by unit. The Units section is the contract
-   between the RTL units and is kept in step with rtl/pcs_port.sv.
+Meionite-PCS is the digital core of a quad-port 100GBASE-R retimer. Four
+identical port partitions (``pcs_port``, instances ``u_port0`` to
+``u_port3``) each take four RS-FEC lanes from a SerDes gearbox, correct every
+RS(528,514) codeword, match the partner's rate to the local transmit rate
+and send the stream out again, re-encoded, on four lanes. The top level
+(``pcs_top``) adds the AHB-Lite register slave, the statistics engine, the
+clock-domain crossings and the reset synchronizer. The kit is ASAP7 and the
+flow is OpenROAD-flow-scripts with Tcl hooks. The ports, registers and
+formats are specified in the Meionite-PCS interface document, and this plan
+gives the implementation behind them.
+
+Levels, clocks and modes
+------------------------
+
+========= ========== =========================================================== =========
+Level     Module     Contents                                                    Instances
+========= ========== =========================================================== =========
+Partition pcs_port   receive, decode, rate matching, transmit, 11 SRAMs          4
+Top       pcs_top    AHB-Lite slave, registers, statistics, crossings, 2 SRAMs   1
+========= ========== =========================================================== =========
+
+============ ======== ========================== ================ =================
+Clock        Level    Function mode              Shift mode       Uncertainty
+============ ======== ========================== ================ =================
+clk_core     both     0.9697 ns (1.03125 GHz)    10 ns            30 ps setup, 8 ps hold
+clk_fabric   top      4.0 ns, asynchronous       10 ns            120 ps setup, 8 ps hold
+============ ======== ========================== ================ =================
+
+The core clock is the line rate over 100 bits, so one cycle carries 100 line
+bits and a codeword (5280 bits) arrives every 52.8 cycles. The decoder takes
+11 symbols a cycle and finishes a codeword every 48 cycles, because
+528 = 48 x 11. A codeword therefore always starts on an 11-symbol word.
+
+There are two modes. In ``func`` both clocks run at their rates. In
+``shift``, ``scan_en`` is held at 1 by case analysis and both clocks run at
+100 MHz from their own ports. Setup is signed off at SS (0.63 V, 100 C) and
+hold at FF, with 5% on-chip variation on cells and nets. The SRAMs have only
+a typical view, so their arcs carry a 10% derate and figures that rest on
+them are estimates.
+
+Data path of one port
+---------------------
+
+A port is a single pipeline on ``clk_core``. Its stages, in order, are lane
+alignment (four copies), deskew, de-interleave, syndromes, key-equation
+solver, Chien search and Forney evaluation, codeword buffer and correction,
+unpack, rate matching and transmit. The Units section below gives each
+unit's ports.
+
+Lane alignment registers each 40-bit lane, compares the lane's marker
+pattern at all 40 bit offsets of an 80-bit window and rotates the lane onto
+10-bit symbol boundaries. Deskew packs each aligned lane into 64-bit entries
+of its own 64x64 SRAM. Fully packed, a lane buffer holds 4096 bits, against
+the 3867 bits that 150 ns at 25.78125 Gb/s needs. Entries of six whole
+symbols (60 bits) would hold only 3840 bits, so the entries are packed.
+Reading starts once every lane has written its marker word.
+
+The de-interleaver takes symbols round-robin from the lanes and forms
+110-bit words, codeword-aligned. Each lane gives two or three symbols a
+cycle, depending on the word's position in the codeword, so this is a wide
+rotator.
+
+The syndrome unit updates fourteen syndromes with 11 symbols a cycle, and
+every input bit fans out to all fourteen. The key-equation solver is the
+reformulated inversionless Berlekamp-Massey algorithm over 22 positions,
+time-shared over ``KES_PE`` processing elements. Each of its 14 iterations
+takes ceil(22 / ``KES_PE``) cycles, and one processing-element step (a
+10-bit field multiply, an add and a select) is one cycle. ``KES_PE`` is the
+sizing parameter: the customer allows 8 to 22, and the latency budget below
+confines it to 11 to 22.
+
+As soon as the key equation ends, one Chien pass evaluates the locator, its
+derivative and the evaluator at 22 positions a cycle (24 cycles for 528
+positions) and computes the error value of each root through one pipelined
+field inverter. The pass ends with the codeword's verdict, and its error
+values reach a table of at most seven positions and values within 12
+cycles, always before the word they correct. Each codeword has its own
+table, so a burst that spans a codeword boundary cannot delay the next
+codeword.
+
+Four 128x64 SRAMs, two wide and two deep, form a 256-word circular codeword
+buffer. A codeword is held from its first write until its readout ends,
+about 160 cycles, so at most four codewords (192 words) are in flight. A
+codeword is read out only after its verdict, and the error values of its
+table are added to the read data. An uncorrectable codeword is marked before
+its first word leaves, and every one of its 66-bit blocks leaves as an error
+block.
+
+The unpack stage decodes each 257-bit transcoded block into four 66-bit
+blocks, two a cycle, and drops the marker group. Three 32x46 SRAMs side by
+side form the rate-matching FIFO: 32 entries of two 66-bit blocks and six
+flag bits. A received marker codeword brings 20 fewer blocks, and the
+transmit markers keep their own spacing, so the FIFO must ride out a
+20-block gap in the middle of a frame. The start and low-water level is
+therefore 15 entries (30 blocks) and the high-water level 29 entries. The
+compactor at the FIFO head deletes idle blocks above high water and closes
+the gap, two blocks a cycle, and keeps the block after each candidate
+visible.
+
+The transmit path transcodes four 66-bit blocks into one 257-bit block,
+inserts the marker group every ``AM_SPACING`` codewords, computes the 14
+parity symbols at 11 symbols a cycle and distributes the symbols to four
+40-bit lanes under ``tx_valid`` and ``tx_ready``.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The limit is 160 cycles, from the cycle in which symbol 0 of a codeword
+enters on ``rx_data`` to the cycle in which the first bit of its first
+66-bit block leaves on ``tx_data``, with lanes aligned, equal rates and no
+idle inserted.
+
+===============================================================  ======  =========================
+Stage                                                            Budget  Measured
+===============================================================  ======  =========================
+Input register, marker compare, symbol rotation                  3       3
+Packing, deskew write and read at zero skew                      4       5 to 7, with the next row
+De-interleave                                                    2
+Codeword arrival at line rate                                    53      53
+Syndrome completion                                              2       2
+Key equation, 14 x 2 cycles and load (``KES_PE`` = 11)           30      29
+Chien search and Forney, 22 positions a cycle                    27      27
+Buffer read and correction                                       3       3
+Unpack                                                           3       3
+Rate-matching FIFO at its start level (30 blocks, 1.52 a cycle)  20      22 to 36
+Transcode, parity, markers, lane distribution, output register   7       4 to 7
+Total                                                            154     not additive
+===============================================================  ======  =========================
+
+``KES_PE`` = 22 saves 14 cycles, and ``KES_PE`` = 8 to 10 adds 14 and breaks
+the limit.
+
+The budget column is the plan. The measured column gives each unit's own
+figure at its ports, with lane words evenly spread at the line rate and
+equal rates. Two units run over their budget:
+
+* Deskew and de-interleave take 5 to 7 cycles from the last lane word of a
+  codeword to word 47 on ``dw_data``, against 6, and 9 to 11 when
+  ``rx_valid`` comes in bursts.
+* The rate-matching FIFO holds a block for 22 cycles at least, 26 to 36 on
+  average depending on the phase of the transmit markers, and 45 at most,
+  against 20. The main cause is that the FIFO level leaves out the head
+  queue, the reads in flight and the output pair, about 4.5 entries, so
+  about nine blocks wait ahead of a block beyond the 30 of the start level.
+
+The key equation takes 29 cycles, one less than its budget, and the
+transmit path 4 to 7 (5.6 on average). A plain sum of the measured column
+gives 151 to 170 cycles, so the table no longer shows on its own that the
+limit of 160 is met. The FIFO figure is a spread over all blocks and marker
+phases rather than the wait of a codeword's first block, so the sum does not
+give the end-to-end latency either. The end-to-end figure is measured by the
+workload run of the port and top testbenches, which fails above 160 cycles.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Deskew buffer. A lane buffer is one 64x64 SRAM, 4096 bits or 102.4 lane
+words when fully packed. The skew of 150 ns at 25.78125 Gb/s is 3867 bits
+(96.7 lane words), which leaves 229 bits, about 5.7 lane words, for the
+burst backlog of ``rx_valid`` and for the entries on their way to the read
+side. With five valid words in eight cycles the skew that passes is 100
+lane words, 2.4 short of the full buffer. Entries of six whole symbols would
+hold 3840 bits, less than the skew alone.
+
+Codeword buffer. A codeword is held from its first write to the end of its
+readout. At the highest input rate, a word a cycle, that is 47 cycles of
+writes after word 0, 61 cycles from word 47 to the first word read out at
+``KES_PE`` = 11, and 46 more cycles of readout, 154 cycles in all (168 at
+``KES_PE`` = 8 to 10). Codewords start at least 48 cycles apart, so at most
+four are in flight, 192 words, and the 256-word buffer keeps 64 words, more
+than a codeword, in reserve. A word is overwritten 256 writes after its own
+write, so at least 256 cycles later, well after its readout.
+
+FIFO levels. A received marker codeword carries 15 transcoded blocks, 60
+66-bit blocks in place of 80, and the transmit markers keep their own
+spacing. Within a frame, where no idle can be inserted, the FIFO must
+therefore give 20 blocks (10 entries) more than it receives. The decoder
+also delivers each codeword's 80 blocks in 47 of the 52.8 cycles of a
+codeword, so the level swings by 5.8 x 1.52 = 8.8 blocks (4.4 entries)
+within every codeword. A frame can start at the top of that swing, so the
+start and low-water level must cover 10 + 4.4 = 14.4 entries, which gives
+15. The blocks that the level does not count (about 4.5 entries) remain as
+margin. A transmit marker codeword takes 20 blocks fewer in the same way,
+so within a frame the level can rise 10 entries plus the swing above the
+start level, to about 29.4 entries. High water at 29 sits at the top of
+this normal swing, so deletion acts mainly on a real rate difference. The
+three entries between high water and full hold the 0.4 entry of the swing
+above high water and the drift over the longest frame (9,600 bytes, about
+1,200 blocks, gain 0.24 blocks at 200 ppm), with more than two entries to
+spare. Deletion removes up to two blocks a cycle wherever idles exist, far
+faster than the drift of one block in about 60 codewords at 200 ppm.
+
+Statistics engine. Each counter bank is one 64x64 SRAM whose read, add and
+write are pipelined, with a bypass for updates 2 to 4 cycles apart, so it
+takes one update a cycle, 48 updates per 48 cycles. A port gives at most
+one verdict every 48 cycles. In the codeword bank a verdict makes at most
+two updates (corrected and its bin, or uncorrectable alone), 8 per 48
+cycles for four ports. In the lane bank it makes at most four, one a lane,
+16 per 48 cycles. Frame drops and skew errors are summed in 5-bit slots and
+leave as one update with an amount. A host read takes the read port for one
+cycle. The lane bank, the busier one, thus runs at a third of its capacity.
+The event slots are sized from the same figures. A 2-bit verdict slot holds
+three events, and a 4-bit lane slot holds two verdicts of seven symbols.
+
+Memories
+--------
+
+All SRAMs are the kit's two-port register files behind the wrappers
+``ram_2p_64x64``, ``ram_2p_128x64`` and ``ram_2p_32x46``. A macro read takes
+218 ps (typical, before derate), so the wrapper registers the output before
+any logic, and read data arrives two cycles after the read request. The
+kit's simulation models have other ports, so the project has its own in
+``models/``.
+
+=============================  ==================  ========  ===  =====
+Use                            Macro               Per port  Top  Total
+=============================  ==================  ========  ===  =====
+Deskew, one a lane             fakeregfile_64x64   4                16
+Codeword buffer                fakeregfile_128x64  4                16
+Rate-matching FIFO             fakeregfile_32x46   3                12
+Statistics counters            fakeregfile_64x64             2     2
+Total                                              11        2     46
+=============================  ==================  ========  ===  =====
+
+Resets
+------
+
+Every flip-flop resets synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. ``rst_core_n`` is asynchronous at the top and enters the
+core domain through a two-flop reset synchronizer. ``rst_fabric_n`` is
+released synchronously to ``clk_fabric``, as AHB-Lite requires of HRESETn,
+so it resets the fabric domain directly and is timed as an input; a
+synchronizer there would hold the slave in reset for the first transfers.
+Each partition's ``rst_core_n`` is a register of the top, and the partition
+registers it once more before its fan-out. A reset of one domain alone
+leaves the other working, as the interface specification describes.
+
+Scan and clock gating
+---------------------
+
+Scan is mux-D with full scan. Flip-flops are swapped for scan flip-flops
+after the floorplan and stitched by location after global placement, into
+eight chains a partition. The partitions' chains are brought to top scan
+ports, and the top's own chains are kept per clock domain, two each. No
+chain ends on a synchronizer's first stage. Clock gates are the kit's
+integrated clock gate behind ``clk_gate``, with ``scan_en`` on the test
+enable, and gate wide register banks loaded under an enable.
 
 Units
 -----
@@ -39,8 +284,19 @@ al_locked      out 1   lane has marker lock
 
 Search, lock and loss of lock follow the interface specification (section
 Receive). Once locked, the lane emits one aligned word for every raw word.
-Latency at most 3 cycles from the raw word that completes an aligned word to
-its ``al_valid``.
+A raw word reaches ``al_valid`` in exactly 3 cycles.
+
+The window is the current word above the previous valid word, and offset s
+takes bits [s+40:s+1], so every candidate ends in the newest word. The first
+pipeline stage registers the 40 compares and a coarse rotation by whole
+bytes of the offset (one of five), and the second the fine rotation by its
+low three bits (one of eight). The lowest matching offset is the candidate.
+The word that completes the lock is emitted at once, with ``al_valid``,
+``al_marker`` and ``al_locked`` rising together, so deskew starts at the
+lock marker. ``al_marker`` follows the counted marker position, and stays 1
+on a marker word whose pattern missed once or twice. On the third miss in a
+row ``al_locked`` falls with that word, which is not emitted. A lane takes
+about 1,560 cells (ASAP7 RVT, synthesized at SS).
 
 rx_deskew
 ~~~~~~~~~
@@ -61,10 +317,37 @@ skew_error     out 1   one-cycle pulse on a buffer overflow
 
 Holds the four ``ram_2p_64x64`` deskew buffers (64-bit entries, fully
 packed) and the de-interleaver. The first codeword after alignment is a
-marker codeword, then every ``cfg_am_spacing``-th. At zero skew, a symbol
-leaves on ``dw_data`` at most 6 cycles after the ``al_valid`` of its word (4
-for the buffer, 2 for the de-interleaver). ``dw_valid`` may be 1 in every
-cycle, so a codeword can pass in 48 cycles.
+marker codeword, then every ``cfg_am_spacing``-th. ``dw_valid`` may be 1 in
+every cycle, so a codeword can pass in 48 cycles.
+
+Eight lane words fill five 64-bit entries, and each entry is written one
+cycle after the word that completes it. A lane starts writing at a word
+with ``al_marker``. Reads begin when all four lanes have started, and
+``sts_aligned`` rises one cycle later. An overflow is a write to a buffer
+that holds 64 unread entries while its oldest entry is not read in the same
+cycle. Any overflow, before or after alignment, pulses ``skew_error`` and
+restarts deskew. A lane that loses lock after it has started writing
+restarts deskew without a pulse. The other lanes can then overflow while
+that lane relocks, which gives a pulse later.
+
+The read side keeps a 17-symbol queue a lane. When a lane buffer is empty
+and no read is in flight, a direct path takes the new entry from the write
+register and skips the two-cycle SRAM read. The de-interleaver takes symbol
+i of word w from lane (3w + i) mod 4, so each lane gives two or three
+symbols, and a word fires only when all four lanes have enough. Its
+codeword count, which drives ``dw_marker``, restarts with deskew.
+
+The word that completes an entry reaches ``dw_valid`` 3 cycles after its
+``al_valid`` by the direct path, and 6 cycles through the SRAM. From the last
+lane word of a codeword to word 47 on ``dw_data`` takes 5 to 7 cycles with
+evenly spread lane words, against 6 in the budget, and 9 to 11 with bursts.
+A skew of 100 lane words is accepted with evenly spread valid words and
+with bursts of 5 in 8, and fails with bursts of 10 in 16, because the
+buffer must hold the skew and the burst backlog. With every lane valid at
+random in 5 cycles of 8, independently, about 84 lane words are safe. When
+the marker spacing x 33 minus the skew is 100 lane words or less, lanes can
+align to markers of different codewords. The spacing of 4096 is far from
+this limit. ``rx_deskew`` takes 9,265 cells.
 
 dec_fec (parameter ``KES_PE``, 8 to 22)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,12 +369,39 @@ stat_error_count   out 3   with stat_valid; 0 when uncorrectable
 stat_lane_errors   out 12  with stat_valid; lane n in [3n+2:3n]; 0 when uncorrectable
 ================== === === ==================================================
 
-Units ``dec_syndrome``, ``dec_kes``, ``dec_chien_forney`` and
-``dec_buffer`` (four ``ram_2p_128x64``: two wide, two deep, 256 words).
-Latency from the ``dw_valid`` of word 47 to the ``cw_valid`` of word 0 at
-most 62 cycles: syndromes 2, key equation 30 (``KES_PE`` = 11), Chien and
-Forney 27, buffer read and correction 3. Codewords leave in order and their
+Units ``dec_syndrome``, ``dec_kes``, ``dec_chien_forney`` (with
+``gf_inv`` and ``gf_const_mul``) and ``dec_buffer`` (four ``ram_2p_128x64``:
+two wide, two deep, 256 words). Latency from the ``dw_valid`` of word 47 to
+the ``cw_valid`` of word 0 is 61 cycles at ``KES_PE`` = 11 to 21: syndromes
+2, key equation 29 (a load and 14 x ceil(22 / ``KES_PE``) cycles), Chien and
+Forney to the verdict 27, buffer read and correction 3. It is 47 cycles at
+``KES_PE`` = 22 and 75 at 8 to 10. ``stat_valid`` follows the verdict by one
+cycle, two cycles before ``cw_first``. Codewords leave in order and their
 bursts never overlap. Word 47 (parity only) is not sent.
+
+The readout starts at the verdict, before the pass has drained its error
+values into the table. They reach it at most 12 cycles after the verdict,
+always before the word they correct. A root found in scan group g is needed
+no sooner than word 2g, which leaves at least 12 cycles of margin. Two
+correction tables alternate and each pass clears its own, so finding DR-7 of
+the Design review is still met.
+
+The error value of symbol k is x^14 Omega(x) / Lambda_odd(x) at
+x = a^(k-527), where Lambda_odd(x) = x Lambda'(x). The locator degree is the
+highest nonzero of its 15 coefficients, and the codeword is uncorrectable
+when a coefficient above degree 7 is nonzero or the number of roots
+differs from the degree. An uncorrectable codeword passes the received data
+unchanged on ``cw_data``, with ``cw_bad`` on every word and its counts at 0.
+The two wide macros hold data bits [63:0] and [109:64], with the top 18 bits
+written as 0, and address bit 7 selects the deep bank. A two-entry queue
+holds each complete codeword's marker flag and base address until its
+verdict. Words before the first ``dw_first`` after reset are ignored, and a
+new ``dw_first`` in the middle of a codeword drops the partial codeword.
+
+The decoder has seven ``clk_gate`` instances at ``KES_PE`` = 11 to 21. It
+takes 24,355 cells at ``KES_PE`` = 11 (syndromes 3,166, key equation 5,966,
+Chien and Forney 11,962 with 859 in the inverter, buffer 3,113), 26,272 at
+16 and 27,255 at 22.
 
 rx_unpack
 ~~~~~~~~~
@@ -106,8 +416,15 @@ db_valid out 2   2'b00, 2'b01 (block 0 only) or 2'b11
 
 Decodes each 257-bit block into four 66-bit blocks, drops the marker group,
 and sends error blocks for every block of a ``cw_bad`` codeword and for an
-invalid 257-bit block. At most 3 cycles from the word that completes a
-257-bit block to the first of its 66-bit blocks.
+invalid 257-bit block. A 257-bit block with x[0] = 0 and all four flags at
+1 (no control block) is invalid, as is one whose first control block has an
+upper type nibble of 0. The unit always emits whole pairs, so ``db_valid``
+is 2'b11 or 2'b00 and never 2'b01. The word that completes a 257-bit block
+reaches the first of its 66-bit blocks in exactly 3 cycles. The first stage
+shifts the word by the low five bits of its offset, the second shifts it by
+multiples of 32 and merges it with a 256-bit residual, and the third
+decodes two blocks a cycle.
+``rx_unpack`` takes 3,551 cells.
 
 rm_matcher
 ~~~~~~~~~~
@@ -130,7 +447,38 @@ interface specification (section Rate matching). The compactor takes the
 blocks after the FIFO head, deletes idle blocks and closes the gap, and keeps
 the block after each candidate visible for the later rule that spares an
 idle block immediately followed by a start block. With the FIFO at its start
-level, a block leaves at most 2 cycles after ``rm_ready`` asks for it.
+level, a block leaves in the cycle in which ``rm_ready`` asks for it,
+because the next pair always waits on ``rm_data``. ``rm_data`` changes only
+on a transfer and resets to an idle pair.
+
+A FIFO entry holds two blocks in bits [131:0] (block 0 low) and three flags
+a block, {end, start, idle} with end standing for terminate or error, in
+bits [134:132] for block 0 and [137:135] for block 1. RAM m holds bits
+[46m+45:46m]. The level counts the entries committed to the SRAMs and not
+yet read. It leaves out the 7-block head queue, the two reads in flight and
+the output pair, about 4.5 entries in all. The write side writes while the
+level is below 32 and drops a start block at 32. Start and insertion act
+below 15, and deletion above 29.
+
+Insertion is judged by the packet state after the last block sent, so idle
+blocks can follow a terminate or error block at once. An idle block is
+deleted only while its successor is visible, up to two a cycle, and only
+while at least four blocks stay queued or in flight. The later rule is
+change A (Integration notes, section Rate matching and change A). It would
+add two terms to the delete decision and is not in this revision.
+
+A discard ends at a terminate or error block. A block between packets that
+finds the FIFO full is discarded without a pulse. After an overflow in the
+middle of a frame, the error block is stored when room returns, ahead of
+any later block. Two drops in one cycle give pulses in consecutive cycles.
+While a dropped frame passes, a lone held block is paired with an idle
+block so that it does not wait for the end of that frame. Underrun is
+declared when the head queue holds fewer than two blocks at a transfer.
+
+At equal rates a block takes 22 or 23 cycles at least from ``db_data`` to
+``rm_data``, 26 to 36 on average depending on the phase of the transmit
+markers, and 45 at most, against 20 in the budget (section Latency budget).
+``rm_matcher`` takes 4,563 cells.
 
 tx_path
 ~~~~~~~
@@ -150,10 +498,32 @@ Units ``tx_transcode`` (four 66-bit blocks to one 257-bit block),
 ``tx_framer`` (marker group every ``cfg_am_spacing`` codewords, the first
 after reset; 257-bit blocks into 110-bit message words), ``tx_rs_encode``
 (11 symbols a cycle, 14 parity symbols) and ``tx_lane_dist`` (symbol k to
-lane k mod 4, 40-bit words, a small output buffer a lane). At most 7 cycles
-from the pair's transfer on ``rm_*`` to the lane word that carries bit 0 of
-its 257-bit block, with the output buffers as full as the line rate keeps
-them.
+lane k mod 4, 40-bit words, a small output buffer a lane). From the
+transfer of a block's first pair on ``rm_*`` to the lane word that carries
+bit 0 of its 257-bit block takes 4 cycles at least, 5.6 on average and 7 at
+most, with the output buffers as full as the line rate keeps them.
+
+Every stage advances together on one stall condition built from registers,
+``run = room && (rm_valid || !pair_due)``, and
+``rm_ready = room && pair_due``. A codeword takes 49 slots. Words 0 to 46 go
+out in slots 0 to 46, with slot 46 a bubble, slot 47 sends word 46 with
+parity symbols 0 to 2, and slot 48 parity symbols 3 to 13. The peak is 33
+lane words in 49 cycles. The marker
+group is five fixed blocks of 257 bits (1285 = 5 x 257), so every codeword
+has the same 20-block layout, and the first codeword after reset is a
+marker codeword. The message gearbox is a 336-bit accumulator in which
+block b starts at bit 37 (b mod 3) + floor(b / 3) of word
+floor(257b / 110).
+
+A block whose sync header is neither data nor control is sent as an error
+block. A control block whose type has an upper nibble of 0 is sent
+unchanged, and the receiver turns it into error blocks. The encoder updates
+11 symbols in one cycle, with its input chunks three symbols behind the
+words. Lane distribution is an 11-to-16 symbol gearbox that puts one word on
+every lane in the same cycle, with a 3-word queue a lane. When one lane's
+``tx_ready`` stays low, the others stop within two or three words. A change
+of the marker spacing applies from the codeword after the one being built,
+whose marker decision is fixed in slot 43. ``tx_path`` takes 9,517 cells.
 
 Top-level units
 ~~~~~~~~~~~~~~~
@@ -163,3 +533,33 @@ Top-level units
 state crossings), ``top_stats`` (statistics engine with two
 ``ram_2p_64x64``, ``clk_core``), the core reset synchronizer, the port reset
 registers and the four ``pcs_port`` instances ``u_port0`` to ``u_port3``.
+
+A core running register rises 8 cycles after the synchronized core reset is
+released. The ``rst_fabric_n`` pin is synchronized into the core. The
+configuration crosses as held data without reset and a toggle, and the core
+takes it only while both domains run. Sends are at least 4 fabric cycles
+apart. A send follows a fabric reset, every write to ``AM_SPACING`` or
+``RM_CTRL``, and the moment the fabric sees the core start running, and the
+clear command rides on the same crossing. The fabric ignores interrupt
+toggles until 4 fabric cycles after a fabric reset and while the core is not
+running. Interrupt events in the 8 cycles after a core reset are therefore
+lost, but no port can produce one that early.
+
+Counter reads and ``STAT_CTRL`` writes get ERROR until about 8 core cycles
+and 2 to 3 fabric cycles after the core reset is released. For the first 4
+fabric cycles after a fabric reset they get wait states instead. Other
+registers complete without wait states. A counter read in flight during a
+core reset completes if its acknowledge arrives first and gets ERROR
+otherwise. During a fabric reset the core drops any read whose request has
+fallen. ``hreadyout`` goes to 1 at the first ``clk_fabric`` edge of the
+reset, because it is decoded from registers. ``CORE_STATUS[1]`` is held at 1
+for 12 fabric cycles after a ``STAT_CTRL`` write, which covers the send
+spacing, the crossing and the return of the busy flag.
+
+The corrected counter counts verdicts with 1 to 7 errors, and the histogram
+counts correctable codewords only, bin 0 included. A lane counter adds
+``stat_lane_errors`` of its lane. Unused counters stay 0 after the clear.
+Each port offers an update to a bank at most every second cycle, and each
+bank takes one update a cycle. The worst counter read under traffic took 10
+fabric cycles against the limit of 40, and an ``AM_SPACING`` write reached
+the ports in 2 to 7 fabric cycles against 12.
