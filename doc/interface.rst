@@ -376,12 +376,12 @@ A reset of one domain alone leaves the other domain working.
 Core reset alone. The ports stop and restart from reset, and the fabric
 registers keep their values. After the core reset ends:
 
-* The ports leave reset at once, with the reset configuration
-  (``AM_SPACING`` 4096, ``RM_CTRL`` 1). A port whose ``PORT_RESET`` bit is
-  set leaves reset for two cycles before the bit takes hold again.
 * The statistics engine starts to clear every counter (section Counters).
 * 8 cycles after the reset ends, the core domain reports itself running,
   and ``CORE_STATUS[0]`` falls two or three ``clk_fabric`` cycles later.
+* The ports leave reset one cycle after the core domain runs, with the
+  reset configuration (``AM_SPACING`` 4096, ``RM_CTRL`` 1). A port whose
+  ``PORT_RESET`` bit is set stays in reset.
 * The fabric domain then sends the whole configuration again, and it
   reaches the ports within 12 ``clk_fabric`` cycles of ``CORE_STATUS[0]``
   falling.
@@ -469,13 +469,12 @@ reaches every port within 12 ``clk_fabric`` cycles.
 
 An uncorrectable codeword on port p sets ``INT_STATUS`` bit 4+p, and a frame
 dropped by port p sets bit 8+p, within five ``clk_fabric`` cycles of the
-event. ``irq`` is registered, and it is 1 from one ``clk_fabric`` cycle
-after any bit of ``INT_STATUS`` and the same bit of ``INT_ENABLE`` are both
-1 until one cycle after that ends. Events cross to the fabric as toggles,
-so frame drops on one port less than about one ``clk_fabric`` cycle apart
-can merge, and an even number of them in that time may leave the flag
-unchanged, while counter 16p+10 counts every drop. Events are not flagged
-while ``CORE_STATUS[0]`` is 1.
+event plus up to 15 ``clk_core`` cycles of hold-off. ``irq`` is registered,
+and it is 1 from one ``clk_fabric`` cycle after any bit of ``INT_STATUS`` and the same bit of ``INT_ENABLE`` are both
+1 until one cycle after that ends. Events cross to the fabric as toggles
+held for at least 15 ``clk_core`` cycles, so events on one port closer than
+that set the flag once, while counter 16p+10 counts every drop. Events are
+not flagged while ``CORE_STATUS[0]`` is 1.
 
 Counters
 ~~~~~~~~

@@ -180,11 +180,13 @@ module pcs_top (
   end
 
   // Port reset registers
+  // Ports stay in reset until the core domain runs, because the port reset bits take two
+  // cycles to pass their synchronizers after a core reset.
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
       port_rst_n <= '0;
     end else begin
-      port_rst_n <= ~port_reset_sync;
+      port_rst_n <= ~port_reset_sync & {4{core_running}};
     end
   end
 

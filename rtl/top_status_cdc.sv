@@ -25,6 +25,9 @@ module top_status_cdc (
 
   logic [19:0] port_status;
   logic [7:0]  event_toggle;
+  logic [7:0]  event_pulse;
+  logic [7:0]  event_pending;
+  logic [3:0]  event_holdoff [8];
 
   logic [19:0] port_status_sync;
   logic [3:0]  port_running_sync;
@@ -42,12 +45,27 @@ module top_status_cdc (
     end
   end
 
-  // Turn event pulses into toggles
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      event_toggle <= '0;
-    end else begin
-      event_toggle <= event_toggle ^ {frame_dropped, codeword_valid & codeword_uncorrectable};
+  // Collect events that wait for a toggle
+  assign event_pulse = {frame_dropped, codeword_valid & codeword_uncorrectable};
+
+  // Two toggle edges closer than a fabric cycle can cancel in the synchronizer, so each
+  // toggle is held for 15 core cycles and events in that time leave as one edge after it.
+  for (genvar i = 0; i < 8; i++) begin : g_event_hold
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        event_toggle[i] <= 1'b0;
+        event_pending[i] <= 1'b0;
+        event_holdoff[i] <= '0;
+      end else if (event_holdoff[i] == 4'd0 && (event_pending[i] || event_pulse[i])) begin
+        event_toggle[i] <= ~event_toggle[i];
+        event_pending[i] <= 1'b0;
+        event_holdoff[i] <= 4'd15;
+      end else begin
+        event_pending[i] <= event_pending[i] | event_pulse[i];
+        if (event_holdoff[i] != 4'd0) begin
+          event_holdoff[i] <= event_holdoff[i] - 4'd1;
+        end
+      end
     end
   end
 
