@@ -250,11 +250,13 @@ queue of up to seven blocks, which the FIFO refills. The FIFO level counts
 the entries written and not yet read into the head queue. The head queue,
 two reads in flight and the pair waiting for the transmit side hold about
 4.5 entries more, which the level does not count. The rules compare the
-level with 15 entries (start and low water), 29 (high water) and 32 (full).
+level with 14 entries (start and low water), 29 (high water) and 32 (full).
+With the uncounted entries the FIFO then holds about 18.5 entries at its
+start level.
 
 * Start. After reset, and after an underrun, the transmit side sends idle
-  blocks until the level reaches 15 entries.
-* Insertion. With ``cfg_rm_enable`` at 1, while the level is below 15 and no
+  blocks until the level reaches 14 entries.
+* Insertion. With ``cfg_rm_enable`` at 1, while the level is below 14 and no
   packet is open after the last block chosen for transmission, a pair of
   idle blocks is sent in place of a FIFO read. Idle blocks can therefore
   follow a terminate or error block at once.

@@ -70,14 +70,17 @@ time-shared over ``KES_PE`` processing elements. Each of its 14 iterations
 takes ceil(22 / ``KES_PE``) cycles, and one processing-element step (a
 10-bit field multiply, an add and a select) is one cycle. ``KES_PE`` is the
 sizing parameter: the customer allows 8 to 22, and the latency budget below
-confines it to 11 to 22.
+confines it to 11 to 22. The port is built with ``KES_PE`` = 22, because the
+measured latency at 11 broke the 160-cycle limit (section Latency budget).
 
 As soon as the key equation ends, one Chien pass evaluates the locator, its
 derivative and the evaluator at 22 positions a cycle (24 cycles for 528
 positions) and computes the error value of each root through one pipelined
 field inverter. The pass ends with the codeword's verdict, and its error
 values reach a table of at most seven positions and values within 12
-cycles, always before the word they correct. Each codeword has its own
+cycles, always before the word they correct. The buffer readout starts two
+cycles before the verdict, which then decides at the correction stage
+whether the codeword is corrected or passed as received. Each codeword has its own
 table, so a burst that spans a codeword boundary cannot delay the next
 codeword.
 
@@ -121,17 +124,22 @@ Packing, deskew write and read at zero skew                      4       5 to 7,
 De-interleave                                                    2
 Codeword arrival at line rate                                    53      53
 Syndrome completion                                              2       2
-Key equation, 14 x 2 cycles and load (``KES_PE`` = 11)           30      29
+Key equation, 14 x 2 cycles and load (``KES_PE`` = 11)           30      15 at ``KES_PE`` = 22
 Chien search and Forney, 22 positions a cycle                    27      27
-Buffer read and correction                                       3       3
+Buffer read and correction                                       3       1 after the verdict
 Unpack                                                           3       3
-Rate-matching FIFO at its start level (30 blocks, 1.52 a cycle)  20      22 to 36
+Rate-matching FIFO at its start level (30 blocks, 1.52 a cycle)  20      about 20 to 34
 Transcode, parity, markers, lane distribution, output register   7       4 to 7
 Total                                                            154     not additive
 ===============================================================  ======  =========================
 
 ``KES_PE`` = 22 saves 14 cycles, and ``KES_PE`` = 8 to 10 adds 14 and breaks
-the limit.
+the limit. The workload run of the port testbench measured 175 cycles at
+``KES_PE`` = 11 and 161 at 22, then 156 to 158 over four seeds once the
+rate matcher's start level counted what its SRAMs hold (below). The
+codewords that reach the maximum are those in transit while the transmit
+side sends its marker group, which delays them by 13 cycles; the others
+take 147 cycles or less.
 
 The budget column is the plan. The measured column gives each unit's own
 figure at its ports, with lane words evenly spread at the line rate and
@@ -140,11 +148,11 @@ equal rates. Two units run over their budget:
 * Deskew and de-interleave take 5 to 7 cycles from the last lane word of a
   codeword to word 47 on ``dw_data``, against 6, and 9 to 11 when
   ``rx_valid`` comes in bursts.
-* The rate-matching FIFO holds a block for 22 cycles at least, 26 to 36 on
-  average depending on the phase of the transmit markers, and 45 at most,
-  against 20. The main cause is that the FIFO level leaves out the head
-  queue, the reads in flight and the output pair, about 4.5 entries, so
-  about nine blocks wait ahead of a block beyond the 30 of the start level.
+* The rate-matching FIFO holds a block longer than 20 cycles, by the phase
+  of the transmit markers. The FIFO level leaves out the head queue, the
+  reads in flight and the output pair, about 4.5 entries, so its start level
+  is 14 SRAM entries, about 18.5 entries in all (section Sizes and
+  margins).
 
 The key equation takes 29 cycles, one less than its budget, and the
 transmit path 4 to 7 (5.6 on average). A plain sum of the measured column
@@ -182,8 +190,14 @@ also delivers each codeword's 80 blocks in 47 of the 52.8 cycles of a
 codeword, so the level swings by 5.8 x 1.52 = 8.8 blocks (4.4 entries)
 within every codeword. A frame can start at the top of that swing, so the
 start and low-water level must cover 10 + 4.4 = 14.4 entries, which gives
-15. The blocks that the level does not count (about 4.5 entries) remain as
-margin. A transmit marker codeword takes 20 blocks fewer in the same way,
+15 entries of content. The level that the rate matcher compares counts only
+the entries in the SRAMs, and its head queue, the reads in flight and the
+output pair hold about 4.5 entries more, so its start level of 14 SRAM
+entries keeps about 18.5 entries, 4 more than the marker gap needs. A start
+level of 15 SRAM entries (19.5 in all) gave one to four cycles more
+latency and broke the 160-cycle limit whenever a transmit marker met a
+codeword in transit, while counting the head queue as well (15 in all) let
+a frame run dry at a 1% rate offset. A transmit marker codeword takes 20 blocks fewer in the same way,
 so within a frame the level can rise 10 entries plus the swing above the
 start level, to about 29.4 entries. High water at 29 sits at the top of
 this normal swing, so deletion acts mainly on a real rate difference. The
@@ -372,17 +386,19 @@ stat_lane_errors   out 12  with stat_valid; lane n in [3n+2:3n]; 0 when uncorrec
 Units ``dec_syndrome``, ``dec_kes``, ``dec_chien_forney`` (with
 ``gf_inv`` and ``gf_const_mul``) and ``dec_buffer`` (four ``ram_2p_128x64``:
 two wide, two deep, 256 words). Latency from the ``dw_valid`` of word 47 to
-the ``cw_valid`` of word 0 is 61 cycles at ``KES_PE`` = 11 to 21: syndromes
-2, key equation 29 (a load and 14 x ceil(22 / ``KES_PE``) cycles), Chien and
-Forney to the verdict 27, buffer read and correction 3. It is 47 cycles at
-``KES_PE`` = 22 and 75 at 8 to 10. ``stat_valid`` follows the verdict by one
-cycle, two cycles before ``cw_first``. Codewords leave in order and their
+the ``cw_valid`` of word 0 is 45 cycles at ``KES_PE`` = 22: syndromes 2,
+key equation 15 (a load and 14 x ceil(22 / ``KES_PE``) cycles), Chien and
+Forney to the verdict 27, and one cycle to the corrected word, because the
+buffer read starts two cycles before the verdict. It is 59 cycles at
+``KES_PE`` = 11 to 21 and 73 at 8 to 10. The ``stat_*`` outputs carry the
+verdict in the cycle it is known, one cycle before ``cw_first``. Codewords leave in order and their
 bursts never overlap. Word 47 (parity only) is not sent.
 
-The readout starts at the verdict, before the pass has drained its error
-values into the table. They reach it at most 12 cycles after the verdict,
-always before the word they correct. A root found in scan group g is needed
-no sooner than word 2g, which leaves at least 12 cycles of margin. Two
+The readout starts two cycles before the verdict, before the pass has
+drained its error values into the table. They reach it at most 12 cycles
+after the verdict, always before the word they correct. A root found in
+scan group g is needed no sooner than word 2g, which leaves at least 10
+cycles of margin. Two
 correction tables alternate and each pass clears its own, so finding DR-7 of
 the Design review is still met.
 

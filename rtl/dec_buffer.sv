@@ -20,6 +20,7 @@ module dec_buffer (
   input  logic [3:0]   fix_symbol,
   input  logic [9:0]   fix_value,
 
+  input  logic         verdict_early,
   input  logic         verdict_valid,
   input  logic         verdict_bad,
   input  logic [2:0]   verdict_count,
@@ -75,7 +76,6 @@ module dec_buffer (
   logic         stage1_first;
   logic         stage1_last;
   logic         stage1_bank;
-  logic         stage1_bad;
   logic         stage1_marker;
   logic         stage1_table;
   logic [5:0]   stage1_word;
@@ -134,9 +134,9 @@ module dec_buffer (
     );
   end
 
-  // Queue the base and marker flag of each complete codeword until its verdict
+  // Queue the base and marker flag of each complete codeword until its readout
   assign desc_write = word_last;
-  assign desc_read = verdict_valid;
+  assign desc_read = verdict_early;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,10 +160,12 @@ module dec_buffer (
     end
   end
 
-  // Read words 0 to 46 once the verdict is in
-  assign issue_valid = verdict_valid || reading;
-  assign issue_addr = verdict_valid ? desc_base[desc_read_ptr] : read_addr;
-  assign issue_word = verdict_valid ? 6'd0 : read_word;
+  // Read words 0 to 46 from two cycles before the verdict
+  // Word 0 reaches the correction stage with the verdict, which then decides whether the
+  // codeword is corrected or passed as received.
+  assign issue_valid = verdict_early || reading;
+  assign issue_addr = verdict_early ? desc_base[desc_read_ptr] : read_addr;
+  assign issue_word = verdict_early ? 6'd0 : read_word;
   assign bank_rd_en[0] = issue_valid && !issue_addr[7];
   assign bank_rd_en[1] = issue_valid && issue_addr[7];
 
@@ -172,7 +174,6 @@ module dec_buffer (
       reading <= 1'b0;
       read_word <= '0;
       read_addr <= '0;
-      read_bad <= 1'b0;
       read_marker <= 1'b0;
       read_table <= 1'b0;
       next_table <= 1'b0;
@@ -180,8 +181,7 @@ module dec_buffer (
       read_word <= issue_word + 6'd1;
       read_addr <= issue_addr + 8'd1;
       reading <= (issue_word != 6'd46);
-      if (verdict_valid) begin
-        read_bad <= verdict_bad;
+      if (verdict_early) begin
         read_marker <= desc_marker[desc_read_ptr];
         read_table <= next_table;
         next_table <= !next_table;
@@ -230,9 +230,8 @@ module dec_buffer (
     if (issue_valid) begin
       stage1_bank <= issue_addr[7];
       stage1_word <= issue_word;
-      stage1_bad <= verdict_valid ? verdict_bad : read_bad;
-      stage1_marker <= verdict_valid ? desc_marker[desc_read_ptr] : read_marker;
-      stage1_table <= verdict_valid ? next_table : read_table;
+      stage1_marker <= verdict_early ? desc_marker[desc_read_ptr] : read_marker;
+      stage1_table <= verdict_early ? next_table : read_table;
     end
   end
 
@@ -257,12 +256,22 @@ module dec_buffer (
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       stage2_bank <= stage1_bank;
-      stage2_bad <= stage1_bad;
       stage2_marker <= stage1_marker;
       stage2_table <= stage1_table;
-      stage2_hit <= stage1_bad ? '0 : stage1_hit;
+      stage2_hit <= stage1_hit;
     end
   end
+
+  // Hold the verdict for the words after word 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_bad <= 1'b0;
+    end else if (verdict_valid) begin
+      read_bad <= verdict_bad;
+    end
+  end
+
+  assign stage2_bad = verdict_valid ? verdict_bad : read_bad;
 
   // Build the error mask of the word and correct it
   assign read_data = stage2_bank ? bank_rd_data[1][109:0] : bank_rd_data[0][109:0];
@@ -296,23 +305,14 @@ module dec_buffer (
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      cw_data <= read_data ^ error_mask;
+      cw_data <= stage2_bad ? read_data : (read_data ^ error_mask);
     end
   end
 
-  // Report the verdict before word 0 leaves
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stat_valid <= 1'b0;
-      stat_uncorrectable <= 1'b0;
-      stat_error_count <= '0;
-      stat_lane_errors <= '0;
-    end else begin
-      stat_valid <= verdict_valid;
-      stat_uncorrectable <= verdict_valid && verdict_bad;
-      stat_error_count <= verdict_valid ? verdict_count : 3'd0;
-      stat_lane_errors <= verdict_valid ? verdict_lanes : 12'd0;
-    end
-  end
+  // Report the verdict one cycle before word 0 leaves
+  assign stat_valid = verdict_valid;
+  assign stat_uncorrectable = verdict_valid && verdict_bad;
+  assign stat_error_count = verdict_valid ? verdict_count : 3'd0;
+  assign stat_lane_errors = verdict_valid ? verdict_lanes : 12'd0;
 
 endmodule

@@ -20,6 +20,7 @@ module dec_chien_forney (
   output logic [3:0]      fix_symbol,
   output logic [9:0]      fix_value,
 
+  output logic            verdict_early,
   output logic            verdict_valid,
   output logic            verdict_bad,
   output logic [2:0]      verdict_count,
@@ -303,6 +304,9 @@ module dec_chien_forney (
     rank_odd <= eval_odd;
     rank_omega <= eval_omega;
   end
+
+  // Announce the verdict two cycles ahead
+  assign verdict_early = eval_last;
 
   // Give the verdict once the last group is counted
   always_ff @(posedge clk) begin

@@ -42,6 +42,7 @@ module dec_fec #(
   logic [5:0]       fix_word;
   logic [3:0]       fix_symbol;
   logic [9:0]       fix_value;
+  logic             verdict_early;
   logic             verdict_valid;
   logic             verdict_bad;
   logic [2:0]       verdict_count;
@@ -92,6 +93,7 @@ module dec_fec #(
     .fix_word      (fix_word),
     .fix_symbol    (fix_symbol),
     .fix_value     (fix_value),
+    .verdict_early (verdict_early),
     .verdict_valid (verdict_valid),
     .verdict_bad   (verdict_bad),
     .verdict_count (verdict_count),
@@ -115,6 +117,7 @@ module dec_fec #(
     .fix_word           (fix_word),
     .fix_symbol         (fix_symbol),
     .fix_value          (fix_value),
+    .verdict_early      (verdict_early),
     .verdict_valid      (verdict_valid),
     .verdict_bad        (verdict_bad),
     .verdict_count      (verdict_count),

@@ -47,7 +47,7 @@ package pcs_pkg;
 
   // Rate-matching FIFO levels, in entries of two blocks
   localparam int RM_ENTRIES = 32;
-  localparam int RM_START_LEVEL = 15;
+  localparam int RM_START_LEVEL = 14;
   localparam int RM_HIGH_LEVEL = 29;
   localparam int RM_DROP_LEVEL = 32;
 

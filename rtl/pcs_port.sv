@@ -1,7 +1,7 @@
 // Port partition
 
 module pcs_port #(
-  parameter int KES_PE = 11
+  parameter int KES_PE = 22
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
