@@ -145,8 +145,9 @@ scan_in             in     8      scan chain inputs
 scan_out            out    8      scan chain outputs
 ==================  =====  =====  ================================================
 
-The port has one parameter, ``KES_PE`` (8 to 22, default 11), which sets
-only the decoder latency (section Latency). ``pcs_top`` uses the default.
+The port has one parameter, ``KES_PE`` (8 to 22, default 22), which sets
+only the decoder latency and size (section Latency). ``pcs_top`` uses the
+default.
 
 The configuration inputs are held in registers of the top, which change
 only when a new value arrives from the register slave, and the port samples
@@ -320,9 +321,11 @@ Latency
 With lanes aligned, equal rates and no idle inserted, the first bit of a
 codeword's first 66-bit block leaves on ``tx_data`` at most 160 cycles after
 symbol 0 of that codeword enters on ``rx_data``. The first bit of a block is
-taken as bit 0 of the 257-bit block that carries it. This holds for
-``KES_PE`` = 11 to 22. ``KES_PE`` = 22 makes the decoder 14 cycles faster,
-and ``KES_PE`` = 8 to 10 makes it 14 cycles slower, which breaks the limit.
+taken as bit 0 of the 257-bit block that carries it. This holds for the
+default ``KES_PE`` = 22. Every smaller value adds 14 cycles or more and
+breaks the limit. A codeword in transit while the transmit side sends its
+marker group takes about 13 cycles longer than the others, and is the case
+that sets the maximum.
 
 Top level ``pcs_top``
 ---------------------

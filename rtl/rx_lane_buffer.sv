@@ -207,7 +207,7 @@ module rx_lane_buffer (
   // Cut the entry into whole symbols
   // Entries 0 to 4 of every five take 0, 4, 8, 2 and 6 bits left over from the entry before.
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       entry_phase[1]: joined = {4'd0, entry_data, leftover[7:4]};
       entry_phase[2]: joined = {entry_data, leftover};
       entry_phase[3]: joined = {6'd0, entry_data, leftover[7:6]};

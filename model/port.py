@@ -1,0 +1,144 @@
+"""Behavioural model of one port"""
+
+from collections import deque
+
+import blocks
+import lanes
+import rs
+
+FIFO_ENTRIES = 32
+START_LEVEL = 14
+HIGH_LEVEL = 29
+
+
+def decode_codeword(received, marker):
+    """Correct one codeword and return its verdict and 66-bit blocks."""
+    corrected = list(received)
+    verdict = rs.decode(corrected)
+    count = lanes.blocks_per_codeword(marker)
+    if verdict.uncorrectable:
+        return verdict, [blocks.error()] * (4 * count)
+    result = []
+    for x in lanes.split_message(corrected, marker):
+        result.extend(blocks.detranscode(x))
+    return verdict, result
+
+
+def ends_packet(block):
+    return blocks.is_terminate(block) or blocks.is_error(block)
+
+
+class RateMatcher:
+    """Block-level FIFO with start, insertion, deletion, drop, overflow and underrun."""
+
+    def __init__(self, enable=True):
+        self.enable = enable
+        self.fifo = deque()
+        self.filling = True
+        self.received_inside = False
+        self.sent_inside = False
+        self.dropping = False
+        self.pending_error = False
+        self.frames_dropped = 0
+
+    def level(self):
+        return (len(self.fifo) + 1) // 2
+
+    def full(self):
+        return len(self.fifo) >= 2 * FIFO_ENTRIES
+
+    def push(self, block):
+        inside = self.received_inside
+        if blocks.is_start(block):
+            self.received_inside = True
+        elif ends_packet(block):
+            self.received_inside = False
+
+        # Discard the rest of a dropped frame
+        if self.dropping:
+            if ends_packet(block):
+                self.dropping = False
+            return
+
+        # Store a waiting error block once there is room
+        if self.pending_error and not self.full():
+            self.fifo.append(blocks.error())
+            self.pending_error = False
+
+        if not self.full():
+            self.fifo.append(block)
+            return
+
+        # Full: drop a starting frame whole, cut an open one, lose a block between packets
+        if blocks.is_start(block):
+            self.frames_dropped += 1
+            self.dropping = True
+        elif inside:
+            self.frames_dropped += 1
+            self.dropping = not ends_packet(block)
+            self.pending_error = True
+
+    def pop(self):
+        """Next block for the transmit side."""
+        if self.filling:
+            if self.level() < START_LEVEL:
+                return self._send(blocks.idle())
+            self.filling = False
+
+        # Delete idle blocks at the head while the FIFO is high
+        deleted = 0
+        while (self.enable and deleted < 2 and self.level() > HIGH_LEVEL
+               and len(self.fifo) > 1 and blocks.is_idle(self.fifo[0])):
+            self.fifo.popleft()
+            deleted += 1
+
+        if not self.fifo:
+            self.filling = True
+            if self.sent_inside:
+                return self._send(blocks.error())
+            return self._send(blocks.idle())
+
+        if self.enable and self.level() < START_LEVEL and not self.sent_inside:
+            return self._send(blocks.idle())
+
+        return self._send(self.fifo.popleft())
+
+    def _send(self, block):
+        if blocks.is_start(block):
+            self.sent_inside = True
+        elif ends_packet(block):
+            self.sent_inside = False
+        return block
+
+
+class Transmitter:
+    """Transcoding, marker insertion and RS encoding of the transmit side."""
+
+    def __init__(self, am_spacing):
+        self.am_spacing = am_spacing
+        self.index = 0
+        self.pending = []
+
+    def push(self, block):
+        """Add one block; return the lane words of each codeword completed."""
+        self.pending.append(block)
+        marker = lanes.is_marker(self.index, self.am_spacing)
+        needed = 4 * lanes.blocks_per_codeword(marker)
+        if len(self.pending) < needed:
+            return None
+        message = lanes.build_message(self.pending[:needed], marker)
+        self.pending = self.pending[needed:]
+        self.index += 1
+        return lanes.to_lanes(rs.encode(message))
+
+
+def receive(codewords, am_spacing, first_index=0):
+    """Decode a list of received codewords into verdicts and blocks."""
+    verdicts = []
+    output = []
+    for offset, received in enumerate(codewords):
+        marker = lanes.is_marker(first_index + offset, am_spacing)
+        verdict, block_list = decode_codeword(received, marker)
+        verdicts.append(verdict)
+        output.extend(block_list)
+    return verdicts, output

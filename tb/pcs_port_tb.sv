@@ -1,0 +1,1807 @@
+// Port partition testbench
+
+`timescale 1ns / 1ps
+
+module pcs_port_tb;
+
+  localparam int MAX_CODEWORDS = 2048;
+  localparam int MAX_BLOCKS = MAX_CODEWORDS * 80;
+  localparam int MAX_FRAMES = 16384;
+  localparam int RX_RING = 4096;
+  localparam int TX_RING = 1024;
+  localparam int PEND_RING = 4096;
+  localparam int ANCHOR_VERDICTS = 6;
+  localparam int ANCHOR_LIMIT = 16;
+
+  localparam logic [65:0] BLOCK_IDLE = {56'h0, 8'h1E, 2'b01};
+  localparam logic [65:0] BLOCK_ERROR = {{8{7'h1E}}, 8'h1E, 2'b01};
+  localparam logic [65:0] BLOCK_START = {56'hD5_55_55_55_55_55_55, 8'h78, 2'b01};
+
+  // Line rate is 5/8 of the lane words, 48 cycles a codeword is 11/16
+  localparam logic [31:0] RATE_LINE = 32'hA000_0000;
+  localparam logic [31:0] RATE_FAST = 32'hB000_0000;
+
+  localparam logic [39:0] LANE_PATTERN [4] = '{
+    40'h97_3E_21_68_C1,
+    40'h8E_62_8E_71_9D,
+    40'hB4_A6_E8_4B_59,
+    40'h6A_B2_7B_95_4D
+  };
+
+  // Design under test
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [159:0] rx_data = '0;
+  logic [3:0]   rx_valid = '0;
+  logic [159:0] tx_data;
+  logic [3:0]   tx_valid;
+  logic [3:0]   tx_ready = '0;
+  logic [13:0]  cfg_am_spacing = 14'd8;
+  logic         cfg_rm_enable = 1'b1;
+  logic [3:0]   sts_lane_locked;
+  logic         sts_aligned;
+  logic         stat_valid;
+  logic         stat_uncorrectable;
+  logic [2:0]   stat_error_count;
+  logic [11:0]  stat_lane_errors;
+  logic         stat_frame_dropped;
+  logic         stat_skew_error;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  pcs_port dut (
+    .clk_core           (clk_core),
+    .rst_core_n         (rst_core_n),
+    .rx_data            (rx_data),
+    .rx_valid           (rx_valid),
+    .tx_data            (tx_data),
+    .tx_valid           (tx_valid),
+    .tx_ready           (tx_ready),
+    .cfg_am_spacing     (cfg_am_spacing),
+    .cfg_rm_enable      (cfg_rm_enable),
+    .sts_lane_locked    (sts_lane_locked),
+    .sts_aligned        (sts_aligned),
+    .stat_valid         (stat_valid),
+    .stat_uncorrectable (stat_uncorrectable),
+    .stat_error_count   (stat_error_count),
+    .stat_lane_errors   (stat_lane_errors),
+    .stat_frame_dropped (stat_frame_dropped),
+    .stat_skew_error    (stat_skew_error),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // Run settings
+  string       test_name = "workload";
+  int          seed = 1;
+  real         period_ns = 0.9697;
+  longint      cycle = 0;
+  longint      watchdog_cycles = 60000;
+  int          errors = 0;
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  // Clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9697;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // Report a failure
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 12) $display("[%0d] FAIL %s", cycle, message);
+  endfunction
+
+  // Draw a pseudo-random word
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    if (high <= low) return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // GF(2^10) and RS(528,514)
+
+  logic [9:0] gf_exp [0:2047];
+  int         gf_log [0:1023];
+  logic [9:0] generator_poly [0:14];
+
+  function automatic logic [9:0] gf_mul(input logic [9:0] a, input logic [9:0] b);
+    if (a == 10'd0 || b == 10'd0) return 10'd0;
+    return gf_exp[gf_log[a] + gf_log[b]];
+  endfunction
+
+  // Build the field tables and the generator polynomial
+  task automatic build_field();
+    logic [10:0] value;
+    logic [9:0]  next [0:14];
+    value = 11'd1;
+    for (int i = 0; i < 1023; i++) begin
+      gf_exp[i] = value[9:0];
+      gf_exp[i + 1023] = value[9:0];
+      gf_log[value[9:0]] = i;
+      value = value << 1;
+      if (value[10]) value = value ^ 11'h409;
+    end
+    gf_exp[2046] = gf_exp[0];
+    gf_exp[2047] = gf_exp[1];
+    gf_log[0] = 0;
+
+    for (int j = 0; j < 15; j++) generator_poly[j] = (j == 0) ? 10'd1 : 10'd0;
+    for (int i = 0; i < 14; i++) begin
+      for (int j = 0; j < 15; j++) begin
+        next[j] = gf_mul(generator_poly[j], gf_exp[i]);
+        if (j > 0) next[j] = next[j] ^ generator_poly[j - 1];
+      end
+      for (int j = 0; j < 15; j++) generator_poly[j] = next[j];
+    end
+  endtask
+
+  logic [9:0] symbols [0:527];
+
+  // Append the 14 parity symbols to symbols 0 to 513
+  task automatic rs_encode();
+    logic [9:0] remainder [0:13];
+    logic [9:0] feedback;
+    for (int j = 0; j < 14; j++) remainder[j] = 10'd0;
+    for (int k = 0; k < 514; k++) begin
+      feedback = symbols[k] ^ remainder[13];
+      for (int j = 13; j > 0; j--) remainder[j] = remainder[j - 1] ^ gf_mul(feedback, generator_poly[j]);
+      remainder[0] = gf_mul(feedback, generator_poly[0]);
+    end
+    for (int i = 0; i < 14; i++) symbols[514 + i] = remainder[13 - i];
+  endtask
+
+  // Check that c(a^i) is zero for i = 0 to 13
+  function automatic bit syndromes_zero();
+    logic [9:0] value;
+    for (int i = 0; i < 14; i++) begin
+      value = 10'd0;
+      for (int k = 0; k < 528; k++) begin
+        if (value != 10'd0) value = gf_exp[gf_log[value] + i];
+        value = value ^ symbols[k];
+      end
+      if (value != 10'd0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // 66-bit blocks and 257-bit transcoding
+
+  function automatic bit is_control(input logic [65:0] block);
+    return block[1:0] == 2'b01;
+  endfunction
+
+  function automatic bit is_start(input logic [65:0] block);
+    return is_control(block) && block[9:2] == 8'h78;
+  endfunction
+
+  function automatic bit is_terminate(input logic [65:0] block);
+    if (!is_control(block)) return 1'b0;
+    case (block[9:2])
+      8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit ends_packet(input logic [65:0] block);
+    return is_terminate(block) || block == BLOCK_ERROR;
+  endfunction
+
+  function automatic logic [7:0] type_from_nibble(input logic [3:0] nibble);
+    case (nibble)
+      4'h1: return 8'h1E;
+      4'h2: return 8'h2D;
+      4'h3: return 8'h33;
+      4'h4: return 8'h4B;
+      4'h5: return 8'h55;
+      4'h6: return 8'h66;
+      4'h7: return 8'h78;
+      4'h8: return 8'h87;
+      4'h9: return 8'h99;
+      4'hA: return 8'hAA;
+      4'hB: return 8'hB4;
+      4'hC: return 8'hCC;
+      4'hD: return 8'hD2;
+      4'hE: return 8'hE1;
+      4'hF: return 8'hFF;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  function automatic logic [256:0] transcode(input logic [263:0] quad);
+    logic [256:0] x;
+    logic [65:0]  block;
+    int           position;
+    bit           first;
+    x = '0;
+    if (quad[1:0] == 2'b10 && quad[67:66] == 2'b10 && quad[133:132] == 2'b10 && quad[199:198] == 2'b10) begin
+      x[0] = 1'b1;
+      for (int i = 0; i < 4; i++) x[1 + 64 * i +: 64] = quad[66 * i + 2 +: 64];
+      return x;
+    end
+    position = 5;
+    first = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      block = quad[66 * i +: 66];
+      if (block[1:0] == 2'b10) begin
+        x[1 + i] = 1'b1;
+        x[position +: 64] = block[65:2];
+        position += 64;
+      end else if (first) begin
+        x[position +: 4] = block[9:6];
+        x[position + 4 +: 56] = block[65:10];
+        position += 60;
+        first = 1'b0;
+      end else begin
+        x[position +: 64] = block[65:2];
+        position += 64;
+      end
+    end
+    return x;
+  endfunction
+
+  function automatic bit transcoded_valid(input logic [256:0] x);
+    int position;
+    if (x[0]) return 1'b1;
+    if (x[4:1] == 4'hF) return 1'b0;
+    position = 5;
+    for (int i = 0; i < 4; i++) begin
+      if (x[1 + i]) begin
+        position += 64;
+      end else begin
+        return x[position +: 4] != 4'h0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [263:0] detranscode(input logic [256:0] x);
+    logic [263:0] quad;
+    int           position;
+    bit           first;
+    if (!transcoded_valid(x)) return {4{BLOCK_ERROR}};
+    if (x[0]) begin
+      for (int i = 0; i < 4; i++) quad[66 * i +: 66] = {x[1 + 64 * i +: 64], 2'b10};
+      return quad;
+    end
+    position = 5;
+    first = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (x[1 + i]) begin
+        quad[66 * i +: 66] = {x[position +: 64], 2'b10};
+        position += 64;
+      end else if (first) begin
+        quad[66 * i +: 66] = {x[position + 4 +: 56], type_from_nibble(x[position +: 4]), 2'b01};
+        position += 60;
+        first = 1'b0;
+      end else begin
+        quad[66 * i +: 66] = {x[position +: 64], 2'b01};
+        position += 64;
+      end
+    end
+    return quad;
+  endfunction
+
+  // Test frame bytes: identifier, length, then filler
+  function automatic logic [7:0] frame_byte(input int id, input int length, input int index);
+    logic [31:0] sum;
+    if (index < 4) return 8'(id >> (8 * index));
+    if (index < 6) return 8'(length >> (8 * (index - 4)));
+    sum = id * 32'h9D + index * 32'h3B + (index >> 8);
+    return sum[7:0] ^ 8'h5A;
+  endfunction
+
+  function automatic logic [65:0] frame_block(input int id, input int length, input int index);
+    logic [63:0] payload;
+    int          whole;
+    int          tail;
+    if (index == 0) return BLOCK_START;
+    whole = length / 8;
+    payload = '0;
+    if (index <= whole) begin
+      for (int i = 0; i < 8; i++) payload[8 * i +: 8] = frame_byte(id, length, 8 * (index - 1) + i);
+      return {payload, 2'b10};
+    end
+    tail = length - 8 * whole;
+    case (tail)
+      0: payload[7:0] = 8'h87;
+      1: payload[7:0] = 8'h99;
+      2: payload[7:0] = 8'hAA;
+      3: payload[7:0] = 8'hB4;
+      4: payload[7:0] = 8'hCC;
+      5: payload[7:0] = 8'hD2;
+      6: payload[7:0] = 8'hE1;
+      default: payload[7:0] = 8'hFF;
+    endcase
+    for (int i = 0; i < tail; i++) payload[8 + 8 * i +: 8] = frame_byte(id, length, 8 * whole + i);
+    return {payload, 2'b01};
+  endfunction
+
+  // Traffic source
+
+  bit          frames_on = 1'b0;
+  int          length_min = 64;
+  int          length_max = 1518;
+  int          gap_min = 1;
+  int          gap_max = 8;
+  int          ordered_set_permille = 0;
+  logic [65:0] pending_block [PEND_RING];
+  int          pending_tag [PEND_RING];
+  int          pending_read = 0;
+  int          pending_write = 0;
+  int          frames_made = 0;
+
+  task automatic push_pending(input logic [65:0] block, input int tag);
+    pending_block[pending_write % PEND_RING] = block;
+    pending_tag[pending_write % PEND_RING] = tag;
+    pending_write++;
+  endtask
+
+  // Queue the next gap and frame
+  task automatic refill_traffic();
+    int gap;
+    int length;
+    if (!frames_on) begin
+      for (int i = 0; i < 8; i++) push_pending(BLOCK_IDLE, 0);
+      return;
+    end
+    gap = random_range(gap_min, gap_max);
+    for (int i = 0; i < gap; i++) push_pending(BLOCK_IDLE, 0);
+    if (random_range(0, 999) < ordered_set_permille) begin
+      push_pending({24'h0, random_word(), 8'h4B, 2'b01}, 0);
+      push_pending(BLOCK_IDLE, 0);
+    end
+    frames_made++;
+    length = random_range(length_min, length_max);
+    for (int i = 0; i <= length / 8 + 1; i++) push_pending(frame_block(frames_made, length, i), (i == 0) ? frames_made : 0);
+  endtask
+
+  // Receive stream and expected results
+
+  int          spacing = 8;
+  logic [65:0] expected_block [MAX_BLOCKS];
+  int          block_codeword [MAX_BLOCKS];
+  int          expected_count = 0;
+  int          last_frame_block = -1;
+  int          frame_start [MAX_FRAMES];
+  int          codeword_first_block [MAX_CODEWORDS];
+  longint      codeword_rx_time [MAX_CODEWORDS];
+  logic [15:0] codeword_verdict [MAX_CODEWORDS];
+  int          codewords_built = 0;
+  logic [5139:0] message;
+
+  // Error injection
+  int          error_mode = 0;
+  int          background_percent = 0;
+  int          kill_lane = -1;
+  int          kill_first = -1;
+  int          kill_count = 0;
+  int          error_positions [16];
+  logic [9:0]  error_values [16];
+  int          error_total = 0;
+  logic [15:0] injected_verdict;
+
+  // Case file contents
+  logic [31:0]  pattern_words [0:1023];
+  int           pattern_records = 0;
+  logic [9:0]   vector_symbols [0:2047];
+  logic [263:0] transcode_words [0:127];
+  logic [39:0]  marker_words [0:131];
+  logic [65:0]  frame_words [0:127];
+
+  // Lane rings
+  logic [39:0] rx_ring [4][RX_RING];
+  int          rx_ring_write [4] = '{0, 0, 0, 0};
+  int          rx_ring_read [4] = '{0, 0, 0, 0};
+  int          prefix_words [4] = '{0, 0, 0, 0};
+  int          bit_offset [4] = '{0, 0, 0, 0};
+  logic [39:0] carry_bits [4];
+  logic [31:0] rx_phase [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+  logic [31:0] rx_rate = RATE_LINE;
+  bit          rx_on = 1'b0;
+  bit          rx_force = 1'b0;
+  int          skew_words [4] = '{0, 0, 0, 0};
+  int          prefix_spread = 3;
+  bit          same_offsets = 1'b0;
+
+  function automatic int effective_spacing();
+    return (spacing < 4) ? 4 : spacing;
+  endfunction
+
+  function automatic bit is_marker_codeword(input int index);
+    return index % effective_spacing() == 0;
+  endfunction
+
+  // Add one symbol error unless the position is taken
+  function automatic bit add_error(input int position, input logic [9:0] value);
+    for (int i = 0; i < error_total; i++) begin
+      if (error_positions[i] == position) return 1'b0;
+    end
+    if (error_total >= 16 || value == 10'd0) return 1'b0;
+    error_positions[error_total] = position;
+    error_values[error_total] = value;
+    error_total++;
+    return 1'b1;
+  endfunction
+
+  // Draw random errors, sparing the lane patterns of a marker codeword so that the lock holds
+  task automatic add_random_errors(input int count, input bit marker);
+    int         added;
+    int         position;
+    logic [9:0] value;
+    added = 0;
+    while (added < count) begin
+      position = random_range(marker ? 16 : 0, 527);
+      value = 10'(random_range(1, 1023));
+      if (add_error(position, value)) added++;
+    end
+  endtask
+
+  // Take the errors of a case record
+  task automatic add_record(input int record);
+    logic [31:0] header;
+    logic [31:0] entry;
+    header = pattern_words[17 * record];
+    for (int i = 0; i < int'(header[4:0]); i++) begin
+      entry = pattern_words[17 * record + 1 + i];
+      void'(add_error(int'(entry[9:0]), entry[19:10]));
+    end
+    injected_verdict = {header[8], header[7:5], header[20:9]};
+  endtask
+
+  function automatic bit record_hits_pattern(input int record);
+    for (int i = 0; i < int'(pattern_words[17 * record][4:0]); i++) begin
+      if (pattern_words[17 * record + 1 + i][9:0] < 10'd16) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Pick a record by kind, one that spares the lane patterns for a marker codeword
+  function automatic int find_record(input bit uncorrectable, input int index, input bit marker);
+    int seen;
+    int wanted;
+    seen = 0;
+    wanted = index % count_records(uncorrectable);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 0; r < pattern_records; r++) begin
+        if (pattern_words[17 * r][8] == uncorrectable) begin
+          if (seen >= wanted && !(marker && record_hits_pattern(r))) return r;
+          seen++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int count_records(input bit uncorrectable);
+    int count;
+    count = 0;
+    for (int r = 0; r < pattern_records; r++) begin
+      if (pattern_words[17 * r][8] == uncorrectable) count++;
+    end
+    return count;
+  endfunction
+
+  // Choose the errors of one codeword
+  task automatic choose_errors(input int index, input bit marker);
+    bit          from_record;
+    logic [11:0] lanes;
+    int          marker_number;
+    error_total = 0;
+    from_record = 1'b0;
+    marker_number = index / effective_spacing();
+
+    if (marker && kill_lane >= 0 && marker_number >= kill_first && marker_number < kill_first + kill_count) begin
+      for (int j = 0; j < 4; j++) void'(add_error(4 * j + kill_lane, 10'h155));
+    end else begin
+      case (error_mode)
+        1: begin
+          if (random_range(0, 99) < background_percent) add_random_errors(random_range(1, 3), marker);
+        end
+        2: begin
+          if (index % 5 == 4) begin
+            add_record(find_record(1'b0, index / 5, marker));
+            from_record = 1'b1;
+          end else begin
+            add_random_errors(random_range(0, 7), marker);
+          end
+        end
+        3: begin
+          if (index % 7 >= 3 && index % 7 <= 5) begin
+            add_record(find_record(1'b1, index, marker));
+            from_record = 1'b1;
+          end else if (random_range(0, 1) == 1) begin
+            add_random_errors(random_range(1, 3), marker);
+          end
+        end
+        4: begin
+          if (index % 3 == 1) begin
+            for (int k = 521; k < 528; k++) void'(add_error(k, 10'(random_range(1, 1023))));
+          end else if (index % 3 == 2) begin
+            for (int k = 0; k < 7; k++) void'(add_error(k, 10'(random_range(1, 1023))));
+          end else begin
+            add_random_errors(random_range(1, 3), marker);
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    if (!from_record) begin
+      lanes = '0;
+      for (int i = 0; i < error_total; i++) lanes[3 * (error_positions[i] % 4) +: 3] += 3'd1;
+      injected_verdict = {1'b0, 3'(error_total), lanes};
+    end
+  endtask
+
+  // Encode the next codeword and queue its lane words
+  task automatic build_codeword();
+    int          index;
+    bit          marker;
+    int          quads;
+    int          base;
+    int          first_block;
+    logic [263:0] quad;
+    logic [65:0] block;
+    int          tag;
+    logic [9:0]  value;
+
+    index = codewords_built;
+    if (index >= MAX_CODEWORDS) begin
+      fail("stream longer than the bench can hold");
+      return;
+    end
+    marker = is_marker_codeword(index);
+    quads = marker ? 15 : 20;
+    base = marker ? 1285 : 0;
+    first_block = expected_count;
+    message = '0;
+
+    // Place the marker group
+    if (marker) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int j = 0; j < 32; j++) begin
+          value = (j < 4) ? LANE_PATTERN[lane][10 * j +: 10] : (10'h2AA ^ 10'(lane));
+          message[10 * (4 * j + lane) +: 10] = value;
+        end
+      end
+    end
+
+    // Transcode the blocks
+    for (int b = 0; b < quads; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (pending_read == pending_write) refill_traffic();
+        block = pending_block[pending_read % PEND_RING];
+        tag = pending_tag[pending_read % PEND_RING];
+        pending_read++;
+        quad[66 * i +: 66] = block;
+        if (tag > 0 && tag < MAX_FRAMES) frame_start[tag] = expected_count;
+        expected_block[expected_count] = block;
+        block_codeword[expected_count] = (expected_count == first_block) ? index : -1;
+        expected_count++;
+      end
+      message[base + 257 * b +: 257] = transcode(quad);
+    end
+
+    // Encode and corrupt
+    for (int k = 0; k < 514; k++) symbols[k] = message[10 * k +: 10];
+    rs_encode();
+    choose_errors(index, marker);
+    for (int i = 0; i < error_total; i++) symbols[error_positions[i]] = symbols[error_positions[i]] ^ error_values[i];
+
+    codeword_first_block[index] = first_block;
+    codeword_verdict[index] = injected_verdict;
+    for (int g = first_block; g < expected_count; g++) begin
+      if (injected_verdict[15]) expected_block[g] = BLOCK_ERROR;
+      if (expected_block[g] != BLOCK_IDLE) last_frame_block = g;
+    end
+
+    // Distribute to the lanes
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int w = 0; w < 33; w++) begin
+        rx_ring[lane][rx_ring_write[lane] % RX_RING] = {symbols[16 * w + 12 + lane], symbols[16 * w + 8 + lane], symbols[16 * w + 4 + lane], symbols[16 * w + lane]};
+        rx_ring_write[lane]++;
+      end
+    end
+    codewords_built++;
+  endtask
+
+  // Transmit checker state
+
+  logic [39:0] tx_ring [4][TX_RING];
+  longint      tx_time [4][TX_RING];
+  int          tx_ring_write [4] = '{0, 0, 0, 0};
+  int          tx_ring_read [4] = '{0, 0, 0, 0};
+  int          tx_codewords = 0;
+  logic [3:0]  tx_waiting = '0;
+  logic [159:0] tx_held;
+  logic [31:0] tx_phase [4] = '{32'h0, 32'h4000_0000, 32'h8000_0000, 32'hC000_0000};
+  logic [31:0] tx_rate = RATE_LINE;
+  bit          tx_on = 1'b1;
+  bit          tx_full = 1'b0;
+  longint      tx_codeword_time = -1;
+  int          tx_stall_lane = -1;
+  int          tx_lane_spread = 0;
+  int          tx_lane_spread_limit = 4;
+
+  // Comparator state
+  logic [65:0] held_start;
+  longint      held_start_time;
+  bit          start_held = 1'b0;
+  int     expected_pointer = 0;
+  bit     expected_inside = 1'b0;
+  bit     output_inside = 1'b0;
+  bit     hunting = 1'b1;
+  bit     hunt_start_seen = 1'b0;
+  bit     cut_pending = 1'b0;
+  int     frames_matched = 0;
+  int     blocks_matched = 0;
+  int     whole_drops = 0;
+  int     blocks_lost = 0;
+  int     cut_frames = 0;
+  int     underruns = 0;
+  int     mismatches = 0;
+  bit     count_gaps = 1'b0;
+  int     output_gap_idles = 0;
+  int     expected_gap_idles = 0;
+  int     gap_differences = 0;
+  int     idles_added = 0;
+  int     latency_first = MAX_CODEWORDS;
+  int     latency_last = -1;
+  longint latency_max = 0;
+  int     latency_samples = 0;
+
+  // Verdict checker state
+  bit          stat_hunting = 1'b1;
+  int          stat_low = 0;
+  logic [15:0] stat_seen [ANCHOR_LIMIT];
+  longint      stat_seen_time [ANCHOR_LIMIT];
+  int          stat_seen_count = 0;
+  int          stat_pointer = 0;
+  int          stat_checked = 0;
+  int          stat_corrected_symbols = 0;
+  int          stat_uncorrectable_count = 0;
+  int          first_anchor = -1;
+  int          throughput_first = MAX_CODEWORDS;
+  int          throughput_last = -1;
+  longint      throughput_start_time = -1;
+  longint      throughput_end_time = -1;
+  int          throughput_count = 0;
+
+  // Event counters
+  int drop_pulses = 0;
+  int skew_pulses = 0;
+  int aligned_rises = 0;
+  int aligned_falls = 0;
+  bit aligned_before = 1'b0;
+  logic [3:0] locked_before = '0;
+  int lock_falls [4] = '{0, 0, 0, 0};
+  int unlocked_aligned = 0;
+  longint last_verdict_time = -1;
+
+  // Reset tracking
+  int reset_low_samples = 0;
+  int release_samples = 100;
+  bit reset_acted = 1'b0;
+
+  // Restart the stream and every checker
+
+  task automatic restart_stream();
+    pending_read = 0;
+    pending_write = 0;
+    frames_made = 0;
+    expected_count = 0;
+    last_frame_block = -1;
+    codewords_built = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_ring_write[lane] = 0;
+      rx_ring_read[lane] = 0;
+      prefix_words[lane] = skew_words[lane] + random_range(0, prefix_spread);
+      bit_offset[lane] = (same_offsets && lane > 0) ? bit_offset[0] : random_range(0, 39);
+      carry_bits[lane][31:0] = random_word();
+      carry_bits[lane][39:32] = 8'(random_word());
+      rx_phase[lane] = random_word();
+      tx_phase[lane] = random_word();
+    end
+    restart_transmit_checker();
+    restart_checkers(0);
+    if ($test$plusargs("debug"))
+      $display("[%0d] lane offsets %0d %0d %0d %0d bits, prefixes %0d %0d %0d %0d words", cycle, bit_offset[0], bit_offset[1],
+               bit_offset[2], bit_offset[3], prefix_words[0], prefix_words[1], prefix_words[2], prefix_words[3]);
+  endtask
+
+  task automatic restart_transmit_checker();
+    for (int lane = 0; lane < 4; lane++) begin
+      tx_ring_write[lane] = 0;
+      tx_ring_read[lane] = 0;
+    end
+    tx_codewords = 0;
+    tx_waiting = '0;
+  endtask
+
+  task automatic restart_checkers(input int low);
+    hunting = 1'b1;
+    hunt_start_seen = 1'b0;
+    start_held = 1'b0;
+    cut_pending = 1'b0;
+    output_inside = 1'b0;
+    expected_inside = 1'b0;
+    count_gaps = 1'b0;
+    stat_hunting = 1'b1;
+    stat_seen_count = 0;
+    stat_low = low;
+  endtask
+
+  // Comparator
+
+  function automatic void expected_step();
+    logic [65:0] block;
+    block = expected_block[expected_pointer];
+    if (is_start(block)) expected_inside = 1'b1;
+    else if (expected_inside && ends_packet(block)) expected_inside = 1'b0;
+    expected_pointer++;
+  endfunction
+
+  // Skip idle blocks between packets
+  function automatic void expected_skip_idles();
+    while (expected_pointer < expected_count && !expected_inside && expected_block[expected_pointer] == BLOCK_IDLE) begin
+      expected_pointer++;
+      expected_gap_idles++;
+    end
+  endfunction
+
+  // Skip the rest of the current expected frame
+  function automatic void expected_skip_frame();
+    while (expected_pointer < expected_count && expected_inside) expected_step();
+  endfunction
+
+  function automatic void note_output(input logic [65:0] block);
+    if (is_start(block)) output_inside = 1'b1;
+    else if (output_inside && ends_packet(block)) output_inside = 1'b0;
+  endfunction
+
+  function automatic void record_latency(input int index, input longint sent);
+    int codeword;
+    codeword = block_codeword[index];
+    if ($test$plusargs("debug") && codeword >= 0) $display("[%0d] codeword %0d first block out %0d after symbol 0", cycle, codeword, sent - codeword_rx_time[codeword]);
+    if (codeword < latency_first || codeword > latency_last) return;
+    latency_samples++;
+    if ($test$plusargs("debug")) $display("[%0d] latency codeword %0d: %0d", cycle, codeword, sent - codeword_rx_time[codeword]);
+    if (sent - codeword_rx_time[codeword] > latency_max) latency_max = sent - codeword_rx_time[codeword];
+  endfunction
+
+  function automatic void matched(input logic [65:0] block, input longint sent);
+    if (count_gaps && output_gap_idles != expected_gap_idles) begin
+      gap_differences++;
+      idles_added += output_gap_idles - expected_gap_idles;
+      if ($test$plusargs("debug")) $display("[%0d] gap before block %0d: %0d idles sent for %0d", cycle, expected_pointer, output_gap_idles, expected_gap_idles);
+    end
+    output_gap_idles = 0;
+    expected_gap_idles = 0;
+    count_gaps = 1'b1;
+    record_latency(expected_pointer, sent);
+    if ($test$plusargs("trace")) $display("[%0d] match %0d %017h sent %0d", cycle, expected_pointer, block, sent);
+    if (is_start(block)) frames_matched++;
+    blocks_matched++;
+    expected_step();
+    note_output(block);
+  endfunction
+
+  // Find where a frame starts, -1 if unknown
+  function automatic int frame_index(input logic [65:0] block);
+    int id;
+    id = int'(block[33:2]);
+    if (block[1:0] != 2'b10 || id < 1 || id > frames_made || id >= MAX_FRAMES) return -1;
+    return frame_start[id];
+  endfunction
+
+  // Skip whole frames and lone blocks between packets up to a later block
+  function automatic bit skip_to_frame(input int target);
+    int dropped;
+    if (target < expected_pointer) return 1'b0;
+    dropped = 0;
+    while (expected_pointer < target) begin
+      if (is_start(expected_block[expected_pointer])) begin
+        dropped++;
+        expected_step();
+        expected_skip_frame();
+      end else if (expected_inside) begin
+        expected_skip_frame();
+      end else begin
+        if (expected_block[expected_pointer] != BLOCK_IDLE) blocks_lost++;
+        expected_step();
+      end
+    end
+    whole_drops += dropped;
+    count_gaps = 1'b0;
+    if ($test$plusargs("debug")) $display("[%0d] %0d frames missing before block %0d", cycle, dropped, target);
+    return 1'b1;
+  endfunction
+
+  // Find the block past whole frames and lone blocks between packets, -1 if none
+  function automatic int block_after_losses(input logic [65:0] block);
+    int position;
+    position = expected_pointer;
+    if (expected_inside) return -1;
+    for (int item = 0; item < 16; item++) begin
+      if (position >= expected_count) return -1;
+      if (is_start(expected_block[position])) begin
+        position++;
+        while (position < expected_count && !ends_packet(expected_block[position])) position++;
+      end
+      position++;
+      while (position < expected_count && expected_block[position] == BLOCK_IDLE) position++;
+      if (position < expected_count && expected_block[position] == block) return position;
+    end
+    return -1;
+  endfunction
+
+  function automatic void report_mismatch(input logic [65:0] got, input string reason);
+    mismatches++;
+    if (mismatches == 1 && $test$plusargs("trace")) begin
+      for (int g = expected_pointer - 40; g < expected_pointer + 8; g++)
+        if (g >= 0) $display("  expected %0d: %017h", g, expected_block[g]);
+    end
+    if (mismatches <= 6) begin
+      fail($sformatf("block %0d (codeword %0d region): %s, expected %017h got %017h",
+                     expected_pointer, block_region(expected_pointer), reason,
+                     expected_block[expected_pointer], got));
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  function automatic int block_region(input int index);
+    for (int c = 0; c < codewords_built; c++) begin
+      if (codeword_first_block[c] > index) return c - 1;
+    end
+    return codewords_built - 1;
+  endfunction
+
+  // Compare one block from the transmit lanes
+  function automatic void compare_block(input logic [65:0] block, input longint sent);
+    int target;
+
+    if ($test$plusargs("trace") && block != BLOCK_IDLE) $display("[%0d] out %017h sent %0d", cycle, block, sent);
+
+    // Hunt for a frame after a restart
+    if (hunting) begin
+      if (is_start(block)) begin
+        hunt_start_seen = 1'b1;
+        return;
+      end
+      if (hunt_start_seen) begin
+        target = frame_index(block);
+        hunt_start_seen = 1'b0;
+        if (target >= 0) begin
+          hunting = 1'b0;
+          expected_pointer = target;
+          expected_inside = 1'b0;
+          output_inside = 1'b0;
+          count_gaps = 1'b0;
+          $display("[%0d] transmit stream locked on frame %0d", cycle, int'(block[33:2]));
+          matched(BLOCK_START, sent);
+          matched(block, sent);
+        end
+      end
+      return;
+    end
+
+    // Idle blocks between packets are free
+    if (block == BLOCK_IDLE && !output_inside) begin
+      output_gap_idles++;
+      return;
+    end
+
+    // Hold a start block until the frame identifier follows
+    if (is_start(block) && !output_inside) begin
+      held_start = block;
+      held_start_time = sent;
+      start_held = 1'b1;
+      output_inside = 1'b1;
+      return;
+    end
+
+    if (start_held) begin
+      start_held = 1'b0;
+      target = frame_index(block);
+      expected_skip_idles();
+      if (cut_pending) begin
+        cut_pending = 1'b0;
+        cut_frames++;
+        count_gaps = 1'b0;
+        expected_skip_frame();
+        expected_skip_idles();
+      end
+      if (target > expected_pointer) begin
+        if (!skip_to_frame(target)) report_mismatch(held_start, "frames lost with other blocks between them");
+      end
+      output_inside = 1'b0;
+      if (expected_block[expected_pointer] != held_start) begin
+        report_mismatch(held_start, "start block expected");
+        expected_pointer = (target >= 0) ? target : expected_pointer;
+        expected_inside = 1'b0;
+        output_inside = 1'b1;
+        return;
+      end
+      matched(held_start, held_start_time);
+    end
+
+    expected_skip_idles();
+    if (expected_pointer >= expected_count) begin
+      report_mismatch(block, "more blocks than were sent");
+      return;
+    end
+
+    // Underrun or cut after an error block
+    if (cut_pending) begin
+      cut_pending = 1'b0;
+      count_gaps = 1'b0;
+      if (block == expected_block[expected_pointer]) begin
+        underruns++;
+      end else begin
+        cut_frames++;
+        expected_skip_frame();
+        expected_skip_idles();
+      end
+    end
+
+    if (block == expected_block[expected_pointer]) begin
+      matched(block, sent);
+      return;
+    end
+
+    if (block == BLOCK_ERROR && expected_inside) begin
+      cut_pending = 1'b1;
+      output_inside = 1'b0;
+      return;
+    end
+
+    // An error block stored for a block discarded between packets
+    if (block == BLOCK_ERROR && !expected_inside) begin
+      cut_frames++;
+      count_gaps = 1'b0;
+      return;
+    end
+
+    // Frames dropped or blocks between packets lost ahead of this block
+    target = block_after_losses(block);
+    if (target >= 0 && skip_to_frame(target)) begin
+      matched(block, sent);
+      return;
+    end
+
+    report_mismatch(block, "wrong block");
+    expected_step();
+    note_output(block);
+  endfunction
+
+  // Decode one codeword from the transmit lanes
+
+  task automatic check_transmit_codeword();
+    logic [263:0] quad;
+    logic [256:0] x;
+    int           base;
+    int           quads;
+    int           symbol;
+    int           lane;
+    int           word;
+    longint       sent;
+    bit           marker;
+
+    // Gather the symbols
+    for (int k = 0; k < 528; k++) begin
+      lane = k % 4;
+      word = (k / 4) / 4;
+      symbols[k] = tx_ring[lane][(tx_ring_read[lane] + word) % TX_RING][10 * ((k / 4) % 4) +: 10];
+    end
+    for (int k = 0; k < 514; k++) message[10 * k +: 10] = symbols[k];
+
+    if (!syndromes_zero()) fail($sformatf("transmit codeword %0d has nonzero syndromes", tx_codewords));
+
+    // Check and drop the marker group
+    marker = is_marker_codeword(tx_codewords);
+    if (marker) begin
+      for (int n = 0; n < 4; n++) begin
+        for (int j = 0; j < 32; j++) begin
+          if (message[10 * (4 * j + n) +: 10] != ((j < 4) ? LANE_PATTERN[n][10 * j +: 10] : (10'h2AA ^ 10'(n))))
+            fail($sformatf("transmit codeword %0d: marker symbol %0d wrong", tx_codewords, 4 * j + n));
+        end
+      end
+      if (message[1284:1280] != 5'd0) fail($sformatf("transmit codeword %0d: marker pad bits not zero", tx_codewords));
+    end
+    quads = marker ? 15 : 20;
+    base = marker ? 1285 : 0;
+
+    // Decode the 257-bit blocks
+    for (int b = 0; b < quads; b++) begin
+      x = message[base + 257 * b +: 257];
+      symbol = (base + 257 * b) / 10;
+      sent = tx_time[symbol % 4][(tx_ring_read[symbol % 4] + symbol / 16) % TX_RING];
+      if (!transcoded_valid(x)) fail($sformatf("transmit codeword %0d: invalid 257-bit block %0d", tx_codewords, b));
+      quad = detranscode(x);
+      for (int i = 0; i < 4; i++) compare_block(quad[66 * i +: 66], sent);
+    end
+
+    for (int n = 0; n < 4; n++) tx_ring_read[n] += 33;
+    tx_codewords++;
+    tx_codeword_time = cycle;
+  endtask
+
+  // Verdict checker
+
+  function automatic void check_verdict(input logic [15:0] verdict, input longint now);
+    int  anchor;
+    int  candidates;
+    bit  ok;
+
+    if (stat_hunting) begin
+      stat_seen[stat_seen_count] = verdict;
+      stat_seen_time[stat_seen_count] = now;
+      stat_seen_count++;
+      if (stat_seen_count < ANCHOR_VERDICTS) return;
+
+      // Find the marker codeword whose verdicts follow, waiting while several fit
+      anchor = -1;
+      candidates = 0;
+      for (int c = stat_low - stat_low % effective_spacing(); c < stat_low + 8 * effective_spacing(); c += effective_spacing()) begin
+        ok = (c >= 0) && (c + stat_seen_count <= codewords_built);
+        for (int i = 0; i < stat_seen_count && ok; i++) begin
+          if (codeword_verdict[c + i] != stat_seen[i]) ok = 1'b0;
+        end
+        if (ok) begin
+          if (anchor < 0) anchor = c;
+          candidates++;
+        end
+      end
+      if (candidates > 1 && stat_seen_count < ANCHOR_LIMIT) return;
+      if (anchor < 0) begin
+        fail($sformatf("verdicts %04h %04h %04h match no marker codeword from %0d", stat_seen[0], stat_seen[1], stat_seen[2], stat_low));
+        stat_seen_count = 0;
+        return;
+      end
+      $display("[%0d] decoding started at codeword %0d", cycle, anchor);
+      if (first_anchor < 0) first_anchor = anchor;
+      stat_hunting = 1'b0;
+      stat_pointer = anchor;
+      for (int i = 0; i < stat_seen_count; i++) count_verdict(stat_seen[i], stat_seen_time[i]);
+      return;
+    end
+
+    if (stat_pointer >= codewords_built) begin
+      fail("verdict for a codeword not yet received");
+      return;
+    end
+    if (verdict != codeword_verdict[stat_pointer]) begin
+      fail($sformatf("codeword %0d verdict: expected uncorrectable %0d count %0d lanes %03h, got %0d %0d %03h",
+                     stat_pointer, codeword_verdict[stat_pointer][15], codeword_verdict[stat_pointer][14:12],
+                     codeword_verdict[stat_pointer][11:0], verdict[15], verdict[14:12], verdict[11:0]));
+    end
+    count_verdict(verdict, now);
+  endfunction
+
+  function automatic void count_verdict(input logic [15:0] verdict, input longint now);
+    if (stat_pointer >= throughput_first && stat_pointer <= throughput_last) begin
+      if (throughput_start_time < 0) throughput_start_time = now;
+      throughput_end_time = now;
+      throughput_count++;
+    end
+    stat_checked++;
+    if ($test$plusargs("debug") && stat_pointer < MAX_CODEWORDS) $display("[%0d] verdict codeword %0d: %0d after symbol 0", cycle, stat_pointer, now - codeword_rx_time[stat_pointer]);
+    stat_corrected_symbols += int'(verdict[14:12]);
+    if (verdict[15]) stat_uncorrectable_count++;
+    stat_pointer++;
+  endfunction
+
+  // Drive the receive lanes
+  always @(posedge clk_core) begin
+    logic [159:0] data;
+    logic [3:0]   valid;
+    logic [39:0]  word;
+    logic [79:0]  wide;
+    logic [32:0]  sum;
+    cycle <= cycle + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      sum = {1'b0, rx_phase[lane]} + {1'b0, rx_rate};
+      rx_phase[lane] = sum[31:0];
+      valid[lane] = sum[32] && rx_on;
+      if (rx_force) valid[lane] = 1'b1;
+      word[31:0] = random_word();
+      word[39:32] = 8'(random_word());
+      if (valid[lane]) begin
+        if (prefix_words[lane] > 0) begin
+          prefix_words[lane]--;
+        end else begin
+          while (rx_ring_read[lane] + 2 > rx_ring_write[lane] && errors < 50) build_codeword();
+          if (lane == 0 && rx_ring_read[0] % 33 == 0 && rx_ring_read[0] / 33 < MAX_CODEWORDS)
+            codeword_rx_time[rx_ring_read[0] / 33] = cycle + 1;
+          wide = {40'h0, rx_ring[lane][rx_ring_read[lane] % RX_RING]} << bit_offset[lane];
+          word = wide[39:0] | (carry_bits[lane] & ((40'h1 << bit_offset[lane]) - 40'h1));
+          carry_bits[lane] = wide[79:40];
+          rx_ring_read[lane]++;
+        end
+      end
+      data[40 * lane +: 40] = word;
+    end
+    rx_force <= 1'b0;
+    rx_valid <= valid;
+    rx_data <= data;
+  end
+
+  // Accept transmit words and check the handshake
+  always @(posedge clk_core) begin
+    logic [3:0] ready;
+    int         most;
+    int         least;
+    logic [32:0] sum;
+    for (int lane = 0; lane < 4; lane++) begin
+      sum = {1'b0, tx_phase[lane]} + {1'b0, tx_rate};
+      tx_phase[lane] = sum[31:0];
+      ready[lane] = (sum[32] || tx_full) && tx_on && lane != tx_stall_lane;
+    end
+    tx_ready <= ready;
+
+    if (reset_acted && rst_core_n && release_samples > 1) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (tx_waiting[lane] && !tx_valid[lane]) fail($sformatf("tx_valid[%0d] fell without a transfer", lane));
+        if (tx_waiting[lane] && tx_valid[lane] && tx_data[40 * lane +: 40] != tx_held[40 * lane +: 40])
+          fail($sformatf("tx_data lane %0d changed while waiting for tx_ready", lane));
+        if (tx_valid[lane] && tx_ready[lane]) begin
+          tx_ring[lane][tx_ring_write[lane] % TX_RING] = tx_data[40 * lane +: 40];
+          tx_time[lane][tx_ring_write[lane] % TX_RING] = cycle;
+          tx_ring_write[lane]++;
+        end
+      end
+      tx_waiting = tx_valid & ~tx_ready;
+      tx_held = tx_data;
+
+      // Lanes move in step
+      most = tx_ring_write[0];
+      least = tx_ring_write[0];
+      for (int lane = 1; lane < 4; lane++) begin
+        if (tx_ring_write[lane] > most) most = tx_ring_write[lane];
+        if (tx_ring_write[lane] < least) least = tx_ring_write[lane];
+      end
+      if (most - least > tx_lane_spread) tx_lane_spread = most - least;
+      if (most - least > tx_lane_spread_limit && tx_stall_lane < 0) fail("transmit lanes drifted apart");
+      if (most - least > TX_RING - 40) fail("transmit lanes far apart");
+
+      while (tx_ring_write[0] - tx_ring_read[0] >= 33 && tx_ring_write[1] - tx_ring_read[1] >= 33 &&
+             tx_ring_write[2] - tx_ring_read[2] >= 33 && tx_ring_write[3] - tx_ring_read[3] >= 33) begin
+        check_transmit_codeword();
+      end
+    end else begin
+      tx_waiting = '0;
+    end
+  end
+
+  // Watch the status and statistics outputs
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_low_samples++;
+      release_samples = 0;
+      last_verdict_time = -1;
+    end else begin
+      release_samples++;
+      if (release_samples > 1) reset_low_samples = 0;
+    end
+    if (reset_low_samples >= 3) reset_acted = 1'b1;
+
+    // Outputs are known once reset has acted
+    if (reset_acted) begin
+      if ($isunknown({tx_data, tx_valid, sts_lane_locked, sts_aligned, stat_valid, stat_uncorrectable,
+                      stat_error_count, stat_lane_errors, stat_frame_dropped, stat_skew_error, scan_out}))
+        fail($sformatf("output is X after reset: tx_valid %b sts %b%b stat %b%b%h%h%b%b", tx_valid, sts_lane_locked, sts_aligned,
+                       stat_valid, stat_uncorrectable, stat_error_count, stat_lane_errors, stat_frame_dropped, stat_skew_error));
+    end
+
+    // Quiet from the second edge of a reset to two cycles after it
+    if (reset_low_samples >= 3 || (reset_acted && release_samples >= 1 && release_samples <= 2)) begin
+      if (tx_valid != 4'd0) fail("tx_valid is 1 during reset");
+      if (tx_data != '0) fail("tx_data is not 0 during reset");
+      if ({sts_lane_locked, sts_aligned, stat_valid, stat_uncorrectable, stat_error_count, stat_lane_errors,
+           stat_frame_dropped, stat_skew_error} != '0)
+        fail("status or statistics output is 1 during reset");
+    end
+
+    if (reset_acted && rst_core_n && release_samples > 1) begin
+      if (stat_valid && last_verdict_time >= 0 && cycle - last_verdict_time < 48)
+        fail($sformatf("verdicts %0d cycles apart", cycle - last_verdict_time));
+      if (stat_valid) last_verdict_time = cycle;
+      if (stat_valid) check_verdict({stat_uncorrectable, stat_error_count, stat_lane_errors}, cycle);
+      if (stat_frame_dropped) begin
+        drop_pulses++;
+        if ($test$plusargs("debug")) $display("[%0d] drop pulse", cycle);
+      end
+      if (stat_skew_error) begin
+        skew_pulses++;
+        if ($test$plusargs("debug")) $display("[%0d] skew error", cycle);
+      end
+      if (sts_aligned && !aligned_before) begin
+        aligned_rises++;
+        $display("[%0d] port aligned", cycle);
+        if (aligned_falls > 0) restart_checkers(rx_ring_read[0] / 33);
+      end
+      if (!sts_aligned && aligned_before) begin
+        aligned_falls++;
+        $display("[%0d] port lost alignment", cycle);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!sts_lane_locked[lane] && locked_before[lane]) lock_falls[lane]++;
+        if (sts_lane_locked[lane] != locked_before[lane] && $test$plusargs("debug"))
+          $display("[%0d] lane %0d lock %0d at lane word %0d", cycle, lane, sts_lane_locked[lane], rx_ring_read[lane]);
+      end
+
+      // Alignment follows a lost lock within two cycles
+      unlocked_aligned = (sts_aligned && sts_lane_locked != 4'hF) ? unlocked_aligned + 1 : 0;
+      if (unlocked_aligned > 2) fail("aligned without every lane locked");
+      aligned_before = sts_aligned;
+      locked_before = sts_lane_locked;
+    end else begin
+      aligned_before = 1'b0;
+      locked_before = '0;
+    end
+
+    if (errors >= 50) begin
+      $display("[%0d] too many errors, run stopped", cycle);
+      finish_run();
+    end
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+  end
+
+  // Run control
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Reset the port, restart the stream and start it after a delay
+  task automatic start_segment(input int delay);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rx_on = 1'b0;
+    wait_cycles(8);
+    restart_stream();
+    rst_core_n = 1'b1;
+    wait_cycles(delay);
+    rx_on = 1'b1;
+  endtask
+
+  // Reset the port while the stream goes on
+  task automatic pulse_reset(input int length);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_cycles(length - 1);
+    rx_force = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    restart_transmit_checker();
+    restart_checkers(rx_ring_read[0] / 33);
+    rx_force = 1'b1;
+    $display("[%0d] reset released with traffic in the first cycle", cycle);
+  endtask
+
+  task automatic wait_aligned(input int limit);
+    int waited;
+    waited = 0;
+    while (!sts_aligned && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!sts_aligned) fail("port did not align");
+  endtask
+
+  task automatic wait_codewords(input int count);
+    int target;
+    target = rx_ring_read[0] / 33 + count;
+    while (rx_ring_read[0] / 33 < target) @(negedge clk_core);
+  endtask
+
+  // Stop frames and wait until every frame sent has been checked
+  task automatic drain(input int limit);
+    int waited;
+    int queued;
+    frames_on = 1'b0;
+    if (error_mode > 1) error_mode = 1;
+    queued = pending_write;
+    while (pending_read < queued) @(negedge clk_core);
+    wait_codewords(1);
+    waited = 0;
+    while ((hunting || expected_pointer <= last_frame_block) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+
+    // Frames dropped or cut at the end leave nothing behind them
+    if (!hunting && cut_pending) begin
+      cut_pending = 1'b0;
+      cut_frames++;
+      expected_skip_frame();
+    end
+    if (!hunting) expected_skip_idles();
+    if (!hunting && expected_pointer <= last_frame_block && !expected_inside &&
+        is_start(expected_block[expected_pointer])) begin
+      if (skip_to_frame(last_frame_block + 1)) $display("[%0d] last frames dropped, %0d in all", cycle, whole_drops);
+    end
+    if (hunting) fail("transmit stream never carried a frame");
+    else if (expected_pointer <= last_frame_block)
+      fail($sformatf("blocks %0d to %0d (codewords %0d to %0d) never left the port, the first %017h",
+                     expected_pointer, last_frame_block, block_region(expected_pointer), block_region(last_frame_block),
+                     expected_block[expected_pointer]));
+  endtask
+
+  // Frames may be dropped whole by the drop rule, never cut or broken
+  task automatic expect_whole_frames(input string where);
+    if (cut_frames + underruns != 0 || drop_pulses != whole_drops)
+      fail($sformatf("%s: %0d frames dropped, %0d cut, %0d underruns, %0d drop pulses", where,
+                     whole_drops, cut_frames, underruns, drop_pulses));
+    if (whole_drops != 0) $display("[%0d] %s: %0d frames dropped whole", cycle, where, whole_drops);
+  endtask
+
+  task automatic clear_counts();
+    whole_drops = 0;
+    cut_frames = 0;
+    underruns = 0;
+    drop_pulses = 0;
+    skew_pulses = 0;
+  endtask
+
+  // Every frame dropped or cut needs a pulse. Underruns are allowed only at unequal rates, where
+  // the tail of a frame cut by an overflow can also drain the FIFO.
+  task automatic check_drop_pulses(input bit rates_differ);
+    if (drop_pulses < whole_drops || drop_pulses > whole_drops + cut_frames)
+      fail($sformatf("%0d drop pulses for %0d frames dropped whole and %0d cut", drop_pulses, whole_drops, cut_frames));
+    if (underruns != 0 && !rates_differ) fail($sformatf("%0d frames broken by an underrun", underruns));
+  endtask
+
+  // Decoding starts at the marker that completes the lock
+  task automatic check_first_anchor();
+    if (first_anchor != effective_spacing())
+      fail($sformatf("decoding started at codeword %0d, expected %0d", first_anchor, effective_spacing()));
+  endtask
+
+  task automatic finish_run();
+    $display("[%0d] %0d transmit codewords, %0d frames and %0d blocks matched, %0d verdicts checked, %0d idle blocks added",
+             cycle, tx_codewords, frames_matched, blocks_matched, stat_checked, idles_added);
+    $display("[%0d] %0d frames dropped whole, %0d cut, %0d underruns, %0d blocks between packets lost, %0d drop pulses",
+             cycle, whole_drops, cut_frames, underruns, blocks_lost, drop_pulses);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("run %s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // Bench self-check against the case files
+
+  task automatic load_cases();
+    logic [263:0] quad;
+    logic [39:0]  word;
+    bit           ok;
+    int           checked;
+
+    for (int i = 0; i < 1024; i++) pattern_words[i] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/error_patterns.hex", pattern_words);
+    while (pattern_records < 60 && pattern_words[17 * pattern_records] != 32'hFFFF_FFFF) pattern_records++;
+    if (count_records(1'b0) == 0 || count_records(1'b1) == 0) fail("error_patterns.hex missing or empty");
+
+    // Encoder
+    $readmemh("tests/cases/rs_vectors.hex", vector_symbols);
+    for (int v = 0; v < 3; v++) begin
+      for (int k = 0; k < 514; k++) symbols[k] = vector_symbols[528 * v + k];
+      rs_encode();
+      for (int k = 514; k < 528; k++) begin
+        if (symbols[k] !== vector_symbols[528 * v + k]) begin
+          fail($sformatf("bench encoder disagrees with rs_vectors.hex, codeword %0d", v));
+          break;
+        end
+      end
+      if (!syndromes_zero()) fail("bench syndromes not zero on a case codeword");
+    end
+
+    // Transcoder
+    $readmemh("tests/cases/transcode_vectors.hex", transcode_words);
+    checked = 0;
+    for (int v = 0; v < 20; v++) begin
+      for (int i = 0; i < 4; i++) quad[66 * i +: 66] = transcode_words[5 * v + i][65:0];
+      if (transcode(quad) !== transcode_words[5 * v + 4][256:0] || detranscode(transcode_words[5 * v + 4][256:0]) !== quad)
+        fail($sformatf("bench transcoder disagrees with transcode_vectors.hex, vector %0d", v));
+      checked++;
+    end
+
+    // Marker codeword lanes
+    $readmemh("tests/cases/marker_lanes.hex", marker_words);
+    message = '0;
+    for (int n = 0; n < 4; n++) begin
+      for (int j = 0; j < 32; j++) message[10 * (4 * j + n) +: 10] = (j < 4) ? LANE_PATTERN[n][10 * j +: 10] : (10'h2AA ^ 10'(n));
+    end
+    for (int b = 0; b < 15; b++) message[1285 + 257 * b +: 257] = transcode({4{BLOCK_IDLE}});
+    for (int k = 0; k < 514; k++) symbols[k] = message[10 * k +: 10];
+    rs_encode();
+    ok = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      for (int w = 0; w < 33; w++) begin
+        word = {symbols[16 * w + 12 + n], symbols[16 * w + 8 + n], symbols[16 * w + 4 + n], symbols[16 * w + n]};
+        if (word !== marker_words[33 * n + w]) ok = 1'b0;
+      end
+    end
+    if (!ok) fail("bench lane distribution disagrees with marker_lanes.hex");
+
+    // Frames
+    $readmemh("tests/cases/frame_blocks.hex", frame_words);
+    checked = 0;
+    for (int length = 64; length < 72; length++) begin
+      for (int i = 0; i <= length / 8 + 1; i++) begin
+        if (frame_block(length - 60, length, i) !== frame_words[checked]) begin
+          fail($sformatf("bench frame of %0d bytes disagrees with frame_blocks.hex", length));
+          break;
+        end
+        checked++;
+      end
+    end
+    $display("[%0d] bench checked against the case files, %0d error records", cycle, pattern_records);
+  endtask
+
+  // Runs
+
+  task automatic set_frames(input int low, input int high, input int gap_low, input int gap_high);
+    length_min = low;
+    length_max = high;
+    gap_min = gap_low;
+    gap_max = gap_high;
+    frames_on = 1'b1;
+  endtask
+
+  // Sustained traffic, latency at line rate and decoder throughput
+  task automatic run_workload();
+    int     pitch;
+    int     first_codeword;
+    longint first_time;
+    spacing = 16;
+    cfg_am_spacing = 14'd16;
+    error_mode = 1;
+    background_percent = 40;
+    ordered_set_permille = 50;
+    set_frames(256, 2048, 1, 6);
+    watchdog_cycles = 30000;
+    prefix_spread = 0;
+    start_segment(5);
+    wait_aligned(4000);
+    wait_codewords(20);
+
+    // Latency at line rate
+    latency_first = rx_ring_read[0] / 33 + 4;
+    latency_last = latency_first + 55;
+    wait_codewords(62);
+
+    // Decoder throughput at one codeword every 48 cycles
+    set_frames(64, 600, 12, 30);
+    rx_rate = RATE_FAST;
+    throughput_first = rx_ring_read[0] / 33 + 6;
+    throughput_last = throughput_first + 29;
+    wait_codewords(37);
+    rx_rate = RATE_LINE;
+
+    // Stall one transmit lane
+    wait_codewords(4);
+    @(negedge clk_core);
+    tx_stall_lane = 2;
+    wait_cycles(40);
+    if (tx_lane_spread > 4) fail($sformatf("transmit lanes ran %0d words apart during a stall", tx_lane_spread));
+    tx_stall_lane = -1;
+    wait_codewords(6);
+    drain(3000);
+
+    if (latency_samples < 20) fail($sformatf("only %0d latency samples", latency_samples));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 160) fail($sformatf("latency %0d cycles above 160", latency_max));
+    if (throughput_count < 20) begin
+      fail($sformatf("only %0d codewords in the throughput window", throughput_count));
+    end else begin
+      pitch = int'((throughput_end_time - throughput_start_time + longint'((throughput_count - 1) / 2)) / longint'(throughput_count - 1));
+      $display("FIGURE cycles_per_codeword %0d", pitch);
+      if (pitch > 48) fail("decoder slower than one codeword every 48 cycles");
+    end
+    check_drop_pulses(1'b1);
+    check_first_anchor();
+
+    // Transmit pitch with tx_ready held at 1
+    tx_full = 1'b1;
+    wait_cycles(300);
+    first_codeword = tx_codewords;
+    first_time = tx_codeword_time;
+    wait_cycles(49 * 12);
+    pitch = int'((tx_codeword_time - first_time) / longint'(tx_codewords - first_codeword));
+    $display("[%0d] transmit codeword every %0d cycles with tx_ready at 1", cycle, pitch);
+    if (pitch != 49) fail($sformatf("transmit pitch %0d cycles with tx_ready at 1, expected 49", pitch));
+    tx_full = 1'b0;
+  endtask
+
+  // Back-to-back uncorrectable codewords
+  task automatic run_uncorrectable();
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    watchdog_cycles = 60000;
+    for (int segment = 0; segment < 5; segment++) begin
+      set_frames(64, 1200, 1, 8);
+      error_mode = 3;
+      $display("[%0d] segment %0d, start delay %0d", cycle, segment, 3 + 41 * segment);
+      start_segment(3 + 41 * segment);
+      wait_aligned(3000);
+      wait_codewords(70);
+      drain(3000);
+      check_drop_pulses(1'b0);
+    end
+    if (stat_uncorrectable_count < 100) fail($sformatf("only %0d uncorrectable verdicts", stat_uncorrectable_count));
+
+    // Allow the overflow rule to lose a few error blocks, not one in a hundred
+    if (blocks_lost * 100 > stat_uncorrectable_count * 80)
+      fail($sformatf("%0d error blocks lost for %0d uncorrectable codewords", blocks_lost, stat_uncorrectable_count));
+    $display("[%0d] %0d uncorrectable codewords seen", cycle, stat_uncorrectable_count);
+  endtask
+
+  // Long frames across received markers at several marker phases
+  task automatic run_long_frames();
+    logic [31:0] rates [4];
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    error_mode = 1;
+    background_percent = 30;
+    watchdog_cycles = 60000;
+
+    // Emulate +-100 ppm by +-1 percent so that the phases move within the run
+    rates = '{RATE_LINE, RATE_LINE, 32'hA199_999A, 32'h9E66_6666};
+    for (int segment = 0; segment < 4; segment++) begin
+      set_frames(1500, 3000, 2, 10);
+      rx_rate = rates[segment];
+      clear_counts();
+      $display("[%0d] segment %0d, receive rate %08h, start delay %0d", cycle, segment, rx_rate, 7 + 97 * segment);
+      start_segment(7 + 97 * segment);
+      wait_aligned(3000);
+      wait_codewords(60);
+      drain(3000);
+      if (segment < 2) expect_whole_frames($sformatf("equal rates, segment %0d", segment));
+      else check_drop_pulses(1'b1);
+      $display("[%0d] segment %0d: %0d frames matched, %0d dropped, %0d cut", cycle, segment, frames_matched, whole_drops, cut_frames);
+    end
+  endtask
+
+  // Minimum frames at full load, partner fast and local slow
+  task automatic run_small_frames();
+    spacing = 16;
+    cfg_am_spacing = 14'd16;
+    error_mode = 1;
+    background_percent = 20;
+    set_frames(64, 64, 0, 1);
+    watchdog_cycles = 40000;
+
+    // Emulate +100 ppm and -100 ppm by +1 and -1 percent
+    rx_rate = 32'hA199_999A;
+    tx_rate = 32'h9E66_6666;
+    start_segment(3);
+    wait_aligned(4000);
+    wait_codewords(150);
+    drain(4000);
+    check_drop_pulses(1'b1);
+    if (drop_pulses == 0) fail("no frame dropped with the partner two percent fast");
+    $display("[%0d] %0d frames matched, %0d dropped whole, %0d cut, %0d drop pulses",
+             cycle, frames_matched, whole_drops, cut_frames, drop_pulses);
+  endtask
+
+  // Bursts of 14 symbols across codeword boundaries at the 48-cycle pitch
+  task automatic run_burst();
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    error_mode = 4;
+    set_frames(64, 800, 10, 30);
+    watchdog_cycles = 30000;
+    start_segment(3);
+    wait_aligned(3000);
+    rx_rate = RATE_FAST;
+    wait_codewords(90);
+    rx_rate = RATE_LINE;
+    drain(3000);
+    check_drop_pulses(1'b1);
+    if (skew_pulses != 0) fail("skew error at the 48-cycle pitch");
+  endtask
+
+  // Skew inside the buffer, then beyond it
+  task automatic run_skew();
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(64, 1500, 2, 10);
+    watchdog_cycles = 40000;
+
+    // Lead lane 2 by 150 ns, 97 lane words
+    prefix_spread = 0;
+    skew_words = '{0, 48, 97, 20};
+    clear_counts();
+    start_segment(3);
+    wait_aligned(4000);
+    wait_codewords(50);
+    drain(3000);
+    check_drop_pulses(1'b0);
+    if (skew_pulses != 0) fail($sformatf("%0d skew errors with the skew inside the buffer", skew_pulses));
+
+    // Lead lane 1 by the full 100 words the buffer allows
+    skew_words = '{0, 100, 30, 60};
+    same_offsets = 1'b1;
+    set_frames(64, 1500, 2, 10);
+    clear_counts();
+    $display("[%0d] skew of 100 lane words", cycle);
+    start_segment(3);
+    wait_aligned(4000);
+    wait_codewords(30);
+    drain(3000);
+    check_drop_pulses(1'b0);
+    if (skew_pulses != 0) fail($sformatf("%0d skew errors with a skew of 100 lane words", skew_pulses));
+    same_offsets = 1'b0;
+
+    skew_words = '{0, 50, 106, 20};
+    frames_on = 1'b0;
+    clear_counts();
+    $display("[%0d] skew beyond the buffer", cycle);
+    start_segment(3);
+    wait_codewords(40);
+    if (skew_pulses == 0) fail("no skew error with the skew beyond the buffer");
+    if (aligned_rises > 2) fail("port aligned with the skew beyond the buffer");
+    $display("[%0d] %0d skew errors", cycle, skew_pulses);
+  endtask
+
+  // Lose the markers of one lane, then relock
+  task automatic run_marker_loss();
+    int     third;
+    int     rises;
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(64, 1500, 2, 10);
+    watchdog_cycles = 40000;
+    kill_lane = 2;
+
+    // Two bad markers in a row keep the lock
+    kill_first = 6;
+    kill_count = 2;
+    start_segment(3);
+    wait_aligned(3000);
+    while (rx_ring_read[2] / 33 < 9 * spacing) @(negedge clk_core);
+    if (!sts_lane_locked[2] || lock_falls[2] != 0 || aligned_falls != 0) fail("lock lost after two bad markers");
+
+    // Three lose it
+    frames_on = 1'b0;
+    drain(2000);
+    kill_first = codewords_built / effective_spacing() + 2;
+    kill_count = 3;
+    third = 33 * (kill_first + 2) * effective_spacing();
+    while (rx_ring_read[2] < third) @(negedge clk_core);
+    if (lock_falls[2] != 0) fail("lock lost before the third bad marker");
+    while (rx_ring_read[2] < third + 33) @(negedge clk_core);
+    if (lock_falls[2] == 0) fail("lock kept after three bad markers");
+    if (sts_aligned) fail("still aligned after a lane lost lock");
+    $display("[%0d] lane 2 lost lock at marker %0d, %0d skew errors so far", cycle, kill_first + 2, skew_pulses);
+
+    // Relock and carry frames again
+    rises = aligned_rises;
+    while (aligned_rises == rises && rx_ring_read[2] < third + 33 * 8 * effective_spacing()) @(negedge clk_core);
+    if (aligned_rises == rises) fail("port did not realign after the markers came back");
+    set_frames(64, 1500, 2, 10);
+    wait_codewords(40);
+    drain(3000);
+    check_drop_pulses(1'b0);
+  endtask
+
+  // Random correctable errors with every verdict checked
+  task automatic run_random_errors();
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    error_mode = 2;
+    set_frames(64, 1518, 1, 8);
+    watchdog_cycles = 30000;
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(120);
+    drain(3000);
+    check_drop_pulses(1'b0);
+    if (stat_checked < 100) fail($sformatf("only %0d verdicts checked", stat_checked));
+    check_first_anchor();
+    $display("[%0d] %0d symbols corrected in %0d codewords", cycle, stat_corrected_symbols, stat_checked);
+  endtask
+
+  // Reset in mid-traffic with the stream running on
+  task automatic run_reset();
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(64, 1500, 1, 8);
+    watchdog_cycles = 40000;
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(30);
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(random_range(0, 50));
+      pulse_reset(6 + 7 * round);
+      wait_aligned(3000);
+      wait_codewords(30);
+    end
+    drain(3000);
+    check_drop_pulses(1'b0);
+  endtask
+
+  // Rate matching off, marker spacing below the minimum, then underruns
+  task automatic run_rate_match_off();
+    spacing = 2;
+    cfg_am_spacing = 14'd2;
+    cfg_rm_enable = 1'b0;
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(64, 1518, 1, 8);
+    watchdog_cycles = 30000;
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(100);
+    drain(3000);
+    check_drop_pulses(1'b0);
+    if (gap_differences != 0) fail($sformatf("%0d gaps changed with rate matching off", gap_differences));
+
+    // Starve the FIFO inside long frames, partner two percent slow
+    spacing = 8;
+    cfg_am_spacing = 14'd8;
+    rx_rate = 32'h9CCC_CCCD;
+    set_frames(6000, 9000, 2, 6);
+    clear_counts();
+    $display("[%0d] partner two percent slow with rate matching off", cycle);
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(70);
+    drain(3000);
+    if (underruns == 0) fail("no underrun with the partner slow and rate matching off");
+    if (cut_frames != 0 || drop_pulses != whole_drops)
+      fail($sformatf("%0d frames cut and %0d drop pulses for %0d dropped during underruns", cut_frames, drop_pulses, whole_drops));
+    $display("[%0d] %0d underruns, each an error block inside a frame", cycle, underruns);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ {32'(seed), 32'(seed * 7919)};
+    for (int i = 0; i < 8; i++) void'(random_word());
+    for (int i = 0; i < MAX_FRAMES; i++) frame_start[i] = -1;
+    $display("[0] run %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+
+    build_field();
+    load_cases();
+
+    case (test_name)
+      "workload": run_workload();
+      "uncorrectable": run_uncorrectable();
+      "long_frames": run_long_frames();
+      "small_frames": run_small_frames();
+      "burst": run_burst();
+      "skew": run_skew();
+      "marker_loss": run_marker_loss();
+      "random_errors": run_random_errors();
+      "reset": run_reset();
+      "rm_off": run_rate_match_off();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

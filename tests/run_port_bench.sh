@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Port testbench in Verilator
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=build/vport/verilator
+runs=(workload uncorrectable long_frames small_frames burst skew marker_loss random_errors reset rm_off)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+# Collect the port sources
+top_files=$(ls rtl/pcs_top.sv rtl/top_*.sv 2>/dev/null | tr '\n' ' ' || true)
+sources=(rtl/pcs_pkg.sv)
+for file in rtl/*.sv; do
+  case " rtl/pcs_pkg.sv $top_files " in
+    *" $file "*) ;;
+    *) sources+=("$file") ;;
+  esac
+done
+sources+=(models/fakeregfile_*.v tb/cells/ICGx1_ASAP7_75t_R.v tb/pcs_port_tb.sv)
+
+# Build the bench
+echo "building pcs_port_tb in $build"
+rm -rf "$build"
+mkdir -p "$build"
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pcs_port_tb --Mdir "$build" -o pcs_port_tb "${sources[@]}" > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; exit 1; }
+
+# Run each test
+failed=0
+for run in "${runs[@]}"; do
+  start=$(date +%s.%N)
+  if "$build/pcs_port_tb" +test="$run" +seed=1 > "$build/$run.log" 2>&1 && grep -v "^- " "$build/$run.log" | tail -1 | grep -q "^BENCH PASS$"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  printf '%-14s %s  %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$build/$run.log" | tr '\n' ' ')"
+done
+echo "$failed of ${#runs[@]} runs failed"
+[ "$failed" -eq 0 ]

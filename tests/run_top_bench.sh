@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Top-level testbench in Verilator
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=build/vtop
+runs=(regs workload stats interrupts core_reset fabric_reset fabric_release port_reset config skew rate_match)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+seed=${SEED:-1}
+
+# Collect the sources, package first
+sources=(rtl/pcs_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/pcs_pkg.sv ] || sources+=("$file")
+done
+sources+=(models/fakeregfile_*.v tb/cells/ICGx1_ASAP7_75t_R.v tb/pcs_top_tb.sv)
+
+# Build the bench
+echo "building pcs_top_tb in $build"
+mkdir -p "$build"
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pcs_top_tb --Mdir "$build/obj" -o pcs_top_tb "${sources[@]}" > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; exit 1; }
+
+# Run each test; the verdict is the bench's last BENCH line and no error report
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  start=$(date +%s.%N)
+  log="$build/$run.log"
+  "$build/obj/pcs_top_tb" +test="$run" +seed="$seed" > "$log" 2>&1 || true
+  if [ "$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' "$log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  printf '%-15s %s  %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+done
+seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf '%d of %d runs failed, %.1f s in all\n' "$failed" "${#runs[@]}" "$seconds"
+[ "$failed" -eq 0 ]
