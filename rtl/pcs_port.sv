@@ -32,6 +32,8 @@ module pcs_port #(
 );
 
   logic         rst_n;
+  logic [13:0]  am_spacing;
+  logic         rm_enable;
 
   logic [159:0] al_word;
   logic [3:0]   al_valid;
@@ -62,6 +64,17 @@ module pcs_port #(
     rst_n <= rst_core_n;
   end
 
+  // Register the configuration, which feeds arithmetic in several units
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      am_spacing <= pcs_pkg::AM_SPACING_RESET;
+      rm_enable <= 1'b1;
+    end else begin
+      am_spacing <= cfg_am_spacing;
+      rm_enable <= cfg_rm_enable;
+    end
+  end
+
   // Lane alignment
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     rx_lane_align #(
@@ -69,7 +82,7 @@ module pcs_port #(
     ) u_align (
       .clk            (clk_core),
       .rst_n          (rst_n),
-      .cfg_am_spacing (cfg_am_spacing),
+      .cfg_am_spacing (am_spacing),
       .rx_word        (rx_data[40*lane +: 40]),
       .rx_valid       (rx_valid[lane]),
       .al_word        (al_word[40*lane +: 40]),
@@ -86,7 +99,7 @@ module pcs_port #(
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .cfg_am_spacing (cfg_am_spacing),
+    .cfg_am_spacing (am_spacing),
     .al_word        (al_word),
     .al_valid       (al_valid),
     .al_marker      (al_marker),
@@ -141,7 +154,7 @@ module pcs_port #(
     .clk           (clk_core),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .cfg_rm_enable (cfg_rm_enable),
+    .cfg_rm_enable (rm_enable),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),
@@ -155,7 +168,7 @@ module pcs_port #(
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .cfg_am_spacing (cfg_am_spacing),
+    .cfg_am_spacing (am_spacing),
     .rm_data        (rm_data),
     .rm_valid       (rm_valid),
     .rm_ready       (rm_ready),
