@@ -22,7 +22,6 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/pcs_top/base
 .PHONY: all ci synth synth-port synth-top port-floorplan port-place port-report port-check \
         port-picture port-abstract top-floorplan sim-port ci-flow clean-flow FORCE
 all: port-place top-floorplan
-ci: ci-flow
 
 # Refresh a content stamp only when the listed files change
 # Stages depend on these stamps, so a stage is redone when the content of
@@ -145,3 +144,6 @@ ci-flow: $(PORT)/stage/place.done
 
 clean-flow:
 	rm -rf $(PORT) $(TOP)
+
+# Continuous integration
+include ci.mk

@@ -12,6 +12,8 @@ module pcs_port_tb;
   localparam int PEND_RING = 4096;
   localparam int ANCHOR_VERDICTS = 6;
   localparam int ANCHOR_LIMIT = 16;
+  localparam int FIRST_WORD_CYCLES = 5;
+  localparam int LATENCY_PHASES = 12;
 
   localparam logic [65:0] BLOCK_IDLE = {56'h0, 8'h1E, 2'b01};
   localparam logic [65:0] BLOCK_ERROR = {{8{7'h1E}}, 8'h1E, 2'b01};
@@ -445,6 +447,21 @@ module pcs_port_tb;
     end
   endtask
 
+  // Draw seven errors whose last root is symbol 5 of either word of a scan group
+  // The last root fills the seventh slot of the root queue, so over many codewords
+  // its evaluator value takes every bit pattern. Positions 159 to 500 keep it in
+  // the message and clear of the marker group.
+  task automatic add_seven_errors();
+    int last;
+    int added;
+    last = 5 + 11 * random_range(0, 1) + 22 * random_range(7, 22);
+    void'(add_error(last, 10'(random_range(1, 1023))));
+    added = 1;
+    while (added < 7) begin
+      if (add_error(random_range(16, last - 1), 10'(random_range(1, 1023)))) added++;
+    end
+  endtask
+
   // Take the errors of a case record
   task automatic add_record(input int record);
     logic [31:0] header;
@@ -510,6 +527,8 @@ module pcs_port_tb;
           if (index % 5 == 4) begin
             add_record(find_record(1'b0, index / 5, marker));
             from_record = 1'b1;
+          end else if (index % 5 == 2) begin
+            add_seven_errors();
           end else begin
             add_random_errors(random_range(0, 7), marker);
           end
@@ -648,6 +667,7 @@ module pcs_port_tb;
   int     blocks_lost = 0;
   int     cut_frames = 0;
   int     underruns = 0;
+  int     stray_errors = 0;
   int     mismatches = 0;
   bit     count_gaps = 1'b0;
   int     output_gap_idles = 0;
@@ -691,6 +711,8 @@ module pcs_port_tb;
   int reset_low_samples = 0;
   int release_samples = 100;
   bit reset_acted = 1'b0;
+  bit first_word_pending = 1'b0;
+  int first_word_checks = 0;
 
   // Restart the stream and every checker
 
@@ -714,8 +736,9 @@ module pcs_port_tb;
     restart_transmit_checker();
     restart_checkers(0);
     if ($test$plusargs("debug"))
-      $display("[%0d] lane offsets %0d %0d %0d %0d bits, prefixes %0d %0d %0d %0d words", cycle, bit_offset[0], bit_offset[1],
-               bit_offset[2], bit_offset[3], prefix_words[0], prefix_words[1], prefix_words[2], prefix_words[3]);
+      $display("[%0d] lane offsets %0d %0d %0d %0d bits, prefixes %0d %0d %0d %0d words, phases %08h %08h %08h %08h", cycle,
+               bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3], prefix_words[0], prefix_words[1], prefix_words[2],
+               prefix_words[3], rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3]);
   endtask
 
   task automatic restart_transmit_checker();
@@ -968,6 +991,7 @@ module pcs_port_tb;
     // An error block stored for a block discarded between packets
     if (block == BLOCK_ERROR && !expected_inside) begin
       cut_frames++;
+      stray_errors++;
       count_gaps = 1'b0;
       return;
     end
@@ -1194,6 +1218,18 @@ module pcs_port_tb;
       if (release_samples > 1) reset_low_samples = 0;
     end
     if (reset_low_samples >= 3) reset_acted = 1'b1;
+    if (!rst_core_n && reset_acted) first_word_pending = 1'b1;
+
+    // Time the first transmit word after reset
+    // The transmit path starts from reset on its own, whatever arrives, so its
+    // first word leaves a fixed number of cycles after the reset ends.
+    if (first_word_pending && rst_core_n && release_samples > 1 && tx_valid != 4'd0) begin
+      first_word_pending = 1'b0;
+      first_word_checks++;
+      if (tx_valid != 4'hF) fail($sformatf("first transmit word not on every lane, tx_valid %b", tx_valid));
+      if (release_samples != FIRST_WORD_CYCLES)
+        fail($sformatf("first transmit word %0d cycles after reset, expected %0d", release_samples, FIRST_WORD_CYCLES));
+    end
 
     // Outputs are known once reset has acted
     if (reset_acted) begin
@@ -1353,8 +1389,20 @@ module pcs_port_tb;
     whole_drops = 0;
     cut_frames = 0;
     underruns = 0;
+    stray_errors = 0;
     drop_pulses = 0;
     skew_pulses = 0;
+  endtask
+
+  // One pulse for each frame lost
+  // A start block that overflows leaves an error block between packets and its
+  // frame missing, which the comparator counts twice for the single pulse.
+  task automatic expect_exact_pulses(input string where);
+    if (drop_pulses != whole_drops + cut_frames - stray_errors)
+      fail($sformatf("%s: %0d drop pulses for %0d frames dropped whole, %0d cut, %0d of them at their start block",
+                     where, drop_pulses, whole_drops, cut_frames, stray_errors));
+    $display("[%0d] %s: %0d drop pulses for %0d frames dropped whole and %0d cut", cycle, where, drop_pulses,
+             whole_drops, cut_frames);
   endtask
 
   // Every frame dropped or cut needs a pulse. Underruns are allowed only at unequal rates, where
@@ -1372,6 +1420,7 @@ module pcs_port_tb;
   endtask
 
   task automatic finish_run();
+    if (first_word_checks == 0) fail("no transmit word timed after reset");
     $display("[%0d] %0d transmit codewords, %0d frames and %0d blocks matched, %0d verdicts checked, %0d idle blocks added",
              cycle, tx_codewords, frames_matched, blocks_matched, stat_checked, idles_added);
     $display("[%0d] %0d frames dropped whole, %0d cut, %0d underruns, %0d blocks between packets lost, %0d drop pulses",
@@ -1470,13 +1519,14 @@ module pcs_port_tb;
     int     pitch;
     int     first_codeword;
     longint first_time;
+    logic [63:0] sweep_state;
     spacing = 16;
     cfg_am_spacing = 14'd16;
     error_mode = 1;
     background_percent = 40;
     ordered_set_permille = 50;
     set_frames(256, 2048, 1, 6);
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     prefix_spread = 0;
     start_segment(5);
     wait_aligned(4000);
@@ -1505,9 +1555,6 @@ module pcs_port_tb;
     wait_codewords(6);
     drain(3000);
 
-    if (latency_samples < 20) fail($sformatf("only %0d latency samples", latency_samples));
-    $display("FIGURE latency_cycles %0d", latency_max);
-    if (latency_max > 160) fail($sformatf("latency %0d cycles above 160", latency_max));
     if (throughput_count < 20) begin
       fail($sformatf("only %0d codewords in the throughput window", throughput_count));
     end else begin
@@ -1528,6 +1575,33 @@ module pcs_port_tb;
     $display("[%0d] transmit codeword every %0d cycles with tx_ready at 1", cycle, pitch);
     if (pitch != 49) fail($sformatf("transmit pitch %0d cycles with tx_ready at 1, expected 49", pitch));
     tx_full = 1'b0;
+
+    // Latency at more phases of the received stream against the transmit schedule
+    // The rate matcher starts on a pair slot, so a few cycles more on the receive
+    // side can cost a whole slot. Every segment repeats the same stream and lane
+    // phases one cycle later, and each window spans a marker period to include
+    // the codewords that a transmit marker delays.
+    set_frames(256, 2048, 1, 6);
+    sweep_state = random_state;
+    for (int phase = 0; phase < LATENCY_PHASES; phase++) begin
+      random_state = sweep_state;
+      latency_first = MAX_CODEWORDS;
+      latency_last = -1;
+      $display("[%0d] latency at start delay %0d", cycle, 8 + phase);
+      start_segment(8 + phase);
+      wait_aligned(4000);
+      wait_codewords(8);
+      latency_first = rx_ring_read[0] / 33 + 2;
+      latency_last = latency_first + 17;
+      wait_codewords(21);
+    end
+    drain(3000);
+    check_drop_pulses(1'b1);
+
+    if (latency_samples < 20 + 12 * LATENCY_PHASES) fail($sformatf("only %0d latency samples", latency_samples));
+    $display("[%0d] latency over %0d codewords at %0d phases", cycle, latency_samples, LATENCY_PHASES + 1);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 160) fail($sformatf("latency %0d cycles above 160", latency_max));
   endtask
 
   // Back-to-back uncorrectable codewords
@@ -1556,6 +1630,7 @@ module pcs_port_tb;
   // Long frames across received markers at several marker phases
   task automatic run_long_frames();
     logic [31:0] rates [4];
+    int          idles_before;
     spacing = 8;
     cfg_am_spacing = 14'd8;
     error_mode = 1;
@@ -1577,6 +1652,23 @@ module pcs_port_tb;
       else check_drop_pulses(1'b1);
       $display("[%0d] segment %0d: %0d frames matched, %0d dropped, %0d cut", cycle, segment, frames_matched, whole_drops, cut_frames);
     end
+
+    // Partner one percent fast with three idle blocks in four
+    // About 70 blocks arrive in excess. A transmit marker can still push a frame
+    // over the top, but most of the excess must leave as deleted idle blocks.
+    set_frames(64, 200, 16, 40);
+    rx_rate = 32'hA199_999A;
+    clear_counts();
+    idles_before = idles_added;
+    $display("[%0d] partner one percent fast with gaps of 16 to 40 idle blocks", cycle);
+    start_segment(11);
+    wait_aligned(3000);
+    wait_codewords(90);
+    drain(3000);
+    check_drop_pulses(1'b1);
+    if (idles_before - idles_added < 20)
+      fail($sformatf("only %0d idle blocks deleted with the partner fast", idles_before - idles_added));
+    $display("[%0d] %0d idle blocks deleted", cycle, idles_before - idles_added);
   endtask
 
   // Minimum frames at full load, partner fast and local slow
@@ -1599,6 +1691,22 @@ module pcs_port_tb;
     if (drop_pulses == 0) fail("no frame dropped with the partner two percent fast");
     $display("[%0d] %0d frames matched, %0d dropped whole, %0d cut, %0d drop pulses",
              cycle, frames_matched, whole_drops, cut_frames, drop_pulses);
+
+    // Back-to-back frames with the partner ten percent fast
+    // Frames of 10 and 11 blocks with no gap put a terminate block and the next
+    // start block in one received pair often enough for both to be lost together.
+    set_frames(64, 79, 0, 0);
+    rx_rate = RATE_FAST;
+    tx_rate = RATE_LINE;
+    clear_counts();
+    $display("[%0d] back-to-back frames, partner ten percent fast", cycle);
+    start_segment(3);
+    wait_aligned(4000);
+    wait_codewords(90);
+    drain(4000);
+    if (underruns != 0) fail($sformatf("%0d underruns with the partner fast", underruns));
+    if (drop_pulses < 40) fail($sformatf("only %0d drop pulses with back-to-back frames", drop_pulses));
+    expect_exact_pulses("back-to-back frames");
   endtask
 
   // Bursts of 14 symbols across codeword boundaries at the 48-cycle pitch
@@ -1620,6 +1728,7 @@ module pcs_port_tb;
 
   // Skew inside the buffer, then beyond it
   task automatic run_skew();
+    int rises;
     spacing = 8;
     cfg_am_spacing = 14'd8;
     error_mode = 1;
@@ -1650,16 +1759,29 @@ module pcs_port_tb;
     drain(3000);
     check_drop_pulses(1'b0);
     if (skew_pulses != 0) fail($sformatf("%0d skew errors with a skew of 100 lane words", skew_pulses));
+
+    // Trail lane 1 by the full 100 words, so that it runs with an empty buffer
+    skew_words = '{100, 0, 60, 30};
+    set_frames(64, 1500, 2, 10);
+    clear_counts();
+    $display("[%0d] lane 1 trailing by 100 lane words", cycle);
+    start_segment(3);
+    wait_aligned(4000);
+    wait_codewords(30);
+    drain(3000);
+    check_drop_pulses(1'b0);
+    if (skew_pulses != 0) fail($sformatf("%0d skew errors with lane 1 trailing by 100 lane words", skew_pulses));
     same_offsets = 1'b0;
 
     skew_words = '{0, 50, 106, 20};
     frames_on = 1'b0;
     clear_counts();
+    rises = aligned_rises;
     $display("[%0d] skew beyond the buffer", cycle);
     start_segment(3);
     wait_codewords(40);
     if (skew_pulses == 0) fail("no skew error with the skew beyond the buffer");
-    if (aligned_rises > 2) fail("port aligned with the skew beyond the buffer");
+    if (aligned_rises > rises) fail("port aligned with the skew beyond the buffer");
     $display("[%0d] %0d skew errors", cycle, skew_pulses);
   endtask
 

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below was shown with a concrete failing case. The plan carries
+every fix, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A codeword with 8 symbol errors whose locator has degree 7 but fewer
+       roots. With an 11-wide Chien search during readout the verdict came
+       near cycle 145, after the first block had left at cycle 127, so
+       about 27 of its 80 blocks left as good data.
+     - serious
+     - A 22-wide Chien and Forney pass starts when the key equation ends,
+       and the codeword is read out only after its verdict, with the
+       corrections taken from a table of up to seven positions and values.
+     - ``pcs_port_tb`` run ``test=uncorrectable``: back-to-back
+       uncorrectable codewords, every block checked to be an error block.
+   * - DR-2
+     - A received marker codeword (60 blocks, not 80) inside a 9,600-byte
+       frame while the transmit side has no marker due. At a start level of
+       about 9 blocks the FIFO ran dry for about 7 cycles once a marker
+       period.
+     - serious
+     - Start and low-water level of 15 entries (30 blocks), high water at
+       29 entries, and 20 cycles for it in the latency budget.
+     - ``pcs_port_tb`` run ``test=long_frames``: long frames across received
+       markers at several transmit-marker phases and rate offsets.
+   * - DR-3
+     - With DR-1 and DR-2 paid, the latency budget gave 154 cycles at
+       ``KES_PE`` = 11, 168 at 8 and 140 at 22.
+     - serious
+     - Tighter front-end and transmit budgets, and ``KES_PE`` held to 11 to
+       22 by the latency limit.
+     - ``FIGURE latency_cycles`` of the workload run of both benches,
+       bounded at 160 by the goal ``bench_latency_cycles``.
+   * - DR-4
+     - (a) ``rst_core_n`` held low during a counter read stalled the bus;
+       (b) a core reset returned the ports' configuration to reset values
+       while the registers read back programmed ones; (c) ``rst_fabric_n``
+       alone could make a toggle edge and load default configuration.
+     - serious
+     - Each domain's reset state is synchronized into the other, core-side
+       accesses during a core reset end at once with ERROR, both ends of the
+       handshake return to idle on either reset, the whole configuration is
+       sent again after either reset ends, and no reset makes a toggle edge.
+     - ``pcs_top_tb`` runs ``test=core_reset`` and ``test=fabric_reset``:
+       each reset alone in mid-traffic with a counter read in flight, then
+       an access in the first cycle after it ends.
+   * - DR-5
+     - HRESETn released at edge E0 and the first transfer sampled at E1.
+       Behind a two-stage synchronizer the slave still loaded reset values
+       at E1 and E2, so the first writes were lost.
+     - serious
+     - ``rst_fabric_n`` resets the fabric domain directly and is timed as
+       an input.
+     - ``pcs_top_tb`` run ``test=fabric_reset``: a write and a read back in
+       the first cycles after ``rst_fabric_n`` rises.
+   * - DR-6
+     - 64-byte frames at full load leave one idle block in each gap, always
+       followed by a start block. Change A forbids deleting it, so with the
+       partner at +100 ppm and the local transmit at -100 ppm the FIFO
+       overflows in about 0.1 ms.
+     - serious
+     - None exists inside change A's rule. The specification defines frame
+       drop and its counter for both revisions, and the integration notes
+       list this as a property of change A.
+     - ``pcs_port_tb`` run ``test=short_frames``: 64-byte frames at a rate
+       offset, checking the drop behaviour and ``stat_frame_dropped``.
+   * - DR-7
+     - A 14-symbol burst across a codeword boundary put 7 errors at the end
+       of codeword n and 7 at the start of n+1. A single inverter queue
+       sized for seven sent word 0 of n+1 out with values missing.
+     - serious
+     - Each codeword's error values are computed and drained inside its own
+       Chien pass, before its readout starts (part of DR-1).
+     - ``pcs_port_tb`` run ``test=boundary_burst``.
+   * - DR-8
+     - About 5,800 flip-flops swapped to scan flip-flops, hold buffers on
+       about 800 SRAM inputs and the clock tree took an outline sized at
+       46% from the first synthesis to about 52% on the routed design.
+     - serious
+     - The outline is set from the netlist after scan replacement, with
+       allowances for hold buffers, the tree and repair, and checked on the
+       first placed design before it is frozen.
+     - The floorplan generator and ``scripts/check_floorplan.py`` on the
+       placed partition, recorded in ``runs/``.
+   * - DR-9
+     - Port 2's alignment-lost flag set while its interrupt was disabled,
+       and firmware enabled it by a read-modify-write of a shared register,
+       which cleared the flag, so ``irq`` never rose.
+     - minor
+     - Flags in ``INT_STATUS`` (write one to clear), enables in
+       ``INT_ENABLE``, with four spare positions in each in the base.
+     - The change B testbench, which sets a flag while disabled, then
+       enables it and sees ``irq`` rise (with change B).
+
+The review also recomputed budgets that close: the eleven SRAMs fit the
+north-edge row in 85.1 um with six channels of about 5 um; each half of the
+south edge takes 164 or 168 pins at about 0.40 um pitch; the deskew buffer
+holds 158.9 ns against 150 ns; the key-equation step is about 0.82 ns at SS
+with derates and uncertainty; at most about 190 codeword-buffer words are in
+flight against 256; the statistics engine needs 24 updates per 48 cycles
+against a capacity of two a cycle; and the late changes need about 62 cells
+in a partition and 48 at the top.

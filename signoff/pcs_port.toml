@@ -1,0 +1,60 @@
+# Port partition sign-off
+include = "signoff/pcs_port.limits.toml"
+design = "designs/pcs_port.json"
+
+[files]
+synth = "build/pcs_port/synth/pcs_port.v"
+def = "build/pcs_port/final/pcs_port.def"
+gds = "build/pcs_port/final/pcs_port.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/pcs_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pcs_port.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets of the partition, derived from the top's in the plan
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "tx_*"
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4849]
+output_ns = [0.0, 0.5818]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,2633 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module pcs_top_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_SCRATCH     = 12'h004;
+  localparam logic [11:0] ADDR_PORT_RESET  = 12'h008;
+  localparam logic [11:0] ADDR_AM_SPACING  = 12'h00C;
+  localparam logic [11:0] ADDR_RM_CTRL     = 12'h010;
+  localparam logic [11:0] ADDR_PORT_STATUS = 12'h020;
+  localparam logic [11:0] ADDR_CORE_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_INT_STATUS  = 12'h030;
+  localparam logic [11:0] ADDR_INT_ENABLE  = 12'h034;
+  localparam logic [11:0] ADDR_STAT_CTRL   = 12'h040;
+  localparam logic [11:0] ADDR_COUNTER     = 12'h400;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D50_4353;
+
+  // Counter numbers within a port
+  localparam int CNT_CORRECTED     = 0;
+  localparam int CNT_UNCORRECTABLE = 1;
+  localparam int CNT_HISTOGRAM     = 2;
+  localparam int CNT_DROPPED       = 10;
+  localparam int CNT_SKEW          = 11;
+  localparam int CNT_LANE          = 64;
+
+  // Block formats
+  localparam logic [65:0] BLOCK_IDLE  = {56'h0, 8'h1E, 2'b01};
+  localparam logic [65:0] BLOCK_ERROR = {{8{7'h1E}}, 8'h1E, 2'b01};
+
+  localparam logic [39:0] MARKER_PATTERN [4] = '{
+    40'h97_3E_21_68_C1,
+    40'h8E_62_8E_71_9D,
+    40'hB4_A6_E8_4B_59,
+    40'h6A_B2_7B_95_4D
+  };
+
+  localparam logic [7:0] TERMINATE_TYPES [8] = '{
+    8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF
+  };
+
+  // Receive word rates, valid words per 16 cycles
+  localparam int RATE_OFF   = 0;
+  localparam int RATE_LINE  = 10;
+  localparam int RATE_FAST  = 11;
+  localparam int RATE_BURST = 13;
+  localparam int RATE_FULL  = 16;
+
+  // Decoder timing burst, sized to stay inside the deskew buffer at 48 cycles a codeword
+  localparam int BURST_CODEWORDS = 16;
+
+  // Error plan codes
+  localparam int PLAN_UNCORRECTABLE = 8;
+  localparam int PLAN_MARKER_LANE   = 100;
+
+  // Output checking modes: exact, underrun error blocks allowed, or blocks lost as well
+  localparam int CHECK_STRICT   = 0;
+  localparam int CHECK_UNDERRUN = 1;
+  localparam int CHECK_LENIENT  = 2;
+
+  // Port-reset grace in core cycles
+  localparam int GRACE_CORE_RESET = 10;
+  localparam int GRACE_PORT_RESET = 80;
+
+  // Clocks and resets
+  real core_period_ns = 0.9697;
+  real fabric_period_ns = 4.0;
+
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fabric_n = 1'b0;
+
+  // Lanes
+  logic [639:0] rx_data = '0;
+  logic [15:0]  rx_valid = '0;
+  logic [639:0] tx_data;
+  logic [15:0]  tx_valid;
+  logic [15:0]  tx_ready = '0;
+
+  // AHB-Lite
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'b010;
+  logic [2:0]   hburst = 3'b000;
+  logic [3:0]   hprot = 4'b0011;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+
+  // Scan held off
+  logic         scan_en = 1'b0;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
+
+  assign hready = hreadyout;
+
+  pcs_top dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_fabric   (clk_fabric),
+    .rst_fabric_n (rst_fabric_n),
+    .rx_data      (rx_data),
+    .rx_valid     (rx_valid),
+    .tx_data      (tx_data),
+    .tx_valid     (tx_valid),
+    .tx_ready     (tx_ready),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata),
+    .irq          (irq),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run state
+
+  string   test_name = "";
+  int      seed = 1;
+  int      errors = 0;
+  longint  core_cycle = 0;
+  longint  fabric_cycle = 0;
+
+  function automatic string response_name(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+    end
+  endtask
+
+  // Generate each port's numbers from its own stream
+  longint unsigned rng_state [5];
+
+  function automatic int unsigned rand32(input int stream);
+    longint unsigned x;
+    x = rng_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    rng_state[stream] = x;
+    return x[47:16];
+  endfunction
+
+  function automatic int rand_range(input int stream, input int low, input int high);
+    return low + int'(rand32(stream) % (high - low + 1));
+  endfunction
+
+  // Clocks
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("core clock period %0.4f ns", core_period_ns);
+    end
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  // Start the fabric clock off the core grid
+  initial begin
+    #1.37;
+    forever begin
+      #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_cycle <= fabric_cycle + 1;
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fabric(input int cycles);
+    repeat (cycles) @(posedge clk_fabric);
+  endtask
+
+  // GF(2^10) and RS(528,514)
+
+  int gf_exp [2046];
+  int gf_log [1024];
+  int rs_generator [15];
+
+  function automatic int gf_mul(input int a, input int b);
+    if (a == 0 || b == 0) begin
+      return 0;
+    end
+    return gf_exp[gf_log[a] + gf_log[b]];
+  endfunction
+
+  task automatic gf_setup();
+    int value;
+    value = 1;
+    for (int i = 0; i < 1023; i++) begin
+      gf_exp[i] = value;
+      gf_exp[i + 1023] = value;
+      gf_log[value] = i;
+      value = value << 1;
+      if (value >= 1024) begin
+        value = (value ^ 32'h409) & 1023;
+      end
+    end
+    gf_log[0] = 0;
+
+    // Multiply out (x - a^i), i = 0 to 13, lowest degree first
+    for (int j = 0; j < 15; j++) begin
+      rs_generator[j] = 0;
+    end
+    rs_generator[0] = 1;
+    for (int i = 0; i < 14; i++) begin
+      for (int j = i + 1; j > 0; j--) begin
+        rs_generator[j] = rs_generator[j - 1] ^ gf_mul(rs_generator[j], gf_exp[i]);
+      end
+      rs_generator[0] = gf_mul(rs_generator[0], gf_exp[i]);
+    end
+  endtask
+
+  // Fill symbols 514 to 527 from symbols 0 to 513
+  task automatic rs_encode(ref int symbols [528]);
+    int remainder [14];
+    int feedback;
+    for (int j = 0; j < 14; j++) begin
+      remainder[j] = 0;
+    end
+    for (int k = 0; k < 514; k++) begin
+      feedback = symbols[k] ^ remainder[13];
+      for (int j = 13; j > 0; j--) begin
+        remainder[j] = remainder[j - 1] ^ gf_mul(feedback, rs_generator[j]);
+      end
+      remainder[0] = gf_mul(feedback, rs_generator[0]);
+    end
+    for (int i = 0; i < 14; i++) begin
+      symbols[514 + i] = remainder[13 - i];
+    end
+  endtask
+
+  function automatic bit rs_clean(ref int symbols [528]);
+    int syndrome;
+    for (int i = 0; i < 14; i++) begin
+      syndrome = 0;
+      for (int k = 0; k < 528; k++) begin
+        syndrome = gf_mul(syndrome, gf_exp[i]) ^ symbols[k];
+      end
+      if (syndrome != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Transcoding
+
+  function automatic logic [7:0] type_from_nibble(input logic [3:0] nibble);
+    logic [7:0] types [16];
+    types = '{8'h00, 8'h1E, 8'h2D, 8'h33, 8'h4B, 8'h55, 8'h66, 8'h78,
+              8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
+    return types[nibble];
+  endfunction
+
+  // Message bits of the codeword being built and of the one being checked
+  bit build_bits [5140];
+  bit check_bits [5140];
+
+  task automatic put_build_bits(input int at, input logic [63:0] value, input int width);
+    for (int i = 0; i < width; i++) begin
+      build_bits[at + i] = value[i];
+    end
+  endtask
+
+  function automatic logic [63:0] get_check_bits(input int at, input int width);
+    logic [63:0] value;
+    value = '0;
+    for (int i = 0; i < width; i++) begin
+      value[i] = check_bits[at + i];
+    end
+    return value;
+  endfunction
+
+  // Transcode four blocks into the 257 bits at message bit 'at'
+  task automatic transcode(input int at, input logic [65:0] blocks [4]);
+    int position;
+    bit first_control;
+    bit all_data;
+    all_data = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (blocks[i][1:0] != 2'b10) begin
+        all_data = 1'b0;
+      end
+    end
+    build_bits[at] = all_data;
+    if (all_data) begin
+      for (int i = 0; i < 4; i++) begin
+        put_build_bits(at + 1 + 64 * i, blocks[i][65:2], 64);
+      end
+      return;
+    end
+    position = at + 5;
+    first_control = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      build_bits[at + 1 + i] = (blocks[i][1:0] == 2'b10);
+      if (blocks[i][1:0] == 2'b10) begin
+        put_build_bits(position, blocks[i][65:2], 64);
+        position += 64;
+      end else if (first_control) begin
+        put_build_bits(position, {60'b0, blocks[i][9:6]}, 4);
+        put_build_bits(position + 4, {8'b0, blocks[i][65:10]}, 56);
+        position += 60;
+        first_control = 1'b0;
+      end else begin
+        put_build_bits(position, blocks[i][65:2], 64);
+        position += 64;
+      end
+    end
+  endtask
+
+  // Decode the 257 bits at message bit 'at'; return 1 when they are valid
+  function automatic bit untranscode(input int at, output logic [65:0] blocks [4]);
+    int position;
+    bit first_control;
+    logic [3:0] nibble;
+    logic [63:0] payload;
+    if (check_bits[at]) begin
+      for (int i = 0; i < 4; i++) begin
+        blocks[i] = {get_check_bits(at + 1 + 64 * i, 64), 2'b10};
+      end
+      return 1'b1;
+    end
+    if (get_check_bits(at + 1, 4) == 64'hF) begin
+      return 1'b0;
+    end
+    position = at + 5;
+    first_control = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (check_bits[at + 1 + i]) begin
+        blocks[i] = {get_check_bits(position, 64), 2'b10};
+        position += 64;
+      end else if (first_control) begin
+        nibble = 4'(get_check_bits(position, 4));
+        if (nibble == 4'h0) begin
+          return 1'b0;
+        end
+        payload = get_check_bits(position + 4, 56);
+        blocks[i] = {payload[55:0], type_from_nibble(nibble), 2'b01};
+        position += 60;
+        first_control = 1'b0;
+      end else begin
+        blocks[i] = {get_check_bits(position, 64), 2'b01};
+        position += 64;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit is_terminate(input logic [65:0] block);
+    if (block[1:0] != 2'b01) begin
+      return 1'b0;
+    end
+    foreach (TERMINATE_TYPES[i]) begin
+      if (block[9:2] == TERMINATE_TYPES[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit is_start(input logic [65:0] block);
+    return block[1:0] == 2'b01 && block[9:2] == 8'h78;
+  endfunction
+
+  // Traffic generator, one a port
+
+  typedef struct packed {
+    logic [39:0] word;
+    int          codeword;
+    bit          marker_word;
+  } lane_entry_t;
+
+  typedef struct packed {
+    logic [65:0] block;
+    int          codeword;
+    bit          first;
+  } expected_t;
+
+  lane_entry_t lane_queue [16][$];
+  expected_t   expected_queue [4][$];
+
+  bit      traffic_on [4];
+  bit      pause_request [4];
+  bit      paused [4];
+  int      rx_rate [4];
+  int      rx_phase [4];
+  int      gen_spacing [4];
+  int      gen_since_marker [4];
+  int      gen_codeword [4];
+  longint  gen_tag [4];
+  int      gen_data_left [4];
+  bit      gen_in_packet [4];
+  int      gen_gap [4];
+  int      gen_tail_idles [4];
+  int      gen_tail_target [4];
+  int      gen_gap_max [4];
+  int      gen_length_max [4];
+  int      error_mode [4];
+  int      error_plan [4][$];
+  int      lane_delay [16];
+  int      lane_shift [16];
+  int      lane_source [16];
+  int      marker_damage [16];
+  logic [39:0] lane_previous [16];
+  int      burst_target [4];
+  int      burst_words [4];
+
+  // Sent tallies: histogram bins 0 to 7, bin 8 uncorrectable
+  bit      tally_on [4];
+  int      sent_histogram [4][9];
+  int      sent_lane_errors [4][4];
+  int      sent_codewords [4];
+
+  longint  input_time [4][int];
+  longint  output_time [4][int];
+  bit      uncorrectable_sent [4][int];
+
+  function automatic logic [65:0] make_tagged(input int port, input logic [1:0] sync,
+                                              input logic [7:0] block_type);
+    logic [65:0] block;
+    gen_tag[port]++;
+    if (sync == 2'b10) begin
+      block = {8'hD0 | 8'(port), gen_tag[port][55:0], 2'b10};
+    end else begin
+      block = {8'(port), gen_tag[port][47:0], block_type, 2'b01};
+    end
+    return block;
+  endfunction
+
+  // Next 66-bit block of the port's stream
+  function automatic logic [65:0] next_block(input int port, input bit codeword_start);
+    if (gen_in_packet[port]) begin
+      if (gen_data_left[port] > 0) begin
+        gen_data_left[port]--;
+        return make_tagged(port, 2'b10, 8'h00);
+      end
+      gen_in_packet[port] = 1'b0;
+      gen_gap[port] = rand_range(port, 1, gen_gap_max[port]);
+      gen_tail_idles[port] = 0;
+      return make_tagged(port, 2'b01, TERMINATE_TYPES[rand_range(port, 0, 7)]);
+    end
+    if (pause_request[port]) begin
+      gen_tail_idles[port]++;
+      return BLOCK_IDLE;
+    end
+
+    // Start at once at a codeword boundary so that each codeword leads with a numbered block
+    if (codeword_start || gen_gap[port] == 0) begin
+      gen_in_packet[port] = 1'b1;
+      gen_data_left[port] = rand_range(port, 1, gen_length_max[port]);
+      return make_tagged(port, 2'b01, 8'h78);
+    end
+    gen_gap[port]--;
+    if (rand_range(port, 0, 15) == 0) begin
+      return make_tagged(port, 2'b01, 8'h4B);
+    end
+    return BLOCK_IDLE;
+  endfunction
+
+  // Symbol k of the marker group
+  function automatic logic [9:0] marker_symbol(input int k);
+    if (k / 4 < 4) begin
+      return MARKER_PATTERN[k % 4][10 * (k / 4) +: 10];
+    end
+    return 10'h2AA ^ 10'(k % 4);
+  endfunction
+
+  task automatic inject_errors(input int port, input int count, input bit marker,
+                               ref int symbols [528], ref int lane_errors [4]);
+    int position;
+    int low;
+    bit taken [528];
+    low = marker ? 132 : 0;
+    for (int k = 0; k < 528; k++) begin
+      taken[k] = 1'b0;
+    end
+    for (int e = 0; e < count; e++) begin
+      do begin
+        position = rand_range(port, low, 527);
+      end while (taken[position]);
+      taken[position] = 1'b1;
+      symbols[position] = symbols[position] ^ rand_range(port, 1, 1023);
+      lane_errors[position % 4]++;
+    end
+  endtask
+
+  task automatic build_codeword(input int port);
+    logic [65:0]   blocks [80];
+    logic [65:0]   group [4];
+    int            symbols [528];
+    int            lane_errors [4];
+    int            plan;
+    int            count;
+    int            base;
+    int            transcoded;
+    int            codeword;
+    bit            marker;
+    lane_entry_t   entry;
+    expected_t     expected;
+
+    codeword = gen_codeword[port];
+    marker = (gen_since_marker[port] == 0);
+    gen_since_marker[port]++;
+    if (gen_since_marker[port] >= gen_spacing[port]) begin
+      gen_since_marker[port] = 0;
+    end
+    for (int i = 0; i < 5140; i++) begin
+      build_bits[i] = 1'b0;
+    end
+
+    // Lay the marker group over symbols 0 to 127
+    if (marker) begin
+      for (int k = 0; k < 128; k++) begin
+        put_build_bits(10 * k, 64'(marker_symbol(k)), 10);
+      end
+    end
+
+    // Transcode the blocks
+    base = marker ? 1285 : 0;
+    transcoded = marker ? 15 : 20;
+    for (int b = 0; b < transcoded; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        blocks[4 * b + i] = next_block(port, b == 0 && i == 0);
+      end
+      for (int i = 0; i < 4; i++) begin
+        group[i] = blocks[4 * b + i];
+      end
+      transcode(base + 257 * b, group);
+    end
+
+    // Encode
+    for (int k = 0; k < 514; k++) begin
+      symbols[k] = 0;
+      for (int i = 0; i < 10; i++) begin
+        symbols[k] |= int'(build_bits[10 * k + i]) << i;
+      end
+    end
+    rs_encode(symbols);
+
+    // Corrupt as planned
+    for (int n = 0; n < 4; n++) begin
+      lane_errors[n] = 0;
+    end
+    plan = -1;
+    if (error_plan[port].size() > 0) begin
+      plan = error_plan[port].pop_front();
+    end
+    if (plan < 0) begin
+      count = 0;
+      if (error_mode[port] == 1 && rand_range(port, 0, 1) == 1) begin
+        count = rand_range(port, 1, 7);
+      end
+      inject_errors(port, count, marker, symbols, lane_errors);
+    end else if (plan == PLAN_UNCORRECTABLE) begin
+      count = 8;
+      inject_errors(port, 11, marker, symbols, lane_errors);
+    end else if (plan >= PLAN_MARKER_LANE) begin
+      count = 1;
+      symbols[plan - PLAN_MARKER_LANE] = symbols[plan - PLAN_MARKER_LANE] ^ 32'h155;
+      lane_errors[plan - PLAN_MARKER_LANE]++;
+    end else begin
+      count = plan;
+      inject_errors(port, count, marker, symbols, lane_errors);
+    end
+
+    // Tally what the statistics engine must see
+    if (tally_on[port]) begin
+      sent_codewords[port]++;
+      sent_histogram[port][count]++;
+      if (count < 8) begin
+        for (int n = 0; n < 4; n++) begin
+          sent_lane_errors[port][n] += lane_errors[n];
+        end
+      end
+    end
+    uncorrectable_sent[port][codeword] = (count == 8);
+
+    // Queue the blocks that must leave
+    for (int b = 0; b < 4 * transcoded; b++) begin
+      expected.codeword = codeword;
+      expected.first = (b == 0);
+      if (count == 8) begin
+        expected.block = BLOCK_ERROR;
+        expected_queue[port].push_back(expected);
+      end else if (blocks[b] != BLOCK_IDLE) begin
+        expected.block = blocks[b];
+        expected_queue[port].push_back(expected);
+      end
+    end
+
+    // Distribute symbol 16w + 4j + n to word w of lane n
+    for (int n = 0; n < 4; n++) begin
+      for (int w = 0; w < 33; w++) begin
+        for (int j = 0; j < 4; j++) begin
+          entry.word[10 * j +: 10] = 10'(symbols[16 * w + 4 * j + n]);
+        end
+        entry.codeword = (w == 0) ? codeword : -1;
+        entry.marker_word = marker && (w == 0);
+        lane_queue[4 * port + n].push_back(entry);
+      end
+    end
+    gen_codeword[port]++;
+  endtask
+
+  // Drive the receive lanes between core edges
+  always @(negedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      bit take;
+      lane_entry_t entry;
+      logic [39:0] word;
+      logic [79:0] shifted;
+      int source;
+
+      // Keep a codeword ahead
+      while (traffic_on[p] && !paused[p] && lane_queue[4 * p].size() < 40) begin
+        if (pause_request[p] && !gen_in_packet[p] && gen_tail_idles[p] >= gen_tail_target[p]) begin
+          paused[p] = 1'b1;
+        end else begin
+          build_codeword(p);
+        end
+      end
+
+      // Start a burst at the target codeword
+      if (burst_target[p] >= 0 && lane_queue[4 * p].size() > 0 &&
+          lane_queue[4 * p][0].codeword == burst_target[p]) begin
+        burst_target[p] = -1;
+        burst_words[p] = BURST_CODEWORDS * 33;
+        rx_rate[p] = RATE_BURST;
+      end
+
+      // Pace the words
+      take = 1'b0;
+      if (traffic_on[p]) begin
+        rx_phase[p] += rx_rate[p];
+        if (rx_phase[p] >= 16) begin
+          rx_phase[p] -= 16;
+          take = 1'b1;
+        end
+      end
+      if (take && burst_words[p] > 0) begin
+        burst_words[p]--;
+        if (burst_words[p] == 0) begin
+          rx_rate[p] = RATE_LINE;
+        end
+      end
+
+      for (int n = 0; n < 4; n++) begin
+        source = lane_source[4 * p + n];
+        rx_valid[4 * p + n] = 1'b0;
+        if (take && (lane_delay[source] > 0 || lane_queue[source].size() > 0)) begin
+          if (lane_delay[source] > 0) begin
+            lane_delay[source]--;
+            word = '0;
+          end else begin
+            entry = lane_queue[source].pop_front();
+            word = entry.word;
+            if (entry.marker_word && marker_damage[source] > 0) begin
+              marker_damage[source]--;
+              word = word ^ 40'h00_0F_F0_0F_00;
+            end
+            if (entry.codeword >= 0 && n == 0) begin
+              input_time[p][entry.codeword] = core_cycle + 1;
+            end
+          end
+          shifted = {word, lane_previous[source]} >> (40 - lane_shift[source]);
+          rx_data[160 * p + 40 * n +: 40] = (lane_shift[source] == 0) ? word : shifted[39:0];
+          lane_previous[source] = word;
+          rx_valid[4 * p + n] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Transmit-side pacing
+
+  int  tx_rate [4];
+  int  tx_phase [4];
+  bit  tx_lane_hold [16];
+
+  always @(negedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      bit give;
+      give = 1'b0;
+      tx_phase[p] += tx_rate[p];
+      if (tx_phase[p] >= 16) begin
+        tx_phase[p] -= 16;
+        give = 1'b1;
+      end
+      for (int n = 0; n < 4; n++) begin
+        tx_ready[4 * p + n] = give && !tx_lane_hold[4 * p + n];
+      end
+    end
+  end
+
+  // Output checker, one a port
+
+  typedef struct packed {
+    logic [39:0] word;
+    longint      stamp;
+  } out_entry_t;
+
+  out_entry_t out_queue [16][$];
+
+  bit      port_held [4];
+  int      held_cycles [4];
+  int      held_grace [4];
+  int      check_mode [4];
+  bit      synced [4];
+  bit      out_in_packet [4];
+  bit      out_first_codeword [4];
+  int      out_since_marker [4];
+  int      out_codewords [4];
+  int      out_markers [4];
+  int      spacing_check [4];
+  int      last_spacing [4];
+  int      extra_errors [4];
+  int      skipped_blocks [4];
+  int      garbage_blocks [4];
+  int      mismatches [4];
+  int      blocks_matched [4];
+  int      lane_words [16];
+  bit      latency_on [4];
+  int      latency_worst [4];
+  int      latency_count [4];
+  longint  marker_starts [4][$];
+  longint  marker_spans [4][$];
+  bit      tx_stalled_prev [16];
+
+  task automatic reset_checker(input int port);
+    for (int n = 0; n < 4; n++) begin
+      out_queue[4 * port + n].delete();
+      lane_words[4 * port + n] = 0;
+    end
+    synced[port] = 1'b0;
+    out_in_packet[port] = 1'b0;
+    out_first_codeword[port] = 1'b1;
+    out_since_marker[port] = 0;
+  endtask
+
+  // Position of a block in the expected queue, or -1
+  function automatic int find_expected(input int port, input logic [65:0] block);
+    for (int i = 0; i < expected_queue[port].size(); i++) begin
+      if (expected_queue[port][i].block == block) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_block(input int port, input logic [65:0] block, input longint stamp);
+    expected_t front;
+    bit unique_block;
+    int position;
+
+    // Track packets as they leave
+    if (block == BLOCK_IDLE) begin
+      if (out_in_packet[port]) begin
+        fail($sformatf("port %0d: idle block inside a packet", port));
+      end
+      return;
+    end
+    if (is_start(block)) begin
+      out_in_packet[port] = 1'b1;
+    end else if (is_terminate(block) || block == BLOCK_ERROR) begin
+      out_in_packet[port] = 1'b0;
+    end
+    unique_block = (block != BLOCK_ERROR);
+
+    // Find the first block after a restart
+    if (!synced[port]) begin
+      if (!unique_block) begin
+        return;
+      end
+      position = find_expected(port, block);
+      if (position < 0) begin
+        if (check_mode[port] == CHECK_LENIENT) begin
+          garbage_blocks[port]++;
+        end else begin
+          fail($sformatf("port %0d: block %h was never sent", port, block));
+        end
+        return;
+      end
+      repeat (position) void'(expected_queue[port].pop_front());
+      synced[port] = 1'b1;
+    end
+
+    if (expected_queue[port].size() == 0) begin
+      fail($sformatf("port %0d: block %h left ahead of its input", port, block));
+      return;
+    end
+
+    // Allow what the mode allows: underrun error blocks, then lost and unknown blocks
+    front = expected_queue[port][0];
+    if (front.block != block && check_mode[port] != CHECK_STRICT && !unique_block) begin
+      extra_errors[port]++;
+      return;
+    end
+    if (front.block != block) begin
+      if (check_mode[port] != CHECK_LENIENT) begin
+        mismatches[port]++;
+        fail($sformatf("port %0d: block %h left where %h of codeword %0d was due",
+                       port, block, front.block, front.codeword));
+        synced[port] = 1'b0;
+        return;
+      end
+      position = find_expected(port, block);
+      if (position < 0) begin
+        garbage_blocks[port]++;
+        return;
+      end
+      repeat (position) void'(expected_queue[port].pop_front());
+      skipped_blocks[port] += position;
+      front = expected_queue[port][0];
+    end
+    void'(expected_queue[port].pop_front());
+    blocks_matched[port]++;
+
+    // Measure from symbol 0 in to the first bit of the codeword's first block out
+    if (front.first) begin
+      output_time[port][front.codeword] = stamp;
+      if (latency_on[port] && input_time[port].exists(front.codeword)) begin
+        latency_count[port]++;
+        if (int'(stamp - input_time[port][front.codeword]) > latency_worst[port]) begin
+          latency_worst[port] = int'(stamp - input_time[port][front.codeword]);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_codeword(input int port);
+    int          symbols [528];
+    longint      stamps [4][33];
+    logic [65:0] blocks [4];
+    out_entry_t  entry;
+    bit          marker;
+    int          base;
+    int          transcoded;
+    int          symbol;
+
+    for (int n = 0; n < 4; n++) begin
+      for (int w = 0; w < 33; w++) begin
+        entry = out_queue[4 * port + n].pop_front();
+        stamps[n][w] = entry.stamp;
+        for (int j = 0; j < 4; j++) begin
+          symbols[16 * w + 4 * j + n] = int'(entry.word[10 * j +: 10]);
+        end
+      end
+    end
+    out_codewords[port]++;
+
+    if (!rs_clean(symbols)) begin
+      fail($sformatf("port %0d: transmitted codeword %0d fails its parity", port, out_codewords[port]));
+    end
+
+    // Recognise the marker group
+    marker = 1'b1;
+    for (int k = 0; k < 128; k++) begin
+      if (symbols[k] != int'(marker_symbol(k))) begin
+        marker = 1'b0;
+      end
+    end
+    if (marker && symbols[128][4:0] != 5'b0) begin
+      fail($sformatf("port %0d: marker codeword with bits of symbol 128 set", port));
+    end
+
+    // Check the marker spacing
+    if (out_first_codeword[port] && !marker) begin
+      fail($sformatf("port %0d: first codeword after reset carries no marker", port));
+    end
+    if (marker) begin
+      out_markers[port]++;
+      if (!out_first_codeword[port]) begin
+        last_spacing[port] = out_since_marker[port];
+        if (spacing_check[port] > 0 && out_since_marker[port] != spacing_check[port]) begin
+          fail($sformatf("port %0d: transmit markers %0d codewords apart, %0d expected",
+                         port, out_since_marker[port], spacing_check[port]));
+        end
+      end
+      out_since_marker[port] = 1;
+      marker_starts[port].push_back(stamps[0][0]);
+      marker_spans[port].push_back(stamps[0][8] - stamps[0][0]);
+    end else begin
+      out_since_marker[port]++;
+      if (spacing_check[port] > 0 && out_since_marker[port] > spacing_check[port] && !out_first_codeword[port]) begin
+        fail($sformatf("port %0d: transmit marker missing after %0d codewords",
+                       port, out_since_marker[port] - 1));
+        out_since_marker[port] = 1;
+      end
+    end
+    out_first_codeword[port] = 1'b0;
+
+    // Unpack the message
+    for (int k = 0; k < 514; k++) begin
+      for (int i = 0; i < 10; i++) begin
+        check_bits[10 * k + i] = symbols[k][i];
+      end
+    end
+    base = marker ? 1285 : 0;
+    transcoded = marker ? 15 : 20;
+    for (int b = 0; b < transcoded; b++) begin
+      if (!untranscode(base + 257 * b, blocks)) begin
+        fail($sformatf("port %0d: transmitted 257-bit block %0d does not decode", port, b));
+        continue;
+      end
+      symbol = (base + 257 * b) / 10;
+      for (int i = 0; i < 4; i++) begin
+        check_block(port, blocks[i], stamps[symbol % 4][symbol / 16]);
+      end
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      out_entry_t entry;
+      int most;
+      int least;
+
+      // Hold the checker while the port is in reset
+      if (port_held[p]) begin
+        held_cycles[p]++;
+        if (held_cycles[p] > held_grace[p] && tx_valid[4 * p +: 4] != 4'b0) begin
+          fail($sformatf("port %0d: tx_valid %b while the port is in reset", p, tx_valid[4 * p +: 4]));
+        end
+        reset_checker(p);
+      end else begin
+        held_cycles[p] = 0;
+        for (int n = 0; n < 4; n++) begin
+          if (tx_valid[4 * p + n] && tx_ready[4 * p + n]) begin
+            entry.word = tx_data[160 * p + 40 * n +: 40];
+            entry.stamp = core_cycle + 1;
+            out_queue[4 * p + n].push_back(entry);
+            lane_words[4 * p + n]++;
+          end
+        end
+
+        // Lanes run in step
+        most = lane_words[4 * p];
+        least = lane_words[4 * p];
+        for (int n = 1; n < 4; n++) begin
+          if (lane_words[4 * p + n] > most) most = lane_words[4 * p + n];
+          if (lane_words[4 * p + n] < least) least = lane_words[4 * p + n];
+        end
+        if (most - least > 16) begin
+          fail($sformatf("port %0d: transmit lanes %0d words apart", p, most - least));
+          reset_checker(p);
+        end
+
+        while (out_queue[4 * p].size() >= 33 && out_queue[4 * p + 1].size() >= 33 &&
+               out_queue[4 * p + 2].size() >= 33 && out_queue[4 * p + 3].size() >= 33) begin
+          check_codeword(p);
+        end
+      end
+
+      // A lane word stays valid until it transfers
+      for (int n = 0; n < 4; n++) begin
+        if (rst_core_n && !port_held[p] && tx_stalled_prev[4 * p + n] && !tx_valid[4 * p + n]) begin
+          fail($sformatf("port %0d lane %0d: tx_valid fell without a transfer", p, n));
+        end
+        tx_stalled_prev[4 * p + n] = tx_valid[4 * p + n] && !tx_ready[4 * p + n];
+      end
+    end
+  end
+
+  // Unknown outputs after reset
+
+  bit  core_checks_on = 1'b0;
+  bit  fabric_checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_checks_on) begin
+      if ($isunknown(tx_valid)) begin
+        fail("tx_valid unknown");
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (tx_valid[i] === 1'b1 && $isunknown(tx_data[40 * i +: 40])) begin
+          fail($sformatf("tx_data of lane %0d unknown while valid", i));
+        end
+      end
+      if ($isunknown(scan_out)) begin
+        fail("scan_out unknown");
+      end
+    end
+  end
+
+  // AHB-Lite master
+
+  typedef struct packed {
+    bit          write;
+    logic [11:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    logic [1:0]  trans;
+    bit          select;
+    int          idle_before;
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          done;
+  } transfer_t;
+
+  transfer_t transfers [$];
+  bit        bus_abandoned = 1'b0;
+
+  function automatic transfer_t make_transfer(input bit write, input logic [11:0] addr,
+                                              input logic [31:0] wdata);
+    transfer_t t;
+    t = '0;
+    t.write = write;
+    t.addr = addr;
+    t.size = 3'b010;
+    t.wdata = wdata;
+    t.trans = 2'b10;
+    t.select = 1'b1;
+    return t;
+  endfunction
+
+  task automatic drive_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 12'(rand32(4));
+    hsize = 3'b010;
+    hburst = 3'(rand32(4));
+    hprot = 4'(rand32(4));
+  endtask
+
+  // Run the queued transfers with overlapped address and data phases; call just after a negedge
+  task automatic run_transfers();
+    int next;
+    int address_phase;
+    int data_phase;
+    int gap;
+    next = 0;
+    address_phase = -1;
+    data_phase = -1;
+    gap = (transfers.size() > 0) ? transfers[0].idle_before : 0;
+    bus_abandoned = 1'b0;
+    forever begin
+      if (address_phase < 0 && next < transfers.size()) begin
+        if (gap > 0) begin
+          gap--;
+        end else begin
+          address_phase = next;
+          next++;
+        end
+      end
+      if (address_phase >= 0) begin
+        hsel = transfers[address_phase].select;
+        haddr = transfers[address_phase].addr;
+        htrans = transfers[address_phase].trans;
+        hwrite = transfers[address_phase].write;
+        hsize = transfers[address_phase].size;
+        hburst = 3'(rand32(4));
+        hprot = 4'(rand32(4));
+      end else begin
+        drive_idle();
+      end
+      if (data_phase >= 0 && transfers[data_phase].write) begin
+        hwdata = transfers[data_phase].wdata;
+      end else begin
+        hwdata = rand32(4);
+      end
+
+      @(posedge clk_fabric);
+      if (!rst_fabric_n) begin
+        bus_abandoned = 1'b1;
+        break;
+      end
+      if (hready) begin
+        if (data_phase >= 0) begin
+          transfers[data_phase].rdata = hrdata;
+          transfers[data_phase].error = hresp;
+          transfers[data_phase].done = 1'b1;
+          if (!transfers[data_phase].write && !hresp && $isunknown(hrdata)) begin
+            fail($sformatf("hrdata unknown reading %h", transfers[data_phase].addr));
+          end
+        end
+        data_phase = -1;
+        if (address_phase >= 0) begin
+          if (transfers[address_phase].select && transfers[address_phase].trans[1]) begin
+            data_phase = address_phase;
+          end else begin
+            transfers[address_phase].done = 1'b1;
+          end
+          address_phase = -1;
+          if (next < transfers.size()) begin
+            gap = transfers[next].idle_before;
+          end
+        end
+      end else if (data_phase >= 0) begin
+        transfers[data_phase].waits++;
+        if (transfers[data_phase].waits > 60) begin
+          fail($sformatf("transfer at %h waits over 60 cycles", transfers[data_phase].addr));
+          break;
+        end
+      end
+      if (address_phase < 0 && data_phase < 0 && next >= transfers.size()) begin
+        break;
+      end
+      @(negedge clk_fabric);
+    end
+    @(negedge clk_fabric);
+    drive_idle();
+  endtask
+
+  // Serve the queued transfers from one process
+  int  bus_requests = 0;
+  int  bus_served = 0;
+  bit  bus_now = 1'b0;
+
+  initial begin
+    forever begin
+      wait (bus_requests != bus_served);
+      if (!bus_now) begin
+        @(negedge clk_fabric);
+      end
+      run_transfers();
+      bus_served++;
+    end
+  end
+
+  // Run the queue; with 'now' set the address goes out in the current cycle
+  task automatic run_queue(input bit now);
+    bus_now = now;
+    bus_requests++;
+    wait (bus_served == bus_requests);
+  endtask
+
+  task automatic bus_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits);
+    transfers.delete();
+    transfers.push_back(make_transfer(write, addr, wdata));
+    run_queue(1'b0);
+    rdata = transfers[0].rdata;
+    error = transfers[0].error;
+    waits = transfers[0].waits;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    bus_access(1'b1, addr, wdata, rdata, error, waits);
+    if (error) begin
+      fail($sformatf("write to %h answered ERROR", addr));
+    end
+    if (waits != 0 && !(addr >= ADDR_COUNTER && addr[2] == 1'b0)) begin
+      fail($sformatf("write to %h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] rdata);
+    bit error;
+    int waits;
+    bus_access(1'b0, addr, 32'h0, rdata, error, waits);
+    if (error) begin
+      fail($sformatf("read of %h answered ERROR", addr));
+    end
+    if (waits != 0 && !(addr >= ADDR_COUNTER && addr[2] == 1'b0)) begin
+      fail($sformatf("read of %h took %0d wait states", addr, waits));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("%s: %h reads %h, %h expected", what, addr, rdata, value));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                              input string what);
+    transfers.delete();
+    transfers.push_back(make_transfer(write, addr, 32'hFFFF_FFFF));
+    transfers[0].size = size;
+    run_queue(1'b0);
+    if (!transfers[0].error) begin
+      fail($sformatf("%s: access to %h answered OKAY", what, addr));
+    end else if (transfers[0].waits != 1) begin
+      fail($sformatf("%s: ERROR to %h after %0d wait states", what, addr, transfers[0].waits - 1));
+    end
+  endtask
+
+  task automatic read_counter(input int number, output longint unsigned value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(ADDR_COUNTER + 12'(8 * number), low);
+    reg_read(ADDR_COUNTER + 12'(8 * number + 4), high);
+    value = {high, low};
+  endtask
+
+  task automatic counter_expect(input int number, input longint unsigned value, input string what);
+    longint unsigned actual;
+    read_counter(number, actual);
+    if (actual != value) begin
+      fail($sformatf("%s: counter %0d reads %0d, %0d expected", what, number, actual, value));
+    end
+  endtask
+
+  // Bus protocol monitor
+
+  bit  data_phase_active = 1'b0;
+  int  reset_edges = 0;
+
+  always @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      reset_edges++;
+      if (reset_edges >= 2 && hreadyout !== 1'b1) begin
+        fail("hreadyout not 1 in reset");
+      end
+      data_phase_active = 1'b0;
+    end else begin
+      reset_edges = 0;
+      if (fabric_checks_on && $isunknown({hreadyout, hresp, irq})) begin
+        fail("hreadyout, hresp or irq unknown");
+      end
+      if (!data_phase_active && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+        fail("response without a transfer");
+      end
+      if (hready) begin
+        data_phase_active = hsel && htrans[1];
+      end
+    end
+  end
+
+  // Check the two-cycle ERROR response
+  property error_second_cycle;
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+      (hresp && !hreadyout) |=> (hresp && hreadyout);
+  endproperty
+
+  property error_first_cycle;
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+      (hresp && hreadyout) |-> $past(hresp && !hreadyout);
+  endproperty
+
+  assert property (error_second_cycle)
+    else fail("ERROR response without its second cycle");
+
+  assert property (error_first_cycle)
+    else fail("ERROR response without its first cycle");
+
+  // Interrupt observer
+
+  bit  irq_seen = 1'b0;
+
+  always @(posedge clk_fabric) begin
+    if (irq === 1'b1) begin
+      irq_seen = 1'b1;
+    end
+  end
+
+  // Resets dropped under a transfer
+
+  event core_reset_in_flight;
+  event fabric_reset_in_flight;
+
+  // Drop the core reset inside the address phase
+  always @(core_reset_in_flight) begin
+    #0.5;
+    rst_core_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b1;
+      held_cycles[p] = 0;
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+  end
+
+  // Drop the fabric reset in the first data-phase cycle
+  always @(fabric_reset_in_flight) begin
+    @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+  end
+
+  // Common steps
+
+  task automatic port_defaults(input int port);
+    traffic_on[port] = 1'b0;
+    pause_request[port] = 1'b0;
+    paused[port] = 1'b0;
+    rx_rate[port] = RATE_LINE;
+    rx_phase[port] = port * 3;
+    tx_rate[port] = RATE_LINE;
+    tx_phase[port] = port * 5 + 1;
+    gen_spacing[port] = 8;
+    gen_since_marker[port] = 0;
+    gen_codeword[port] = 0;
+    gen_tag[port] = 0;
+    gen_data_left[port] = 0;
+    gen_in_packet[port] = 1'b0;
+    gen_gap[port] = 0;
+    gen_tail_idles[port] = 0;
+    gen_tail_target[port] = 40;
+    gen_gap_max[port] = 6;
+    gen_length_max[port] = 40;
+    error_mode[port] = 0;
+    error_plan[port].delete();
+    tally_on[port] = 1'b0;
+    sent_codewords[port] = 0;
+    for (int b = 0; b < 9; b++) begin
+      sent_histogram[port][b] = 0;
+    end
+    port_held[port] = 1'b1;
+    held_cycles[port] = 0;
+    held_grace[port] = 1000000;
+    check_mode[port] = CHECK_STRICT;
+    spacing_check[port] = 0;
+    last_spacing[port] = 0;
+    extra_errors[port] = 0;
+    skipped_blocks[port] = 0;
+    garbage_blocks[port] = 0;
+    mismatches[port] = 0;
+    blocks_matched[port] = 0;
+    out_codewords[port] = 0;
+    out_markers[port] = 0;
+    latency_on[port] = 1'b0;
+    burst_target[port] = -1;
+    burst_words[port] = 0;
+    marker_starts[port].delete();
+    marker_spans[port].delete();
+    latency_worst[port] = 0;
+    latency_count[port] = 0;
+    expected_queue[port].delete();
+    for (int n = 0; n < 4; n++) begin
+      sent_lane_errors[port][n] = 0;
+      lane_queue[4 * port + n].delete();
+      lane_delay[4 * port + n] = 0;
+      lane_shift[4 * port + n] = 0;
+      lane_source[4 * port + n] = 4 * port + n;
+      marker_damage[4 * port + n] = 0;
+      lane_previous[4 * port + n] = '0;
+      tx_lane_hold[4 * port + n] = 1'b0;
+      tx_stalled_prev[4 * port + n] = 1'b0;
+    end
+    reset_checker(port);
+  endtask
+
+  task automatic hold_ports(input logic [3:0] mask);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        port_held[p] = 1'b1;
+        held_cycles[p] = 0;
+        held_grace[p] = GRACE_PORT_RESET;
+      end
+    end
+  endtask
+
+  // Restart every port with PORT_RESET. A spacing that changes under a running port leaves its
+  // marker bookkeeping undefined, since the configuration is static while a port runs.
+  task automatic restart_ports();
+    hold_ports(4'hF);
+    reg_write(ADDR_PORT_RESET, 32'hF);
+    wait_fabric(16);
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+      synced[p] = 1'b0;
+    end
+    reg_write(ADDR_PORT_RESET, 32'h0);
+  endtask
+
+  // Reset both domains, program the fabric, then release the core
+  task automatic bring_up(input int spacing, input bit rate_match);
+    for (int p = 0; p < 4; p++) begin
+      port_defaults(p);
+      gen_spacing[p] = spacing;
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    wait_fabric(6);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    fabric_checks_on = 1'b1;
+    reg_write(ADDR_AM_SPACING, 32'(spacing));
+    reg_write(ADDR_RM_CTRL, {31'b0, rate_match});
+    wait_fabric(2);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    wait_core(8);
+    core_checks_on = 1'b1;
+    wait_core_ready(200);
+    wait_fabric(16);
+    for (int p = 0; p < 4; p++) begin
+      spacing_check[p] = spacing;
+    end
+    $display("brought up: AM_SPACING %0d, RM_CTRL %0d", spacing, rate_match);
+  endtask
+
+  task automatic wait_core_ready(input int limit);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_CORE_STATUS, status);
+      polls++;
+    end while (status[1:0] != 2'b00 && polls < limit);
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("CORE_STATUS stays %h", status));
+    end
+  endtask
+
+  task automatic start_traffic(input int port);
+    traffic_on[port] = 1'b1;
+  endtask
+
+  // Poll PORT_STATUS until the ports in the mask are aligned
+  task automatic wait_aligned(input logic [3:0] mask, input int limit_cycles);
+    logic [31:0] status;
+    bit done;
+    longint start;
+    start = fabric_cycle;
+    do begin
+      reg_read(ADDR_PORT_STATUS, status);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p] && status[8 * p + 4] != 1'b1) begin
+          done = 1'b0;
+        end
+      end
+      if (!done) begin
+        wait_fabric(8);
+      end
+    end while (!done && fabric_cycle - start < longint'(limit_cycles));
+    if (!done) begin
+      fail($sformatf("ports %b not aligned after %0d fabric cycles, PORT_STATUS %h", mask, limit_cycles, status));
+    end else begin
+      $display("ports %b aligned at %0.1f ns, PORT_STATUS %h", mask, $realtime, status);
+    end
+  endtask
+
+  // Finish the packet in flight and stop at a codeword boundary
+  task automatic pause_traffic(input logic [3:0] mask);
+    bit done;
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        pause_request[p] = 1'b1;
+      end
+    end
+    do begin
+      @(posedge clk_core);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p] && traffic_on[p]) begin
+          for (int n = 0; n < 4; n++) begin
+            if (!paused[p] || lane_queue[4 * p + n].size() > 0 || lane_delay[4 * p + n] > 0) begin
+              done = 1'b0;
+            end
+          end
+        end
+      end
+    end while (!done);
+  endtask
+
+  task automatic resume_traffic(input logic [3:0] mask);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        pause_request[p] = 1'b0;
+        paused[p] = 1'b0;
+        gen_tail_idles[p] = 0;
+      end
+    end
+  endtask
+
+  // Every block sent must have left
+  task automatic expect_drained(input logic [3:0] mask, input string what);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p] && expected_queue[p].size() != 0) begin
+        fail($sformatf("%s: port %0d kept %0d blocks, first %h of codeword %0d", what, p,
+                       expected_queue[p].size(), expected_queue[p][0].block,
+                       expected_queue[p][0].codeword));
+      end
+    end
+  endtask
+
+  // Drain the rate-matching FIFO back to its start level with a fast transmit side; at equal
+  // rates a FIFO left at the deletion level stays there and keeps dropping frames
+  task automatic settle_fifo(input logic [3:0] mask, input int cycles);
+    int saved [4];
+    for (int p = 0; p < 4; p++) begin
+      saved[p] = tx_rate[p];
+      if (mask[p]) begin
+        tx_rate[p] = RATE_FULL;
+      end
+    end
+    wait_core(cycles);
+    for (int p = 0; p < 4; p++) begin
+      tx_rate[p] = saved[p];
+    end
+  endtask
+
+  // Stop the traffic after the given idle tail and require every block out
+  task automatic drain_all(input bit rate_match, input int tail_idles, input string what);
+    if (!rate_match) begin
+      reg_write(ADDR_RM_CTRL, 32'h0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      gen_tail_target[p] = tail_idles;
+    end
+    pause_traffic(4'hF);
+    wait_core(1200);
+    expect_drained(4'hF, what);
+  endtask
+
+  task automatic clear_counters();
+    reg_write(ADDR_STAT_CTRL, 32'h1);
+    wait_core_ready(100);
+  endtask
+
+  task automatic report_ports();
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d codewords in, %0d out, %0d markers out, %0d blocks matched, %0d queued, %0d unknown",
+               p, gen_codeword[p], out_codewords[p], out_markers[p], blocks_matched[p],
+               expected_queue[p].size(), garbage_blocks[p]);
+    end
+  endtask
+
+  // Runs
+
+  // Register reset values, field widths, unused addresses and narrow accesses
+  task automatic run_regs();
+    logic [31:0] value;
+    logic [31:0] patterns [4];
+    logic [11:0] unused [10];
+    logic [2:0]  narrow [3];
+    bit          seen_busy;
+
+    for (int p = 0; p < 4; p++) begin
+      port_defaults(p);
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    wait_fabric(6);
+
+    // Reset values with the core still in reset
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    fabric_checks_on = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH reset");
+    reg_expect(ADDR_PORT_RESET, 32'h0, "PORT_RESET reset");
+    reg_expect(ADDR_AM_SPACING, 32'd4096, "AM_SPACING reset");
+    reg_expect(ADDR_RM_CTRL, 32'h1, "RM_CTRL reset");
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS reset");
+    reg_expect(ADDR_INT_ENABLE, 32'h0, "INT_ENABLE reset");
+    reg_read(ADDR_CORE_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("CORE_STATUS %h while the core is in reset", value));
+    end
+    if (irq !== 1'b0) begin
+      fail("irq set after reset");
+    end
+
+    // Refuse core-side accesses while the core is in reset
+    $display("core-side accesses in core reset");
+    expect_error(1'b0, ADDR_COUNTER, 3'b010, "counter read in core reset");
+    expect_error(1'b1, ADDR_STAT_CTRL, 3'b010, "STAT_CTRL write in core reset");
+    reg_read(ADDR_COUNTER + 12'h4, value);
+
+    // Release the core
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    wait_core(8);
+    core_checks_on = 1'b1;
+    wait_core_ready(200);
+    wait_fabric(8);
+    reg_expect(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS without traffic");
+
+    // Scratch patterns
+    $display("scratch and field widths");
+    patterns = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0123_4567};
+    foreach (patterns[i]) begin
+      reg_write(ADDR_SCRATCH, patterns[i]);
+      reg_expect(ADDR_SCRATCH, patterns[i], "SCRATCH");
+    end
+
+    // Field widths and reserved bits
+    hold_ports(4'hF);
+    reg_write(ADDR_PORT_RESET, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PORT_RESET, 32'h0000_000F, "PORT_RESET width");
+    wait_fabric(20);
+    reg_expect(ADDR_PORT_STATUS, 32'h2020_2020, "PORT_STATUS with every port held");
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    reg_write(ADDR_PORT_RESET, 32'h0);
+    reg_expect(ADDR_PORT_RESET, 32'h0, "PORT_RESET cleared");
+    wait_fabric(20);
+    reg_expect(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS after PORT_RESET");
+    reg_write(ADDR_AM_SPACING, 32'hFFFF_FFFF);
+    reg_expect(ADDR_AM_SPACING, 32'h0000_3FFF, "AM_SPACING width");
+    reg_write(ADDR_AM_SPACING, 32'd4096);
+    reg_write(ADDR_RM_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_RM_CTRL, 32'h0, "RM_CTRL cleared");
+    reg_write(ADDR_RM_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_RM_CTRL, 32'h1, "RM_CTRL width");
+    reg_write(ADDR_INT_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_INT_ENABLE, 32'h0000_0FF0, "INT_ENABLE width");
+    if (irq !== 1'b0) begin
+      fail("irq set with INT_STATUS clear");
+    end
+    reg_write(ADDR_INT_ENABLE, 32'h0);
+    reg_write(ADDR_INT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after a W1C write");
+
+    // Read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_PORT_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS after a write");
+    reg_write(ADDR_CORE_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS after a write");
+
+    // Other addresses read zero and ignore writes
+    $display("unused addresses");
+    reg_write(ADDR_SCRATCH, 32'h600D_F00D);
+    unused = '{12'h014, 12'h01C, 12'h028, 12'h02C, 12'h038, 12'h044, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
+    foreach (unused[i]) begin
+      reg_write(unused[i], 32'hFFFF_FFFF);
+      reg_expect(unused[i], 32'h0, "unused address");
+    end
+    reg_expect(ADDR_SCRATCH, 32'h600D_F00D, "SCRATCH after unused writes");
+
+    // Narrow and wide transfers get ERROR and change nothing
+    $display("narrow accesses");
+    narrow = '{3'b000, 3'b001, 3'b011};
+    foreach (narrow[i]) begin
+      expect_error(1'b1, ADDR_SCRATCH, narrow[i], "narrow SCRATCH write");
+      expect_error(1'b0, ADDR_SCRATCH, narrow[i], "narrow SCRATCH read");
+      expect_error(1'b1, ADDR_AM_SPACING, narrow[i], "narrow AM_SPACING write");
+      expect_error(1'b0, ADDR_COUNTER + 12'h8, narrow[i], "narrow counter read");
+      expect_error(1'b0, 12'h100, narrow[i], "narrow unused read");
+    end
+    reg_expect(ADDR_SCRATCH, 32'h600D_F00D, "SCRATCH after narrow writes");
+    reg_expect(ADDR_AM_SPACING, 32'd4096, "AM_SPACING after a narrow write");
+
+    // Every counter reads zero after the core reset
+    $display("counters after reset");
+    for (int c = 0; c < 128; c++) begin
+      counter_expect(c, 64'h0, "counter after reset");
+    end
+
+    // Overlapped transfers, SEQ, IDLE and unselected transfers
+    $display("overlapped transfers");
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b1, ADDR_SCRATCH, 32'h1111_2222));
+    transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
+    transfers[1].trans = 2'b11;
+    transfers.push_back(make_transfer(1'b1, ADDR_INT_ENABLE, 32'h0000_0120));
+    transfers.push_back(make_transfer(1'b0, ADDR_INT_ENABLE, 32'h0));
+    transfers[3].trans = 2'b11;
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'h28, 32'h0));
+    transfers.push_back(make_transfer(1'b0, ADDR_ID, 32'h0));
+    transfers.push_back(make_transfer(1'b1, ADDR_SCRATCH, 32'hDEAD_BEEF));
+    transfers[6].size = 3'b000;
+    transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
+    transfers.push_back(make_transfer(1'b1, ADDR_SCRATCH, 32'hBAD0_0001));
+    transfers[8].select = 1'b0;
+    transfers.push_back(make_transfer(1'b1, ADDR_SCRATCH, 32'hBAD0_0002));
+    transfers[9].trans = 2'b00;
+    transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
+    transfers[10].idle_before = 2;
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'h2C, 32'h0));
+    transfers[11].trans = 2'b11;
+    run_queue(1'b0);
+    if (transfers[1].rdata !== 32'h1111_2222 || transfers[3].rdata !== 32'h0000_0120 ||
+        transfers[4].rdata !== 32'h0 || transfers[5].rdata !== ID_VALUE ||
+        transfers[7].rdata !== 32'h1111_2222 || transfers[10].rdata !== 32'h1111_2222 ||
+        transfers[11].rdata !== 32'h0) begin
+      fail($sformatf("overlapped reads %h %h %h %h %h %h %h", transfers[1].rdata, transfers[3].rdata,
+                     transfers[4].rdata, transfers[5].rdata, transfers[7].rdata, transfers[10].rdata,
+                     transfers[11].rdata));
+    end
+    if (!transfers[6].error) begin
+      fail("narrow write among overlapped transfers answered OKAY");
+    end
+    for (int i = 0; i < transfers.size(); i++) begin
+      if (i != 6 && transfers[i].error) begin
+        fail($sformatf("overlapped transfer %0d answered ERROR", i));
+      end
+    end
+    reg_write(ADDR_INT_ENABLE, 32'h0);
+
+    // Counter clear reports busy and ends
+    $display("counter clear");
+    reg_write(ADDR_STAT_CTRL, 32'h1);
+    seen_busy = 1'b0;
+    for (int i = 0; i < 12 && !seen_busy; i++) begin
+      reg_read(ADDR_CORE_STATUS, value);
+      seen_busy = value[1];
+    end
+    if (!seen_busy) begin
+      fail("CORE_STATUS[1] never set during a clear");
+    end
+    wait_core_ready(100);
+    reg_write(ADDR_STAT_CTRL, 32'h0);
+    reg_expect(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS after writing 0 to STAT_CTRL");
+  endtask
+
+  // Wait for irq to rise and return the time of the fabric edge that saw it
+  task automatic wait_irq(input int limit, output realtime seen);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(posedge clk_fabric);
+      cycles++;
+    end while (irq !== 1'b1 && cycles < limit);
+    seen = $realtime;
+    if (irq !== 1'b1) begin
+      fail("irq never rose");
+    end
+  endtask
+
+  // Burst from the next marker faster than the decoder, first and last codeword uncorrectable
+  task automatic time_decoder(input int port, output real cycles_per_codeword);
+    int marker;
+    realtime first;
+    realtime last;
+    marker = gen_codeword[port] + (gen_spacing[port] - gen_since_marker[port]) % gen_spacing[port];
+    for (int c = gen_codeword[port]; c < marker + BURST_CODEWORDS; c++) begin
+      error_plan[port].push_back((c == marker || c == marker + BURST_CODEWORDS - 1) ? PLAN_UNCORRECTABLE : -1);
+    end
+    burst_target[port] = marker;
+    wait_irq(6000, first);
+    reg_write(ADDR_INT_STATUS, 32'hFFF);
+    wait (irq === 1'b0);
+    wait_irq(6000, last);
+    reg_write(ADDR_INT_STATUS, 32'hFFF);
+    wait (irq === 1'b0);
+    cycles_per_codeword = (last - first) / core_period_ns / real'(BURST_CODEWORDS - 1);
+    $display("port %0d: verdicts of codewords %0d and %0d %0.1f ns apart, %0.2f cycles a codeword",
+             port, marker, marker + BURST_CODEWORDS - 1, last - first, cycles_per_codeword);
+  endtask
+
+  // Latency at equal rates without rate matching, then decoder pace in bursts
+  task automatic run_workload();
+    longint unsigned value;
+    int latency_figure;
+    real pace;
+    real worst_pace;
+
+    bring_up(8, 1'b0);
+    for (int p = 0; p < 4; p++) begin
+      error_mode[p] = 1;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+
+    // Latency with RM_CTRL 0, so that no idle is inserted
+    wait_core(400);
+    for (int p = 0; p < 4; p++) begin
+      latency_on[p] = 1'b1;
+    end
+    wait_core(1600);
+    for (int p = 0; p < 4; p++) begin
+      latency_on[p] = 1'b0;
+    end
+    latency_figure = 0;
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: worst latency %0d cycles over %0d codewords", p, latency_worst[p], latency_count[p]);
+      if (latency_count[p] < 20) begin
+        fail($sformatf("port %0d: only %0d codewords measured for latency", p, latency_count[p]));
+      end
+      if (latency_worst[p] > latency_figure) begin
+        latency_figure = latency_worst[p];
+      end
+    end
+
+    // Time the verdicts one port at a time; the decoder then works off its backlog faster than
+    // the transmit side drains, so frames drop for a while
+    $display("decoder pace in bursts");
+    reg_write(ADDR_RM_CTRL, 32'h1);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_LENIENT;
+    end
+    worst_pace = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      reg_write(ADDR_INT_ENABLE, 32'h10 << p);
+      time_decoder(p, pace);
+      if (pace > worst_pace) begin
+        worst_pace = pace;
+      end
+    end
+    reg_write(ADDR_INT_ENABLE, 32'h0);
+    settle_fifo(4'hF, 3000);
+    wait_core(300);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_STRICT;
+      synced[p] = 1'b0;
+    end
+    wait_core(800);
+
+    $display("FIGURE latency_cycles %0d", latency_figure);
+    $display("FIGURE cycles_per_codeword %0d", $rtoi(worst_pace + 0.5));
+    if (latency_figure > 160) begin
+      fail($sformatf("latency %0d cycles over 160", latency_figure));
+    end
+    if (worst_pace > 48.5 || worst_pace < 20.0) begin
+      fail($sformatf("%0.2f cycles a codeword, 48 at most", worst_pace));
+    end
+
+    // Stop right after the last packet; its codeword must leave without more input
+    drain_all(1'b0, 40, "workload");
+    for (int p = 0; p < 4; p++) begin
+      counter_expect(16 * p + CNT_UNCORRECTABLE, 2, "workload uncorrectable");
+      counter_expect(16 * p + CNT_SKEW, 0, "workload skew errors");
+      read_counter(16 * p + CNT_CORRECTED, value);
+      if (value == 0) begin
+        fail($sformatf("port %0d corrected no codeword", p));
+      end
+      read_counter(16 * p + CNT_DROPPED, value);
+      $display("port %0d: %0d frames dropped in its burst", p, value);
+    end
+    report_ports();
+  endtask
+
+  // Counters against the codewords sent
+  task automatic run_stats();
+    int plans [16];
+    int since;
+    longint unsigned value;
+    longint unsigned previous;
+    int corrected;
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+
+    // Start from clear counters with nothing in flight
+    pause_traffic(4'hF);
+    wait_core(800);
+    clear_counters();
+    for (int p = 0; p < 4; p++) begin
+      counter_expect(16 * p + CNT_HISTOGRAM, 0, "cleared histogram");
+    end
+
+    // Plan every codeword until the pause, one AM symbol error on the first marker codeword
+    plans = '{1, 2, 3, 4, 5, 6, 7, 0, PLAN_UNCORRECTABLE, 1, 7, 0, 3, PLAN_UNCORRECTABLE, 2, 5};
+    for (int p = 0; p < 4; p++) begin
+      since = gen_since_marker[p];
+      for (int i = 0; i < 20; i++) begin
+        if ((since + i) % gen_spacing[p] == 0) begin
+          error_plan[p].push_back(PLAN_MARKER_LANE + p);
+        end else begin
+          error_plan[p].push_back(plans[(i + 3 * p) % 16]);
+        end
+      end
+      tally_on[p] = 1'b1;
+    end
+    resume_traffic(4'hF);
+
+    // Counts never go back while codewords arrive
+    previous = 0;
+    for (int i = 0; i < 12; i++) begin
+      read_counter(CNT_HISTOGRAM + 1, value);
+      if (value < previous) begin
+        fail($sformatf("histogram counter fell from %0d to %0d", previous, value));
+      end
+      previous = value;
+      wait_core(150);
+    end
+    wait (error_plan[0].size() == 0 && error_plan[1].size() == 0 &&
+          error_plan[2].size() == 0 && error_plan[3].size() == 0);
+    drain_all(1'b0, 300, "stats");
+    for (int p = 0; p < 4; p++) begin
+      tally_on[p] = 1'b0;
+    end
+
+    // Compare each counter
+    $display("counters against %0d, %0d, %0d, %0d codewords", sent_codewords[0], sent_codewords[1],
+             sent_codewords[2], sent_codewords[3]);
+    for (int p = 0; p < 4; p++) begin
+      corrected = 0;
+      for (int b = 1; b < 8; b++) begin
+        corrected += sent_histogram[p][b];
+      end
+      counter_expect(16 * p + CNT_CORRECTED, longint'(corrected), "corrected");
+      counter_expect(16 * p + CNT_UNCORRECTABLE, longint'(sent_histogram[p][8]), "uncorrectable");
+      for (int b = 0; b < 8; b++) begin
+        counter_expect(16 * p + CNT_HISTOGRAM + b, longint'(sent_histogram[p][b]), $sformatf("histogram bin %0d", b));
+      end
+      counter_expect(16 * p + CNT_DROPPED, 0, "frames dropped");
+      counter_expect(16 * p + CNT_SKEW, 0, "skew errors");
+      for (int c = 12; c < 16; c++) begin
+        counter_expect(16 * p + c, 0, "unused counter");
+      end
+      for (int n = 0; n < 4; n++) begin
+        counter_expect(CNT_LANE + 16 * p + n, longint'(sent_lane_errors[p][n]), $sformatf("lane %0d errors", n));
+        counter_expect(CNT_LANE + 16 * p + n + 4, 0, "unused lane counter");
+      end
+    end
+
+    // Clear every counter; a read during the clear gives the old value or 0
+    $display("counter clear");
+    reg_write(ADDR_STAT_CTRL, 32'h1);
+    read_counter(CNT_LANE, value);
+    if (value != 0 && value != longint'(sent_lane_errors[0][0])) begin
+      fail($sformatf("lane 0 errors read %0d during a clear", value));
+    end
+    wait_core_ready(100);
+    for (int p = 0; p < 4; p++) begin
+      counter_expect(16 * p + CNT_CORRECTED, 0, "corrected after clear");
+      counter_expect(16 * p + CNT_UNCORRECTABLE, 0, "uncorrectable after clear");
+      counter_expect(16 * p + CNT_HISTOGRAM, 0, "histogram after clear");
+      counter_expect(CNT_LANE + 16 * p + p, 0, "lane errors after clear");
+    end
+    report_ports();
+  endtask
+
+  // Queue an uncorrectable codeword as the next one built and wait until it enters
+  task automatic send_uncorrectable(input int port, output realtime entered);
+    int codeword;
+    codeword = gen_codeword[port];
+    error_plan[port].push_back(PLAN_UNCORRECTABLE);
+    while (!input_time[port].exists(codeword)) begin
+      @(posedge clk_core);
+    end
+    entered = $realtime;
+  endtask
+
+  // INT_STATUS, INT_ENABLE and irq, and events against W1C writes
+  task automatic run_interrupts();
+    logic [31:0] value;
+    realtime entered;
+    realtime delay;
+    realtime target;
+    longint unsigned dropped;
+    int kept;
+    int cleared;
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS with clean traffic");
+
+    // Flag without the enable
+    $display("uncorrectable codeword on port 2");
+    irq_seen = 1'b0;
+    send_uncorrectable(2, entered);
+    wait_core(400);
+    reg_expect(ADDR_INT_STATUS, 32'h0000_0040, "INT_STATUS after an uncorrectable codeword");
+    if (irq_seen) begin
+      fail("irq rose with INT_ENABLE clear");
+    end
+
+    // Enables steer irq
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0040);
+    wait_fabric(2);
+    if (irq !== 1'b1) fail("irq low with the flag enabled");
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0FB0);
+    wait_fabric(2);
+    if (irq !== 1'b0) fail("irq high with the flag disabled");
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0040);
+    wait_fabric(2);
+    if (irq !== 1'b1) fail("irq low with the flag enabled again");
+
+    // W1C clears only the bits written
+    reg_write(ADDR_INT_STATUS, 32'hFFFF_FFBF);
+    reg_expect(ADDR_INT_STATUS, 32'h0000_0040, "INT_STATUS after clearing other bits");
+    reg_write(ADDR_INT_STATUS, 32'h0000_0040);
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after W1C");
+    wait_fabric(1);
+    if (irq !== 1'b0) fail("irq high after W1C");
+
+    // Frame drop on port 1 from a stalled transmit side
+    $display("transmit stall on port 1");
+    check_mode[1] = CHECK_LENIENT;
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0200);
+    tx_rate[1] = RATE_OFF;
+    wait_core(600);
+    tx_rate[1] = RATE_LINE;
+    wait_core(400);
+    reg_expect(ADDR_INT_STATUS, 32'h0000_0200, "INT_STATUS after a stall on port 1");
+    if (irq !== 1'b1) fail("irq low with frame drop flag enabled");
+    read_counter(16 + CNT_DROPPED, dropped);
+    $display("port 1: %0d frames dropped, %0d blocks missing", dropped, skipped_blocks[1]);
+    if (dropped == 0) begin
+      fail("no frame drop counted on port 1");
+    end
+    reg_write(ADDR_INT_STATUS, 32'h0000_0200);
+    settle_fifo(4'b0010, 1500);
+    wait_core(300);
+    check_mode[1] = CHECK_STRICT;
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after clearing the drop");
+
+    // Time the event from codeword entry to irq
+    $display("event against W1C");
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0010);
+    irq_seen = 1'b0;
+    send_uncorrectable(0, entered);
+    while (irq !== 1'b1) begin
+      @(posedge clk_fabric);
+    end
+    delay = $realtime - entered;
+    $display("irq %0.1f ns after the codeword entered", delay);
+    reg_write(ADDR_INT_STATUS, 32'h0000_0010);
+    wait_fabric(4);
+
+    // Sweep the W1C write across the event; the event must never vanish
+    kept = 0;
+    cleared = 0;
+    for (int offset = -7; offset <= 3; offset++) begin
+      wait_core(200);
+      irq_seen = 1'b0;
+      send_uncorrectable(0, entered);
+      target = entered + delay + offset * fabric_period_ns - 2.5 * fabric_period_ns;
+      do begin
+        @(negedge clk_fabric);
+      end while ($realtime < target);
+      transfers.delete();
+      transfers.push_back(make_transfer(1'b1, ADDR_INT_STATUS, 32'h0000_0010));
+      run_queue(1'b1);
+      wait_fabric(12);
+      reg_read(ADDR_INT_STATUS, value);
+      if (!irq_seen && value[4] == 1'b0) begin
+        fail($sformatf("uncorrectable event lost against a W1C write at offset %0d", offset));
+      end
+      if (value[4]) kept++; else cleared++;
+      reg_write(ADDR_INT_STATUS, 32'h0000_0010);
+    end
+    $display("W1C sweep: flag kept %0d times, cleared after the event %0d times", kept, cleared);
+    if (kept == 0 || cleared == 0) begin
+      fail("W1C sweep did not straddle the event");
+    end
+
+    reg_write(ADDR_INT_ENABLE, 32'h0);
+    wait_fabric(2);
+    if (irq !== 1'b0) fail("irq high with every enable clear");
+    drain_all(1'b0, 300, "interrupts");
+    report_ports();
+  endtask
+
+  // Core reset alone in mid-traffic with a counter read in flight
+  task automatic run_core_reset();
+    logic [31:0] value;
+    realtime entered;
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    send_uncorrectable(3, entered);
+    send_uncorrectable(3, entered);
+    wait_core(500);
+    counter_expect(16 * 3 + CNT_UNCORRECTABLE, 2, "port 3 uncorrectable before the reset");
+    reg_write(ADDR_SCRATCH, 32'h5EED_1234);
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0080);
+    wait_fabric(2);
+    if (irq !== 1'b1) fail("irq low before the core reset");
+
+    // Drop the core reset during the read's address phase
+    $display("core reset with a counter read in flight");
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * CNT_HISTOGRAM), 32'h0));
+    @(negedge clk_fabric);
+    -> core_reset_in_flight;
+    run_queue(1'b1);
+    if (!transfers[0].error) begin
+      fail($sformatf("counter read in flight at the core reset answered OKAY with %h", transfers[0].rdata));
+    end
+
+    // Fabric side works on while the core is in reset
+    wait_fabric(4);
+    reg_read(ADDR_CORE_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("CORE_STATUS %h during the core reset", value));
+    end
+    expect_error(1'b0, ADDR_COUNTER + 12'h28, 3'b010, "counter read in core reset");
+    expect_error(1'b1, ADDR_STAT_CTRL, 3'b010, "STAT_CTRL write in core reset");
+    reg_read(ADDR_COUNTER + 12'h2C, value);
+    reg_expect(ADDR_SCRATCH, 32'h5EED_1234, "SCRATCH in core reset");
+    reg_expect(ADDR_AM_SPACING, 32'd8, "AM_SPACING in core reset");
+    reg_expect(ADDR_PORT_STATUS, 32'h2020_2020, "PORT_STATUS in core reset");
+    reg_expect(ADDR_INT_STATUS, 32'h0000_0080, "INT_STATUS in core reset");
+    if (irq !== 1'b1) fail("irq low during the core reset");
+
+    // A spacing written now must reach the ports after the reset
+    reg_write(ADDR_AM_SPACING, 32'd10);
+    reg_expect(ADDR_AM_SPACING, 32'd10, "AM_SPACING written in core reset");
+    for (int p = 0; p < 4; p++) begin
+      gen_spacing[p] = 10;
+      spacing_check[p] = 10;
+    end
+    wait_fabric(20);
+
+    // Release and access a counter in the first fabric cycle
+    $display("access in the first cycle after the core reset");
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 * 3 + CNT_UNCORRECTABLE)), 32'h0));
+    transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
+    @(negedge clk_fabric);
+    rst_core_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    run_queue(1'b1);
+    $display("first counter read after the core reset: %s, %h after %0d wait states",
+             response_name(transfers[0].error), transfers[0].rdata, transfers[0].waits);
+    if (transfers[1].error || transfers[1].rdata !== 32'h5EED_1234) begin
+      fail($sformatf("SCRATCH after the core reset reads %h", transfers[1].rdata));
+    end
+
+    // Counters start clear and ports relock with the programmed spacing
+    wait_core_ready(200);
+    counter_expect(16 * 3 + CNT_UNCORRECTABLE, 0, "port 3 uncorrectable after the core reset");
+    wait_aligned(4'hF, 4000);
+    reg_expect(ADDR_INT_STATUS, 32'h0000_0080, "INT_STATUS after the core reset");
+    wait_core(1200);
+    drain_all(1'b0, 300, "core reset");
+    for (int p = 0; p < 4; p++) begin
+      if (out_markers[p] < 3) begin
+        fail($sformatf("port %0d sent %0d markers after the core reset", p, out_markers[p]));
+      end
+    end
+    report_ports();
+  endtask
+
+  // Fabric reset alone in mid-traffic with a counter read in flight
+  task automatic run_fabric_reset();
+    realtime entered;
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    for (int i = 0; i < 3; i++) begin
+      send_uncorrectable(1, entered);
+    end
+    wait_core(500);
+    counter_expect(16 + CNT_UNCORRECTABLE, 3, "port 1 uncorrectable");
+    reg_write(ADDR_SCRATCH, 32'hCAFE_0001);
+    reg_write(ADDR_INT_ENABLE, 32'h0000_0020);
+    wait_fabric(2);
+    if (irq !== 1'b1) fail("irq low before the fabric reset");
+
+    // Drop the fabric reset while the read waits
+    $display("fabric reset with a counter read in flight");
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * CNT_HISTOGRAM), 32'h0));
+    @(negedge clk_fabric);
+    -> fabric_reset_in_flight;
+    run_queue(1'b1);
+    if (!bus_abandoned) begin
+      $display("counter read ended before the fabric reset: %h", transfers[0].rdata);
+    end
+    wait_fabric(2);
+    if (irq !== 1'b0) fail("irq high during the fabric reset");
+    wait_fabric(8);
+
+    // Release and read another counter in the first cycle
+    $display("access in the first cycle after the fabric reset");
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 + CNT_UNCORRECTABLE)), 32'h0));
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 + CNT_UNCORRECTABLE) + 4), 32'h0));
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_LENIENT;
+      spacing_check[p] = 0;
+    end
+    run_queue(1'b1);
+    if (transfers[0].error || transfers[0].rdata !== 32'd3 || transfers[1].rdata !== 32'd0) begin
+      fail($sformatf("port 1 uncorrectable after the fabric reset reads %h %h (%s after %0d wait states)",
+                     transfers[1].rdata, transfers[0].rdata, response_name(transfers[0].error),
+                     transfers[0].waits));
+    end
+    reg_write(ADDR_AM_SPACING, 32'd8);
+    restart_ports();
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after the fabric reset");
+    reg_expect(ADDR_INT_ENABLE, 32'h0, "INT_ENABLE after the fabric reset");
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after the fabric reset");
+    reg_expect(ADDR_RM_CTRL, 32'h1, "RM_CTRL after the fabric reset");
+    if (irq !== 1'b0) fail("irq high after the fabric reset");
+
+    // Ports run on; check strictly again once realigned
+    wait_core(2500);
+    wait_aligned(4'hF, 4000);
+    wait_core(600);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_STRICT;
+      spacing_check[p] = 8;
+    end
+    wait_core(1500);
+    drain_all(1'b0, 300, "fabric reset");
+    report_ports();
+  endtask
+
+  // Writes and reads back in the first cycles after each fabric reset
+  task automatic run_fabric_release();
+    logic [31:0] pattern;
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_LENIENT;
+      spacing_check[p] = 0;
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      pattern = 32'hF00D_0000 | 32'(i * 257);
+      @(negedge clk_fabric);
+      rst_fabric_n = 1'b0;
+      wait_fabric(1 + i % 3);
+
+      transfers.delete();
+      transfers.push_back(make_transfer(1'b1, ADDR_AM_SPACING, 32'd8));
+      transfers.push_back(make_transfer(1'b0, ADDR_AM_SPACING, 32'h0));
+      transfers[1].trans = 2'b11;
+      transfers.push_back(make_transfer(1'b1, ADDR_SCRATCH, pattern));
+      transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
+      transfers.push_back(make_transfer(1'b0, ADDR_INT_ENABLE, 32'h0));
+      @(negedge clk_fabric);
+      rst_fabric_n = 1'b1;
+      run_queue(1'b1);
+      for (int t = 0; t < 5; t++) begin
+        if (transfers[t].error) fail($sformatf("release %0d: transfer %0d answered ERROR", i, t));
+      end
+      if (transfers[1].rdata !== 32'd8 || transfers[3].rdata !== pattern || transfers[4].rdata !== 32'h0) begin
+        fail($sformatf("release %0d: read back %h %h %h", i, transfers[1].rdata, transfers[3].rdata,
+                       transfers[4].rdata));
+      end
+      wait_fabric(30 + 7 * i);
+    end
+
+    // The spacing written at release must be the one the ports keep
+    $display("ports after the releases");
+    restart_ports();
+    wait_core(2500);
+    wait_aligned(4'hF, 4000);
+    wait_core(600);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_STRICT;
+      spacing_check[p] = 8;
+    end
+    wait_core(2000);
+    for (int p = 0; p < 4; p++) begin
+      if (last_spacing[p] != 8) begin
+        fail($sformatf("port %0d: transmit marker spacing %0d after the releases", p, last_spacing[p]));
+      end
+    end
+    drain_all(1'b0, 300, "fabric release");
+    report_ports();
+  endtask
+
+  // PORT_RESET in mid-traffic, then a new spacing taken on leaving reset
+  task automatic run_port_reset();
+    logic [31:0] status;
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      error_mode[p] = 1;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    wait_core(600);
+
+    // Hold port 2 alone
+    $display("port 2 held in reset");
+    hold_ports(4'b0100);
+    reg_write(ADDR_PORT_RESET, 32'h4);
+    wait_fabric(40);
+    reg_read(ADDR_PORT_STATUS, status);
+    if (status[23:16] !== 8'h20 || status[4] !== 1'b1 || status[12] !== 1'b1 || status[28] !== 1'b1) begin
+      fail($sformatf("PORT_STATUS %h with port 2 held", status));
+    end
+    wait_core(600);
+    port_held[2] = 1'b0;
+    reg_write(ADDR_PORT_RESET, 32'h0);
+    wait_aligned(4'hF, 4000);
+    wait_core(800);
+
+    // Change the spacing while every port is held
+    $display("new spacing during port reset");
+    hold_ports(4'hF);
+    reg_write(ADDR_PORT_RESET, 32'hF);
+    wait_fabric(30);
+    reg_write(ADDR_AM_SPACING, 32'd12);
+    for (int p = 0; p < 4; p++) begin
+      gen_spacing[p] = 12;
+      spacing_check[p] = 12;
+    end
+
+    // Release 12 fabric cycles after the write, when the value must have reached the ports
+    wait_fabric(11);
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    reg_write(ADDR_PORT_RESET, 32'h0);
+    wait_aligned(4'hF, 6000);
+    wait_core(1500);
+    drain_all(1'b0, 300, "port reset");
+    for (int p = 0; p < 4; p++) begin
+      counter_expect(16 * p + CNT_SKEW, 0, "skew errors");
+    end
+    report_ports();
+  endtask
+
+  // AM_SPACING and RM_CTRL cross to the ports, and a spacing below 4
+  task automatic run_config();
+    int codewords_before;
+    int underruns_with_insertion [4];
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    wait_core(800);
+
+    // New spacing on both sides of the link
+    $display("AM_SPACING 8 to 5");
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_LENIENT;
+      spacing_check[p] = 0;
+      gen_spacing[p] = 5;
+    end
+    codewords_before = out_codewords[0];
+    reg_write(ADDR_AM_SPACING, 32'd5);
+    wait_core(1200);
+    for (int p = 0; p < 4; p++) begin
+      if (last_spacing[p] != 5) begin
+        fail($sformatf("port %0d: transmit marker spacing %0d after AM_SPACING 5", p, last_spacing[p]));
+      end
+      spacing_check[p] = 5;
+    end
+    $display("spacing 5 seen within %0d transmit codewords", out_codewords[0] - codewords_before);
+    restart_ports();
+    wait_aligned(4'hF, 4000);
+
+    // A spacing below 4 acts as 4
+    $display("AM_SPACING 5 to 2");
+    for (int p = 0; p < 4; p++) begin
+      spacing_check[p] = 0;
+      gen_spacing[p] = 4;
+    end
+    reg_write(ADDR_AM_SPACING, 32'd2);
+    wait_core(1000);
+    for (int p = 0; p < 4; p++) begin
+      if (last_spacing[p] != 4) begin
+        fail($sformatf("port %0d: transmit marker spacing %0d after AM_SPACING 2", p, last_spacing[p]));
+      end
+      spacing_check[p] = 4;
+    end
+    restart_ports();
+    wait_aligned(4'hF, 4000);
+    settle_fifo(4'hF, 1500);
+    wait_core(300);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_STRICT;
+    end
+    wait_core(800);
+
+    // Fast transmit side with long packets: underruns are rare with RM_CTRL 1 and frequent with 0
+    $display("RM_CTRL 1 to 0 with a fast transmit side");
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_UNDERRUN;
+      extra_errors[p] = 0;
+      tx_rate[p] = RATE_FULL;
+      gen_length_max[p] = 100;
+    end
+    wait_core(1500);
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d underrun error blocks with RM_CTRL 1", p, extra_errors[p]);
+      underruns_with_insertion[p] = extra_errors[p];
+      extra_errors[p] = 0;
+    end
+    reg_write(ADDR_RM_CTRL, 32'h0);
+    wait_core(3000);
+    for (int p = 0; p < 4; p++) begin
+      gen_length_max[p] = 40;
+      $display("port %0d: %0d underrun error blocks with RM_CTRL 0", p, extra_errors[p]);
+      if (extra_errors[p] <= underruns_with_insertion[p]) begin
+        fail($sformatf("port %0d: RM_CTRL 0 brought no more underruns than RM_CTRL 1", p));
+      end
+    end
+    reg_write(ADDR_RM_CTRL, 32'h1);
+    wait_core(1200);
+    for (int p = 0; p < 4; p++) begin
+      tx_rate[p] = RATE_LINE;
+    end
+    wait_core(300);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_STRICT;
+    end
+    drain_all(1'b0, 300, "config");
+    report_ports();
+  endtask
+
+  // Lane skew, bit offsets, lane order, buffer overflow and loss of lock
+  task automatic run_skew();
+    logic [31:0] status;
+    longint unsigned skew_errors;
+
+    bring_up(8, 1'b1);
+    lane_delay[0] = 12;
+    lane_delay[1] = 0;
+    lane_delay[2] = 100;
+    lane_delay[3] = 55;
+    lane_shift[4] = 0;
+    lane_shift[5] = 1;
+    lane_shift[6] = 21;
+    lane_shift[7] = 39;
+    lane_delay[4] = 3;
+    lane_delay[6] = 7;
+    lane_delay[11] = 112;
+    lane_source[13] = 14;
+    lane_source[14] = 13;
+    for (int p = 2; p < 4; p++) begin
+      check_mode[p] = CHECK_LENIENT;
+    end
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'b0011, 4000);
+    wait_core(2000);
+
+    // Overflow on port 2 and lanes out of order on port 3
+    reg_read(ADDR_PORT_STATUS, status);
+    $display("PORT_STATUS %h with port 2 overskewed and port 3 swapped", status);
+    if (status[23:16] !== 8'h0F) begin
+      fail($sformatf("port 2 status %h with 112 words of skew", status[23:16]));
+    end
+    if (status[31:24] !== 8'h09) begin
+      fail($sformatf("port 3 status %h with lanes 1 and 2 swapped", status[31:24]));
+    end
+    read_counter(16 * 2 + CNT_SKEW, skew_errors);
+    $display("port 2: %0d skew errors", skew_errors);
+    if (skew_errors == 0) begin
+      fail("port 2 counted no skew error");
+    end
+    counter_expect(16 * 0 + CNT_SKEW, 0, "port 0 skew errors");
+
+    // Mend both ports
+    $display("skew and lane order mended");
+    for (int n = 8; n < 11; n++) begin
+      lane_delay[n] = 112;
+    end
+    lane_source[13] = 13;
+    lane_source[14] = 14;
+    wait_aligned(4'hF, 8000);
+    wait_core(600);
+    for (int p = 2; p < 4; p++) begin
+      check_mode[p] = CHECK_STRICT;
+    end
+    wait_core(800);
+
+    // Three damaged markers in a row cost port 0 its lock on lane 2
+    $display("three damaged markers on port 0 lane 2");
+    check_mode[0] = CHECK_LENIENT;
+    marker_damage[2] = 3;
+    wait (marker_damage[2] == 0);
+    wait_core(100);
+    reg_read(ADDR_PORT_STATUS, status);
+    if (status[2] !== 1'b0 || status[4] !== 1'b0) begin
+      fail($sformatf("port 0 status %h after three damaged markers", status[7:0]));
+    end
+    wait_aligned(4'h1, 6000);
+    wait_core(600);
+    check_mode[0] = CHECK_STRICT;
+    wait_core(1000);
+    drain_all(1'b0, 300, "skew");
+
+    // Skew and bit offsets corrupt nothing; the damaged markers on port 0 count as corrected
+    counter_expect(16 + CNT_CORRECTED, 0, "port 1 corrected with bit offsets");
+    for (int p = 0; p < 2; p++) begin
+      counter_expect(16 * p + CNT_UNCORRECTABLE, 0, "uncorrectable with skewed lanes");
+      counter_expect(16 * p + CNT_DROPPED, 0, "frames dropped with skewed lanes");
+    end
+    report_ports();
+  endtask
+
+  // Deletion, drop, insertion and a held transmit lane
+  task automatic run_rate_match();
+    longint unsigned dropped;
+
+    bring_up(8, 1'b1);
+    gen_gap_max[0] = 24;
+    gen_length_max[0] = 10;
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    wait_core(300);
+
+    // A fast input sits at the deletion level, where a start block can still meet the drop level
+    $display("port 0 fast input, port 1 stalled, port 2 fast output, port 3 lane held");
+    check_mode[0] = CHECK_LENIENT;
+    rx_rate[0] = RATE_FAST;
+    check_mode[1] = CHECK_LENIENT;
+    tx_rate[1] = RATE_OFF;
+    check_mode[2] = CHECK_UNDERRUN;
+    tx_rate[2] = RATE_FULL;
+    check_mode[3] = CHECK_UNDERRUN;
+    tx_rate[3] = RATE_FULL;
+    for (int i = 0; i < 12; i++) begin
+      if (i == 3) begin
+        tx_rate[1] = RATE_LINE;
+      end
+      tx_lane_hold[14] = 1'b1;
+      wait_core(4 + i);
+      tx_lane_hold[14] = 1'b0;
+      wait_core(200);
+    end
+    rx_rate[0] = RATE_LINE;
+    tx_rate[2] = RATE_LINE;
+    tx_rate[3] = RATE_LINE;
+    settle_fifo(4'b0011, 1500);
+    wait_core(300);
+    drain_all(1'b1, 300, "rate match");
+
+    // Deletion must carry most of the excess on port 0
+    read_counter(CNT_DROPPED, dropped);
+    $display("port 0: %0d frames dropped, %0d of %0d blocks missing", dropped, skipped_blocks[0],
+             blocks_matched[0] + skipped_blocks[0]);
+    if (skipped_blocks[0] * 20 > blocks_matched[0]) begin
+      fail("port 0 lost over 5% of its blocks at the deletion level");
+    end
+    if ((skipped_blocks[0] == 0) != (dropped == 0)) begin
+      fail("port 0 missing blocks and frame drop counter disagree");
+    end
+
+    read_counter(16 + CNT_DROPPED, dropped);
+    $display("port 1: %0d frames dropped, %0d blocks missing, %0d error blocks added", dropped,
+             skipped_blocks[1], extra_errors[1]);
+    if (dropped == 0 || skipped_blocks[1] == 0) begin
+      fail("port 1 dropped nothing under a stall");
+    end
+    counter_expect(32 + CNT_DROPPED, 0, "port 2 frames dropped");
+    counter_expect(48 + CNT_DROPPED, 0, "port 3 frames dropped");
+    report_ports();
+  endtask
+
+  // Run selection
+
+  longint watchdog_ns = 50000;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d checks failed in run %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(watchdog_ns * 1ns);
+    fail($sformatf("watchdog expired after %0d ns", watchdog_ns));
+    finish_run();
+  end
+
+  initial begin
+    gf_setup();
+    for (int p = 0; p < 4; p++) begin
+      port_defaults(p);
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    for (int s = 0; s < 5; s++) begin
+      rng_state[s] = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 8) ^ longint'(s * 7919 + 1);
+      void'(rand32(s));
+    end
+    drive_idle();
+    $display("run %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "regs":           run_regs();
+      "workload":       run_workload();
+      "stats":          run_stats();
+      "interrupts":     run_interrupts();
+      "core_reset":     run_core_reset();
+      "fabric_reset":   run_fabric_reset();
+      "fabric_release": run_fabric_release();
+      "port_reset":     run_port_reset();
+      "config":         run_config();
+      "skew":           run_skew();
+      "rate_match":     run_rate_match();
+      default:          fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
