@@ -239,6 +239,101 @@ Statistics counters            fakeregfile_64x64             2     2
 Total                                              11        2     46
 =============================  ==================  ========  ===  =====
 
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers, with a
+minimum of 0. The top's budgets are the specification's:
+
+==================================  ========  =========
+Top ports                           In        Out
+==================================  ========  =========
+Receive and transmit lanes          390 ps    390 ps
+AHB-Lite (and ``rst_fabric_n``)     2.2 ns    2.0 ns
+``irq``                                       2.0 ns
+Scan, core chains                   50%       50%
+Scan, fabric chains                 50%       50%
+==================================  ========  =========
+
+A partition's budgets follow from the top's. Each partition lane pin sits
+straight above its top pin, 2.16 um away, with only the top's port buffer
+(about 20 ps at SS) and a few microns of wire between them, so 30 ps covers
+both and the partition's lane budget is 420 ps in and out. That leaves about
+520 ps of the period for the partition's first or last stage. The other
+partition pins go to and from registers of the top: inputs (``rst_core_n``,
+``cfg_*``, ``scan_en``, ``scan_in``) get half of the period outside, 485 ps,
+and outputs (``sts_*``, ``stat_*``, ``scan_out``) 60%, 582 ps, because the
+statistics engine and the synchronizers can lie across the top. Shift mode
+keeps the lane budgets and takes the same shares of its 10 ns period for the
+rest. Every input is driven by a BUFx4 and every output loads 4 fF.
+
+Floorplan
+---------
+
+A partition is a 2:1 rectangle, placed four times in R0 in one row along
+the top's south edge. Its outline follows from 46% standard-cell
+utilization, taken as cell area (taps included, fill excluded) over the core
+less the SRAMs and the keep-out. The floorplan generator (``flow/floorplan.py``)
+sets it from the netlist after synthesis, with allowances for the cells that
+the flow adds later:
+
+=====================================================  ==============
+Item                                                   Area (um2)
+=====================================================  ==============
+Cells after synthesis (63,120 instances)               8,690
+Scan flip-flops in place of plain ones (9,173)         669
+Hold buffers, one a SRAM input (1,478 inputs)          108
+Clock tree, one buffer for 20 registers                47
+Repair, 10% of the cells                               869
+Taps                                                   143
+SRAMs (11)                                             2,366
+=====================================================  ==============
+
+This gives a core of 233.28 x 116.64 um and a die of 237.60 x 120.96 um
+with a 2.16 um margin. The placed partition measured 42.8% before the clock
+tree and hold repair, so the allowances are checked again on the routed
+design before the outline is frozen.
+
+The eleven SRAMs stand in one row along the north edge in data-flow order:
+the four deskew buffers over the receive half, the four codeword-buffer
+macros in the middle and the three rate-matching macros at three quarters of
+the width, over the transmit half. Every pin of these macros is on one side
+edge (M4), so they are placed in pairs, MY then R0, with their pin edges
+facing a shared channel of 9.23 um. That channel holds five buffers a macro
+input on both facing edges at half density, over the shortest macro, since
+each input needs room for about one hold buffer and the wires of its
+neighbours. The logic fills the band below the row, flowing west to east.
+
+A 14 x 14 um placement and routing blockage, M1 to M6, is centred on the
+south edge for the port's thermal diode and process monitor. Rows under it
+are split so that no tap lands cut off from its supply. The receive pins
+(164) take the south edge west of the blockage and the transmit pins (168)
+the south edge east of it, at a pitch of 0.48 um on M5, in lane order from
+the pin-order file. Clock, reset, configuration, status, statistics and
+scan pins (58) are on the north edge. Signals route on M2 to M6; M1 carries
+the cell pins and rails.
+
+The top places the four partitions 10 um apart (channels of at most 12 um),
+so that every top lane pin lies straight below its partition pin. Its own
+logic and its two SRAMs sit in a band north of the partitions, with the
+AHB-Lite, clock, reset and scan pins on the north edge. The top die is
+984.74 x 168.48 um. The top routes signals up to M7, and M8 and M9 carry
+only power.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails on every row, M5 straps (0.12 um at
+a 5.4 um pitch) and M6 straps (0.288 um at a 5.4 um pitch), and its supply
+pins are on M6, leaving M7 free for the top. The SRAMs have their supply
+pins on M4 and are joined by a macro grid of M5 straps that pass over them.
+At the top, an M8 and M9 mesh reaches the partitions' M6 pins through M7.
+
+The static IR-drop limit of 3% of the supply per rail is shared as 1%
+inside a partition and 2% at the top, because the drops of the two levels
+add. For the analysis each 128x64 SRAM draws 1.4 mW, each 64x64 1.0 mW and
+each 32x46 0.6 mW.
+
 Resets
 ------
 
