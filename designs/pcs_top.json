@@ -95,7 +95,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "pcs_port"
   ],
   "platform": "asap7",
   "flow": {
