@@ -63,7 +63,7 @@ every fix, and the last column names the test or run that covers it.
      - serious
      - ``rst_fabric_n`` resets the fabric domain directly and is timed as
        an input.
-     - ``pcs_top_tb`` run ``test=fabric_reset``: a write and a read back in
+     - ``pcs_top_tb`` run ``test=fabric_release``: a write and a read back in
        the first cycles after ``rst_fabric_n`` rises.
    * - DR-6
      - 64-byte frames at full load leave one idle block in each gap, always
@@ -74,7 +74,7 @@ every fix, and the last column names the test or run that covers it.
      - None exists inside change A's rule. The specification defines frame
        drop and its counter for both revisions, and the integration notes
        list this as a property of change A.
-     - ``pcs_port_tb`` run ``test=short_frames``: 64-byte frames at a rate
+     - ``pcs_port_tb`` run ``test=small_frames``: 64-byte frames at a rate
        offset, checking the drop behaviour and ``stat_frame_dropped``.
    * - DR-7
      - A 14-symbol burst across a codeword boundary put 7 errors at the end
@@ -83,7 +83,8 @@ every fix, and the last column names the test or run that covers it.
      - serious
      - Each codeword's error values are computed and drained inside its own
        Chien pass, before its readout starts (part of DR-1).
-     - ``pcs_port_tb`` run ``test=boundary_burst``.
+     - ``pcs_port_tb`` run ``test=burst``: 14-symbol bursts across codeword
+       boundaries at the 48-cycle pitch, both codewords corrected.
    * - DR-8
      - About 5,800 flip-flops swapped to scan flip-flops, hold buffers on
        about 800 SRAM inputs and the clock tree took an outline sized at
