@@ -82,6 +82,9 @@ EQ_BUDGET ?= 480
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach g,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(g)))
 
+# Four-state simulation for the project's own checks: {files} is a file list, {top} the bench
+export SIMULATOR_CMD = $(POPPY) sim -f {files} --top {top} --seed 1
+
 # Tool versions
 .PHONY: tool-versions
 tool-versions:
