@@ -30,3 +30,21 @@ ci-top-early: $(TOP)/synth/pcs_top.v $(PORT)/stage/abstract.done
 	@echo "ci: early sign-off of the synthesized pcs_top"
 	signoff run signoff/pcs_top.toml --early $(TOP)/synth/pcs_top.v -D port_lef=$(abspath $(PORT_RESULTS))/pcs_port.lef \
 	  -j $(THREADS) --out $(SIGNOFF_OUT)/ci_pcs_top_early
+
+# Own checks of what sign-off does not judge
+.PHONY: port-scan xcheck port-targets
+
+port-scan: $(PORT)/stage/place.done
+	@echo "check: scan shift through every chain of the placed pcs_port"
+	python3 scripts/scan_shift.py $(PORT_RESULTS)/3_place.v --build $(PORT)/scan_shift
+
+xcheck: $(PORT)/synth/pcs_port.v
+	@echo "check: control outputs after reset"
+	BUILD=$(BUILD) scripts/xcheck.sh pcs_port
+	BUILD=$(BUILD) scripts/xcheck.sh pcs_top
+	BUILD=$(BUILD) scripts/xcheck.sh pcs_port $(PORT)/synth/pcs_port.v
+
+port-targets: $(PORT)/stage/place.done
+	@echo "check: targets that sign-off does not measure"
+	python3 scripts/targets.py --def $(PORT_RESULTS)/3_place.def --netlist $(PORT)/synth/pcs_port.v \
+	  --partition-report $(SIGNOFF_OUT)/ci_pcs_port/report.json
