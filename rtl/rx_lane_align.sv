@@ -24,6 +24,7 @@ module rx_lane_align #(
 
   logic [39:0] in_word;
   logic [39:0] prev_word;
+  logic [1:0]  word_count;
   logic        in_valid;
 
   logic [79:0] window;
@@ -56,8 +57,12 @@ module rx_lane_align #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      word_count <= '0;
     end else begin
       in_valid <= rx_valid;
+      if (rx_valid && word_count != 2'd2) begin
+        word_count <= word_count + 2'd1;
+      end
     end
   end
 
@@ -72,9 +77,10 @@ module rx_lane_align #(
 
   // Compare the pattern at every offset
   // Offset s takes window bits [s+40:s+1], so every candidate ends in the newest word.
+  // The window holds no data until two words have arrived after reset, so no compare counts before.
   always_comb begin
     for (int s = 0; s < 40; s++) begin
-      match_d[s] = (window[s+1 +: 40] == PATTERN);
+      match_d[s] = (word_count == 2'd2) && (window[s+1 +: 40] == PATTERN);
     end
   end
 
@@ -98,8 +104,15 @@ module rx_lane_align #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else if (in_valid) begin
+      match_q <= match_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (in_valid) begin
-      match_q  <= match_d;
       coarse_q <= coarse_d;
     end
   end
