@@ -256,7 +256,7 @@ Scan, fabric chains                 50%       50%
 ==================================  ========  =========
 
 A partition's budgets follow from the top's. Each partition lane pin sits
-straight above its top pin, 2.16 um away, with only the top's port buffer
+straight above its top pin, 5.40 um away, with only the top's port buffer
 (about 20 ps at SS) and a few microns of wire between them, so 30 ps covers
 both and the partition's lane budget is 420 ps in and out. That leaves about
 520 ps of the period for the partition's first or last stage. The other
@@ -313,12 +313,15 @@ the pin-order file. Clock, reset, configuration, status, statistics and
 scan pins (58) are on the north edge. Signals route on M2 to M6; M1 carries
 the cell pins and rails.
 
-The top places the four partitions 10 um apart (channels of at most 12 um),
-so that every top lane pin lies straight below its partition pin. Its own
-logic and its two SRAMs sit in a band north of the partitions, with the
-AHB-Lite, clock, reset and scan pins on the north edge. The top die is
-984.74 x 168.48 um. The top routes signals up to M7, and M8 and M9 carry
-only power.
+The top places the four partitions 10 um apart (channels of 9.94 um), so
+that every top lane pin lies straight below its partition pin. The
+partitions stand 3.24 um above the core's south edge, over a strip of rows
+that holds each lane's port buffer under its pin. The top's own logic and
+its two SRAMs sit in a band north of the partitions, with the AHB-Lite,
+clock, reset and scan pins on the north edge; each partition's scan pins
+stand straight above its own. Every top pin is one M5 wire (0.024 um) wide.
+The top die is 984.74 x 168.48 um. The top routes signals up to M7, and M8
+and M9 carry only power.
 
 Power grid
 ----------
@@ -327,7 +330,8 @@ The partition grid has M1 and M2 rails on every row, M5 straps (0.12 um at
 a 5.4 um pitch) and M6 straps (0.288 um at a 5.4 um pitch), and its supply
 pins are on M6, leaving M7 free for the top. The SRAMs have their supply
 pins on M4 and are joined by a macro grid of M5 straps that pass over them.
-At the top, an M8 and M9 mesh reaches the partitions' M6 pins through M7.
+At the top, an M8 and M9 mesh reaches the partitions' M6 pins through M7
+straps over them (0.544 um at a 10.8 um pitch).
 
 The static IR-drop limit of 3% of the supply per rail is shared as 1%
 inside a partition and 2% at the top, because the drops of the two levels

@@ -1,0 +1,111 @@
+# Top level flow on the routed partition
+
+TOP_PORT_VIEWS ?= $(PORT)/final
+TOP_VIEWS = $(TOP)/port
+TOP_VIEW_FILES = pcs_port.lef pcs_port.gds pcs_port_slow.lib pcs_port_fast.lib
+TOP_SETTINGS = flow/pcs_top.mk flow/pcs_top_route.mk
+
+.PHONY: top-views top-plan top-place top-cts top-grt top-route top-final top-report top-picture
+
+# Partition views, copied so that one top run reads one state of them
+top-views: $(TOP)/stage/views.done
+
+$(TOP)/hash/views.sha: FORCE
+	$(call content_stamp,$(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_FILES)))
+
+$(TOP)/stage/views.done: $(TOP)/hash/views.sha
+	@echo "flow: partition views for pcs_top"
+	mkdir -p $(TOP_VIEWS)
+	cp $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_FILES)) $(TOP_VIEWS)/
+	@mkdir -p $(dir $@) && touch $@
+
+# Top floorplan on the routed partition, scan swap and power grid
+top-plan: $(TOP)/stage/plan.done
+
+$(TOP)/hash/plan.sha: $(TOP)/synth/pcs_top.v FORCE
+	$(call content_stamp,$(TOP)/synth/pcs_top.v flow/floorplan.py $(TOP_SETTINGS) flow/pcs_top.pins \
+	  flow/pcs_top.sdc flow/hooks/dont_use.tcl flow/hooks/pcs_top_floorplan.tcl \
+	  flow/hooks/pcs_top_post_floorplan.tcl flow/hooks/scan_swap.tcl flow/hooks/pcs_top_grid.tcl)
+
+$(TOP)/stage/plan.done: $(TOP)/hash/plan.sha $(TOP)/stage/views.done
+	@echo "flow: floorplan of pcs_top on the routed partition"
+	python3 flow/floorplan.py --top --netlist $(TOP)/synth/pcs_top.v \
+	  $(foreach f,$(CELL_LEFS) $(ASAP7_LEF)/fakeregfile_64x64.lef $(TOP_VIEWS)/pcs_port.lef,--lef $(f)) \
+	  --mk $(TOP)/floorplan.mk
+	rm -rf $(TOP_RESULTS)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-yosys do-1_synth do-floorplan)
+	@mkdir -p $(dir $@) && touch $@
+
+# Top placement and scan stitching
+top-place: $(TOP)/stage/place.done
+
+$(TOP)/hash/place.sha: FORCE
+	$(call content_stamp,flow/hooks/pcs_top_scan_stitch.tcl flow/hooks/place_repair.tcl flow/hooks/export_def.tcl)
+
+$(TOP)/stage/place.done: $(TOP)/stage/plan.done $(TOP)/hash/place.sha
+	@echo "flow: placement of pcs_top"
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-place)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),RUN_SCRIPT=$(abspath flow/hooks/export_def.tcl) run)
+	@touch $@
+
+# Top clock trees and their timing repair
+top-cts: $(TOP)/stage/cts.done
+
+$(TOP)/hash/cts.sha: FORCE
+	$(call content_stamp,flow/hooks/pcs_top_cts_prepare.tcl flow/hooks/pcs_top_cts_balance.tcl)
+
+$(TOP)/stage/cts.done: $(TOP)/stage/place.done $(TOP)/hash/cts.sha
+	@echo "flow: clock trees of pcs_top"
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-4_1_cts do-4_cts)
+	@touch $@
+
+# Top global route
+top-grt: $(TOP)/stage/grt.done
+
+$(TOP)/hash/grt.sha: FORCE
+	$(call content_stamp,flow/hooks/pcs_top_route_prepare.tcl)
+
+$(TOP)/stage/grt.done: $(TOP)/stage/cts.done $(TOP)/hash/grt.sha
+	@echo "flow: global route of pcs_top"
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-5_1_grt)
+	@touch $@
+
+# Top detailed route and fill
+top-route: $(TOP)/stage/route.done
+
+$(TOP)/hash/route.sha: FORCE
+	$(call content_stamp,flow/hooks/pcs_top_route_eco.tcl)
+
+$(TOP)/stage/route.done: $(TOP)/stage/grt.done $(TOP)/hash/route.sha
+	@echo "flow: detailed route of pcs_top"
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+# Top final layout and GDS with the partition's GDS merged
+top-final: $(TOP)/stage/final.done
+
+$(TOP)/hash/final.sha: FORCE
+	$(call content_stamp,flow/hooks/pcs_top_final.tcl)
+
+$(TOP)/stage/final.done: $(TOP)/stage/route.done $(TOP)/hash/final.sha
+	@echo "flow: final layout of pcs_top"
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(TOP)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/pcs_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final/pcs_top.gds
+	@touch $@
+
+# Routed top timing at both corners in each mode, with the floorplan's figures
+top-report: $(TOP)/stage/final.done
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),PCS_MODE=flow RUN_SCRIPT=$(abspath flow/hooks/pcs_top_report.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),PCS_MODE=func RUN_SCRIPT=$(abspath flow/hooks/pcs_top_report.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),PCS_MODE=shift RUN_SCRIPT=$(abspath flow/hooks/pcs_top_report.tcl) run)
+
+# Routed top picture, reduced to 16 colours
+top-picture: $(TOP)/stage/final.done
+	QT_QPA_PLATFORM=offscreen PCS_DEF=$(abspath $(TOP))/final/pcs_top.def PCS_PICTURE=$(abspath $(TOP)/routed.png) \
+	  PCS_PORT_LEF=$(abspath $(TOP_VIEWS))/pcs_port.lef \
+	  openroad -exit -no_init flow/hooks/pcs_top_picture.tcl > $(TOP)/routed_picture.log 2>&1 \
+	  || { tail -20 $(TOP)/routed_picture.log; exit 1; }
+	magick $(TOP)/routed.png -colors 16 PNG8:runs/pcs_top_routed.png
+	@ls -l runs/pcs_top_routed.png
