@@ -2,10 +2,13 @@
 include = "signoff/pcs_port.limits.toml"
 design = "designs/pcs_port.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/pcs_port/synth/pcs_port.v"
-def = "build/pcs_port/final/pcs_port.def"
-gds = "build/pcs_port/final/pcs_port.gds"
+synth = "$build/pcs_port/synth/pcs_port.v"
+def = "$build/pcs_port/final/pcs_port.def"
+gds = "$build/pcs_port/final/pcs_port.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

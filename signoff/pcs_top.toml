@@ -3,12 +3,14 @@ include = "signoff/pcs_top.limits.toml"
 design = "designs/pcs_top.json"
 
 [vars]
-port_lef = "build/pcs_port/orfs/results/asap7/pcs_port/base/pcs_port.lef"
+build = "build"
+port_views = "build/pcs_top/port"
+port_lef = "build/pcs_top/port/pcs_port.lef"
 
 [files]
-synth = "build/pcs_top/synth/pcs_top.v"
-def = "build/pcs_top/final/pcs_top.def"
-gds = "build/pcs_top/final/pcs_top.gds"
+synth = "$build/pcs_top/synth/pcs_top.v"
+def = "$build/pcs_top/final/pcs_top.def"
+gds = "$build/pcs_top/final/pcs_top.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -46,6 +48,8 @@ reason = "the core reset is asynchronous at the top and passes the two-flop rese
 [[macro]]
 name = "pcs_port"
 lef = "$port_lef"
+gds = "$port_views/pcs_port.gds"
+lib = { slow = "$port_views/pcs_port_slow.lib", fast = "$port_views/pcs_port_fast.lib" }
 
 # Budgets of the ports that the specification leaves to the design
 [[timing.port]]
