@@ -97,8 +97,9 @@ blocks, two a cycle, and drops the marker group. Three 32x46 SRAMs side by
 side form the rate-matching FIFO: 32 entries of two 66-bit blocks and six
 flag bits. A received marker codeword brings 20 fewer blocks, and the
 transmit markers keep their own spacing, so the FIFO must ride out a
-20-block gap in the middle of a frame. The start and low-water level is
-therefore 15 entries (30 blocks) and the high-water level 29 entries. The
+20-block gap in the middle of a frame. The start and low-water level
+therefore holds at least 15 entries (30 blocks), and the high-water level is
+29 entries (section Sizes and margins). The
 compactor at the FIFO head deletes idle blocks above high water and closes
 the gap, two blocks a cycle, and keeps the block after each candidate
 visible.
@@ -573,7 +574,7 @@ bits [134:132] for block 0 and [137:135] for block 1. RAM m holds bits
 yet read. It leaves out the 7-block head queue, the two reads in flight and
 the output pair, about 4.5 entries in all. The write side writes while the
 level is below 32 and drops a start block at 32. Start and insertion act
-below 15, and deletion above 29.
+below 14 SRAM entries (about 18.5 entries in all), and deletion above 29.
 
 Insertion is judged by the packet state after the last block sent, so idle
 blocks can follow a terminate or error block at once. An idle block is

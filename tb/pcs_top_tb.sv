@@ -55,6 +55,7 @@ module pcs_top_tb;
   // Error plan codes
   localparam int PLAN_UNCORRECTABLE = 8;
   localparam int PLAN_MARKER_LANE   = 100;
+  localparam int PLAN_LANE_SEVEN    = 200;
 
   // Output checking modes: exact, underrun error blocks allowed, or blocks lost as well
   localparam int CHECK_STRICT   = 0;
@@ -405,6 +406,7 @@ module pcs_top_tb;
   typedef struct packed {
     logic [65:0] block;
     int          codeword;
+    int          frame;
     bit          first;
   } expected_t;
 
@@ -413,6 +415,7 @@ module pcs_top_tb;
 
   bit      traffic_on [4];
   bit      pause_request [4];
+  bit      stop_request [4];
   bit      paused [4];
   int      rx_rate [4];
   int      rx_phase [4];
@@ -422,6 +425,8 @@ module pcs_top_tb;
   longint  gen_tag [4];
   int      gen_data_left [4];
   bit      gen_in_packet [4];
+  int      gen_frame [4];
+  int      block_frame [4];
   int      gen_gap [4];
   int      gen_tail_idles [4];
   int      gen_tail_target [4];
@@ -459,8 +464,9 @@ module pcs_top_tb;
     return block;
   endfunction
 
-  // Next 66-bit block of the port's stream
+  // Next 66-bit block of the port's stream; block_frame numbers its frame, -1 between packets
   function automatic logic [65:0] next_block(input int port, input bit codeword_start);
+    block_frame[port] = gen_in_packet[port] ? gen_frame[port] : -1;
     if (gen_in_packet[port]) begin
       if (gen_data_left[port] > 0) begin
         gen_data_left[port]--;
@@ -479,6 +485,8 @@ module pcs_top_tb;
     // Start at once at a codeword boundary so that each codeword leads with a numbered block
     if (codeword_start || gen_gap[port] == 0) begin
       gen_in_packet[port] = 1'b1;
+      gen_frame[port]++;
+      block_frame[port] = gen_frame[port];
       gen_data_left[port] = rand_range(port, 1, gen_length_max[port]);
       return make_tagged(port, 2'b01, 8'h78);
     end
@@ -516,8 +524,27 @@ module pcs_top_tb;
     end
   endtask
 
+  // Seven symbol errors, all on one lane
+  task automatic inject_lane_errors(input int port, input int lane, input bit marker,
+                                    ref int symbols [528], ref int lane_errors [4]);
+    int position;
+    bit taken [132];
+    for (int j = 0; j < 132; j++) begin
+      taken[j] = 1'b0;
+    end
+    for (int e = 0; e < 7; e++) begin
+      do begin
+        position = rand_range(port, marker ? 33 : 0, 131);
+      end while (taken[position]);
+      taken[position] = 1'b1;
+      symbols[4 * position + lane] = symbols[4 * position + lane] ^ rand_range(port, 1, 1023);
+    end
+    lane_errors[lane] += 7;
+  endtask
+
   task automatic build_codeword(input int port);
     logic [65:0]   blocks [80];
+    int            frames [80];
     logic [65:0]   group [4];
     int            symbols [528];
     int            lane_errors [4];
@@ -553,6 +580,7 @@ module pcs_top_tb;
     for (int b = 0; b < transcoded; b++) begin
       for (int i = 0; i < 4; i++) begin
         blocks[4 * b + i] = next_block(port, b == 0 && i == 0);
+        frames[4 * b + i] = block_frame[port];
       end
       for (int i = 0; i < 4; i++) begin
         group[i] = blocks[4 * b + i];
@@ -586,6 +614,9 @@ module pcs_top_tb;
     end else if (plan == PLAN_UNCORRECTABLE) begin
       count = 8;
       inject_errors(port, 11, marker, symbols, lane_errors);
+    end else if (plan >= PLAN_LANE_SEVEN) begin
+      count = 7;
+      inject_lane_errors(port, plan - PLAN_LANE_SEVEN, marker, symbols, lane_errors);
     end else if (plan >= PLAN_MARKER_LANE) begin
       count = 1;
       symbols[plan - PLAN_MARKER_LANE] = symbols[plan - PLAN_MARKER_LANE] ^ 32'h155;
@@ -611,6 +642,7 @@ module pcs_top_tb;
     for (int b = 0; b < 4 * transcoded; b++) begin
       expected.codeword = codeword;
       expected.first = (b == 0);
+      expected.frame = (count == 8) ? -1 : frames[b];
       if (count == 8) begin
         expected.block = BLOCK_ERROR;
         expected_queue[port].push_back(expected);
@@ -643,9 +675,11 @@ module pcs_top_tb;
       logic [79:0] shifted;
       int source;
 
-      // Keep a codeword ahead
+      // Keep a codeword ahead; stop only before a marker codeword, where every lane's bits
+      // since its first marker fill whole 64-bit deskew entries at a spacing of 8
       while (traffic_on[p] && !paused[p] && lane_queue[4 * p].size() < 40) begin
-        if (pause_request[p] && !gen_in_packet[p] && gen_tail_idles[p] >= gen_tail_target[p]) begin
+        if (stop_request[p] && !gen_in_packet[p] && gen_tail_idles[p] >= gen_tail_target[p] &&
+            gen_since_marker[p] == 0) begin
           paused[p] = 1'b1;
         end else begin
           build_codeword(p);
@@ -747,6 +781,8 @@ module pcs_top_tb;
   int      last_spacing [4];
   int      extra_errors [4];
   int      skipped_blocks [4];
+  int      lost_frames [4];
+  int      last_lost_frame [4];
   int      garbage_blocks [4];
   int      mismatches [4];
   int      blocks_matched [4];
@@ -778,6 +814,17 @@ module pcs_top_tb;
     end
     return -1;
   endfunction
+
+  // Pass over a block that never left and count each frame that lost blocks once
+  task automatic skip_expected(input int port);
+    expected_t lost;
+    lost = expected_queue[port].pop_front();
+    skipped_blocks[port]++;
+    if (lost.frame >= 0 && lost.frame != last_lost_frame[port]) begin
+      lost_frames[port]++;
+      last_lost_frame[port] = lost.frame;
+    end
+  endtask
 
   task automatic check_block(input int port, input logic [65:0] block, input longint stamp);
     expected_t front;
@@ -840,8 +887,7 @@ module pcs_top_tb;
         garbage_blocks[port]++;
         return;
       end
-      repeat (position) void'(expected_queue[port].pop_front());
-      skipped_blocks[port] += position;
+      repeat (position) skip_expected(port);
       front = expected_queue[port][0];
     end
     void'(expected_queue[port].pop_front());
@@ -1311,6 +1357,7 @@ module pcs_top_tb;
   task automatic port_defaults(input int port);
     traffic_on[port] = 1'b0;
     pause_request[port] = 1'b0;
+    stop_request[port] = 1'b0;
     paused[port] = 1'b0;
     rx_rate[port] = RATE_LINE;
     rx_phase[port] = port * 3;
@@ -1322,6 +1369,8 @@ module pcs_top_tb;
     gen_tag[port] = 0;
     gen_data_left[port] = 0;
     gen_in_packet[port] = 1'b0;
+    gen_frame[port] = 0;
+    block_frame[port] = -1;
     gen_gap[port] = 0;
     gen_tail_idles[port] = 0;
     gen_tail_target[port] = 40;
@@ -1342,6 +1391,8 @@ module pcs_top_tb;
     last_spacing[port] = 0;
     extra_errors[port] = 0;
     skipped_blocks[port] = 0;
+    lost_frames[port] = 0;
+    last_lost_frame[port] = -1;
     garbage_blocks[port] = 0;
     mismatches[port] = 0;
     blocks_matched[port] = 0;
@@ -1465,12 +1516,13 @@ module pcs_top_tb;
     end
   endtask
 
-  // Finish the packet in flight and stop at a codeword boundary
+  // Finish the packet in flight and stop the lanes before the next marker codeword
   task automatic pause_traffic(input logic [3:0] mask);
     bit done;
     for (int p = 0; p < 4; p++) begin
       if (mask[p]) begin
         pause_request[p] = 1'b1;
+        stop_request[p] = 1'b1;
       end
     end
     do begin
@@ -1492,6 +1544,7 @@ module pcs_top_tb;
     for (int p = 0; p < 4; p++) begin
       if (mask[p]) begin
         pause_request[p] = 1'b0;
+        stop_request[p] = 1'b0;
         paused[p] = 1'b0;
         gen_tail_idles[p] = 0;
       end
@@ -1525,16 +1578,61 @@ module pcs_top_tb;
     end
   endtask
 
-  // Stop the traffic after the given idle tail and require every block out
+  // End the packets after the given idle tail and require every block out within 1200 cycles
+  // of the tail's entry. The lanes carry idle codewords on at line rate, as a link does: the
+  // last lane words of a codeword leave the deskew buffer only when later words fill their entry.
   task automatic drain_all(input bit rate_match, input int tail_idles, input string what);
+    int  tail_end [4];
+    bit  done;
+    int  waited;
+
     if (!rate_match) begin
       reg_write(ADDR_RM_CTRL, 32'h0);
     end
     for (int p = 0; p < 4; p++) begin
       gen_tail_target[p] = tail_idles;
+      pause_request[p] = 1'b1;
     end
-    pause_traffic(4'hF);
-    wait_core(1200);
+
+    // Wait until each idle tail is built
+    do begin
+      @(posedge clk_core);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (traffic_on[p] && (gen_in_packet[p] || gen_tail_idles[p] < gen_tail_target[p])) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done);
+    for (int p = 0; p < 4; p++) begin
+      tail_end[p] = gen_codeword[p];
+    end
+
+    // Wait until the codeword after each tail enters
+    do begin
+      @(posedge clk_core);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (traffic_on[p] && !paused[p] && !input_time[p].exists(tail_end[p])) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done);
+    $display("%s: idle tails entered at %0.1f ns, draining", what, $realtime);
+
+    // Give the last blocks their time to leave
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (expected_queue[p].size() != 0) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && waited < 1200);
+    $display("%s: drained after %0d cycles", what, waited);
     expect_drained(4'hF, what);
   endtask
 
@@ -1560,6 +1658,8 @@ module pcs_top_tb;
     logic [11:0] unused [10];
     logic [2:0]  narrow [3];
     bit          seen_busy;
+    realtime     restart_written;
+    real         busy_ns;
 
     for (int p = 0; p < 4; p++) begin
       port_defaults(p);
@@ -1581,8 +1681,8 @@ module pcs_top_tb;
     reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS reset");
     reg_expect(ADDR_INT_ENABLE, 32'h0, "INT_ENABLE reset");
     reg_read(ADDR_CORE_STATUS, value);
-    if (value[0] !== 1'b1) begin
-      fail($sformatf("CORE_STATUS %h while the core is in reset", value));
+    if (value !== 32'h1) begin
+      fail($sformatf("CORE_STATUS %h while the core is in reset, the engine idle", value));
     end
     if (irq !== 1'b0) begin
       fail("irq set after reset");
@@ -1593,6 +1693,22 @@ module pcs_top_tb;
     expect_error(1'b0, ADDR_COUNTER, 3'b010, "counter read in core reset");
     expect_error(1'b1, ADDR_STAT_CTRL, 3'b010, "STAT_CTRL write in core reset");
     reg_read(ADDR_COUNTER + 12'h4, value);
+
+    // Reset the fabric alone; a counter read in its first cycle waits out the settling, then fails
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    wait_fabric(2);
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER, 32'h0));
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    run_queue(1'b1);
+    $display("counter read after a fabric reset in core reset: %s after %0d wait states",
+             response_name(transfers[0].error), transfers[0].waits);
+    if (!transfers[0].error || transfers[0].waits < 2) begin
+      fail($sformatf("counter read after a fabric reset in core reset: %s after %0d wait states",
+                     response_name(transfers[0].error), transfers[0].waits));
+    end
 
     // Release the core
     @(negedge clk_core);
@@ -1735,6 +1851,22 @@ module pcs_top_tb;
     wait_core_ready(100);
     reg_write(ADDR_STAT_CTRL, 32'h0);
     reg_expect(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS after writing 0 to STAT_CTRL");
+
+    // A write during a clear starts it again, so busy lasts a whole clear after the second write
+    $display("counter clear restarted");
+    reg_write(ADDR_STAT_CTRL, 32'h1);
+    wait_fabric(8);
+    reg_write(ADDR_STAT_CTRL, 32'h1);
+    restart_written = $realtime;
+    do begin
+      reg_read(ADDR_CORE_STATUS, value);
+    end while (value[1] && $realtime - restart_written < 400.0);
+    busy_ns = $realtime - restart_written;
+    $display("CORE_STATUS[1] fell %0.1f ns after the second write", busy_ns);
+    if (busy_ns < 64.0 * core_period_ns) begin
+      fail($sformatf("clear ended %0.1f ns after a write during the clear, shorter than a whole clear",
+                     busy_ns));
+    end
   endtask
 
   // Wait for irq to rise and return the time of the fabric edge that saw it
@@ -1876,16 +2008,22 @@ module pcs_top_tb;
       counter_expect(16 * p + CNT_HISTOGRAM, 0, "cleared histogram");
     end
 
-    // Plan every codeword until the pause, one AM symbol error on the first marker codeword
+    // Plan every codeword until the pause, one AM symbol error on the first marker codeword only,
+    // since three damaged markers in a row cost the lane its lock
     plans = '{1, 2, 3, 4, 5, 6, 7, 0, PLAN_UNCORRECTABLE, 1, 7, 0, 3, PLAN_UNCORRECTABLE, 2, 5};
     for (int p = 0; p < 4; p++) begin
       since = gen_since_marker[p];
       for (int i = 0; i < 20; i++) begin
-        if ((since + i) % gen_spacing[p] == 0) begin
+        if ((since + i) % gen_spacing[p] == 0 && i < gen_spacing[p]) begin
           error_plan[p].push_back(PLAN_MARKER_LANE + p);
         end else begin
           error_plan[p].push_back(plans[(i + 3 * p) % 16]);
         end
+      end
+
+      // Carry the lane counter past its low byte
+      for (int i = 0; i < 40; i++) begin
+        error_plan[p].push_back(PLAN_LANE_SEVEN + p);
       end
       tally_on[p] = 1'b1;
     end
@@ -1904,6 +2042,10 @@ module pcs_top_tb;
     wait (error_plan[0].size() == 0 && error_plan[1].size() == 0 &&
           error_plan[2].size() == 0 && error_plan[3].size() == 0);
     drain_all(1'b0, 300, "stats");
+
+    // Stop the lanes so that the counts hold still, and let the last verdicts arrive
+    pause_traffic(4'hF);
+    wait_core(400);
     for (int p = 0; p < 4; p++) begin
       tally_on[p] = 1'b0;
     end
@@ -2071,6 +2213,12 @@ module pcs_top_tb;
     wait_fabric(2);
     if (irq !== 1'b0) fail("irq high with every enable clear");
     drain_all(1'b0, 300, "interrupts");
+
+    // Every frame that lost blocks in the stall counts once
+    read_counter(16 + CNT_DROPPED, dropped);
+    if (dropped != longint'(lost_frames[1])) begin
+      fail($sformatf("port 1 counted %0d frame drops, %0d frames lost blocks", dropped, lost_frames[1]));
+    end
     report_ports();
   endtask
 
@@ -2107,8 +2255,8 @@ module pcs_top_tb;
     // Fabric side works on while the core is in reset
     wait_fabric(4);
     reg_read(ADDR_CORE_STATUS, value);
-    if (value[0] !== 1'b1) begin
-      fail($sformatf("CORE_STATUS %h during the core reset", value));
+    if (value !== 32'h1) begin
+      fail($sformatf("CORE_STATUS %h during the core reset, the engine idle", value));
     end
     expect_error(1'b0, ADDR_COUNTER + 12'h28, 3'b010, "counter read in core reset");
     expect_error(1'b1, ADDR_STAT_CTRL, 3'b010, "STAT_CTRL write in core reset");
@@ -2445,6 +2593,8 @@ module pcs_top_tb;
     lane_delay[1] = 0;
     lane_delay[2] = 100;
     lane_delay[3] = 55;
+    lane_shift[0] = 9;
+    lane_shift[3] = 30;
     lane_shift[4] = 0;
     lane_shift[5] = 1;
     lane_shift[6] = 21;
@@ -2478,6 +2628,13 @@ module pcs_top_tb;
       fail("port 2 counted no skew error");
     end
     counter_expect(16 * 0 + CNT_SKEW, 0, "port 0 skew errors");
+
+    // Lanes 0 and 3 of port 3 write and are never read, so their buffers overflow
+    read_counter(16 * 3 + CNT_SKEW, skew_errors);
+    $display("port 3: %0d skew errors", skew_errors);
+    if (skew_errors == 0) begin
+      fail("port 3 counted no skew error with two lanes never read");
+    end
 
     // Mend both ports
     $display("skew and lane order mended");
@@ -2523,8 +2680,10 @@ module pcs_top_tb;
     longint unsigned dropped;
 
     bring_up(8, 1'b1);
-    gen_gap_max[0] = 24;
-    gen_length_max[0] = 10;
+    for (int p = 0; p < 4; p += 3) begin
+      gen_gap_max[p] = 24;
+      gen_length_max[p] = 10;
+    end
     for (int p = 0; p < 4; p++) begin
       start_traffic(p);
     end
@@ -2532,40 +2691,45 @@ module pcs_top_tb;
     wait_core(300);
 
     // A fast input sits at the deletion level, where a start block can still meet the drop level
-    $display("port 0 fast input, port 1 stalled, port 2 fast output, port 3 lane held");
-    check_mode[0] = CHECK_LENIENT;
-    rx_rate[0] = RATE_FAST;
+    $display("ports 0 and 3 fast input, port 1 stalled, port 2 fast output with a lane held");
+    for (int p = 0; p < 4; p += 3) begin
+      check_mode[p] = CHECK_LENIENT;
+      rx_rate[p] = RATE_FAST;
+    end
     check_mode[1] = CHECK_LENIENT;
     tx_rate[1] = RATE_OFF;
     check_mode[2] = CHECK_UNDERRUN;
     tx_rate[2] = RATE_FULL;
-    check_mode[3] = CHECK_UNDERRUN;
-    tx_rate[3] = RATE_FULL;
     for (int i = 0; i < 12; i++) begin
       if (i == 3) begin
         tx_rate[1] = RATE_LINE;
       end
-      tx_lane_hold[14] = 1'b1;
+      tx_lane_hold[10] = 1'b1;
       wait_core(4 + i);
-      tx_lane_hold[14] = 1'b0;
+      tx_lane_hold[10] = 1'b0;
       wait_core(200);
     end
-    rx_rate[0] = RATE_LINE;
     tx_rate[2] = RATE_LINE;
-    tx_rate[3] = RATE_LINE;
-    settle_fifo(4'b0011, 1500);
+
+    // Keep the fast inputs on, so that the excess outgrows what the FIFO can absorb
+    wait_core(2500);
+    rx_rate[0] = RATE_LINE;
+    rx_rate[3] = RATE_LINE;
+    settle_fifo(4'b1011, 1500);
     wait_core(300);
     drain_all(1'b1, 300, "rate match");
 
-    // Deletion must carry most of the excess on port 0
-    read_counter(CNT_DROPPED, dropped);
-    $display("port 0: %0d frames dropped, %0d of %0d blocks missing", dropped, skipped_blocks[0],
-             blocks_matched[0] + skipped_blocks[0]);
-    if (skipped_blocks[0] * 20 > blocks_matched[0]) begin
-      fail("port 0 lost over 5% of its blocks at the deletion level");
-    end
-    if ((skipped_blocks[0] == 0) != (dropped == 0)) begin
-      fail("port 0 missing blocks and frame drop counter disagree");
+    // Deletion must carry most of the excess on ports 0 and 3
+    for (int p = 0; p < 4; p += 3) begin
+      read_counter(16 * p + CNT_DROPPED, dropped);
+      $display("port %0d: %0d frames dropped, %0d of %0d blocks missing", p, dropped, skipped_blocks[p],
+               blocks_matched[p] + skipped_blocks[p]);
+      if (skipped_blocks[p] * 20 > blocks_matched[p]) begin
+        fail($sformatf("port %0d lost over 5%% of its blocks at the deletion level", p));
+      end
+      if (dropped != longint'(lost_frames[p])) begin
+        fail($sformatf("port %0d counted %0d frame drops, %0d frames lost blocks", p, dropped, lost_frames[p]));
+      end
     end
 
     read_counter(16 + CNT_DROPPED, dropped);
@@ -2574,8 +2738,10 @@ module pcs_top_tb;
     if (dropped == 0 || skipped_blocks[1] == 0) begin
       fail("port 1 dropped nothing under a stall");
     end
+    if (dropped != longint'(lost_frames[1])) begin
+      fail($sformatf("port 1 counted %0d frame drops, %0d frames lost blocks", dropped, lost_frames[1]));
+    end
     counter_expect(32 + CNT_DROPPED, 0, "port 2 frames dropped");
-    counter_expect(48 + CNT_DROPPED, 0, "port 3 frames dropped");
     report_ports();
   endtask
 
