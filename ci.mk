@@ -18,8 +18,8 @@ ci-port-signoff:
 	signoff run signoff/pcs_port.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_pcs_port
 
 ci-top-signoff:
-	@echo "ci: lock, design and bench of pcs_top"
-	signoff run signoff/pcs_top.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ci_pcs_top
+	@echo "ci: lock, design, bench, coverage and mutants of pcs_top"
+	signoff run signoff/pcs_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_pcs_top
 
 # Constraints and taps before routing
 ci-port-early: ci-flow

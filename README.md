@@ -46,7 +46,7 @@ run records under `runs/`.
 
 The test command, which CI runs, is
 
-    make ci
+    make -j3 ci THREADS=4
 
 It runs the reference model's tests, the sign-off groups that need only the
 sources (lock, design, bench, coverage and mutants), the partition flow
