@@ -77,11 +77,13 @@ module rx_lane_align #(
 
   // Compare the pattern at every offset
   // Offset s takes window bits [s+40:s+1], so every candidate ends in the newest word.
-  // The window holds no data until two words have arrived after reset, so no compare counts before.
+  // Offset 39 lies in the newest word alone; the others reach into the previous word,
+  // which holds no data until a second word has arrived after reset.
   always_comb begin
-    for (int s = 0; s < 40; s++) begin
+    for (int s = 0; s < 39; s++) begin
       match_d[s] = (word_count == 2'd2) && (window[s+1 +: 40] == PATTERN);
     end
+    match_d[39] = (word_count != 2'd0) && (window[40 +: 40] == PATTERN);
   end
 
   // Rotate by whole bytes of the offset
