@@ -22,7 +22,7 @@ endef
 # the list with '=' after the design settings are read.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 define layout_flow
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2))/orfs \
 	  PCS_BUILD=$(abspath $(2)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(3)
