@@ -20,7 +20,8 @@ PORT_RESULTS = $(PORT)/orfs/results/asap7/pcs_port/base
 TOP_RESULTS = $(TOP)/orfs/results/asap7/pcs_top/base
 
 .PHONY: all ci synth synth-port synth-top port-floorplan port-place port-report port-check \
-        port-picture port-abstract top-floorplan sim-port ci-flow clean-flow FORCE
+        port-picture port-cts port-grt port-route port-final port-views port-route-report \
+        port-route-picture port-abstract top-floorplan sim-port ci-flow clean-flow FORCE
 all: port-place top-floorplan
 
 # Refresh a content stamp only when the listed files change
@@ -84,10 +85,77 @@ port-check: $(PORT)/stage/place.done
 
 # Layout picture, reduced to 16 colours
 port-picture: $(PORT)/stage/place.done
-	QT_QPA_PLATFORM=offscreen PCS_RESULTS=$(abspath $(PORT_RESULTS)) PCS_PICTURE=$(abspath $(PORT)/placed.png) \
+	QT_QPA_PLATFORM=offscreen PCS_DEF=$(abspath $(PORT_RESULTS))/3_place.def PCS_PICTURE=$(abspath $(PORT)/placed.png) \
 	  openroad -exit -no_init flow/hooks/picture.tcl > $(PORT)/picture.log 2>&1 || { tail -20 $(PORT)/picture.log; exit 1; }
 	magick $(PORT)/placed.png -colors 16 PNG8:runs/pcs_port_placed.png
 	@ls -l runs/pcs_port_placed.png
+
+# Port clock tree and its timing repair
+port-cts: $(PORT)/stage/cts.done
+
+$(PORT)/hash/cts.sha: FORCE
+	$(call content_stamp,flow/pcs_port_route.mk flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl)
+
+$(PORT)/stage/cts.done: $(PORT)/stage/place.done $(PORT)/hash/cts.sha
+	@echo "flow: clock tree of pcs_port"
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),do-4_1_cts do-4_cts)
+	@touch $@
+
+# Port global route and its timing repair
+port-grt: $(PORT)/stage/grt.done
+
+$(PORT)/hash/grt.sha: FORCE
+	$(call content_stamp,flow/hooks/route_prepare.tcl)
+
+$(PORT)/stage/grt.done: $(PORT)/stage/cts.done $(PORT)/hash/grt.sha
+	@echo "flow: global route of pcs_port"
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),do-5_1_grt)
+	@touch $@
+
+# Port detailed route and fill
+port-route: $(PORT)/stage/route.done
+
+$(PORT)/stage/route.done: $(PORT)/stage/grt.done
+	@echo "flow: detailed route of pcs_port"
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+# Port final layout and GDS, copied to where sign-off reads them
+port-final: $(PORT)/stage/final.done
+
+$(PORT)/stage/final.done: $(PORT)/stage/route.done
+	@echo "flow: final layout of pcs_port"
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(PORT)/final
+	cp $(PORT_RESULTS)/6_final.def $(PORT)/final/pcs_port.def
+	cp $(PORT_RESULTS)/6_final.gds $(PORT)/final/pcs_port.gds
+	@touch $@
+
+# Port hand-off views: abstract, Liberty a corner, netlist, parasitics, constraints, pin order
+# Each corner's model is written in a session that has loaded that corner alone.
+port-views: $(PORT)/stage/views.done
+
+$(PORT)/hash/views.sha: FORCE
+	$(call content_stamp,flow/hooks/port_views.tcl)
+
+$(PORT)/stage/views.done: $(PORT)/stage/final.done $(PORT)/hash/views.sha
+	@echo "flow: hand-off views of pcs_port"
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=slow RUN_SCRIPT=$(abspath flow/hooks/port_views.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/port_views.tcl) run)
+	@ls $(PORT)/final
+	@touch $@
+
+# Routed timing at both corners
+port-route-report: $(PORT)/stage/final.done
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),RUN_SCRIPT=$(abspath flow/hooks/report_routed.tcl) run)
+
+# Routed layout picture, reduced to 16 colours
+port-route-picture: $(PORT)/stage/final.done
+	QT_QPA_PLATFORM=offscreen PCS_DEF=$(abspath $(PORT))/final/pcs_port.def PCS_PICTURE=$(abspath $(PORT)/routed.png) \
+	  openroad -exit -no_init flow/hooks/picture.tcl > $(PORT)/routed_picture.log 2>&1 \
+	  || { tail -20 $(PORT)/routed_picture.log; exit 1; }
+	magick $(PORT)/routed.png -colors 16 PNG8:runs/pcs_port_routed.png
+	@ls -l runs/pcs_port_routed.png
 
 # Port abstract for the top
 port-abstract: $(PORT)/stage/abstract.done
@@ -147,3 +215,6 @@ clean-flow:
 
 # Continuous integration
 include ci.mk
+
+# Top level past its floorplan
+include top.mk

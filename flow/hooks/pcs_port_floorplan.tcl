@@ -137,7 +137,9 @@ foreach line [split [read $order_file] "\n"] {
 close $order_file
 
 # Place the pins along their spans, west to east
+# A pin is one M5 wire wide: the layer's width table has no 0.048 um.
 set gap 2.0
+set pin_width 0.024
 set pin_length 0.384
 set spans [dict create \
   south-west [list $core_lx [expr {$blockage_lx / double($dbu) - $gap}] [expr {$pin_length / 2}]] \
@@ -155,7 +157,7 @@ foreach section [dict keys $sections] {
   set index 0
   foreach pin $pins {
     set pin_x [expr {$start + $index * $pitch}]
-    place_pin -pin_name $pin -layer M5 -location [list $pin_x $edge_y] -pin_size [list 0.048 $pin_length]
+    place_pin -pin_name $pin -layer M5 -location [list $pin_x $edge_y] -pin_size [list $pin_width $pin_length]
     incr index
   }
 }

@@ -18,9 +18,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Register files
-# Their supply pins are M4 stripes across the whole macro, reached from the
-# M5 straps that pass over them.
+# Their supply pins are M4 stripes across the whole macro. The core's M5
+# straps cross a 6 um macro once a net, which left 19 mV of drop in the
+# 32x46 macros, so each macro gets M5 stripes of its own, 1.08 um apart,
+# from its M4 pins up to the M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46} \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

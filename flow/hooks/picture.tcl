@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -8,7 +8,7 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46} {
   read_lef $lef_dir/$macro.lef
 }
-read_def $::env(PCS_RESULTS)/3_place.def
+read_def $::env(PCS_DEF)
 
 # Show cells, macros, pins and blockages without the power grid
 # Below about 1000 pixels across, the viewer leaves the standard cells out.

@@ -1,0 +1,93 @@
+# Register files on the tree, and timing repair
+
+set block [ord::get_db_block]
+
+# Find the leaf buffers of the register tree
+# Walk from the clock port through the tree's buffers and inverters, and
+# stop at clock gates, so that a leaf drives ungated registers with the
+# clock's own polarity.
+set leaves {}
+set queue [list [list [[$block findBTerm clk_core] getNet] 0]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue item]
+  lassign $item net inverted
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} [$master getName] -> kind]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]] && !$inverted} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+}
+puts "cts: [llength $leaves] leaf buffers on the register tree"
+
+# Give each register file a copy of its nearest leaf buffer
+# The copy hangs on the same branch, so that the macro is clocked with the
+# registers around it. Leaves already drive up to the fanout limit, so the
+# macro's pins get a buffer of their own. Detailed placement below moves
+# the copy to a legal site beside the pin edge.
+set macro_pins [dict create]
+foreach iterm $::macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set index 0
+dict for {macro pins} $macro_pins {
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set nearest ""
+  set shortest inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $shortest} {
+      set shortest $distance
+      set nearest $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_regfile_$index]
+  set net [odb::dbNet_create $block clk_regfile_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "cts: $index register files on copies of their nearest leaf buffers"
+detailed_placement
+
+# Read the constraints again behind the tree
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(PCS_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold at both corners
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
