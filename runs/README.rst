@@ -11,7 +11,21 @@ Run                Commit   Stage reached   WNS (ps)   TNS      Hold  Overflow  
 port-place-1       0dcbaf2  placement       -218       -        -     -         -    not recorded
 port-place-2       0dcbaf2  placement       -28.5      -1.36 ns -     -         -    9,722 (67,858 cells)
 port-place-3       ca37e21  placement       +42.0      0        -     -         -    9,693 (67,187 cells)
+port-route-1       ca37e21  detailed route  +25.5      0        -     25 edges  1080 not recorded
+port-route-2       ca37e21  detailed route  +22.1      0        +2.5  8 edges   0    10,089 (71,531 cells)
+port-route-3       ca37e21  detailed route  +43.5      0        +8.0  8 edges   0    10,034 (70,623 cells)
+port-signoff-1     ca37e21  sign-off        +60.6      0        +9.2  -         0    10,034 (70,623 cells)
+port-signoff-2     ac64090  sign-off        +24.1      0        +7.9  9 edges   0    10,048 (70,827 cells)
+port-route-4       54f5db4  detailed route  +39.6      0        +9.3  31 edges  0    10,044 (70,468 cells)
+top-route-4        54f5db4  detailed route  +6.5      0        +6.2  13 edges  0    1,497 (12,172 cells, own)
 =================  =======  ==============  =========  =======  ====  ========  ===  ===========================
+
+From the clock tree on, WNS is on propagated clocks after extraction, and
+hold is the worst of SS and FF. Overflow counts global-route edges over
+their adjusted capacity; every one still had free tracks. Sign-off rows give
+sign-off's own slack. The top's figures are its function mode; its flow mode,
+which leaves scan_en free at the function period, misses by 264 ps on
+scan_en alone (record Top route 3).
 
 Records
 -------
@@ -21,3 +35,11 @@ Records
 * ``latency.rst``: the port latency from 175 cycles to 157, in four steps.
 * ``placement.rst``: the placed partition's worst paths and the fixes that
   took it from -218 ps to +42 ps.
+* ``port_route_1.rst``, ``port_route_2.rst``: router violations on the port
+  pins and at one SRAM's pin edge, then clock-leaf fanout and scan port
+  buffers.
+* ``port_signoff_1.rst``, ``port_grid_1.rst``, ``port_signoff_2.rst``: the
+  whole sign-off of the partition, the supply drop in the register files
+  and its fix.
+* ``top_1.rst`` to ``top_4.rst``: the top from its floorplan to a merged
+  GDS.

@@ -9,38 +9,45 @@ level (`pcs_top`) adds an AHB-Lite register slave, a statistics engine and
 the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 1.03125 GHz, with 46 SRAMs.
 
-![Placed port partition](runs/pcs_port_placed.png)
+![Routed port partition](runs/pcs_port_routed.png)
 
-The picture shows the placed partition (237.6 x 121.0 um): the eleven SRAMs
+The picture shows the routed partition (237.6 x 121.0 um): the eleven SRAMs
 in a row along the north edge in data-flow order, the monitor keep-out on
 the south edge, receive pins west of it and transmit pins east of it.
 
 ## Status
 
-The design is not signed off. The RTL is complete, both testbenches run,
-and the partition is taken through placement. Clock tree, routing, GDS and
-the whole sign-off run of either level are still open. Figures below come
-from commit 95a9f4a and the runs named.
+The design is not signed off. The RTL is complete and not yet frozen, both
+testbenches pass, and both levels are taken to a routed layout and GDS. The
+whole sign-off of the partition passes every check but the record of its
+figures (run port-signoff-2, RTL of commit ac64090, layout rebuilt from
+commit 0a30a71 with the same results through routing). The top's whole run
+stops before timing, because the partition's typical Liberty view is not
+written yet. Figures below come from the runs named, at commit 0a30a71
+unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed partition at SS, 5% OCV, 30 ps uncertainty | 0.9697 ns | WNS +42.0 ps, TNS 0 (ideal clock) | `make port-report` |
-| Fabric clock (top only) | 4.0 ns | not yet timed | |
-| Scan shift | 100 MHz | constrained, not yet timed | |
+| Core clock, partition at SS, 5% OCV, 30 ps uncertainty | 0.9697 ns | setup +24.1 ps, hold +7.9 ps (sign-off, all modes and corners) | port-signoff-2 |
+| Core clock, top, func mode | 0.9697 ns | setup +6.5 ps at SS, hold +6.2 ps at FF (flow) | top-route-4 |
+| Fabric clock (top only) | 4.0 ns | met in the top's func mode (flow) | top-route-4 |
+| Scan shift | 100 MHz | partition +3.70 ns at SS (sign-off); chains shift in simulation | port-signoff-2, `make port-scan` |
 | Port latency | 160 cycles | 159 (partition), 151 (top) | workload runs of both testbenches |
 | Decoder throughput | 48 cycles a codeword | 48 | workload runs |
-| Partition utilization | 46% | 45.9% planned, 42.8% placed before clock tree | `make ci-flow` |
-| Channels between partitions | 12 um | 10 um (floorplan) | `make top-floorplan` |
-| SLVT share | 32% | 4.1% partition (placed), 1.4% top (synthesized) | `make port-report`, synthesis |
-| Static IR drop | 3% per rail | not yet analysed | |
-| Partition cells | 56,000 (1.5 x allowed after synthesis) | 63,178 synthesized, 67,187 placed | synthesis, `make port-report` |
-| Top cells of its own | 26,000 | 5,535 synthesized | synthesis |
-| Equivalence, placed partition against RTL | proved | equivalent | `make ci-flow` |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff run --only mutants` |
-| Line and branch coverage, partition | 90% | passed | `signoff run --only coverage` |
+| Partition utilization | 46% | 41.2% on the routed partition (listed in `signoff/pending`) | `scripts/targets.py` |
+| Channels between partitions | 12 um | 9.94 um | top-route-4 |
+| SLVT share | 32% | 3.3% partition (routed), 1.4% top (synthesized) | `scripts/targets.py`, synthesis |
+| Static IR drop, partition share | 1% | 0.98% VDD, 0.96% VSS | port-signoff-2 |
+| Static IR drop, top share | 2% | not judged yet | |
+| Partition cells | 56,000 (1.5 x allowed after synthesis) | 62,612 synthesized, 70,827 placed | port-signoff-2 |
+| Top cells of its own | 26,000 | 5,535 synthesized, 12,172 placed (3,641 hold cells) | top-route-4 |
+| Power, partition workload | none | 101.7 mW (74 mW the SRAM figures of the limits) | port-signoff-2 |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20; 30 of 30 and 17 of 20 | CI |
+| Line and branch coverage | 90% | passed at both levels | CI |
 
-Open items are listed in `tb/pending` and `signoff/pending`, and in the
-run records under `runs/`.
+Open items are listed in `signoff/pending`, and the run records under
+`runs/` give the causes. ECOs A and B and the hand-off release are not
+started.
 
 ## Building and testing
 
@@ -52,8 +59,10 @@ It runs the reference model's tests, the sign-off groups that need only the
 sources (lock, design, bench, coverage and mutants), the partition flow
 through global placement with its layout checks and the equivalence proof,
 and the early sign-off of both levels. Other targets: `make synth`,
-`make port-place`, `make port-report`, `make port-picture`,
-`make top-floorplan`.
+`make port-place`, `make port-final` and `make port-views` (routed
+partition, GDS and hand-off views), `make top-route` and `make top-final`
+(routed top and merged GDS), and the project's own checks `make port-scan`,
+`make xcheck` and `make port-targets`.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
