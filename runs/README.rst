@@ -17,6 +17,7 @@ port-route-3       ca37e21  detailed route  +43.5      0        +8.0  8 edges   
 port-signoff-1     ca37e21  sign-off        +60.6      0        +9.2  -         0    10,034 (70,623 cells)
 port-signoff-2     ac64090  sign-off        +24.1      0        +7.9  9 edges   0    10,048 (70,827 cells)
 port-route-4       54f5db4  detailed route  +39.6      0        +9.3  31 edges  0    10,044 (70,468 cells)
+port-signoff-3     54f5db4  sign-off        +49.1      0        +9.0  -         0    10,044 (70,468 cells)
 top-route-4        54f5db4  detailed route  +6.5      0        +6.2  13 edges  0    1,497 (12,172 cells, own)
 =================  =======  ==============  =========  =======  ====  ========  ===  ===========================
 

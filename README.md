@@ -19,16 +19,18 @@ the south edge, receive pins west of it and transmit pins east of it.
 
 The design is not signed off. The RTL is complete and not yet frozen, both
 testbenches pass, and both levels are taken to a routed layout and GDS. The
-whole sign-off of the partition passes every check but the record of its
-figures (run port-signoff-2, RTL of commit ac64090, layout rebuilt from
-commit 0a30a71 with the same results through routing). The top's whole run
+last whole sign-off of the partition (run port-signoff-3, RTL of commit
+54f5db4, flow of commit 0a30a71) passed all 28 checks it judged and wrote
+the record in `runs/signoff.csv`; its verdict read FAIL only because the
+pending row for that record was still listed, and a clean SIGNOFF PASS has
+not been seen yet. The top's whole run
 stops before timing, because the partition's typical Liberty view is not
 written yet. Figures below come from the runs named, at commit 0a30a71
 unless stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition at SS, 5% OCV, 30 ps uncertainty | 0.9697 ns | setup +24.1 ps, hold +7.9 ps (sign-off, all modes and corners) | port-signoff-2 |
+| Core clock, partition at SS, 5% OCV, 30 ps uncertainty | 0.9697 ns | setup +49.1 ps, hold +9.0 ps (sign-off, all modes and corners) | port-signoff-3 |
 | Core clock, top, func mode | 0.9697 ns | setup +6.5 ps at SS, hold +6.2 ps at FF (flow) | top-route-4 |
 | Fabric clock (top only) | 4.0 ns | met in the top's func mode (flow) | top-route-4 |
 | Scan shift | 100 MHz | partition +3.70 ns at SS (sign-off); chains shift in simulation | port-signoff-2, `make port-scan` |
@@ -37,11 +39,11 @@ unless stated.
 | Partition utilization | 46% | 41.2% on the routed partition (listed in `signoff/pending`) | `scripts/targets.py` |
 | Channels between partitions | 12 um | 9.94 um | top-route-4 |
 | SLVT share | 32% | 3.3% partition (routed), 1.4% top (synthesized) | `scripts/targets.py`, synthesis |
-| Static IR drop, partition share | 1% | 0.98% VDD, 0.96% VSS | port-signoff-2 |
+| Static IR drop, partition share | 1% | 0.98% VDD, 0.96% VSS (port-signoff-2); passed in port-signoff-3 | port-signoff-2, -3 |
 | Static IR drop, top share | 2% | not judged yet | |
 | Partition cells | 56,000 (1.5 x allowed after synthesis) | 62,612 synthesized, 70,827 placed | port-signoff-2 |
 | Top cells of its own | 26,000 | 5,535 synthesized, 12,172 placed (3,641 hold cells) | top-route-4 |
-| Power, partition workload | none | 101.7 mW (74 mW the SRAM figures of the limits) | port-signoff-2 |
+| Power, partition workload | none | 101.4 mW, most of it the SRAM figures of the limits | port-signoff-3 |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20; 30 of 30 and 17 of 20 | CI |
 | Line and branch coverage | 90% | passed at both levels | CI |
 
