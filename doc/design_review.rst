@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone.
 Each finding below was shown with a concrete failing case. The plan carries
-every fix, and the last column names the test or run that covers it.
+every fix, and the last column names the test or run that covers it. DR-10
+to DR-14 came from a second review of the plan, and each was then tested on
+the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,8 @@ every fix, and the last column names the test or run that covers it.
        period.
      - serious
      - Start and low-water level of 15 entries (30 blocks), high water at
-       29 entries, and 20 cycles for it in the latency budget.
+       29 entries (17 since DR-10), and 20 cycles for it in the latency
+       budget.
      - ``pcs_port_tb`` run ``test=long_frames``: long frames across received
        markers at several transmit-marker phases and rate offsets.
    * - DR-3
@@ -104,6 +107,60 @@ every fix, and the last column names the test or run that covers it.
        ``INT_ENABLE``, with four spare positions in each in the base.
      - The change B testbench, which sets a flag while disabled, then
        enables it and sees ``irq`` rise (with change B).
+   * - DR-10
+     - Receive at +100 ppm and transmit at -100 ppm hold the FIFO at high
+       water (29 entries) between frames. A transmit marker codeword inside
+       a long frame then takes 20 blocks fewer while receive keeps writing,
+       and the level needs 39 entries of 32, so a good frame was dropped.
+     - serious
+     - High water at 17 entries, so that high water plus the 10-entry
+       transmit gap and the 4.4-entry readout ripple stays below full.
+       Idles between frames take up the offset between the two marker
+       phases once a marker period.
+     - ``pcs_port_tb`` run ``test=tx_marker_frames``: long frames with
+       transmit markers inside them at both rate extremes, with the
+       received markers at the worst phase.
+   * - DR-11
+     - The top's IR analysis could pass without the four partitions' current
+       on its mesh.
+     - serious
+     - The partition's own workload power, which sign-off takes for a
+       hardened block by default, is the load at its supply pins in the
+       top's analysis, and the run records it.
+     - The top's whole sign-off (``ir``), and the sum of both levels' drops
+       against 3% in ``scripts/targets.py``.
+   * - DR-12
+     - A core reset pulse of about three core cycles during a counter read
+       could fall between two ``clk_fabric`` edges, leaving the read
+       waiting for ever and the ports at reset configuration.
+     - serious
+     - Held already: the core reports itself running only 8 cycles after
+       its reset ends, so its running state is low for at least 9 core
+       cycles, more than two fabric cycles. The rule is now stated in the
+       specification.
+     - ``pcs_top_tb`` run ``test=short_core_reset``: pulses of one and three
+       core cycles during a waiting counter read, at several phases.
+   * - DR-13
+     - A receive lane lost in the middle of a frame emptied the FIFO. The
+       underrun rule closed the frame, but the specification gave no
+       link state, and after realignment a new frame's middle could follow
+       the old stream.
+     - serious
+     - Local fault ordered sets replace fill idles while alignment is lost
+       and until received blocks flow again, and after reset and every
+       underrun the FIFO head is hunted to a block that can begin traffic.
+     - ``pcs_port_tb`` run ``test=lane_loss``: a lane lost in mid-frame,
+       then realigned.
+   * - DR-14
+     - Counter SRAMs start with arbitrary contents, and a read during the
+       clear after a core reset, or right after a clear command, could
+       return a power-up value.
+     - moderate
+     - Every counter is cleared after each core reset (already built), and
+       counter reads now wait in wait states until a clear has ended. The
+       SRAM models start with arbitrary contents.
+     - ``pcs_top_tb`` run ``test=counter_clear``: reads right after a core
+       reset, right after a clear command and during a clear.
 
 The review also recomputed budgets that close: the eleven SRAMs fit the
 north-edge row in 85.1 um with six channels of about 5 um; each half of the

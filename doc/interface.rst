@@ -251,17 +251,23 @@ queue of up to seven blocks, which the FIFO refills. The FIFO level counts
 the entries written and not yet read into the head queue. The head queue,
 two reads in flight and the pair waiting for the transmit side hold about
 4.5 entries more, which the level does not count. The rules compare the
-level with 14 entries (start and low water), 29 (high water) and 32 (full).
+level with 14 entries (start and low water), 17 (high water) and 32 (full).
 With the uncounted entries the FIFO then holds about 18.5 entries at its
 start level.
 
-* Start. After reset, and after an underrun, the transmit side sends idle
+Blocks that rate matching makes up itself are fill blocks. A fill block is
+an idle block, or a local fault ordered set while the link is down (rule
+Local fault). The local fault ordered set is the 66-bit control block of type
+0x4B with D1 = 0x00, D2 = 0x00, D3 = 0x01 and O0 = 0x0, that is
+``66'h0000000000400012D`` with the sync header in bits [1:0].
+
+* Start. After reset, and after an underrun, the transmit side sends fill
   blocks until the level reaches 14 entries.
 * Insertion. With ``cfg_rm_enable`` at 1, while the level is below 14 and no
   packet is open after the last block chosen for transmission, a pair of
-  idle blocks is sent in place of a FIFO read. Idle blocks can therefore
+  fill blocks is sent in place of a FIFO read. Fill blocks can therefore
   follow a terminate or error block at once.
-* Deletion. With ``cfg_rm_enable`` at 1, while the level is above 29, idle
+* Deletion. With ``cfg_rm_enable`` at 1, while the level is above 17, idle
   blocks are deleted as entries move from the FIFO into the head queue, and
   the gap is closed. An idle block is deleted only once the block after it
   has been read, whatever that block is, and only while at least four
@@ -281,10 +287,26 @@ start level.
   packets that cannot be stored is discarded without a pulse.
 * Underrun. The FIFO has run empty when the head queue holds fewer than two
   blocks as the transmit side takes a pair. A single remaining block is sent
-  with an error block after it if its packet is open, or with an idle block
-  otherwise. With no block left, an error block and an idle block are sent
-  if a packet is open, or two idle blocks otherwise. The start rule then
+  with an error block after it if its packet is open, or with a fill block
+  otherwise. With no block left, an error block and a fill block are sent
+  if a packet is open, or two fill blocks otherwise. The start rule then
   applies again.
+* Hunt. After reset and after every underrun, blocks that belong inside a
+  frame (data, terminate and error blocks) are discarded at the FIFO head,
+  up to two a transfer, while fill blocks are sent, until a block that can
+  stand between packets or open one arrives there: a start, idle, ordered
+  set or other control block. A frame that an underrun cut, or whose start
+  was never sent, is therefore never continued, and after a loss of
+  alignment the old stream is never joined to the middle of a new frame.
+  The discarded blocks give no ``stat_frame_dropped`` pulse.
+* Local fault. The link is down from reset, and whenever ``sts_aligned`` is
+  0, until the first pair that holds a received block is sent while
+  ``sts_aligned`` is 1. While it is down, fill blocks are local fault
+  ordered sets. Blocks already decoded when alignment is lost still leave
+  in order. A frame open on the transmit side when the FIFO runs dry is
+  closed by the underrun rule's error block, and local fault ordered sets
+  follow until realignment and the first received block that the hunt
+  keeps, normally the next start block.
 
 In the cycle in which a waiting error block is stored beside a held-back
 block, only the first of the two blocks received in that cycle can be
@@ -375,6 +397,13 @@ register of the top, low while the core domain is in reset or the port's
 bit in ``PORT_RESET`` is set. A ``PORT_RESET`` bit reaches it through a
 two-flop synchronizer. ``rst_fabric_n`` resets the fabric domain directly
 at the next ``clk_fabric`` edge.
+
+However short a core reset is, the fabric sees it. The core domain reports
+itself running only 8 cycles after its reset ends, so the running state is
+low for at least 9 ``clk_core`` cycles (8.7 ns), more than two
+``clk_fabric`` cycles, and the fabric's two-flop synchronizer always samples
+it low. A counter read waiting for its acknowledge then ends with ERROR, and
+the whole configuration is sent again once the core reports itself running.
 
 A reset of one domain alone leaves the other domain working.
 
@@ -507,9 +536,11 @@ counter numbers read as zero once they have been cleared. After the core
 reset ends, and after a write of 1 to ``STAT_CTRL`` once it reaches the
 core, the engine clears every counter in 64 cycles, with ``CORE_STATUS[1]``
 at 1. Events that arrive during a clear, and events not yet written to
-their counter when it starts, are lost. A counter that the clear has not
-reached yet reads its old value, which is undefined after power-up, so wait
-for ``CORE_STATUS`` to read 0 before you rely on the counters.
+their counter when it starts, are lost. The counter SRAMs hold arbitrary
+values at power-up, and no read returns one: a counter read waits, in wait
+states, until a clear in progress has ended, and a read issued right after a
+write of 1 to ``STAT_CTRL`` waits for that clear to start and end. It then
+returns 0 or the count of events since the clear.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -535,9 +566,10 @@ Configuration write during a port reset           The port takes the new value w
 Configuration write during a core reset           Completes with OKAY, and is sent again
                                                   once the core reports itself running
 STAT_CTRL write during a clear                    The clear restarts from counter 0
-Counter read during a clear                       Returns the value at that moment (0 or old)
-Counter read right after a STAT_CTRL write        Returns the old value or 0, because the
-                                                  clear may not have reached that counter
+Counter read during a clear                       Waits until the clear ends, then returns
+                                                  0 or the count of events since
+Counter read right after a STAT_CTRL write        Waits for that clear to start and end, then
+                                                  returns 0 or the count of events since
 Fabric reset during a counter read                The read is abandoned at both ends
 Frame drops on one port within a fabric cycle     The flag may be set or not, and the
                                                   counter counts each drop

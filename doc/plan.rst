@@ -99,7 +99,7 @@ flag bits. A received marker codeword brings 20 fewer blocks, and the
 transmit markers keep their own spacing, so the FIFO must ride out a
 20-block gap in the middle of a frame. The start and low-water level
 therefore holds at least 15 entries (30 blocks), and the high-water level is
-29 entries (section Sizes and margins). The
+17 entries (section Sizes and margins). The
 compactor at the FIFO head deletes idle blocks above high water and closes
 the gap, two blocks a cycle, and keeps the block after each candidate
 visible.
@@ -199,14 +199,21 @@ level of 15 SRAM entries (19.5 in all) gave one to four cycles more
 latency and broke the 160-cycle limit whenever a transmit marker met a
 codeword in transit, while counting the head queue as well (15 in all) let
 a frame run dry at a 1% rate offset. A transmit marker codeword takes 20 blocks fewer in the same way,
-so within a frame the level can rise 10 entries plus the swing above the
-start level, to about 29.4 entries. High water at 29 sits at the top of
-this normal swing, so deletion acts mainly on a real rate difference. The
-three entries between high water and full hold the 0.4 entry of the swing
-above high water and the drift over the longest frame (9,600 bytes, about
-1,200 blocks, gain 0.24 blocks at 200 ppm), with more than two entries to
-spare. Deletion removes up to two blocks a cycle wherever idles exist, far
-faster than the drift of one block in about 60 codewords at 200 ppm.
+and the two marker streams keep their own phases, so within a frame the
+level can rise 10 entries above wherever it stood when the frame began.
+With a rate difference the level stands at high water between frames, and a
+frame can begin at the bottom of the decoder's readout ripple, so high water
+plus 10 entries for the transmit gap and 4.4 for the ripple must stay below
+the 32 entries of the FIFO. That gives 17.6, and high water is 17 entries,
+which leaves 0.6 entry for the drift over the longest frame (9,600 bytes,
+about 1,200 blocks, gain 0.24 blocks at 200 ppm). Between the markers of
+the two streams the level then stands 10 entries apart, and deletion and
+insertion of idle blocks between frames bring it back into the band of 14
+to 17 entries, once a marker period each. Within the longest frame a
+transmit marker still lifts the latency of the codewords behind it by
+about 10 cycles until the frame ends, because no idle block can be
+deleted inside a frame. Deletion removes up to two blocks a cycle wherever
+idles exist.
 
 Statistics engine. Each counter bank is one 64x64 SRAM whose read, add and
 write are pipelined, with a bypass for updates 2 to 4 cycles apart, so it
@@ -565,7 +572,7 @@ the block after each candidate visible for the later rule that spares an
 idle block immediately followed by a start block. With the FIFO at its start
 level, a block leaves in the cycle in which ``rm_ready`` asks for it,
 because the next pair always waits on ``rm_data``. ``rm_data`` changes only
-on a transfer and resets to an idle pair.
+on a transfer and resets to a pair of local fault ordered sets.
 
 A FIFO entry holds two blocks in bits [131:0] (block 0 low) and three flags
 a block, {end, start, idle} with end standing for terminate or error, in
@@ -574,7 +581,7 @@ bits [134:132] for block 0 and [137:135] for block 1. RAM m holds bits
 yet read. It leaves out the 7-block head queue, the two reads in flight and
 the output pair, about 4.5 entries in all. The write side writes while the
 level is below 32 and drops a start block at 32. Start and insertion act
-below 14 SRAM entries (about 18.5 entries in all), and deletion above 29.
+below 14 SRAM entries (about 18.5 entries in all), and deletion above 17.
 
 Insertion is judged by the packet state after the last block sent, so idle
 blocks can follow a terminate or error block at once. An idle block is
@@ -590,6 +597,15 @@ any later block. Two drops in one cycle give pulses in consecutive cycles.
 While a dropped frame passes, a lone held block is paired with an idle
 block so that it does not wait for the end of that frame. Underrun is
 declared when the head queue holds fewer than two blocks at a transfer.
+
+The read side keeps two more states. The hunt state is set at reset and
+at every underrun, and while it lasts, data, terminate and error blocks at
+the head are popped without being sent. It ends at the first other block.
+The link-fault state is set while ``sts_aligned`` is 0 and ends at the first
+transfer of a pair that holds a received block. While it is set, the pairs
+that the matcher makes up carry local fault ordered sets in place of idles.
+Neither state touches the compactor, so change A stays on the delete
+decision alone.
 
 At equal rates a block takes 22 or 23 cycles at least from ``db_data`` to
 ``rm_data``, 26 to 36 on average depending on the phase of the transmit

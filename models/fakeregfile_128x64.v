@@ -14,6 +14,12 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // Start from arbitrary contents, as the macro does at power-up
+  integer i;
+  initial begin
+    for (i = 0; i < 128; i = i + 1) mem[i] = {$random, $random};
+  end
+
   // Write masked bits
   always @(posedge wclk) begin
     if (wen_in) begin

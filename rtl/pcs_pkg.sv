@@ -44,11 +44,15 @@ package pcs_pkg;
   localparam logic [7:0] TYPE_ORDERED_SET = 8'h4B;
   localparam logic [65:0] BLOCK_IDLE = {56'h0, TYPE_IDLE, SYNC_CTRL};
   localparam logic [65:0] BLOCK_ERROR = {{8{7'h1E}}, TYPE_IDLE, SYNC_CTRL};
+  // Local fault ordered set: D1 0x00, D2 0x00, D3 0x01, O0 0x0
+  localparam logic [65:0] BLOCK_LOCAL_FAULT = {28'h0, 4'h0, 8'h01, 8'h00, 8'h00, TYPE_ORDERED_SET, SYNC_CTRL};
 
   // Rate-matching FIFO levels, in entries of two blocks
   localparam int RM_ENTRIES = 32;
   localparam int RM_START_LEVEL = 14;
-  localparam int RM_HIGH_LEVEL = 29;
+  // High water leaves room for a transmit marker gap (10 entries) and the
+  // decoder's readout ripple (4.4 entries) inside a frame below full.
+  localparam int RM_HIGH_LEVEL = 17;
   localparam int RM_DROP_LEVEL = 32;
 
   // Field multiply

@@ -155,6 +155,7 @@ module pcs_port #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cfg_rm_enable (rm_enable),
+    .rx_aligned    (sts_aligned),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),

@@ -5,6 +5,7 @@ module rm_matcher (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         cfg_rm_enable,
+  input  logic         rx_aligned,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   output logic [131:0] rm_data,
@@ -16,7 +17,6 @@ module rm_matcher (
   import pcs_pkg::*;
 
   localparam logic [131:0] PAIR_IDLE = {BLOCK_IDLE, BLOCK_IDLE};
-  localparam logic [131:0] PAIR_ERROR_IDLE = {BLOCK_IDLE, BLOCK_ERROR};
 
   // FIFO level
   logic [5:0]   level;
@@ -50,6 +50,12 @@ module rm_matcher (
   logic [131:0] next_pair;
   logic         next_out_frame;
   logic         run_empty;
+  logic         hunting;
+  logic         next_hunting;
+  logic         link_fault;
+  logic         forward;
+  logic [1:0]   fragment;
+  logic [65:0]  fill_block;
 
   // Write side
   rm_writer u_writer (
@@ -121,25 +127,44 @@ module rm_matcher (
   assign insert = cfg_rm_enable && low_level && !out_frame;
   assign middle_frame = head_flags[0] || (out_frame && !head_flags[1]);
 
+  // Blocks that belong inside a frame: data, terminate or error
+  assign fragment[0] = head_data[1:0] == SYNC_DATA || head_flags[1];
+  assign fragment[1] = head_data[67:66] == SYNC_DATA || head_flags[3];
+
+  // Pairs made up here carry local fault ordered sets while the receive side
+  // has lost alignment, and until the first received block is sent again
+  assign fill_block = link_fault ? BLOCK_LOCAL_FAULT : BLOCK_IDLE;
+
   always_comb begin
-    next_pair = PAIR_IDLE;
+    next_pair = {fill_block, fill_block};
     next_out_frame = 1'b0;
+    next_hunting = hunting;
+    forward = 1'b0;
     pop_count = 2'd0;
     run_empty = 1'b0;
     if (!started || insert) begin
-      next_pair = PAIR_IDLE;
+      next_pair = {fill_block, fill_block};
+    end else if (hunting && head_count != 3'd0 && fragment[0]) begin
+      // After an underrun, discard the rest of a frame whose start was not sent
+      next_pair = {fill_block, fill_block};
+      pop_count = !transfer ? 2'd0 : (head_count >= 3'd2 && fragment[1]) ? 2'd2 : 2'd1;
     end else if (head_count >= 3'd2) begin
       next_pair = head_data;
       next_out_frame = head_flags[2] || (middle_frame && !head_flags[3]);
+      next_hunting = 1'b0;
+      forward = 1'b1;
       pop_count = transfer ? 2'd2 : 2'd0;
     end else if (head_count == 3'd1) begin
       // Close an open packet behind the last block
-      next_pair = {middle_frame ? BLOCK_ERROR : BLOCK_IDLE, head_data[65:0]};
+      next_pair = {middle_frame ? BLOCK_ERROR : fill_block, head_data[65:0]};
+      next_hunting = 1'b1;
+      forward = 1'b1;
       pop_count = transfer ? 2'd1 : 2'd0;
       run_empty = 1'b1;
     end else begin
       // Close an open packet on underrun
-      next_pair = out_frame ? PAIR_ERROR_IDLE : PAIR_IDLE;
+      next_pair = {fill_block, out_frame ? BLOCK_ERROR : fill_block};
+      next_hunting = 1'b1;
       run_empty = 1'b1;
     end
   end
@@ -150,19 +175,27 @@ module rm_matcher (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rm_valid <= 1'b0;
-      rm_data <= PAIR_IDLE;
+      rm_data <= {BLOCK_LOCAL_FAULT, BLOCK_LOCAL_FAULT};
       out_frame <= 1'b0;
       started <= 1'b0;
+      hunting <= 1'b1;
+      link_fault <= 1'b1;
     end else begin
       rm_valid <= 1'b1;
       if (transfer) begin
         rm_data <= next_pair;
         out_frame <= next_out_frame;
+        hunting <= next_hunting;
       end
       if (transfer && run_empty) begin
         started <= 1'b0;
       end else if (!low_level && head_count >= 3'd2) begin
         started <= 1'b1;
+      end
+      if (!rx_aligned) begin
+        link_fault <= 1'b1;
+      end else if (transfer && forward) begin
+        link_fault <= 1'b0;
       end
     end
   end

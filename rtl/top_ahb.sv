@@ -88,6 +88,7 @@ module top_ahb (
 
   logic [31:0] scratch;
   logic [3:0]  clear_hold;
+  logic        clear_waiting;
   logic [11:INT_LOWEST] int_status;
   logic [11:INT_LOWEST] int_enable;
   logic [11:INT_LOWEST] int_events;
@@ -154,7 +155,7 @@ module top_ahb (
           end else if (~core_running) begin
             read_request <= 1'b0;
             phase <= PHASE_ERROR;
-          end else if (~read_ack_sync) begin
+          end else if (~read_ack_sync & ~clear_waiting) begin
             read_request <= 1'b1;
           end
         end
@@ -212,6 +213,11 @@ module top_ahb (
   assign config_written = write_strobe & ((data_address == OFFSET_AM_SPACING[11:2]) | (data_address == OFFSET_RM_CTRL[11:2]));
   assign clear_written = write_strobe & (data_address == OFFSET_STAT_CTRL[11:2]) & hwdata[0];
 
+  // Hold a counter read until a clear command has been taken and has ended
+  // The core holds a read during any clear as well, but a read issued right
+  // after the command could otherwise reach it before the command does.
+  assign clear_waiting = status_clear_busy | (clear_hold != 4'd0);
+
   // Stretch the clear state over the crossing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,7 +273,7 @@ module top_ahb (
         end
         OFFSET_CORE_STATUS[11:2]: begin
           read_value[0] = ~core_running;
-          read_value[1] = status_clear_busy | (clear_hold != 4'd0);
+          read_value[1] = clear_waiting;
         end
         OFFSET_INT_STATUS[11:2]: read_value[11:INT_LOWEST] = int_status;
         OFFSET_INT_ENABLE[11:2]: read_value[11:INT_LOWEST] = int_enable;

@@ -170,7 +170,9 @@ module top_stats (
     end else begin
       case (host_state)
         HOST_IDLE: begin
-          if (request_sync & core_running) begin
+          // A read waits for the end of a clear, so that it never returns a
+          // value from before the clear, or from power-up
+          if (request_sync & core_running & clear_started & ~clear_busy) begin
             host_counter <= read_counter;
             host_dropped <= 1'b0;
             host_state <= HOST_ISSUE;
