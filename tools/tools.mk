@@ -85,6 +85,9 @@ EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach g,INVBUF_$(vt)_SS_nldm_220122.lib.
 # Four-state simulation for the project's own checks: {files} is a file list, {top} the bench
 export SIMULATOR_CMD = $(POPPY) sim -f {files} --top {top} --seed 1
 
+# Timing script in the router's timer, for the project's own checks
+TIMER_CMD = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
 # Tool versions
 .PHONY: tool-versions
 tool-versions:
