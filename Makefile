@@ -22,7 +22,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/pcs_top/base
 .PHONY: all ci synth synth-port synth-top port-floorplan port-place port-report port-check \
         port-picture port-cts port-grt port-route port-final port-views port-route-report \
         port-route-picture port-abstract top-floorplan sim-port ci-flow clean-flow FORCE
-all: port-place top-floorplan
+all: port-views top-handoff
 
 # Refresh a content stamp only when the listed files change
 # Stages depend on these stamps, so a stage is redone when the content of
@@ -136,12 +136,13 @@ $(PORT)/stage/final.done: $(PORT)/stage/route.done
 port-views: $(PORT)/stage/views.done
 
 $(PORT)/hash/views.sha: FORCE
-	$(call content_stamp,flow/hooks/port_views.tcl)
+	$(call content_stamp,flow/hooks/views.tcl flow/pcs_port.mk)
 
 $(PORT)/stage/views.done: $(PORT)/stage/final.done $(PORT)/hash/views.sha
 	@echo "flow: hand-off views of pcs_port"
-	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=slow RUN_SCRIPT=$(abspath flow/hooks/port_views.tcl) run)
-	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/port_views.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=slow RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=typ RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
 	@ls $(PORT)/final
 	@touch $@
 
@@ -218,3 +219,6 @@ include ci.mk
 
 # Top level past its floorplan
 include top.mk
+
+# Sign-off of every level and the project's own checks
+include signoff.mk

@@ -2,10 +2,11 @@
 
 TOP_PORT_VIEWS ?= $(PORT)/final
 TOP_VIEWS = $(TOP)/port
-TOP_VIEW_FILES = pcs_port.lef pcs_port.gds pcs_port_slow.lib pcs_port_fast.lib
+TOP_VIEW_FILES = pcs_port.lef pcs_port.gds pcs_port_slow.lib pcs_port_typ.lib pcs_port_fast.lib \
+  pcs_port.v pcs_port.spef
 TOP_SETTINGS = flow/pcs_top.mk flow/pcs_top_route.mk
 
-.PHONY: top-views top-plan top-place top-cts top-grt top-route top-final top-report top-picture
+.PHONY: top-views top-plan top-place top-cts top-grt top-route top-final top-report top-picture top-handoff
 
 # Partition views, copied so that one top run reads one state of them
 top-views: $(TOP)/stage/views.done
@@ -93,7 +94,45 @@ $(TOP)/stage/final.done: $(TOP)/stage/route.done $(TOP)/hash/final.sha
 	mkdir -p $(TOP)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/pcs_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final/pcs_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/pcs_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final/pcs_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final/pcs_top.sdc
 	@touch $@
+
+# Top hand-off views, function mode, one corner a session
+top-handoff: $(TOP)/stage/handoff.done
+
+$(TOP)/hash/handoff.sha: FORCE
+	$(call content_stamp,flow/hooks/views.tcl flow/pcs_top_route.mk)
+
+$(TOP)/stage/handoff.done: $(TOP)/stage/final.done $(TOP)/hash/handoff.sha
+	@echo "flow: hand-off views of pcs_top"
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),SIGNOFF_MODE=func CORNERS=slow RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),SIGNOFF_MODE=func CORNERS=typ RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),SIGNOFF_MODE=func CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	@ls $(TOP)/final
+	@touch $@
+
+# Flat timing of the top with its four partitions, one corner a session
+FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs = $(foreach g,AO OA SIMPLE INVBUF SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLAT_LIB_DIR)/asap7sc7p5t_$(g)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(foreach m,fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46,$(FLAT_LIB_DIR)/$(m).lib)
+
+.PHONY: flat-timing
+flat-timing: $(TOP)/stage/final.done
+	@mkdir -p $(TOP)/flat
+	@status=0; \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  echo "flat: $$corner corner"; \
+	  libs="$(call flat_libs,SS)"; [ $$kit = FF ] && libs="$(call flat_libs,FF)"; \
+	  PCS_CORNER=$$corner PCS_LIBS="$$libs" PCS_SDC=flow/pcs_top.sdc \
+	  PCS_TOP_NETLIST=$(TOP)/final/pcs_top.v PCS_TOP_SPEF=$(TOP)/final/pcs_top.spef \
+	  PCS_PORT_NETLIST=$(TOP_VIEWS)/pcs_port.v PCS_PORT_SPEF=$(TOP_VIEWS)/pcs_port.spef \
+	  PCS_REPORT=$(TOP)/flat/$$corner.rpt \
+	  $(TIMER_CMD) scripts/flat_timing.tcl > $(TOP)/flat/$$corner.log 2>&1 || status=1; \
+	  grep '^flat' $(TOP)/flat/$$corner.log || { tail -5 $(TOP)/flat/$$corner.log; status=1; }; \
+	done; exit $$status
 
 # Routed top timing at both corners in each mode, with the floorplan's figures
 top-report: $(TOP)/stage/final.done

@@ -25,6 +25,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Typical libraries, read only by the session that writes the typical view
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 # Outline, macro channel and blockage size are written by floorplan.py.
 include $(PCS_BUILD)/floorplan.mk

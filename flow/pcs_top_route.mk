@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_ROOT)/lef/fakeregfile_64x64.lef $(PORT_VIEWS
 export ADDITIONAL_GDS = $(PORT_VIEWS)/pcs_port.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/pcs_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/pcs_port_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/pcs_port_typ.lib
 export PCS_SDC = $(FLOW_CONFIG_DIR)/pcs_top.sdc
 
 # Floorplan

@@ -49,7 +49,7 @@ reason = "the core reset is asynchronous at the top and passes the two-flop rese
 name = "pcs_port"
 lef = "$port_lef"
 gds = "$port_views/pcs_port.gds"
-lib = { slow = "$port_views/pcs_port_slow.lib", fast = "$port_views/pcs_port_fast.lib" }
+lib = { slow = "$port_views/pcs_port_slow.lib", typical = "$port_views/pcs_port_typ.lib", fast = "$port_views/pcs_port_fast.lib" }
 
 # Budgets of the ports that the specification leaves to the design
 [[timing.port]]

@@ -1,6 +1,6 @@
-# Port partition hand-off views
+# Hand-off views
 
-# Read the routed partition at one corner
+# Read the routed layout at one corner
 # Each corner's Liberty comes from a session of its own: with both corners
 # loaded, the fast model takes the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,18 +23,19 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Write the timing model
+set design $::env(DESIGN_NAME)
 set views $::env(PCS_BUILD)/final
 file mkdir $views
-write_timing_model -scene $corner -library_name pcs_port_$corner $views/pcs_port_$corner.lib
-puts "views: wrote pcs_port_$corner.lib, worst setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+write_timing_model -scene $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+puts "views: wrote ${design}_$corner.lib, worst setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Write the corner-free views once, from the slow session
 if {$corner eq "slow"} {
-  # Block every layer in use, so that the top routes over the partition on M7 and above
-  write_abstract_lef -bloat_occupied_layers $views/pcs_port.lef
-  write_sdc -no_timestamp $views/pcs_port.sdc
-  write_verilog -remove_cells [find_physical_only_masters] $views/pcs_port.v
-  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/pcs_port.spef
-  file copy -force $::env(PIN_ORDER_FILE) $views/pcs_port.pins
-  puts "views: wrote pcs_port.lef, .sdc, .v, .spef and .pins"
+  # Block every layer in use, so that the level above routes only over it
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_sdc -no_timestamp $views/$design.sdc
+  write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/$design.spef
+  file copy -force $::env(PIN_ORDER_FILE) $views/$design.pins
+  puts "views: wrote $design.lef, .sdc, .v, .spef and .pins"
 }
