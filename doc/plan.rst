@@ -281,26 +281,30 @@ Floorplan
 A partition is a 2:1 rectangle, placed four times in R0 in one row along
 the top's south edge. Its outline follows from 46% standard-cell
 utilization, taken as cell area (taps included, fill excluded) over the core
-less the SRAMs and the keep-out. The floorplan generator (``flow/floorplan.py``)
-sets it from the netlist after synthesis, with allowances for the cells that
-the flow adds later:
+less the SRAMs and the keep-out. The keep-out is the 14 x 14 um blockage
+alone, because the SRAM halos take hold and channel buffers. The floorplan
+generator (``flow/floorplan.py``) sets the outline from the netlist after
+synthesis, with allowances for the cells that the flow adds later. The
+repair allowance was first 10% of the cells, and the routed partition
+measured 5.9%, so it is now 6.5%:
 
 =====================================================  ==============
 Item                                                   Area (um2)
 =====================================================  ==============
-Cells after synthesis (63,120 instances)               8,690
-Scan flip-flops in place of plain ones (9,173)         669
+Cells after synthesis                                  8,695
+Scan flip-flops in place of plain ones (9,183)         669
 Hold buffers, one a SRAM input (1,478 inputs)          108
 Clock tree, one buffer for 20 registers                47
-Repair, 10% of the cells                               869
-Taps                                                   143
+Repair, 6.5% of the cells                              565
+Taps                                                   132
 SRAMs (11)                                             2,366
 =====================================================  ==============
 
-This gives a core of 233.28 x 116.64 um and a die of 237.60 x 120.96 um
-with a 2.16 um margin. The placed partition measured 42.8% before the clock
-tree and hold repair, so the allowances are checked again on the routed
-design before the outline is frozen.
+This gives a core of 223.02 x 111.51 um (24,869 um2) and a die of
+227.34 x 115.83 um (26,333 um2) with a 2.16 um margin. The routed partition
+measured 45.7% by this definition (run port-route-6). The top die that
+follows is 943.70 x 163.35 um (0.154 mm2), with channels of 9.83 um between
+the partitions.
 
 The eleven SRAMs stand in one row along the north edge in data-flow order:
 the four deskew buffers over the receive half, the four codeword-buffer

@@ -22,7 +22,10 @@ MACRO_ORDER = ["fakeregfile_64x64", "fakeregfile_128x64", "fakeregfile_32x46"]
 HOLD_BUFFERS_PER_MACRO_INPUT = 1.0
 CHANNEL_BUFFERS_PER_MACRO_INPUT = 5.0
 REGISTERS_PER_CLOCK_BUFFER = 20.0
-REPAIR_SHARE = 0.10
+# Repair added 5.9% of the synthesized cell area on the routed partition
+# (run port-route-5), against the 10% first allowed; 6.5% leaves a little
+# in hand so that the routed design stays at or below 46%.
+REPAIR_SHARE = 0.065
 CHANNEL_DENSITY = 0.5
 
 
@@ -160,9 +163,9 @@ def main():
     # Lay the macro row out in pairs that turn their pins to a shared channel
     pairs = math.ceil(len(macros) / 2)
     row_width = sum(sizes[m][0] for m in macros) + pairs * channel + 2 * MACRO_HALO
-    keep_out = sum((sizes[m][0] + 2 * MACRO_HALO) * (sizes[m][1] + 2 * MACRO_HALO) - sizes[m][0] * sizes[m][1]
-                   for m in macros)
-    keep_out += BLOCKAGE_SIDE * BLOCKAGE_SIDE
+    # Count only the placement blockage as keep-out, as utilization is defined
+    # in the plan, because hold and channel buffers are placed in the halos.
+    keep_out = BLOCKAGE_SIDE * BLOCKAGE_SIDE
 
     # Find the outline, taps included
     tap_width = sizes["TAPCELL_ASAP7_75t_R"][0]

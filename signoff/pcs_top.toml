@@ -4,8 +4,8 @@ design = "designs/pcs_top.json"
 
 [vars]
 build = "build"
-port_views = "build/pcs_top/port"
-port_lef = "build/pcs_top/port/pcs_port.lef"
+port_views = "$build/pcs_top/port"
+port_lef = "$build/pcs_top/port/pcs_port.lef"
 
 [files]
 synth = "$build/pcs_top/synth/pcs_top.v"
@@ -43,6 +43,36 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at the top and passes the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_cfg_cdc.u_fabric_running_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset tells the core domain that the fabric is in reset through a two-flop synchronizer, so that no toggle edge of a fabric reset is taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_rst_n", "u_ahb.port_reset", "u_ahb.read_request", "u_cfg_cdc.core_running", "u_cfg_cdc.send_toggle", "u_stats.clear_busy", "u_stats.read_ack", "u_status_cdc.event_toggle", "u_status_cdc.port_status"]
+reason = "single-bit levels and toggles, each a register of its own domain, into two-flop synchronizers: port reset requests and states, the counter read handshake, the core running state, the configuration send toggle, the clear busy flag, the event toggles and the ports' status bits, which are read as independent bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.read_counter"]
+to = ["u_stats.host_counter"]
+reason = "the counter number is held in the fabric domain from before the read request rises until the acknowledge, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_clear", "u_cfg_cdc.held_rm_enable", "u_cfg_cdc.held_am_spacing"]
+to = ["u_cfg_cdc.stat_clear", "u_cfg_cdc.cfg_rm_enable", "u_cfg_cdc.cfg_am_spacing"]
+reason = "the configuration is loaded with the send toggle and held for at least four fabric cycles, and the core captures it on the synchronized toggle edge, one stage behind"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stats.read_data"]
+to = ["u_ahb.fetched_low", "u_ahb.snapshot_high"]
+reason = "the counter value is held in the core domain from before the acknowledge rises until the request falls, and the fabric takes it only on the synchronized acknowledge"
 
 # Port partition, hardened on its own
 [[macro]]
