@@ -176,13 +176,17 @@ def trace(modules, name, start, memo):
                 ends.append(("port", current, flips))
             for target in module.aliases.get(current, []):
                 frontier.append((target, depth + 1, flips))
+            # Take only scan inputs as chain ends, because a flop's QN also
+            # feeds function logic, here and in the partitions
             for number, pin in module.loads.get(current, []):
                 cell, instance, pins = module.instances[number]
                 if SCAN_FLOP.match(cell):
-                    ends.append(("flop", number, flips))
+                    if pin == "SI":
+                        ends.append(("flop", number, flips))
                 elif cell in modules:
-                    ends.append(("block", (number, pin), flips))
-                else:
+                    if re.match(r"scan_in(\[|$)", pin):
+                        ends.append(("block", (number, pin), flips))
+                elif BUFFER.match(cell) or INVERTER.match(cell):
                     extra = 1 if INVERTER.match(cell) else 0
                     if "Y" in pins:
                         frontier.append((pins["Y"], depth + 1, flips + extra))
