@@ -168,7 +168,8 @@ first edge at which ``rst_core_n`` is low, and leaves it one edge after
 ``rst_core_n`` rises. From then on until two cycles after ``rst_core_n``
 rises, ``tx_valid``, ``tx_data`` and all ``sts_*`` and ``stat_*`` outputs
 are 0, and ``rx_data`` is ignored. After reset the transmit lanes send
-idle blocks (in codewords with markers) until received data reaches them.
+local fault ordered sets (in codewords with markers) until received data
+reaches them (section Rate matching).
 
 Receive
 ~~~~~~~
@@ -304,9 +305,12 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   ``sts_aligned`` is 1. While it is down, fill blocks are local fault
   ordered sets. Blocks already decoded when alignment is lost still leave
   in order. A frame open on the transmit side when the FIFO runs dry is
-  closed by the underrun rule's error block, and local fault ordered sets
-  follow until realignment and the first received block that the hunt
-  keeps, normally the next start block.
+  closed by the underrun rule's error block. When a lane stops delivering
+  words, the FIFO can run dry before the missing marker makes
+  ``sts_aligned`` fall, and idle fill is sent until then. From the fall of
+  ``sts_aligned`` on, local fault ordered sets are sent until realignment
+  and the first received block that the hunt keeps, normally the next
+  start block.
 
 In the cycle in which a waiting error block is stored beside a held-back
 block, only the first of the two blocks received in that cycle can be
@@ -315,7 +319,7 @@ stored. When two frames are dropped in one cycle, ``stat_frame_dropped``
 pulses in two consecutive cycles.
 
 With ``cfg_rm_enable`` at 0 there is no insertion and no deletion, and the
-start, drop, overflow and underrun rules still apply.
+start, drop, overflow, underrun, hunt and local fault rules still apply.
 
 Transmit
 ~~~~~~~~
@@ -346,8 +350,17 @@ symbol 0 of that codeword enters on ``rx_data``. The first bit of a block is
 taken as bit 0 of the 257-bit block that carries it. This holds for the
 default ``KES_PE`` = 22. Every smaller value adds 14 cycles or more and
 breaks the limit. A codeword in transit while the transmit side sends its
-marker group takes about 13 cycles longer than the others, and is the case
-that sets the maximum.
+marker group takes about 13 cycles longer than the others.
+
+The limit is not met at every phase of the transmit markers against the
+received ones. The transmit marker group takes 20 blocks fewer from the
+FIFO, so the level stands about 10 entries higher from a transmit marker
+until the next received marker, and inside a frame no idle block can be
+deleted to bring it down. With back-to-back 9,600-byte frames and the
+transmit marker about 150 cycles after a received marker, codewords then
+take up to 169 cycles (``pcs_port_tb`` run ``test=tx_marker_frames``).
+Between frames, deletion above high water brings the level back within
+three entries of the start level.
 
 Top level ``pcs_top``
 ---------------------
