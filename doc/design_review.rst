@@ -134,10 +134,11 @@ the design as built.
        could fall between two ``clk_fabric`` edges, leaving the read
        waiting for ever and the ports at reset configuration.
      - serious
-     - Held already: the core reports itself running only 8 cycles after
-       its reset ends, so its running state is low for at least 9 core
-       cycles, more than two fabric cycles. The rule is now stated in the
-       specification.
+     - The core held its running state low for 8 core cycles after a
+       one-cycle reset (7.8 ns), which the fabric sampled only once at some
+       phases. It now reports itself running 9 cycles after its reset ends,
+       so the state is low for at least 9 core cycles (8.7 ns), more than
+       two fabric cycles. The rule is stated in the specification.
      - ``pcs_top_tb`` run ``test=short_core_reset``: pulses of one and three
        core cycles during a waiting counter read, at several phases.
    * - DR-13

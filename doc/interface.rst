@@ -412,7 +412,7 @@ two-flop synchronizer. ``rst_fabric_n`` resets the fabric domain directly
 at the next ``clk_fabric`` edge.
 
 However short a core reset is, the fabric sees it. The core domain reports
-itself running only 8 cycles after its reset ends, so the running state is
+itself running only 9 cycles after its reset ends, so the running state is
 low for at least 9 ``clk_core`` cycles (8.7 ns), more than two
 ``clk_fabric`` cycles, and the fabric's two-flop synchronizer always samples
 it low. A counter read waiting for its acknowledge then ends with ERROR, and
@@ -424,7 +424,7 @@ Core reset alone. The ports stop and restart from reset, and the fabric
 registers keep their values. After the core reset ends:
 
 * The statistics engine starts to clear every counter (section Counters).
-* 8 cycles after the reset ends, the core domain reports itself running,
+* 9 cycles after the reset ends, the core domain reports itself running,
   and ``CORE_STATUS[0]`` falls two or three ``clk_fabric`` cycles later.
 * The ports leave reset one cycle after the core domain runs, with the
   reset configuration (``AM_SPACING`` 4096, ``RM_CTRL`` 1). A port whose

@@ -670,7 +670,7 @@ state crossings), ``top_stats`` (statistics engine with two
 ``ram_2p_64x64``, ``clk_core``), the core reset synchronizer, the port reset
 registers and the four ``pcs_port`` instances ``u_port0`` to ``u_port3``.
 
-A core running register rises 8 cycles after the synchronized core reset is
+A core running register rises 9 cycles after the synchronized core reset is
 released. The ``rst_fabric_n`` pin is synchronized into the core. The
 configuration crosses as held data without reset and a toggle, and the core
 takes it only while both domains run. Sends are at least 4 fabric cycles
@@ -678,10 +678,10 @@ apart. A send follows a fabric reset, every write to ``AM_SPACING`` or
 ``RM_CTRL``, and the moment the fabric sees the core start running, and the
 clear command rides on the same crossing. The fabric ignores interrupt
 toggles until 4 fabric cycles after a fabric reset and while the core is not
-running. Interrupt events in the 8 cycles after a core reset are therefore
+running. Interrupt events in the 9 cycles after a core reset are therefore
 lost, but no port can produce one that early.
 
-Counter reads and ``STAT_CTRL`` writes get ERROR until about 8 core cycles
+Counter reads and ``STAT_CTRL`` writes get ERROR until about 9 core cycles
 and 2 to 3 fabric cycles after the core reset is released. For the first 4
 fabric cycles after a fabric reset they get wait states instead. Other
 registers complete without wait states. A counter read in flight during a

@@ -34,7 +34,7 @@ module top_cfg_cdc (
   logic        held_clear;
 
   logic        fabric_running;
-  logic [2:0]  start_count;
+  logic [3:0]  start_count;
   logic        toggle_sync;
   logic        toggle_delayed;
   logic        toggle_seen;
@@ -122,17 +122,17 @@ module top_cfg_cdc (
     .sync_out (fabric_running)
   );
 
-  // Hold off the crossings for eight cycles after a core reset
-  // The low time of core_running then spans a whole fabric cycle, so the fabric sees every core reset.
+  // Hold off the crossings for nine cycles after a core reset
+  // The low time of core_running then spans more than two fabric cycles, so the fabric sees every core reset.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       start_count <= '0;
       core_running <= 1'b0;
     end else begin
-      if (start_count != 3'd7) begin
-        start_count <= start_count + 3'd1;
+      if (start_count != 4'd8) begin
+        start_count <= start_count + 4'd1;
       end
-      if (start_count == 3'd7) begin
+      if (start_count == 4'd8) begin
         core_running <= 1'b1;
       end
     end
