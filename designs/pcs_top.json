@@ -86,7 +86,9 @@
       "+test=port_reset",
       "+test=config",
       "+test=skew",
-      "+test=rate_match"
+      "+test=rate_match",
+      "+test=counter_clear",
+      "+test=short_core_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,6 +30,7 @@ module pcs_top_tb;
   // Block formats
   localparam logic [65:0] BLOCK_IDLE  = {56'h0, 8'h1E, 2'b01};
   localparam logic [65:0] BLOCK_ERROR = {{8{7'h1E}}, 8'h1E, 2'b01};
+  localparam logic [65:0] BLOCK_LOCAL_FAULT = {28'h0, 4'h0, 8'h01, 8'h00, 8'h00, 8'h4B, 2'b01};
 
   localparam logic [39:0] MARKER_PATTERN [4] = '{
     40'h97_3E_21_68_C1,
@@ -460,6 +461,12 @@ module pcs_top_tb;
       block = {8'hD0 | 8'(port), gen_tag[port][55:0], 2'b10};
     end else begin
       block = {8'(port), gen_tag[port][47:0], block_type, 2'b01};
+
+      // Skip the one tag that spells a local fault ordered set, which the checker takes as fill
+      if (block == BLOCK_LOCAL_FAULT) begin
+        gen_tag[port]++;
+        block = {8'(port), gen_tag[port][47:0], block_type, 2'b01};
+      end
     end
     return block;
   endfunction
@@ -794,6 +801,26 @@ module pcs_top_tb;
   longint  marker_spans [4][$];
   bit      tx_stalled_prev [16];
 
+  // Link state of each transmit stream for the local fault rule
+  localparam int LINK_RESET = 0;
+  localparam int LINK_DOWN  = 1;
+  localparam int LINK_UP    = 2;
+  localparam longint NEVER  = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  int      link_state [4];
+  bit      link_rising [4];
+  int      link_boundary [4];
+  longint  first_aligned [4];
+  bit      fall_pending [4];
+  longint  fall_cycle [4];
+  int      fall_boundary [4];
+  bit      aligned_previous [4];
+  int      out_blocks [4];
+  int      fault_blocks [4];
+  int      link_losses [4];
+  bit      hunt_after [4];
+  int      hunted_blocks [4];
+
   task automatic reset_checker(input int port);
     for (int n = 0; n < 4; n++) begin
       out_queue[4 * port + n].delete();
@@ -803,7 +830,48 @@ module pcs_top_tb;
     out_in_packet[port] = 1'b0;
     out_first_codeword[port] = 1'b1;
     out_since_marker[port] = 0;
+    out_blocks[port] = 0;
   endtask
+
+  // Link down after a port reset
+  task automatic reset_link(input int port);
+    link_state[port] = LINK_RESET;
+    link_rising[port] = 1'b0;
+    link_boundary[port] = 0;
+    first_aligned[port] = NEVER;
+    fall_pending[port] = 1'b0;
+    aligned_previous[port] = 1'b0;
+    hunt_after[port] = 1'b0;
+  endtask
+
+  // Take the link down at a loss of alignment. Only codewords whose first lane word enters
+  // after it can be decoded after realignment, so only their blocks bring the link up again;
+  // the 16-cycle margin covers the lane word on its way to the aligner.
+  task automatic note_alignment_loss(input int port);
+    int codeword;
+    int boundary;
+    link_losses[port]++;
+    boundary = 0;
+    if (input_time[port].last(codeword)) begin
+      boundary = codeword + 1;
+      do begin
+        if (input_time[port][codeword] < core_cycle - 16) begin
+          break;
+        end
+        boundary = codeword;
+      end while (input_time[port].prev(codeword));
+    end
+    if (!fall_pending[port]) begin
+      fall_pending[port] = 1'b1;
+      fall_cycle[port] = core_cycle;
+    end
+    fall_boundary[port] = boundary;
+  endtask
+
+  // Data, terminate and error blocks
+  function automatic bit is_fragment(input logic [65:0] block);
+    return block[1:0] == 2'b10 || is_terminate(block) || block == BLOCK_ERROR;
+  endfunction
 
   // Position of a block in the expected queue, or -1
   function automatic int find_expected(input int port, input logic [65:0] block);
@@ -826,7 +894,7 @@ module pcs_top_tb;
     end
   endtask
 
-  task automatic check_block(input int port, input logic [65:0] block, input longint stamp);
+  task automatic check_received(input int port, input logic [65:0] block, input longint stamp);
     expected_t front;
     bit unique_block;
     int position;
@@ -863,6 +931,15 @@ module pcs_top_tb;
       synced[port] = 1'b1;
     end
 
+    // Pass over the rest of a frame that an underrun cut, since the hunt discards it
+    if (hunt_after[port]) begin
+      hunt_after[port] = 1'b0;
+      while (expected_queue[port].size() > 0 && is_fragment(expected_queue[port][0].block)) begin
+        void'(expected_queue[port].pop_front());
+        hunted_blocks[port]++;
+      end
+    end
+
     if (expected_queue[port].size() == 0) begin
       fail($sformatf("port %0d: block %h left ahead of its input", port, block));
       return;
@@ -872,6 +949,7 @@ module pcs_top_tb;
     front = expected_queue[port][0];
     if (front.block != block && check_mode[port] != CHECK_STRICT && !unique_block) begin
       extra_errors[port]++;
+      hunt_after[port] = (check_mode[port] == CHECK_UNDERRUN);
       return;
     end
     if (front.block != block) begin
@@ -892,6 +970,9 @@ module pcs_top_tb;
     end
     void'(expected_queue[port].pop_front());
     blocks_matched[port]++;
+    if (link_state[port] == LINK_DOWN && front.codeword >= link_boundary[port]) begin
+      link_rising[port] = 1'b1;
+    end
 
     // Measure from symbol 0 in to the first bit of the codeword's first block out
     if (front.first) begin
@@ -902,6 +983,49 @@ module pcs_top_tb;
           latency_worst[port] = int'(stamp - input_time[port][front.codeword]);
         end
       end
+    end
+  endtask
+
+  // Check fill blocks against the link state and received blocks against the expected stream. A
+  // pair starts at an even block position, and the pair that brings the link up can end in a
+  // local fault ordered set.
+  task automatic check_block(input int port, input logic [65:0] block, input longint stamp);
+    bit pair_end;
+
+    // Take a loss of alignment from the first group sent after it
+    if (fall_pending[port] && stamp >= fall_cycle[port]) begin
+      fall_pending[port] = 1'b0;
+      link_state[port] = LINK_DOWN;
+      link_boundary[port] = fall_boundary[port];
+      link_rising[port] = 1'b0;
+    end
+    pair_end = out_blocks[port][0];
+    out_blocks[port]++;
+
+    if (block == BLOCK_LOCAL_FAULT) begin
+      fault_blocks[port]++;
+      if (out_in_packet[port]) begin
+        fail($sformatf("port %0d: local fault ordered set inside a packet", port));
+      end
+      if (link_state[port] == LINK_UP) begin
+        fail($sformatf("port %0d: local fault ordered set with the link up", port));
+      end
+    end else if (link_state[port] == LINK_RESET && block == BLOCK_IDLE && stamp < first_aligned[port]) begin
+      fail($sformatf("port %0d: idle block before the port aligned, where a local fault ordered set was due", port));
+    end else begin
+      if (link_state[port] == LINK_RESET) begin
+        if (!link_rising[port] && is_fragment(block)) begin
+          fail($sformatf("port %0d: block %h from inside a frame leaves first after reset", port, block));
+        end
+        link_rising[port] = 1'b1;
+      end
+      check_received(port, block, stamp);
+    end
+
+    // Bring the link up after the pair that carried a received block
+    if (pair_end && link_rising[port]) begin
+      link_state[port] = LINK_UP;
+      link_rising[port] = 1'b0;
     end
   endtask
 
@@ -992,6 +1116,21 @@ module pcs_top_tb;
       out_entry_t entry;
       int most;
       int least;
+      bit aligned;
+
+      // Follow the port's sts_aligned, which no pin of the top carries, for the local fault rule
+      aligned = dut.sts_aligned[p];
+      if (port_held[p]) begin
+        reset_link(p);
+      end else begin
+        if (aligned && first_aligned[p] == NEVER) begin
+          first_aligned[p] = core_cycle;
+        end
+        if (!aligned && aligned_previous[p]) begin
+          note_alignment_loss(p);
+        end
+        aligned_previous[p] = aligned;
+      end
 
       // Hold the checker while the port is in reset
       if (port_held[p]) begin
@@ -1074,10 +1213,12 @@ module pcs_top_tb;
     bit          error;
     int          waits;
     bit          done;
+    longint      ended_ps;
   } transfer_t;
 
   transfer_t transfers [$];
   bit        bus_abandoned = 1'b0;
+  bit        bus_hung = 1'b0;
 
   function automatic transfer_t make_transfer(input bit write, input logic [11:0] addr,
                                               input logic [31:0] wdata);
@@ -1149,6 +1290,7 @@ module pcs_top_tb;
           transfers[data_phase].rdata = hrdata;
           transfers[data_phase].error = hresp;
           transfers[data_phase].done = 1'b1;
+          transfers[data_phase].ended_ps = longint'($realtime * 1000.0);
           if (!transfers[data_phase].write && !hresp && $isunknown(hrdata)) begin
             fail($sformatf("hrdata unknown reading %h", transfers[data_phase].addr));
           end
@@ -1169,6 +1311,7 @@ module pcs_top_tb;
         transfers[data_phase].waits++;
         if (transfers[data_phase].waits > 60) begin
           fail($sformatf("transfer at %h waits over 60 cycles", transfers[data_phase].addr));
+          bus_hung = 1'b1;
           break;
         end
       end
@@ -1202,6 +1345,12 @@ module pcs_top_tb;
     bus_now = now;
     bus_requests++;
     wait (bus_served == bus_requests);
+
+    // End the run on a hung bus, since every later transfer would stall behind it
+    if (bus_hung) begin
+      fail("bus hangs with hreadyout low");
+      finish_run();
+    end
   endtask
 
   task automatic bus_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -1274,6 +1423,111 @@ module pcs_top_tb;
     if (actual != value) begin
       fail($sformatf("%s: counter %0d reads %0d, %0d expected", what, number, actual, value));
     end
+  endtask
+
+  // Write 1 to STAT_CTRL and read a counter behind it, at once or behind a CORE_STATUS read after
+  // 'gap' idle cycles. The read must outlast a whole clear and return 0, with no traffic running.
+  int  clear_read_waits_max = 0;
+
+  task automatic read_across_clear(input int number, input int gap, input string what);
+    int  read_index;
+    real span_ns;
+    logic [63:0] value;
+
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b1, ADDR_STAT_CTRL, 32'h1));
+    if (gap >= 0) begin
+      transfers.push_back(make_transfer(1'b0, ADDR_CORE_STATUS, 32'h0));
+      transfers[1].idle_before = gap;
+    end
+    read_index = transfers.size();
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * number), 32'h0));
+    transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * number + 4), 32'h0));
+    run_queue(1'b0);
+
+    value = {transfers[read_index + 1].rdata, transfers[read_index].rdata};
+    span_ns = real'(transfers[read_index].ended_ps - transfers[0].ended_ps) / 1000.0;
+    $display("%s: counter %0d read: %s, %0d after %0d wait states, %0.1f ns after STAT_CTRL",
+             what, number, response_name(transfers[read_index].error), value,
+             transfers[read_index].waits, span_ns);
+    if (transfers[read_index].waits > clear_read_waits_max) begin
+      clear_read_waits_max = transfers[read_index].waits;
+    end
+
+    if (transfers[0].error || transfers[0].waits != 0) begin
+      fail($sformatf("%s: STAT_CTRL write answered %s after %0d wait states", what,
+                     response_name(transfers[0].error), transfers[0].waits));
+    end
+    if (gap >= 0 && (transfers[1].error || transfers[1].rdata[1] !== 1'b1)) begin
+      fail($sformatf("%s: CORE_STATUS %h %0d cycles after STAT_CTRL, no clear in progress", what,
+                     transfers[1].rdata, gap));
+    end
+    if (transfers[read_index].error) begin
+      fail($sformatf("%s: counter %0d read during a clear answered ERROR", what, number));
+    end else if (value !== 64'h0) begin
+      fail($sformatf("%s: counter %0d reads %h around a clear, 0 expected", what, number, value));
+    end
+    if (span_ns < 64.0 * core_period_ns) begin
+      fail($sformatf("%s: counter %0d read ended %0.1f ns after STAT_CTRL, before a whole clear could end",
+                     what, number, span_ns));
+    end
+  endtask
+
+  // Poll CORE_STATUS with a counter read behind each poll. The read behind the first poll that
+  // finds the core running must wait out the clear after the core reset and return 0, and the
+  // reads behind earlier polls must end with ERROR.
+  task automatic read_at_core_start(input int number, input realtime released, input string what);
+    int  first;
+    real since_ns;
+
+    transfers.delete();
+    for (int i = 0; i < 10; i++) begin
+      transfers.push_back(make_transfer(1'b0, ADDR_CORE_STATUS, 32'h0));
+      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * number), 32'h0));
+    end
+    run_queue(1'b0);
+
+    first = -1;
+    for (int i = 0; i < 20 && first < 0; i += 2) begin
+      if (transfers[i].error) begin
+        fail($sformatf("%s: CORE_STATUS read answered ERROR", what));
+      end
+      if (transfers[i].rdata[0] == 1'b0) begin
+        first = i + 1;
+      end else if (!transfers[i + 1].error) begin
+        fail($sformatf("%s: counter read answered OKAY with %h while CORE_STATUS read %h", what,
+                       transfers[i + 1].rdata, transfers[i].rdata));
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: CORE_STATUS[0] still 1 after 10 polls", what));
+      return;
+    end
+
+    since_ns = real'(transfers[first].ended_ps) / 1000.0 - released;
+    $display("%s: counter %0d read behind poll %0d, the first to see the core running: %s, %h after %0d wait states, %0.1f ns after the core reset",
+             what, number, first / 2, response_name(transfers[first].error), transfers[first].rdata,
+             transfers[first].waits, since_ns);
+    if (transfers[first].waits > clear_read_waits_max) begin
+      clear_read_waits_max = transfers[first].waits;
+    end
+    if (transfers[first].error) begin
+      fail($sformatf("%s: first counter read after CORE_STATUS[0] fell answered ERROR", what));
+    end else if (transfers[first].rdata !== 32'h0) begin
+      fail($sformatf("%s: first counter read after CORE_STATUS[0] fell returned %h, 0 expected", what,
+                     transfers[first].rdata));
+    end
+    if (since_ns < 64.0 * core_period_ns) begin
+      fail($sformatf("%s: first counter read ended %0.1f ns after the core reset, before the clear could end",
+                     what, since_ns));
+    end
+    for (int i = first + 2; i < 20; i += 2) begin
+      if (transfers[i].error || transfers[i].rdata !== 32'h0) begin
+        fail($sformatf("%s: counter read %0d after the core started: %s, %h", what, i / 2,
+                       response_name(transfers[i].error), transfers[i].rdata));
+      end
+    end
+    counter_expect(number, 64'h0, $sformatf("%s, both words", what));
   endtask
 
   // Bus protocol monitor
@@ -1406,6 +1660,11 @@ module pcs_top_tb;
     latency_worst[port] = 0;
     latency_count[port] = 0;
     expected_queue[port].delete();
+    input_time[port].delete();
+    fault_blocks[port] = 0;
+    link_losses[port] = 0;
+    hunted_blocks[port] = 0;
+    reset_link(port);
     for (int n = 0; n < 4; n++) begin
       sent_lane_errors[port][n] = 0;
       lane_queue[4 * port + n].delete();
@@ -1646,6 +1905,8 @@ module pcs_top_tb;
       $display("port %0d: %0d codewords in, %0d out, %0d markers out, %0d blocks matched, %0d queued, %0d unknown",
                p, gen_codeword[p], out_codewords[p], out_markers[p], blocks_matched[p],
                expected_queue[p].size(), garbage_blocks[p]);
+      $display("port %0d: %0d local fault blocks, %0d alignment losses, %0d blocks hunted after underruns",
+               p, fault_blocks[p], link_losses[p], hunted_blocks[p]);
     end
   endtask
 
@@ -2074,13 +2335,9 @@ module pcs_top_tb;
       end
     end
 
-    // Clear every counter; a read during the clear gives the old value or 0
+    // Clear every counter; a read right behind the command waits for the whole clear and reads 0
     $display("counter clear");
-    reg_write(ADDR_STAT_CTRL, 32'h1);
-    read_counter(CNT_LANE, value);
-    if (value != 0 && value != longint'(sent_lane_errors[0][0])) begin
-      fail($sformatf("lane 0 errors read %0d during a clear", value));
-    end
+    read_across_clear(CNT_LANE, -1, "stats");
     wait_core_ready(100);
     for (int p = 0; p < 4; p++) begin
       counter_expect(16 * p + CNT_CORRECTED, 0, "corrected after clear");
@@ -2745,6 +3002,376 @@ module pcs_top_tb;
     report_ports();
   endtask
 
+  // Counters that the clear reaches late in each bank, port 3 bin 0 and port 3 lane 3
+  localparam int LATE_COUNTER = 16 * 3 + CNT_HISTOGRAM;
+  localparam int LATE_LANE_COUNTER = CNT_LANE + 16 * 3 + 3;
+
+  // Require counts in the late counters, or the clear checks behind prove nothing
+  task automatic expect_counts(input string what);
+    longint unsigned value;
+    read_counter(LATE_COUNTER, value);
+    $display("%s: counter %0d at %0d", what, LATE_COUNTER, value);
+    if (value == 0) begin
+      fail($sformatf("%s: counter %0d still 0 after traffic", what, LATE_COUNTER));
+    end
+    read_counter(LATE_LANE_COUNTER, value);
+    $display("%s: counter %0d at %0d", what, LATE_LANE_COUNTER, value);
+    if (value == 0) begin
+      fail($sformatf("%s: counter %0d still 0 after traffic", what, LATE_LANE_COUNTER));
+    end
+  endtask
+
+  // Run traffic for a while, then stop it and let the last verdicts reach the counters
+  task automatic fill_counters(input int cycles, input string what);
+    resume_traffic(4'hF);
+    wait_core(cycles);
+    pause_traffic(4'hF);
+    wait_core(400);
+    expect_counts(what);
+  endtask
+
+  // Read counters as the core starts after power-up and after a core reset, right behind a
+  // STAT_CTRL write and inside a clear
+  task automatic run_counter_clear();
+    realtime released;
+    logic [31:0] rdata;
+    bit error;
+    int baseline;
+
+    for (int p = 0; p < 4; p++) begin
+      port_defaults(p);
+      error_mode[p] = 1;
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    wait_fabric(6);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    fabric_checks_on = 1'b1;
+    reg_write(ADDR_AM_SPACING, 32'd8);
+    reg_write(ADDR_RM_CTRL, 32'h1);
+    wait_fabric(2);
+
+    // First core start after power-up, with every counter at its power-up value
+    $display("counter reads as the core starts after power-up");
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    read_at_core_start(CNT_LANE + 63, released, "power-up");
+    core_checks_on = 1'b1;
+    counter_expect(63, 64'h0, "power-up, counter 63");
+    counter_expect(LATE_COUNTER, 64'h0, "power-up, late counter");
+    wait_core_ready(200);
+    for (int p = 0; p < 4; p++) begin
+      spacing_check[p] = 8;
+    end
+
+    // Time a read that no clear holds up
+    bus_access(1'b0, ADDR_COUNTER + 12'(8 * LATE_COUNTER), 32'h0, rdata, error, baseline);
+    $display("counter read without a clear: %s after %0d wait states", response_name(error), baseline);
+
+    // Count codewords with errors, then stop the lanes
+    $display("traffic to fill the counters");
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    wait_core(600);
+    pause_traffic(4'hF);
+    wait_core(400);
+    expect_counts("first traffic");
+
+    $display("counter read right behind STAT_CTRL");
+    read_across_clear(LATE_COUNTER, -1, "behind STAT_CTRL");
+    wait_core_ready(100);
+    counter_expect(LATE_LANE_COUNTER, 64'h0, "lane counter after the clear");
+
+    // Reads from early to late in a clear
+    for (int gap = 1; gap <= 13; gap += 4) begin
+      fill_counters(600, $sformatf("traffic before a clear read %0d cycles in", gap));
+      $display("counter read %0d cycles into a clear", gap);
+      read_across_clear((gap % 8 == 1) ? LATE_COUNTER : LATE_LANE_COUNTER, gap,
+                        $sformatf("%0d cycles into a clear", gap));
+      wait_core_ready(100);
+    end
+
+    // Core reset with counts in the counters
+    fill_counters(600, "traffic before the core reset");
+    $display("counter reads as the core starts after a core reset");
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b1;
+      held_cycles[p] = 0;
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+    rst_core_n = 1'b0;
+    wait_core(20);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+    read_at_core_start(LATE_COUNTER, released, "core reset");
+    counter_expect(LATE_LANE_COUNTER, 64'h0, "lane counter after the core reset");
+
+    $display("FIGURE counter_read_waits %0d", baseline);
+    $display("FIGURE clear_read_waits %0d", clear_read_waits_max);
+    report_ports();
+  endtask
+
+  // Both domains' view of the core reset, read inside the top for the short core reset run
+  realtime last_core_edge = 0.0;
+  realtime last_fabric_edge = 0.0;
+  real     core_edge_period = 0.97;
+  real     running_fall_offset = 0.0;
+  int      running_low_cycles = 0;
+  int      running_low_last = 0;
+  int      fabric_low_cycles = 0;
+  int      fabric_low_last = 0;
+  longint  fabric_rose_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_edge_period = $realtime - last_core_edge;
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge clk_fabric) begin
+    last_fabric_edge = $realtime;
+  end
+
+  // Count the core cycles without core_running and place its fall in the fabric cycle
+  always @(negedge clk_core) begin
+    if (dut.core_running !== 1'b1) begin
+      if (running_low_cycles == 0) begin
+        running_fall_offset = $realtime - core_edge_period / 2.0 - last_fabric_edge;
+        if (running_fall_offset < 0.0) begin
+          running_fall_offset += fabric_period_ns;
+        end
+      end
+      running_low_cycles++;
+    end else if (running_low_cycles > 0) begin
+      running_low_last = running_low_cycles;
+      running_low_cycles = 0;
+    end
+  end
+
+  // Count the fabric cycles that CORE_STATUS[0] reads 1 and note the edge where it falls
+  always @(negedge clk_fabric) begin
+    if (dut.core_running_fabric !== 1'b1) begin
+      fabric_low_cycles++;
+    end else if (fabric_low_cycles > 0) begin
+      fabric_low_last = fabric_low_cycles;
+      fabric_rose_cycle = fabric_cycle;
+      fabric_low_cycles = 0;
+    end
+  end
+
+  // Time from an instant to the next core clock edge
+  function automatic real core_edge_after(input realtime at);
+    real since;
+    since = at - last_core_edge;
+    return core_edge_period * $ceil(since / core_edge_period) - since;
+  endfunction
+
+  realtime pulse_started = 0.0;
+  real     pulse_core_phase = 0.0;
+
+  // Pull rst_core_n low for whole core periods and hold the checkers until the ports are in reset
+  task automatic pulse_core_reset(input int cycles);
+    pulse_started = $realtime;
+    pulse_core_phase = (pulse_started - last_core_edge) / core_edge_period;
+    rst_core_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b1;
+      held_cycles[p] = 0;
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+    #(cycles * core_edge_period);
+    rst_core_n = 1'b1;
+    #((8 - cycles) * core_edge_period);
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+    end
+  endtask
+
+  int  running_low_min = 1000;
+  int  fabric_low_min = 1000;
+  int  status_high_min = 1000;
+  int  trials_done = 0;
+
+  // Apply one short core reset under a counter read, or under a CORE_STATUS read in every cycle.
+  // The phase picks the lead of the next core edge over the fabric edge that takes the first
+  // address (four steps of a quarter core period) and the core cycle of the pulse (four steps),
+  // so that the fall of core_running moves through the fabric cycle in 16 steps of about 0.24 ns.
+  task automatic short_reset_trial(input int cycles, input bit polled, input int phase);
+    string       label;
+    string       outcome;
+    real         target;
+    real         lead;
+    int          tries;
+    int          markers [4];
+    longint      rose_before;
+    int          status_high;
+    int          waited;
+    bit          done;
+
+    label = $sformatf("%0d-cycle reset at phase %0d", cycles, phase);
+    if (polled) begin
+      label = {label, " under CORE_STATUS polls"};
+    end else begin
+      label = {label, " under a counter read"};
+    end
+
+    // Wait for a fabric edge with the wanted lead to the next core edge
+    target = real'(phase % 4) * core_edge_period / 4.0 + core_edge_period / 16.0;
+    tries = 0;
+    do begin
+      @(negedge clk_fabric);
+      lead = core_edge_after($realtime + fabric_period_ns / 2.0 + (polled ? fabric_period_ns : 0.0));
+      tries++;
+    end while ((lead < target - core_edge_period / 16.0 || lead >= target + core_edge_period / 16.0) &&
+               tries < 20);
+
+    transfers.delete();
+    if (polled) begin
+      for (int i = 0; i < 16; i++) begin
+        transfers.push_back(make_transfer(1'b0, ADDR_CORE_STATUS, 32'h0));
+      end
+    end else begin
+      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * CNT_HISTOGRAM), 32'h0));
+    end
+    rose_before = fabric_rose_cycle;
+
+    // Drop rst_core_n in the read's first data-phase cycle, or in the second poll
+    fork
+      run_queue(1'b1);
+      begin
+        @(posedge clk_fabric);
+        if (polled) begin
+          @(posedge clk_fabric);
+        end
+        lead = core_edge_after($realtime);
+        #(lead + (real'(phase / 4) + 0.5) * core_edge_period);
+        pulse_core_reset(cycles);
+        for (int p = 0; p < 4; p++) begin
+          markers[p] = out_markers[p];
+        end
+      end
+    join
+
+    // The fabric must see the reset in every case
+    waited = 0;
+    while (fabric_rose_cycle == rose_before && waited < 60) begin
+      wait_fabric(1);
+      waited++;
+    end
+    status_high = 0;
+    for (int i = 0; i < transfers.size(); i++) begin
+      if (polled && !transfers[i].error && transfers[i].rdata[0]) begin
+        status_high++;
+      end
+    end
+    if (polled) begin
+      outcome = $sformatf("CORE_STATUS[0] read 1 in %0d polls", status_high);
+    end else begin
+      outcome = $sformatf("read %s after %0d wait states", response_name(transfers[0].error), transfers[0].waits);
+    end
+    $display("%s: pulse at core phase %0.2f, core_running low %0d core cycles from %0.2f ns into a fabric cycle, %0d fabric cycles, %s",
+             label, pulse_core_phase, running_low_last, running_fall_offset, fabric_low_last, outcome);
+    if (fabric_rose_cycle == rose_before) begin
+      fail($sformatf("%s: the fabric never saw the core running again", label));
+    end
+    if (polled) begin
+      for (int i = 0; i < transfers.size(); i++) begin
+        if (transfers[i].error) begin
+          fail($sformatf("%s: CORE_STATUS poll %0d answered ERROR", label, i));
+        end
+      end
+      if (status_high == 0) begin
+        fail($sformatf("%s: CORE_STATUS[0] never read 1", label));
+      end
+      if (status_high < status_high_min) begin
+        status_high_min = status_high;
+      end
+    end else if (!transfers[0].error) begin
+      fail($sformatf("%s: counter read answered OKAY with %h", label, transfers[0].rdata));
+    end
+    if (running_low_last < 9) begin
+      fail($sformatf("%s: core_running low for %0d core cycles, 9 at least", label, running_low_last));
+    end
+    if (running_low_last < running_low_min) begin
+      running_low_min = running_low_last;
+    end
+    if (fabric_low_last < fabric_low_min) begin
+      fabric_low_min = fabric_low_last;
+    end
+
+    // The configuration must reach the ports within 12 fabric cycles of CORE_STATUS[0] falling
+    while (fabric_cycle < fabric_rose_cycle + 12) begin
+      @(negedge clk_fabric);
+    end
+    if (dut.cfg_am_spacing !== 14'd5 || dut.cfg_rm_enable !== 1'b0) begin
+      fail($sformatf("%s: ports hold AM_SPACING %0d and RM_CTRL %0d 12 fabric cycles after CORE_STATUS[0] fell",
+                     label, dut.cfg_am_spacing, dut.cfg_rm_enable));
+    end
+
+    // Registers, a counter read and the transmit markers after the clear
+    wait_core_ready(200);
+    reg_expect(ADDR_AM_SPACING, 32'd5, $sformatf("%s: AM_SPACING", label));
+    reg_expect(ADDR_RM_CTRL, 32'h0, $sformatf("%s: RM_CTRL", label));
+    counter_expect(CNT_HISTOGRAM, 64'h0, $sformatf("%s: counter read", label));
+    waited = 0;
+    do begin
+      wait_core(10);
+      waited += 10;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (out_markers[p] < markers[p] + 2) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && waited < 1500);
+    for (int p = 0; p < 4; p++) begin
+      if (out_markers[p] < markers[p] + 2) begin
+        fail($sformatf("%s: port %0d sent %0d markers in %0d cycles", label, p, out_markers[p] - markers[p], waited));
+      end else if (last_spacing[p] != 5) begin
+        fail($sformatf("%s: port %0d sends markers %0d codewords apart", label, p, last_spacing[p]));
+      end
+    end
+    trials_done++;
+  endtask
+
+  // Pulse the core reset at 16 phases against the fabric clock and check the configuration after
+  // each. AM_SPACING 5 and RM_CTRL 0 both differ from the reset values.
+  task automatic run_short_core_reset();
+    bring_up(5, 1'b0);
+    for (int p = 0; p < 4; p++) begin
+      tx_rate[p] = RATE_FULL;
+    end
+    wait_core(600);
+    for (int p = 0; p < 4; p++) begin
+      if (out_markers[p] < 2 || last_spacing[p] != 5) begin
+        fail($sformatf("port %0d: %0d markers, %0d codewords apart, after bring-up", p, out_markers[p], last_spacing[p]));
+      end
+    end
+
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int phase = 0; phase < 16; phase++) begin
+        short_reset_trial((kind % 2 == 0) ? 3 : 1, kind >= 2, phase);
+      end
+    end
+
+    $display("FIGURE short_reset_trials %0d", trials_done);
+    $display("FIGURE running_low_cycles %0d", running_low_min);
+    $display("FIGURE fabric_low_cycles %0d", fabric_low_min);
+    $display("FIGURE status_high_polls %0d", status_high_min);
+    report_ports();
+  endtask
+
   // Run selection
 
   longint watchdog_ns = 50000;
@@ -2780,18 +3407,20 @@ module pcs_top_tb;
     $display("run %s, seed %0d", test_name, seed);
 
     case (test_name)
-      "regs":           run_regs();
-      "workload":       run_workload();
-      "stats":          run_stats();
-      "interrupts":     run_interrupts();
-      "core_reset":     run_core_reset();
-      "fabric_reset":   run_fabric_reset();
-      "fabric_release": run_fabric_release();
-      "port_reset":     run_port_reset();
-      "config":         run_config();
-      "skew":           run_skew();
-      "rate_match":     run_rate_match();
-      default:          fail($sformatf("unknown run '%s'", test_name));
+      "regs":             run_regs();
+      "workload":         run_workload();
+      "stats":            run_stats();
+      "interrupts":       run_interrupts();
+      "core_reset":       run_core_reset();
+      "fabric_reset":     run_fabric_reset();
+      "fabric_release":   run_fabric_release();
+      "port_reset":       run_port_reset();
+      "config":           run_config();
+      "skew":             run_skew();
+      "rate_match":       run_rate_match();
+      "counter_clear":    run_counter_clear();
+      "short_core_reset": run_short_core_reset();
+      default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
   end

@@ -3,8 +3,8 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/vtop
-runs=(regs workload stats interrupts core_reset fabric_reset fabric_release port_reset config skew rate_match)
+build=${BUILD_DIR:-build/vtop}
+runs=(regs workload stats interrupts core_reset fabric_reset fabric_release port_reset config skew rate_match counter_clear short_core_reset)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -38,7 +38,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  printf '%-15s %s  %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-16s %s  %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
 done
 seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf '%d of %d runs failed, %.1f s in all\n' "$failed" "${#runs[@]}" "$seconds"
