@@ -64,7 +64,9 @@
       "+test=marker_loss",
       "+test=random_errors",
       "+test=reset",
-      "+test=rm_off"
+      "+test=rm_off",
+      "+test=tx_marker_frames",
+      "+test=lane_loss"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,7 +8,10 @@ import rs
 
 FIFO_ENTRIES = 32
 START_LEVEL = 14
-HIGH_LEVEL = 29
+HIGH_LEVEL = 17
+
+# Local fault ordered set: type 0x4B, D1 0x00, D2 0x00, D3 0x01, O0 0x0
+LOCAL_FAULT = blocks.control(0x01 << 24 | 0x4B)
 
 
 def decode_codeword(received, marker):
@@ -28,18 +31,45 @@ def ends_packet(block):
     return blocks.is_terminate(block) or blocks.is_error(block)
 
 
+def inside_frame(block):
+    """Data, terminate and error blocks belong inside a frame."""
+    return blocks.sync(block) == blocks.SYNC_DATA or ends_packet(block)
+
+
 class RateMatcher:
-    """Block-level FIFO with start, insertion, deletion, drop, overflow and underrun."""
+    """Block-level FIFO with start, insertion, deletion, drop, overflow, underrun,
+    hunt and local fault fill.
+
+    Blocks that rate matching makes up are fill blocks: idle blocks, or local
+    fault ordered sets while the link is down. The link is down from reset and
+    while the receive side is not aligned, until the first received block is
+    sent while it is aligned. After reset and after every underrun, blocks that
+    belong inside a frame are discarded at the head until a block that can
+    stand between packets or open one arrives there.
+    """
 
     def __init__(self, enable=True):
         self.enable = enable
         self.fifo = deque()
         self.filling = True
+        self.hunting = True
+        self.aligned = False
+        self.link_down = True
         self.received_inside = False
         self.sent_inside = False
         self.dropping = False
         self.pending_error = False
         self.frames_dropped = 0
+        self.blocks_discarded = 0
+
+    def set_aligned(self, aligned):
+        """Follow sts_aligned; a loss of alignment takes the link down at once."""
+        self.aligned = aligned
+        if not aligned:
+            self.link_down = True
+
+    def fill(self):
+        return LOCAL_FAULT if self.link_down else blocks.idle()
 
     def level(self):
         return (len(self.fifo) + 1) // 2
@@ -82,7 +112,7 @@ class RateMatcher:
         """Next block for the transmit side."""
         if self.filling:
             if self.level() < START_LEVEL:
-                return self._send(blocks.idle())
+                return self._send(self.fill())
             self.filling = False
 
         # Delete idle blocks at the head while the FIFO is high
@@ -92,15 +122,27 @@ class RateMatcher:
             self.fifo.popleft()
             deleted += 1
 
+        # Insert a fill block in place of a read between packets
+        if self.enable and self.level() < START_LEVEL and not self.sent_inside:
+            return self._send(self.fill())
+
+        # Hunt: discard a block inside a frame for each fill block sent
+        if self.hunting and self.fifo and inside_frame(self.fifo[0]):
+            self.fifo.popleft()
+            self.blocks_discarded += 1
+            return self._send(self.fill())
+
+        # Underrun: close an open packet, then start and hunt again
         if not self.fifo:
             self.filling = True
+            self.hunting = True
             if self.sent_inside:
                 return self._send(blocks.error())
-            return self._send(blocks.idle())
+            return self._send(self.fill())
 
-        if self.enable and self.level() < START_LEVEL and not self.sent_inside:
-            return self._send(blocks.idle())
-
+        self.hunting = False
+        if self.aligned:
+            self.link_down = False
         return self._send(self.fifo.popleft())
 
     def _send(self, block):

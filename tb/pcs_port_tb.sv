@@ -18,10 +18,15 @@ module pcs_port_tb;
   localparam logic [65:0] BLOCK_IDLE = {56'h0, 8'h1E, 2'b01};
   localparam logic [65:0] BLOCK_ERROR = {{8{7'h1E}}, 8'h1E, 2'b01};
   localparam logic [65:0] BLOCK_START = {56'hD5_55_55_55_55_55_55, 8'h78, 2'b01};
+  // Local fault ordered set: O0 0x0, D3 0x01, D2 0x00, D1 0x00, type 0x4B
+  localparam logic [65:0] BLOCK_LOCAL_FAULT = {28'h0, 4'h0, 8'h01, 8'h00, 8'h00, 8'h4B, 2'b01};
 
   // Line rate is 5/8 of the lane words, 48 cycles a codeword is 11/16
   localparam logic [31:0] RATE_LINE = 32'hA000_0000;
   localparam logic [31:0] RATE_FAST = 32'hB000_0000;
+  // Line rate 100 ppm fast and 100 ppm slow
+  localparam logic [31:0] RATE_PLUS_100PPM = 32'hA004_1893;
+  localparam logic [31:0] RATE_MINUS_100PPM = 32'h9FFB_E76D;
 
   localparam logic [39:0] LANE_PATTERN [4] = '{
     40'h97_3E_21_68_C1,
@@ -341,6 +346,16 @@ module pcs_port_tb;
   int          pending_write = 0;
   int          frames_made = 0;
 
+  // Frames still to queue, no limit when negative
+  int          frames_left = -1;
+  int          frame_end_pending = 0;
+
+  // One frame armed to start at codeword frame_codeword, with the receive rate
+  // switched to frame_rate from that codeword
+  bit          frame_armed = 1'b0;
+  int          frame_codeword = -1;
+  logic [31:0] frame_rate;
+
   task automatic push_pending(input logic [65:0] block, input int tag);
     pending_block[pending_write % PEND_RING] = block;
     pending_tag[pending_write % PEND_RING] = tag;
@@ -349,21 +364,27 @@ module pcs_port_tb;
 
   // Queue the next gap and frame
   task automatic refill_traffic();
-    int gap;
-    int length;
-    if (!frames_on) begin
+    int          gap;
+    int          length;
+    logic [65:0] ordered_set;
+    if (!frames_on || frames_left == 0) begin
       for (int i = 0; i < 8; i++) push_pending(BLOCK_IDLE, 0);
       return;
     end
     gap = random_range(gap_min, gap_max);
     for (int i = 0; i < gap; i++) push_pending(BLOCK_IDLE, 0);
     if (random_range(0, 999) < ordered_set_permille) begin
-      push_pending({24'h0, random_word(), 8'h4B, 2'b01}, 0);
+      // Never a local fault ordered set, so that each one sent is a fill block
+      ordered_set = {24'h0, random_word(), 8'h4B, 2'b01};
+      while (ordered_set == BLOCK_LOCAL_FAULT) ordered_set = {24'h0, random_word(), 8'h4B, 2'b01};
+      push_pending(ordered_set, 0);
       push_pending(BLOCK_IDLE, 0);
     end
     frames_made++;
     length = random_range(length_min, length_max);
     for (int i = 0; i <= length / 8 + 1; i++) push_pending(frame_block(frames_made, length, i), (i == 0) ? frames_made : 0);
+    frame_end_pending = pending_write;
+    if (frames_left > 0) frames_left--;
   endtask
 
   // Receive stream and expected results
@@ -386,6 +407,9 @@ module pcs_port_tb;
   int          kill_lane = -1;
   int          kill_first = -1;
   int          kill_count = 0;
+  // Kill three markers of kill_lane in a row from the first marker codeword
+  // after which the open frame goes on long enough to be cut by the lock loss
+  bit          kill_armed = 1'b0;
   int          error_positions [16];
   logic [9:0]  error_values [16];
   int          error_total = 0;
@@ -413,6 +437,15 @@ module pcs_port_tb;
   int          skew_words [4] = '{0, 0, 0, 0};
   int          prefix_spread = 3;
   bit          same_offsets = 1'b0;
+
+  // A lane without signal: its words pass by with rx_valid at 0 and are lost
+  int          mute_lane = -1;
+  int          mute_words = 0;
+
+  // Times at which symbol 0 of the last two received marker codewords entered
+  longint      rx_marker_last = -1;
+  longint      rx_marker_before = -1;
+  int          rx_marker_last_index = -1;
 
   function automatic int effective_spacing();
     return (spacing < 4) ? 4 : spacing;
@@ -561,6 +594,54 @@ module pcs_port_tb;
     end
   endtask
 
+  // Start of the frame open after the last block queued for a codeword, -1 if none
+  function automatic int open_frame_start();
+    for (int g = expected_count - 1; g >= 0 && g >= expected_count - 4096; g--) begin
+      if (is_start(expected_block[g])) return g;
+      if (ends_packet(expected_block[g]) || expected_block[g] == BLOCK_IDLE) return -1;
+    end
+    return -1;
+  endfunction
+
+  // Blocks of that frame still to be queued, up to its terminate block
+  function automatic int open_frame_left();
+    for (int g = pending_read; g < pending_write; g++) begin
+      if (ends_packet(pending_block[g % PEND_RING])) return g - pending_read;
+    end
+    return pending_write - pending_read;
+  endfunction
+
+  // Kill three markers from this marker codeword on if the open frame still
+  // runs 300 blocks past the third, whose lock loss then cuts it
+  function automatic void arm_marker_kill(input int index);
+    int start;
+    int needed;
+    start = open_frame_start();
+    needed = 2 * (80 * effective_spacing() - 20) - 60 + 300;
+    if (start < 0 || expected_count - start < 80 || open_frame_left() < needed) return;
+    kill_armed = 1'b0;
+    kill_first = index / effective_spacing();
+    kill_count = 3;
+    watch_loss(start);
+    $display("[%0d] markers %0d to %0d of lane %0d killed, inside the frame that starts at block %0d", cycle, kill_first,
+             kill_first + 2, kill_lane, start);
+  endfunction
+
+  // Watch the frame that starts at a block through a loss of alignment, from
+  // its identifier block on, or at once if the comparator has matched that
+  function automatic void watch_loss(input int start);
+    loss_frame_block = expected_block[start + 1];
+    loss_state = (!hunting && expected_pointer > start + 1) ? 2 : 1;
+    loss_faults = 0;
+    loss_end_time = -1;
+    loss_idles = 0;
+    loss_late_idles = 0;
+    loss_first_idle = -1;
+    loss_last_idle = -1;
+    loss_signal = 1'b0;
+    loss_seek_start = 1'b0;
+  endfunction
+
   // Encode the next codeword and queue its lane words
   task automatic build_codeword();
     int          index;
@@ -583,6 +664,14 @@ module pcs_port_tb;
     base = marker ? 1285 : 0;
     first_block = expected_count;
     message = '0;
+
+    // Queue an armed frame from its codeword
+    if (frame_armed && index == frame_codeword) begin
+      frame_armed = 1'b0;
+      pending_read = pending_write;
+      frames_on = 1'b1;
+      frames_left = 1;
+    end
 
     // Place the marker group
     if (marker) begin
@@ -613,6 +702,7 @@ module pcs_port_tb;
     // Encode and corrupt
     for (int k = 0; k < 514; k++) symbols[k] = message[10 * k +: 10];
     rs_encode();
+    if (kill_armed && marker && kill_lane >= 0) arm_marker_kill(index);
     choose_errors(index, marker);
     for (int i = 0; i < error_total; i++) symbols[error_positions[i]] = symbols[error_positions[i]] ^ error_values[i];
 
@@ -666,7 +756,7 @@ module pcs_port_tb;
   int     whole_drops = 0;
   int     blocks_lost = 0;
   int     cut_frames = 0;
-  int     underruns = 0;
+  int     continued = 0;
   int     stray_errors = 0;
   int     mismatches = 0;
   bit     count_gaps = 1'b0;
@@ -677,7 +767,51 @@ module pcs_port_tb;
   int     latency_first = MAX_CODEWORDS;
   int     latency_last = -1;
   longint latency_max = 0;
+  int     latency_max_codeword = -1;
+  longint latency_max_sent = -1;
   int     latency_samples = 0;
+
+  // Link state as the transmit stream shows it
+  // The link is down from reset and from each fall of sts_aligned until the
+  // first received block is sent while sts_aligned is 1. Fill blocks are local
+  // fault ordered sets while it is down and idle blocks while it is up.
+  bit     link_up_out = 1'b0;
+  longint link_up_time = -1;
+  longint link_fall_time = 0;
+  longint link_rise_time = -1;
+  int     faults_while_down = 0;
+  int     fault_blocks = 0;
+  int     link_ups = 0;
+  int     link_failures = 0;
+  bit     out_raw_inside = 1'b0;
+  bit     seek_first_start = 1'b0;
+  bit     error_since_up = 1'b0;
+  int     hunt_lock_block = -1;
+
+  // Watch of one frame that a loss of alignment cuts
+  // 0 off, 1 waiting for the frame, 2 inside it, 3 closed by an error block,
+  // 4 link up again
+  int          loss_state = 0;
+  logic [65:0] loss_frame_block;
+  int          loss_faults = 0;
+  longint      loss_end_time = -1;
+  longint      loss_fall_time = -1;
+  int          loss_idles = 0;
+  int          loss_late_idles = 0;
+  longint      loss_first_idle = -1;
+  longint      loss_last_idle = -1;
+
+  // Signal loss of a lane: the FIFO can run dry before sts_aligned falls
+  bit          loss_signal = 1'b0;
+  bit          loss_seek_start = 1'b0;
+  // Allow 23 cycles, the measured worst case for a fill pair chosen as sts_aligned falls that waits out a transmit marker group
+  localparam int FALL_IDLE_CYCLES = 23;
+
+  // Transmit marker phase: cycles from symbol 0 of a received marker codeword
+  // entering to the first word of the next transmit marker codeword leaving
+  longint marker_phase = -1;
+  int     marker_phases_seen = 0;
+  longint tx_marker_last = -1;
 
   // Verdict checker state
   bit          stat_hunting = 1'b1;
@@ -690,6 +824,7 @@ module pcs_port_tb;
   int          stat_corrected_symbols = 0;
   int          stat_uncorrectable_count = 0;
   int          first_anchor = -1;
+  int          last_anchor = -1;
   int          throughput_first = MAX_CODEWORDS;
   int          throughput_last = -1;
   longint      throughput_start_time = -1;
@@ -723,6 +858,10 @@ module pcs_port_tb;
     expected_count = 0;
     last_frame_block = -1;
     codewords_built = 0;
+    rx_marker_last = -1;
+    rx_marker_before = -1;
+    rx_marker_last_index = -1;
+    tx_marker_last = -1;
     for (int lane = 0; lane < 4; lane++) begin
       rx_ring_write[lane] = 0;
       rx_ring_read[lane] = 0;
@@ -733,6 +872,8 @@ module pcs_port_tb;
       rx_phase[lane] = random_word();
       tx_phase[lane] = random_word();
     end
+    frame_codeword = -1;
+    frame_armed = 1'b0;
     restart_transmit_checker();
     restart_checkers(0);
     if ($test$plusargs("debug"))
@@ -748,6 +889,16 @@ module pcs_port_tb;
     end
     tx_codewords = 0;
     tx_waiting = '0;
+
+    // The link is down from reset
+    link_up_out = 1'b0;
+    link_up_time = -1;
+    link_fall_time = cycle;
+    link_rise_time = -1;
+    faults_while_down = 0;
+    out_raw_inside = 1'b0;
+    seek_first_start = 1'b0;
+    error_since_up = 1'b0;
   endtask
 
   task automatic restart_checkers(input int low);
@@ -798,7 +949,11 @@ module pcs_port_tb;
     if (codeword < latency_first || codeword > latency_last) return;
     latency_samples++;
     if ($test$plusargs("debug")) $display("[%0d] latency codeword %0d: %0d", cycle, codeword, sent - codeword_rx_time[codeword]);
-    if (sent - codeword_rx_time[codeword] > latency_max) latency_max = sent - codeword_rx_time[codeword];
+    if (sent - codeword_rx_time[codeword] > latency_max) begin
+      latency_max = sent - codeword_rx_time[codeword];
+      latency_max_codeword = codeword;
+      latency_max_sent = sent;
+    end
   endfunction
 
   function automatic void matched(input logic [65:0] block, input longint sent);
@@ -889,11 +1044,119 @@ module pcs_port_tb;
     return codewords_built - 1;
   endfunction
 
+  // Data, terminate and error blocks belong inside a frame
+  function automatic bit frame_fragment(input logic [65:0] block);
+    return block[1:0] == 2'b10 || ends_packet(block);
+  endfunction
+
+  function automatic void link_fail(input string message);
+    link_failures++;
+    if (link_failures <= 6) fail(message);
+    else errors++;
+  endfunction
+
+  // Check the fill blocks and the link state on every block sent
+  function automatic void check_link(input logic [65:0] block, input longint sent);
+    bit fault;
+    bit came_up;
+    fault = block == BLOCK_LOCAL_FAULT;
+    came_up = 1'b0;
+
+    if (fault) begin
+      fault_blocks++;
+      if (out_raw_inside) link_fail($sformatf("local fault ordered set inside a frame, sent at %0d", sent));
+      if (link_up_out) begin
+        if (link_fall_time > link_up_time && link_fall_time < sent) begin
+          link_up_out = 1'b0;
+          faults_while_down = 0;
+        end else begin
+          link_fail($sformatf("local fault ordered set sent at %0d while the link is up (up since %0d, sts_aligned last fell at %0d)",
+                              sent, link_up_time, link_fall_time));
+        end
+      end
+      faults_while_down++;
+    end else if (!link_up_out) begin
+      if (link_rise_time > link_fall_time && sent > link_rise_time) begin
+        // The first received block sent after alignment brings the link up
+        link_up_out = 1'b1;
+        link_up_time = sent;
+        link_ups++;
+        came_up = 1'b1;
+        $display("[%0d] link up at %0d after %0d local fault ordered sets, first block %017h", cycle, sent, faults_while_down, block);
+        if (faults_while_down == 0) link_fail("no local fault ordered set sent while the link was down");
+        if (frame_fragment(block)) link_fail($sformatf("first block after alignment, %017h, belongs inside a frame", block));
+        seek_first_start = 1'b1;
+        error_since_up = 1'b0;
+      end else if (link_up_time < 0) begin
+        link_fail($sformatf("block %017h sent at %0d before the first alignment, where only local fault ordered sets may be sent", block, sent));
+      end
+    end
+
+    // Until the first start block after alignment, a data or terminate block
+    // can only follow an error block of the received stream
+    if (seek_first_start && !fault) begin
+      if (is_start(block)) seek_first_start = 1'b0;
+      else if (block == BLOCK_ERROR) error_since_up = 1'b1;
+      else if (!error_since_up && frame_fragment(block))
+        link_fail($sformatf("block %017h sent after alignment before any start block", block));
+    end
+
+    // A frame cut by a loss of alignment ends with an error block, and only
+    // local fault ordered sets follow until the link is up again. After a
+    // signal loss, idle fill can come between them until sts_aligned falls.
+    case (loss_state)
+      1: if (block == loss_frame_block) loss_state = 2;
+      2: begin
+        if (block == BLOCK_ERROR) begin
+          loss_state = 3;
+          loss_end_time = sent;
+          $display("[%0d] frame cut by the loss of alignment closed by an error block sent at %0d", cycle, sent);
+        end else if (fault || ends_packet(block) || came_up) begin
+          link_fail($sformatf("frame cut by the loss of alignment not closed by an error block: %017h sent at %0d", block, sent));
+          loss_state = came_up ? 4 : 3;
+        end
+      end
+      3: begin
+        if (came_up) begin
+          loss_state = 4;
+          loss_seek_start = loss_signal && !is_start(block);
+        end else if (fault) begin
+          loss_faults++;
+        end else if (block == BLOCK_IDLE) begin
+          // Counted, and judged once the link is up again
+          loss_idles++;
+          if (loss_faults > 0) loss_late_idles++;
+          if (loss_first_idle < 0) loss_first_idle = sent;
+          loss_last_idle = sent;
+        end else begin
+          link_fail($sformatf("block %017h sent at %0d after the error block that closed the frame and before realignment", block, sent));
+        end
+      end
+      4: begin
+        // The run injects only correctable errors, so an error block before
+        // the first start can only belong to a frame that was never opened
+        if (loss_seek_start && is_start(block)) loss_seek_start = 1'b0;
+        else if (loss_seek_start && frame_fragment(block))
+          link_fail($sformatf("block %017h sent at %0d after the link came up and before any start block", block, sent));
+      end
+      default: ;
+    endcase
+    if (came_up && (loss_state == 1)) link_fail("link up again before the frame cut by the loss of alignment was sent");
+
+    // Frame state of the blocks sent
+    if (is_start(block)) out_raw_inside = 1'b1;
+    else if (ends_packet(block)) out_raw_inside = 1'b0;
+  endfunction
+
   // Compare one block from the transmit lanes
   function automatic void compare_block(input logic [65:0] block, input longint sent);
     int target;
 
     if ($test$plusargs("trace") && block != BLOCK_IDLE) $display("[%0d] out %017h sent %0d", cycle, block, sent);
+
+    // Fill blocks of a link that is down are free between packets
+    check_link(block, sent);
+    if (block == BLOCK_LOCAL_FAULT) return;
 
     // Hunt for a frame after a restart
     if (hunting) begin
@@ -911,6 +1174,7 @@ module pcs_port_tb;
           output_inside = 1'b0;
           count_gaps = 1'b0;
           $display("[%0d] transmit stream locked on frame %0d", cycle, int'(block[33:2]));
+          hunt_lock_block = target;
           matched(BLOCK_START, sent);
           matched(block, sent);
         end
@@ -964,12 +1228,13 @@ module pcs_port_tb;
       return;
     end
 
-    // Underrun or cut after an error block
+    // Frame cut by an error block: an underrun or an overflow discards its rest
     if (cut_pending) begin
       cut_pending = 1'b0;
       count_gaps = 1'b0;
       if (block == expected_block[expected_pointer]) begin
-        underruns++;
+        continued++;
+        fail($sformatf("block %0d: frame continued after an error block", expected_pointer));
       end else begin
         cut_frames++;
         expected_skip_frame();
@@ -1008,6 +1273,18 @@ module pcs_port_tb;
     note_output(block);
   endfunction
 
+  // Time a transmit marker codeword against the received marker before it
+  function automatic void note_marker_phase(input longint sent);
+    longint reference;
+    tx_marker_last = sent;
+    reference = (rx_marker_last >= 0 && rx_marker_last <= sent) ? rx_marker_last : rx_marker_before;
+    if (reference < 0 || reference > sent) return;
+    marker_phase = sent - reference;
+    marker_phases_seen++;
+    if ($test$plusargs("debug"))
+      $display("[%0d] transmit marker codeword %0d leaves %0d cycles after a received marker codeword entered", cycle, tx_codewords, marker_phase);
+  endfunction
+
   // Decode one codeword from the transmit lanes
 
   task automatic check_transmit_codeword();
@@ -1033,6 +1310,7 @@ module pcs_port_tb;
 
     // Check and drop the marker group
     marker = is_marker_codeword(tx_codewords);
+    if (marker) note_marker_phase(tx_time[0][tx_ring_read[0] % TX_RING]);
     if (marker) begin
       for (int n = 0; n < 4; n++) begin
         for (int j = 0; j < 32; j++) begin
@@ -1094,6 +1372,7 @@ module pcs_port_tb;
       end
       $display("[%0d] decoding started at codeword %0d", cycle, anchor);
       if (first_anchor < 0) first_anchor = anchor;
+      last_anchor = anchor;
       stat_hunting = 1'b0;
       stat_pointer = anchor;
       for (int i = 0; i < stat_seen_count; i++) count_verdict(stat_seen[i], stat_seen_time[i]);
@@ -1147,10 +1426,22 @@ module pcs_port_tb;
           while (rx_ring_read[lane] + 2 > rx_ring_write[lane] && errors < 50) build_codeword();
           if (lane == 0 && rx_ring_read[0] % 33 == 0 && rx_ring_read[0] / 33 < MAX_CODEWORDS)
             codeword_rx_time[rx_ring_read[0] / 33] = cycle + 1;
+          if (lane == 0 && frame_codeword >= 0 && rx_ring_read[0] == 33 * frame_codeword) rx_rate = frame_rate;
+          if (lane == 0 && rx_ring_read[0] % 33 == 0 && is_marker_codeword(rx_ring_read[0] / 33)) begin
+            rx_marker_before = rx_marker_last;
+            rx_marker_last = cycle + 1;
+            rx_marker_last_index = rx_ring_read[0] / 33;
+          end
           wide = {40'h0, rx_ring[lane][rx_ring_read[lane] % RX_RING]} << bit_offset[lane];
           word = wide[39:0] | (carry_bits[lane] & ((40'h1 << bit_offset[lane]) - 40'h1));
           carry_bits[lane] = wide[79:40];
           rx_ring_read[lane]++;
+        end
+        if (lane == mute_lane && mute_words > 0) begin
+          mute_words--;
+          valid[lane] = 1'b0;
+          word[31:0] = random_word();
+          word[39:32] = 8'(random_word());
         end
       end
       data[40 * lane +: 40] = word;
@@ -1263,11 +1554,13 @@ module pcs_port_tb;
       end
       if (sts_aligned && !aligned_before) begin
         aligned_rises++;
+        link_rise_time = cycle;
         $display("[%0d] port aligned", cycle);
         if (aligned_falls > 0) restart_checkers(rx_ring_read[0] / 33);
       end
       if (!sts_aligned && aligned_before) begin
         aligned_falls++;
+        link_fall_time = cycle;
         $display("[%0d] port lost alignment", cycle);
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -1379,16 +1672,16 @@ module pcs_port_tb;
 
   // Frames may be dropped whole by the drop rule, never cut or broken
   task automatic expect_whole_frames(input string where);
-    if (cut_frames + underruns != 0 || drop_pulses != whole_drops)
-      fail($sformatf("%s: %0d frames dropped, %0d cut, %0d underruns, %0d drop pulses", where,
-                     whole_drops, cut_frames, underruns, drop_pulses));
+    if (cut_frames + continued != 0 || drop_pulses != whole_drops)
+      fail($sformatf("%s: %0d frames dropped, %0d cut, %0d continued after an error block, %0d drop pulses", where,
+                     whole_drops, cut_frames, continued, drop_pulses));
     if (whole_drops != 0) $display("[%0d] %s: %0d frames dropped whole", cycle, where, whole_drops);
   endtask
 
   task automatic clear_counts();
     whole_drops = 0;
     cut_frames = 0;
-    underruns = 0;
+    continued = 0;
     stray_errors = 0;
     drop_pulses = 0;
     skew_pulses = 0;
@@ -1405,12 +1698,16 @@ module pcs_port_tb;
              whole_drops, cut_frames);
   endtask
 
-  // Every frame dropped or cut needs a pulse. Underruns are allowed only at unequal rates, where
-  // the tail of a frame cut by an overflow can also drain the FIFO.
+  // Every frame dropped or cut by an overflow needs a pulse. A frame cut by an
+  // underrun loses its rest without a pulse, and is allowed only at unequal
+  // rates, where the tail of a frame cut by an overflow can also drain the FIFO.
+  // No frame is ever continued after an error block.
   task automatic check_drop_pulses(input bit rates_differ);
     if (drop_pulses < whole_drops || drop_pulses > whole_drops + cut_frames)
       fail($sformatf("%0d drop pulses for %0d frames dropped whole and %0d cut", drop_pulses, whole_drops, cut_frames));
-    if (underruns != 0 && !rates_differ) fail($sformatf("%0d frames broken by an underrun", underruns));
+    if (!rates_differ && drop_pulses < whole_drops + cut_frames - stray_errors)
+      fail($sformatf("%0d frames cut without a drop pulse, by an underrun at equal rates", whole_drops + cut_frames - stray_errors - drop_pulses));
+    if (continued != 0) fail($sformatf("%0d frames continued after an error block", continued));
   endtask
 
   // Decoding starts at the marker that completes the lock
@@ -1423,8 +1720,9 @@ module pcs_port_tb;
     if (first_word_checks == 0) fail("no transmit word timed after reset");
     $display("[%0d] %0d transmit codewords, %0d frames and %0d blocks matched, %0d verdicts checked, %0d idle blocks added",
              cycle, tx_codewords, frames_matched, blocks_matched, stat_checked, idles_added);
-    $display("[%0d] %0d frames dropped whole, %0d cut, %0d underruns, %0d blocks between packets lost, %0d drop pulses",
-             cycle, whole_drops, cut_frames, underruns, blocks_lost, drop_pulses);
+    $display("[%0d] %0d frames dropped whole, %0d cut, %0d continued after an error block, %0d blocks between packets lost, %0d drop pulses",
+             cycle, whole_drops, cut_frames, continued, blocks_lost, drop_pulses);
+    $display("[%0d] %0d local fault ordered sets sent, link up %0d times on the transmit side", cycle, fault_blocks, link_ups);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1512,6 +1810,7 @@ module pcs_port_tb;
     gap_min = gap_low;
     gap_max = gap_high;
     frames_on = 1'b1;
+    frames_left = -1;
   endtask
 
   // Sustained traffic, latency at line rate and decoder throughput
@@ -1704,7 +2003,7 @@ module pcs_port_tb;
     wait_aligned(4000);
     wait_codewords(90);
     drain(4000);
-    if (underruns != 0) fail($sformatf("%0d underruns with the partner fast", underruns));
+    if (continued != 0) fail($sformatf("%0d frames continued after an error block with the partner fast", continued));
     if (drop_pulses < 40) fail($sformatf("only %0d drop pulses with back-to-back frames", drop_pulses));
     expect_exact_pulses("back-to-back frames");
   endtask
@@ -1826,6 +2125,12 @@ module pcs_port_tb;
     wait_codewords(40);
     drain(3000);
     check_drop_pulses(1'b0);
+
+    // Local fault ordered sets after reset and after the loss, none while up
+    if (link_ups != 2) fail($sformatf("link up %0d times on the transmit side, expected 2", link_ups));
+    if (faults_while_down == 0 || fault_blocks <= faults_while_down)
+      fail($sformatf("%0d local fault ordered sets in all, %0d after the loss of alignment", fault_blocks, faults_while_down));
+    $display("[%0d] %0d local fault ordered sets in all, %0d after the loss of alignment", cycle, fault_blocks, faults_while_down);
   endtask
 
   // Random correctable errors with every verdict checked
@@ -1866,7 +2171,7 @@ module pcs_port_tb;
     check_drop_pulses(1'b0);
   endtask
 
-  // Rate matching off, marker spacing below the minimum, then underruns
+  // Rate matching off, marker spacing below the minimum, then underruns that cut frames
   task automatic run_rate_match_off();
     spacing = 2;
     cfg_am_spacing = 14'd2;
@@ -1893,10 +2198,417 @@ module pcs_port_tb;
     wait_aligned(3000);
     wait_codewords(70);
     drain(3000);
-    if (underruns == 0) fail("no underrun with the partner slow and rate matching off");
-    if (cut_frames != 0 || drop_pulses != whole_drops)
-      fail($sformatf("%0d frames cut and %0d drop pulses for %0d dropped during underruns", cut_frames, drop_pulses, whole_drops));
-    $display("[%0d] %0d underruns, each an error block inside a frame", cycle, underruns);
+    // Each underrun inside a frame ends it with an error block, and the rest of
+    // the frame is discarded without a drop pulse; no other frame is lost
+    if (cut_frames == 0) fail("no frame cut by an underrun with the partner slow and rate matching off");
+    if (continued != 0 || whole_drops != 0 || drop_pulses != 0)
+      fail($sformatf("%0d frames continued after an error block, %0d dropped whole and %0d drop pulses during underruns",
+                     continued, whole_drops, drop_pulses));
+    $display("[%0d] %0d frames cut by underruns, each ended by an error block and the rest discarded", cycle, cut_frames);
+  endtask
+
+  // Start of the frame open at a block, -1 if none is open there
+  function automatic int frame_open_at(input int index);
+    for (int g = index - 1; g >= 0 && g >= index - 4096; g--) begin
+      if (is_start(expected_block[g])) return g;
+      if (ends_packet(expected_block[g]) || expected_block[g] == BLOCK_IDLE) return -1;
+    end
+    return -1;
+  endfunction
+
+  // Blocks of the frame open at a block from there to its terminate block
+  function automatic int frame_left_at(input int index);
+    for (int g = index; g < expected_count; g++) begin
+      if (ends_packet(expected_block[g])) return g - index;
+    end
+    return expected_count - index + open_frame_left();
+  endfunction
+
+  // After a loss of alignment: the cut frame ended with an error block and only
+  // local fault ordered sets followed, after idle fill up to the fall of
+  // sts_aligned for a signal loss, the link came up again on a block between
+  // packets, and every frame since realignment is whole, starting with the
+  // first one whose start block was decoded
+  task automatic check_realignment(input string where);
+    int    first_start;
+    string state;
+    if (loss_state != 4) begin
+      if (loss_state == 1) state = "never sent";
+      else if (loss_state == 2) state = "never closed";
+      else state = "closed, but the link never came up again";
+      fail($sformatf("%s: the cut frame was %s", where, state));
+    end else
+      $display("[%0d] %s: cut frame closed by an error block at %0d, then %0d local fault ordered sets until the link came up",
+               cycle, where, loss_end_time, loss_faults);
+    if (loss_faults == 0) fail($sformatf("%s: no local fault ordered set after the cut frame", where));
+    if (loss_signal && loss_idles != 0) begin
+      $display("[%0d] %s: %0d idle blocks sent from %0d to %0d, %0d cycles after sts_aligned fell at %0d, allowance %0d",
+               cycle, where, loss_idles, loss_first_idle, loss_last_idle, loss_last_idle - loss_fall_time, loss_fall_time,
+               FALL_IDLE_CYCLES);
+      if (loss_last_idle > loss_fall_time + FALL_IDLE_CYCLES)
+        fail($sformatf("%s: idle blocks sent until %0d after the error block that closed the frame at %0d, more than %0d cycles after sts_aligned fell at %0d",
+                       where, loss_last_idle, loss_end_time, FALL_IDLE_CYCLES, loss_fall_time));
+    end else if (loss_idles != 0) begin
+      fail($sformatf("%s: %0d idle blocks sent from %0d to %0d, after the error block that closed the frame at %0d and before realignment, where only local fault ordered sets may follow; sts_aligned fell at %0d",
+                     where, loss_idles, loss_first_idle, loss_last_idle, loss_end_time, loss_fall_time));
+    end
+    if (loss_late_idles != 0)
+      fail($sformatf("%s: %0d of those idle blocks sent after a local fault ordered set", where, loss_late_idles));
+    loss_state = 0;
+    if (whole_drops + cut_frames + continued + drop_pulses != 0)
+      fail($sformatf("%s: after realignment %0d frames dropped, %0d cut, %0d continued, %0d drop pulses", where,
+                     whole_drops, cut_frames, continued, drop_pulses));
+    first_start = -1;
+    if (last_anchor >= 0) begin
+      for (int g = codeword_first_block[last_anchor]; g < expected_count && first_start < 0; g++)
+        if (is_start(expected_block[g])) first_start = g;
+    end
+    if (hunt_lock_block < 0 || first_start != hunt_lock_block)
+      fail($sformatf("%s: first frame after realignment starts at block %0d, the first start decoded from codeword %0d is at %0d",
+                     where, hunt_lock_block, last_anchor, first_start));
+  endtask
+
+  // Wait for sts_aligned to fall and rise again
+  task automatic wait_realigned(input string where, input int limit);
+    int falls;
+    int rises;
+    int waited;
+    falls = aligned_falls;
+    rises = aligned_rises;
+    waited = 0;
+    while (aligned_falls == falls && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (aligned_falls == falls) fail($sformatf("%s: alignment not lost", where));
+    loss_fall_time = link_fall_time;
+    hunt_lock_block = -1;
+    last_anchor = -1;
+    while (aligned_rises == rises && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (aligned_rises == rises) fail($sformatf("%s: alignment not regained", where));
+    $display("[%0d] %s: realigned, %0d skew errors", cycle, where, skew_pulses);
+    clear_counts();
+  endtask
+
+  // A receive lane loses its signal in the middle of a long frame and returns,
+  // then its markers go bad so that it loses lock in the middle of another
+  task automatic run_lane_loss();
+    int codeword;
+    int start;
+    spacing = 4;
+    cfg_am_spacing = 14'd4;
+    error_mode = 1;
+    background_percent = 50;
+    set_frames(9600, 9600, 2, 10);
+    watchdog_cycles = 60000;
+    kill_lane = 2;
+    kill_first = -1;
+    kill_count = 0;
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(40);
+    if (link_ups != 1) fail($sformatf("link up %0d times after reset", link_ups));
+    $display("[%0d] %0d local fault ordered sets before the link came up", cycle, fault_blocks);
+    if (fault_blocks == 0) fail("no local fault ordered set after reset");
+
+    // Lane 2 without signal for two marker periods from a codeword at least two
+    // codewords into a frame with at least 400 blocks after it
+    start = -1;
+    while (start < 0 && errors < 50) begin
+      @(negedge clk_core);
+      if (rx_ring_read[2] % 33 != 0) continue;
+      codeword = rx_ring_read[2] / 33;
+      if (codeword >= codewords_built) continue;
+      start = frame_open_at(codeword_first_block[codeword]);
+      if (start >= 0 && (codeword_first_block[codeword] - start < 160 || frame_left_at(codeword_first_block[codeword]) < 400))
+        start = -1;
+    end
+    watch_loss(start);
+    loss_signal = 1'b1;
+    mute_lane = 2;
+    mute_words = 2 * 33 * effective_spacing();
+    $display("[%0d] lane 2 without signal from codeword %0d, %0d blocks into the frame that starts at block %0d", cycle,
+             codeword, codeword_first_block[codeword] - start, start);
+    wait_realigned("signal loss", 8000);
+    wait_codewords(48);
+    check_realignment("signal loss");
+    if (sts_lane_locked != 4'hF) fail("a lane is not locked after the signal loss");
+
+    // Three bad markers of lane 2 in a row inside a frame
+    kill_armed = 1'b1;
+    wait_realigned("lock loss", 8000);
+    if (lock_falls[2] == 0) fail("lane 2 kept its lock after three bad markers");
+    wait_codewords(48);
+    check_realignment("lock loss");
+    drain(4000);
+    check_drop_pulses(1'b0);
+    $display("[%0d] %0d local fault ordered sets in all, link up %0d times", cycle, fault_blocks, link_ups);
+    if (link_ups != 3) fail($sformatf("link up %0d times, expected 3", link_ups));
+  endtask
+
+  // Marker period in cycles at the line rate, 33 lane words a codeword at 5/8
+  function automatic int marker_period_cycles();
+    return (effective_spacing() * 33 * 8 + 2) / 5;
+  endfunction
+
+  // Start a segment whose transmit marker codewords leave a given number of
+  // cycles after a received marker codeword enters
+  // A probe start measures the phase, and the real start repeats the same lane
+  // phases with the receive stream that many cycles later.
+  task automatic start_at_marker_phase(input int target);
+    logic [63:0] saved;
+    int          probe_delay;
+    int          shift;
+    int          period;
+    int          waited;
+    period = marker_period_cycles();
+    probe_delay = 5;
+    saved = random_state;
+    start_segment(probe_delay);
+    marker_phases_seen = 0;
+    waited = 0;
+    while (marker_phases_seen < 2 && waited < 4 * period) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (marker_phases_seen < 2) fail("transmit marker phase not measured");
+    shift = int'(marker_phase) - target;
+    shift = ((shift % period) + period) % period;
+    random_state = saved;
+    start_segment(probe_delay + shift);
+    marker_phases_seen = 0;
+  endtask
+
+  // Distance of a marker phase from a target, over the wrap of a period
+  function automatic int phase_distance(input longint phase, input int target, input int period);
+    int difference;
+    difference = int'(phase) - target;
+    difference = ((difference % period) + period) % period;
+    return (difference > period / 2) ? period - difference : difference;
+  endfunction
+
+  // Choose the received marker codeword after which a frame starts, the first
+  // one not yet built whose phase against the transmit markers nears the target
+  // The receive side runs at the fill rate and the transmit side at its own
+  // rate until then, so each marker's phase follows from the last ones seen.
+  function automatic int choose_frame_marker(input int target, input int tolerance, input logic [31:0] fill,
+                                             input logic [31:0] transmit);
+    real    fill_codeword;
+    real    transmit_period;
+    real    entered;
+    real    phase;
+    int     candidate;
+    fill_codeword = 33.0 * 4294967296.0 / real'(fill);
+    transmit_period = effective_spacing() * 33.0 * 4294967296.0 / real'(transmit);
+    if (rx_marker_last_index < 0 || tx_marker_last < 0) return -1;
+    for (int k = 1; k < 64; k++) begin
+      candidate = rx_marker_last_index + k * effective_spacing();
+      if (candidate < codewords_built) continue;
+      entered = real'(rx_marker_last) + (candidate - rx_marker_last_index) * fill_codeword;
+      phase = real'(tx_marker_last) - entered;
+      phase = phase - transmit_period * $floor(phase / transmit_period);
+      if (phase_distance(longint'(phase), target, int'(transmit_period)) <= tolerance) return candidate;
+    end
+    return -1;
+  endfunction
+
+  // Send one 9,600-byte frame from the codeword after received marker codeword
+  // marker at the frame rate, and return to the fill rate once it has arrived
+  task automatic send_long_frame(input int marker, input logic [31:0] fill, input logic [31:0] receive);
+    int last_codeword;
+    frame_rate = receive;
+    frame_codeword = marker + 1;
+    frame_armed = 1'b1;
+    while ((frame_armed || pending_read < frame_end_pending) && errors < 50) @(negedge clk_core);
+    last_codeword = codewords_built - 1;
+    while (rx_ring_read[0] / 33 <= last_codeword && errors < 50) @(negedge clk_core);
+    rx_rate = fill;
+  endtask
+
+  // Latency and phase of the frames sent since the last call
+  task automatic frame_figures(input string name, output longint worst, output int worst_codeword, output longint phase);
+    $display("[%0d] %s: transmit markers %0d cycles after received markers, worst latency %0d cycles at codeword %0d, its first block sent at %0d",
+             cycle, name, marker_phase, latency_max, latency_max_codeword, latency_max_sent);
+    worst_sent = latency_max_sent;
+    worst = latency_max;
+    worst_codeword = latency_max_codeword;
+    phase = marker_phase;
+    latency_max = 0;
+    latency_max_codeword = -1;
+  endtask
+
+  // Every frame whole: none dropped, cut or broken, nothing lost between them
+  task automatic expect_intact_frames(input string name, input int lost_before, input int samples);
+    expect_whole_frames(name);
+    if (whole_drops != 0 || drop_pulses != 0 || blocks_lost != lost_before)
+      fail($sformatf("%s: %0d frames dropped, %0d drop pulses, %0d blocks between packets lost", name, whole_drops,
+                     drop_pulses, blocks_lost - lost_before));
+    if (skew_pulses != 0) fail($sformatf("%s: %0d skew errors", name, skew_pulses));
+    if (latency_samples < samples) fail($sformatf("%s: only %0d latency samples", name, latency_samples));
+  endtask
+
+  // Start a segment and open the latency window once the port is aligned
+  // The stream carries back-to-back frames from the start, or idle blocks only.
+  task automatic start_marker_segment(input logic [31:0] fill, input logic [31:0] transmit, input int target,
+                                      input bit frames_first);
+    rx_rate = fill;
+    tx_rate = transmit;
+    set_frames(9600, 9600, 2, 10);
+    frames_on = frames_first;
+    if (target >= 0) start_at_marker_phase(target);
+    else start_segment(5);
+    clear_counts();
+    wait_aligned(3000);
+    if (!frames_first) wait_codewords(3 * effective_spacing());
+    latency_max = 0;
+    latency_max_codeword = -1;
+    latency_samples = 0;
+    latency_first = rx_ring_read[0] / 33;
+    latency_last = MAX_CODEWORDS - 1;
+  endtask
+
+  // Stop the frames and wait until the last one has arrived
+  task automatic stop_frames();
+    int last_codeword;
+    frames_on = 1'b0;
+    while (pending_read < frame_end_pending && errors < 50) @(negedge clk_core);
+    last_codeword = codewords_built - 1;
+    while (rx_ring_read[0] / 33 <= last_codeword && errors < 50) @(negedge clk_core);
+  endtask
+
+  // Worst latency of each rate condition, its codeword, the time its first
+  // block was sent and the marker phase; worst_sent is that time for the last
+  // frames reported
+  longint worst_latency [3];
+  int     worst_latency_codeword [3];
+  longint worst_latency_sent [3];
+  longint worst_latency_phase [3];
+  longint worst_sent = -1;
+
+  function automatic void note_worst(input int condition, input longint latency, input int codeword, input longint phase);
+    if (latency <= worst_latency[condition]) return;
+    worst_latency[condition] = latency;
+    worst_latency_codeword[condition] = codeword;
+    worst_latency_phase[condition] = phase;
+    worst_latency_sent[condition] = worst_sent;
+  endfunction
+
+  // Transmit markers inside 9,600-byte frames, at equal rates and at both
+  // extremes of +-100 ppm on either side, at marker phases over a whole period
+  // At equal rates the phase stays where the start of the segment puts it, so
+  // each phase has a segment of its own: back-to-back frames from alignment on,
+  // then frames between idle blocks. At the rate extremes only idle blocks
+  // arrive between the frames, at a fill rate ten percent off, which settles the
+  // FIFO at high or low water within a marker period, as +-100 ppm does over the
+  // marker period of 4096 codewords, and moves the phase by about 20 cycles a
+  // period. Each frame there starts after the received marker whose phase nears
+  // its target, and arrives at +-100 ppm at either side, which holds the phase
+  // for the whole frame. Each frame starts in the codeword after a received
+  // marker codeword, so that the transmit markers soon after it meet the FIFO
+  // at high water.
+  task automatic run_tx_marker_frames();
+    logic [31:0] fill [3];
+    logic [31:0] receive [3];
+    logic [31:0] transmit [3];
+    string       names [3];
+    int          steps;
+    int          period;
+    int          target;
+    int          lost_before;
+    int          marker;
+    longint      latency;
+    int          codeword;
+    longint      phase;
+    string       name;
+    spacing = 4;
+    cfg_am_spacing = 14'd4;
+    error_mode = 1;
+    background_percent = 50;
+    prefix_spread = 0;
+    watchdog_cycles = 400000;
+    period = marker_period_cycles();
+    // Phases over the marker period, eight unless +phase_steps gives the number
+    if (!$value$plusargs("phase_steps=%d", steps)) steps = 8;
+    names = '{"equal rates", "partner fast", "partner slow"};
+    fill = '{RATE_LINE, 32'hB000_0000, 32'h9000_0000};
+    receive = '{RATE_LINE, RATE_PLUS_100PPM, RATE_MINUS_100PPM};
+    transmit = '{RATE_LINE, RATE_MINUS_100PPM, RATE_PLUS_100PPM};
+    for (int condition = 0; condition < 3; condition++) begin
+      worst_latency[condition] = 0;
+      worst_latency_codeword[condition] = -1;
+      worst_latency_phase[condition] = -1;
+    end
+
+    // Equal rates, a segment for each phase
+    for (int step = 0; step < steps; step++) begin
+      target = 20 + (period * step) / steps;
+      name = $sformatf("%s, phase %0d", names[0], target);
+      $display("[%0d] %s", cycle, name);
+      lost_before = blocks_lost;
+
+      // Back-to-back frames from the start, then frames between idle blocks
+      start_marker_segment(fill[0], transmit[0], target, 1'b1);
+      wait_codewords(64);
+      stop_frames();
+      frame_figures($sformatf("%s, frames from alignment on", name), latency, codeword, phase);
+      note_worst(0, latency, codeword, phase);
+      wait_codewords(2 * effective_spacing());
+      for (int frame = 0; frame < 3; frame++) begin
+        marker = choose_frame_marker(target, period, fill[0], transmit[0]);
+        if (marker < 0) begin
+          fail($sformatf("%s: no received marker seen", name));
+          break;
+        end
+        send_long_frame(marker, fill[0], receive[0]);
+        wait_codewords(2 * effective_spacing());
+      end
+      if (marker_phases_seen == 0 || phase_distance(marker_phase, target, period) > 4)
+        fail($sformatf("%s: transmit markers leave %0d cycles after received markers", name, marker_phase));
+      frame_figures($sformatf("%s, frames between idle blocks", name), latency, codeword, phase);
+      note_worst(0, latency, codeword, phase);
+      drain(4000);
+      expect_intact_frames(name, lost_before, 30);
+    end
+
+    // Rate extremes, a frame for each phase
+    for (int condition = 1; condition < 3; condition++) begin
+      $display("[%0d] %s", cycle, names[condition]);
+      lost_before = blocks_lost;
+      start_marker_segment(fill[condition], transmit[condition], -1, 1'b0);
+      for (int step = 0; step < steps; step++) begin
+        target = 20 + (period * step) / steps;
+        name = $sformatf("%s, phase %0d", names[condition], target);
+        wait_codewords(2 * effective_spacing());
+        marker = choose_frame_marker(target, 12, fill[condition], transmit[condition]);
+        if (marker < 0) begin
+          fail($sformatf("%s: no received marker at the phase", name));
+          continue;
+        end
+        send_long_frame(marker, fill[condition], receive[condition]);
+        frame_figures(name, latency, codeword, phase);
+        note_worst(condition, latency, codeword, phase);
+        if (phase_distance(phase, target, period) > 16)
+          fail($sformatf("%s: transmit markers leave %0d cycles after received markers", name, phase));
+      end
+      drain(4000);
+      expect_intact_frames(names[condition], lost_before, 10 * steps);
+    end
+
+    rx_rate = RATE_LINE;
+    tx_rate = RATE_LINE;
+    for (int condition = 0; condition < 3; condition++)
+      $display("[%0d] %s: worst latency %0d cycles at codeword %0d (first block sent at %0d), transmit markers %0d cycles after received markers",
+               cycle, names[condition], worst_latency[condition], worst_latency_codeword[condition], worst_latency_sent[condition],
+               worst_latency_phase[condition]);
+    $display("FIGURE tx_marker_latency_cycles %0d", worst_latency[0]);
+    $display("FIGURE tx_marker_latency_fast_cycles %0d", worst_latency[1]);
+    $display("FIGURE tx_marker_latency_slow_cycles %0d", worst_latency[2]);
+    if (worst_latency[0] > 160)
+      fail($sformatf("latency %0d cycles above 160 at equal rates, codeword %0d, first block sent at %0d, transmit markers %0d cycles after received markers",
+                     worst_latency[0], worst_latency_codeword[0], worst_latency_sent[0], worst_latency_phase[0]));
   endtask
 
   initial begin
@@ -1921,6 +2633,8 @@ module pcs_port_tb;
       "random_errors": run_random_errors();
       "reset": run_reset();
       "rm_off": run_rate_match_off();
+      "tx_marker_frames": run_tx_marker_frames();
+      "lane_loss": run_lane_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -181,12 +181,137 @@ def test_rate_matcher_cuts_an_open_frame_and_stores_an_error_block():
 
 def test_rate_matcher_waits_for_the_start_level_then_deletes_idles():
     matcher = port.RateMatcher()
-    assert matcher.pop() == blocks.idle() and matcher.filling
+    assert matcher.pop() == port.LOCAL_FAULT and matcher.filling
     frame = blocks.frame(2, 400)
     for block in frame + [blocks.idle()] * 10:
         matcher.push(block)
     sent = [matcher.pop() for _ in range(len(frame))]
     assert sent == frame
+
+
+def test_local_fault_is_the_ordered_set_of_the_specification():
+    assert port.LOCAL_FAULT == 0x0000000000400012D
+    assert blocks.is_control(port.LOCAL_FAULT) and blocks.block_type(port.LOCAL_FAULT) == 0x4B
+
+
+def test_rate_matcher_deletes_idles_above_high_water_17():
+    matcher = port.RateMatcher()
+    matcher.set_aligned(True)
+    for _ in range(2 * 18):
+        matcher.push(blocks.idle())
+
+    # 18 entries: idle blocks go until the level is 17, then one is sent
+    assert matcher.pop() == blocks.idle()
+    assert len(matcher.fifo) == 2 * 17 - 1
+
+    # 17 entries: nothing is deleted
+    matcher.push(blocks.idle())
+    assert matcher.level() == 17
+    matcher.pop()
+    assert len(matcher.fifo) == 2 * 17 - 1
+
+
+def stream_through(matcher, source, count, extra_every=0):
+    """Push a block and pop one, count times, with an extra block pushed
+    every extra_every steps; return the blocks sent."""
+    sent = []
+    for step in range(count):
+        pushes = 2 if extra_every and step % extra_every == 0 else 1
+        for _ in range(pushes):
+            if source:
+                matcher.push(source.pop(0))
+        sent.append(matcher.pop())
+    return sent
+
+
+def test_rate_matcher_holds_high_water_with_the_partner_fast():
+    matcher = port.RateMatcher()
+    matcher.set_aligned(True)
+    source = []
+    for frame_id in range(1, 400):
+        source += [blocks.idle()] * 12 + blocks.frame(frame_id, 64 + 8 * (frame_id % 20))
+    levels = []
+    sent = []
+    for _ in range(150):
+        sent += stream_through(matcher, source, 50, extra_every=50)
+        if not matcher.sent_inside:
+            levels.append(matcher.level())
+
+    # One block in 50 in excess: the level settles at high water between frames
+    assert source and matcher.frames_dropped == 0
+    assert max(levels[40:]) <= 18
+    assert min(levels[40:]) >= 16
+    first = next(i for i, b in enumerate(sent) if b != port.LOCAL_FAULT)
+    assert port.LOCAL_FAULT not in sent[first:]
+
+
+def test_rate_matcher_sends_local_faults_while_the_link_is_down():
+    matcher = port.RateMatcher()
+
+    # Down from reset: the fill is local fault ordered sets, even once aligned,
+    # until a received block is sent
+    first = blocks.frame(1, 200)
+    source = [blocks.idle()] * 30 + first + [blocks.idle()] * 100
+    sent = stream_through(matcher, source, 10)
+    assert sent == [port.LOCAL_FAULT] * 10
+    matcher.set_aligned(True)
+    sent = stream_through(matcher, source, 150)
+    received = sent.index(blocks.idle())
+    assert sent[:received] == [port.LOCAL_FAULT] * received
+    assert port.LOCAL_FAULT not in sent[received:] and not matcher.link_down
+    assert first == sent[sent.index(blocks.start()):][:len(first)]
+
+    # Down again at a loss of alignment: blocks already held still leave, an
+    # open frame is closed by an error block, and local fault ordered sets follow
+    second = blocks.frame(2, 600)
+    source = second[:60]
+    sent = stream_through(matcher, source, 20)
+    matcher.set_aligned(False)
+    sent += stream_through(matcher, source, 140)
+    closed = sent.index(blocks.error())
+    assert [b for b in sent[:closed] if b != blocks.idle()] == second[:60]
+    assert sent[closed + 1:] == [port.LOCAL_FAULT] * (len(sent) - closed - 1)
+    assert matcher.link_down
+
+
+def test_rate_matcher_hunts_for_a_frame_start_after_reset():
+    matcher = port.RateMatcher()
+    matcher.set_aligned(True)
+    cut = blocks.frame(1, 800)
+    whole = blocks.frame(2, 300)
+    source = cut[40:] + [blocks.idle()] * 4 + whole + [blocks.idle()] * 60
+    sent = stream_through(matcher, source, 250)
+    received = [b for b in sent if b != port.LOCAL_FAULT]
+
+    # The rest of the frame whose start was never sent is discarded without a
+    # drop, and the next frame is whole
+    assert received[0] == blocks.idle()
+    assert not any(b in received for b in cut[40:])
+    assert received[received.index(blocks.start()):][:len(whole)] == whole
+    assert matcher.blocks_discarded == len(cut) - 40
+    assert matcher.frames_dropped == 0
+
+
+def test_rate_matcher_discards_the_rest_of_a_frame_cut_by_an_underrun():
+    matcher = port.RateMatcher(enable=False)
+    matcher.set_aligned(True)
+    frame = blocks.frame(1, 1000)
+    following = blocks.frame(2, 100)
+
+    # The frame starts, then stops arriving: an error block closes it
+    sent = stream_through(matcher, [blocks.idle()] * 10 + frame[:80], 120)
+    closed = sent.index(blocks.error())
+    assert [b for b in sent[:closed] if b not in (blocks.idle(), port.LOCAL_FAULT)] == frame[:80]
+    assert matcher.hunting
+
+    # Its rest arrives later and is discarded, and the next frame is whole
+    sent = stream_through(matcher, frame[80:] + [blocks.idle()] * 2 + following + [blocks.idle()] * 40, 300)
+    assert not any(b in sent for b in frame[80:])
+    start = sent.index(blocks.start())
+    assert sent[start:start + len(following)] == following
+    assert all(b == blocks.idle() for b in sent[:start])
+    assert matcher.blocks_discarded == len(frame) - 80
+    assert matcher.frames_dropped == 0
 
 
 def test_codeword_stream_places_markers_at_the_spacing():
