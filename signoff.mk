@@ -3,6 +3,7 @@
 # Whole runs write to the command's own folders, where the top's run looks
 # for the partition's verdict.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 SIGNOFF_REPORTS = build/signoff
 
 .PHONY: signoff signoff-port signoff-top signoff-scripts
@@ -12,11 +13,11 @@ signoff: signoff-port signoff-top signoff-scripts
 # Run the command on each level, partition first
 signoff-port: port-views
 	@echo "signoff: whole run of pcs_port"
-	signoff run signoff/pcs_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/pcs_port.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-handoff signoff-port
 	@echo "signoff: whole run of pcs_top"
-	signoff run signoff/pcs_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/pcs_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Run the project's own checks on the final layouts
 # Each one runs even when an earlier one fails, and any failure fails the target.

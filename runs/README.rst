@@ -19,6 +19,16 @@ port-signoff-2     ac64090  sign-off        +24.1      0        +7.9  9 edges   
 port-route-4       54f5db4  detailed route  +39.6      0        +9.3  31 edges  0    10,044 (70,468 cells)
 port-signoff-3     54f5db4  sign-off        +49.1      0        +9.0  -         0    10,044 (70,468 cells)
 top-route-4        54f5db4  detailed route  +6.5      0        +6.2  13 edges  0    1,497 (12,172 cells, own)
+port-route-5       f82b563  detailed route  +57.1     0        -     54 edges  0    not recorded (46.3%)
+port-route-6       f82b563  detailed route  +31.2     0        +8.3  42 edges  0    10,077 (71,153 cells)
+port-signoff-4     f82b563  sign-off        +41.3     0        +7.8  -         0    10,077 (71,153 cells)
+top-route-5        f82b563  detailed route  +15.7     0        +5.4  -         0    1,455 (11,699 cells, own)
+port-route-7       f82b563  detailed route  +27.0     0        +7.7  87 edges  0    not recorded
+top-route-6        f82b563  detailed route  -3.3      -4.6 ps  +7.2  -         0    1,604 (13,432 cells, own)
+port-route-8       f82b563  detailed route  +48.7     0        -     54 edges  0    not recorded
+top-route-7        f82b563  detailed route  -0.8      -0.8 ps  +5.2  -         0    1,417 (11,373 cells, own)
+port-route-9       f82b563  detailed route  +44.1     0        -     46 edges  0    not recorded
+top-route-8        f82b563  detailed route  -8.2      -11.1 ps +6.2  -         0    1,349 (10,497 cells, own)
 =================  =======  ==============  =========  =======  ====  ========  ===  ===========================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -27,6 +37,10 @@ their adjusted capacity; every one still had free tracks. Sign-off rows give
 sign-off's own slack. The top's figures are its function mode; its flow mode,
 which leaves scan_en free at the function period, misses by 264 ps on
 scan_en alone (record Top route 3).
+
+Port-route-5, -8 and -9 give the setup slack of the slow timing view,
+written without driving cells; their databases were rebuilt later with the
+settings of port-route-6, which gave exactly its figures again.
 
 Records
 -------
@@ -44,3 +58,9 @@ Records
   and its fix.
 * ``top_1.rst`` to ``top_4.rst``: the top from its floorplan to a merged
   GDS.
+* ``outline_46.rst``: the partition outline set to 46% by the plan's
+  definition (port-route-5, port-route-6), and the partition's sign-off on
+  it without the function checks (port-signoff-4).
+* ``flat_timing.rst``: flat timing of the top with its partitions, and three
+  changes to the lane budgets that each made it worse (port-route-7 to -9,
+  top-route-6 to -8).
