@@ -61,3 +61,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Port latency at the worst phase of the transmit markers against the
+# received ones, the same limit as the workload run's figure
+[[goal]]
+figure = "bench_tx_marker_latency_cycles"
+max = 160
