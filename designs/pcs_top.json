@@ -87,8 +87,7 @@
       "+test=config",
       "+test=skew",
       "+test=rate_match",
-      "+test=counter_clear",
-      "+test=short_core_reset"
+      "+test=counter_clear"
     ],
     "timescale": "1ns/1ps"
   },

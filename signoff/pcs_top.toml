@@ -74,6 +74,12 @@ from = ["u_stats.read_data"]
 to = ["u_ahb.fetched_low", "u_ahb.snapshot_high"]
 reason = "the counter value is held in the core domain from before the acknowledge rises until the request falls, and the fabric takes it only on the synchronized acknowledge"
 
+# AHB-Lite inputs that the slave does not decode
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot"]
+reason = "the slave takes a transfer on htrans[1] alone, reads and writes whole words, and ignores burst type and protection, as the interface specification states"
+
 # Port partition, hardened on its own
 [[macro]]
 name = "pcs_port"

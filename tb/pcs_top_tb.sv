@@ -439,6 +439,7 @@ module pcs_top_tb;
   int      lane_shift [16];
   int      lane_source [16];
   int      marker_damage [16];
+  int      lock_markers [16];
   logic [39:0] lane_previous [16];
   int      burst_target [4];
   int      burst_words [4];
@@ -730,6 +731,8 @@ module pcs_top_tb;
             if (entry.marker_word && marker_damage[source] > 0) begin
               marker_damage[source]--;
               word = word ^ 40'h00_0F_F0_0F_00;
+            end else if (entry.marker_word && source == 4 * p + n) begin
+              lock_markers[4 * p + n]++;
             end
             if (entry.codeword >= 0 && n == 0) begin
               input_time[p][entry.codeword] = core_cycle + 1;
@@ -814,9 +817,10 @@ module pcs_top_tb;
   bit      fall_pending [4];
   longint  fall_cycle [4];
   int      fall_boundary [4];
-  bit      aligned_previous [4];
+  bit      loss_seen [4];
   int      out_blocks [4];
   int      fault_blocks [4];
+  int      faults_before_loss [4];
   int      link_losses [4];
   bit      hunt_after [4];
   int      hunted_blocks [4];
@@ -840,17 +844,42 @@ module pcs_top_tb;
     link_boundary[port] = 0;
     first_aligned[port] = NEVER;
     fall_pending[port] = 1'b0;
-    aligned_previous[port] = 1'b0;
+    loss_seen[port] = 1'b1;
     hunt_after[port] = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      lock_markers[4 * port + n] = 0;
+    end
   endtask
 
-  // Take the link down at a loss of alignment. Only codewords whose first lane word enters
-  // after it can be decoded after realignment, so only their blocks bring the link up again;
-  // the 16-cycle margin covers the lane word on its way to the aligner.
+  // Take the link down from the moment the stimulus starts to break alignment. The port's own
+  // fall is not visible, so the link stays down until PORT_STATUS has shown the loss.
+  task automatic expect_alignment_loss(input logic [3:0] mask);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        link_losses[p]++;
+        faults_before_loss[p] = fault_blocks[p];
+        loss_seen[p] = 1'b0;
+        if (!fall_pending[p]) begin
+          fall_pending[p] = 1'b1;
+          fall_cycle[p] = core_cycle;
+        end
+        fall_boundary[p] = 32'h7FFF_FFFF;
+        if (link_state[p] == LINK_DOWN) begin
+          link_boundary[p] = 32'h7FFF_FFFF;
+          link_rising[p] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // Set the codeword that can bring the link up again once PORT_STATUS shows the port not
+  // aligned. Only codewords whose first lane word enters after the real fall can be decoded
+  // after realignment, and the poll comes later than the fall, so the boundary errs late. The
+  // 16-cycle margin covers the lane word on its way to the aligner.
   task automatic note_alignment_loss(input int port);
     int codeword;
     int boundary;
-    link_losses[port]++;
+    loss_seen[port] = 1'b1;
     boundary = 0;
     if (input_time[port].last(codeword)) begin
       boundary = codeword + 1;
@@ -861,11 +890,49 @@ module pcs_top_tb;
         boundary = codeword;
       end while (input_time[port].prev(codeword));
     end
-    if (!fall_pending[port]) begin
-      fall_pending[port] = 1'b1;
-      fall_cycle[port] = core_cycle;
+    if (fall_pending[port]) begin
+      fall_boundary[port] = boundary;
+    end else if (link_state[port] == LINK_DOWN) begin
+      link_boundary[port] = boundary;
     end
-    fall_boundary[port] = boundary;
+  endtask
+
+  // Poll PORT_STATUS until every port in the mask has read not aligned after the stimulus broke it
+  task automatic wait_alignment_lost(input logic [3:0] mask, input int limit_cycles, input string what);
+    logic [31:0] status;
+    bit done;
+    longint start;
+    start = fabric_cycle;
+    do begin
+      reg_read(ADDR_PORT_STATUS, status);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p] && !loss_seen[p]) begin
+          if (status[8 * p + 4] == 1'b0) begin
+            note_alignment_loss(p);
+          end else begin
+            done = 1'b0;
+          end
+        end
+      end
+      if (!done) begin
+        wait_fabric(4);
+      end
+    end while (!done && fabric_cycle - start < longint'(limit_cycles));
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p] && !loss_seen[p]) begin
+        fail($sformatf("%s: port %0d never read not aligned in %0d fabric cycles", what, p, limit_cycles));
+      end
+    end
+  endtask
+
+  // Every loss of alignment the stimulus caused must be followed by local fault ordered sets
+  task automatic expect_local_faults(input logic [3:0] mask, input string what);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p] && fault_blocks[p] <= faults_before_loss[p]) begin
+        fail($sformatf("%s: port %0d sent no local fault ordered set after losing alignment", what, p));
+      end
+    end
   endtask
 
   // Data, terminate and error blocks
@@ -1116,20 +1183,13 @@ module pcs_top_tb;
       out_entry_t entry;
       int most;
       int least;
-      bit aligned;
 
-      // Follow the port's sts_aligned, which no pin of the top carries, for the local fault rule
-      aligned = dut.sts_aligned[p];
+      // Each lane locks at its second marker, so the port cannot align before all four have entered
       if (port_held[p]) begin
         reset_link(p);
-      end else begin
-        if (aligned && first_aligned[p] == NEVER) begin
-          first_aligned[p] = core_cycle;
-        end
-        if (!aligned && aligned_previous[p]) begin
-          note_alignment_loss(p);
-        end
-        aligned_previous[p] = aligned;
+      end else if (first_aligned[p] == NEVER && lock_markers[4 * p] >= 2 && lock_markers[4 * p + 1] >= 2 &&
+                   lock_markers[4 * p + 2] >= 2 && lock_markers[4 * p + 3] >= 2) begin
+        first_aligned[p] = core_cycle;
       end
 
       // Hold the checker while the port is in reset
@@ -2563,6 +2623,10 @@ module pcs_top_tb;
       end
     end
     report_ports();
+
+    // Short pulses against the fabric clock
+    $display("short core resets");
+    short_core_resets();
   endtask
 
   // Fabric reset alone in mid-traffic with a counter read in flight
@@ -2763,6 +2827,7 @@ module pcs_top_tb;
 
     // New spacing on both sides of the link
     $display("AM_SPACING 8 to 5");
+    expect_alignment_loss(4'hF);
     for (int p = 0; p < 4; p++) begin
       check_mode[p] = CHECK_LENIENT;
       spacing_check[p] = 0;
@@ -2770,7 +2835,10 @@ module pcs_top_tb;
     end
     codewords_before = out_codewords[0];
     reg_write(ADDR_AM_SPACING, 32'd5);
-    wait_core(1200);
+    fork
+      wait_core(1200);
+      wait_alignment_lost(4'hF, 320, "AM_SPACING 5");
+    join
     for (int p = 0; p < 4; p++) begin
       if (last_spacing[p] != 5) begin
         fail($sformatf("port %0d: transmit marker spacing %0d after AM_SPACING 5", p, last_spacing[p]));
@@ -2778,23 +2846,29 @@ module pcs_top_tb;
       spacing_check[p] = 5;
     end
     $display("spacing 5 seen within %0d transmit codewords", out_codewords[0] - codewords_before);
+    expect_local_faults(4'hF, "AM_SPACING 5");
     restart_ports();
     wait_aligned(4'hF, 4000);
 
     // A spacing below 4 acts as 4
     $display("AM_SPACING 5 to 2");
+    expect_alignment_loss(4'hF);
     for (int p = 0; p < 4; p++) begin
       spacing_check[p] = 0;
       gen_spacing[p] = 4;
     end
     reg_write(ADDR_AM_SPACING, 32'd2);
-    wait_core(1000);
+    fork
+      wait_core(1000);
+      wait_alignment_lost(4'hF, 280, "AM_SPACING 2");
+    join
     for (int p = 0; p < 4; p++) begin
       if (last_spacing[p] != 4) begin
         fail($sformatf("port %0d: transmit marker spacing %0d after AM_SPACING 2", p, last_spacing[p]));
       end
       spacing_check[p] = 4;
     end
+    expect_local_faults(4'hF, "AM_SPACING 2");
     restart_ports();
     wait_aligned(4'hF, 4000);
     settle_fifo(4'hF, 1500);
@@ -2910,17 +2984,21 @@ module pcs_top_tb;
     // Three damaged markers in a row cost port 0 its lock on lane 2
     $display("three damaged markers on port 0 lane 2");
     check_mode[0] = CHECK_LENIENT;
+    expect_alignment_loss(4'h1);
     marker_damage[2] = 3;
     wait (marker_damage[2] == 0);
     wait_core(100);
     reg_read(ADDR_PORT_STATUS, status);
     if (status[2] !== 1'b0 || status[4] !== 1'b0) begin
       fail($sformatf("port 0 status %h after three damaged markers", status[7:0]));
+    end else begin
+      note_alignment_loss(0);
     end
     wait_aligned(4'h1, 6000);
     wait_core(600);
     check_mode[0] = CHECK_STRICT;
     wait_core(1000);
+    expect_local_faults(4'h1, "damaged markers");
     drain_all(1'b0, 300, "skew");
 
     // Skew and bit offsets corrupt nothing; the damaged markers on port 0 count as corrected
@@ -3123,51 +3201,13 @@ module pcs_top_tb;
     report_ports();
   endtask
 
-  // Both domains' view of the core reset, read inside the top for the short core reset run
+  // Core clock edges, to place a reset pulse against the fabric clock
   realtime last_core_edge = 0.0;
-  realtime last_fabric_edge = 0.0;
   real     core_edge_period = 0.97;
-  real     running_fall_offset = 0.0;
-  int      running_low_cycles = 0;
-  int      running_low_last = 0;
-  int      fabric_low_cycles = 0;
-  int      fabric_low_last = 0;
-  longint  fabric_rose_cycle = 0;
 
   always @(posedge clk_core) begin
     core_edge_period = $realtime - last_core_edge;
     last_core_edge = $realtime;
-  end
-
-  always @(posedge clk_fabric) begin
-    last_fabric_edge = $realtime;
-  end
-
-  // Count the core cycles without core_running and place its fall in the fabric cycle
-  always @(negedge clk_core) begin
-    if (dut.core_running !== 1'b1) begin
-      if (running_low_cycles == 0) begin
-        running_fall_offset = $realtime - core_edge_period / 2.0 - last_fabric_edge;
-        if (running_fall_offset < 0.0) begin
-          running_fall_offset += fabric_period_ns;
-        end
-      end
-      running_low_cycles++;
-    end else if (running_low_cycles > 0) begin
-      running_low_last = running_low_cycles;
-      running_low_cycles = 0;
-    end
-  end
-
-  // Count the fabric cycles that CORE_STATUS[0] reads 1 and note the edge where it falls
-  always @(negedge clk_fabric) begin
-    if (dut.core_running_fabric !== 1'b1) begin
-      fabric_low_cycles++;
-    end else if (fabric_low_cycles > 0) begin
-      fabric_low_last = fabric_low_cycles;
-      fabric_rose_cycle = fabric_cycle;
-      fabric_low_cycles = 0;
-    end
   end
 
   // Time from an instant to the next core clock edge
@@ -3198,15 +3238,13 @@ module pcs_top_tb;
     end
   endtask
 
-  int  running_low_min = 1000;
-  int  fabric_low_min = 1000;
   int  status_high_min = 1000;
   int  trials_done = 0;
 
   // Apply one short core reset under a counter read, or under a CORE_STATUS read in every cycle.
   // The phase picks the lead of the next core edge over the fabric edge that takes the first
   // address (four steps of a quarter core period) and the core cycle of the pulse (four steps),
-  // so that the fall of core_running moves through the fabric cycle in 16 steps of about 0.24 ns.
+  // so that the reset moves through the fabric cycle in 16 steps of about 0.24 ns.
   task automatic short_reset_trial(input int cycles, input bit polled, input int phase);
     string       label;
     string       outcome;
@@ -3214,7 +3252,6 @@ module pcs_top_tb;
     real         lead;
     int          tries;
     int          markers [4];
-    longint      rose_before;
     int          status_high;
     int          waited;
     bit          done;
@@ -3244,7 +3281,6 @@ module pcs_top_tb;
     end else begin
       transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * CNT_HISTOGRAM), 32'h0));
     end
-    rose_before = fabric_rose_cycle;
 
     // Drop rst_core_n in the read's first data-phase cycle, or in the second poll
     fork
@@ -3264,11 +3300,6 @@ module pcs_top_tb;
     join
 
     // The fabric must see the reset in every case
-    waited = 0;
-    while (fabric_rose_cycle == rose_before && waited < 60) begin
-      wait_fabric(1);
-      waited++;
-    end
     status_high = 0;
     for (int i = 0; i < transfers.size(); i++) begin
       if (polled && !transfers[i].error && transfers[i].rdata[0]) begin
@@ -3280,11 +3311,7 @@ module pcs_top_tb;
     end else begin
       outcome = $sformatf("read %s after %0d wait states", response_name(transfers[0].error), transfers[0].waits);
     end
-    $display("%s: pulse at core phase %0.2f, core_running low %0d core cycles from %0.2f ns into a fabric cycle, %0d fabric cycles, %s",
-             label, pulse_core_phase, running_low_last, running_fall_offset, fabric_low_last, outcome);
-    if (fabric_rose_cycle == rose_before) begin
-      fail($sformatf("%s: the fabric never saw the core running again", label));
-    end
+    $display("%s: pulse at core phase %0.2f, %s", label, pulse_core_phase, outcome);
     if (polled) begin
       for (int i = 0; i < transfers.size(); i++) begin
         if (transfers[i].error) begin
@@ -3300,26 +3327,10 @@ module pcs_top_tb;
     end else if (!transfers[0].error) begin
       fail($sformatf("%s: counter read answered OKAY with %h", label, transfers[0].rdata));
     end
-    if (running_low_last < 9) begin
-      fail($sformatf("%s: core_running low for %0d core cycles, 9 at least", label, running_low_last));
-    end
-    if (running_low_last < running_low_min) begin
-      running_low_min = running_low_last;
-    end
-    if (fabric_low_last < fabric_low_min) begin
-      fabric_low_min = fabric_low_last;
-    end
 
-    // The configuration must reach the ports within 12 fabric cycles of CORE_STATUS[0] falling
-    while (fabric_cycle < fabric_rose_cycle + 12) begin
-      @(negedge clk_fabric);
-    end
-    if (dut.cfg_am_spacing !== 14'd5 || dut.cfg_rm_enable !== 1'b0) begin
-      fail($sformatf("%s: ports hold AM_SPACING %0d and RM_CTRL %0d 12 fabric cycles after CORE_STATUS[0] fell",
-                     label, dut.cfg_am_spacing, dut.cfg_rm_enable));
-    end
-
-    // Registers, a counter read and the transmit markers after the clear
+    // Registers, a counter read and the transmit markers after the clear. The checker holds every
+    // marker interval from the first codeword after the reset to AM_SPACING, so a configuration
+    // that misses the ports shows up as the reset spacing on the lanes.
     wait_core_ready(200);
     reg_expect(ADDR_AM_SPACING, 32'd5, $sformatf("%s: AM_SPACING", label));
     reg_expect(ADDR_RM_CTRL, 32'h0, $sformatf("%s: RM_CTRL", label));
@@ -3347,7 +3358,9 @@ module pcs_top_tb;
 
   // Pulse the core reset at 16 phases against the fabric clock and check the configuration after
   // each. AM_SPACING 5 and RM_CTRL 0 both differ from the reset values.
-  task automatic run_short_core_reset();
+  task automatic short_core_resets();
+    int underruns_without [4];
+
     bring_up(5, 1'b0);
     for (int p = 0; p < 4; p++) begin
       tx_rate[p] = RATE_FULL;
@@ -3365,9 +3378,40 @@ module pcs_top_tb;
       end
     end
 
+    // Long packets on a fast transmit side after the last pulse: the ports must still run without
+    // rate matching, so RM_CTRL 0 brings more underruns than RM_CTRL 1 written afterwards
+    $display("RM_CTRL 0 after the short resets, then 1, with a fast transmit side");
+    for (int p = 0; p < 4; p++) begin
+      gen_length_max[p] = 100;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    for (int p = 0; p < 4; p++) begin
+      check_mode[p] = CHECK_UNDERRUN;
+    end
+    wait_core(300);
+    for (int p = 0; p < 4; p++) begin
+      extra_errors[p] = 0;
+    end
+    wait_core(1500);
+    for (int p = 0; p < 4; p++) begin
+      underruns_without[p] = extra_errors[p];
+    end
+    reg_write(ADDR_RM_CTRL, 32'h1);
+    wait_core(1000);
+    for (int p = 0; p < 4; p++) begin
+      extra_errors[p] = 0;
+    end
+    wait_core(1500);
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d underrun error blocks with RM_CTRL 0, %0d with RM_CTRL 1", p,
+               underruns_without[p], extra_errors[p]);
+      if (underruns_without[p] <= extra_errors[p]) begin
+        fail($sformatf("port %0d: RM_CTRL 0 after the short resets brought no more underruns than RM_CTRL 1", p));
+      end
+    end
+
     $display("FIGURE short_reset_trials %0d", trials_done);
-    $display("FIGURE running_low_cycles %0d", running_low_min);
-    $display("FIGURE fabric_low_cycles %0d", fabric_low_min);
     $display("FIGURE status_high_polls %0d", status_high_min);
     report_ports();
   endtask
@@ -3419,7 +3463,6 @@ module pcs_top_tb;
       "skew":             run_skew();
       "rate_match":       run_rate_match();
       "counter_clear":    run_counter_clear();
-      "short_core_reset": run_short_core_reset();
       default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
