@@ -139,8 +139,9 @@ the design as built.
        phases. It now reports itself running 9 cycles after its reset ends,
        so the state is low for at least 9 core cycles (8.7 ns), more than
        two fabric cycles. The rule is stated in the specification.
-     - ``pcs_top_tb`` run ``test=short_core_reset``: pulses of one and three
-       core cycles during a waiting counter read, at several phases.
+     - ``pcs_top_tb`` run ``test=core_reset``: pulses of one and three core
+       cycles during a waiting counter read and during status polls, at 16
+       phases.
    * - DR-13
      - A receive lane lost in the middle of a frame emptied the FIFO. The
        underrun rule closed the frame, but the specification gave no

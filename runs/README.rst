@@ -29,6 +29,9 @@ port-route-8       f82b563  detailed route  +48.7     0        -     54 edges  0
 top-route-7        f82b563  detailed route  -0.8      -0.8 ps  +5.2  -         0    1,417 (11,373 cells, own)
 port-route-9       f82b563  detailed route  +44.1     0        -     46 edges  0    not recorded
 top-route-8        f82b563  detailed route  -8.2      -11.1 ps +6.2  -         0    1,349 (10,497 cells, own)
+port-route-10      fb2e613  detailed route  +31.2     0        +8.3  42 edges  0    10,077 (71,153 cells)
+top-route-9        fb2e613  detailed route  +10.4     0        +7.7  2 edges   0    1,425 (11,302 cells, own)
+port-signoff-5     fb2e613  sign-off        +41.3     0        +7.8  -         0    10,077 (71,153 cells)
 =================  =======  ==============  =========  =======  ====  ========  ===  ===========================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -61,6 +64,8 @@ Records
 * ``outline_46.rst``: the partition outline set to 46% by the plan's
   definition (port-route-5, port-route-6), and the partition's sign-off on
   it without the function checks (port-signoff-4).
+* ``port_signoff_5.rst``: the whole sign-off of the partition built by
+  ``make signoff``.
 * ``flat_timing.rst``: flat timing of the top with its partitions, and three
   changes to the lane budgets that each made it worse (port-route-7 to -9,
   top-route-6 to -8).

@@ -54,8 +54,28 @@ hold buffer on a setup path, and the top's port buffer itself took 42 ps. A lane
 (flat-4) left the top with 1,826 hold buffers but failed the top's own
 setup by 8.2 ps.
 
-The flow is back at the settings of flat-1, which is the best figure. The
-miss is listed in ``signoff/pending`` as ``flat_timing``. A fix needs the
+The flow is back at the settings of flat-1, which is the best figure.
+Flat-5 times the layouts that ``make signoff`` built from commit fb2e613
+(port-route-10, equal to port-route-6, and top-route-9, whose own logic
+changed with the nine-cycle core start). Its top put four hold buffers
+(137 ps) on tx_ready[15], and flat setup misses by 44.7 ps (TNS
+-1,030.1 ps), with hold at +8.3 ps:
+
+::
+
+  390.0  936.6 v input external delay
+   23.1  961.1 v input747/Y (BUFx2_ASAP7_75t_L)
+   38.5  999.6 v hold2770/Y (BUFx4_ASAP7_75t_R)
+   29.9 1029.5 v hold4143/Y (BUFx2_ASAP7_75t_R)
+   28.2 1057.7 v hold4144/Y (BUFx2_ASAP7_75t_R)
+   40.2 1097.9 v hold5005/Y (BUFx4_ASAP7_75t_R)
+   ...
+  -44.7   slack (VIOLATED)
+
+So the figure moves by tens of picoseconds with the top's hold repair on
+the lane nets, which neither level's sign-off sees. The
+miss is listed in ``signoff/pending`` as ``flat_timing``, with the figure of
+flat-5. A fix needs the
 two levels to agree on where the lane inputs are launched, for example a
 top tree whose own registers stand at the partitions' leaf arrival at FF as
 well as at SS, so that neither level needs hold buffers on the lane nets.
