@@ -31,5 +31,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
 
 # Statistics register files
+# The core's M5 straps stop at the halo, so the macros' M4 supply pins were
+# fed only at their ends and dropped 43.5 mV at 6.7 mW (top-signoff-1).
+# Each macro gets M5 stripes of its own, tied up to the M8 mesh.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
