@@ -35,6 +35,9 @@ signoff-scripts: top-handoff
 	python3 scripts/targets.py --def $(PORT)/final/pcs_port.def --netlist $(PORT)/final/pcs_port.v \
 	  --partition-report $(SIGNOFF_REPORTS)/pcs_port/report.json \
 	  --top-report $(SIGNOFF_REPORTS)/pcs_top/report.json || status=1; \
+	echo "signoff: top supply drop with the partitions' load spread over their pins"; \
+	python3 scripts/ir_feed.py --def $(TOP)/final/pcs_top.def --lef $(TOP_VIEWS)/pcs_port.lef \
+	  --partition-report $(SIGNOFF_REPORTS)/pcs_port/report.json --top-ir $(SIGNOFF_REPORTS)/pcs_top/ir || status=1; \
 	echo "signoff: targets of pcs_top"; \
 	python3 scripts/targets.py --def $(TOP)/final/pcs_top.def --netlist $(TOP)/final/pcs_top.v \
 	  --lef $(TOP_VIEWS)/pcs_port.lef || status=1; \
