@@ -379,9 +379,9 @@ RTL freeze
 
 The RTL is frozen at commit 306974a, after the second pass of both levels
 to GDS and the cases of the second review of the plan. From there on the
-RTL and the flow's scripts stay as they are,
-so that ``make`` rebuilds the frozen databases, and a later change comes as
-an ECO: a script on the routed database, with any RTL or test change as a
+RTL stays as it is, and once the layouts are signed off the flow's scripts
+do too, so that ``make`` rebuilds the frozen databases. A later change comes
+as an ECO: a script on the routed database, with any RTL or test change as a
 patch in ``eco/`` that make applies to a copy. The frozen partition outline
 is a core of 223.02 x 111.51 um in a die of 227.34 x 115.83 um
 (26,333 um2), and the top die is 943.70 x 163.35 um (0.154 mm2).

@@ -32,6 +32,8 @@ top-route-8        f82b563  detailed route  -8.2      -11.1 ps +6.2  -         0
 port-route-10      fb2e613  detailed route  +31.2     0        +8.3  42 edges  0    10,077 (71,153 cells)
 top-route-9        fb2e613  detailed route  +10.4     0        +7.7  2 edges   0    1,425 (11,302 cells, own)
 port-signoff-5     fb2e613  sign-off        +41.3     0        +7.8  -         0    10,077 (71,153 cells)
+top-signoff-1      ba84428  sign-off        +10.4     0        +7.7  -         -    1,425 (11,302 cells, own)
+top-route-10       3a057a6  detailed route  +36.4     0        +4.3  -         0    1,455 (11,736 cells, own)
 =================  =======  ==============  =========  =======  ====  ========  ===  ===========================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -66,6 +68,9 @@ Records
   it without the function checks (port-signoff-4).
 * ``port_signoff_5.rst``: the whole sign-off of the partition built by
   ``make signoff``.
+* ``top_signoff.rst``: the top's whole sign-off, the testbench and grid
+  faults it found, and the partitions' load in its IR analysis
+  (top-signoff-1, top-signoff-2).
 * ``flat_timing.rst``: flat timing of the top with its partitions, and three
   changes to the lane budgets that each made it worse (port-route-7 to -9,
   top-route-6 to -8).

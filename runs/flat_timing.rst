@@ -73,9 +73,13 @@ changed with the nine-cycle core start). Its top put four hold buffers
   -44.7   slack (VIOLATED)
 
 So the figure moves by tens of picoseconds with the top's hold repair on
-the lane nets, which neither level's sign-off sees. The
+the lane nets, which neither level's sign-off sees.
+
+Flat-6 times top-route-10, the same top with the statistics register files'
+own M5 stripes: setup misses by 4.8 ps (TNS -4.8 ps) on the same kind of
+path, and hold passes at +7.6 ps. The
 miss is listed in ``signoff/pending`` as ``flat_timing``, with the figure of
-flat-5. A fix needs the
+flat-6. A fix needs the
 two levels to agree on where the lane inputs are launched, for example a
 top tree whose own registers stand at the partitions' leaf arrival at FF as
 well as at SS, so that neither level needs hold buffers on the lane nets.

@@ -13,7 +13,7 @@ Run            Core (um)              Repair       Routed     Setup SS
 =============  =====================  ===========  =========  ========
 port-signoff-3 233.28 x 116.64        10%, halos   41.2%      +49.1
 port-route-5   221.40 x 110.70        5%           46.31%     +57.1
-port-route-6   223.02 x 111.51        6.5%         45.75%     +31.2
+port-route-6   223.02 x 111.51        6.5%         45.68%     +31.2
 =============  =====================  ===========  =========  ========
 
 The halos now count as free area, since hold and channel buffers are placed
