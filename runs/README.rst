@@ -34,6 +34,7 @@ top-route-9        fb2e613  detailed route  +10.4     0        +7.7  2 edges   0
 port-signoff-5     fb2e613  sign-off        +41.3     0        +7.8  -         0    10,077 (71,153 cells)
 top-signoff-1      ba84428  sign-off        +10.4     0        +7.7  -         -    1,425 (11,302 cells, own)
 top-route-10       3a057a6  detailed route  +36.4     0        +4.3  -         0    1,455 (11,736 cells, own)
+top-signoff-2      e5905c3  sign-off        +42.3     0        +4.3  -         422  1,455 (11,736 cells, own)
 =================  =======  ==============  =========  =======  ====  ========  ===  ===========================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and

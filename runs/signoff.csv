@@ -16,3 +16,22 @@ pcs_port,setup_slack_ns,0.041303
 pcs_port,synth_cells,63201
 pcs_port,timed_endpoints,38718
 pcs_port,wire_length_um,476306
+pcs_top,bench_clear_read_waits,24
+pcs_top,bench_counter_read_waits,5
+pcs_top,bench_cycles_per_codeword,48
+pcs_top,bench_latency_cycles,151
+pcs_top,bench_short_reset_trials,64
+pcs_top,bench_status_high_polls,2
+pcs_top,cell_area_um2,1455.29
+pcs_top,core_area_um2,149390
+pcs_top,die_area_um2,154154
+pcs_top,excepted_endpoints,522
+pcs_top,exceptions,9
+pcs_top,hold_slack_ns,0.004294
+pcs_top,max_delays_ns,26.3394
+pcs_top,period_ns,0.9697
+pcs_top,power_mw,423.133
+pcs_top,setup_slack_ns,0.042311
+pcs_top,synth_cells,5570
+pcs_top,timed_endpoints,9574
+pcs_top,wire_length_um,84632.9

@@ -62,3 +62,29 @@ for that feed. The top's own cells in the 6 um channel between the two
 register files still read 14.4 and 15.7 mV in the report, so the top's
 share is 2.67% and 2.90% against 2% by that check, and the channel is the
 next fix.
+
+Verdict
+-------
+
+Top-signoff-2 ended SIGNOFF FAIL with 26 checks passed: ``ir`` (above),
+``drc``, and ``levels``, which is open while the partition's run is OPEN.
+Its setup slack is +42.3 ps and hold +4.3 ps over both modes and corners,
+and the workload power is 423.1 mW, four partitions of 101.5 mW included.
+
+::
+
+  FAIL  drc          3 of 5 items passed
+        fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm'
+             at (572.53, 113.07) in pcs_top ...
+        fail rule/M6.W.2: 396 of 'Max. vertical width of M6 : 640nm'
+             at (488.46, 124.16) in pcs_top ...
+  OPEN  levels       0 of 1 items passed
+  SIGNOFF FAIL pcs_top (not signed off): 26 passed; failed: ir, drc; open: levels
+
+The M6 markers lie beside the statistics register files, where their new
+M5 stripes are tied up to the M8 mesh, so the grid change is the first
+suspect. The M4 markers lie over u_port2, in the top's own shapes. Both
+are listed in ``signoff/pending``, and neither cause is settled. The
+``ir`` row was added to the pending list after this run started, so the
+run printed it as a failure rather than an open item.
+

@@ -23,10 +23,11 @@ The design is not signed off. The RTL is frozen at commit 306974a
 (`doc/plan.rst`, section RTL freeze). Both levels are routed to GDS with
 their hand-off views. The partition's last whole sign-off is SIGNOFF OPEN:
 every check passes but one goal, the port latency at the worst phase of the
-transmit markers (169 cycles against 160). The top's whole sign-off is
-OPEN as well: its supply drop check fails, largely because the command
-hangs each partition's load on a single node, and it waits on the
-partition's verdict. Flat timing misses by 4.8 ps. Figures come from the
+transmit markers (169 cycles against 160). The top's whole sign-off
+(top-signoff-2) passes 26 checks and fails two: its supply drop, largely
+because the command hangs each partition's load on a single node, and DRC,
+with 422 markers in two rules in the top's own shapes. Its levels check
+waits on the partition's verdict. Flat timing misses by 4.8 ps. Figures come from the
 runs named: the partition as `make signoff` built it from commit fb2e613
 (RTL of 306974a), and the top from commit 3a057a6, which adds the
 register files' grid. `runs/README.rst` lists every run.
@@ -34,7 +35,7 @@ register files' grid. `runs/README.rst` lists every run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +41.3 ps, hold +7.8 ps, both modes, SS and FF | port-signoff-5 |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | met (sign-off); flow figures +36.4 ps setup at SS, +4.3 ps hold at FF in function mode | top-signoff-2, top-route-10 |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +42.3 ps, hold +4.3 ps | top-signoff-2 |
 | Fabric clock (top only) | 4.0 ns | met in both modes | top-signoff-2 |
 | Flat timing, top with its partitions | 0.9697 ns | setup -4.8 ps at SS (TNS -4.8 ps), hold +7.6 ps at FF (listed miss) | flat-6, `make flat-timing` |
 | Scan shift | 100 MHz | met at both levels; the 8 chains of the partition and the 36 of the top shift in simulation | port-signoff-5, top-signoff-2, `scripts/scan_shift.py` |
@@ -46,10 +47,11 @@ register files' grid. `runs/README.rst` lists every run.
 | SLVT share | 32% | 3.1% partition, 5.1% top | `scripts/targets.py` |
 | Static IR drop, partition share | 1% | 0.978% VDD, 0.984% VSS | port-signoff-5 |
 | Static IR drop, top share and sum | 2%, 3% | sign-off 5.60% VDD, 6.40% VSS, with each partition's load on one node (listed as a fault of the command); own estimate with the load spread 2.67% and 2.90%, sum 3.65% and 3.89% (listed misses) | top-signoff-2, `scripts/ir_feed.py` |
+| DRC, partition and top | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 and 396 of M6.W.2 (listed) | port-signoff-5, top-signoff-2 |
 | Partition cells | 56,000 planned, 1.5 times allowed after synthesis | 62,588 logic cells synthesized (63,201 in all), 71,153 placed | port-signoff-5 |
 | Top cells of its own | 26,000 planned, 1.5 times allowed after synthesis | 11,736 placed (3,125 hold buffers) | top-route-10 |
 | Cells in all | about 125,000 (estimate) | 296,348 placed: 4 x 71,153 and 11,736 | port-route-10, top-route-10 |
-| Power, partition workload | none | 101.5 mW, most of it the SRAM figures of the limits | port-signoff-5 |
+| Power, workload | none | partition 101.5 mW, most of it the SRAM figures of the limits; top 423.1 mW with its four partitions | port-signoff-5, top-signoff-2 |
 | Line and branch coverage | 90% | partition 99.6% and 99.3%; top passed | port-signoff-5, top-signoff-2 |
 | Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 30 of 30, 16 of 20 | port-signoff-5, top-signoff-2 |
 
