@@ -227,6 +227,103 @@ cycle. The lane bank, the busier one, thus runs at a third of its capacity.
 The event slots are sized from the same figures. A 2-bit verdict slot holds
 three events, and a 4-bit lane slot holds two verdicts of seven symbols.
 
+Size
+----
+
+The port partition synthesizes to 63,201 standard cells and 11 SRAMs. It
+routes to 71,153 cells once the clock tree (440 buffers), 3,398 hold
+buffers and the rest of the timing repair are in. The top's own logic
+synthesizes to 5,570 cells and 2 SRAMs and routes to 11,736 cells, of which
+3,125 are hold buffers and 1,479 port buffers. The core therefore places
+296,348 cells and 46 SRAMs. These figures are the planned size of the
+design as built. They replace the first estimate of about 28,000 cells a
+partition, 13,000 for the top and 125,000 in all, and the partition outline
+(section Floorplan) is already derived from them.
+
+==========================  ===========  ========  =====
+Level                       Synthesized  Placed    SRAMs
+==========================  ===========  ========  =====
+Partition                   63,201       71,153    11
+Four partitions             252,804      284,612   44
+Top, own logic              5,570        11,736    2
+Core                        258,374      296,348   46
+==========================  ===========  ========  =====
+
+The partition places 2.5 times the estimate, and no single unit accounts
+for the excess. Every stage must take the line's 100 bits in each cycle,
+so the units are wide, and those that take most are these:
+
+* The lane search compares each lane's marker at all 40 bit offsets and
+  rotates the lane by any of them, about 1,560 cells a lane. Each lane
+  buffer packs its lane into 64-bit entries and keeps a 17-symbol queue,
+  about 2,230 cells a lane. Alignment and deskew hold a quarter of the
+  partition.
+* The Chien and Forney pass evaluates 22 positions a cycle, which takes 330
+  constant field multipliers and 15 more to step the coefficients
+  (11,594 cells with the inverter).
+* The key-equation solver at ``KES_PE`` = 22 has two field multipliers for
+  each of its 22 positions (9,605 cells). At 11 the partition synthesizes
+  to about 4,000 cells fewer, still 2.1 times the estimate, and breaks the
+  latency limit (section Latency budget).
+* The encoder updates 14 parity symbols from 11 symbols a cycle (4,331
+  cells), and the unpacker shifts the stream by any bit offset of its
+  257-bit blocks before it decodes two 66-bit blocks a cycle (4,188).
+
+The top's own logic places 10% under its estimate, and the statistics
+engine is three quarters of it. Its placed count is twice its synthesized
+count because of the port and hold buffers.
+
+The tables give the synthesized cells of each unit instance. They come from
+a synthesis that keeps the hierarchy, whose sums lie 0.14% (partition) and
+0.27% (top) above the flat netlists that the flow builds. SRAMs are counted
+apart, and each SRAM wrapper is counted with the unit that holds it (run
+record Sizing of the key-equation solver, section Cells by unit).
+
+==========================  ==============================  ======  ======  =====
+Partition unit              Instance                        Cells   Share   SRAMs
+==========================  ==============================  ======  ======  =====
+rx_lane_align, 4 lanes      g_lane[0:3].u_align             6,244   9.9%    0
+rx_lane_buffer, 4 lanes     u_deskew.g_lane[0:3].u_buffer   8,928   14.1%   4
+rx_deinterleave             u_deskew.u_deinterleave         675     1.1%    0
+rx_deskew, own logic        u_deskew                        270     0.4%    0
+dec_syndrome                u_decoder.u_syndrome            2,701   4.3%    0
+dec_kes                     u_decoder.u_kes                 9,605   15.2%   0
+dec_chien_forney            u_decoder.u_chien               11,594  18.3%   0
+dec_buffer                  u_decoder.u_buffer              3,150   5.0%    4
+dec_fec, own logic          u_decoder                       180     0.3%    0
+rx_unpack                   u_unpack                        4,188   6.6%    0
+rm_writer                   u_rate_match.u_writer           1,408   2.2%    0
+rm_compactor                u_rate_match.u_compactor        2,333   3.7%    0
+ram_2p_32x46, 3 wrappers    u_rate_match.g_ram[0:2].u_ram   316     0.5%    3
+rm_matcher, own logic       u_rate_match                    840     1.3%    0
+tx_transcode                u_transmit.u_transcode          266     0.4%    0
+tx_framer                   u_transmit.u_framer             2,949   4.7%    0
+tx_rs_encode                u_transmit.u_encoder            4,331   6.8%    0
+tx_lane_dist                u_transmit.u_lanes              2,388   3.8%    0
+tx_path, own logic          u_transmit                      39      0.1%    0
+pcs_port, own logic         (configuration and reset)       882     1.4%    0
+Sum                                                         63,287  100%    11
+==========================  ==============================  ======  ======  =====
+
+The 27 clock gates are counted in their units, 13 of them in
+``tx_lane_dist``.
+
+==========================  ==============================  ======  ======  =====
+Top unit                    Instance                        Cells   Share   SRAMs
+==========================  ==============================  ======  ======  =====
+top_ahb                     u_ahb                           528     9.5%    0
+top_cfg_cdc                 u_cfg_cdc                       143     2.6%    0
+top_status_cdc              u_status_cdc                    405     7.3%    0
+top_stats_events, 4 ports   u_stats.g_port[0:3].u_events    1,428   25.6%   0
+top_stats_bank, codewords   u_stats.u_codeword_bank         1,079   19.3%   1
+top_stats_bank, lanes       u_stats.u_lane_bank             1,060   19.0%   1
+top_stats, own logic        u_stats, with u_request_sync    643     11.5%   0
+rst_sync                    u_core_reset                    3       0.1%    0
+sync_2ff, 4 port resets     g_port_reset[0:3].u_sync        16      0.3%    0
+pcs_top, own logic          (port reset registers)          280     5.0%    0
+Sum                                                         5,585   100%    2
+==========================  ==============================  ======  ======  =====
+
 Memories
 --------
 
@@ -489,7 +586,7 @@ buffer must hold the skew and the burst backlog. With every lane valid at
 random in 5 cycles of 8, independently, about 84 lane words are safe. When
 the marker spacing x 33 minus the skew is 100 lane words or less, lanes can
 align to markers of different codewords. The spacing of 4096 is far from
-this limit. ``rx_deskew`` takes 9,265 cells.
+this limit.
 
 dec_fec (parameter ``KES_PE``, 8 to 22)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,10 +639,7 @@ holds each complete codeword's marker flag and base address until its
 verdict. Words before the first ``dw_first`` after reset are ignored, and a
 new ``dw_first`` in the middle of a codeword drops the partial codeword.
 
-The decoder has seven ``clk_gate`` instances at ``KES_PE`` = 11 to 21. It
-takes 24,355 cells at ``KES_PE`` = 11 (syndromes 3,166, key equation 5,966,
-Chien and Forney 11,962 with 859 in the inverter, buffer 3,113), 26,272 at
-16 and 27,255 at 22.
+The decoder has seven ``clk_gate`` instances at ``KES_PE`` = 11 to 21.
 
 rx_unpack
 ~~~~~~~~~
@@ -568,7 +662,6 @@ reaches the first of its 66-bit blocks in exactly 3 cycles. The first stage
 shifts the word by the low five bits of its offset, the second shifts it by
 multiples of 32 and merges it with a 256-bit residual, and the third
 decodes two blocks a cycle.
-``rx_unpack`` takes 3,551 cells.
 
 rm_matcher
 ~~~~~~~~~~
@@ -631,7 +724,6 @@ decision alone.
 At equal rates a block takes 22 or 23 cycles at least from ``db_data`` to
 ``rm_data``, 26 to 36 on average depending on the phase of the transmit
 markers, and 45 at most, against 20 in the budget (section Latency budget).
-``rm_matcher`` takes 4,563 cells.
 
 tx_path
 ~~~~~~~
@@ -676,7 +768,7 @@ words. Lane distribution is an 11-to-16 symbol gearbox that puts one word on
 every lane in the same cycle, with a 3-word queue a lane. When one lane's
 ``tx_ready`` stays low, the others stop within two or three words. A change
 of the marker spacing applies from the codeword after the one being built,
-whose marker decision is fixed in slot 43. ``tx_path`` takes 9,517 cells.
+whose marker decision is fixed in slot 43.
 
 Top-level units
 ~~~~~~~~~~~~~~~
