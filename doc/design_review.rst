@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone.
 Each finding below was shown with a concrete failing case. The plan carries
 every fix, and the last column names the test or run that covers it. DR-10
 to DR-14 came from a second review of the plan, and each was then tested on
-the design as built.
+the design as built. DR-15 is a fault of the built design, and DR-16 to
+DR-21 came from a review of its fix before the RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +164,83 @@ the design as built.
        SRAM models start with arbitrary contents.
      - ``pcs_top_tb`` run ``test=counter_clear``: reads right after a core
        reset, right after a clear command and during a clear.
+   * - DR-15
+     - At the worst phase of the transmit markers against the received ones
+       (transmit marker about 150 cycles after a received one at the
+       ports), the FIFO refilled after each received marker gap, the next
+       transmit gap left it 10 entries high inside a long frame, and
+       codewords took 169 cycles.
+     - serious
+     - From a received marker to the next transmit marker the start and
+       high-water levels are 6 entries lower, when the transmit marker is
+       predicted to come first (plan, section Sizes and margins). A drop of
+       the whole 10-entry gap met the limit in the port testbench but ran
+       the FIFO dry in three top testbench runs. With 6 the worst figure is
+       164 cycles, in the first marker period after alignment, so the
+       limit is still missed (listed).
+     - ``pcs_port_tb`` run ``test=tx_marker_frames``: eight phases at equal
+       rates and 200 ppm either way, judged by the goal
+       ``bench_tx_marker_latency_cycles``; ``pcs_top_tb`` runs
+       ``interrupts``, ``skew`` and ``rate_match`` for the underruns.
+   * - DR-16
+     - Review of DR-15. At a spacing of 4096 with the partner 200 ppm fast,
+       the order of the gaps swaps. With one cycle of noise on each marker
+       pulse, a tolerance of 4 cycles the wrong way let the levels drop
+       before a received gap that came 8.5 cycles ahead of the transmit
+       gap, and the level fell to 0.7 entries, an underrun inside a frame.
+       The claimed cover of 8 cycles counted the 4.5 entries outside the
+       SRAMs twice.
+     - serious
+     - The levels drop only when the transmit gap is predicted at least 8
+       cycles ahead, so the prediction and not the FIFO keeps the order.
+     - ``pcs_port_tb`` run ``test=tx_marker_frames``, partner fast and slow
+       segments, with no cut frame and no error block allowed. A crossing
+       of the two marker orders is not yet driven by any run (listed).
+   * - DR-17
+     - Review of DR-15. After a relock the first received marker has no
+       earlier figure, so the levels stayed at 14 and 17 whenever the
+       transmit marker was less than 255 cycles away. At a spacing of 4
+       that is 94% of phases, and with rate matching off the level then
+       stood 10 entries high for the whole link.
+     - serious
+     - Without the earlier figure the levels drop when the last transmit
+       marker is more than 1/64 of the spacing plus 8 cycles away, which
+       exceeds the drift of one marker period at 200 ppm.
+     - ``pcs_port_tb`` run ``test=tx_marker_frames``, frames from alignment
+       on at each phase.
+   * - DR-18
+     - Review of DR-15. With change A, back-to-back frames at the shortest
+       gap leave one idle block, always followed by a start block, so
+       nothing can be deleted and a 200 ppm surplus fills the FIFO.
+     - serious
+     - This is DR-6, a property of change A. Frames are dropped and counted.
+     - The change A testbench, run ``test=small_frames``.
+   * - DR-19
+     - Review of DR-15. From the plan's own pair timing the readout ripple
+       is 5.2 entries, not 4.4, so high water plus a transmit gap plus the
+       ripple reads 32.2 entries on paper.
+     - minor
+     - No sequence reaches it with the lowered levels, except in the one
+       marker period of a swap of the gap order. Listed.
+     - ``pcs_port_tb`` run ``test=tx_marker_frames``, partner fast, with no
+       frame dropped.
+   * - DR-20
+     - Review of DR-15. The plan left open a received and a transmit
+       marker in one cycle, the reset values, the state while
+       ``sts_aligned`` is 0 or the transmit side stalls, the offsets of the
+       marker pulses, rate matching off and a spacing change.
+     - minor
+     - Each is now specified (plan, sections Sizes and margins and
+       rm_matcher).
+     - ``pcs_port_tb`` runs ``rm_off``, ``marker_loss`` and ``lane_loss``.
+   * - DR-21
+     - Review of DR-15. The interface specification still gave fixed
+       levels, and the marker pulses are internal, so a testbench written
+       from it could not predict the levels.
+     - minor
+     - The specification states the rule at the ports, and the testbench
+       judges it by the latency and by the absence of underruns.
+     - ``pcs_port_tb`` runs ``workload`` and ``tx_marker_frames``.
 
 The review also recomputed budgets that close: the eleven SRAMs fit the
 north-edge row in 85.1 um with six channels of about 5 um; each half of the

@@ -256,6 +256,28 @@ level with 14 entries (start and low water), 17 (high water) and 32 (full).
 With the uncounted entries the FIFO then holds about 18.5 entries at its
 start level.
 
+A received marker codeword brings 20 blocks fewer, and a transmit marker
+codeword takes 20 blocks fewer, so at equal rates the level steps 10
+entries down and up once a marker period each. With ``cfg_rm_enable`` at 1,
+from a received marker codeword to the next transmit marker group, start
+and low water stand at 8 entries and high water at 11, so that the
+transmit gap refills the level in place of part of the inserted idles. This holds only when that transmit marker group is
+predicted to come at least 8 cycles before the next received marker
+codeword. The prediction is made at each received marker codeword from the
+time since the last transmit marker group and the same figure at the
+received marker codeword before, which allows for a rate offset. Without the
+earlier figure (after reset, after ``sts_aligned`` falls, and when the
+transmit marker group is more than 255 cycles away) the time since the last
+transmit marker group alone must exceed ``cfg_am_spacing`` / 64 + 8 cycles.
+The levels return to 14 and 17 at the next transmit marker group, while
+``sts_aligned`` is 0, and from 24 cycles without a pair taken by the
+transmit side until its next marker group. A received marker codeword counts when its readout
+starts, about 108 cycles after its symbol 0 enters on ``rx_data``, and a
+transmit marker group about 10 cycles before its first bit leaves on
+``tx_data``. The lowered levels are not visible at the ports except as
+fewer inserted idles, so you can verify them only through the latency and
+the absence of underruns.
+
 Blocks that rate matching makes up itself are fill blocks. A fill block is
 an idle block, or a local fault ordered set while the link is down (rule
 Local fault). The local fault ordered set is the 66-bit control block of type
@@ -263,12 +285,12 @@ Local fault). The local fault ordered set is the 66-bit control block of type
 ``66'h0000000000400012D`` with the sync header in bits [1:0].
 
 * Start. After reset, and after an underrun, the transmit side sends fill
-  blocks until the level reaches 14 entries.
-* Insertion. With ``cfg_rm_enable`` at 1, while the level is below 14 and no
+  blocks until the level reaches the start level.
+* Insertion. With ``cfg_rm_enable`` at 1, while the level is below low water and no
   packet is open after the last block chosen for transmission, a pair of
   fill blocks is sent in place of a FIFO read. Fill blocks can therefore
   follow a terminate or error block at once.
-* Deletion. With ``cfg_rm_enable`` at 1, while the level is above 17, idle
+* Deletion. With ``cfg_rm_enable`` at 1, while the level is above high water, idle
   blocks are deleted as entries move from the FIFO into the head queue, and
   the gap is closed. An idle block is deleted only once the block after it
   has been read, whatever that block is, and only while at least four
@@ -345,22 +367,37 @@ Latency
 ~~~~~~~
 
 With lanes aligned, equal rates and no idle inserted, the first bit of a
-codeword's first 66-bit block leaves on ``tx_data`` at most 160 cycles after
-symbol 0 of that codeword enters on ``rx_data``. The first bit of a block is
-taken as bit 0 of the 257-bit block that carries it. This holds for the
-default ``KES_PE`` = 22. Every smaller value adds 14 cycles or more and
-breaks the limit. A codeword in transit while the transmit side sends its
-marker group takes about 13 cycles longer than the others.
+codeword's first 66-bit block is meant to leave on ``tx_data`` at most 160
+cycles after symbol 0 of that codeword enters on ``rx_data``. The first bit
+of a block is taken as bit 0 of the 257-bit block that carries it. This
+needs the default ``KES_PE`` = 22. Every smaller value adds 14 cycles or
+more.
 
-The limit is not met at every phase of the transmit markers against the
-received ones. The transmit marker group takes 20 blocks fewer from the
-FIFO, so the level stands about 10 entries higher from a transmit marker
-until the next received marker, and inside a frame no idle block can be
-deleted to bring it down. With back-to-back 9,600-byte frames and the
-transmit marker about 150 cycles after a received marker, codewords then
-take up to 169 cycles (``pcs_port_tb`` run ``test=tx_marker_frames``).
-Between frames, deletion above high water brings the level back within
-three entries of the start level.
+The latency depends on where the transmit marker group falls against the
+received marker codeword at the FIFO, and the limit is not met at every
+phase. The port testbench measures the following maxima with back-to-back
+9,600-byte frames at a spacing of 4 (run ``test=tx_marker_frames``, eight
+phases, each given as the cycles from a received marker codeword on
+``rx_data`` to the next transmit marker group on ``tx_data``).
+
+===============================================  ===========
+Case                                             Latency
+===============================================  ===========
+Equal rates, transmit 20 to 100 cycles later     147 to 151
+Equal rates, transmit 125 cycles later           159
+Equal rates, transmit 150 cycles later           164
+Equal rates, transmit 178 to 204 cycles later    148 to 151
+Partner 200 ppm fast or slow, any phase          146 to 159
+Workload run                                     151
+===============================================  ===========
+
+The figure of 164 cycles comes from the first marker period after
+alignment, where the FIFO starts at the lowered level of 8 entries and the
+first transmit gap inside a long frame lifts it to 18. In steady state the
+same phase gives 146 cycles. Over 64 phases at equal rates the run gives up
+to 160 cycles in steady state. At a rate offset, in the marker period in
+which the order of the two gaps swaps, codewords can take up to about 10
+cycles more than at equal rates.
 
 Top level ``pcs_top``
 ---------------------

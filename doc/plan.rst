@@ -198,22 +198,97 @@ entries keeps about 18.5 entries, 4 more than the marker gap needs. A start
 level of 15 SRAM entries (19.5 in all) gave one to four cycles more
 latency and broke the 160-cycle limit whenever a transmit marker met a
 codeword in transit, while counting the head queue as well (15 in all) let
-a frame run dry at a 1% rate offset. A transmit marker codeword takes 20 blocks fewer in the same way,
-and the two marker streams keep their own phases, so within a frame the
-level can rise 10 entries above wherever it stood when the frame began.
+a frame run dry at a 1% rate offset. A transmit marker codeword takes 20 blocks fewer in the same way. Both
+marker streams have the spacing ``cfg_am_spacing``, so at equal rates a
+received gap and a transmit gap alternate at a fixed phase, and the level
+steps 10 entries down at each received gap and 10 entries up at each
+transmit gap. If the matcher refilled the FIFO to its start level after
+each received gap, by inserting idles between frames, the next transmit
+gap would leave it 10 entries above that level, and inside a frame the
+codewords behind that gap would wait about 10 cycles longer until the frame
+ends. At the worst phase this gave 169 cycles.
+
+The matcher therefore follows both marker streams. From a received marker
+until the next transmit marker it lowers the start and high-water levels
+by 6 entries (to 8 and 11 SRAM entries), so that it refills the received
+gap only in part, and the transmit gap itself brings the level back. A drop
+of the whole marker gap (10 entries, to 4 and 7) met the limit at every
+phase in the port testbench, but the top testbench then ran the FIFO dry
+inside frames, with short frames at rate offsets and after a stalled
+transmit side. The base design refills a received gap at the next gap
+between frames, so its level stands that low only until then, while the
+lowered level stands for up to a marker period, and the decoder's readout
+ripple (below) then meets it many times. A drop of 8 entries still failed
+once, and 6 passes every run. This is safe only while the next transmit
+gap comes before the next received gap. The matcher decides it at each
+received marker from ``s``, the cycles since the last transmit marker
+(counted whether or not the transmit side stalls, at most 255), and from
+``p``, the same figure at the received marker before. The two marker
+periods differ by ``p - s`` cycles, so the next figure will be about
+``2s - p``. The levels are lowered when ``s`` is 255, because the transmit
+marker is then further away than the drift of one marker period (173 cycles
+at 200 ppm and the largest spacing), or when ``2s - p`` is at least 8.
+Each marker pulse is placed to within about two cycles of its gap, so the
+prediction is good to about 6 cycles, and the 8 cycles cover it. Without
+``p`` (after reset, after ``sts_aligned`` falls, and after ``s`` has
+stood at 255), ``s`` alone decides, against the largest drift of a marker
+period (1/64 of the spacing, 64 cycles at 4096) plus the same 8 cycles. The
+levels return to normal at the next transmit marker, whenever
+``sts_aligned`` is 0, and when the transmit side has taken no pair for 24
+cycles (longer than a marker group and a full lane queue take), since its
+markers then no longer keep their period. After such a stall they stay
+normal until the next transmit marker.
+
+The rule applies to the start as well, so after alignment the matcher
+starts at 8 entries when the first received marker lowers the levels. With
+rate matching off the levels stay at 14 and 17, because nothing then
+refills the FIFO after a start from the lowered level. When a received and a transmit marker fall
+in the same cycle, the received one decides, with ``s`` as it stood. The
+received marker is taken at readout word 0 of a marker codeword, whose
+first pair reaches the FIFO 17 cycles later, against 5 for other
+codewords, and the transmit marker four slots before the marker group, so
+the two pulses lead their gaps by about the same time.
+
+A wrong lowering lets a received gap meet a level 6 entries low. The level
+then stands at 8 SRAM entries plus those outside them, the marker gap takes
+10 and the ripple 4.4 (5.2 at the worst pair timing), so a received gap
+that comes even a few cycles ahead of the transmit gap can run the FIFO
+dry. The
+prediction margin, not the FIFO, must therefore keep the order right. When
+the order swaps under a rate offset, it does so over a marker period in
+which ``2s - p`` falls through 8 or ``s`` wraps from 255, and the levels
+stay normal for that period. A second transmit gap before a received one,
+as when the transmit side is the faster, then leaves the level 10 entries
+high until that received gap, as in the base design, so at a rate offset
+some codewords take up to 10 cycles longer once in every few thousand
+marker periods. The latency limit applies at equal rates.
+
+At equal rates the received gap and the transmit gap keep their order. In
+steady state the transmit gap now leaves the level 4 entries above the
+start level, not 10, and the worst case is a transmit gap that follows the
+received gap at the FIFO within about 13 cycles, where the blocks written
+just before the received gap also wait out the transmit gap (159 cycles).
+The first marker period after alignment is worse, because the FIFO starts
+at 8 entries and the first transmit gap lifts it to 18 inside a long frame
+(164 cycles). The limit of 160 cycles is therefore still missed. Dropping
+the whole marker gap needs more margin over the readout ripple than the
+FIFO has, and shrinking the ripple (a readout paced to the line rate) is
+the next step.
+
+A spacing change reaches both marker streams at once, since the receiver
+counts marker codewords by ``cfg_am_spacing`` as well, so the two periods
+stay equal. Codewords received around the change can still give a received
+gap while the levels are lowered, which is one more reason to hold the
+port in reset while the spacing changes (interface specification, section
+Alignment markers).
+
 With a rate difference the level stands at high water between frames, and a
 frame can begin at the bottom of the decoder's readout ripple, so high water
-plus 10 entries for the transmit gap and 4.4 for the ripple must stay below
+plus 10 entries for a transmit gap and 4.4 for the ripple must stay below
 the 32 entries of the FIFO. That gives 17.6, and high water is 17 entries,
 which leaves 0.6 entry for the drift over the longest frame (9,600 bytes,
-about 1,200 blocks, gain 0.24 blocks at 200 ppm). Between the markers of
-the two streams the level then stands 10 entries apart, and deletion and
-insertion of idle blocks between frames bring it back into the band of 14
-to 17 entries, once a marker period each. Within the longest frame a
-transmit marker still lifts the latency of the codewords behind it by
-about 10 cycles until the frame ends, because no idle block can be
-deleted inside a frame. Deletion removes up to two blocks a cycle wherever
-idles exist.
+about 1,200 blocks, gain 0.24 blocks at 200 ppm). Deletion removes up to
+two blocks a cycle wherever idles exist.
 
 Statistics engine. Each counter bank is one 64x64 SRAM whose read, add and
 write are pipelined, with a bypass for updates 2 to 4 cycles apart, so it
@@ -672,6 +747,9 @@ Port           Dir W   Meaning
 scan_en        in  1   clock gate test enable
 cfg_rm_enable  in  1   insertion and deletion on
 db_*           in      as rx_unpack drives them; no back-pressure
+rx_aligned     in  1   ``sts_aligned``
+rx_marker      in  1   readout of a received marker codeword starts
+tx_marker      in  1   the transmit side has chosen a marker codeword next
 rm_data        out 132 two blocks, block 0 in [65:0] and sent first
 rm_valid       out 1   1 from the second cycle after reset on
 rm_ready       in  1   the transmit side takes the pair
@@ -696,6 +774,10 @@ yet read. It leaves out the 7-block head queue, the two reads in flight and
 the output pair, about 4.5 entries in all. The write side writes while the
 level is below 32 and drops a start block at 32. Start and insertion act
 below 14 SRAM entries (about 18.5 entries in all), and deletion above 17.
+From a received marker to the next transmit marker both levels can be 6
+entries lower while rate matching is on (section Sizes and margins). ``rx_marker`` comes from
+``dec_fec`` (``cw_first`` of a codeword with ``cw_marker``) and
+``tx_marker`` from ``tx_framer``, four slots before the marker group.
 
 Insertion is judged by the packet state after the last block sent, so idle
 blocks can follow a terminate or error block at once. An idle block is

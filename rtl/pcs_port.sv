@@ -58,6 +58,7 @@ module pcs_port #(
   logic [131:0] rm_data;
   logic         rm_valid;
   logic         rm_ready;
+  logic         tx_marker;
 
   // Register the reset locally
   always_ff @(posedge clk_core) begin
@@ -155,7 +156,10 @@ module pcs_port #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cfg_rm_enable (rm_enable),
+    .cfg_am_spacing(am_spacing),
     .rx_aligned    (sts_aligned),
+    .rx_marker     (cw_valid && cw_first && cw_marker),
+    .tx_marker     (tx_marker),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),
@@ -173,6 +177,7 @@ module pcs_port #(
     .rm_data        (rm_data),
     .rm_valid       (rm_valid),
     .rm_ready       (rm_ready),
+    .tx_marker      (tx_marker),
     .tx_data        (tx_data),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready)

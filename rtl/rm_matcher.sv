@@ -5,7 +5,10 @@ module rm_matcher (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         cfg_rm_enable,
+  input  logic [13:0]  cfg_am_spacing,
   input  logic         rx_aligned,
+  input  logic         rx_marker,
+  input  logic         tx_marker,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   output logic [131:0] rm_data,
@@ -26,6 +29,16 @@ module rm_matcher (
   logic         low_level;
   logic         delete_enable;
   logic         entry_available;
+
+  // Marker-aware levels
+  logic [7:0]   since_transmit;
+  logic [7:0]   previous_since;
+  logic         lower_levels;
+  logic         levels_lowered;
+  logic [4:0]   since_transfer;
+  logic         transmit_running;
+  logic [5:0]   start_level;
+  logic [5:0]   high_level;
 
   // RAM ports
   logic         wr_en;
@@ -98,13 +111,80 @@ module rm_matcher (
   // An entry is readable once its write cycle has passed
   assign entry_available = level > 6'(wr_en);
 
+  // Time the transmit markers against the received ones
+  // The levels drop by 6 entries from a received marker until the next
+  // transmit marker, but only when that transmit marker is due at least 8
+  // cycles before the next received one. That time is predicted as 2s - p
+  // from the last two received markers, which allows for the drift between
+  // the two marker periods, and the 8 cycles cover the timing noise of the
+  // three markers. Without a figure from the marker before, s must exceed
+  // the largest drift, 1/64 of the spacing, by the same 8 cycles. A drop of
+  // the whole 10-entry marker gap left too little over the readout ripple.
+  assign lower_levels = !transmit_running ? 1'b0
+                        : previous_since == 8'hFF ? {1'b0, since_transmit} >= {1'b0, cfg_am_spacing[13:6]} + 9'd8
+                        : since_transmit == 8'hFF || {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
+
+  // Watch for a stalled transmit side
+  // Without a transfer for 24 cycles, more than a marker group and a full
+  // lane queue take, the transmit markers no longer keep their period. The
+  // levels stay normal from then until the next transmit marker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_transfer <= '0;
+      transmit_running <= 1'b0;
+    end else begin
+      if (transfer) begin
+        since_transfer <= '0;
+      end else if (since_transfer != 5'd24) begin
+        since_transfer <= since_transfer + 5'd1;
+      end
+      if (since_transfer == 5'd24) begin
+        transmit_running <= 1'b0;
+      end else if (tx_marker) begin
+        transmit_running <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_transmit <= '0;
+      previous_since <= 8'hFF;
+      levels_lowered <= 1'b0;
+    end else begin
+      if (tx_marker) begin
+        since_transmit <= '0;
+      end else if (since_transmit != 8'hFF) begin
+        since_transmit <= since_transmit + 8'd1;
+      end
+      if (!rx_aligned || !transmit_running) begin
+        previous_since <= 8'hFF;
+      end else if (rx_marker) begin
+        previous_since <= since_transmit;
+      end
+      if (!rx_aligned || !transmit_running) begin
+        levels_lowered <= 1'b0;
+      end else if (rx_marker) begin
+        levels_lowered <= lower_levels;
+      end else if (tx_marker) begin
+        levels_lowered <= 1'b0;
+      end
+    end
+  end
+
+  // Lower the levels only while rate matching is on
+  // With insertion off nothing refills a received gap, and a start from the
+  // lowered level has too little left for the readout ripple.
+  assign start_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_START_LEVEL - RM_LEVEL_DROP) : 6'(RM_START_LEVEL);
+  assign high_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_HIGH_LEVEL - RM_LEVEL_DROP) : 6'(RM_HIGH_LEVEL);
+
   // Compare the level with the rate-matching thresholds
   // Blocks already prefetched towards the output are not counted, which keeps
   // about four entries of margin over a received marker gap.
   assign room = level < 6'(RM_ENTRIES);
   assign drop_start = level >= 6'(RM_DROP_LEVEL);
-  assign low_level = level < 6'(RM_START_LEVEL);
-  assign delete_enable = cfg_rm_enable && level > 6'(RM_HIGH_LEVEL);
+  assign low_level = level < start_level;
+  assign delete_enable = cfg_rm_enable && level > high_level;
 
   // Read side
   rm_compactor u_compactor (

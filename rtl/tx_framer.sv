@@ -11,6 +11,7 @@ module tx_framer (
   output logic         pair_due,
   output logic [109:0] msg_word,
   output logic [5:0]   slot,
+  output logic         marker_next,
   output logic         started
 );
 
@@ -140,7 +141,9 @@ module tx_framer (
     if (!rst_n) begin
       period_count <= '0;
       marker_due <= 1'b0;
+      marker_next <= 1'b0;
     end else begin
+      marker_next <= run && insert && block == LAST_BLOCK && marker_due;
       marker_due <= {1'b0, period_count} + 15'd1 >= {1'b0, spacing};
       if (run && insert && block == LAST_BLOCK) begin
         period_count <= marker_due ? 14'd0 : period_count + 14'd1;

@@ -72,13 +72,16 @@ module tx_lane_dist (
     end
   end
 
-  // Queue lane words, head entry on the port
+  // Queue lane words in a ring, head entry on the port
+  // Entries never move, so tx_ready reaches only the pointers, the count and
+  // tx_valid, and no entry's enable or data.
   for (genvar n = 0; n < LANES; n++) begin : g_lane
     logic       pop;
-    logic [1:0] push_index;
+    logic [1:0] read_index;
+    logic [1:0] write_index;
+    logic [39:0] entry [DEPTH];
 
     assign pop = tx_valid[n] && tx_ready[n];
-    assign push_index = pop ? count[n] - 2'd1 : count[n];
     assign count_next[n] = count[n] + {1'b0, emit} - {1'b0, pop};
     assign lane_room[n] = count_next[n] < 2'(DEPTH);
 
@@ -86,44 +89,41 @@ module tx_lane_dist (
       if (!rst_n) begin
         count[n] <= '0;
         tx_valid[n] <= 1'b0;
+        read_index <= '0;
+        write_index <= '0;
       end else begin
         count[n] <= count_next[n];
         tx_valid[n] <= count_next[n] != 2'd0;
+        if (pop) begin
+          read_index <= (read_index == 2'(DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
+        end
+        if (emit) begin
+          write_index <= (write_index == 2'(DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
+        end
       end
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic        entry_clk;
-      logic        push_here;
-      logic [39:0] entry;
-      logic [39:0] behind;
+      logic entry_clk;
 
-      // Write a new word or move up behind the popped one
-      assign push_here = emit && push_index == 2'(i);
-
-      if (i < DEPTH - 1) begin : g_shift
-        assign behind = g_entry[i+1].entry;
-      end else begin : g_last
-        assign behind = entry;
-      end
-
+      // Write a new word into the entry at the write index
       clk_gate u_entry_gate (
         .clk     (clk),
-        .enable  (push_here || pop || !rst_n),
+        .enable  ((emit && write_index == 2'(i)) || !rst_n),
         .test_en (scan_en),
         .gclk    (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
         if (!rst_n) begin
-          entry <= '0;
+          entry[i] <= '0;
         end else begin
-          entry <= push_here ? lane_word[n] : behind;
+          entry[i] <= lane_word[n];
         end
       end
     end
 
-    assign tx_data[40*n +: 40] = g_entry[0].entry;
+    assign tx_data[40*n +: 40] = entry[read_index];
   end
 
   // Allow a group next cycle only if every lane has a free entry

@@ -8,6 +8,7 @@ module tx_path (
   input  logic [131:0] rm_data,
   input  logic         rm_valid,
   output logic         rm_ready,
+  output logic         tx_marker,
   output logic [159:0] tx_data,
   output logic [3:0]   tx_valid,
   input  logic [3:0]   tx_ready
@@ -51,6 +52,7 @@ module tx_path (
     .pair_due       (pair_due),
     .msg_word       (msg_word),
     .slot           (slot),
+    .marker_next    (tx_marker),
     .started        (started)
   );
 
