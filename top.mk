@@ -11,7 +11,7 @@ TOP_SETTINGS = flow/pcs_top.mk flow/pcs_top_route.mk
 # Partition views, copied so that one top run reads one state of them
 top-views: $(TOP)/stage/views.done
 
-$(TOP)/hash/views.sha: FORCE
+$(TOP)/hash/views.sha: $(PORT)/stage/views.done FORCE
 	$(call content_stamp,$(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_FILES)))
 
 $(TOP)/stage/views.done: $(TOP)/hash/views.sha
