@@ -40,15 +40,20 @@ export POST_DETAIL_PLACE_TCL = $(ROUTE_CONFIG_DIR)/hooks/place_repair.tcl
 export PRE_CTS_TCL = $(ROUTE_CONFIG_DIR)/hooks/pcs_top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROUTE_CONFIG_DIR)/hooks/pcs_top_cts_balance.tcl
-# The partition's mean clock insertion at SS, in ps: midway between the
-# min and max clock tree paths of its timing model at a sharp edge (212
-# and 278). Budgets count from mean arrivals, so the top's registers are
-# balanced to this and not to the partition's latest register (290).
-export PORT_CLOCK_INSERTION = 245
+# The partition's mean clock insertion at SS, in ps, as flat timing
+# measures it on the routed partition with its extracted wires (279 to 285
+# behind the four clock pins). Budgets count from mean arrivals, so the
+# top's registers are balanced to this. The estimate before routing puts
+# the top's trunks about 13% late, which brings the routed registers to the
+# partitions' mean at FF and about 20 ps ahead of it at SS.
+export PORT_CLOCK_INSERTION = 282
 
 # Repair margins, in ps
+# Hold is repaired once, after detailed routing (ROUTE_HOLD_MARGIN). The
+# stock repair after global routing reads this margin, and at -1000 ps it
+# leaves hold alone there.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = -1000
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_CONFIG_DIR)/hooks/pcs_top_route_prepare.tcl

@@ -184,9 +184,12 @@ set ::clock_tree_built 1
 source $::env(PCS_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold at both corners
+# Repair setup at both corners
+# Hold waits for the extracted wires after detailed routing, because the
+# estimate here puts the register tree later against the partitions than
+# the routed tree is, and its hold repair buffered every lane output.
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

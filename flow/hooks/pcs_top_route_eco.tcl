@@ -1,8 +1,8 @@
-# Top level hold touch-up after detailed routing
+# Top level hold repair after detailed routing
 
 # Extract the routed wires at both corners
-# A few lane inputs of narrow window end a few ps short of hold once
-# routed, though the repair after global routing left them 10 ps in hand.
+# Hold is repaired here alone, on extracted wires, because the estimates
+# before routing put the top's clock trunks too late against the partitions.
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -11,92 +11,62 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
+report_worst_slack -min
+report_worst_slack -max
 
-# Find the ends short of hold
-set margin $::env(ROUTE_HOLD_MARGIN)
-set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
-  lappend ends [get_full_name [get_property $path endpoint]]
-}
-set ends [lsort -unique $ends]
-puts "route: [llength $ends] ends under $margin ps of hold"
-
-# Read an end's hold and setup slack
-proc window {end} {
-  return [list [get_property [get_pins $end] slack_min] [get_property [get_pins $end] slack_max]]
-}
-
-# Buffer each end toward the middle of its window
-# Each new cell takes the flavour, SLVT, LVT or RVT, that leaves the
-# larger of the two slacks' minimum, and a cell that helps neither is
-# taken out again. The new nets are a micron or two long and carry no
-# extracted wire; the net ahead keeps the wire it was routed with.
+# Note each cell and its master
 set block [ord::get_db_block]
-set flavours [lmap vt {SL L R} {[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt}]
-global_route -start_incremental
-set touched {}
-foreach end $ends {
-  if {[string first / $end] < 0} {
-    puts "route: port $end left as it is"
-    continue
-  }
-  set slash [string last / $end]
-  set iterm [[$block findInst [string range $end 0 $slash-1]] findITerm [string range $end $slash+1 end]]
-  lassign [window $end] hold setup
-  set added 0
-  while {$hold < $margin && $added < 3} {
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $end \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 - 2.5}]] -buffer_name hold_route -net_name hold_route
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set buffer [$other getInst]
-      }
-    }
-    set best ""
-    set best_score -inf
-    foreach master $flavours {
-      $buffer swapMaster $master
-      set score [tcl::mathfunc::min {*}[window $end]]
-      if {$score > $best_score} {
-        set best $master
-        set best_score $score
-      }
-    }
-    if {$best_score <= min($hold, $setup)} {
-      remove_buffers [list [$buffer getName]]
-      break
-    }
-    $buffer swapMaster $best
-    lappend touched [[$buffer findITerm A] getNet]
-    lassign [window $end] hold setup
-    incr added
-  }
-  puts [format "route: %s holds %.1f ps, sets up %.1f ps, behind %d cells" $end $hold $setup $added]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Legalize the new cells alone
-set moved {}
+# Repair hold at both corners
+set margin $::env(ROUTE_HOLD_MARGIN)
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -verbose
+
+# Find the new and resized cells
+set changed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_route* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend moved $inst
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
   }
 }
-if {[llength $touched] > 0} {
+puts "route: [llength $changed] cells added or resized for hold"
+
+# Legalize the changed cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $changed] > 0} {
   detailed_placement
 }
-foreach inst $moved {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route the touched nets again
+# Route the nets of the changed cells again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched $net
+    }
+  }
+}
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-if {[llength $touched] > 0} {
+if {[llength $changed] > 0} {
   detailed_route {*}$::all_args
 }
