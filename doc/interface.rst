@@ -624,3 +624,109 @@ Fabric reset during a counter read                The read is abandoned at both 
 Frame drops on one port within a fabric cycle     The flag may be set or not, and the
                                                   counter counts each drop
 ================================================  ===========================================
+
+Revision with changes A and B
+-----------------------------
+
+The revision with changes A and B is the base design with two late changes.
+Change A alters idle deletion in ``pcs_port``, and change B adds an
+alignment-lost flag for each port to the registers of ``pcs_top``. Either
+change can be made without the other. Everything not stated here is as in
+the base revision.
+
+Idle deletion with change A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the revision with change A, rate matching never deletes an idle block
+that is immediately followed by a start block. The deletion rule of section
+Rate matching reads as follows, and the other rules are unchanged.
+
+* Deletion. With ``cfg_rm_enable`` at 1, while the level is above high water, idle
+  blocks are deleted as entries move from the FIFO into the head queue, and
+  the gap is closed. An idle block is deleted only once the block after it
+  has been read, only if that block is not a start block, and only while at
+  least four blocks stay queued or on their way. At most two blocks are
+  deleted a cycle.
+
+The block after an idle block is the next block stored in the FIFO. It can
+be the other block of the same entry or the first block of the next entry,
+and it can belong to the next codeword. Blocks that the drop and overflow
+rules discard are never stored and do not count, but an error block or an
+idle block that the write side stores in their place does.
+
+An idle block whose successor has not been read yet is not deleted. If the
+transmit side takes it before that block arrives, it is sent, whatever that
+block turns out to be. Rate matching does not hold an idle block back to
+learn its successor.
+
+A start block that is stored right after an idle block therefore leaves the
+port right after an idle block or a fill block. With a single idle block
+between frames nothing can be deleted, so back-to-back 64-byte frames from a
+faster partner fill the FIFO, and frames are then dropped and counted under
+the drop and overflow rules.
+
+Alignment-lost flags with change B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the revision with change B, bit p of ``INT_STATUS`` is a sticky flag
+that reports a loss of alignment on port p, and bit p of ``INT_ENABLE`` is
+its interrupt enable. These two rows of the register table become:
+
+============  ===========  ====  ==========  ==========================================
+Offset        Name         Type  Reset       Fields
+============  ===========  ====  ==========  ==========================================
+0x030         INT_STATUS   W1C   0           [3:0] alignment lost on port p, [7:4] uncorrectable on port p, [11:8] frame dropped on port p
+0x034         INT_ENABLE   RW    0           [11:0] enables of INT_STATUS
+============  ===========  ====  ==========  ==========================================
+
+The flag is set by a fall of the port's ``sts_aligned`` as the fabric sees
+it in ``PORT_STATUS`` bit 8p+4. Take t as a ``clk_fabric`` cycle in which
+that bit reads 0 after reading 1 in the cycle before. The flag is set if
+``CORE_STATUS[0]`` reads 0 in cycle t+1, and ``INT_STATUS`` bit p then reads
+1 from cycle t+2 on. This is within five ``clk_fabric`` cycles and one
+``clk_core`` cycle of the fall of ``sts_aligned``. The flag stays set until
+you write 1 to it, and ``irq`` follows it as it follows the other flags.
+
+A write of 1 to the flag acts in the last cycle of its data phase. When
+that cycle is cycle t+1 of a fall that sets the flag, the flag stays set,
+as for the other flags, so a fall is never lost to a write that meets it. A
+write in any earlier cycle is followed by the set, and a write in cycle t+2
+or later clears the flag.
+
+The resets act on the flags and enables as follows.
+
+==============================  ==============================================
+Reset                           ``INT_STATUS[3:0]`` and ``INT_ENABLE[3:0]``
+==============================  ==============================================
+Port reset (``PORT_RESET``      The port's ``sts_aligned`` falls, so its flag
+bit p set)                      is set if the port was aligned. The enables
+                                and the other flags keep their values
+Core reset                      Flags and enables keep their values. The fall
+                                of ``sts_aligned`` that the reset causes does
+                                not set a flag, because ``CORE_STATUS[0]``
+                                reads 1 in cycle t+1
+Fabric reset                    Flags and enables return to 0, and ``irq``
+                                falls. After the reset a flag is set only by
+                                a fall from 1, so a port that stays aligned
+                                through the reset sets nothing
+==============================  ==============================================
+
+To hold a port in reset without an interrupt, clear its bit in
+``INT_ENABLE`` before you set its ``PORT_RESET`` bit, and write 1 to its
+flag after you release the port. Its ``PORT_STATUS`` bit 8p+4 then stays 0
+until the port has aligned again, so no later fall can come from the reset.
+
+You can tell the revision with change B from the base revision by writing
+0xF to ``INT_ENABLE`` and reading it back, because the base revision reads
+bits [3:0] as zero.
+
+For requests that meet, the revision adds these rows to the table of
+section Requests that meet.
+
+================================================  ===========================================
+Case                                              Outcome
+================================================  ===========================================
+Fall of ``sts_aligned`` and W1C of its flag      The flag stays set
+Fall of ``sts_aligned`` caused by a core reset    No flag is set
+Fall of ``sts_aligned`` caused by ``PORT_RESET``  The flag is set if the port was aligned
+================================================  ===========================================
