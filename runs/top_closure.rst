@@ -98,3 +98,13 @@ reference 24 ps earlier (top-route-13) made both sides worse. The top's
 function-mode setup slack fell to +0.4 ps in top-route-14, and flat timing
 misses by 1.7 ps. Both stay listed. The clock pins could be balanced after
 routing, on extracted wires, where the estimate's error is gone.
+
+Flow mode
+---------
+
+The flow's own repair mode leaves ``scan_en`` free at the function period,
+so that shift paths get hold repair, and its setup then misses by 254.9 ps
+on ``scan_en`` into the partitions (top-route-14). Sign-off holds
+``scan_en`` by case analysis in function mode and times it at 10 ns in
+shift mode, where both pass, so this is a figure of the flow and not a
+target. It is no longer listed as pending.

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
-BUFFER = re.compile(r"^(BUFx\w+|HBxp\w+)_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUFx\w+|HB\d*xp\w+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 MACRO_MODELS = "models/fakeregfile_*.v"
 SHIFT_PERIOD_NS = 10
