@@ -84,6 +84,9 @@ top-route-11 (flat-7)     282             before route  3,771         +22.6 ps
 top-route-12 (flat-8)     282             after route   1,289         +2.7 ps
 top-route-13 (flat-9)     258             after route   about 2,400   -25.8 ps
 top-route-14 (flat-10)    282             after route   1,503         -1.7 ps
+top-route-15 (flat-11)    282             after route,  1,501         +7.6 ps
+                                          setup kept
+                                          10 ps
 ========================  ==============  ============  ============  ==========
 
 Top-route-11 reads the partition of the frozen RTL, top-route-12 and -13 a

@@ -22,9 +22,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold at both corners
+# Setup keeps 10 ps, since no setup repair follows. Without it the lane
+# outputs that took hold buffers ended 0.4 ps from setup (top-route-14).
 set margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -setup_margin 10 -verbose
 
 # Find the new and resized cells
 set changed {}
