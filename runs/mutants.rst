@@ -1,10 +1,15 @@
 Mutant survivors
 ================
 
-Both testbenches meet the mutation bars in CI (commit cd8d2ac): the
-partition catches 29 of 30 drawn over all modules and 18 of 20 in control
-logic, the top 30 of 30 and 17 of 20. The survivors below were each worked
-through against the RTL.
+The mutation check draws 30 mutants over all modules and 20 more in control
+logic at each level. On the RTL of commit f9a41cc both testbenches met its
+bars: the partition caught 29 of 30 and 17 of 20, the top 30 of 30 and 16
+of 20. On the RTL of commit d3b7bb5 the top catches 28 of 30 and 16 of 20
+with the runs described below. The partition's check on that commit stops
+before any mutant, because the partition testbench of the commit fails run
+``test=small_frames`` on the unchanged RTL ("no frame dropped with the
+partner two percent fast"). The survivors below were each worked through
+against the RTL.
 
 ======================================================  ==========================================================
 Survivor                                                Why no run fails on it
@@ -22,10 +27,79 @@ Survivor                                                Why no run fails on it
                                                         completes a 257-bit block, which word 0 never does.
 ``top_ahb``: ``transfer`` stuck at 1 for the data       Changes ``hrdata`` outside read data phases only, where
 address                                                 the specification defines no value.
-``top_status_cdc``: ``event_pending`` reset value       Needs a second frame drop inside the first one's 15-cycle
-                                                        hold-off, a clear of the flag in the few fabric cycles
-                                                        between the toggles and no later drop. No run times this;
-                                                        it stays open.
 ``rx_lane_align``: reset value of ``misses``            ``misses`` counts only while locked and is cleared on
                                                         every entry into lock.
+``rx_lane_buffer``: ``wr_ptr == rd_ptr`` stuck at 0     Changes timing only. A lane whose buffer is empty then
+in ``direct``                                           takes each entry through the SRAM, three cycles later
+                                                        than by the direct path. The workload latency rises
+                                                        from 151 to 153 cycles (149 to 152 with the lanes in
+                                                        step). With lane 1 trailing and valid words in bursts
+                                                        of five every eight cycles, the skew that the port
+                                                        takes falls from 102 to 100 lane words. Both stay
+                                                        inside the specification's 160 cycles and 100 words.
+``rm_matcher``: ``head_count >= 3'd2`` stuck at 1       Equivalent. The term matters only while the matcher has
+in the start condition                                  not started, the level stands at the start level or
+                                                        above and the head queue holds fewer than two blocks.
+                                                        An unbounded model check of ``rm_matcher`` alone, with
+                                                        every input and the RAM read data free, proves that
+                                                        state unreachable on the RTL of commits f9a41cc and
+                                                        d3b7bb5. The head queue reads ahead, so entries wait
+                                                        in the SRAM only while it is nearly full. The harness
+                                                        is not kept in the project.
 ======================================================  ==========================================================
+
+Frame-drop flags
+----------------
+
+Each event toggle in ``top_status_cdc`` is held for 15 core cycles. An event
+inside that hold-off sets ``event_pending`` and leaves as a second toggle
+when the hold-off ends. No run cleared the flag between the two toggles, so
+a mutant that never sets ``event_pending`` (number 107 of the top's draw)
+survived. Run ``test=interrupts`` now does this on each port in turn. It
+stalls the transmit side until the FIFO is full, sends two frames of 14
+blocks one idle block apart, which are dropped 8 cycles apart, and clears
+the flag in the first cycle after ``irq`` shows it. That clear lands three
+fabric cycles after the flag rises, and the second toggle sets the flag
+again three or four cycles after the first, where a clear in the same cycle
+leaves it set. The run then requires the flag set and the drop counter up
+by two. On the four uncorrectable-codeword bits the same mutant is
+equivalent, because verdicts come at least 48 cycles apart and never meet a
+hold-off.
+
+A reset value of 1 in ``event_pending`` makes each toggle flip in the first
+cycle after a core reset. ``core_running`` rises 8 core cycles later and
+masks the edge in the fabric. The toggle passes one fabric stage more than
+the running state, and 8 core cycles are just under two fabric cycles, so
+the edge escapes when the fabric edge that first samples the toggle comes
+3.76 to 4 ns after it. Run ``test=core_reset`` already caught this on 7 of
+the 8 bits through its one long reset, which is released at such a phase.
+Bit 3 (uncorrectable on port 3) was hidden there by the flag that the run
+expects. The run now also reads ``INT_STATUS`` after each of its 64 short
+resets without traffic, and the 3-cycle reset at phase 9 catches the mutant
+on every bit.
+
+=======================================================  ===========================  ===========================
+Mutant                                                   Before                       After
+=======================================================  ===========================  ===========================
+``event_pending`` never set (top 107)                    survives                     caught, ``test=interrupts``
+``event_pending`` reset value 1, bits 0 to 2 and 4 to 7  caught, ``test=core_reset``  caught, ``test=core_reset``
+``event_pending`` reset value 1, bit 3                   survives                     caught, ``test=core_reset``
+``rm_matcher`` start condition (top 104)                 survives                     proved equivalent
+``rx_lane_buffer`` direct path (partition 98)            survives                     survives, timing only
+=======================================================  ===========================  ===========================
+
+The first line below is from the top's mutant check on mutant 107, the
+second from the bit-3 mutant made by hand in a copy of the RTL. Both runs
+pass on the unchanged RTL in Verilator and in the simulator.
+
+::
+
+  ERROR 10417.4 ns: port 0: second frame drop inside the hold-off not flagged after the clear
+  ERROR 7789.4 ns: 3-cycle reset at phase 9 under a counter read: INT_STATUS without traffic: 030 reads 00000080, 00000000 expected
+
+The top's draw on commit d3b7bb5 also leaves two survivors that are new with
+that commit and were not worked through here: number 15, ``!transmit_running``
+stuck at 0 in the logic of ``previous_since`` in ``rm_matcher``, and number
+16, the reset value of ``entry`` stuck at 1 in ``tx_lane_dist``. Its prover
+could not model that design, which now holds a memory cell, so the two
+``dec_kes`` mutants that earlier draws proved equivalent count as survivors.

@@ -432,7 +432,10 @@ module pcs_top_tb;
   int      gen_tail_idles [4];
   int      gen_tail_target [4];
   int      gen_gap_max [4];
+  int      gen_length_min [4];
   int      gen_length_max [4];
+  int      frame_budget [4];
+  int      frame_release [4];
   int      error_mode [4];
   int      error_plan [4][$];
   int      lane_delay [16];
@@ -489,13 +492,19 @@ module pcs_top_tb;
       gen_tail_idles[port]++;
       return BLOCK_IDLE;
     end
+    if (frame_budget[port] == 0) begin
+      return BLOCK_IDLE;
+    end
 
     // Start at once at a codeword boundary so that each codeword leads with a numbered block
     if (codeword_start || gen_gap[port] == 0) begin
       gen_in_packet[port] = 1'b1;
       gen_frame[port]++;
+      if (frame_budget[port] > 0) begin
+        frame_budget[port]--;
+      end
       block_frame[port] = gen_frame[port];
-      gen_data_left[port] = rand_range(port, 1, gen_length_max[port]);
+      gen_data_left[port] = rand_range(port, gen_length_min[port], gen_length_max[port]);
       return make_tagged(port, 2'b01, 8'h78);
     end
     gen_gap[port]--;
@@ -571,6 +580,13 @@ module pcs_top_tb;
     if (gen_since_marker[port] >= gen_spacing[port]) begin
       gen_since_marker[port] = 0;
     end
+
+    // Release counted frames at the start of a codeword without markers
+    if (frame_release[port] > 0 && !marker && !gen_in_packet[port]) begin
+      frame_budget[port] = frame_release[port];
+      frame_release[port] = 0;
+    end
+
     for (int i = 0; i < 5140; i++) begin
       build_bits[i] = 1'b0;
     end
@@ -1689,7 +1705,10 @@ module pcs_top_tb;
     gen_tail_idles[port] = 0;
     gen_tail_target[port] = 40;
     gen_gap_max[port] = 6;
+    gen_length_min[port] = 1;
     gen_length_max[port] = 40;
+    frame_budget[port] = -1;
+    frame_release[port] = 0;
     error_mode[port] = 0;
     error_plan[port].delete();
     tally_on[port] = 1'b0;
@@ -2419,6 +2438,73 @@ module pcs_top_tb;
     entered = $realtime;
   endtask
 
+  // Two frame drops on one port inside one hold-off, with the flag cleared between their toggles.
+  // The start blocks meet a full FIFO about 8 cycles apart, so the second toggle waits out the
+  // 15-cycle hold-off. The clear lands three fabric cycles after the flag rises, no later than
+  // the second toggle can set it again, so the flag must end set.
+  task automatic held_drop_trial(input int port);
+    longint unsigned drops_before;
+    longint unsigned drops_after;
+    logic [31:0] flag;
+    logic [31:0] value;
+    int waited;
+    int length_max;
+    int gap_max;
+
+    flag = 32'h1 << (8 + port);
+    length_max = gen_length_max[port];
+    gap_max = gen_gap_max[port];
+    $display("two frame drops inside the hold-off on port %0d", port);
+    frame_budget[port] = 0;
+    wait_core(300);
+    check_mode[port] = CHECK_LENIENT;
+    tx_rate[port] = RATE_OFF;
+    wait_core(300);
+    read_counter(16 * port + CNT_DROPPED, drops_before);
+    reg_write(ADDR_INT_STATUS, 32'hFF0);
+    reg_write(ADDR_INT_ENABLE, flag);
+
+    // Send two frames of 14 blocks one idle apart into the full FIFO
+    gen_length_min[port] = 12;
+    gen_length_max[port] = 12;
+    gen_gap_max[port] = 1;
+    frame_release[port] = 2;
+
+    // Clear the flag as soon as irq shows it
+    waited = 0;
+    do begin
+      @(negedge clk_fabric);
+      waited++;
+    end while (irq !== 1'b1 && waited < 400);
+    if (irq !== 1'b1) begin
+      fail($sformatf("port %0d: no frame drop flagged with the FIFO full", port));
+    end
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b1, ADDR_INT_STATUS, flag));
+    run_queue(1'b1);
+    wait_fabric(24);
+    reg_read(ADDR_INT_STATUS, value);
+    read_counter(16 * port + CNT_DROPPED, drops_after);
+    $display("port %0d: %0d frame drops, INT_STATUS %h after the clear", port, drops_after - drops_before, value);
+    if (drops_after - drops_before != 2) begin
+      fail($sformatf("port %0d: %0d frame drops counted, expected 2", port, drops_after - drops_before));
+    end else if ((value & flag) == 0) begin
+      fail($sformatf("port %0d: second frame drop inside the hold-off not flagged after the clear", port));
+    end
+
+    // Drain the idles before frames start again
+    reg_write(ADDR_INT_ENABLE, 32'h0);
+    gen_length_min[port] = 1;
+    gen_length_max[port] = length_max;
+    gen_gap_max[port] = gap_max;
+    tx_rate[port] = RATE_LINE;
+    settle_fifo(4'(1 << port), 1000);
+    frame_budget[port] = -1;
+    wait_core(300);
+    check_mode[port] = CHECK_STRICT;
+    reg_write(ADDR_INT_STATUS, flag);
+  endtask
+
   // INT_STATUS, INT_ENABLE and irq, and events against W1C writes
   task automatic run_interrupts();
     logic [31:0] value;
@@ -2529,6 +2615,12 @@ module pcs_top_tb;
     reg_write(ADDR_INT_ENABLE, 32'h0);
     wait_fabric(2);
     if (irq !== 1'b0) fail("irq high with every enable clear");
+
+    // Second drops inside the hold-off, port by port
+    for (int p = 0; p < 4; p++) begin
+      held_drop_trial(p);
+    end
+    reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after the held drops");
     drain_all(1'b0, 300, "interrupts");
 
     // Every frame that lost blocks in the stall counts once
@@ -3332,6 +3424,7 @@ module pcs_top_tb;
     // marker interval from the first codeword after the reset to AM_SPACING, so a configuration
     // that misses the ports shows up as the reset spacing on the lanes.
     wait_core_ready(200);
+    reg_expect(ADDR_INT_STATUS, 32'h0, $sformatf("%s: INT_STATUS without traffic", label));
     reg_expect(ADDR_AM_SPACING, 32'd5, $sformatf("%s: AM_SPACING", label));
     reg_expect(ADDR_RM_CTRL, 32'h0, $sformatf("%s: RM_CTRL", label));
     counter_expect(CNT_HISTOGRAM, 64'h0, $sformatf("%s: counter read", label));
