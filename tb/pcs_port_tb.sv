@@ -1976,10 +1976,13 @@ module pcs_port_tb;
     cfg_am_spacing = 14'd16;
     error_mode = 1;
     background_percent = 20;
-    set_frames(64, 64, 0, 1);
+    set_frames(64, 64, 0, 0);
     watchdog_cycles = 40000;
 
     // Emulate +100 ppm and -100 ppm by +1 and -1 percent
+    // Send the frames with no idle block between them, so that deletion has
+    // nothing to remove. The surplus of about 0.03 blocks a cycle then fills
+    // the 32 entries within about 40 codewords, whatever the levels.
     rx_rate = 32'hA199_999A;
     tx_rate = 32'h9E66_6666;
     start_segment(3);
@@ -2508,7 +2511,8 @@ module pcs_port_tb;
   // its target, and arrives at +-100 ppm at either side, which holds the phase
   // for the whole frame. Each frame starts in the codeword after a received
   // marker codeword, so that the transmit markers soon after it meet the FIFO
-  // at high water.
+  // at high water. A last segment drifts the phase through the swap of the
+  // marker order and back.
   task automatic run_tx_marker_frames();
     logic [31:0] fill [3];
     logic [31:0] receive [3];
@@ -2523,6 +2527,13 @@ module pcs_port_tb;
     int          codeword;
     longint      phase;
     string       name;
+    longint      steady_worst [];
+    longint      steady_phase [];
+    longint      aligned_worst [];
+    longint      aligned_phase [];
+    int          crossing;
+    longint      phase_low;
+    longint      phase_high;
     spacing = 4;
     cfg_am_spacing = 14'd4;
     error_mode = 1;
@@ -2541,6 +2552,10 @@ module pcs_port_tb;
       worst_latency_codeword[condition] = -1;
       worst_latency_phase[condition] = -1;
     end
+    steady_worst = new[steps];
+    steady_phase = new[steps];
+    aligned_worst = new[steps];
+    aligned_phase = new[steps];
 
     // Equal rates, a segment for each phase
     for (int step = 0; step < steps; step++) begin
@@ -2555,6 +2570,8 @@ module pcs_port_tb;
       stop_frames();
       frame_figures($sformatf("%s, frames from alignment on", name), latency, codeword, phase);
       note_worst(0, latency, codeword, phase);
+      aligned_worst[step] = latency;
+      aligned_phase[step] = phase;
       wait_codewords(2 * effective_spacing());
       for (int frame = 0; frame < 3; frame++) begin
         marker = choose_frame_marker(target, period, fill[0], transmit[0]);
@@ -2569,6 +2586,8 @@ module pcs_port_tb;
         fail($sformatf("%s: transmit markers leave %0d cycles after received markers", name, marker_phase));
       frame_figures($sformatf("%s, frames between idle blocks", name), latency, codeword, phase);
       note_worst(0, latency, codeword, phase);
+      steady_worst[step] = latency;
+      steady_phase[step] = phase;
       drain(4000);
       expect_intact_frames(name, lost_before, 30);
     end
@@ -2597,8 +2616,52 @@ module pcs_port_tb;
       expect_intact_frames(names[condition], lost_before, 10 * steps);
     end
 
+    // Swap the marker order under drift
+    // A partner 1% fast moves the transmit markers about 2 cycles a marker
+    // period later against the received ones, and 1% slow moves them back. The
+    // gaps meet at the FIFO near a phase of 118 cycles, since a received marker
+    // counts 108 cycles after it enters and a transmit marker 10 cycles before
+    // it leaves, so each half sweeps through that phase.
+    // Keep the frames to 180 bytes (24 blocks), because nothing can be inserted
+    // or deleted inside a frame and the FIFO levels allow only 0.24 blocks of
+    // drift across one frame. At 200 ppm that is the drift of a 9,600-byte
+    // frame, and at 1% it is reached in 24 blocks. Gaps of 2 idle blocks or
+    // more give insertion and deletion room to act.
+    $display("[%0d] marker order crossing, partner one percent fast then one percent slow", cycle);
+    crossing = 118;
+    start_marker_segment(32'hA199_999A, RATE_LINE, 50, 1'b0);
+    set_frames(64, 180, 2, 8);
+    phase_low = period;
+    phase_high = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int count = 0; count < 220; count++) begin
+        wait_codewords(1);
+        if (marker_phase < phase_low) phase_low = marker_phase;
+        if (marker_phase > phase_high) phase_high = marker_phase;
+      end
+      if (half == 0) begin
+        frame_figures("marker order crossing, partner fast", latency, codeword, phase);
+        rx_rate = 32'h9E66_6666;
+      end else begin
+        stop_frames();
+        frame_figures("marker order crossing, partner slow", latency, codeword, phase);
+      end
+    end
+    drain(4000);
+    expect_whole_frames("marker order crossing");
+    if (skew_pulses != 0) fail($sformatf("marker order crossing: %0d skew errors", skew_pulses));
+    if (phase_low > crossing - 30 || phase_high < crossing + 30)
+      fail($sformatf("marker order crossing: transmit markers only %0d to %0d cycles after received markers", phase_low, phase_high));
+    $display("[%0d] marker order crossing: transmit markers %0d to %0d cycles after received markers, %0d frames dropped whole, %0d cut, %0d drop pulses",
+             cycle, phase_low, phase_high, whole_drops, cut_frames, drop_pulses);
+
     rx_rate = RATE_LINE;
     tx_rate = RATE_LINE;
+
+    // Report each phase at equal rates
+    for (int step = 0; step < steps; step++)
+      $display("[%0d] equal rates, phase %0d: worst latency %0d cycles in steady state and %0d from alignment, transmit markers %0d and %0d cycles after received markers",
+               cycle, 20 + (period * step) / steps, steady_worst[step], aligned_worst[step], steady_phase[step], aligned_phase[step]);
     for (int condition = 0; condition < 3; condition++)
       $display("[%0d] %s: worst latency %0d cycles at codeword %0d (first block sent at %0d), transmit markers %0d cycles after received markers",
                cycle, names[condition], worst_latency[condition], worst_latency_codeword[condition], worst_latency_sent[condition],
