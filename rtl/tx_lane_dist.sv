@@ -79,7 +79,6 @@ module tx_lane_dist (
     logic       pop;
     logic [1:0] read_index;
     logic [1:0] write_index;
-    logic [39:0] entry [DEPTH];
 
     assign pop = tx_valid[n] && tx_ready[n];
     assign count_next[n] = count[n] + {1'b0, emit} - {1'b0, pop};
@@ -104,7 +103,8 @@ module tx_lane_dist (
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      logic entry_clk;
+      logic        entry_clk;
+      logic [39:0] entry;
 
       // Write a new word into the entry at the write index
       clk_gate u_entry_gate (
@@ -116,14 +116,21 @@ module tx_lane_dist (
 
       always_ff @(posedge entry_clk) begin
         if (!rst_n) begin
-          entry[i] <= '0;
+          entry <= '0;
         end else begin
-          entry[i] <= lane_word[n];
+          entry <= lane_word[n];
         end
       end
     end
 
-    assign tx_data[40*n +: 40] = entry[read_index];
+    // Put the head entry on the port
+    always_comb begin
+      case (read_index)
+        2'd1: tx_data[40*n +: 40] = g_entry[1].entry;
+        2'd2: tx_data[40*n +: 40] = g_entry[2].entry;
+        default: tx_data[40*n +: 40] = g_entry[0].entry;
+      endcase
+    end
   end
 
   // Allow a group next cycle only if every lane has a free entry
