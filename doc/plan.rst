@@ -563,6 +563,24 @@ the rate-matching SRAMs, and at the top in the band north of the
 partitions, which the top's own cells, the interrupt registers among them,
 fill to about 5%.
 
+Three RTL changes came after that freeze, each for a failing run, and the
+base is frozen again once it is signed off.
+
+=======  =====================================================  ==========================
+Commit   Change                                                 Reason
+=======  =====================================================  ==========================
+d3b7bb5  FIFO start and high-water levels 6 entries lower from  169 cycles at the worst
+         a received to a transmit marker                        marker phase (DR-15)
+d3b7bb5  transmit lane queues as rings, so that ``tx_ready``    flat timing missed on
+         reaches no entry                                       ``tx_ready`` by 4.8 ps
+a6f3b75  ring entries as separate registers                     sign-off's prover could
+                                                                not model the array
+=======  =====================================================  ==========================
+
+The partition outline follows the netlist, so the changed partition has a
+die of 226.80 x 115.56 um (26,209 um2) and the top 941.54 x 163.08 um
+(0.154 mm2), both inside the outline at the freeze.
+
 Units
 -----
 
