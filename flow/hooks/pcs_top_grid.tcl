@@ -12,9 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps stand 10 um apart, so that no cell of the band is more than 5 um
 # of M5 from a feed. At 20 um the cells between the statistics register
 # files dropped 15.7 mV against a share of 14 mV (top-signoff-3).
-# The via stacks from M5 to M8 keep their M6 and M7 metal at the minimum
-# width. Sized to the 1.6 um M8 strap, the M6 pads broke the deck's
-# largest M6 width of 0.64 um (M6.W.2, top-signoff-2).
+# The via stacks from M5 to M8 keep their M6 metal at the minimum width.
+# Sized to the 1.6 um M8 strap, the M6 pads broke the deck's largest M6
+# width of 0.64 um (M6.W.2, top-signoff-2). M7 keeps its full pad, which
+# at the minimum width failed the enclosure of V7 (V7.M7.EN.1,
+# top-signoff-4).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -23,7 +25,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
@@ -43,4 +45,4 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6 M7}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6}
