@@ -50,6 +50,27 @@ connections of the grid now keep their M6 and M7 metal at the minimum
 width (``-min_width_layers {M6 M7}``), and the same check finds no M6 pad
 taller than 0.288 um.
 
+Top-signoff-4 (the ``drc`` group on top-route-14, 5,324 s) found no marker
+of M6.W.2, and two classes beyond a stock block's:
+
+::
+
+  fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm' at (571.39, 108.17) in pcs_top ...
+  fail rule/V7.M7.EN.1: 305 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (504.66, 133.40) ...
+  note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+
+The V7 markers sit on the via stacks from M5 to M8 in the top's band: M7
+at the minimum width no longer encloses V7 on two opposite sides. Only M6
+now stays at the minimum width, which is all that M6.W.2 needs; no DRC run
+has checked that grid yet. The M4.S.2 markers (30 in all, in u_port1 and
+u_port2) lie at 95.73 to 95.76 um from the partition's origin, on the pin
+edge of the decoder buffer's register file ``g_bank[0].u_high``, whose
+edge stands at 95.79 um. The deck draws the top's own register files from
+their LEF pins, as its note says, but not the partitions' register files,
+which have no layout either, so the pin-access wires there meet pins that
+are not drawn. The partition's own DRC, which does draw them, passes, and
+the class is listed as a fault of the command.
+
 Clock tree and hold
 -------------------
 
