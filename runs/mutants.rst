@@ -98,8 +98,60 @@ pass on the unchanged RTL in Verilator and in the simulator.
   ERROR 7789.4 ns: 3-cycle reset at phase 9 under a counter read: INT_STATUS without traffic: 030 reads 00000080, 00000000 expected
 
 The top's draw on commit d3b7bb5 also leaves two survivors that are new with
-that commit and were not worked through here: number 15, ``!transmit_running``
-stuck at 0 in the logic of ``previous_since`` in ``rm_matcher``, and number
-16, the reset value of ``entry`` stuck at 1 in ``tx_lane_dist``. Its prover
-could not model that design, which now holds a memory cell, so the two
-``dec_kes`` mutants that earlier draws proved equivalent count as survivors.
+that commit: number 15, ``!transmit_running`` stuck at 0 in the logic of
+``previous_since`` in ``rm_matcher``, and number 16, the reset value of
+``entry`` stuck at 1 in ``tx_lane_dist``. Both are worked through below. The
+draw's prover could not model that design, which now holds a memory cell, so
+the two ``dec_kes`` mutants that earlier draws proved equivalent count as
+survivors.
+
+Transmit queue reset
+--------------------
+
+The lane queue entries of ``tx_lane_dist`` take their reset value through
+their own clock gates, and ``tx_data`` shows the head entry. With the reset
+value at all ones, every lane of ``tx_data`` reads all ones from the second
+edge of a reset until the first word leaves. The partition testbench already
+requires ``tx_data`` to be 0 in that window, and its run ``test=reset``
+fails the mutant made by hand on the RTL of commit a6f3b75. The top
+testbench checked only ``tx_valid`` while a port is held in reset, so
+mutant 16 passed every run. It now also requires each lane of ``tx_data``
+to be 0 once the grace after the reset has passed. Every run of the top then
+fails the mutant at the first reset, and runs ``test=core_reset`` and
+``test=port_reset`` fail it again at their own resets, behind the 40 errors
+that the first reset prints. Both testbenches pass on the unchanged RTL in
+Verilator and in the simulator.
+
+::
+
+  ERROR 10.2 ns: port 0 lane 0: tx_data ffffffffff while the port is in reset
+  [2] FAIL tx_data is not 0 during reset
+
+Stall watch
+-----------
+
+With ``transmit_running`` stuck at 0 the levels are never lowered, and no
+frame is cut or dropped. Only the latency shows it. In run
+``test=tx_marker_frames`` the steady state at equal rates at the phase of
+151 cycles rises from 146 to 168 cycles. No check was added for it. The
+interface document gives 160 cycles as a target that is not met at every
+phase, and its figure of 160 cycles in steady state over 64 phases does not
+hold for the RTL of commits d3b7bb5 and a6f3b75. With ``+phase_steps=64``
+the unchanged RTL takes 163 cycles in steady state at the phase of 138
+cycles (the mutant 168), so a 160-cycle bound would separate the mutant
+from the RTL only through the choice of the eight phases. The mutant passes
+every run of both testbenches. Number 15 as drawn keeps
+``transmit_running`` and only stops a stall from clearing
+``previous_since``. It passes every run of both testbenches in the
+simulator. The document names no transmit stall among the cases that drop
+the earlier figure, so it gives no behaviour that tells this mutant from the
+RTL.
+
+================================================================  ========  ============================
+Mutant                                                            Before    After
+================================================================  ========  ============================
+``entry`` reset value all ones (top 16)                           survives  caught, every run of the top
+``entry`` reset value all ones, partition                         caught    caught, ``test=reset``
+``transmit_running`` stuck at 0, made by hand                     survives  survives, latency only
+``!transmit_running`` stuck at 0 for ``previous_since`` (top 15)  survives  survives
+================================================================  ========  ============================

@@ -1214,6 +1214,11 @@ module pcs_top_tb;
         if (held_cycles[p] > held_grace[p] && tx_valid[4 * p +: 4] != 4'b0) begin
           fail($sformatf("port %0d: tx_valid %b while the port is in reset", p, tx_valid[4 * p +: 4]));
         end
+        for (int n = 0; n < 4; n++) begin
+          if (held_cycles[p] > held_grace[p] && tx_data[160 * p + 40 * n +: 40] !== 40'd0) begin
+            fail($sformatf("port %0d lane %0d: tx_data %h while the port is in reset", p, n, tx_data[160 * p + 40 * n +: 40]));
+          end
+        end
         reset_checker(p);
       end else begin
         held_cycles[p] = 0;
