@@ -394,8 +394,10 @@ Workload run                                     151
 The figure of 164 cycles comes from the first marker period after
 alignment, where the FIFO starts at the lowered level of 8 entries and the
 first transmit gap inside a long frame lifts it to 18. In steady state the
-same phase gives 146 cycles. Over 64 phases at equal rates the run gives up
-to 160 cycles in steady state. At a rate offset, in the marker period in
+same phase gives 146 cycles. Over 64 phases at equal rates
+(``+phase_steps=64``) the run gives up to 163 cycles in steady state, at a
+transmit marker 138 cycles after the received one, so the limit is also
+missed in steady state at a few phases between the eight of the table. At a rate offset, in the marker period in
 which the order of the two gaps swaps, codewords can take up to about 10
 cycles more than at equal rates.
 

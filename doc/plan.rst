@@ -267,7 +267,8 @@ At equal rates the received gap and the transmit gap keep their order. In
 steady state the transmit gap now leaves the level 4 entries above the
 start level, not 10, and the worst case is a transmit gap that follows the
 received gap at the FIFO within about 13 cycles, where the blocks written
-just before the received gap also wait out the transmit gap (159 cycles).
+just before the received gap also wait out the transmit gap (159 cycles at
+the eight phases of the port testbench's run, 163 at the worst of 64).
 The first marker period after alignment is worse, because the FIFO starts
 at 8 entries and the first transmit gap lifts it to 18 inside a long frame
 (164 cycles). The limit of 160 cycles is therefore still missed. Dropping
