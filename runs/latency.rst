@@ -77,6 +77,8 @@ resumed. A drop of 6 passes every run of both testbenches. Its worst figure,
 164 cycles, comes from the first marker period after alignment, where the
 FIFO starts at the lowered 8 entries and the first transmit gap lifts it to
 18 inside a long frame; the same phase in steady state gives 146 cycles.
+Over 64 phases the steady state reaches 163 cycles, at a transmit marker
+138 cycles after the received one.
 
 The earlier record held that a saving ahead of the FIFO cannot reach the
 output. One register stage added between the unpacker and the FIFO, with
