@@ -222,3 +222,6 @@ include top.mk
 
 # Sign-off of every level and the project's own checks
 include signoff.mk
+
+# Late changes A and B
+include eco.mk

@@ -108,3 +108,161 @@ the model tests pass on revision a. Change A does not make any base run
 fail, because no run checks which idle blocks are deleted, but
 ``pcs_port_tb`` run ``small_frames`` drops more frames with it (29 drop
 pulses in its first part against 3).
+
+Testbench patches
+-----------------
+
+Each change has a testbench patch besides its RTL patch.
+``change_a_tb.patch`` changes ``tb/pcs_port_tb.sv`` and
+``change_b_tb.patch`` changes ``tb/pcs_top_tb.sv``. A revision applies
+``change_a.patch``, ``change_a_tb.patch``, ``change_b.patch`` and
+``change_b_tb.patch`` in this order, leaving out the pair of a change that
+it does not carry. Each pair applies to the base alone, because the four
+patches touch different files. The testbench scripts also need ``tests/``
+and ``models/`` in the revision folder.
+
+Change A tests
+~~~~~~~~~~~~~~
+
+``change_a_tb.patch`` adds the run ``idle_before_start`` to
+``pcs_port_tb`` and changes the first part of ``small_frames``. The new run
+is not in the default list of ``tests/run_port_bench.sh``, so name it when
+you run the bench on a revision with change A::
+
+    tests/run_port_bench.sh workload uncorrectable long_frames small_frames \
+      burst skew marker_loss random_errors reset rm_off tx_marker_frames \
+      lane_loss idle_before_start
+
+In ``idle_before_start`` the partner is 5% fast and the marker spacing is
+8. The stream repeats a gap of 10 idle blocks or more, a frame, a single
+idle block and a probe frame of 64 to 200 bytes. The gap is sized so that
+the single idle block falls in turn in each of three places:
+
+* first in a FIFO entry, with the start block second in it,
+* second in an entry, with the start block first in the next entry,
+* last in a codeword, with the start block first in the next codeword.
+
+Every codeword carries an even number of blocks and the run drops none, so
+the place in the entry follows from the position in the codeword. The
+gaps keep deletion at work, so the FIFO stays at high water. For every
+start block that was received right after an idle block, the run requires
+an idle block or a fill block to be sent right before it, and it prints
+how many such idle blocks it saw in each place. It also requires at least
+20 of them in each place, no frame dropped or cut, and at least 100 idle
+blocks deleted in all.
+
+The first part of ``small_frames`` sends 64-byte frames with one idle
+block before each start block, the partner at +1% and the local transmit
+at -1%. With change A nothing can be deleted, so the FIFO fills. The run
+requires frames dropped whole, no idle block deleted, no block lost
+between packets, no frame continued after an error block, and one
+``stat_frame_dropped`` pulse for each frame lost, whether the drop rule
+took it whole or the overflow rule cut it.
+
+======================  =========================  ===========================
+Run                     Base RTL                   Change A
+======================  =========================  ===========================
+``idle_before_start``   fails, 17, 21 and 12 idle  passes, 191, 172 and 75
+                        blocks deleted in the      idle blocks seen in the
+                        three places before the    three places, none deleted
+                        run stops at 50 errors
+``small_frames``        fails, no frame dropped    passes, 32 frames lost and
+                        and 235 idle blocks        32 drop pulses
+                        deleted
+======================  =========================  ===========================
+
+Change B tests
+~~~~~~~~~~~~~~
+
+``change_b_tb.patch`` adds the checks of the alignment-lost flags to six
+runs of ``pcs_top_tb`` and keeps the bench at twelve runs. A port loses
+alignment either by three damaged markers in a row on one lane or by its
+``PORT_RESET`` bit.
+
+====================  ========================================================
+Run                   Checks added
+====================  ========================================================
+``regs``              ``INT_ENABLE`` takes 0xF, and reads 0xFFF after a write
+                      of all ones
+``interrupts``        Each port in turn loses alignment with its enable clear.
+                      ``INT_STATUS`` then holds exactly the flags of the ports
+                      that lost it, and ``irq`` stays low. Each enable alone
+                      then raises ``irq``, and a write of one clears that flag
+                      alone. Realignment sets no flag
+``core_reset``        A flag and its enable keep their values through a core
+                      reset that takes the aligned ports down, in the first
+                      cycles after it and after realignment. Four one-cycle
+                      core resets with every port aligned, at four phases of
+                      the fabric clock, set no flag
+``fabric_reset``      A flag and its enable read 0 after the reset and ``irq``
+                      falls. No flag is set while every port stays aligned
+                      through the reset, and ``PORT_RESET`` of every port then
+                      sets all four
+``fabric_release``    ``INT_STATUS`` reads 0 in the first cycles after each
+                      of eight fabric resets
+``port_reset``        Holding port 2 sets its flag alone, keeps the other
+                      flags and the enables, and leaves ``irq`` low while its
+                      enable is clear. Its flag, cleared in the cycle after the
+                      release, stays clear through realignment. Holding every
+                      port sets every flag and raises ``irq``
+====================  ========================================================
+
+The write of one against a fall is tested in ``port_reset`` in seven
+trials. Each trial writes ``PORT_RESET`` to hold every port, reads
+``PORT_STATUS`` in each following cycle up to its slot, writes one to the
+four flags in the next cycle and reads ``INT_STATUS`` in each cycle after
+it. The fall is seen in cycle t, the first that reads the aligned bit at 0.
+A write in cycle t+1 or earlier must leave the flag set, and a write in
+cycle t+2 or later must clear it. The flag must read 0 up to cycle t+1 and
+1 from cycle t+2 on. The run requires each of the three outcomes at least
+once.
+
+On the base RTL, ``regs``, ``interrupts``, ``core_reset``,
+``fabric_reset`` and ``port_reset`` fail, each at its first check of bits
+[3:0]. Every check that the base RTL passes, because it reads 0 there, was
+also seen to fail on a copy of revision b with one fault put in. The table
+leaves out the one-cycle core resets, which fail on revision b itself.
+
+=====================================  =====================================
+Fault in ``top_ahb``                   Runs that fail
+=====================================  =====================================
+Flag set whatever the running state    ``core_reset``, at its long core
+                                       reset
+Write of one wins over the fall        ``port_reset``, at the write in cycle
+                                       t+1
+Fall taken one cycle early             ``port_reset``, flag set in cycle t+1
+Flag set by a rise of the aligned bit  ``interrupts``, ``core_reset``,
+                                       ``fabric_reset``, ``fabric_release``,
+                                       ``port_reset``
+``irq`` ignores enables [3:0]          ``interrupts``, ``port_reset``
+Flags of the four ports reversed       ``interrupts``, ``core_reset``,
+                                       ``fabric_reset``, ``port_reset``
+Flags [3:0] kept by a fabric reset     ``fabric_reset``
+Enables [3:0] kept by a fabric reset   ``fabric_reset``
+=====================================  =====================================
+
+Revision b fails ``core_reset`` at the one-cycle core resets. A core reset
+clears the register that carries ``sts_aligned`` into the crossing for one
+cycle only. The register then samples the ports again, and their
+``sts_aligned`` falls two cycles later, at the end of their own reset
+chain. The fall therefore reaches the fabric up to three core cycles after
+the running state falls, and after a one-cycle reset the running state is
+seen low for two fabric cycles only. At three of the four phases it is
+high again in cycle t+1, and ``INT_STATUS`` reads 0x8F where 0x81 is
+expected. The longer core reset of the same run sets no flag.
+
+Open faults of the revision
+---------------------------
+
+``pcs_top_tb`` run ``core_reset`` fails on every revision with change B:
+a one-cycle core reset with the ports aligned sets alignment-lost flags
+(``INT_STATUS`` reads 0x8F where 0x81 is expected, at 3 of 4 phases). The
+core reset clears the synchronized aligned bits for one cycle only, the
+ports' ``sts_aligned`` falls 3 core cycles later, and by the time change B
+takes that fall the running state already reads high again. Change B's RTL
+must hold the aligned bits low with the core's running state; the patch is
+not mended yet. ``make eco-bench`` therefore fails on revision ab.
+
+The port testbench of the revisions has 13 runs, one more than the base
+list of the sign-off configuration, and the revisions' own sign-off
+configurations, which would list them, are not written yet.
