@@ -682,12 +682,16 @@ Offset        Name         Type  Reset       Fields
 ============  ===========  ====  ==========  ==========================================
 
 The flag is set by a fall of the port's ``sts_aligned`` as the fabric sees
-it in ``PORT_STATUS`` bit 8p+4. Take t as a ``clk_fabric`` cycle in which
-that bit reads 0 after reading 1 in the cycle before. The flag is set if
-``CORE_STATUS[0]`` reads 0 in cycle t+1, and ``INT_STATUS`` bit p then reads
-1 from cycle t+2 on. This is within five ``clk_fabric`` cycles and one
-``clk_core`` cycle of the fall of ``sts_aligned``. The flag stays set until
-you write 1 to it, and ``irq`` follows it as it follows the other flags.
+it in ``PORT_STATUS`` bit 8p+4. In this revision that bit is held at 0
+while the port is in reset. It falls at the ``clk_core`` edge that puts the
+port in reset, two cycles ahead of ``sts_aligned``, and a core reset takes
+it down at the same edge as the core running state. Take t as a
+``clk_fabric`` cycle in which that bit reads 0 after reading 1 in the cycle
+before. The flag is set if ``CORE_STATUS[0]`` reads 0 in cycle t+1, and
+``INT_STATUS`` bit p then reads 1 from cycle t+2 on. This is within five
+``clk_fabric`` cycles and one ``clk_core`` cycle of the fall of
+``sts_aligned``. The flag stays set until you write 1 to it, and ``irq``
+follows it as it follows the other flags.
 
 A write of 1 to the flag acts in the last cycle of its data phase. When
 that cycle is cycle t+1 of a fall that sets the flag, the flag stays set,
@@ -703,10 +707,11 @@ Reset                           ``INT_STATUS[3:0]`` and ``INT_ENABLE[3:0]``
 Port reset (``PORT_RESET``      The port's ``sts_aligned`` falls, so its flag
 bit p set)                      is set if the port was aligned. The enables
                                 and the other flags keep their values
-Core reset                      Flags and enables keep their values. The fall
-                                of ``sts_aligned`` that the reset causes does
-                                not set a flag, because ``CORE_STATUS[0]``
-                                reads 1 in cycle t+1
+Core reset                      Flags and enables keep their values. Bit
+                                8p+4 falls with the core running state and
+                                stays 0 until the port aligns again, so
+                                ``CORE_STATUS[0]`` reads 1 in cycle t+1 and
+                                no flag is set, even by a one-cycle reset
 Fabric reset                    Flags and enables return to 0, and ``irq``
                                 falls. After the reset a flag is set only by
                                 a fall from 1, so a port that stays aligned

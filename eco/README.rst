@@ -12,7 +12,7 @@ changes A and B.
 Patch              Level     Files
 =================  ========  ==============================================
 change_a.patch     pcs_port  ``rtl/rm_compactor.sv``, ``model/port.py``
-change_b.patch     pcs_top   ``rtl/top_ahb.sv``
+change_b.patch     pcs_top   ``rtl/top_ahb.sv``, ``rtl/top_status_cdc.sv``
 =================  ========  ==============================================
 
 Change A
@@ -39,9 +39,11 @@ The flag is set by a fall of the synchronized ``sts_aligned`` that
 seen one cycle late, when the core running state has fallen with it after
 a core reset. The flags then pass through the existing W1C, enable, read
 and ``irq`` logic, whose width grows from 8 to 12 bits. A new event wins
-over a write of one in the same cycle, as for the other flags. All of it is
-in ``top_ahb``, and the patch leaves the model as it is, since the model
-covers one port.
+over a write of one in the same cycle, as for the other flags. All of this
+is in ``top_ahb``. In ``top_status_cdc`` the register that carries
+``sts_aligned`` into the crossing takes it through an AND with the port's
+reset state, so the bit is 0 while the port is in reset. The patch leaves
+the model as it is, since the model covers one port.
 
 =========  =========  ======================================  ==========================
 Change     Registers  Logic                                   Cells synthesized, before
@@ -49,8 +51,8 @@ Change     Registers  Logic                                   Cells synthesized,
 =========  =========  ======================================  ==========================
 A          0          two gate inputs on the delete decision  ``pcs_port`` 63,212 and
                                                               63,243
-B          16         about 50 gates                          ``pcs_top`` 5,576 and
-                                                              5,641
+B          16         about 50 gates, four of them before     ``pcs_top`` 5,576 and
+                      the crossing                            5,641
 =========  =========  ======================================  ==========================
 
 A whole synthesis maps the partition anew, so most of its difference for
@@ -221,7 +223,8 @@ On the base RTL, ``regs``, ``interrupts``, ``core_reset``,
 ``fabric_reset`` and ``port_reset`` fail, each at its first check of bits
 [3:0]. Every check that the base RTL passes, because it reads 0 there, was
 also seen to fail on a copy of revision b with one fault put in. The table
-leaves out the one-cycle core resets, which fail on revision b itself.
+leaves out the one-cycle core resets, which fail on revision b without the
+AND gates in ``top_status_cdc``, as described below.
 
 =====================================  =====================================
 Fault in ``top_ahb``                   Runs that fail
@@ -241,27 +244,25 @@ Flags [3:0] kept by a fabric reset     ``fabric_reset``
 Enables [3:0] kept by a fabric reset   ``fabric_reset``
 =====================================  =====================================
 
-Revision b fails ``core_reset`` at the one-cycle core resets. A core reset
-clears the register that carries ``sts_aligned`` into the crossing for one
-cycle only. The register then samples the ports again, and their
-``sts_aligned`` falls two cycles later, at the end of their own reset
-chain. The fall therefore reaches the fabric up to three core cycles after
-the running state falls, and after a one-cycle reset the running state is
-seen low for two fabric cycles only. At three of the four phases it is
-high again in cycle t+1, and ``INT_STATUS`` reads 0x8F where 0x81 is
-expected. The longer core reset of the same run sets no flag.
+A one-cycle core reset clears the register that carries ``sts_aligned``
+into the crossing for one cycle only. Without the AND gates the register
+then samples the ports again, and their ``sts_aligned`` falls at the end of
+their own reset chain, three core cycles after the running state. The
+running state is low for 9 core cycles, so the fabric can see it low for
+two cycles only, and at three of the four phases it read high again in
+cycle t+1 of the second fall. ``INT_STATUS`` then read 0x8F where 0x81 is
+expected. The port reset state ``port_rst_n`` falls at the same core edge
+as the running state and rises a cycle after it, while the ports are still
+unaligned, so with the AND gates the bit falls once, together with the
+running state. Both pass matching two-flop synchronizers, so the fabric
+sees the two falls at most one cycle apart. The running state is low at
+the core for 9 cycles (8.7 ns at the core clock), more than two fabric
+cycles of 4 ns, so it still reads low in the cycle after the later fall,
+which is where the detector looks. A ``PORT_RESET`` takes the bit down two
+core cycles earlier than before, and the flag is set as specified.
 
 Open faults of the revision
 ---------------------------
-
-``pcs_top_tb`` run ``core_reset`` fails on every revision with change B:
-a one-cycle core reset with the ports aligned sets alignment-lost flags
-(``INT_STATUS`` reads 0x8F where 0x81 is expected, at 3 of 4 phases). The
-core reset clears the synchronized aligned bits for one cycle only, the
-ports' ``sts_aligned`` falls 3 core cycles later, and by the time change B
-takes that fall the running state already reads high again. Change B's RTL
-must hold the aligned bits low with the core's running state; the patch is
-not mended yet. ``make eco-bench`` therefore fails on revision ab.
 
 The port testbench of the revisions has 13 runs, one more than the base
 list of the sign-off configuration, and the revisions' own sign-off

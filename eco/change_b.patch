@@ -48,3 +48,22 @@ diff -ruN a/rtl/top_ahb.sv b/rtl/top_ahb.sv
    assign int_events[INT_UNCORRECTABLE +: 4] = event_uncorrectable;
    assign int_events[INT_FRAME_DROPPED +: 4] = event_frame_dropped;
    assign int_clear = (write_strobe & (data_address == OFFSET_INT_STATUS[11:2])) ? hwdata[11:INT_LOWEST] : '0;
+diff -ruN a/rtl/top_status_cdc.sv b/rtl/top_status_cdc.sv
+--- a/rtl/top_status_cdc.sv
++++ b/rtl/top_status_cdc.sv
+@@ -37,11 +37,14 @@
+   logic [7:0]  toggle_edge;
+ 
+   // Register lock and alignment before the crossing
++  // Hold alignment at 0 while a port is in reset. A core reset clears this
++  // register for one cycle only, and the port's own sts_aligned falls three
++  // cycles later, when the fabric can already see the core running again.
+   always_ff @(posedge clk_core) begin
+     if (!rst_core_n) begin
+       port_status <= '0;
+     end else begin
+-      port_status <= {aligned, lane_locked};
++      port_status <= {aligned & port_rst_n, lane_locked};
+     end
+   end
+ 
