@@ -11,7 +11,7 @@ the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 
 ![Routed port partition](runs/pcs_port_routed.png)
 
-The picture shows the routed partition (227.3 x 115.8 um): the eleven SRAMs
+The picture shows the routed partition (226.8 x 115.6 um, port-signoff-6): the eleven SRAMs
 in a row along the north edge in data-flow order, the monitor keep-out on
 the south edge, receive pins west of it and transmit pins east of it. The
 routed top, with its four partitions in a row, is in
@@ -19,45 +19,50 @@ routed top, with its four partitions in a row, is in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 306974a
-(`doc/plan.rst`, section RTL freeze). Both levels are routed to GDS with
-their hand-off views. The partition's last whole sign-off is SIGNOFF OPEN:
-every check passes but one goal, the port latency at the worst phase of the
-transmit markers (169 cycles against 160). The top's whole sign-off
-(top-signoff-2) passes 26 checks and fails two: its supply drop, largely
-because the command hangs each partition's load on a single node, and DRC,
-with 422 markers in two rules in the top's own shapes. Its levels check
-waits on the partition's verdict. Flat timing misses by 4.8 ps. Figures come from the
-runs named: the partition as `make signoff` built it from commit fb2e613
-(RTL of 306974a), and the top from commit 3a057a6, which adds the
-register files' grid. `runs/README.rst` lists every run.
+The design is not signed off. The RTL is frozen at commit 306974a, with
+three changes since, each for a failing run (`doc/plan.rst`, section RTL
+freeze). Both levels are routed to GDS with their hand-off views. One `make
+signoff` from a clean clone of commit 7b6c751 ran the partition whole:
+SIGNOFF FAIL, with 25 checks passing, its supply drop 0.005 points over its
+share of 1%, and the latency goal at the worst marker phase open (164
+cycles against 160). Make stopped there, so the top ran whole from the same
+clone moved on to commit ba2e028, which changes neither the partition's RTL
+nor its flow (top-signoff-5), followed by the project's own checks. The
+top's run is SIGNOFF FAIL, with 25 checks passing: DRC fails on 311 markers
+of V7 enclosure on its grid's via stacks and 26 of M4.S.2 at the
+partitions' register files (a fault of the command), its supply drop is
+open as a fault of the command, and its levels check waits on the
+partition. `runs/whole_run.rst` records both runs, and `runs/README.rst`
+lists every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +41.3 ps, hold +7.8 ps, both modes, SS and FF | port-signoff-5 |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +42.3 ps, hold +4.3 ps | top-signoff-2 |
-| Fabric clock (top only) | 4.0 ns | met in both modes | top-signoff-2 |
-| Flat timing, top with its partitions | 0.9697 ns | setup -4.8 ps at SS (TNS -4.8 ps), hold +7.6 ps at FF (listed miss) | flat-6, `make flat-timing` |
-| Scan shift | 100 MHz | met at both levels; the 8 chains of the partition and the 36 of the top shift in simulation | port-signoff-5, top-signoff-2, `scripts/scan_shift.py` |
-| Port latency, workload | 160 cycles | 158 (partition), 151 (top) | workload runs |
-| Port latency, worst transmit marker phase | 160 cycles | 169 (listed miss) | `pcs_port_tb` run `tx_marker_frames` |
-| Decoder throughput | 48 cycles a codeword | 48 | workload runs |
-| Partition utilization | 46% | 45.68% on the routed partition | `scripts/targets.py` |
-| Channels between partitions | 12 um | 9.83 um | top-route-10 |
-| SLVT share | 32% | 3.1% partition, 5.1% top | `scripts/targets.py` |
-| Static IR drop, partition share | 1% | 0.978% VDD, 0.984% VSS | port-signoff-5 |
-| Static IR drop, top share and sum | 2%, 3% | sign-off 5.60% VDD, 6.40% VSS, with each partition's load on one node (listed as a fault of the command); own estimate with the load spread 2.67% and 2.90%, sum 3.65% and 3.89% (listed misses) | top-signoff-2, `scripts/ir_feed.py` |
-| DRC, partition and top | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 and 396 of M6.W.2 (listed) | port-signoff-5, top-signoff-2 |
-| Partition cells | 56,000 planned, 1.5 times allowed after synthesis | 62,588 logic cells synthesized (63,201 in all), 71,153 placed | port-signoff-5 |
-| Top cells of its own | 26,000 planned, 1.5 times allowed after synthesis | 11,736 placed (3,125 hold buffers) | top-route-10 |
-| Cells in all | about 125,000 (estimate) | 296,348 placed: 4 x 71,153 and 11,736 | port-route-10, top-route-10 |
-| Power, workload | none | partition 101.5 mW, most of it the SRAM figures of the limits; top 423.1 mW with its four partitions | port-signoff-5, top-signoff-2 |
-| Line and branch coverage | 90% | partition 99.6% and 99.3%; top passed | port-signoff-5, top-signoff-2 |
-| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 30 of 30, 16 of 20 | port-signoff-5, top-signoff-2 |
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +39.9 ps, hold +8.6 ps, both modes, SS, TT and FF | port-signoff-6 |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +62.7 ps, hold +10.1 ps | top-signoff-5 |
+| Fabric clock (top only) | 4.0 ns | met in both modes | top-signoff-5 |
+| Flat timing, top with its partitions | 0.9697 ns | setup +6.1 ps at SS, hold -6.7 ps at FF (TNS -11.2 ps, listed miss) | `make flat-timing` in the whole run |
+| Scan shift | 100 MHz | met at both levels; the 8 chains of the partition and the 36 of the top shift in simulation | port-signoff-6, top-signoff-5, `scripts/scan_shift.py` |
+| Port latency, workload | 160 cycles | 151 (partition and top) | port-signoff-6 |
+| Port latency, worst transmit marker phase | 160 cycles | 164 in the first marker period after alignment, 159 in steady state at the run's eight phases and 163 at the worst of 64 (listed miss) | `pcs_port_tb` run `tx_marker_frames`, port-signoff-6 |
+| Decoder throughput | 48 cycles a codeword | 48 | port-signoff-6 |
+| Partition utilization | 46% | 45.77% on the routed partition | `scripts/targets.py` |
+| Channels between partitions | 12 um | 9.94 um | top-route-15 |
+| SLVT share | 32% | 3.83% partition, 5.12% top | `scripts/targets.py` |
+| Static IR drop, partition share | 1% | 1.005% VDD (listed miss), VSS passes | port-signoff-6 |
+| Static IR drop, top share and sum | 2%, 3% | sign-off 4.14% VDD and 4.46% VSS, with each partition's load on one node (listed as a fault of the command); own estimate with the load spread 2.32% and 2.17%, sum 3.32% and 3.17% (listed misses) | top-signoff-5, `scripts/ir_feed.py` |
+| DRC, partition and top | none beyond a stock block's | partition clean; top 311 markers of V7.M7.EN.1 (listed miss) and 26 of M4.S.2 (listed as a fault of the command) | port-signoff-6, top-signoff-5 |
+| Partition cells | 28,000 planned (56,000 in the limits), 1.5 times allowed after synthesis | 63,055 synthesized (62,548 logic), 70,971 placed | port-signoff-6 |
+| Top cells of its own | 13,000 planned, 1.5 times allowed after synthesis | 5,570 synthesized, 10,716 placed (1,501 hold buffers) | top-signoff-5 |
+| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 294,600 placed: 4 x 70,971 and 10,716 | port-signoff-6, top-signoff-5 |
+| Power, workload | none | partition 101.1 mW, most of it the SRAM figures of the limits; top 421.2 mW with its four partitions | port-signoff-6, top-signoff-5 |
+| Line and branch coverage | 90% | partition 99.7% and 99.4%; top 99.4% and 98.8% | port-signoff-6, top-signoff-5 |
+| Mutants caught, all and control | 85%, 70% | partition 28 of 30, 17 of 20; top 29 of 30, 17 of 20 | port-signoff-6, top-signoff-5 |
 
 Open items are listed in `signoff/pending` with their figures, and the run
-records under `runs/` give their causes. ECOs A and B and the hand-off
-release are not started.
+records under `runs/` give their causes. The late changes A and B exist as
+patches in `eco/` with their specification and tests; their ECO stages on
+the routed databases, their sign-off and the hand-off release are not
+started.
 
 ## Building and testing
 
