@@ -88,7 +88,9 @@ the targets that the command does not measure (`scripts/targets.py`).
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 Other targets: `make synth`, `make port-final`, `make port-views`,
 `make top-final`, `make top-handoff`, `make port-route-report` and
-`make top-report`.
+`make top-report`. `make eco-sources-ab` applies the patches of the late
+changes A and B to a copy of the sources in `build/eco/ab/src/`, and
+`make eco-bench` runs both testbenches there (`eco/README.rst`).
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
