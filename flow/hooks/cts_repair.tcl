@@ -46,6 +46,16 @@ set macro_pins [dict create]
 foreach iterm $::macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
 }
+# Collect the supply straps on M5
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} {
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+
 set index 0
 dict for {macro pins} $macro_pins {
   set box [[lindex $pins 0] getBBox]
@@ -69,7 +79,28 @@ dict for {macro pins} $macro_pins {
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation $pin_x $pin_y
+
+  # Put the copy under the nearest strap outside the macro
+  # It draws some 40 uA, and at the pin edge it sat at the end of a row
+  # fed only over the rails from the channel's one strap, 3.9 um away,
+  # which gave the partition's worst supply drop.
+  set macro_box [$macro getBBox]
+  set location_x $pin_x
+  set shortest inf
+  foreach strap $straps {
+    lassign $strap strap_x strap_low strap_high
+    if {$pin_y < $strap_low || $pin_y > $strap_high} {
+      continue
+    }
+    if {$strap_x > [$macro_box xMin] && $strap_x < [$macro_box xMax]} {
+      continue
+    }
+    if {abs($strap_x - $pin_x) < $shortest} {
+      set shortest [expr {abs($strap_x - $pin_x)}]
+      set location_x [expr {$strap_x - [[$buffer getMaster] getWidth] / 2}]
+    }
+  }
+  $buffer setLocation $location_x $pin_y
   $buffer setPlacementStatus PLACED
   incr index
 }
