@@ -119,19 +119,29 @@ flat_libs = $(foreach g,AO OA SIMPLE INVBUF SEQ,$(foreach vt,RVT LVT SLVT,$(wild
   $(foreach m,fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46,$(FLAT_LIB_DIR)/$(m).lib)
 
 .PHONY: flat-timing
+# The ports keep the references that the top's hand-off constraints name.
 flat-timing: $(TOP)/stage/final.done
 	@mkdir -p $(TOP)/flat
 	@status=0; \
-	for pair in slow:SS fast:FF; do \
-	  corner=$${pair%%:*}; kit=$${pair##*:}; \
-	  echo "flat: $$corner corner"; \
-	  libs="$(call flat_libs,SS)"; [ $$kit = FF ] && libs="$(call flat_libs,FF)"; \
-	  PCS_CORNER=$$corner PCS_LIBS="$$libs" PCS_SDC=flow/pcs_top.sdc \
-	  PCS_TOP_NETLIST=$(TOP)/final/pcs_top.v PCS_TOP_SPEF=$(TOP)/final/pcs_top.spef \
-	  PCS_PORT_NETLIST=$(TOP_VIEWS)/pcs_port.v PCS_PORT_SPEF=$(TOP_VIEWS)/pcs_port.spef \
-	  PCS_REPORT=$(TOP)/flat/$$corner.rpt \
-	  $(TIMER_CMD) scripts/flat_timing.tcl > $(TOP)/flat/$$corner.log 2>&1 || status=1; \
-	  grep '^flat' $(TOP)/flat/$$corner.log || { tail -5 $(TOP)/flat/$$corner.log; status=1; }; \
+	core=$$(sed -n 's/.*get_clocks {clk_core}.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(TOP)/final/pcs_top.sdc | sort -u); \
+	fabric=$$(sed -n 's/.*get_clocks {clk_fabric}.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(TOP)/final/pcs_top.sdc | sort -u); \
+	if [ $$(echo "$$core" | grep -c .) -ne 1 ] || [ $$(echo "$$fabric" | grep -c .) -ne 1 ]; then \
+	  echo "flat: FAIL: the top's constraints name no single reference a clock"; exit 1; \
+	fi; \
+	echo "flat: references $$core and $$fabric"; \
+	for mode in func shift; do \
+	  for pair in slow:SS fast:FF; do \
+	    corner=$${pair%%:*}; kit=$${pair##*:}; \
+	    echo "flat: $$mode mode, $$corner corner"; \
+	    libs="$(call flat_libs,SS)"; [ $$kit = FF ] && libs="$(call flat_libs,FF)"; \
+	    PCS_MODE=$$mode PCS_CORNER=$$corner PCS_LIBS="$$libs" PCS_SDC=flow/pcs_top.sdc \
+	    PCS_CORE_REFERENCE="$$core" PCS_FABRIC_REFERENCE="$$fabric" \
+	    PCS_TOP_NETLIST=$(TOP)/final/pcs_top.v PCS_TOP_SPEF=$(TOP)/final/pcs_top.spef \
+	    PCS_PORT_NETLIST=$(TOP_VIEWS)/pcs_port.v PCS_PORT_SPEF=$(TOP_VIEWS)/pcs_port.spef \
+	    PCS_REPORT=$(TOP)/flat/$$mode-$$corner.rpt \
+	    $(TIMER_CMD) scripts/flat_timing.tcl > $(TOP)/flat/$$mode-$$corner.log 2>&1 || status=1; \
+	    grep '^flat' $(TOP)/flat/$$mode-$$corner.log || { tail -5 $(TOP)/flat/$$mode-$$corner.log; status=1; }; \
+	  done; \
 	done; exit $$status
 
 # Routed top timing at both corners in each mode, with the floorplan's figures

@@ -55,9 +55,19 @@ if {![info exists ::env(PCS_NO_DRIVING_CELL)]} {
 set_load 4.0 [all_outputs]
 set_max_fanout 32 [current_design]
 
+# Port references
+# Flat timing names the references of the top's own hand-off constraints.
+# With the partitions' registers in the session the mean arrival would move
+# some 50 ps earlier at FF, and the ports would no longer keep the budgets
+# that the top was signed off and handed off with.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set fabric_outside [at_mean_arrival clk_fabric]
+if {[info exists ::env(PCS_CORE_REFERENCE)]} {
+  set core_outside [list -clock clk_core -reference_pin [get_pins $::env(PCS_CORE_REFERENCE)]]
+  set fabric_outside [list -clock clk_fabric -reference_pin [get_pins $::env(PCS_FABRIC_REFERENCE)]]
+} else {
+  set core_outside [at_mean_arrival clk_core]
+  set fabric_outside [at_mean_arrival clk_fabric]
+}
 
 # Receive and transmit lanes
 set lane_inputs [get_ports {rx_data[*] rx_valid[*] tx_ready[*]}]

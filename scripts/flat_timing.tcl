@@ -3,7 +3,7 @@
 # Read the inputs
 # Each corner runs in a session of its own, as sign-off does, so that no
 # clock latency mixes corners.
-foreach name {PCS_CORNER PCS_LIBS PCS_TOP_NETLIST PCS_TOP_SPEF PCS_PORT_NETLIST PCS_PORT_SPEF PCS_SDC PCS_REPORT} {
+foreach name {PCS_MODE PCS_CORNER PCS_LIBS PCS_TOP_NETLIST PCS_TOP_SPEF PCS_PORT_NETLIST PCS_PORT_SPEF PCS_SDC PCS_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flat: FAIL: $name is not set"
     exit 1
@@ -37,15 +37,16 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $::env(PCS_PORT_SPEF)
 }
 
-# Apply the function-mode constraints on the built clock tree
-set ::env(SIGNOFF_MODE) func
+# Apply the mode's constraints on the built clock tree
+set mode $::env(PCS_MODE)
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(PCS_SDC)
 set_propagated_clock [all_clocks]
 
 # Refuse a run with nets left unannotated
 set report [open $::env(PCS_REPORT) w]
-puts $report "Flat timing of pcs_top with four pcs_port partitions, corner $corner"
+puts $report "Flat timing of pcs_top with four pcs_port partitions, $mode mode, corner $corner"
 # Drivers without a load (unused sum and carry outputs, unread SRAM bits)
 # have no parasitics and are left out, while any loaded one fails the run.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -80,25 +81,23 @@ if {$loaded > 0} {
   exit 1
 }
 
-# Report the worst paths
-if {$corner eq "slow"} {
-  set worst [worst_slack -max]
-  set total [total_negative_slack -max]
-  set kind setup
-  with_output_to_variable paths { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
-} else {
-  set worst [worst_slack -min]
-  set total [total_negative_slack -min]
-  set kind hold
-  with_output_to_variable paths { report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 }
+# Report the worst paths of both kinds
+set failed 0
+foreach {kind delay} {setup max hold min} {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  with_output_to_variable paths { report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 }
+  puts $report $paths
+  puts [format "flat: %s mode, %s corner, %s WNS %.1f ps, TNS %.1f ps" $mode $corner $kind $worst $total]
+  if {$worst < 0} {
+    puts "flat: FAIL: $kind is missed in $mode mode at the $corner corner"
+    set failed 1
+  }
 }
-puts $report $paths
 close $report
 
-# Judge the corner
-puts [format "flat: %s corner, %s WNS %.1f ps, TNS %.1f ps" $corner $kind $worst $total]
-if {$worst < 0} {
-  puts "flat: FAIL: $kind is missed at the $corner corner"
+# Judge the session
+if {$failed} {
   exit 1
 }
 puts "flat: PASS"
