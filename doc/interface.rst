@@ -266,8 +266,9 @@ predicted to come at least 8 cycles before the next received marker
 codeword. The prediction is made at each received marker codeword from the
 time since the last transmit marker group and the same figure at the
 received marker codeword before, which allows for a rate offset. Without the
-earlier figure (after reset, after ``sts_aligned`` falls, and when the
-transmit marker group is more than 255 cycles away) the time since the last
+earlier figure (after reset, after ``sts_aligned`` falls, after 24 cycles
+without a pair taken by the transmit side, and when the transmit marker
+group is more than 255 cycles away) the time since the last
 transmit marker group alone must exceed ``cfg_am_spacing`` / 64 + 8 cycles.
 The levels return to 14 and 17 at the next transmit marker group, while
 ``sts_aligned`` is 0, and from 24 cycles without a pair taken by the

@@ -126,32 +126,10 @@ and ``models/`` in the revision folder.
 Change A tests
 ~~~~~~~~~~~~~~
 
-``change_a_tb.patch`` adds the run ``idle_before_start`` to
-``pcs_port_tb`` and changes the first part of ``small_frames``. The new run
-is not in the default list of ``tests/run_port_bench.sh``, so name it when
-you run the bench on a revision with change A::
-
-    tests/run_port_bench.sh workload uncorrectable long_frames small_frames \
-      burst skew marker_loss random_errors reset rm_off tx_marker_frames \
-      lane_loss idle_before_start
-
-In ``idle_before_start`` the partner is 5% fast and the marker spacing is
-8. The stream repeats a gap of 10 idle blocks or more, a frame, a single
-idle block and a probe frame of 64 to 200 bytes. The gap is sized so that
-the single idle block falls in turn in each of three places:
-
-* first in a FIFO entry, with the start block second in it,
-* second in an entry, with the start block first in the next entry,
-* last in a codeword, with the start block first in the next codeword.
-
-Every codeword carries an even number of blocks and the run drops none, so
-the place in the entry follows from the position in the codeword. The
-gaps keep deletion at work, so the FIFO stays at high water. For every
-start block that was received right after an idle block, the run requires
-an idle block or a fill block to be sent right before it, and it prints
-how many such idle blocks it saw in each place. It also requires at least
-20 of them in each place, no frame dropped or cut, and at least 100 idle
-blocks deleted in all.
+``change_a_tb.patch`` changes run ``small_frames`` of ``pcs_port_tb``. It
+changes the first part of the run and adds a third part, so the bench keeps
+its twelve runs, and the default list of ``tests/run_port_bench.sh`` runs
+every test of change A.
 
 The first part of ``small_frames`` sends 64-byte frames with one idle
 block before each start block, the partner at +1% and the local transmit
@@ -161,17 +139,40 @@ between packets, no frame continued after an error block, and one
 ``stat_frame_dropped`` pulse for each frame lost, whether the drop rule
 took it whole or the overflow rule cut it.
 
-======================  =========================  ===========================
-Run                     Base RTL                   Change A
-======================  =========================  ===========================
-``idle_before_start``   fails, 17, 21 and 12 idle  passes, 191, 172 and 75
-                        blocks deleted in the      idle blocks seen in the
-                        three places before the    three places, none deleted
-                        run stops at 50 errors
-``small_frames``        fails, no frame dropped    passes, 32 frames lost and
-                        and 235 idle blocks        32 drop pulses
-                        deleted
-======================  =========================  ===========================
+In the third part the partner is 5% fast and the marker spacing is 8. The
+stream repeats a gap of 10 idle blocks or more, a frame, a single idle
+block and a probe frame of 64 to 200 bytes. The gap is sized so that the
+single idle block falls in turn in each of three places:
+
+* first in a FIFO entry, with the start block second in it,
+* second in an entry, with the start block first in the next entry,
+* last in a codeword, with the start block first in the next codeword.
+
+Every codeword carries an even number of blocks and the part drops none,
+so the place in the entry follows from the position in the codeword. The
+gaps keep deletion at work, so the FIFO stays at high water. For every
+start block that was received right after an idle block, the run requires
+an idle block or a fill block to be sent right before it, and it prints
+how many such idle blocks it saw in each place. Note that the remaining
+checks of the part pass on the base RTL as well, because they only make
+sure that the probes did their work: at least 20 idle blocks seen in each
+place, no frame dropped or cut, and at least 100 idle blocks deleted.
+
+===================  ============================  ==========================
+Part                 Base RTL                      Change A
+===================  ============================  ==========================
+First                fails, no frame dropped and   passes, 32 frames lost and
+                     235 idle blocks deleted       32 drop pulses
+Third                fails, 9, 15 and 8 of the     passes, 172, 176 and 70
+                     172, 176 and 70 idle blocks   idle blocks seen in the
+                     deleted in the three places,  three places, none
+                     556 deleted in all            deleted, 552 deleted in
+                                                   all
+===================  ============================  ==========================
+
+On the base RTL the run ends with 34 errors, two from the first part and
+one for each idle block deleted in the third. The whole bench takes about
+10 s in Verilator on revision ab, of which ``small_frames`` takes 0.8 s.
 
 Change B tests
 ~~~~~~~~~~~~~~
@@ -264,6 +265,4 @@ core cycles earlier than before, and the flag is set as specified.
 Open faults of the revision
 ---------------------------
 
-The port testbench of the revisions has 13 runs, one more than the base
-list of the sign-off configuration, and the revisions' own sign-off
-configurations, which would list them, are not written yet.
+The revisions' own sign-off configurations are not written yet.

@@ -192,44 +192,13 @@
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1903,6 +2000,36 @@
-     if (latency_max > 160) fail($sformatf("latency %0d cycles above 160", latency_max));
-   endtask
+@@ -1972,27 +2069,32 @@
  
-+  // Idle blocks right before start blocks reach the FIFO head above high water,
-+  // in each place of an entry, and none may be deleted
-+  // Gaps of 10 idle blocks or more between the probes give deletion its work,
-+  // so the FIFO stays at high water with the partner five percent fast.
-+  task automatic run_idle_before_start();
-+    spacing = 8;
-+    cfg_am_spacing = 14'd8;
-+    error_mode = 1;
-+    background_percent = 30;
-+    watchdog_cycles = 30000;
-+    set_frames(64, 200, 1, 1);
-+    probe_frames = 1'b1;
-+    idle_start_check = 1'b1;
-+
-+    // Partner five percent fast
-+    rx_rate = 32'hA800_0000;
-+    tx_rate = RATE_LINE;
-+    start_segment(3);
-+    wait_aligned(3000);
-+    wait_codewords(150);
-+    drain(4000);
-+    rx_rate = RATE_LINE;
-+    expect_intact_frames("idle blocks before start blocks", 0, 0);
-+    for (int place = 0; place < 3; place++) begin
-+      if (idle_start_seen[place] < 20) fail($sformatf("%s: only %0d seen", place_name(place), idle_start_seen[place]));
-+    end
-+    $display("[%0d] %0d idle blocks deleted in all", cycle, -idles_added);
-+    if (-idles_added < 100) fail($sformatf("only %0d idle blocks deleted with the partner five percent fast", -idles_added));
-+  endtask
-+
-   // Back-to-back uncorrectable codewords
-   task automatic run_uncorrectable();
-     spacing = 8;
-@@ -1976,23 +2103,26 @@
+   // Minimum frames at full load, partner fast and local slow
+   task automatic run_small_frames();
++    int lost_before;
++    int idles_before;
+     spacing = 16;
      cfg_am_spacing = 14'd16;
      error_mode = 1;
      background_percent = 20;
@@ -264,11 +233,39 @@
  
      // Back-to-back frames with the partner ten percent fast
      // Frames of 10 and 11 blocks with no gap put a terminate block and the next
-@@ -2692,6 +2822,7 @@
-       "uncorrectable": run_uncorrectable();
-       "long_frames": run_long_frames();
-       "small_frames": run_small_frames();
-+      "idle_before_start": run_idle_before_start();
-       "burst": run_burst();
-       "skew": run_skew();
-       "marker_loss": run_marker_loss();
+@@ -2009,6 +2111,35 @@
+     if (continued != 0) fail($sformatf("%0d frames continued after an error block with the partner fast", continued));
+     if (drop_pulses < 40) fail($sformatf("only %0d drop pulses with back-to-back frames", drop_pulses));
+     expect_exact_pulses("back-to-back frames");
++
++    // Probe frames after single idle blocks, partner five percent fast
++    // Gaps of 10 idle blocks or more between the probes give deletion its work,
++    // so the FIFO stays at high water, and no idle block right before a start
++    // block may be deleted in any place of a FIFO entry.
++    spacing = 8;
++    cfg_am_spacing = 14'd8;
++    background_percent = 30;
++    set_frames(64, 200, 1, 1);
++    probe_frames = 1'b1;
++    idle_start_check = 1'b1;
++    rx_rate = 32'hA800_0000;
++    tx_rate = RATE_LINE;
++    clear_counts();
++    lost_before = blocks_lost;
++    idles_before = idles_added;
++    $display("[%0d] probe frames after single idle blocks, partner five percent fast", cycle);
++    start_segment(3);
++    wait_aligned(3000);
++    wait_codewords(150);
++    drain(4000);
++    rx_rate = RATE_LINE;
++    expect_intact_frames("idle blocks before start blocks", lost_before, 0);
++    for (int place = 0; place < 3; place++) begin
++      if (idle_start_seen[place] < 20) fail($sformatf("%s: only %0d seen", place_name(place), idle_start_seen[place]));
++    end
++    $display("[%0d] %0d idle blocks deleted around the probe frames", cycle, idles_before - idles_added);
++    if (idles_before - idles_added < 100)
++      fail($sformatf("only %0d idle blocks deleted with the partner five percent fast", idles_before - idles_added));
+   endtask
+ 
+   // Bursts of 14 symbols across codeword boundaries at the 48-cycle pitch

@@ -143,9 +143,41 @@ from the RTL only through the choice of the eight phases. The mutant passes
 every run of both testbenches. Number 15 as drawn keeps
 ``transmit_running`` and only stops a stall from clearing
 ``previous_since``. It passes every run of both testbenches in the
-simulator. The document names no transmit stall among the cases that drop
-the earlier figure, so it gives no behaviour that tells this mutant from the
-RTL.
+simulator. The mutant is not equivalent. A run outside the project with 60
+stalls of one transmit lane, each 26 to 200 cycles long, at a spacing of 4,
+sent 80 idle blocks more with the mutant than with the RTL and dropped 87
+frames against 85. The interface document named reset, a fall of
+``sts_aligned`` and a transmit marker more than 255 cycles away as the
+cases without an earlier figure, and a stall only as a case of normal
+levels, so read literally it described the mutant. The document now names
+the stall among those cases, as the RTL has it, but it gives no figure for
+inserted idles or drops under stalls that a check could hold either design
+to, so the mutant stays a survivor.
+
+Compactor tail flag
+-------------------
+
+Mutant 28 of the partition's draw in the whole run loads ``tail_idle`` in
+``rm_compactor`` in every cycle, where the RTL loads it only in a cycle in
+which an entry lands. It is equivalent at the ports. The read data of the
+FIFO's three RAM wrappers changes only at the edge that starts a landing
+cycle, because each wrapper's ``rd_pending`` and the compactor's
+``issued`` are registered from the same ``rd_en`` with the same reset.
+Between landings the mutant therefore reloads the idle flag of the entry
+that landed last, which is the value the RTL holds. The two differ only
+from a reset up to the first landing after it, where the flag is not used,
+because ``delete_tail`` also needs ``landing`` and a block left in the
+queue, and the queue is empty from the reset until that landing. Change A
+adds a term to ``delete_tail`` only, so the same holds in the revision.
+
+An unbounded model check proved this on a miter of the RTL's and the
+mutant's ``rm_compactor``, which share one model of the wrappers' read
+register, with every other input free apart from a reset first and
+``pop_count`` never above ``head_count``. It took under a minute on the base
+RTL and on the RTL with change A. The same harness fails on a mutant that
+loads the flag of the first block in place of the second, and the twelve
+runs of the partition testbench pass on the mutant made by hand. The
+harness is not kept in the project.
 
 ================================================================  ========  ============================
 Mutant                                                            Before    After
@@ -154,4 +186,5 @@ Mutant                                                            Before    Afte
 ``entry`` reset value all ones, partition                         caught    caught, ``test=reset``
 ``transmit_running`` stuck at 0, made by hand                     survives  survives, latency only
 ``!transmit_running`` stuck at 0 for ``previous_since`` (top 15)  survives  survives
+``tail_idle`` loaded in every cycle (partition 28)                survives  proved equivalent
 ================================================================  ========  ============================

@@ -47,8 +47,8 @@ The partition's mutant survivors are 21 (a read hold in the 64x64 wrapper),
 28 (``landing`` stuck at 1 where the compactor notes its tail idle), 94
 (the Chien search's overflow flag), 98 (the lane buffer's direct path) and
 103 (a marker flag of the codeword buffer). Runs/mutants.rst works through
-98, 94, 103 and 21; survivor 28 is new with this draw and is not worked
-through yet.
+98, 94, 103 and 21; survivor 28, new with this draw, is proved
+equivalent there.
 
 The top's run (top-signoff-5, commit ba2e028, 71 minutes with the own
 checks):
