@@ -26,7 +26,8 @@ top-plan: $(TOP)/stage/plan.done
 $(TOP)/hash/plan.sha: $(TOP)/synth/pcs_top.v FORCE
 	$(call content_stamp,$(TOP)/synth/pcs_top.v flow/floorplan.py $(TOP_SETTINGS) flow/pcs_top.pins \
 	  flow/pcs_top.sdc flow/hooks/dont_use.tcl flow/hooks/pcs_top_floorplan.tcl \
-	  flow/hooks/pcs_top_post_floorplan.tcl flow/hooks/scan_swap.tcl flow/hooks/pcs_top_grid.tcl)
+	  flow/hooks/pcs_top_post_floorplan.tcl flow/hooks/scan_swap.tcl flow/hooks/pcs_top_grid.tcl \
+	  flow/hooks/pcs_top_grid_enclosure.tcl)
 
 $(TOP)/stage/plan.done: $(TOP)/hash/plan.sha $(TOP)/stage/views.done
 	@echo "flow: floorplan of pcs_top on the routed partition"

@@ -23,6 +23,7 @@ export PCS_SDC = $(FLOW_CONFIG_DIR)/pcs_top.sdc
 export POST_FLOORPLAN_TCL = $(ROUTE_CONFIG_DIR)/hooks/pcs_top_post_floorplan.tcl
 export PORT_BUFFER_STRIP = 3.24
 export PDN_TCL = $(ROUTE_CONFIG_DIR)/hooks/pcs_top_grid.tcl
+export POST_PDN_TCL = $(ROUTE_CONFIG_DIR)/hooks/pcs_top_grid_enclosure.tcl
 
 # Placement
 # The top's own cells fill a small share of the band, so a density well

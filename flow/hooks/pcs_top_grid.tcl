@@ -14,9 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # files dropped 15.7 mV against a share of 14 mV (top-signoff-3).
 # The via stacks from M5 to M8 keep their M6 metal at the minimum width.
 # Sized to the 1.6 um M8 strap, the M6 pads broke the deck's largest M6
-# width of 0.64 um (M6.W.2, top-signoff-2). M7 keeps its full pad, which
-# at the minimum width failed the enclosure of V7 (V7.M7.EN.1,
-# top-signoff-4).
+# width of 0.64 um (M6.W.2, top-signoff-2). The kit's rule for the M7-M8
+# vias leaves M7 only under the cuts, so a hook after the grid widens it
+# (V7.M7.EN.1, top-signoff-5).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
