@@ -5,13 +5,21 @@
 # stacks from M5 to M8 in the band have no M7 strap around them, so the deck
 # failed V7.M7.EN.1, which wants 11 nm on two opposite sides. Each such via
 # gets an M7 rectangle 11 nm wider than its cuts on the east and west, and
-# at least the kit's single-cut via's height.
+# at least the kit's single-cut via's height. The rectangle also spans the
+# grid's own M7 pads that it overlaps, since a narrower pad standing out of
+# it breaks M7.AUX.3, which allows no bend in M7.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
 set widened 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
+    set grid_pads {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend grid_pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
     set pads {}
     foreach box [$swire getWires] {
       if {![$box isVia]} {
@@ -33,6 +41,13 @@ foreach net_name {VDD VSS} {
         set y_mid [expr {($y_low + $y_high) / 2}]
         set y_low [expr {$y_mid - 27}]
         set y_high [expr {$y_mid + 27}]
+      }
+      foreach grid_pad $grid_pads {
+        lassign $grid_pad pad_x_low pad_y_low pad_x_high pad_y_high
+        if {$pad_x_low >= $x_low && $pad_x_high <= $x_high && $pad_y_low <= $y_high && $pad_y_high >= $y_low} {
+          set y_low [expr {min($y_low, $pad_y_low)}]
+          set y_high [expr {max($y_high, $pad_y_high)}]
+        }
       }
       lappend pads [list $x_low $y_low $x_high $y_high]
     }
