@@ -6,7 +6,9 @@ Each finding below was shown with a concrete failing case. The plan carries
 every fix, and the last column names the test or run that covers it. DR-10
 to DR-14 came from a second review of the plan, and each was then tested on
 the design as built. DR-15 is a fault of the built design, and DR-16 to
-DR-21 came from a review of its fix before the RTL was changed.
+DR-21 came from a review of its fix before the RTL was changed. DR-22 is a
+fault of that fix, and its own fix was reviewed after its RTL was written
+in a copy and before it entered the design.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +243,19 @@ DR-21 came from a review of its fix before the RTL was changed.
      - The specification states the rule at the ports, and the testbench
        judges it by the latency and by the absence of underruns.
      - ``pcs_port_tb`` runs ``workload`` and ``tx_marker_frames``.
+   * - DR-22
+     - Fault of the built design with DR-15's fix. The levels 6 entries
+       low still gave 164 cycles in the first marker period after
+       alignment, and at seeds 2 to 10 the top testbench cut frames in
+       runs ``rate_match``, ``interrupts`` and ``workload``, where a
+       received gap followed a transmit gap inside one frame.
+     - major
+     - The drop is sized from the framer's flag one codeword ahead of its
+       marker codeword: the whole gap within 64 cycles of a received
+       marker, 2 entries otherwise (plan, section Sizes and margins).
+     - ``pcs_port_tb`` run ``tx_marker_frames``; ``pcs_top_tb`` runs
+       ``rate_match`` and ``interrupts`` at seed 1 in the testbench, and
+       at seeds 2 to 10 by hand (runs/latency.rst).
 
 The review also recomputed budgets that close: the eleven SRAMs fit the
 north-edge row in 85.1 um with six channels of about 5 um; each half of the

@@ -260,8 +260,11 @@ A received marker codeword brings 20 blocks fewer, and a transmit marker
 codeword takes 20 blocks fewer, so at equal rates the level steps 10
 entries down and up once a marker period each. With ``cfg_rm_enable`` at 1,
 from a received marker codeword to the next transmit marker group, start
-and low water stand at 8 entries and high water at 11, so that the
-transmit gap refills the level in place of part of the inserted idles. This holds only when that transmit marker group is
+and low water stand at 12 entries and high water at 15, so that the
+transmit gap refills the level in place of part of the inserted idles.
+While the transmit side builds the codeword before its marker codeword,
+and the received marker codeword was counted less than 64 cycles earlier,
+they stand at 4 and 7. This holds only when that transmit marker group is
 predicted to come at least 8 cycles before the next received marker
 codeword. The prediction is made at each received marker codeword from the
 time since the last transmit marker group and the same figure at the
@@ -375,32 +378,32 @@ needs the default ``KES_PE`` = 22. Every smaller value adds 14 cycles or
 more.
 
 The latency depends on where the transmit marker group falls against the
-received marker codeword at the FIFO, and the limit is not met at every
-phase. The port testbench measures the following maxima with back-to-back
-9,600-byte frames at a spacing of 4 (run ``test=tx_marker_frames``, eight
-phases, each given as the cycles from a received marker codeword on
-``rx_data`` to the next transmit marker group on ``tx_data``).
+received marker codeword at the FIFO. The port testbench measures the
+following maxima with back-to-back 9,600-byte frames at a spacing of 4
+(run ``test=tx_marker_frames``, eight phases, each given as the cycles from
+a received marker codeword on ``rx_data`` to the next transmit marker
+group on ``tx_data``, from alignment on and in steady state).
 
 ===============================================  ===========
 Case                                             Latency
 ===============================================  ===========
-Equal rates, transmit 20 to 100 cycles later     147 to 151
+Equal rates, transmit 20 to 100 cycles later     153 to 157
 Equal rates, transmit 125 cycles later           159
-Equal rates, transmit 150 cycles later           164
-Equal rates, transmit 178 to 204 cycles later    148 to 151
-Partner 200 ppm fast or slow, any phase          146 to 159
-Workload run                                     151
+Equal rates, transmit 150 to 180 cycles later    143 to 144
+Equal rates, transmit 204 cycles later           156
+Partner 200 ppm fast or slow, any phase          155 to 159
+Workload run                                     157
 ===============================================  ===========
 
-The figure of 164 cycles comes from the first marker period after
-alignment, where the FIFO starts at the lowered level of 8 entries and the
-first transmit gap inside a long frame lifts it to 18. In steady state the
-same phase gives 146 cycles. Over 64 phases at equal rates
-(``+phase_steps=64``) the run gives up to 163 cycles in steady state, at a
-transmit marker 138 cycles after the received one, so the limit is also
-missed in steady state at a few phases between the eight of the table. At a rate offset, in the marker period in
-which the order of the two gaps swaps, codewords can take up to about 10
-cycles more than at equal rates.
+Over finer phases at equal rates (``+phase_steps=64``) the run gives up to
+161 cycles at a transmit marker 138 cycles after the received one, so the
+limit is missed at a few phases between the eight of the table. There the
+transmit marker group falls while the codeword before a received marker
+codeword is sent, and that marker codeword waits out the whole gap. The
+run's watchdog stops that sweep after 40 of the 64 phases (20 to 148
+cycles). At a rate offset, in the marker period in which the order of the
+two gaps swaps, codewords can take up to about 10 cycles more than at
+equal rates.
 
 Top level ``pcs_top``
 ---------------------

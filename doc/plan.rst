@@ -209,17 +209,31 @@ codewords behind that gap would wait about 10 cycles longer until the frame
 ends. At the worst phase this gave 169 cycles.
 
 The matcher therefore follows both marker streams. From a received marker
-until the next transmit marker it lowers the start and high-water levels
-by 6 entries (to 8 and 11 SRAM entries), so that it refills the received
-gap only in part, and the transmit gap itself brings the level back. A drop
-of the whole marker gap (10 entries, to 4 and 7) met the limit at every
-phase in the port testbench, but the top testbench then ran the FIFO dry
-inside frames, with short frames at rate offsets and after a stalled
-transmit side. The base design refills a received gap at the next gap
-between frames, so its level stands that low only until then, while the
-lowered level stands for up to a marker period, and the decoder's readout
-ripple (below) then meets it many times. A drop of 8 entries still failed
-once, and 6 passes every run. This is safe only while the next transmit
+until the next transmit marker it lowers the start and high-water levels,
+so that it refills the received gap only in part and the transmit gap
+itself brings the level back. The drop depends on how soon the transmit
+gap follows. The transmit framer flags the codeword before each of its
+marker codewords. When that flag comes within 64 cycles of a received
+marker, the transmit gap closely follows the received gap, and the level
+that it leaves inside a long frame would stand for most of a marker period,
+so the levels drop by the whole 10-entry gap (to 4 and 7 SRAM entries) and
+the transmit gap lifts the level back to the start level. At other times
+between a received marker and the next transmit marker they drop by 2
+entries (to 12 and 15), because the next received gap can then follow the
+transmit gap inside the same frame, before a gap between frames lets the
+FIFO refill. The deep levels stand for less than a codeword before each
+transmit gap, so the decoder's readout ripple (below) meets them at most
+once.
+
+Three level policies came before this one. A drop of the whole gap from
+every received marker met the limit at every phase in the port testbench,
+but ran the FIFO dry inside frames in the top testbench, with short frames
+at rate offsets and after a stalled transmit side, because the lowered
+level stood for up to a marker period and the ripple met it many times. A
+drop of 8 entries still failed once. A drop of 6 passed every run at seed
+1, but cut frames in the top testbench at six of seeds 2 to 10, and a drop
+of 3 or 4 in place of the 2 still cut one, while no drop at all gave 161
+cycles in the workload run at seed 3. This is safe only while the next transmit
 gap comes before the next received gap. The matcher decides it at each
 received marker from ``s``, the cycles since the last transmit marker
 (counted whether or not the transmit side stalls, at most 255), and from
@@ -240,7 +254,8 @@ markers then no longer keep their period. After such a stall they stay
 normal until the next transmit marker.
 
 The rule applies to the start as well, so after alignment the matcher
-starts at 8 entries when the first received marker lowers the levels. With
+starts at the lowered level when the first received marker lowers the
+levels. With
 rate matching off the levels stay at 14 and 17, because nothing then
 refills the FIFO after a start from the lowered level. When a received and a transmit marker fall
 in the same cycle, the received one decides, with ``s`` as it stood. The
@@ -249,12 +264,12 @@ first pair reaches the FIFO 17 cycles later, against 5 for other
 codewords, and the transmit marker four slots before the marker group, so
 the two pulses lead their gaps by about the same time.
 
-A wrong lowering lets a received gap meet a level 6 entries low. The level
-then stands at 8 SRAM entries plus those outside them, the marker gap takes
-10 and the ripple 4.4 (5.2 at the worst pair timing), so a received gap
-that comes even a few cycles ahead of the transmit gap can run the FIFO
-dry. The
-prediction margin, not the FIFO, must therefore keep the order right. When
+A wrong lowering lets a received gap meet a level 2 entries low, or 10
+entries low if it comes within a codeword of a received marker, which the
+marker spacing rules out. At 12 SRAM entries plus those outside them, the
+marker gap takes 10 and the ripple 4.4 (5.2 at the worst pair timing), so a
+received gap that comes ahead of the transmit gap leaves almost no margin.
+The prediction margin, not the FIFO, must therefore keep the order right. When
 the order swaps under a rate offset, it does so over a marker period in
 which ``2s - p`` falls through 8 or ``s`` wraps from 255, and the levels
 stay normal for that period. A second transmit gap before a received one,
@@ -263,18 +278,15 @@ high until that received gap, as in the base design, so at a rate offset
 some codewords take up to 10 cycles longer once in every few thousand
 marker periods. The latency limit applies at equal rates.
 
-At equal rates the received gap and the transmit gap keep their order. In
-steady state the transmit gap now leaves the level 4 entries above the
-start level, not 10, and the worst case is a transmit gap that follows the
-received gap at the FIFO within about 13 cycles, where the blocks written
-just before the received gap also wait out the transmit gap (159 cycles at
-the eight phases of the port testbench's run, 163 at the worst of 64).
-The first marker period after alignment is worse, because the FIFO starts
-at 8 entries and the first transmit gap lifts it to 18 inside a long frame
-(164 cycles). The limit of 160 cycles is therefore still missed. Dropping
-the whole marker gap needs more margin over the readout ripple than the
-FIFO has, and shrinking the ripple (a readout paced to the line rate) is
-the next step.
+At equal rates the received gap and the transmit gap keep their order, and
+the marker-phase run of the port testbench gives at most 159 cycles at its
+eight phases, the first marker period after alignment included (164 with
+the drop of 6). The workload figure rises from 151 to 157 cycles, because
+the shallow drop refills more of each received gap. Near the crossing of
+the two marker orders, one of 64 phases still gives 161 cycles in steady
+state (163 with the drop of 6). There the transmit gap falls while the
+codeword before a received marker codeword is sent, so that marker
+codeword waits out the whole gap at any level.
 
 A spacing change reaches both marker streams at once, since the receiver
 counts marker codewords by ``cfg_am_spacing`` as well, so the two periods
@@ -564,7 +576,7 @@ the rate-matching SRAMs, and at the top in the band north of the
 partitions, which the top's own cells, the interrupt registers among them,
 fill to about 5%.
 
-Three RTL changes came after that freeze, each for a failing run, and the
+Four RTL changes came after that freeze, each for a failing run, and the
 base is frozen again once it is signed off.
 
 =======  =====================================================  ==========================
@@ -576,6 +588,10 @@ d3b7bb5  transmit lane queues as rings, so that ``tx_ready``    flat timing miss
          reaches no entry                                       ``tx_ready`` by 4.8 ps
 a6f3b75  ring entries as separate registers                     sign-off's prover could
                                                                 not model the array
+(next)   drop of the whole marker gap shortly before a          164 cycles at the worst
+         transmit gap, and of 2 entries otherwise               marker phase, and frames
+                                                                cut in the top testbench
+                                                                at seeds 2 to 10 (DR-22)
 =======  =====================================================  ==========================
 
 The partition outline follows the netlist, so the changed partition has a

@@ -53,7 +53,9 @@ package pcs_pkg;
   // High water leaves room for a transmit marker gap (10 entries) and the
   // decoder's readout ripple (4.4 entries) inside a frame below full.
   localparam int RM_HIGH_LEVEL = 17;
-  localparam int RM_LEVEL_DROP = 6;
+  localparam int RM_LEVEL_DROP = 2;
+  localparam int RM_MARKER_ENTRIES = 10;
+  localparam int RM_CLOSE_CYCLES = 64;
   localparam int RM_DROP_LEVEL = 32;
 
   // Field multiply

@@ -59,6 +59,7 @@ module pcs_port #(
   logic         rm_valid;
   logic         rm_ready;
   logic         tx_marker;
+  logic         tx_marker_due;
 
   // Register the reset locally
   always_ff @(posedge clk_core) begin
@@ -160,6 +161,7 @@ module pcs_port #(
     .rx_aligned    (sts_aligned),
     .rx_marker     (cw_valid && cw_first && cw_marker),
     .tx_marker     (tx_marker),
+    .tx_marker_due (tx_marker_due),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),
@@ -178,6 +180,7 @@ module pcs_port #(
     .rm_valid       (rm_valid),
     .rm_ready       (rm_ready),
     .tx_marker      (tx_marker),
+    .tx_marker_due  (tx_marker_due),
     .tx_data        (tx_data),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready)

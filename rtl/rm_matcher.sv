@@ -9,6 +9,7 @@ module rm_matcher (
   input  logic         rx_aligned,
   input  logic         rx_marker,
   input  logic         tx_marker,
+  input  logic         tx_marker_due,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   output logic [131:0] rm_data,
@@ -37,6 +38,9 @@ module rm_matcher (
   logic         levels_lowered;
   logic [4:0]   since_transfer;
   logic         transmit_running;
+  logic [7:0]   since_receive;
+  logic         close_gaps;
+  logic [5:0]   level_drop;
   logic [5:0]   start_level;
   logic [5:0]   high_level;
 
@@ -112,14 +116,13 @@ module rm_matcher (
   assign entry_available = level > 6'(wr_en);
 
   // Time the transmit markers against the received ones
-  // The levels drop by 6 entries from a received marker until the next
-  // transmit marker, but only when that transmit marker is due at least 8
-  // cycles before the next received one. That time is predicted as 2s - p
-  // from the last two received markers, which allows for the drift between
-  // the two marker periods, and the 8 cycles cover the timing noise of the
-  // three markers. Without a figure from the marker before, s must exceed
-  // the largest drift, 1/64 of the spacing, by the same 8 cycles. A drop of
-  // the whole 10-entry marker gap left too little over the readout ripple.
+  // The levels drop from a received marker until the next transmit marker,
+  // but only when that transmit marker is due at least 8 cycles before the
+  // next received one. That time is predicted as 2s - p from the last two
+  // received markers, which allows for the drift between the two marker
+  // periods, and the 8 cycles cover the timing noise of the three markers.
+  // Without a figure from the marker before, s must exceed the largest
+  // drift, 1/64 of the spacing, by the same 8 cycles.
   assign lower_levels = !transmit_running ? 1'b0
                         : previous_since == 8'hFF ? {1'b0, since_transmit} >= {1'b0, cfg_am_spacing[13:6]} + 9'd8
                         : since_transmit == 8'hFF || {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
@@ -172,11 +175,35 @@ module rm_matcher (
     end
   end
 
+  // Count cycles since the last received marker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_receive <= 8'hFF;
+      close_gaps <= 1'b0;
+    end else begin
+      if (rx_marker) begin
+        since_receive <= '0;
+      end else if (since_receive != 8'hFF) begin
+        since_receive <= since_receive + 8'd1;
+      end
+      close_gaps <= tx_marker_due && transmit_running && since_receive < 8'(RM_CLOSE_CYCLES);
+    end
+  end
+
+  // Size the drop by the distance between the gaps
+  // The framer flags the codeword before its marker codeword. When that
+  // flag comes within 64 cycles of a received marker, the level that the
+  // transmit gap leaves stands for most of a marker period, so the levels
+  // drop by the whole 10-entry gap. Later in the period the next received
+  // gap can follow inside the same frame, before a frame gap lets the FIFO
+  // refill, so the drop is then only 2 entries.
+  assign level_drop = close_gaps ? 6'(RM_MARKER_ENTRIES) : 6'(RM_LEVEL_DROP);
+
   // Lower the levels only while rate matching is on
   // With insertion off nothing refills a received gap, and a start from the
   // lowered level has too little left for the readout ripple.
-  assign start_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_START_LEVEL - RM_LEVEL_DROP) : 6'(RM_START_LEVEL);
-  assign high_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_HIGH_LEVEL - RM_LEVEL_DROP) : 6'(RM_HIGH_LEVEL);
+  assign start_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_START_LEVEL) - level_drop : 6'(RM_START_LEVEL);
+  assign high_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_HIGH_LEVEL) - level_drop : 6'(RM_HIGH_LEVEL);
 
   // Compare the level with the rate-matching thresholds
   // Blocks already prefetched towards the output are not counted, which keeps

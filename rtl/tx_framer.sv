@@ -12,6 +12,7 @@ module tx_framer (
   output logic [109:0] msg_word,
   output logic [5:0]   slot,
   output logic         marker_next,
+  output logic         marker_due,
   output logic         started
 );
 
@@ -47,7 +48,6 @@ module tx_framer (
   logic [2:0]          block_div3;
   logic [2:0]          countdown;
   logic                marker_codeword;
-  logic                marker_due;
   logic [13:0]         period_count;
   logic [13:0]         spacing;
   logic                acc_clk;

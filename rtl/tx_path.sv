@@ -9,6 +9,7 @@ module tx_path (
   input  logic         rm_valid,
   output logic         rm_ready,
   output logic         tx_marker,
+  output logic         tx_marker_due,
   output logic [159:0] tx_data,
   output logic [3:0]   tx_valid,
   input  logic [3:0]   tx_ready
@@ -53,6 +54,7 @@ module tx_path (
     .msg_word       (msg_word),
     .slot           (slot),
     .marker_next    (tx_marker),
+    .marker_due     (tx_marker_due),
     .started        (started)
   );
 

@@ -86,7 +86,60 @@ the levels 10 lower, raised the workload figure from 145 to 148 cycles and
 left the marker-phase figure at 159. A cycle ahead of the FIFO therefore
 does reach the output, and more than one for one in the workload.
 
-The limit stays missed at 164 cycles after two attempts at the level
-policy. The margin that a drop of the whole gap needs is taken by the
-readout ripple, so the next attempt is to shrink the ripple with a readout
-paced to the line rate.
+Third attempt
+-------------
+
+A trace of the 164-cycle phase (transmit marker 150 cycles after the
+received one, first marker period after alignment) showed that the start
+level does not set the figure: a start level of 4 left it at 164. The
+matcher started at 4 to 5 entries 8 cycles before a transmit marker, the
+transmit gap lifted the level to 18 within 15 cycles, and inside
+back-to-back long frames only deletion in the short lowered windows could
+trim it. A high-water level of 7, the drop of the whole gap, trimmed it
+(143 cycles). The whole-gap drop's underruns in the top testbench came from
+two sequences: long lowered windows at the top testbench's marker spacing
+of 8 (run ``interrupts``, port 1: received marker at cycle 2420, underrun at
+2641, transmit marker at 2749), and a received gap that followed a
+transmit gap inside one frame (run ``rate_match``, port 1: transmit marker
+at 6158, received marker at 6221, the FIFO from 16 to 0 in 17 cycles). The
+drop of 6 was already at that edge: at seed 1 the FIFO bottomed out at 2
+entries in ``rate_match``, and at other seeds the top testbench cut frames.
+
+A readout paced to the line rate would address neither sequence, so the
+decoder is unchanged. The framer already knows one codeword ahead that its
+next codeword carries the marker group, and the matcher now sizes the drop
+from that flag: the whole 10-entry gap when the flag comes within 64 cycles
+of a received marker, 2 entries at other times between a received marker
+and the next transmit marker (plan, section Sizes and margins).
+
+=============================================  ==================  ==================
+Figure (seed 1 unless given)                   Drop of 6           Sized drop
+=============================================  ==================  ==================
+``tx_marker_frames``, equal, fast, slow        164, 158, 159       159, 158, 159
+Same, equal rates, seeds 1 to 5                155 to 164          156 to 159
+Same, partner fast, seeds 1 to 5               158 to 160          158 to 160
+Same, partner slow, seeds 1 to 5               156 to 159          156 to 159
+Workload (port), seed 1 and seeds 1 to 5       151, 150 to 152     157, 154 to 158
+Worst of 64 phases, steady state               163                 161
+Top testbench, seeds 2 to 10, failures         8                   1
+Both testbenches, seed 1                       all pass            all pass
+Revision with changes A and B                  pass, 164           pass, 159
+=============================================  ==================  ==================
+
+The drop of 2 came from a sweep with the deep drop held at 10: no drop gave
+161 cycles in the workload run at seed 3, a drop of 3 or 4 cut a frame in
+``interrupts`` at seed 9, 5 at seeds 6 and 9, and 6 cut frames in
+``rate_match`` at seeds 2, 3, 4 and 10 and in ``interrupts`` at 6 and 9. The
+64-cycle window passed anywhere from 40 to 160, and without it
+``rate_match`` failed. The one failure left over seeds 2 to 10 is
+``counter_clear`` at seed 7, a statistics check that fails with the drop of
+6 as well, and it is listed.
+
+The eight phases now meet the limit (159 cycles), and the workload figure
+rises from 151 to 157. The 64-phase sweep still reaches 161 cycles at a
+transmit marker 138 cycles after the received one, where the transmit gap
+falls while the codeword before a received marker codeword is sent, so
+that codeword waits out the whole gap at any level. The run's watchdog
+stopped that sweep after 40 of 64 phases. The partner-fast figure is 160
+at seeds 2, 3, 4, 6, 8 and 10, as with the drop of 6. The sweep used
+simulation-only builds outside the project.
