@@ -588,7 +588,7 @@ d3b7bb5  transmit lane queues as rings, so that ``tx_ready``    flat timing miss
          reaches no entry                                       ``tx_ready`` by 4.8 ps
 a6f3b75  ring entries as separate registers                     sign-off's prover could
                                                                 not model the array
-(next)   drop of the whole marker gap shortly before a          164 cycles at the worst
+fed7206  drop of the whole marker gap shortly before a          164 cycles at the worst
          transmit gap, and of 2 entries otherwise               marker phase, and frames
                                                                 cut in the top testbench
                                                                 at seeds 2 to 10 (DR-22)
