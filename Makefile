@@ -225,3 +225,4 @@ include signoff.mk
 
 # Late changes A and B
 include eco.mk
+include eco_netlist.mk
