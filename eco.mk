@@ -6,7 +6,7 @@ eco_patches_a = eco/change_a.patch eco/change_a_tb.patch
 eco_patches_b = eco/change_b.patch eco/change_b_tb.patch
 eco_patches_ab = $(eco_patches_a) $(eco_patches_b)
 
-.PHONY: eco-sources eco-bench
+.PHONY: eco-sources eco-bench eco-port-a eco-top-b
 
 # The port runs of the revision: the base's and the test of change A
 ECO_PORT_RUNS = workload uncorrectable long_frames small_frames burst skew marker_loss random_errors \
@@ -30,3 +30,102 @@ eco-bench: eco-sources-ab
 	@echo "eco: testbenches of revision ab"
 	cd $(ECO)/ab/src && BUILD_DIR=$(abspath $(ECO))/ab/vport tests/run_port_bench.sh $(ECO_PORT_RUNS)
 	cd $(ECO)/ab/src && BUILD_DIR=$(abspath $(ECO))/ab/vtop tests/run_top_bench.sh
+
+# Physical ECO stage
+# Each revision's layout is a flow variant in a build folder of its own,
+# started from the base's final database and the edits that the netlist
+# patch writes to $(ECO)/REV/edits.tcl (targets eco-patch-a and eco-patch-b).
+ECO_STAGE = flow/hooks/eco_stage.tcl flow/hooks/eco_edits.tcl
+ECO_BASE_FILES = 6_final.odb 6_final.sdc 6_final.spef
+
+# Kept whitespace, in um (x0 y0 x1 y1)
+# The partition's is its north-east corner around the compactor and the
+# rate-matching register files, the top's the band north of the partitions.
+ECO_PORT_REGION = 150.0 60.0 224.64 113.4
+ECO_TOP_REGION = 2.16 123.0 939.38 160.92
+
+# Hold margins of the stage, in ps, as the base repaired each level
+ECO_PORT_HOLD_MARGIN = 10
+ECO_TOP_HOLD_MARGIN = 5
+
+# Partition revision a
+ECO_PORT_A = $(ECO)/a/pcs_port
+ECO_PORT_A_RESULTS = $(ECO_PORT_A)/orfs/results/asap7/pcs_port/eco_a
+
+eco-port-a: $(ECO_PORT_A)/stage/views.done
+
+$(ECO_PORT_A)/hash/layout.sha: $(PORT)/stage/final.done eco-patch-a FORCE
+	$(call content_stamp,$(addprefix $(PORT_RESULTS)/,$(ECO_BASE_FILES)) $(ECO)/a/edits.tcl $(ECO_STAGE) \
+	  flow/pcs_port.mk flow/pcs_port_route.mk)
+
+$(ECO_PORT_A)/stage/layout.done: $(ECO_PORT_A)/hash/layout.sha
+	@echo "eco: layout of pcs_port revision a"
+	rm -rf $(foreach d,results logs reports objects,$(ECO_PORT_A)/orfs/$(d)/asap7/pcs_port/eco_a)
+	mkdir -p $(ECO_PORT_A_RESULTS)
+	cp $(PORT)/floorplan.mk $(ECO_PORT_A)/floorplan.mk
+	cp $(PORT_RESULTS)/6_final.sdc $(ECO_PORT_A_RESULTS)/5_route.sdc
+	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a \
+	  PCS_ECO_BASE=$(abspath $(PORT_RESULTS)) PCS_ECO_EDITS=$(abspath $(ECO)/a/edits.tcl) \
+	  PCS_ECO_REGION="$(ECO_PORT_REGION)" PCS_ECO_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+	  RUN_LOG_NAME_STEM=5_eco RUN_SCRIPT=$(abspath flow/hooks/eco_stage.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(ECO_PORT_A)/final
+	cp $(ECO_PORT_A_RESULTS)/6_final.def $(ECO_PORT_A)/final/pcs_port.def
+	cp $(ECO_PORT_A_RESULTS)/6_final.gds $(ECO_PORT_A)/final/pcs_port.gds
+	@mkdir -p $(dir $@) && touch $@
+
+# Write each corner's views in a session of its own
+$(ECO_PORT_A)/hash/views.sha: FORCE
+	$(call content_stamp,flow/hooks/views.tcl flow/pcs_port.mk flow/pcs_port_route.mk)
+
+$(ECO_PORT_A)/stage/views.done: $(ECO_PORT_A)/stage/layout.done $(ECO_PORT_A)/hash/views.sha
+	@echo "eco: hand-off views of pcs_port revision a"
+	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a CORNERS=slow RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a CORNERS=typ RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	@ls $(ECO_PORT_A)/final
+	@touch $@
+
+# Top revision with change B, on the views of partition revision a
+ECO_TOP_B = $(ECO)/ab/pcs_top
+ECO_TOP_B_RESULTS = $(ECO_TOP_B)/orfs/results/asap7/pcs_top/eco_b
+
+eco-top-b: $(ECO_TOP_B)/stage/views.done
+
+$(ECO_TOP_B)/hash/layout.sha: $(TOP)/stage/final.done $(ECO_PORT_A)/stage/views.done eco-patch-b FORCE
+	$(call content_stamp,$(addprefix $(TOP_RESULTS)/,$(ECO_BASE_FILES)) $(addprefix $(ECO_PORT_A)/final/,$(TOP_VIEW_FILES)) \
+	  $(ECO)/b/edits.tcl $(ECO_STAGE) $(TOP_SETTINGS) flow/hooks/pcs_top_final.tcl)
+
+$(ECO_TOP_B)/stage/layout.done: $(ECO_TOP_B)/hash/layout.sha
+	@echo "eco: layout of pcs_top revision ab"
+	rm -rf $(foreach d,results logs reports objects,$(ECO_TOP_B)/orfs/$(d)/asap7/pcs_top/eco_b)
+	mkdir -p $(ECO_TOP_B_RESULTS) $(ECO_TOP_B)/port
+	cp $(TOP)/floorplan.mk $(ECO_TOP_B)/floorplan.mk
+	cp $(addprefix $(ECO_PORT_A)/final/,$(TOP_VIEW_FILES)) $(ECO_TOP_B)/port/
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_B_RESULTS)/5_route.sdc
+	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b \
+	  PCS_ECO_BASE=$(abspath $(TOP_RESULTS)) PCS_ECO_EDITS=$(abspath $(ECO)/b/edits.tcl) \
+	  PCS_ECO_REGION="$(ECO_TOP_REGION)" PCS_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+	  RUN_LOG_NAME_STEM=5_eco RUN_SCRIPT=$(abspath flow/hooks/eco_stage.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(ECO_TOP_B)/final
+	cp $(ECO_TOP_B_RESULTS)/6_final.def $(ECO_TOP_B)/final/pcs_top.def
+	cp $(ECO_TOP_B_RESULTS)/6_final.gds $(ECO_TOP_B)/final/pcs_top.gds
+	cp $(ECO_TOP_B_RESULTS)/6_final.v $(ECO_TOP_B)/final/pcs_top.v
+	cp $(ECO_TOP_B_RESULTS)/6_final.spef $(ECO_TOP_B)/final/pcs_top.spef
+	cp $(ECO_TOP_B_RESULTS)/6_final.sdc $(ECO_TOP_B)/final/pcs_top.sdc
+	@mkdir -p $(dir $@) && touch $@
+
+# Write the top's views in function mode, one corner a session
+$(ECO_TOP_B)/hash/views.sha: FORCE
+	$(call content_stamp,flow/hooks/views.tcl $(TOP_SETTINGS))
+
+$(ECO_TOP_B)/stage/views.done: $(ECO_TOP_B)/stage/layout.done $(ECO_TOP_B)/hash/views.sha
+	@echo "eco: hand-off views of pcs_top revision ab"
+	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b SIGNOFF_MODE=func CORNERS=slow RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b SIGNOFF_MODE=func CORNERS=typ RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b SIGNOFF_MODE=func CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
+	@ls $(ECO_TOP_B)/final
+	@touch $@
