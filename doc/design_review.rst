@@ -7,8 +7,8 @@ every fix, and the last column names the test or run that covers it. DR-10
 to DR-14 came from a second review of the plan, and each was then tested on
 the design as built. DR-15 is a fault of the built design, and DR-16 to
 DR-21 came from a review of its fix before the RTL was changed. DR-22 is a
-fault of that fix, and its own fix was reviewed after its RTL was written
-in a copy and before it entered the design.
+fault of that fix. Its own fix was reviewed after its RTL was written and
+committed, and DR-23 to DR-29 came from that review.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +256,78 @@ in a copy and before it entered the design.
      - ``pcs_port_tb`` run ``tx_marker_frames``; ``pcs_top_tb`` runs
        ``rate_match`` and ``interrupts`` at seed 1 in the testbench, and
        at seeds 2 to 10 by hand (runs/latency.rst).
+   * - DR-23
+     - Review of DR-22. The levels dropped at the received marker pulse,
+       about 5 cycles before its own gap reached the FIFO, so a frame
+       that started inside that gap met a level 2 entries low. With the
+       transmit side catching up after a stall at 49 cycles a codeword,
+       ``rate_match`` at seed 18 and ``interrupts`` at seeds 13, 17, 24
+       and 27 cut a frame on port 1.
+     - major
+     - In part. The shallow drop now starts 18 cycles after the received
+       marker, once its gap has passed the write side; the deep drop
+       still starts at once, since a delay there gave 169 cycles again.
+       ``rate_match`` at seed 18 and ``interrupts`` at seed 24 now pass,
+       ``interrupts`` at seeds 13, 17 and 27 still cut a frame, and the
+       fault is listed.
+     - ``pcs_top_tb`` runs ``rate_match``, ``interrupts``, ``workload``,
+       ``skew`` and ``counter_clear`` at seeds 1 to 30 by hand
+       (runs/latency.rst).
+   * - DR-24
+     - Review of DR-22. Without an earlier figure the rule needed ``s`` of
+       ``cfg_am_spacing`` / 64 + 8 cycles, which the 8-bit count can never
+       reach at spacings from 15,872 on, so the levels were never lowered
+       there and the worst phase went back to the frozen design's figure.
+       The specification said "exceed" where the RTL compares with "at
+       least".
+     - major
+     - ``s`` at 255 always lowers the levels, and the specification says
+       "reach, or 255 cycles".
+     - Not covered by a run: the port testbench holds at most 2,048
+       codewords, too few for such a spacing (DR-29).
+   * - DR-25
+     - Review of DR-22. One of 64 phases still gives 161 cycles, and the
+       goal judges only the run's eight phases, so sign-off can pass while
+       the limit is missed at a phase between them.
+     - major
+     - Listed (``port_latency`` in signoff/pending). A cycle taken off the
+       path ahead of the FIFO, and a goal on a full sweep split over
+       runs, are not done.
+     - ``pcs_port_tb`` run ``tx_marker_frames`` with ``+phase_steps=64``,
+       by hand.
+   * - DR-26
+     - Review of DR-22. The plan described the deep window as lasting
+       until the transmit gap, while the RTL holds it only while the
+       framer's flag is up and less than 64 cycles have passed since the
+       received marker.
+     - minor
+     - The plan now describes the RTL's window (at most 64 cycles after
+       the received marker).
+     - ``pcs_port_tb`` run ``tx_marker_frames``.
+   * - DR-27
+     - Review of DR-22. The rule is tied to internal events given only as
+       about 108 and about 10 cycles, so a testbench written from the
+       specification cannot tell the levels apart at the window's edges.
+     - minor
+     - Listed. The testbench judges the rule by latency and the absence of
+       underruns, as for DR-21.
+     - ``pcs_port_tb`` runs ``workload`` and ``tx_marker_frames``.
+   * - DR-28
+     - Review of DR-22. The prediction's margin and the rule without an
+       earlier figure assume offsets of 200 ppm, while the top testbench
+       runs the partner 10% fast and its transmit side catches up at
+       7.7% after a stall.
+     - minor
+     - Listed. The specification's guarantee of latency holds at equal
+       rates, and frame integrity is tested at the testbench's offsets.
+     - ``pcs_top_tb`` runs ``rate_match`` and ``interrupts``.
+   * - DR-29
+     - Review of DR-22. At the port testbench's spacing of 4 the marker
+       period (211 cycles) is below 255, so no run reaches ``s`` at 255 or
+       the default spacing of 4096.
+     - minor
+     - Listed. A unit testbench of the matcher's decision is proposed.
+     - None yet.
 
 The review also recomputed budgets that close: the eleven SRAMs fit the
 north-edge row in 85.1 um with six channels of about 5 um; each half of the

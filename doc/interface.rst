@@ -259,12 +259,14 @@ start level.
 A received marker codeword brings 20 blocks fewer, and a transmit marker
 codeword takes 20 blocks fewer, so at equal rates the level steps 10
 entries down and up once a marker period each. With ``cfg_rm_enable`` at 1,
-from a received marker codeword to the next transmit marker group, start
+from 18 cycles after a received marker codeword is counted, when its gap
+has passed the FIFO's write side, to the next transmit marker group, start
 and low water stand at 12 entries and high water at 15, so that the
 transmit gap refills the level in place of part of the inserted idles.
 While the transmit side builds the codeword before its marker codeword,
 and the received marker codeword was counted less than 64 cycles earlier,
-they stand at 4 and 7. This holds only when that transmit marker group is
+they stand at 4 and 7, from the cycle after that marker codeword is
+counted. This holds only when that transmit marker group is
 predicted to come at least 8 cycles before the next received marker
 codeword. The prediction is made at each received marker codeword from the
 time since the last transmit marker group and the same figure at the
@@ -272,7 +274,8 @@ received marker codeword before, which allows for a rate offset. Without the
 earlier figure (after reset, after ``sts_aligned`` falls, after 24 cycles
 without a pair taken by the transmit side, and when the transmit marker
 group is more than 255 cycles away) the time since the last
-transmit marker group alone must exceed ``cfg_am_spacing`` / 64 + 8 cycles.
+transmit marker group alone must reach ``cfg_am_spacing`` / 64 + 8 cycles,
+or 255 cycles, whichever is less.
 The levels return to 14 and 17 at the next transmit marker group, while
 ``sts_aligned`` is 0, and from 24 cycles without a pair taken by the
 transmit side until its next marker group. A received marker codeword counts when its readout

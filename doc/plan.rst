@@ -213,17 +213,22 @@ until the next transmit marker it lowers the start and high-water levels,
 so that it refills the received gap only in part and the transmit gap
 itself brings the level back. The drop depends on how soon the transmit
 gap follows. The transmit framer flags the codeword before each of its
-marker codewords. When that flag comes within 64 cycles of a received
-marker, the transmit gap closely follows the received gap, and the level
-that it leaves inside a long frame would stand for most of a marker period,
-so the levels drop by the whole 10-entry gap (to 4 and 7 SRAM entries) and
-the transmit gap lifts the level back to the start level. At other times
+marker codewords. While that flag is up and less than 64 cycles have passed
+since a received marker, the transmit gap closely follows the received gap,
+and the level that it leaves inside a long frame would stand for most of a
+marker period, so the levels drop by the whole 10-entry gap (to 4 and 7
+SRAM entries) and the transmit gap lifts the level back to the start
+level. At other times
 between a received marker and the next transmit marker they drop by 2
 entries (to 12 and 15), because the next received gap can then follow the
 transmit gap inside the same frame, before a gap between frames lets the
-FIFO refill. The deep levels stand for less than a codeword before each
-transmit gap, so the decoder's readout ripple (below) meets them at most
-once.
+FIFO refill. That shallow drop starts 18 cycles after the received marker,
+when the marker's own gap has passed the FIFO's write side, so that a frame
+that starts inside the gap still finds the normal start level. The deep
+drop starts at once, because the transmit marker then often comes within
+those 18 cycles, and a delayed deep drop gave 169 cycles again. The deep
+levels stand only in the first 64 cycles after a received marker, so the
+decoder's readout ripple (below) meets them at most once.
 
 Three level policies came before this one. A drop of the whole gap from
 every received marker met the limit at every phase in the port testbench,
@@ -246,7 +251,9 @@ Each marker pulse is placed to within about two cycles of its gap, so the
 prediction is good to about 6 cycles, and the 8 cycles cover it. Without
 ``p`` (after reset, after ``sts_aligned`` falls, and after ``s`` has
 stood at 255), ``s`` alone decides, against the largest drift of a marker
-period (1/64 of the spacing, 64 cycles at 4096) plus the same 8 cycles. The
+period (1/64 of the spacing, 64 cycles at 4096) plus the same 8 cycles, and
+``s`` at 255 always lowers them, since that bound would exceed 255 at
+spacings from 15,872 on while the drift stays below 173 cycles. The
 levels return to normal at the next transmit marker, whenever
 ``sts_aligned`` is 0, and when the transmit side has taken no pair for 24
 cycles (longer than a marker group and a full lane queue take), since its

@@ -56,6 +56,7 @@ package pcs_pkg;
   localparam int RM_LEVEL_DROP = 2;
   localparam int RM_MARKER_ENTRIES = 10;
   localparam int RM_CLOSE_CYCLES = 64;
+  localparam int RM_GAP_CYCLES = 18;
   localparam int RM_DROP_LEVEL = 32;
 
   // Field multiply

@@ -40,6 +40,7 @@ module rm_matcher (
   logic         transmit_running;
   logic [7:0]   since_receive;
   logic         close_gaps;
+  logic         lower_pending;
   logic [5:0]   level_drop;
   logic [5:0]   start_level;
   logic [5:0]   high_level;
@@ -116,16 +117,20 @@ module rm_matcher (
   assign entry_available = level > 6'(wr_en);
 
   // Time the transmit markers against the received ones
-  // The levels drop from a received marker until the next transmit marker,
+  // The levels drop from 18 cycles after a received marker, once its gap
+  // has passed the FIFO's write side, or at once while the framer flags its
+  // next codeword as the one before a marker, until the next transmit marker,
   // but only when that transmit marker is due at least 8 cycles before the
   // next received one. That time is predicted as 2s - p from the last two
   // received markers, which allows for the drift between the two marker
   // periods, and the 8 cycles cover the timing noise of the three markers.
-  // Without a figure from the marker before, s must exceed the largest
-  // drift, 1/64 of the spacing, by the same 8 cycles.
+  // Without a figure from the marker before, s must reach the largest
+  // drift, 1/64 of the spacing, plus the same 8 cycles, or saturate at 255,
+  // which is above the drift of the largest spacing.
   assign lower_levels = !transmit_running ? 1'b0
+                        : since_transmit == 8'hFF ? 1'b1
                         : previous_since == 8'hFF ? {1'b0, since_transmit} >= {1'b0, cfg_am_spacing[13:6]} + 9'd8
-                        : since_transmit == 8'hFF || {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
+                        : {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
 
   // Watch for a stalled transmit side
   // Without a transfer for 24 cycles, more than a marker group and a full
@@ -154,6 +159,7 @@ module rm_matcher (
       since_transmit <= '0;
       previous_since <= 8'hFF;
       levels_lowered <= 1'b0;
+      lower_pending <= 1'b0;
     end else begin
       if (tx_marker) begin
         since_transmit <= '0;
@@ -167,10 +173,16 @@ module rm_matcher (
       end
       if (!rx_aligned || !transmit_running) begin
         levels_lowered <= 1'b0;
+        lower_pending <= 1'b0;
       end else if (rx_marker) begin
-        levels_lowered <= lower_levels;
+        levels_lowered <= 1'b0;
+        lower_pending <= lower_levels;
       end else if (tx_marker) begin
         levels_lowered <= 1'b0;
+        lower_pending <= 1'b0;
+      end else if (lower_pending && (since_receive == 8'(RM_GAP_CYCLES) || tx_marker_due)) begin
+        levels_lowered <= 1'b1;
+        lower_pending <= 1'b0;
       end
     end
   end

@@ -45,6 +45,40 @@ The worst node is now the centre node of a rate-matching register file,
 which the analysis models on M1. The pending row of the partition's drop
 is removed. That leaves 0.2 points of the share for change A.
 
+Top V7 enclosure
+----------------
+
+Top-signoff-5 found 311 markers of V7.M7.EN.1 on the grid's via stacks
+from M5 to M8 in the top's band. The kit's rule for generated M7-M8 vias
+gives M7 no enclosure, so pdngen drew M7 exactly under the cuts, and the
+band has no M7 strap around them:
+
+::
+
+  - via7_8_120_1600_20_1_340_80 + VIARULE M8_M7 + CUTSIZE 32 32 + LAYERS M7 V7 M8
+      + CUTSPACING 308 48 + ENCLOSURE 0 0 11 24 + ROWCOL 20 1 ;
+
+A hook after the grid (``flow/hooks/pcs_top_grid_enclosure.tcl``) now
+draws an M7 rectangle 11 nm wider than the cuts on the east and west under
+each such via, 1,946 in the band and over the statistics register files.
+The first version broke another rule: at the bottom M8 strap the grid's own
+M7 pads are 70 nm tall and stood out of the 54 nm rectangle, and the cross
+they formed failed M7.AUX.3, which allows no bend in M7. The rectangle now
+spans every grid M7 pad that it overlaps. A check of the grid alone finds
+174 such crosses with the first version and none with the second.
+
+==================  ==============  ===================  ============
+Rule                top-signoff-5   top-route-16, drc    whole run
+                                    (first version)
+==================  ==============  ===================  ============
+V7.M7.EN.1          311             0                    see below
+M7.AUX.3            0               388                  see below
+M4.S.2 (tool:)      26              26                   see below
+==================  ==============  ===================  ============
+
+The drc run on top-route-16 took 5,429 s. M4.S.2 stays a fault of the
+command (the partitions' register files are not drawn at the top).
+
 Flat timing
 -----------
 

@@ -135,6 +135,20 @@ The drop of 2 came from a sweep with the deep drop held at 10: no drop gave
 ``counter_clear`` at seed 7, a statistics check that fails with the drop of
 6 as well, and it is listed.
 
+A review of this policy (DR-23 to DR-29) then ran seeds 11 to 30 and found
+frames cut on port 1 in ``interrupts`` at seeds 13, 17, 24 and 27 and in
+``rate_match`` at seed 18: the shallow drop took effect at the received
+marker pulse, about 5 cycles before that marker's gap reached the FIFO, so
+a frame that started inside the gap met a level 2 entries low while the
+transmit side caught up after a stall. The shallow drop now starts 18
+cycles after the pulse. Delaying the deep drop as well gave 169 cycles at
+the worst phase, so it still starts at once. Over seeds 1 to 30 of
+``rate_match``, ``interrupts``, ``workload``, ``skew`` and
+``counter_clear`` this leaves ``interrupts`` at seeds 13, 17 and 27 with a
+cut frame, and ``counter_clear`` at seeds 7 and 27 with a statistics check
+failing. Both are listed. The port testbench still gives 159 cycles at the
+eight phases and 157 in the workload.
+
 The eight phases now meet the limit (159 cycles), and the workload figure
 rises from 151 to 157. The 64-phase sweep still reaches 161 cycles at a
 transmit marker 138 cycles after the received one, where the transmit gap
