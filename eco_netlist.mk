@@ -47,10 +47,12 @@ endef
 define eco_patch_rules
 eco-patch-$(1): $(ECO)/$(1)/patched.v
 
-$(ECO)/$(1)/patched.v: $(ECO)/$(1)/synth/$(eco_level_$(1)).v $(eco_base_$(1)) scripts/eco_patch.py
+$(ECO)/$(1)/patched.v: $(ECO)/$(1)/synth/$(eco_level_$(1)).v $(eco_base_$(1)) scripts/eco_patch.py scripts/eco_frozen.py
 	@echo "eco: patch of revision $(1)"
 	@mkdir -p $(ECO)/$(1)
 	$$(call eco_patch_run,$(1),$(ECO)/$(1),)
+	python3 scripts/eco_frozen.py --edits $(ECO)/$(1)/edits.tcl \
+	  --start '$$$$build/$(eco_level_$(1))/final/$(eco_level_$(1)).def' --out $(ECO)/$(1)/frozen.toml
 endef
 $(eval $(call eco_patch_rules,a))
 $(eval $(call eco_patch_rules,b))

@@ -1,5 +1,5 @@
 # Port partition sign-off, revision a
-include = "signoff/pcs_port.limits.toml"
+include = ["signoff/pcs_port.limits.toml", "$build/eco/a/frozen.toml"]
 design = "designs/pcs_port_eco.json"
 
 # The design's JSON takes no [vars], so it names the patched sources of
@@ -71,13 +71,8 @@ figure = "bench_tx_marker_latency_cycles"
 max = 160
 
 # The revision is an ECO on the base's routed layout
-# Change A adds no register, so the clock tree is kept whole. Only the
-# gates that the patch sweeps leave the base's placement.
-[frozen]
-start = "$build/pcs_port/final/pcs_port.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "change A only adds inputs to the compactor's delete decision, so the gates that the patch sweeps from that decision are the only base cells that leave the placement"
+# Its [frozen] table is written with the edit list (scripts/eco_frozen.py),
+# since the cells that the patch removes follow the base's netlist.
 
 # Size of the change on the routed layout
 [[goal]]

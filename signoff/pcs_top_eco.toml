@@ -1,5 +1,5 @@
 # Top level sign-off, revision with changes A and B
-include = "signoff/pcs_top.limits.toml"
+include = ["signoff/pcs_top.limits.toml", "$build/eco/b/frozen.toml"]
 design = "designs/pcs_top_eco.json"
 
 # The design's JSON takes no [vars], so it names the patched sources of
@@ -137,22 +137,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # The revision is an ECO on the base's routed layout
-# Change B adds sixteen registers in top_ahb, four of each kind, and each
-# hangs on an existing leaf of the fabric clock tree.
-[frozen]
-start = "$build/pcs_top/final/pcs_top.def"
-keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = [
-  "u_ahb.aligned_delayed[0]$_SDFF_PP0_", "u_ahb.aligned_delayed[1]$_SDFF_PP0_",
-  "u_ahb.aligned_delayed[2]$_SDFF_PP0_", "u_ahb.aligned_delayed[3]$_SDFF_PP0_",
-  "u_ahb.aligned_seen[0]$_SDFF_PP0_", "u_ahb.aligned_seen[1]$_SDFF_PP0_",
-  "u_ahb.aligned_seen[2]$_SDFF_PP0_", "u_ahb.aligned_seen[3]$_SDFF_PP0_",
-  "u_ahb.int_status[0]$_SDFF_PP0_", "u_ahb.int_status[1]$_SDFF_PP0_",
-  "u_ahb.int_status[2]$_SDFF_PP0_", "u_ahb.int_status[3]$_SDFF_PP0_",
-  "u_ahb.int_enable[0]$_SDFFE_PP0P_", "u_ahb.int_enable[1]$_SDFFE_PP0P_",
-  "u_ahb.int_enable[2]$_SDFFE_PP0P_", "u_ahb.int_enable[3]$_SDFFE_PP0P_",
-]
-reason = "change B adds the two delay registers of each port's aligned bit, its alignment-lost flag in INT_STATUS[3:0] and the flag's enable in INT_ENABLE[3:0], and these sixteen flops are the only new sinks on the existing leaves of the fabric clock tree"
+# Its [frozen] table is written with the edit list (scripts/eco_frozen.py),
+# since the cells that the patch removes follow the base's netlist.
 
 # Size of the change on the routed layout
 [[goal]]
