@@ -583,8 +583,8 @@ the rate-matching SRAMs, and at the top in the band north of the
 partitions, which the top's own cells, the interrupt registers among them,
 fill to about 5%.
 
-Four RTL changes came after that freeze, each for a failing run, and the
-base is frozen again once it is signed off.
+Five RTL changes came after that freeze, each for a failing run or a
+review finding, and the base is frozen again once it is signed off.
 
 =======  =====================================================  ==========================
 Commit   Change                                                 Reason
@@ -599,6 +599,9 @@ fed7206  drop of the whole marker gap shortly before a          164 cycles at th
          transmit gap, and of 2 entries otherwise               marker phase, and frames
                                                                 cut in the top testbench
                                                                 at seeds 2 to 10 (DR-22)
+46788e5  shallow drop 18 cycles after the received marker,      frames cut at seeds 11 to
+         and lowering at a saturated count                      30 (DR-23), no lowering
+                                                                at large spacings (DR-24)
 =======  =====================================================  ==========================
 
 The partition outline follows the netlist, so the changed partition has a

@@ -7,8 +7,10 @@ design = "designs/pcs_port_eco.json"
 [vars]
 build = "build"
 
+# The revision's netlist is the base's routed netlist with the patch, from
+# which the ECO stage builds the layout, not a synthesis of its own.
 [files]
-synth = "$build/eco/a/synth/pcs_port.v"
+synth = "$build/eco/a/patched.v"
 def = "$build/eco/a/pcs_port/final/pcs_port.def"
 gds = "$build/eco/a/pcs_port/final/pcs_port.gds"
 

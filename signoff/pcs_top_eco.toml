@@ -9,8 +9,10 @@ build = "build"
 port_views = "$build/eco/ab/pcs_top/port"
 port_lef = "$build/eco/ab/pcs_top/port/pcs_port.lef"
 
+# The revision's netlist is the base's routed netlist with the patch, from
+# which the ECO stage builds the layout, not a synthesis of its own.
 [files]
-synth = "$build/eco/b/synth/pcs_top.v"
+synth = "$build/eco/b/patched.v"
 def = "$build/eco/ab/pcs_top/final/pcs_top.def"
 gds = "$build/eco/ab/pcs_top/final/pcs_top.gds"
 
