@@ -44,9 +44,12 @@ ECO_BASE_FILES = 6_final.odb 6_final.sdc 6_final.spef
 ECO_PORT_REGION = 150.0 60.0 224.64 113.4
 ECO_TOP_REGION = 2.16 123.0 939.38 160.92
 
-# Hold margins of the stage, in ps, as the base repaired each level
+# Hold margins of the stage, in ps
+# The top repairs the new paths to zero, since its repair to 5 ps kept
+# adding buffers after the four new ends had passed 9 ps (58 buffers against
+# 7, which took change B over its 100 cells).
 ECO_PORT_HOLD_MARGIN = 10
-ECO_TOP_HOLD_MARGIN = 5
+ECO_TOP_HOLD_MARGIN = 0
 
 # Partition revision a
 ECO_PORT_A = $(ECO)/a/pcs_port
