@@ -262,7 +262,48 @@ cycles of 4 ns, so it still reads low in the cycle after the later fall,
 which is where the detector looks. A ``PORT_RESET`` takes the bit down two
 core cycles earlier than before, and the flag is set as specified.
 
+Netlist patches
+---------------
+
+The late changes are made on the routed netlists by a functional patch,
+not by a new layout. The revision's RTL is synthesized with the project's
+own script, and ``scripts/eco_patch.py`` compares it with the routed base
+netlist. Registers, ports and macro pins are paired by name. The script
+finds the base nets that a one-gate change mends, copies what remains of
+the revised logic, reuses every base net that computes the same function,
+and removes the base cells that no longer drive anything. It writes an edit
+list for the layout stage, the patched netlist, which you prove against the
+revision's RTL, and the revision's ``[frozen]`` table
+(``scripts/eco_frozen.py``)::
+
+    make eco-patch-a eco-patch-b
+    make eco-equiv-a eco-equiv-b
+    make eco-equiv-base-port eco-equiv-base-top
+    make eco-equiv-fault-a eco-equiv-fault-b
+
+``eco-equiv-fault-REV`` passes only when a patch with one connection
+dropped and the unpatched netlist both fail the proof. New registers keep
+their synthesized names, so that the checks pair them, and the layout stage
+swaps them for scan flops.
+
+Layout stage
+------------
+
+``make eco-port-a`` applies change A to the partition's final database and
+``make eco-top-b`` change B to the top's, on the views of partition
+revision a. Each runs ``flow/hooks/eco_stage.tcl`` as a flow variant
+(``eco_a``, ``eco_b``) and writes the final layout and views to
+``build/eco/a/pcs_port/final/`` and ``build/eco/ab/pcs_top/final/``. The
+new cells are placed in the kept whitespace (``ECO_PORT_REGION``,
+``ECO_TOP_REGION``) with every other cell locked, new flops hang on the
+nearest leaf of their clock tree and join the nearest chain, and only the
+touched nets are routed again. The revisions' sign-off configurations are
+``signoff/pcs_port_eco.toml`` and ``signoff/pcs_top_eco.toml``.
+``runs/eco_1.rst`` gives the figures of the first run.
+
 Open faults of the revision
 ---------------------------
 
-The revisions' own sign-off configurations are not written yet.
+The whole sign-off of the top revision, the revisions' own checks (flat
+timing, scan shift, four-state check, targets) and their hand-off release
+have not run.

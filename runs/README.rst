@@ -46,6 +46,11 @@ top-signoff-4   e024fb7  ir, drc         -         -         -      -         - 
 top-route-15    beb4607  detailed route  +10.0     0         +7.9   -         0     1,281 (10,246 cells, own)
 port-signoff-6  7b6c751  sign-off        +39.9     0         +8.6   -         0     10,042 (70,971 cells)
 top-signoff-5   ba2e028  sign-off        +62.7     0         +10.1  -         337   1,491 (10,716 cells, own)
+port-route-13   e07a5bb  detailed route  +35.7     0         +9.7   -         -     not recorded
+top-route-16    37b5310  detailed route  +6.8 f    0         +8.7   -         414   not recorded (941 hold buffers)
+port-signoff-7  46788e5  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells)
+port-eco-a-1    f164cfb  ECO sign-off    +55.8     0         +8.7   -         -     2 cells added
+top-eco-b-1     a7f6cd4  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, 27 removed
 ==============  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -60,7 +65,10 @@ written without driving cells; their databases were rebuilt later with the
 settings of port-route-6, which gave exactly its figures again.
 
 Rows marked f give flat timing of the top with its partitions in place of
-the top's own slack. Port-route-11 and top-route-12 and -13 are on a draft
+the top's own slack. Port-route-13 gives sign-off's slack from a run of
+its ``slack`` and ``ir`` groups, and top-route-16 the markers of a ``drc``
+run (388 of M7.AUX.3 and 26 of M4.S.2). The ECO rows give the revisions'
+partial sign-off runs on the base of port-signoff-7 (``runs/eco_1.rst``). Port-route-11 and top-route-12 and -13 are on a draft
 of commit d3b7bb5 whose FIFO levels dropped by 10 entries.
 
 Records
@@ -92,5 +100,10 @@ Records
   top-route-6 to -8).
 * ``top_closure.rst``: the top's supply drop, DRC, clock tree and hold
   repair (top-signoff-3 and -4, top-route-11 to -15).
-* ``whole_run.rst``: the whole ``make signoff`` run of both levels
-  (port-signoff-6, top-signoff-5) and the project's own checks.
+* ``whole_run.rst``: the whole ``make signoff`` runs of both levels
+  (port-signoff-6 and top-signoff-5, port-signoff-7 and top-signoff-6) and
+  the project's own checks.
+* ``closure_3.rst``: the partition's supply drop, the top's V7 enclosure
+  and flat timing against the top's own port references (port-route-13,
+  top-route-16).
+* ``eco_1.rst``: changes A and B as ECOs on the routed databases.
