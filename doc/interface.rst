@@ -740,7 +740,7 @@ section Requests that meet.
 ================================================  ===========================================
 Case                                              Outcome
 ================================================  ===========================================
-Fall of ``sts_aligned`` and W1C of its flag      The flag stays set
+Fall of ``sts_aligned`` and W1C of its flag       The flag stays set
 Fall of ``sts_aligned`` caused by a core reset    No flag is set
 Fall of ``sts_aligned`` caused by ``PORT_RESET``  The flag is set if the port was aligned
 ================================================  ===========================================

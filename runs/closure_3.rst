@@ -67,14 +67,14 @@ they formed failed M7.AUX.3, which allows no bend in M7. The rectangle now
 spans every grid M7 pad that it overlaps. A check of the grid alone finds
 174 such crosses with the first version and none with the second.
 
-==================  ==============  ===================  ============
-Rule                top-signoff-5   top-route-16, drc    whole run
+==================  ==============  ===================  =============
+Rule                top-signoff-5   top-route-16, drc    top-signoff-6
                                     (first version)
-==================  ==============  ===================  ============
-V7.M7.EN.1          311             0                    see below
-M7.AUX.3            0               388                  see below
-M4.S.2 (tool:)      26              26                   see below
-==================  ==============  ===================  ============
+==================  ==============  ===================  =============
+V7.M7.EN.1          311             0                    0
+M7.AUX.3            0               388                  0
+M4.S.2 (tool:)      26              26                   26
+==================  ==============  ===================  =============
 
 The drc run on top-route-16 took 5,429 s. M4.S.2 stays a fault of the
 command (the partitions' register files are not drawn at the top).
@@ -121,6 +121,6 @@ reference a clock").
 
 The top rebuilt on port-route-13 has 941 hold buffers, 475 of them on
 chains that reach a partition pin, against 2,048 and 1,572 by the same
-count in top-signoff-5. The partition's views changed with the moved
-clock buffers, and so did the top's repair, but no run isolated why the
-count fell.
+count in top-signoff-5. The whole run's top, on the partition of the later
+level policy, has 2,121 and 1,701 again, so the fall came with that one
+build of the partition's views and is not a fix.

@@ -1,37 +1,37 @@
 name,figure,value
 pcs_port,bench_cycles_per_codeword,48
-pcs_port,bench_latency_cycles,151
-pcs_port,bench_tx_marker_latency_cycles,164
+pcs_port,bench_latency_cycles,157
+pcs_port,bench_tx_marker_latency_cycles,159
 pcs_port,bench_tx_marker_latency_fast_cycles,158
 pcs_port,bench_tx_marker_latency_slow_cycles,159
-pcs_port,cell_area_um2,10042.2
+pcs_port,cell_area_um2,9994.14
 pcs_port,core_area_um2,24748.7
 pcs_port,die_area_um2,26209
 pcs_port,excepted_endpoints,0
 pcs_port,exceptions,2
-pcs_port,hold_slack_ns,0.008601
+pcs_port,hold_slack_ns,0.008712
 pcs_port,period_ns,0.9697
-pcs_port,power_mw,101.125
-pcs_port,setup_slack_ns,0.039885
-pcs_port,synth_cells,63055
-pcs_port,timed_endpoints,38878
-pcs_port,wire_length_um,478006
+pcs_port,power_mw,100.98
+pcs_port,setup_slack_ns,0.055761
+pcs_port,synth_cells,63405
+pcs_port,timed_endpoints,38918
+pcs_port,wire_length_um,474010
 pcs_top,bench_clear_read_waits,24
 pcs_top,bench_counter_read_waits,5
 pcs_top,bench_cycles_per_codeword,48
 pcs_top,bench_latency_cycles,151
 pcs_top,bench_short_reset_trials,64
 pcs_top,bench_status_high_polls,2
-pcs_top,cell_area_um2,1312.33
+pcs_top,cell_area_um2,1322.58
 pcs_top,core_area_um2,148794
 pcs_top,die_area_um2,153547
 pcs_top,excepted_endpoints,522
 pcs_top,exceptions,9
-pcs_top,hold_slack_ns,0.010064
+pcs_top,hold_slack_ns,0.010428
 pcs_top,max_delays_ns,26.3394
 pcs_top,period_ns,0.9697
-pcs_top,power_mw,421.18
-pcs_top,setup_slack_ns,0.0627
+pcs_top,power_mw,420.653
+pcs_top,setup_slack_ns,0.056751
 pcs_top,synth_cells,5570
 pcs_top,timed_endpoints,9574
-pcs_top,wire_length_um,82274.3
+pcs_top,wire_length_um,83465.2

@@ -95,3 +95,80 @@ Top-route-15 met flat hold by 7.8 ps on the same flow. The whole run's
 top placed differently on the rebuilt partition views, and its hold repair
 kept its own 5 ps margin at the top's pins, while flat timing sees the
 partitions' leaves, whose clock pins spread by up to 10 ps.
+
+Second whole run
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` ran without a stop from a
+clean clone of commit 46788e5, with ``build/`` linked to an empty folder.
+It built both levels, ran the sign-off command whole on each
+(port-signoff-7, top-signoff-6) and the project's own checks. Make ended
+with exit 2, because two own checks report the top's supply drop as a miss.
+
+::
+
+  SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  OPEN  ir           0 of 2 items passed, 1247 s
+          fail drop/VDD: 4.137 % (at most 2), 29 mV at u_port0 (115.56, 56.382) [open: tool: ...]
+          fail drop/VSS: 4.4559 % (at most 2), 31.2 mV at u_port1 (352.296, 55.998) [open: tool: ...]
+  OPEN  drc          3 of 4 items passed, 5648 s
+          fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN pcs_top (not signed off): 26 passed; open: ir, drc
+
+Both ``tool:`` rows were tried again in this run, and the command still
+hangs each partition's load on one node at its centre and does not draw
+the partitions' register files. No V7.M7.EN.1 or M7.AUX.3 marker is left
+(``runs/closure_3.rst``).
+
+==========================  ========================  ========================
+Figure                      port-signoff-6 (7b6c751)  port-signoff-7 (46788e5)
+==========================  ========================  ========================
+Verdict                     FAIL (ir), goal open      PASS
+Setup, hold (worst mode)    +39.9 ps, +8.6 ps         +55.8 ps, +8.7 ps
+Port latency, workload      151 cycles                157 cycles
+Worst marker phase          164 cycles                159 cycles
+Supply drop, VDD            1.005%                    0.796%
+Synthesized, placed cells   63,055, 70,971            63,405, 70,494
+Power, workload             101.1 mW                  101.0 mW
+Line and branch coverage    99.7%, 99.4%              99.7%, 99.4%
+Mutants, all and control    28 of 30, 17 of 20        29 of 30, 17 of 20
+==========================  ========================  ========================
+
+==========================  ========================  ========================
+Figure                      top-signoff-5 (ba2e028)   top-signoff-6 (46788e5)
+==========================  ========================  ========================
+Verdict                     FAIL (drc)                OPEN (ir, drc: tool:)
+Setup, hold (worst mode)    +62.7 ps, +10.1 ps        +56.8 ps, +10.4 ps
+DRC markers                 311 V7, 26 M4.S.2         26 M4.S.2
+Own placed cells            10,716                    10,745
+Power, workload             421.2 mW                  420.7 mW
+Line and branch coverage    99.4%, 98.8%              99.4%, 98.8%
+Mutants, all and control    29 of 30, 17 of 20        29 of 30, 17 of 20
+==========================  ========================  ========================
+
+==================================  =====================================
+Own check                           Result
+==================================  =====================================
+Flat timing, four sessions          passes: function mode +14.7 ps setup
+(flat-14)                           at SS and +9.4 ps hold at FF, shift
+                                    mode +16.5 ps and +9.4 ps hold
+Scan shift, partition               8 chains, 9,233 flops, passes
+Scan shift, top                     36 chains, 38,500 flops, passes
+Control outputs after reset         passes at both levels
+Targets of the partition            utilization 45.56%, SLVT 4.09%; the
+                                    sum of the two levels' sign-off drops
+                                    reads 5.25% against 3% (fails)
+Targets of the top                  6 of 6 met, channels 9.94 um, SLVT
+                                    5.19%
+Top drop with the load spread       2.30% VDD and 2.16% VSS against 2%,
+                                    3.10% and 2.95% summed against 3%
+                                    (VDD fails)
+==================================  =====================================
+
+The partition's surviving mutants are 21, 94, 98 and 103, each worked
+through in ``runs/mutants.rst``. The top's are 15 (listed there), 104 (the
+matcher's start condition, which the same record proves equivalent), and
+two control survivors new with this draw, 96 (``transfer`` stuck at 1 in
+the address register of ``top_ahb``) and 110 (a reset value of a lane's
+miss counter), which are not worked through yet.

@@ -11,7 +11,7 @@ the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 
 ![Routed port partition](runs/pcs_port_routed.png)
 
-The picture shows the routed partition (226.8 x 115.6 um, port-signoff-6): the eleven SRAMs
+The picture shows the routed partition (226.8 x 115.6 um, port-signoff-7): the eleven SRAMs
 in a row along the north edge in data-flow order, the monitor keep-out on
 the south edge, receive pins west of it and transmit pins east of it. The
 routed top, with its four partitions in a row, is in
@@ -19,50 +19,54 @@ routed top, with its four partitions in a row, is in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 306974a, with
-three changes since, each for a failing run (`doc/plan.rst`, section RTL
-freeze). Both levels are routed to GDS with their hand-off views. One `make
-signoff` from a clean clone of commit 7b6c751 ran the partition whole:
-SIGNOFF FAIL, with 25 checks passing, its supply drop 0.005 points over its
-share of 1%, and the latency goal at the worst marker phase open (164
-cycles against 160). Make stopped there, so the top ran whole from the same
-clone moved on to commit ba2e028, which changes neither the partition's RTL
-nor its flow (top-signoff-5), followed by the project's own checks. The
-top's run is SIGNOFF FAIL, with 25 checks passing: DRC fails on 311 markers
-of V7 enclosure on its grid's via stacks and 26 of M4.S.2 at the
-partitions' register files (a fault of the command), its supply drop is
-open as a fault of the command, and its levels check waits on the
-partition. `runs/whole_run.rst` records both runs, and `runs/README.rst`
-lists every run.
+The partition is signed off and the top is not. The RTL is frozen at
+commit 306974a, with five changes since, each for a failing run or a
+review finding (`doc/plan.rst`, section RTL freeze). One uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 46788e5
+built both levels and ran the `signoff` command whole on each, then the
+project's own checks. The partition's run is SIGNOFF PASS with 27 checks
+passing (port-signoff-7). The top's run is SIGNOFF OPEN with 26 checks
+passing (top-signoff-6): its supply drop and 26 markers of M4.S.2 at the
+partitions' register files stay open as faults of the command, and no
+other check fails. Of the project's own checks, flat timing, the scan
+shift through every chain, the four-state check and the top's targets
+pass, and the supply drop with the partitions' load spread over their pins
+misses the top's share of 2% (2.30% on VDD). `runs/whole_run.rst` records
+the run, and `runs/README.rst` lists every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +39.9 ps, hold +8.6 ps, both modes, SS, TT and FF | port-signoff-6 |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +62.7 ps, hold +10.1 ps | top-signoff-5 |
-| Fabric clock (top only) | 4.0 ns | met in both modes | top-signoff-5 |
-| Flat timing, top with its partitions | 0.9697 ns | setup +6.1 ps at SS, hold -6.7 ps at FF (TNS -11.2 ps, listed miss) | `make flat-timing` in the whole run |
-| Scan shift | 100 MHz | met at both levels; the 8 chains of the partition and the 36 of the top shift in simulation | port-signoff-6, top-signoff-5, `scripts/scan_shift.py` |
-| Port latency, workload | 160 cycles | 151 (partition and top) | port-signoff-6 |
-| Port latency, worst transmit marker phase | 160 cycles | 164 in the first marker period after alignment, 159 in steady state at the run's eight phases and 163 at the worst of 64 (listed miss) | `pcs_port_tb` run `tx_marker_frames`, port-signoff-6 |
-| Decoder throughput | 48 cycles a codeword | 48 | port-signoff-6 |
-| Partition utilization | 46% | 45.77% on the routed partition | `scripts/targets.py` |
-| Channels between partitions | 12 um | 9.94 um | top-route-15 |
-| SLVT share | 32% | 3.83% partition, 5.12% top | `scripts/targets.py` |
-| Static IR drop, partition share | 1% | 1.005% VDD (listed miss), VSS passes | port-signoff-6 |
-| Static IR drop, top share and sum | 2%, 3% | sign-off 4.14% VDD and 4.46% VSS, with each partition's load on one node (listed as a fault of the command); own estimate with the load spread 2.32% and 2.17%, sum 3.32% and 3.17% (listed misses) | top-signoff-5, `scripts/ir_feed.py` |
-| DRC, partition and top | none beyond a stock block's | partition clean; top 311 markers of V7.M7.EN.1 (listed miss) and 26 of M4.S.2 (listed as a fault of the command) | port-signoff-6, top-signoff-5 |
-| Partition cells | 28,000 planned (56,000 in the limits), 1.5 times allowed after synthesis | 63,055 synthesized (62,548 logic), 70,971 placed | port-signoff-6 |
-| Top cells of its own | 13,000 planned, 1.5 times allowed after synthesis | 5,570 synthesized, 10,716 placed (1,501 hold buffers) | top-signoff-5 |
-| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 294,600 placed: 4 x 70,971 and 10,716 | port-signoff-6, top-signoff-5 |
-| Power, workload | none | partition 101.1 mW, most of it the SRAM figures of the limits; top 421.2 mW with its four partitions | port-signoff-6, top-signoff-5 |
-| Line and branch coverage | 90% | partition 99.7% and 99.4%; top 99.4% and 98.8% | port-signoff-6, top-signoff-5 |
-| Mutants caught, all and control | 85%, 70% | partition 28 of 30, 17 of 20; top 29 of 30, 17 of 20 | port-signoff-6, top-signoff-5 |
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +55.8 ps, hold +8.7 ps, both modes, SS, TT and FF | port-signoff-7 |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +56.8 ps, hold +10.4 ps | top-signoff-6 |
+| Fabric clock (top only) | 4.0 ns | met in both modes | top-signoff-6 |
+| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +14.7 ps at SS, hold +9.4 ps at FF | `make flat-timing` in the whole run |
+| Scan shift | 100 MHz | met at both levels; the 8 chains of the partition (9,233 flops) and the 36 of the top (38,500) shift in simulation | port-signoff-7, top-signoff-6, `scripts/scan_shift.py` |
+| Port latency, workload | 160 cycles | 157 (partition), 151 (top) | port-signoff-7, top-signoff-6 |
+| Port latency, worst transmit marker phase | 160 cycles | 159 at the run's eight phases; 161 at one of 64 phases (listed miss) | `pcs_port_tb` run `tx_marker_frames`, port-signoff-7 |
+| Decoder throughput | 48 cycles a codeword | 48 | port-signoff-7 |
+| Partition utilization | 46% | 45.56% on the routed partition | `scripts/targets.py` |
+| Channels between partitions | 12 um | 9.94 um | `scripts/targets.py` |
+| SLVT share | 32% | 4.09% partition, 5.19% top | `scripts/targets.py` |
+| Static IR drop, partition share | 1% | 0.796% VDD, passes | port-signoff-7 |
+| Static IR drop, top share and sum | 2%, 3% | sign-off 4.14% VDD and 4.46% VSS, with each partition's load on one node (listed as a fault of the command); own estimate with the load spread 2.30% and 2.16%, sum 3.10% and 2.95% (listed misses) | top-signoff-6, `scripts/ir_feed.py` |
+| DRC, partition and top | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed as a fault of the command) | port-signoff-7, top-signoff-6 |
+| Partition cells | 28,000 planned (56,000 in the limits), 1.5 times allowed after synthesis | 63,405 synthesized (62,827 logic), 70,494 placed | port-signoff-7 |
+| Top cells of its own | 13,000 planned, 1.5 times allowed after synthesis | 5,570 synthesized, 10,745 placed | top-signoff-6 |
+| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 292,721 placed: 4 x 70,494 and 10,745 | port-signoff-7, top-signoff-6 |
+| Power, workload | none | partition 101.0 mW, most of it the SRAM figures of the limits; top 420.7 mW with its four partitions | port-signoff-7, top-signoff-6 |
+| Line and branch coverage | 90% | partition 99.7% and 99.4%; top 99.4% and 98.8% | port-signoff-7, top-signoff-6 |
+| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 29 of 30, 17 of 20 | port-signoff-7, top-signoff-6 |
+
+The late changes A and B are made as ECOs on the routed databases of that
+run (`runs/eco_1.rst`). Change A adds two gates to the partition and
+change B 78 cells to the top, with 27 removed; both patched netlists are
+proved equal to their revision's RTL. The partition's revision passes 29
+checks of its whole sign-off run, and the top's revision passes frozen,
+equiv, slack and routing; their whole runs, own checks and hand-off
+release are not done.
 
 Open items are listed in `signoff/pending` with their figures, and the run
-records under `runs/` give their causes. The late changes A and B exist as
-patches in `eco/` with their specification and tests; their ECO stages on
-the routed databases, their sign-off and the hand-off release are not
-started.
+records under `runs/` give their causes.
 
 ## Building and testing
 
@@ -89,8 +93,10 @@ the targets that the command does not measure (`scripts/targets.py`).
 Other targets: `make synth`, `make port-final`, `make port-views`,
 `make top-final`, `make top-handoff`, `make port-route-report` and
 `make top-report`. `make eco-sources-ab` applies the patches of the late
-changes A and B to a copy of the sources in `build/eco/ab/src/`, and
-`make eco-bench` runs both testbenches there (`eco/README.rst`).
+changes A and B to a copy of the sources in `build/eco/ab/src/`,
+`make eco-bench` runs both testbenches there, `make eco-patch-a` and
+`make eco-patch-b` write each change's netlist patch and `make eco-port-a`
+and `make eco-top-b` apply it to the routed databases (`eco/README.rst`).
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
