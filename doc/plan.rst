@@ -238,8 +238,12 @@ level stood for up to a marker period and the ripple met it many times. A
 drop of 8 entries still failed once. A drop of 6 passed every run at seed
 1, but cut frames in the top testbench at six of seeds 2 to 10, and a drop
 of 3 or 4 in place of the 2 still cut one, while no drop at all gave 161
-cycles in the workload run at seed 3. This is safe only while the next transmit
-gap comes before the next received gap. The matcher decides it at each
+cycles in the workload run at seed 3. With this policy the top testbench
+still cuts a frame in run ``interrupts`` at seeds 13, 17 and 27 of 1 to 30
+(DR-23), and the fault is listed.
+
+Lowering is safe only while the next transmit gap comes before the next
+received gap. The matcher decides it at each
 received marker from ``s``, the cycles since the last transmit marker
 (counted whether or not the transmit side stalls, at most 255), and from
 ``p``, the same figure at the received marker before. The two marker
