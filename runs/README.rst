@@ -51,6 +51,7 @@ top-route-16    37b5310  detailed route  +6.8 f    0         +8.7   -         41
 port-signoff-7  46788e5  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells)
 port-eco-a-1    f164cfb  ECO sign-off    +55.8     0         +8.7   -         -     2 cells added
 top-eco-b-1     a7f6cd4  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, 27 removed
+port-eco-a-2    20cc827  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, PASS
 ==============  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and

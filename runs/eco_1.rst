@@ -80,7 +80,15 @@ passed in 122 s. Revision ab at the top passed frozen, equiv, slack and
 routing (top-eco-b-1). Its goals group judged only the cells figure, since
 the partial run measured no bench or die figure.
 
-Not run on either revision: the whole sign-off run of the top, its levels
-check, flat timing, the scan shift through every chain, the four-state
-check and targets.py, and the hand-off release. The whole sign-off run of
-revision a is in runs/README.rst if it finished.
+The whole sign-off run of revision a, recorded with ``--record``
+(port-eco-a-2, commit 20cc827), is SIGNOFF PASS with 29 checks, frozen,
+mutants, drc, ir and goals among them:
+
+::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS pcs_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Not run on the top's revision: its whole sign-off run and levels check.
+Not run on either revision: flat timing, the scan shift through every
+chain, the four-state check and targets.py, and the hand-off release.

@@ -16,6 +16,24 @@ pcs_port,setup_slack_ns,0.055761
 pcs_port,synth_cells,63405
 pcs_port,timed_endpoints,38918
 pcs_port,wire_length_um,474010
+pcs_port_eco,bench_cycles_per_codeword,48
+pcs_port_eco,bench_latency_cycles,157
+pcs_port_eco,bench_tx_marker_latency_cycles,159
+pcs_port_eco,bench_tx_marker_latency_fast_cycles,158
+pcs_port_eco,bench_tx_marker_latency_slow_cycles,159
+pcs_port_eco,cell_area_um2,9994.31
+pcs_port_eco,cells_changed,2
+pcs_port_eco,core_area_um2,24748.7
+pcs_port_eco,die_area_um2,26209
+pcs_port_eco,excepted_endpoints,0
+pcs_port_eco,exceptions,2
+pcs_port_eco,hold_slack_ns,0.008712
+pcs_port_eco,period_ns,0.9697
+pcs_port_eco,power_mw,100.979
+pcs_port_eco,setup_slack_ns,0.055761
+pcs_port_eco,synth_cells,70496
+pcs_port_eco,timed_endpoints,38918
+pcs_port_eco,wire_length_um,474059
 pcs_top,bench_clear_read_waits,24
 pcs_top,bench_counter_read_waits,5
 pcs_top,bench_cycles_per_codeword,48

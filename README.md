@@ -60,10 +60,11 @@ the run, and `runs/README.rst` lists every run.
 The late changes A and B are made as ECOs on the routed databases of that
 run (`runs/eco_1.rst`). Change A adds two gates to the partition and
 change B 78 cells to the top, with 27 removed; both patched netlists are
-proved equal to their revision's RTL. The partition's revision passes 29
-checks of its whole sign-off run, and the top's revision passes frozen,
-equiv, slack and routing; their whole runs, own checks and hand-off
-release are not done.
+proved equal to their revision's RTL. The partition's revision is SIGNOFF
+PASS with 29 checks in its whole run (port-eco-a-2, at commit 20cc827),
+its frozen check among them. The top's revision passes frozen, equiv,
+slack and routing in a partial run; its whole run, the revisions' own
+checks and the hand-off release are not done.
 
 Open items are listed in `signoff/pending` with their figures, and the run
 records under `runs/` give their causes.
