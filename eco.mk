@@ -51,6 +51,9 @@ ECO_TOP_REGION = 2.16 123.0 939.38 160.92
 ECO_PORT_HOLD_MARGIN = 10
 ECO_TOP_HOLD_MARGIN = 0
 
+# Fanout limit of the constraints, which new flops keep on the clock leaves
+ECO_MAX_FANOUT = 32
+
 # Partition revision a
 ECO_PORT_A = $(ECO)/a/pcs_port
 ECO_PORT_A_RESULTS = $(ECO_PORT_A)/orfs/results/asap7/pcs_port/eco_a
@@ -69,7 +72,7 @@ $(ECO_PORT_A)/stage/layout.done: $(ECO_PORT_A)/hash/layout.sha
 	cp $(PORT_RESULTS)/6_final.sdc $(ECO_PORT_A_RESULTS)/5_route.sdc
 	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a \
 	  PCS_ECO_BASE=$(abspath $(PORT_RESULTS)) PCS_ECO_EDITS=$(abspath $(ECO)/a/edits.tcl) \
-	  PCS_ECO_REGION="$(ECO_PORT_REGION)" PCS_ECO_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+	  PCS_ECO_REGION="$(ECO_PORT_REGION)" PCS_ECO_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) PCS_ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) \
 	  RUN_LOG_NAME_STEM=5_eco RUN_SCRIPT=$(abspath flow/hooks/eco_stage.tcl) run)
 	$(call layout_flow,flow/pcs_port_route.mk,$(ECO_PORT_A),FLOW_VARIANT=eco_a \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
@@ -109,7 +112,7 @@ $(ECO_TOP_B)/stage/layout.done: $(ECO_TOP_B)/hash/layout.sha
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_B_RESULTS)/5_route.sdc
 	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b \
 	  PCS_ECO_BASE=$(abspath $(TOP_RESULTS)) PCS_ECO_EDITS=$(abspath $(ECO)/b/edits.tcl) \
-	  PCS_ECO_REGION="$(ECO_TOP_REGION)" PCS_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
+	  PCS_ECO_REGION="$(ECO_TOP_REGION)" PCS_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) PCS_ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) \
 	  RUN_LOG_NAME_STEM=5_eco RUN_SCRIPT=$(abspath flow/hooks/eco_stage.tcl) run)
 	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
@@ -132,3 +135,17 @@ $(ECO_TOP_B)/stage/views.done: $(ECO_TOP_B)/stage/layout.done $(ECO_TOP_B)/hash/
 	$(call layout_flow,flow/pcs_top_route.mk,$(ECO_TOP_B),FLOW_VARIANT=eco_b SIGNOFF_MODE=func CORNERS=fast RUN_SCRIPT=$(abspath flow/hooks/views.tcl) run)
 	@ls $(ECO_TOP_B)/final
 	@touch $@
+
+# Own checks of the revisions
+.PHONY: eco-flat-timing eco-xcheck
+
+eco-flat-timing: $(call check_needs,$(ECO_TOP_B)/stage/layout.done)
+	$(call flat_timing_run,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,$(ECO_TOP_B)/flat)
+
+# The revisions' RTL and the routed partition of revision a
+eco-xcheck: $(call check_needs,$(ECO_PORT_A)/stage/layout.done)
+	$(MAKE) --no-print-directory eco-sources-a eco-sources-ab
+	@echo "check: control outputs after reset, revisions a and ab"
+	BUILD=$(BUILD) XCHECK_DESIGN=designs/pcs_port_eco.json XCHECK_TAG=revision scripts/xcheck.sh pcs_port
+	BUILD=$(BUILD) XCHECK_DESIGN=designs/pcs_top_eco.json XCHECK_TAG=revision scripts/xcheck.sh pcs_top
+	BUILD=$(BUILD) XCHECK_TAG=revision scripts/xcheck.sh pcs_port $(ECO_PORT_A)/final/pcs_port.v

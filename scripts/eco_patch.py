@@ -1348,8 +1348,24 @@ class Patch:
         net = self.find(bit)
         if net is None:
             net = self.copy(bit)
+        net = self.past_lone_buffer(net)
         self.realized[bit] = net
         return net
+
+    # Take a value behind the buffer that is its net's only load
+    # Such a buffer is a port buffer or one that repair put at a long
+    # net's driver. A new load on the net before it would leave a port
+    # unbuffered or hang a long wire on a weak driver, a partition's pin
+    # for one, and break sign-off's electrical limits.
+    def past_lone_buffer(self, net):
+        loads = [load for load in self.base.loads.get(net, []) if load[0] not in ("port", "assign")]
+        if len(loads) != 1 or loads[0][0] not in self.base_netlist.instances:
+            return net
+        cell = self.cells.get(self.base_netlist.instances[loads[0][0]].master, {})
+        if not cell.get("buffer"):
+            return net
+        buffered = self.base.pin_net(loads[0][0], next(iter(cell["trees"])))
+        return net if buffered is None else buffered
 
     def find(self, bit, inverted=False):
         key = self.revised.boundary_key(bit)

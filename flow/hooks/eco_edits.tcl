@@ -315,6 +315,8 @@ proc eco::clock_leaves {net} {
 }
 
 # Hang a flop on the nearest leaf
+# Full leaves are passed over, so that no leaf buffer drives more sinks
+# than the constraints' fanout limit.
 proc eco::hang_on_leaf {name pin source_inst source_pin} {
   variable touched
   set block [eco::block]
@@ -328,6 +330,15 @@ proc eco::hang_on_leaf {name pin source_inst source_pin} {
   set best NULL
   set best_distance inf
   foreach leaf [eco::clock_leaves $source] {
+    set sinks 0
+    foreach leaf_iterm [$leaf getITerms] {
+      if {![$leaf_iterm isOutputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= $::env(PCS_ECO_MAX_FANOUT)} {
+      continue
+    }
     set driver [eco::driver $leaf]
     set point [expr {$driver eq "NULL" ? $here : [eco::center $driver]}]
     set distance [eco::distance $here $point]
@@ -345,7 +356,7 @@ proc eco::hang_on_leaf {name pin source_inst source_pin} {
   }
   $iterm connect $best
   lappend touched [$best getName]
-  puts "eco: $name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
+  puts "eco: $name on [$best getName] ([expr {[llength [$best getITerms]]}] pins), [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its driver"
 }
 
 # Trace a flop's clock port

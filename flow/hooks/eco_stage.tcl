@@ -243,5 +243,8 @@ foreach name [dict keys $base_cells] {
 }
 puts "eco: cells added $added, moved $moved, resized $resized, removed $removed"
 
+# Report electrical limits after the change
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # Write the routed revision
 write_db $::env(RESULTS_DIR)/5_route.odb
