@@ -22,7 +22,12 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/pcs_top/base
 .PHONY: all ci synth synth-port synth-top port-floorplan port-place port-report port-check \
         port-picture port-cts port-grt port-route port-final port-views port-route-report \
         port-route-picture port-abstract top-floorplan sim-port ci-flow clean-flow FORCE
-all: port-views top-handoff
+all: handoff
+
+# Prerequisites of a check
+# A sign-off target that has built them runs its checks in a make of their
+# own with CHECK_ONLY=1, so that two makes never refresh the same stamps.
+check_needs = $(if $(CHECK_ONLY),,$(1))
 
 # Refresh a content stamp only when the listed files change
 # Stages depend on these stamps, so a stage is redone when the content of
@@ -226,3 +231,18 @@ include signoff.mk
 # Late changes A and B
 include eco.mk
 include eco_netlist.mk
+
+# Hand-off views of both levels, base and revision
+HANDOFF_FOLDERS = $(PORT)/final $(TOP)/final $(ECO_PORT_A)/final $(ECO_TOP_B)/final
+handoff_files = $(1).gds $(1).v $(1).spef $(1).sdc $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib
+
+.PHONY: handoff
+handoff: port-views top-handoff eco-port-a eco-top-b
+	@status=0; \
+	for folder in $(HANDOFF_FOLDERS); do \
+	  case $$folder in *pcs_port/final) design=pcs_port; extra="pcs_port.lef pcs_port.pins" ;; *) design=pcs_top; extra= ;; esac; \
+	  for file in $(call handoff_files,$$design) $$extra; do \
+	    if [ -s $$folder/$$file ]; then echo "handoff: $$folder/$$file"; \
+	    else echo "handoff: FAIL: $$folder/$$file is missing or empty"; status=1; fi; \
+	  done; \
+	done; exit $$status

@@ -38,7 +38,7 @@ port-scan: $(PORT)/stage/place.done
 	@echo "check: scan shift through every chain of the placed pcs_port"
 	python3 scripts/scan_shift.py $(PORT_RESULTS)/3_place.v --build $(PORT)/scan_shift
 
-xcheck: $(PORT)/synth/pcs_port.v
+xcheck: $(call check_needs,$(PORT)/synth/pcs_port.v)
 	@echo "check: control outputs after reset"
 	BUILD=$(BUILD) scripts/xcheck.sh pcs_port
 	BUILD=$(BUILD) scripts/xcheck.sh pcs_top

@@ -3,7 +3,7 @@
 include tools/eco.mk
 
 .PHONY: eco-synth-a eco-synth-b eco-patch-a eco-patch-b eco-equiv-a eco-equiv-b \
-        eco-equiv-base-port eco-equiv-base-top
+        eco-equiv-final-a eco-equiv-final-b eco-equiv-base-port eco-equiv-base-top
 
 # Level, sources and check settings of each revision
 eco_level_a = pcs_port
@@ -34,6 +34,10 @@ $(eval $(call eco_synth_rules,b))
 # Patch of the routed netlist: edit list for the physical stage and the patched netlist
 eco_base_a = $(PORT)/final/pcs_port.v
 eco_base_b = $(TOP)/final/pcs_top.v
+
+# The base netlists come with the layouts' final stages
+$(eco_base_a): $(PORT)/stage/views.done ;
+$(eco_base_b): $(TOP)/stage/final.done ;
 
 # Script run: $(1) revision, $(2) output folder, $(3) more options
 define eco_patch_run
@@ -67,16 +71,25 @@ define eco_check_b
 endef
 
 # Patched netlist against the patched RTL
-eco-equiv-a: eco-patch-a
+eco-equiv-a: $(call check_needs,eco-patch-a)
 	@echo "eco: equivalence of the patched pcs_port with revision a"
 	$(call eco_check_a,$(ECO)/a/equivalence,$(ECO)/a/patched.v)
 
-eco-equiv-b: eco-patch-b
+eco-equiv-b: $(call check_needs,eco-patch-b)
 	@echo "eco: equivalence of the patched pcs_top with revision b"
 	$(call eco_check_b,$(ECO)/b/equivalence,$(ECO)/b/patched.v)
 
+# Routed revision netlists against the revision's RTL
+eco-equiv-final-a: $(call check_needs,eco-port-a eco-synth-a)
+	@echo "eco: equivalence of the routed pcs_port revision a with its RTL"
+	$(call eco_check_a,$(ECO)/a/final_equivalence,$(ECO_PORT_A)/final/pcs_port.v)
+
+eco-equiv-final-b: $(call check_needs,eco-top-b eco-synth-b)
+	@echo "eco: equivalence of the routed pcs_top revision ab with its RTL"
+	$(call eco_check_b,$(ECO)/b/final_equivalence,$(ECO_TOP_B)/final/pcs_top.v)
+
 # Checks that must fail: the patch with one connection dropped, and the unpatched netlist
-eco-equiv-fault-%: eco-synth-% FORCE
+eco-equiv-fault-%: $(call check_needs,eco-synth-%) FORCE
 	@echo "eco: equivalence of revision $* with one connection of the patch dropped"
 	@mkdir -p $(ECO)/$*/fault
 	$(call eco_patch_run,$*,$(ECO)/$*/fault,--drop-connection 0)
@@ -93,12 +106,12 @@ eco-unpatched-check-%: FORCE
 	$(call eco_check_$*,$(ECO)/$*/unpatched/equivalence,$(eco_base_$*))
 
 # Routed base netlists against the base RTL
-eco-equiv-base-port:
+eco-equiv-base-port: $(call check_needs,$(eco_base_a))
 	@echo "eco: equivalence of the routed pcs_port with the base RTL"
 	$(call equivalence_check,pcs_port,$(ECO)/base/pcs_port,$(PORT)/synth,$(PORT_MACROS),$(PORT)/final/pcs_port.v,'clk_core',rst_core_n)
 
 # The top has no reference of its own, so one is written beside a copy of its synthesis stages.
-eco-equiv-base-top:
+eco-equiv-base-top: $(call check_needs,$(eco_base_b))
 	@echo "eco: equivalence of the routed pcs_top with the base RTL"
 	rm -rf $(ECO)/base/top_reference && mkdir -p $(ECO)/base/top_reference
 	cp -r $(TOP)/synth/stages $(ECO)/base/top_reference/

@@ -6,9 +6,14 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_REPORTS = build/signoff
 
-.PHONY: signoff signoff-port signoff-top signoff-scripts
+.PHONY: signoff signoff-base signoff-port signoff-top signoff-scripts \
+        signoff-eco signoff-eco-sources signoff-port-eco signoff-top-eco signoff-scripts-eco signoff-equivalence \
+        own-checks own-checks-eco
 
-signoff: signoff-port signoff-top signoff-scripts
+# The base first, then the revision with changes A and B on its layouts
+signoff: signoff-base signoff-eco
+signoff-base: signoff-port signoff-top signoff-scripts
+signoff-eco: signoff-port-eco signoff-top-eco signoff-scripts-eco signoff-equivalence
 
 # Run the command on each level, partition first
 signoff-port: port-views
@@ -19,26 +24,67 @@ signoff-top: top-handoff signoff-port
 	@echo "signoff: whole run of pcs_top"
 	signoff run signoff/pcs_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Run the project's own checks on the final layouts
+# Own checks on the final layouts: $(1) partition's views, $(2) top's views,
+# $(3) partition views at the top, $(4) report folders' suffix, $(5) flat
+# timing target, $(6) four-state target, $(7) work suffix, $(8) more
+# arguments of targets.py for the partition and $(9) for the top.
 # Each one runs even when an earlier one fails, and any failure fails the target.
-signoff-scripts: top-handoff
+define own_checks
 	@status=0; \
 	echo "signoff: flat timing across the hierarchy"; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory CHECK_ONLY=1 $(5) || status=1; \
 	echo "signoff: scan shift through every chain of pcs_port"; \
-	python3 scripts/scan_shift.py $(PORT)/final/pcs_port.v --build $(BUILD)/scan_shift/pcs_port || status=1; \
+	python3 scripts/scan_shift.py $(1)/pcs_port.v --build $(BUILD)/scan_shift/pcs_port$(7) || status=1; \
 	echo "signoff: scan shift through every chain of pcs_top"; \
-	python3 scripts/scan_shift.py $(TOP)/final/pcs_top.v $(TOP_VIEWS)/pcs_port.v --build $(BUILD)/scan_shift/pcs_top || status=1; \
+	python3 scripts/scan_shift.py $(2)/pcs_top.v $(3)/pcs_port.v --build $(BUILD)/scan_shift/pcs_top$(7) || status=1; \
 	echo "signoff: control outputs after reset"; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory CHECK_ONLY=1 $(6) || status=1; \
 	echo "signoff: targets of pcs_port"; \
-	python3 scripts/targets.py --def $(PORT)/final/pcs_port.def --netlist $(PORT)/final/pcs_port.v \
-	  --partition-report $(SIGNOFF_REPORTS)/pcs_port/report.json \
-	  --top-report $(SIGNOFF_REPORTS)/pcs_top/report.json || status=1; \
+	python3 scripts/targets.py --def $(1)/pcs_port.def --netlist $(1)/pcs_port.v \
+	  --partition-report $(SIGNOFF_REPORTS)/pcs_port$(4)/report.json \
+	  --top-report $(SIGNOFF_REPORTS)/pcs_top$(4)/report.json $(8) || status=1; \
 	echo "signoff: top supply drop with the partitions' load spread over their pins"; \
-	python3 scripts/ir_feed.py --def $(TOP)/final/pcs_top.def --lef $(TOP_VIEWS)/pcs_port.lef \
-	  --partition-report $(SIGNOFF_REPORTS)/pcs_port/report.json --top-ir $(SIGNOFF_REPORTS)/pcs_top/ir || status=1; \
+	python3 scripts/ir_feed.py --def $(2)/pcs_top.def --lef $(3)/pcs_port.lef \
+	  --partition-report $(SIGNOFF_REPORTS)/pcs_port$(4)/report.json --top-ir $(SIGNOFF_REPORTS)/pcs_top$(4)/ir || status=1; \
 	echo "signoff: targets of pcs_top"; \
-	python3 scripts/targets.py --def $(TOP)/final/pcs_top.def --netlist $(TOP)/final/pcs_top.v \
-	  --lef $(TOP_VIEWS)/pcs_port.lef || status=1; \
+	python3 scripts/targets.py --def $(2)/pcs_top.def --netlist $(2)/pcs_top.v \
+	  --lef $(3)/pcs_port.lef $(9) || status=1; \
 	exit $$status
+endef
+
+# The checks alone read the reports of the last runs
+signoff-scripts: signoff-top
+	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks
+
+own-checks: $(call check_needs,top-handoff)
+	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,)
+
+# Revision sources, copied once all of the revision's layouts are built
+signoff-eco-sources: eco-port-a eco-top-b
+	$(MAKE) --no-print-directory eco-sources-a eco-sources-ab
+
+signoff-port-eco: signoff-eco-sources
+	@echo "signoff: whole run of pcs_port revision a"
+	signoff run signoff/pcs_port_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco: signoff-eco-sources signoff-port-eco
+	@echo "signoff: whole run of pcs_top revision ab"
+	signoff run signoff/pcs_top_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-scripts-eco: signoff-top-eco
+	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks-eco
+
+ECO_PORT_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_port_eco/report.json
+ECO_TOP_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_top_eco/report.json
+
+own-checks-eco: $(call check_needs,eco-port-a eco-top-b)
+	$(call own_checks,$(ECO_PORT_A)/final,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,_eco,eco-flat-timing,eco-xcheck,_eco,$(ECO_PORT_TARGETS),$(ECO_TOP_TARGETS))
+
+# Equivalence of both revisions and of the base's routed netlists
+signoff-equivalence: eco-port-a eco-top-b
+	@status=0; \
+	for check in eco-equiv-a eco-equiv-b eco-equiv-final-a eco-equiv-final-b eco-equiv-base-port eco-equiv-base-top \
+	             eco-equiv-fault-a eco-equiv-fault-b; do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory CHECK_ONLY=1 $$check || { echo "signoff: FAIL: $$check"; status=1; }; \
+	done; exit $$status

@@ -121,11 +121,12 @@ flat_libs = $(foreach g,AO OA SIMPLE INVBUF SEQ,$(foreach vt,RVT LVT SLVT,$(wild
 
 .PHONY: flat-timing
 # The ports keep the references that the top's hand-off constraints name.
-flat-timing: $(TOP)/stage/final.done
-	@mkdir -p $(TOP)/flat
+# Arguments: $(1) the top's final views, $(2) the partition's views, $(3) output folder
+define flat_timing_run
+	@mkdir -p $(3)
 	@status=0; \
-	core=$$(sed -n 's/.*get_clocks {clk_core}.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(TOP)/final/pcs_top.sdc | sort -u); \
-	fabric=$$(sed -n 's/.*get_clocks {clk_fabric}.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(TOP)/final/pcs_top.sdc | sort -u); \
+	core=$$(sed -n 's/.*get_clocks {clk_core}.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(1)/pcs_top.sdc | sort -u); \
+	fabric=$$(sed -n 's/.*get_clocks {clk_fabric}.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(1)/pcs_top.sdc | sort -u); \
 	if [ $$(echo "$$core" | grep -c .) -ne 1 ] || [ $$(echo "$$fabric" | grep -c .) -ne 1 ]; then \
 	  echo "flat: FAIL: the top's constraints name no single reference a clock"; exit 1; \
 	fi; \
@@ -137,13 +138,17 @@ flat-timing: $(TOP)/stage/final.done
 	    libs="$(call flat_libs,SS)"; [ $$kit = FF ] && libs="$(call flat_libs,FF)"; \
 	    PCS_MODE=$$mode PCS_CORNER=$$corner PCS_LIBS="$$libs" PCS_SDC=flow/pcs_top.sdc \
 	    PCS_CORE_REFERENCE="$$core" PCS_FABRIC_REFERENCE="$$fabric" \
-	    PCS_TOP_NETLIST=$(TOP)/final/pcs_top.v PCS_TOP_SPEF=$(TOP)/final/pcs_top.spef \
-	    PCS_PORT_NETLIST=$(TOP_VIEWS)/pcs_port.v PCS_PORT_SPEF=$(TOP_VIEWS)/pcs_port.spef \
-	    PCS_REPORT=$(TOP)/flat/$$mode-$$corner.rpt \
-	    $(TIMER_CMD) scripts/flat_timing.tcl > $(TOP)/flat/$$mode-$$corner.log 2>&1 || status=1; \
-	    grep '^flat' $(TOP)/flat/$$mode-$$corner.log || { tail -5 $(TOP)/flat/$$mode-$$corner.log; status=1; }; \
+	    PCS_TOP_NETLIST=$(1)/pcs_top.v PCS_TOP_SPEF=$(1)/pcs_top.spef \
+	    PCS_PORT_NETLIST=$(2)/pcs_port.v PCS_PORT_SPEF=$(2)/pcs_port.spef \
+	    PCS_REPORT=$(3)/$$mode-$$corner.rpt \
+	    $(TIMER_CMD) scripts/flat_timing.tcl > $(3)/$$mode-$$corner.log 2>&1 || status=1; \
+	    grep '^flat' $(3)/$$mode-$$corner.log || { tail -5 $(3)/$$mode-$$corner.log; status=1; }; \
 	  done; \
 	done; exit $$status
+endef
+
+flat-timing: $(call check_needs,$(TOP)/stage/final.done)
+	$(call flat_timing_run,$(TOP)/final,$(TOP_VIEWS),$(TOP)/flat)
 
 # Routed top timing at both corners in each mode, with the floorplan's figures
 top-report: $(TOP)/stage/final.done

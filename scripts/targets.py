@@ -15,6 +15,7 @@ CHANNEL_MAX_UM = 12.0
 IR_DROP_TOTAL_MAX_PCT = 3.0
 IR_DROP_SHARES_PCT = {"partition": 1.0, "top": 2.0}
 LATENCY_MAX_CYCLES = 160
+ECO_CELLS_MAX = {"partition": 300, "top": 100}
 
 KIT_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 MACRO_LEFS = ["fakeregfile_64x64.lef", "fakeregfile_128x64.lef", "fakeregfile_32x46.lef"]
@@ -183,6 +184,7 @@ def main():
     parser.add_argument("--partition-report", help="signoff report.json of the partition")
     parser.add_argument("--top-report", help="signoff report.json of the top")
     parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX_PCT)
+    parser.add_argument("--eco-report", help="signoff report.json of the level's ECO revision")
     arguments = parser.parse_args()
     partitions = set(arguments.partition or ["pcs_port"])
     lef_folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -268,6 +270,20 @@ def main():
             unreadable(f"{name} bench latency", f"no bench_latency_cycles in {path}")
         else:
             judge(f"{name} bench latency", float(latency), LATENCY_MAX_CYCLES, "cycles")
+
+    # Cells that an ECO added or moved on the level's routed base
+    if arguments.eco_report:
+        name = f"ECO cells ({level})"
+        try:
+            figures = read_report(arguments.eco_report)["figures"]
+            missing = [figure for figure in ("cells_added", "cells_moved") if figures.get(figure) is None]
+            if missing:
+                raise Miss(f"no {' or '.join(missing)} in {arguments.eco_report}")
+            changed = float(figures["cells_added"]) + float(figures["cells_moved"])
+            judge(name, changed, ECO_CELLS_MAX[level], "cells",
+                  f"  ({figures['cells_added']:g} added, {figures['cells_moved']:g} moved)")
+        except (OSError, ValueError, Miss) as error:
+            unreadable(name, error)
 
     # Verdict
     misses = results.count("MISS")

@@ -34,17 +34,19 @@ if [ ${#netlists[@]} -eq 0 ]; then
 else
   view=netlist
 fi
-work=${BUILD:-build}/xcheck/$level-$view
+work=${BUILD:-build}/xcheck/$level-$view${XCHECK_TAG:+-$XCHECK_TAG}
 rm -rf "$work"
 mkdir -p "$work"
 
 # List the sources
-design=designs/$level.json
+# A revision names its design file in XCHECK_DESIGN
+design=${XCHECK_DESIGN:-designs/$level.json}
+[ -f "$design" ] || { echo "xcheck: FAIL: no design file $design" >&2; exit 1; }
 if [ "$view" = rtl ]; then
   python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
-models = [f for f in design["bench"]["files"] if not f.startswith("tb/")]
+models = [f for f in design["bench"]["files"] if "/tb/" not in "/" + f]
 print("\n".join(design["files"] + models))
 ' "$design" > "$work/files.f"
   echo tb/cells/ICGx1_ASAP7_75t_R.v >> "$work/files.f"
