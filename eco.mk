@@ -137,7 +137,7 @@ $(ECO_TOP_B)/stage/views.done: $(ECO_TOP_B)/stage/layout.done $(ECO_TOP_B)/hash/
 	@touch $@
 
 # Own checks of the revisions
-.PHONY: eco-flat-timing eco-xcheck
+.PHONY: eco-flat-timing eco-xcheck eco-top-ir
 
 eco-flat-timing: $(call check_needs,$(ECO_TOP_B)/stage/layout.done)
 	$(call flat_timing_run,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,$(ECO_TOP_B)/flat)
@@ -149,3 +149,6 @@ eco-xcheck: $(call check_needs,$(ECO_PORT_A)/stage/layout.done)
 	BUILD=$(BUILD) XCHECK_DESIGN=designs/pcs_port_eco.json XCHECK_TAG=revision scripts/xcheck.sh pcs_port
 	BUILD=$(BUILD) XCHECK_DESIGN=designs/pcs_top_eco.json XCHECK_TAG=revision scripts/xcheck.sh pcs_top
 	BUILD=$(BUILD) XCHECK_TAG=revision scripts/xcheck.sh pcs_port $(ECO_PORT_A)/final/pcs_port.v
+
+eco-top-ir: $(call check_needs,$(ECO_TOP_B)/stage/layout.done)
+	$(call top_ir_run,$(ECO_TOP_B_RESULTS)/6_final.odb,$(SIGNOFF_REPORTS)/pcs_top_eco,$(SIGNOFF_REPORTS)/pcs_port_eco/report.json,$(ECO_TOP_B)/ir)

@@ -164,3 +164,25 @@ top-picture: $(TOP)/stage/final.done
 	  || { tail -20 $(TOP)/routed_picture.log; exit 1; }
 	magick $(TOP)/routed.png -colors 16 PNG8:runs/pcs_top_routed.png
 	@ls -l runs/pcs_top_routed.png
+
+# Static drop of the routed top, each block at its own supply pins
+# Inputs: sign-off's power table and the partition's report
+# TOP_IR_PARTITION_SCALE: factor on the partitions' power, for a failing run
+# The register files get the limits' macro_mw on top of their table power,
+# as sign-off adds it.
+TOP_IR_PARTITION_SCALE ?= 1
+
+# Arguments: $(1) final database, $(2) top's report folder, $(3) partition's report, $(4) output folder
+define top_ir_run
+	@mkdir -p $(4)
+	@PCS_IR_DB=$(1) PCS_IR_POWER=$(2)/power/instances.tsv PCS_IR_PARTITION_REPORT=$(3) \
+	  PCS_IR_MACRO_MW="$$(sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/pcs_top.limits.toml)" \
+	  PCS_IR_PARTITION_SCALE=$(TOP_IR_PARTITION_SCALE) PCS_IR_OUT=$(4) \
+	  $(TIMER_CMD) scripts/ir_top.tcl > $(4)/ir_top.log 2>&1; status=$$?; \
+	grep '^ir_top' $(4)/ir_top.log || { tail -5 $(4)/ir_top.log; status=1; }; \
+	grep -q '^ir_top: PASS' $(4)/ir_top.log || status=1; exit $$status
+endef
+
+.PHONY: top-ir
+top-ir: $(call check_needs,$(TOP)/stage/final.done)
+	$(call top_ir_run,$(TOP_RESULTS)/6_final.odb,$(SIGNOFF_REPORTS)/pcs_top,$(SIGNOFF_REPORTS)/pcs_port/report.json,$(TOP)/ir)
