@@ -188,3 +188,71 @@ Mutant                                                            Before    Afte
 ``!transmit_running`` stuck at 0 for ``previous_since`` (top 15)  survives  survives
 ``tail_idle`` loaded in every cycle (partition 28)                survives  proved equivalent
 ================================================================  ========  ============================
+
+Miss counter and bus address
+----------------------------
+
+Mutant 110 of the top's draw in top-signoff-6 inverts bit 1 at the output
+of the reset multiplexer of ``misses`` in lane 0 of port 1
+(``rx_lane_align``). It changes every load of the counter, not only its
+reset value, so bit 1 flips in every cycle in which the RTL holds the
+count. After a matched marker the count reads 2 in every other cycle, and a
+missed marker that comes an odd number of cycles after the match takes the
+lane out of lock at once, where the interface document allows two missed
+markers in a row. No run missed fewer than three markers in a row, so the
+mutant passed every run. The earlier note that ``misses`` is cleared on
+every entry into lock holds only for a change of the reset value alone.
+
+Run ``test=skew`` now damages four single markers on lane 0 of every port,
+each followed by a clean marker, and then two in a row, and requires
+``PORT_STATUS`` to show every port locked and aligned throughout. At line
+rate and a spacing of 8 a marker period is 422 or 423 cycles, and the
+single misses come two periods apart, so they meet four of the five
+phases. Port 1's corrected-codeword counter now expects the six damaged
+marker codewords. The mutant made by hand fails the run at the third
+single miss on seeds 1 to 10, and a run of ``bench`` and ``mutants`` on the
+new testbench counts it as caught (18 of 20 control mutants, 29 of 30 in
+all). The run takes 14 us of simulated time in place of 10 us.
+
+::
+
+  ERROR 7701.4 ns: port 1 status 0e with one or two damaged markers in a row on lane 0
+
+Mutant 96 loads ``data_address`` of ``top_ahb`` in every idle cycle as well
+as with a transfer. Every data phase starts with a transfer, or leaves the
+settle and fetch phases, which hold the address, so writes and read data in
+a data phase use the same address as in the RTL. The mutant changes
+``hrdata`` only in cycles with no data phase open, where AHB-Lite and the
+interface document define no value. An unbounded model check of a miter of
+the RTL's and the mutant's ``top_ahb``, from a reset and with every input
+free except that ``hready`` follows ``hreadyout`` while a data phase of the
+slave is open, proved every other output equal in every cycle and
+``hrdata`` equal in every data-phase cycle. A cover of the same harness
+found an idle cycle after a reset in which the RTL shows the ID register
+and the mutant 0. No check is added, because the specification gives
+``hrdata`` no value between transfers. The harness is not kept in the
+project.
+
+=============================================  ========  ===============================
+Mutant                                         Before    After
+=============================================  ========  ===============================
+``misses`` bit 1 inverted at the reset         survives  caught, ``test=skew``
+multiplexer (top 110)
+``data_address`` loaded without a transfer     survives  survives, ``hrdata`` outside a
+(top 96)                                                 data phase only
+=============================================  ========  ===============================
+
+Counter checks of run counter_clear
+-----------------------------------
+
+Run ``counter_clear`` of the top failed at seeds 7 and 27 of 1 to 30 with
+``counter 115 still 0 after traffic``. Counter 115 counts the corrected
+symbols of port 3, lane 3. At seed 7 only one of the 16 codewords sent in
+that fill had errors, three symbols on lanes 1 and 2, and at seed 27 one
+codeword had one error on lane 0, so the counter was right to stay at 0.
+The check demanded a count that the random errors did not always cause.
+Each fill of port 3 now starts with an error-free codeword and one with
+seven errors on lane 3, and the testbench counts what it sends from there.
+After a clear has ended, both counters that the clear reaches last must
+equal the sent counts exactly, and after power-up they must be at least
+those counts. Seeds 1 to 30 of the run pass.

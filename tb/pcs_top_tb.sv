@@ -3011,6 +3011,62 @@ module pcs_top_tb;
     report_ports();
   endtask
 
+  // Damage four single markers on lane 0 of a port and then two in a row, with a clean marker
+  // after each. A marker period at line rate is 422 or 423 cycles, and the single misses fall two
+  // periods apart, so they meet the aligner at four different cycle phases.
+  localparam int MISS_RUNS [5] = '{1, 1, 1, 1, 2};
+  localparam int MISS_TOTAL = 6;
+
+  bit misses_done [4];
+
+  task automatic miss_markers(input int port);
+    int clean;
+    foreach (MISS_RUNS[r]) begin
+      marker_damage[4 * port] = MISS_RUNS[r];
+      wait (marker_damage[4 * port] == 0);
+      clean = lock_markers[4 * port];
+      wait (lock_markers[4 * port] > clean);
+    end
+    misses_done[port] = 1'b1;
+  endtask
+
+  // A lane keeps its lock through one or two missed markers, so PORT_STATUS must show every port
+  // locked and aligned throughout
+  task automatic expect_lock_kept();
+    logic [31:0] status;
+    bit lost [4];
+    bit done;
+
+    $display("single and double damaged markers on lane 0 of every port");
+    for (int p = 0; p < 4; p++) begin
+      misses_done[p] = 1'b0;
+      lost[p] = 1'b0;
+    end
+    fork
+      miss_markers(0);
+      miss_markers(1);
+      miss_markers(2);
+      miss_markers(3);
+    join_none
+
+    do begin
+      wait_fabric(40);
+      reg_read(ADDR_PORT_STATUS, status);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (!lost[p] && (status[8 * p] !== 1'b1 || status[8 * p + 4] !== 1'b1)) begin
+          lost[p] = 1'b1;
+          fail($sformatf("port %0d status %h with one or two damaged markers in a row on lane 0",
+                         p, status[8 * p +: 8]));
+        end
+        if (!misses_done[p]) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done);
+    $display("%0d damaged markers on lane 0 of every port, PORT_STATUS %h", MISS_TOTAL, status);
+  endtask
+
   // Lane skew, bit offsets, lane order, buffer overflow and loss of lock
   task automatic run_skew();
     logic [31:0] status;
@@ -3077,6 +3133,7 @@ module pcs_top_tb;
       check_mode[p] = CHECK_STRICT;
     end
     wait_core(800);
+    expect_lock_kept();
 
     // Three damaged markers in a row cost port 0 its lock on lane 2
     $display("three damaged markers on port 0 lane 2");
@@ -3098,8 +3155,8 @@ module pcs_top_tb;
     expect_local_faults(4'h1, "damaged markers");
     drain_all(1'b0, 300, "skew");
 
-    // Skew and bit offsets corrupt nothing; the damaged markers on port 0 count as corrected
-    counter_expect(16 + CNT_CORRECTED, 0, "port 1 corrected with bit offsets");
+    // Skew and bit offsets corrupt nothing, and the damaged markers count as corrected
+    counter_expect(16 + CNT_CORRECTED, MISS_TOTAL, "port 1 corrected with bit offsets and damaged markers");
     for (int p = 0; p < 2; p++) begin
       counter_expect(16 * p + CNT_UNCORRECTABLE, 0, "uncorrectable with skewed lanes");
       counter_expect(16 * p + CNT_DROPPED, 0, "frames dropped with skewed lanes");
@@ -3181,28 +3238,49 @@ module pcs_top_tb;
   localparam int LATE_COUNTER = 16 * 3 + CNT_HISTOGRAM;
   localparam int LATE_LANE_COUNTER = CNT_LANE + 16 * 3 + 3;
 
-  // Require counts in the late counters, or the clear checks behind prove nothing
-  task automatic expect_counts(input string what);
+  // Lead port 3's traffic with an error-free codeword and one with seven errors on lane 3, and
+  // tally its codewords from there. Random errors alone can miss lane 3 for a whole fill.
+  task automatic plan_late_counts();
+    error_plan[3].push_back(0);
+    error_plan[3].push_back(PLAN_LANE_SEVEN + 3);
+    sent_codewords[3] = 0;
+    for (int b = 0; b < 9; b++) begin
+      sent_histogram[3][b] = 0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      sent_lane_errors[3][n] = 0;
+    end
+    tally_on[3] = 1'b1;
+  endtask
+
+  task automatic expect_late_count(input int number, input int sent, input bit exact, input string what);
     longint unsigned value;
-    read_counter(LATE_COUNTER, value);
-    $display("%s: counter %0d at %0d", what, LATE_COUNTER, value);
-    if (value == 0) begin
-      fail($sformatf("%s: counter %0d still 0 after traffic", what, LATE_COUNTER));
+    read_counter(number, value);
+    $display("%s: counter %0d at %0d, %0d sent", what, number, value, sent);
+    if (exact && value != longint'(sent)) begin
+      fail($sformatf("%s: counter %0d reads %0d, %0d sent since the clear", what, number, value, sent));
+    end else if (!exact && value < longint'(sent)) begin
+      fail($sformatf("%s: counter %0d reads %0d, %0d sent since the plan", what, number, value, sent));
     end
-    read_counter(LATE_LANE_COUNTER, value);
-    $display("%s: counter %0d at %0d", what, LATE_LANE_COUNTER, value);
-    if (value == 0) begin
-      fail($sformatf("%s: counter %0d still 0 after traffic", what, LATE_LANE_COUNTER));
-    end
+  endtask
+
+  // Compare the late counters with the tally, so that the clear checks behind start from counts.
+  // Traffic that starts after a clear has ended counts exactly. The first traffic also counts
+  // codewords decoded before the plan.
+  task automatic expect_counts(input string what, input bit exact);
+    tally_on[3] = 1'b0;
+    expect_late_count(LATE_COUNTER, sent_histogram[3][0], exact, what);
+    expect_late_count(LATE_LANE_COUNTER, sent_lane_errors[3][3], exact, what);
   endtask
 
   // Run traffic for a while, then stop it and let the last verdicts reach the counters
   task automatic fill_counters(input int cycles, input string what);
+    plan_late_counts();
     resume_traffic(4'hF);
     wait_core(cycles);
     pause_traffic(4'hF);
     wait_core(400);
-    expect_counts(what);
+    expect_counts(what, 1'b1);
   endtask
 
   // Read counters as the core starts after power-up and after a core reset, right behind a
@@ -3255,10 +3333,11 @@ module pcs_top_tb;
       start_traffic(p);
     end
     wait_aligned(4'hF, 4000);
+    plan_late_counts();
     wait_core(600);
     pause_traffic(4'hF);
     wait_core(400);
-    expect_counts("first traffic");
+    expect_counts("first traffic", 1'b0);
 
     $display("counter read right behind STAT_CTRL");
     read_across_clear(LATE_COUNTER, -1, "behind STAT_CTRL");
