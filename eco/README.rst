@@ -271,7 +271,10 @@ own script, and ``scripts/eco_patch.py`` compares it with the routed base
 netlist. Registers, ports and macro pins are paired by name. The script
 finds the base nets that a one-gate change mends, copies what remains of
 the revised logic, reuses every base net that computes the same function,
-and removes the base cells that no longer drive anything. It writes an edit
+and removes the base cells that no longer drive anything. Where a net's
+only load is a buffer, a port buffer or one that repair put at a long
+net's driver, new loads take the value behind that buffer, so that no port
+loses its buffer and no weak driver takes a long new wire. It writes an edit
 list for the layout stage, the patched netlist, which you prove against the
 revision's RTL, and the revision's ``[frozen]`` table
 (``scripts/eco_frozen.py``)::
@@ -280,8 +283,11 @@ revision's RTL, and the revision's ``[frozen]`` table
     make eco-equiv-a eco-equiv-b
     make eco-equiv-base-port eco-equiv-base-top
     make eco-equiv-fault-a eco-equiv-fault-b
+    make eco-equiv-final-a eco-equiv-final-b
 
-``eco-equiv-fault-REV`` passes only when a patch with one connection
+``eco-equiv-final-REV`` proves the routed revision netlist, hold buffers
+and scan included, against the revision's RTL. ``eco-equiv-fault-REV``
+passes only when a patch with one connection
 dropped and the unpatched netlist both fail the proof. New registers keep
 their synthesized names, so that the checks pair them, and the layout stage
 swaps them for scan flops.
@@ -296,14 +302,16 @@ revision a. Each runs ``flow/hooks/eco_stage.tcl`` as a flow variant
 ``build/eco/a/pcs_port/final/`` and ``build/eco/ab/pcs_top/final/``. The
 new cells are placed in the kept whitespace (``ECO_PORT_REGION``,
 ``ECO_TOP_REGION``) with every other cell locked, new flops hang on the
-nearest leaf of their clock tree and join the nearest chain, and only the
+nearest leaf of their clock tree that drives fewer than the constraints'
+32 sinks (``ECO_MAX_FANOUT``) and join the nearest chain, and only the
 touched nets are routed again. The revisions' sign-off configurations are
 ``signoff/pcs_port_eco.toml`` and ``signoff/pcs_top_eco.toml``.
-``runs/eco_1.rst`` gives the figures of the first run.
+``runs/eco_1.rst`` gives the figures of the first run and
+``runs/eco_2.rst`` those of the current stage.
 
-Open faults of the revision
----------------------------
-
-The whole sign-off of the top revision, the revisions' own checks (flat
-timing, scan shift, four-state check, targets) and their hand-off release
-have not run.
+``make signoff`` runs the command whole on both revisions after the base
+(``signoff-port-eco``, ``signoff-top-eco``), the project's own checks on
+them (``own-checks-eco``: flat timing, scan shift through every chain, the
+four-state check on the revisions' RTL and routed partition, targets with
+the cells that each change added or moved, and the spread supply drop) and
+every proof above (``signoff-equivalence``).
