@@ -27,7 +27,8 @@ signoff-top: top-handoff signoff-port
 # Own checks on the final layouts: $(1) partition's views, $(2) top's views,
 # $(3) partition views at the top, $(4) report folders' suffix, $(5) flat
 # timing target, $(6) four-state target, $(7) work suffix, $(8) more
-# arguments of targets.py for the partition and $(9) for the top.
+# arguments of targets.py for the partition, $(9) for the top, and $(10)
+# the target of the top's supply drop.
 # Each one runs even when an earlier one fails, and any failure fails the target.
 define own_checks
 	@status=0; \
@@ -43,6 +44,8 @@ define own_checks
 	python3 scripts/targets.py --def $(1)/pcs_port.def --netlist $(1)/pcs_port.v \
 	  --partition-report $(SIGNOFF_REPORTS)/pcs_port$(4)/report.json \
 	  --top-report $(SIGNOFF_REPORTS)/pcs_top$(4)/report.json $(8) || status=1; \
+	echo "signoff: top supply drop with each block's current at its own supply pins"; \
+	$(MAKE) --no-print-directory CHECK_ONLY=1 $(10) || status=1; \
 	echo "signoff: top supply drop with the partitions' load spread over their pins"; \
 	python3 scripts/ir_feed.py --def $(2)/pcs_top.def --lef $(3)/pcs_port.lef \
 	  --partition-report $(SIGNOFF_REPORTS)/pcs_port$(4)/report.json --top-ir $(SIGNOFF_REPORTS)/pcs_top$(4)/ir || status=1; \
@@ -57,7 +60,7 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks
 
 own-checks: $(call check_needs,top-handoff)
-	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,)
+	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,,top-ir)
 
 # Revision sources, copied once all of the revision's layouts are built
 signoff-eco-sources: eco-port-a eco-top-b
@@ -78,7 +81,7 @@ ECO_PORT_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_port_eco/report.json
 ECO_TOP_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_top_eco/report.json
 
 own-checks-eco: $(call check_needs,eco-port-a eco-top-b)
-	$(call own_checks,$(ECO_PORT_A)/final,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,_eco,eco-flat-timing,eco-xcheck,_eco,$(ECO_PORT_TARGETS),$(ECO_TOP_TARGETS))
+	$(call own_checks,$(ECO_PORT_A)/final,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,_eco,eco-flat-timing,eco-xcheck,_eco,$(ECO_PORT_TARGETS),$(ECO_TOP_TARGETS),eco-top-ir)
 
 # Equivalence of both revisions and of the base's routed netlists
 signoff-equivalence: eco-port-a eco-top-b
