@@ -52,6 +52,10 @@ port-signoff-7  46788e5  sign-off        +55.8     0         +8.7   -         0 
 port-eco-a-1    f164cfb  ECO sign-off    +55.8     0         +8.7   -         -     2 cells added
 top-eco-b-1     a7f6cd4  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, 27 removed
 port-eco-a-2    20cc827  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, PASS
+top-signoff-6   46788e5  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own)
+top-eco-b-2     c645795  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, electrical fails
+top-eco-b-3     25c39b5  ECO sign-off    +56.7     0         +9.6   -         -     71 cells added, 23 removed
+top-grid-1      6118fcb  sign-off        +59.1     0         +10.0  -         26    not recorded (own drop 1.48%)
 ==============  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -69,7 +73,9 @@ Rows marked f give flat timing of the top with its partitions in place of
 the top's own slack. Port-route-13 gives sign-off's slack from a run of
 its ``slack`` and ``ir`` groups, and top-route-16 the markers of a ``drc``
 run (388 of M7.AUX.3 and 26 of M4.S.2). The ECO rows give the revisions'
-partial sign-off runs on the base of port-signoff-7 (``runs/eco_1.rst``). Port-route-11 and top-route-12 and -13 are on a draft
+partial sign-off runs on the base of port-signoff-7 (``runs/eco_1.rst``,
+``runs/eco_2.rst``); top-eco-b-2 was stopped after its electrical group
+failed. Port-route-11 and top-route-12 and -13 are on a draft
 of commit d3b7bb5 whose FIFO levels dropped by 10 entries.
 
 Records
@@ -108,3 +114,7 @@ Records
   and flat timing against the top's own port references (port-route-13,
   top-route-16).
 * ``eco_1.rst``: changes A and B as ECOs on the routed databases.
+* ``top_ir.rst``: the top's own supply-drop estimate at the blocks' own
+  pins, and the register files' grid that misses it (top-grid-1).
+* ``eco_2.rst``: the top revision's electrical limits, and the patch's and
+  stage's rules that fixed them (top-eco-b-2, top-eco-b-3).

@@ -41,8 +41,11 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
 # Statistics register files
 # The core's M5 straps stop at the halo, so the macros' M4 supply pins were
 # fed only at their ends and dropped 43.5 mV at 6.7 mW (top-signoff-1).
-# Each macro gets M5 stripes of its own, tied up to the M8 mesh.
+# Each macro gets M5 stripes of its own, tied up to the M8 mesh. Most of
+# the rest of the drop lies in the single V5 and V6 cuts of the stacks to
+# M8, so the stripes stand 0.54 um apart, which doubles the stacks. At a
+# 1.08 um pitch, with 24 stacks a macro, the south VDD pin dropped 15.3 mV.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6}
