@@ -11,7 +11,18 @@ SIGNOFF_REPORTS = build/signoff
         own-checks own-checks-eco
 
 # The base first, then the revision with changes A and B on its layouts
+# Each level's own checks note their verdict and let make go on, so that a
+# listed miss of the base does not stop the revision's checks. The verdicts
+# are judged once everything has run.
+OWN_CHECK_VERDICTS = $(BUILD)/own_checks
+
 signoff: signoff-base signoff-eco
+	@status=0; \
+	for name in base revision; do \
+	  verdict=$$(cat $(OWN_CHECK_VERDICTS)/$$name 2>/dev/null || echo missing); \
+	  echo "signoff: own checks of the $$name: exit $$verdict"; \
+	  [ "$$verdict" = 0 ] || status=1; \
+	done; exit $$status
 signoff-base: signoff-port signoff-top signoff-scripts
 signoff-eco: signoff-port-eco signoff-top-eco signoff-scripts-eco signoff-equivalence
 
@@ -57,7 +68,8 @@ endef
 
 # The checks alone read the reports of the last runs
 signoff-scripts: signoff-top
-	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks
+	@mkdir -p $(OWN_CHECK_VERDICTS) && rm -f $(OWN_CHECK_VERDICTS)/base
+	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks; echo $$? > $(OWN_CHECK_VERDICTS)/base
 
 own-checks: $(call check_needs,top-handoff)
 	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,,top-ir)
@@ -75,7 +87,8 @@ signoff-top-eco: signoff-eco-sources signoff-port-eco
 	signoff run signoff/pcs_top_eco.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts-eco: signoff-top-eco
-	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks-eco
+	@mkdir -p $(OWN_CHECK_VERDICTS) && rm -f $(OWN_CHECK_VERDICTS)/revision
+	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks-eco; echo $$? > $(OWN_CHECK_VERDICTS)/revision
 
 ECO_PORT_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_port_eco/report.json
 ECO_TOP_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_top_eco/report.json
