@@ -241,7 +241,7 @@ handoff: port-views top-handoff eco-port-a eco-top-b
 	@status=0; \
 	for folder in $(HANDOFF_FOLDERS); do \
 	  case $$folder in *pcs_port/final) design=pcs_port; extra="pcs_port.lef pcs_port.pins" ;; *) design=pcs_top; extra= ;; esac; \
-	  for file in $(call handoff_files,$$design) $$extra; do \
+	  for file in $(call handoff_files,$${design}) $$extra; do \
 	    if [ -s $$folder/$$file ]; then echo "handoff: $$folder/$$file"; \
 	    else echo "handoff: FAIL: $$folder/$$file is missing or empty"; status=1; fi; \
 	  done; \
