@@ -108,29 +108,26 @@ layout, so the GDS of both levels holds none for them.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-=====================  ====================================  ===================  ======================
-Level and revision     Verdict                               Setup, hold          Run and commit
-=====================  ====================================  ===================  ======================
-Partition, base        SIGNOFF PASS, 27 checks               +55.8 ps, +8.7 ps    port-signoff-7, 46788e5
-Top, base              SIGNOFF OPEN, 26 checks passing       +56.8 ps, +10.4 ps   top-signoff-6, 46788e5
-Partition, revision a  SIGNOFF PASS, 29 checks               +55.8 ps, +8.7 ps    port-eco-a-2, 20cc827
-Top, revision ab       frozen, equiv, slack and routing      +56.8 ps, +7.8 ps    top-eco-b-1, a7f6cd4
-                       pass in a partial run. For the whole
-                       run, see the README
-=====================  ====================================  ===================  ======================
+The figures are those of release 1.0 (commit cb5709a), whose whole run
+built and signed off all four configurations.
 
-The top is not signed off. Its run stays open on two rows that are listed
-as faults of the sign-off command. One is the supply drop (section Power
-grid and supply drop). The other is 26 DRC markers of M4.S.2 at the pin
-edges of the partitions' register files, which the top's deck does not
-draw. The partition's DRC stands in for them and passes. Flat timing of
-the top with its four partitions passed in the whole run of commit 46788e5
-(flat-14), with +14.7 ps of setup at SS and +9.4 ps of hold at FF in
-function mode.
+=====================  ====================================  ===================  ================
+Level and revision     Verdict                               Setup, hold          Run
+=====================  ====================================  ===================  ================
+Partition, base        SIGNOFF PASS, 27 checks               +55.8 ps, +8.7 ps    port-signoff-8
+Top, base              SIGNOFF OPEN, 26 checks passing       +56.8 ps, +10.4 ps   top-signoff-7
+Partition, revision a  SIGNOFF PASS, 28 checks               +55.8 ps, +8.7 ps    port-eco-a-3
+Top, revision ab       SIGNOFF OPEN, 27 checks passing       +56.7 ps, +9.6 ps    top-eco-b-4
+=====================  ====================================  ===================  ================
 
-On the revisions, flat timing, the scan shift through each chain, the check
-of the control outputs after reset, the targets check and the hand-off
-release have not run.
+The top is not signed off in either revision. Its runs stay open on two
+rows that are listed as faults of the sign-off command. One is the supply
+drop (section Power grid and supply drop). The other is 26 DRC markers of
+M4.S.2 at the pin edges of the partitions' register files, which the top's
+deck does not draw. The partition's DRC stands in for them and passes.
+Flat timing of the top with its four partitions passes in both modes, with
++14.7 ps of setup at SS and +9.4 ps of hold at FF in function mode on the
+base. The README gives the revision's own checks.
 
 Clocks and resets
 -----------------
@@ -279,8 +276,8 @@ The top die is 941.54 x 163.08 um (0.154 mm2) and each partition die
 this outline, because the changes were placed in whitespace kept for them.
 
 The partitions are 2:1 rectangles placed in R0 in one row along the top's
-south edge, with channels of 9.94 um between them (targets check of the
-whole run of commit 46788e5). They stand 3.24 um above the core's south
+south edge, with channels of 9.94 um between them (targets check of
+release 1.0). They stand 3.24 um above the core's south
 edge, over a strip of rows that holds each lane's port buffer under its pin.
 
 Each partition has its receive pins on its south edge west of a keep-out,
@@ -313,28 +310,30 @@ drops of the two levels add, the limit is shared as 1% inside a partition
 and 2% at the top (design plan, section Power grid).
 
 ==================  ======  ============================  =================================
-Drop                Limit   Measured                      Run and commit
+Drop                Limit   Measured                      Run
 ==================  ======  ============================  =================================
-Partition           1%      0.796% on VDD                 port-signoff-7, 46788e5
-Top, estimate       2%      2.30% on VDD, 2.16% on VSS    whole run of 46788e5
-Sum of both levels  3%      3.10% on VDD, 2.95% on VSS    whole run of 46788e5
+Partition           1%      0.796% on VDD                 port-signoff-8, release 1.0
+Top, estimate       2%      2.19% on VDD, 1.76% on VSS    ``make top-ir``, release 1.0
+Sum of both levels  3%      2.98% on VDD, 2.56% on VSS    ``make top-ir``, release 1.0
 ==================  ======  ============================  =================================
 
-The partition meets its share. The top misses its 2% share on both rails,
-and the sum misses 3% on VDD. Both misses are listed.
+The partition meets its share. The top misses its 2% share on VDD, and the
+miss is listed.
 
-The top's figure is the project's estimate with each partition's load
-spread over the partition's supply pins. Each partition counts with its
-workload power of 101.0 mW (port-signoff-7). Most of the top's drop lies in
-the top's cells, and the worst nodes are those of the statistics register
-files. The sign-off command's analysis of the top hangs each partition's
+The top's figure is the project's estimate (``make top-ir``) with each
+block's current at its own supply pins: each partition's 101.0 mW over its
+M6 pins and each statistics register file's 6.68 mW over its M4 pins. The
+worst node is the lane register file's south M4 pin, 5.2 um below the first
+row of stacks to M8. A grid with the register files' M5 stripes at half
+the pitch, on main after release 1.0, reads 1.48% on VDD and 1.60% on VSS
+on a rebuilt top (top-grid-1). The sign-off command's analysis of the top hangs each partition's
 load on one node at its centre and reads 4.14% on VDD and 4.46% on VSS
 (top-signoff-6). That figure is listed as a fault of the command, in rows
 ``pcs_top*:ir`` and ``top_ir`` of the open items, so the top's supply drop
 has no passing sign-off figure.
 
-Partition revision a passed its supply-drop check in port-eco-a-2. For the
-top of revision ab, see the README.
+Partition revision a passes its supply-drop check with the same 0.796%
+(port-eco-a-3).
 
 Rate matching and change A
 --------------------------
@@ -401,29 +400,26 @@ without an interrupt.
 Changes on the layout
 ---------------------
 
-Both changes were made on the routed databases of the whole run of commit
-46788e5. The new cells were placed in whitespace kept for them, in the
+Both changes are made on the routed databases of the base. The new cells were placed in whitespace kept for them, in the
 partition's north-east corner beside the compactor and in the top's band
 north of the partitions. The other cells were locked, and only the touched
 nets were routed again. The 16 new flops of change B hang on leaves of the
 fabric clock tree, and each joins the nearest scan chain of its clock, so
 the fabric chains of the top are longer in revision ab.
 
-The figures below are those of the record's run, with the layout stages
-at commits f164cfb (port-eco-a-1) and a7f6cd4 (top-eco-b-1), as the run
-record Late changes on the routed databases gives them in section Layout.
+The figures below are those of release 1.0 (port-eco-a-3, top-eco-b-4).
 
 =================  ===========  ==================
 Figure             Revision a   Revision ab (top)
 =================  ===========  ==================
-Cells added        2            78 (7 for hold)
-Cells removed      0            27
-Cells resized      0            1
-Nets rerouted      6            210
-Router markers     0            0
+Cells added        2            71
+Cells removed      0            23
+Cells resized      0            0
+Cells moved        0            0
+Nets rerouted      6            196
 =================  ===========  ==================
 
-Both patched netlists were proved equal to their revision's RTL by the
-equivalence checker. The top's proof compares from reset with no clock
+Both patched netlists and both routed revision netlists were proved equal
+to their revision's RTL by the equivalence checker in the release run. The top's proof compares from reset with no clock
 tick counted and with its control rule off, so crossings and glitches are
 not compared.

@@ -55,6 +55,10 @@ port-eco-a-2    20cc827  ECO sign-off    +55.8     0         +8.7   -         0 
 top-signoff-6   46788e5  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own)
 top-eco-b-2     c645795  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, electrical fails
 top-eco-b-3     25c39b5  ECO sign-off    +56.7     0         +9.6   -         -     71 cells added, 23 removed
+port-signoff-8  cb5709a  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells), release 1.0
+port-eco-a-3    cb5709a  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, release 1.0
+top-signoff-7   cb5709a  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own), release 1.0
+top-eco-b-4     cb5709a  ECO sign-off    +56.7     0         +9.6   -         26    1,332 (71 added, 23 removed), release 1.0
 top-grid-1      6118fcb  sign-off        +59.1     0         +10.0  -         26    not recorded (own drop 1.48%)
 ==============  =======  ==============  ========  ========  =====  ========  ====  =================================
 
@@ -114,6 +118,8 @@ Records
   and flat timing against the top's own port references (port-route-13,
   top-route-16).
 * ``eco_1.rst``: changes A and B as ECOs on the routed databases.
+* ``release_1_0.rst``: the whole run of release 1.0, both levels of both
+  revisions (port-signoff-8, port-eco-a-3, top-signoff-7, top-eco-b-4).
 * ``top_ir.rst``: the top's own supply-drop estimate at the blocks' own
   pins, and the register files' grid that misses it (top-grid-1).
 * ``eco_2.rst``: the top revision's electrical limits, and the patch's and

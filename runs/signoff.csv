@@ -53,3 +53,23 @@ pcs_top,setup_slack_ns,0.056751
 pcs_top,synth_cells,5570
 pcs_top,timed_endpoints,9574
 pcs_top,wire_length_um,83465.2
+pcs_top_eco,bench_clear_read_waits,24
+pcs_top_eco,bench_counter_read_waits,5
+pcs_top_eco,bench_cycles_per_codeword,48
+pcs_top_eco,bench_latency_cycles,151
+pcs_top_eco,bench_short_reset_trials,64
+pcs_top_eco,bench_status_high_polls,2
+pcs_top_eco,cell_area_um2,1331.75
+pcs_top_eco,cells_changed,71
+pcs_top_eco,core_area_um2,148794
+pcs_top_eco,die_area_um2,153547
+pcs_top_eco,excepted_endpoints,522
+pcs_top_eco,exceptions,9
+pcs_top_eco,hold_slack_ns,0.009609
+pcs_top_eco,max_delays_ns,26.3394
+pcs_top_eco,period_ns,0.9697
+pcs_top_eco,power_mw,420.654
+pcs_top_eco,setup_slack_ns,0.056743
+pcs_top_eco,synth_cells,10793
+pcs_top_eco,timed_endpoints,9638
+pcs_top_eco,wire_length_um,84408.3

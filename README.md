@@ -11,63 +11,88 @@ the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 
 ![Routed port partition](runs/pcs_port_routed.png)
 
-The picture shows the routed partition (226.8 x 115.6 um, port-signoff-7): the eleven SRAMs
-in a row along the north edge in data-flow order, the monitor keep-out on
-the south edge, receive pins west of it and transmit pins east of it. The
-routed top, with its four partitions in a row, is in
+The picture shows the routed partition (226.8 x 115.6 um) of release 1.0:
+the eleven SRAMs in a row along the north edge in data-flow order, the
+monitor keep-out on the south edge, receive pins west of it and transmit
+pins east of it. The routed top, with its four partitions in a row, is in
 `runs/pcs_top_routed.png`.
 
-## Status
+The design comes in two revisions. The base is the frozen RTL. Revision ab
+carries the two late changes as ECOs on the base's routed databases:
+change A in the partition (revision a: an idle block immediately followed
+by a start block is never deleted) and change B at the top (a sticky
+alignment-lost flag a port in `INT_STATUS[3:0]`, with its enables in
+`INT_ENABLE[3:0]`). The interface specification describes both.
 
-The partition is signed off and the top is not. The RTL is frozen at
-commit 306974a, with five changes since, each for a failing run or a
-review finding (`doc/plan.rst`, section RTL freeze). One uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 46788e5
-built both levels and ran the `signoff` command whole on each, then the
-project's own checks. The partition's run is SIGNOFF PASS with 27 checks
-passing (port-signoff-7). The top's run is SIGNOFF OPEN with 26 checks
-passing (top-signoff-6): its supply drop and 26 markers of M4.S.2 at the
-partitions' register files stay open as faults of the command, and no
-other check fails. Of the project's own checks, flat timing, the scan
-shift through every chain, the four-state check and the top's targets
-pass, and the supply drop with the partitions' load spread over their pins
-misses the top's share of 2% (2.30% on VDD). `runs/whole_run.rst` records
-the run, and `runs/README.rst` lists every run.
+## Release 1.0
 
-| Target | Limit | Measured | Run |
+Release 1.0 is commit cb5709a, tagged `v1.0`. One
+`make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone of
+that commit built the base of both levels to GDS, made changes A and B as
+ECOs on the routed databases, ran the `signoff` command whole on all four
+configurations, the equivalence proofs and the project's own checks
+(`runs/release_1_0.rst`).
+
+| Level | Base | Revision |
+|---|---|---|
+| Partition | SIGNOFF PASS, 27 checks (port-signoff-8) | SIGNOFF PASS, 28 checks, frozen among them (port-eco-a-3) |
+| Top | SIGNOFF OPEN, 26 checks pass (top-signoff-7) | SIGNOFF OPEN, 27 checks pass (top-eco-b-4) |
+
+The partition is signed off in both revisions, and the top is not. Both
+top runs stay open on two rows that are faults of the command: its supply
+drop, which hangs each partition's load on one node at its centre, and 26
+markers of M4.S.2 at the partitions' register files, which the top's deck
+does not draw. The project's own estimate of the top's drop, with each
+block's current at its own supply pins (`make top-ir`), misses the top's
+2% share on VDD with 2.19% at a statistics register file, so the top's
+supply drop is a listed miss in both revisions. A grid change after the
+release reads 1.48% (below). Every proof of both changes passes, and flat
+timing, the scan shift through every chain, the four-state check and the
+top's targets pass on both revisions. Open items stand in `signoff/pending` with
+their figures, and the run records under `runs/` give their causes.
+
+| Target | Limit | Base | Revision ab |
 |---|---|---|---|
-| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +55.8 ps, hold +8.7 ps, both modes, SS, TT and FF | port-signoff-7 |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +56.8 ps, hold +10.4 ps | top-signoff-6 |
-| Fabric clock (top only) | 4.0 ns | met in both modes | top-signoff-6 |
-| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +14.7 ps at SS, hold +9.4 ps at FF | `make flat-timing` in the whole run |
-| Scan shift | 100 MHz | met at both levels; the 8 chains of the partition (9,233 flops) and the 36 of the top (38,500) shift in simulation | port-signoff-7, top-signoff-6, `scripts/scan_shift.py` |
-| Port latency, workload | 160 cycles | 157 (partition), 151 (top) | port-signoff-7, top-signoff-6 |
-| Port latency, worst transmit marker phase | 160 cycles | 159 at the run's eight phases; 161 at one of 64 phases (listed miss) | `pcs_port_tb` run `tx_marker_frames`, port-signoff-7 |
-| Decoder throughput | 48 cycles a codeword | 48 | port-signoff-7 |
-| Partition utilization | 46% | 45.56% on the routed partition | `scripts/targets.py` |
-| Channels between partitions | 12 um | 9.94 um | `scripts/targets.py` |
-| SLVT share | 32% | 4.09% partition, 5.19% top | `scripts/targets.py` |
-| Static IR drop, partition share | 1% | 0.796% VDD, passes | port-signoff-7 |
-| Static IR drop, top share and sum | 2%, 3% | sign-off 4.14% VDD and 4.46% VSS, with each partition's load on one node (listed as a fault of the command); own estimate with the load spread 2.30% and 2.16%, sum 3.10% and 2.95% (listed misses) | top-signoff-6, `scripts/ir_feed.py` |
-| DRC, partition and top | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed as a fault of the command) | port-signoff-7, top-signoff-6 |
-| Partition cells | 28,000 planned (56,000 in the limits), 1.5 times allowed after synthesis | 63,405 synthesized (62,827 logic), 70,494 placed | port-signoff-7 |
-| Top cells of its own | 13,000 planned, 1.5 times allowed after synthesis | 5,570 synthesized, 10,745 placed | top-signoff-6 |
-| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 292,721 placed: 4 x 70,494 and 10,745 | port-signoff-7, top-signoff-6 |
-| Power, workload | none | partition 101.0 mW, most of it the SRAM figures of the limits; top 420.7 mW with its four partitions | port-signoff-7, top-signoff-6 |
-| Line and branch coverage | 90% | partition 99.7% and 99.4%; top 99.4% and 98.8% | port-signoff-7, top-signoff-6 |
-| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 29 of 30, 17 of 20 | port-signoff-7, top-signoff-6 |
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +55.8 ps, hold +8.7 ps | the same |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +56.8 ps, hold +10.4 ps | setup +56.7 ps, hold +9.6 ps |
+| Fabric clock (top only) | 4.0 ns | met in both modes | met in both modes |
+| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +14.7 ps at SS, hold +9.4 ps at FF | setup +14.7 ps at SS, hold +8.9 ps at FF |
+| Scan shift | 100 MHz | 8 chains (9,233 flops) and 36 (38,500) shift in simulation | 8 chains (9,233 flops) and 36 (38,516) shift in simulation |
+| Port latency, workload | 160 cycles | 157 (partition), 151 (top) | the same |
+| Port latency, worst transmit marker phase | 160 cycles | 159 at the run's eight phases; 161 at one of 64 phases (listed miss) | 159 at the eight phases |
+| Decoder throughput | 48 cycles a codeword | 48 | 48 |
+| Partition utilization | 46% | 45.56% | 45.56% |
+| Channels between partitions | 12 um | 9.94 um | 9.94 um |
+| SLVT share | 32% | 4.09% partition, 5.19% top | 4.09% partition, 5.16% top |
+| Static IR drop, partition share | 1% | 0.796% VDD | 0.796% VDD |
+| Static IR drop, top share and sum | 2%, 3% | own estimate 2.19% VDD and 1.76% VSS, sum 2.98% and 2.56% (VDD misses); the command's 4.14% and 4.46% are a listed fault of the command | the same own estimate, 2.19% and 1.76% (VDD misses); the command's figure is the same fault |
+| DRC | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed fault of the command) | the same |
+| Cells changed by an ECO | 300 a partition, 100 at the top | - | 2 added in the partition, 71 added and 23 removed at the top, none moved |
+| Partition cells | 28,000 planned (56,000 in the limits) | 63,405 synthesized, 70,494 placed | 70,496 placed |
+| Top cells of its own | 13,000 planned | 5,570 synthesized, 10,745 placed | 10,793 placed |
+| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 292,721 placed | 292,777 placed |
+| Power, workload | none | partition 101.0 mW; top 420.7 mW with its four partitions | the same |
+| Line and branch coverage | 90% | partition 99.7% and 99.4%; top 99.4% and 98.8% | the same |
+| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | partition 28 of 30, 17 of 20; top 29 of 30, 18 of 20 |
 
-The late changes A and B are made as ECOs on the routed databases of that
-run (`runs/eco_1.rst`). Change A adds two gates to the partition and
-change B 78 cells to the top, with 27 removed; both patched netlists are
-proved equal to their revision's RTL. The partition's revision is SIGNOFF
-PASS with 29 checks in its whole run (port-eco-a-2, at commit 20cc827),
-its frozen check among them. The top's revision passes frozen, equiv,
-slack and routing in a partial run; its whole run, the revisions' own
-checks and the hand-off release are not done.
+Every figure of the table comes from the release run: the sign-off runs
+named above, `scripts/targets.py`, `make top-ir`, `make flat-timing` and
+`scripts/scan_shift.py`. Timing and power through the register files are
+estimates, since they have only a typical view. Change A adds 2 cells to
+the partition and change B 71 to the top, with 23 removed; none is moved
+or resized (`runs/eco_2.rst`). `doc/integration.rst` tells you how to use
+the hand-off views of both revisions.
 
-Open items are listed in `signoff/pending` with their figures, and the run
-records under `runs/` give their causes.
+### After release 1.0
+
+- The statistics register files' M5 stripes at the top stand 0.54 um
+  apart (commit 3c018fd). A rebuilt top reads 1.48% on VDD and 1.60% on
+  VSS with `make top-ir` (top-grid-1, `runs/top_ir.rst`), with slack,
+  grid, routing and electrical passing. It has not been through a whole
+  `make signoff` or the ECO stages yet.
+- `make signoff` now reaches the revision's own checks when the base's own
+  checks report a listed miss (commit 8d88b3d), and `make handoff` lists
+  the Liberty views correctly (commit 7841705).
 
 ## Building and testing
 
@@ -80,24 +105,26 @@ sources (lock, design, bench, coverage and mutants), the partition flow
 through global placement with its layout checks and the equivalence proof,
 and the early sign-off of both levels.
 
-`make` builds both levels to GDS and writes their hand-off views: GDS, LEF
-abstract, Liberty at the slow, typical and fast corners (each written in a
-session of its own), netlist, SPEF, SDC and pin order, in
-`build/pcs_port/final/` and `build/pcs_top/final/`. `make signoff` does the
-same from a clean checkout, runs the `signoff` command whole on the
-partition and then on the top, and runs the project's own checks on the
-final layouts: flat timing of the top with its four partitions
-(`make flat-timing`), a scan shift through every chain of both levels, the
-four-state check of the control outputs after reset (`make xcheck`), and
-the targets that the command does not measure (`scripts/targets.py`).
-`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
-Other targets: `make synth`, `make port-final`, `make port-views`,
-`make top-final`, `make top-handoff`, `make port-route-report` and
-`make top-report`. `make eco-sources-ab` applies the patches of the late
-changes A and B to a copy of the sources in `build/eco/ab/src/`,
-`make eco-bench` runs both testbenches there, `make eco-patch-a` and
-`make eco-patch-b` write each change's netlist patch and `make eco-port-a`
-and `make eco-top-b` apply it to the routed databases (`eco/README.rst`).
+`make` builds both levels of both revisions to GDS and writes their
+hand-off views, and `make handoff` lists and checks them: GDS, netlist,
+SPEF, SDC and Liberty at the slow, typical and fast corners (each written
+in a session of its own), with the partition's LEF abstract and pin order,
+in `build/pcs_port/final/`, `build/pcs_top/final/`,
+`build/eco/a/pcs_port/final/` and `build/eco/ab/pcs_top/final/`.
+`make signoff` does the same from a clean checkout, runs the `signoff`
+command whole on the partition and the top of both revisions, proves both
+changes (`eco/README.rst`), and runs the project's own checks on the final
+layouts of both revisions: flat timing of the top with its four partitions
+(`make flat-timing`, `make eco-flat-timing`), a scan shift through every
+chain of both levels, the four-state check of the control outputs after
+reset (`make xcheck`, `make eco-xcheck`), the top's supply drop with each
+block's current at its own pins (`make top-ir`, `make eco-top-ir`), and the
+targets that the command does not measure (`scripts/targets.py`).
+`make own-checks` and `make own-checks-eco` run the own checks alone on the
+last build. `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`. Other targets: `make synth`, `make port-final`,
+`make port-views`, `make top-final`, `make top-handoff`,
+`make port-route-report` and `make top-report`.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
