@@ -21,7 +21,7 @@ The design comes in two revisions. The base is the frozen RTL. Revision ab
 carries the two late changes as ECOs on the base's routed databases:
 change A in the partition (revision a: an idle block immediately followed
 by a start block is never deleted) and change B at the top (a sticky
-alignment-lost flag a port in `INT_STATUS[3:0]`, with its enables in
+alignment-lost flag for each port in `INT_STATUS[3:0]`, with its enables in
 `INT_ENABLE[3:0]`). The interface specification describes both.
 
 ## Release 1.0
@@ -31,7 +31,9 @@ Release 1.0 is commit cb5709a, tagged `v1.0`. One
 that commit built the base of both levels to GDS, made changes A and B as
 ECOs on the routed databases, ran the `signoff` command whole on all four
 configurations, the equivalence proofs and the project's own checks
-(`runs/release_1_0.rst`).
+(`runs/release_1_0.rst`). Make stopped at the base's listed own-check
+misses before the revision's own checks, which then ran in the same clone
+with `make CHECK_ONLY=1 own-checks-eco`.
 
 | Level | Base | Revision |
 |---|---|---|
