@@ -256,3 +256,39 @@ seven errors on lane 3, and the testbench counts what it sends from there.
 After a clear has ended, both counters that the clear reaches last must
 equal the sent counts exactly, and after power-up they must be at least
 those counts. Seeds 1 to 30 of the run pass.
+
+Latency floor
+-------------
+
+Mutant 98 of the partition's draw takes the deskew buffer's direct path
+away, so a codeword's words wait three cycles more in the lane that runs
+with an empty buffer. A floor check was tried against it, on the idea that
+a codeword that meets no transmit marker group and no inserted or deleted
+idle block has a fixed latency for a given lane skew. On the unchanged RTL
+it has none. Such a codeword's latency is set by the FIFO level it finds,
+and that level carries every earlier gap, insertion, deletion and the hunt
+after alignment, while the rate matcher only holds it between its low and
+high water. In run ``test=workload`` at seed 1, codewords 34 and 35 take 138
+cycles and codewords 39 to 45 take 140 or 141, with six idle blocks inserted
+between them. Lane skew adds to this about one for one. With the last
+lane's first word 156 to 163 cycles behind lane 0's in run ``test=skew``,
+such codewords take 294 to 299 cycles.
+
+The table gives the lowest latency of those codewords at seeds 1 to 5, in
+that order. The last row is timed from the last lane's first word and
+covers the first segment of run ``test=rm_off``, the only stretch at equal
+rates with no idle inserted or deleted at all.
+
+========================================================  ===================  ===================
+Run                                                       RTL                  Mutant 98
+========================================================  ===================  ===================
+``workload``, lanes in step                               131 133 133 135 134  136 136 138 135 137
+``tx_marker_frames``, equal rates, lanes in step          137 138 137 136 136  139 140 138 139 139
+``rm_off``, first segment, from the last lane             136 136 137 137 138  136 139 137 137 138
+========================================================  ===================  ===================
+
+The floor moves by up to four cycles between seeds on the RTL, and the
+mutant meets the RTL's figure at seed 4 of the workload and at four seeds
+of ``rm_off``. The interface document therefore states no floor, no check
+was added, and the mutant survives. The probe bench that took these figures
+is not kept in the project.
