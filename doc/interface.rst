@@ -271,14 +271,23 @@ predicted to come at least 8 cycles before the next received marker
 codeword. The prediction is made at each received marker codeword from the
 time since the last transmit marker group and the same figure at the
 received marker codeword before, which allows for a rate offset. Without the
-earlier figure (after reset, after ``sts_aligned`` falls, after 24 cycles
-without a pair taken by the transmit side, and when the transmit marker
+earlier figure (after reset, after ``sts_aligned`` falls, after the
+transmit side stalls or runs fast as below, and when the transmit marker
 group is more than 255 cycles away) the time since the last
 transmit marker group alone must reach ``cfg_am_spacing`` / 64 + 8 cycles,
 or 255 cycles, whichever is less.
-The levels return to 14 and 17 at the next transmit marker group, while
-``sts_aligned`` is 0, and from 24 cycles without a pair taken by the
-transmit side until its next marker group. A received marker codeword counts when its readout
+The levels return to 14 and 17 at the next transmit marker group and
+while ``sts_aligned`` is 0. They also return to 14 and 17 when the
+transmit side stalls, that is after 24 cycles without a pair taken by it,
+and when it runs faster than the line rate, that is after 64 cycles in
+which no lane queue was full. At the line rate the port's transmit path
+is faster than ``tx_ready`` lets words leave, so the lane queues fill and
+hold it. With ``tx_ready`` high in 10 cycles of 16, spread evenly, the
+longest stretch without a full queue is 23 cycles. A ``tx_ready`` that
+stays high for longer, as while a SerDes catches up after a stall, lets 64
+cycles pass without one. The
+levels then stay at 14 and 17 until the next transmit marker group after
+both conditions have ended. A received marker codeword counts when its readout
 starts, about 108 cycles after its symbol 0 enters on ``rx_data``, and a
 transmit marker group about 10 cycles before its first bit leaves on
 ``tx_data``. The lowered levels are not visible at the ports except as

@@ -238,9 +238,10 @@ level stood for up to a marker period and the ripple met it many times. A
 drop of 8 entries still failed once. A drop of 6 passed every run at seed
 1, but cut frames in the top testbench at six of seeds 2 to 10, and a drop
 of 3 or 4 in place of the 2 still cut one, while no drop at all gave 161
-cycles in the workload run at seed 3. With this policy the top testbench
-still cuts a frame in run ``interrupts`` at seeds 13, 17 and 27 of 1 to 30
-(DR-23), and the fault is listed.
+cycles in the workload run at seed 3. This policy first cut a frame in
+run ``interrupts`` of the top testbench at seeds 13, 17 and 27 of 1 to 30,
+while the testbench settled the FIFO with the transmit side at full speed
+(DR-23). The watch for a fast transmit side below ended that.
 
 Lowering is safe only while the next transmit gap comes before the next
 received gap. The matcher decides it at each
@@ -263,6 +264,18 @@ levels return to normal at the next transmit marker, whenever
 cycles (longer than a marker group and a full lane queue take), since its
 markers then no longer keep their period. After such a stall they stay
 normal until the next transmit marker.
+
+They also return to normal while the transmit side runs faster than the
+line rate, as when ``tx_ready`` stays high while a SerDes catches up after
+a stall. The two marker periods then differ far more than a rate offset
+allows, and each received gap drains the FIFO further than at the line
+rate. At 49 cycles a codeword the level stood at 16 entries at a received
+marker and ran dry inside a frame 21 cycles later (DR-23, DR-28). At the line rate the transmit path is faster than ``tx_ready``
+lets words leave, so a full lane queue holds it every few cycles, and 23
+cycles was the longest stretch without one in the top testbench. The
+matcher takes 64 cycles without a full lane queue, more than a codeword at
+the line rate, as a fast transmit side, and the levels stay normal until
+the next transmit marker after a full queue is seen again.
 
 The rule applies to the start as well, so after alignment the matcher
 starts at the lowered level when the first received marker lowers the

@@ -60,6 +60,7 @@ module pcs_port #(
   logic         rm_ready;
   logic         tx_marker;
   logic         tx_marker_due;
+  logic         tx_held;
 
   // Register the reset locally
   always_ff @(posedge clk_core) begin
@@ -162,6 +163,7 @@ module pcs_port #(
     .rx_marker     (cw_valid && cw_first && cw_marker),
     .tx_marker     (tx_marker),
     .tx_marker_due (tx_marker_due),
+    .tx_held       (tx_held),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),
@@ -181,6 +183,7 @@ module pcs_port #(
     .rm_ready       (rm_ready),
     .tx_marker      (tx_marker),
     .tx_marker_due  (tx_marker_due),
+    .tx_held        (tx_held),
     .tx_data        (tx_data),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready)

@@ -10,6 +10,7 @@ module rm_matcher (
   input  logic         rx_marker,
   input  logic         tx_marker,
   input  logic         tx_marker_due,
+  input  logic         tx_held,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   output logic [131:0] rm_data,
@@ -37,6 +38,7 @@ module rm_matcher (
   logic         lower_levels;
   logic         levels_lowered;
   logic [4:0]   since_transfer;
+  logic [6:0]   since_held;
   logic         transmit_running;
   logic [7:0]   since_receive;
   logic         close_gaps;
@@ -132,13 +134,19 @@ module rm_matcher (
                         : previous_since == 8'hFF ? {1'b0, since_transmit} >= {1'b0, cfg_am_spacing[13:6]} + 9'd8
                         : {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
 
-  // Watch for a stalled transmit side
+  // Watch for a stalled transmit side, or one faster than the line
   // Without a transfer for 24 cycles, more than a marker group and a full
-  // lane queue take, the transmit markers no longer keep their period. The
-  // levels stay normal from then until the next transmit marker.
+  // lane queue take, the transmit markers no longer keep their period. At
+  // the line rate a full lane queue holds the transmit path every few
+  // cycles, since the path is faster. Without a hold for 64 cycles, more
+  // than a codeword at the line rate, the transmit side is catching up, and
+  // the received gaps can drain the lowered levels inside a frame. The
+  // levels stay normal from either event until the next transmit marker
+  // after both have ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       since_transfer <= '0;
+      since_held <= '0;
       transmit_running <= 1'b0;
     end else begin
       if (transfer) begin
@@ -146,7 +154,12 @@ module rm_matcher (
       end else if (since_transfer != 5'd24) begin
         since_transfer <= since_transfer + 5'd1;
       end
-      if (since_transfer == 5'd24) begin
+      if (tx_held) begin
+        since_held <= '0;
+      end else if (since_held != 7'd64) begin
+        since_held <= since_held + 7'd1;
+      end
+      if (since_transfer == 5'd24 || since_held == 7'd64) begin
         transmit_running <= 1'b0;
       end else if (tx_marker) begin
         transmit_running <= 1'b1;

@@ -10,6 +10,7 @@ module tx_path (
   output logic         rm_ready,
   output logic         tx_marker,
   output logic         tx_marker_due,
+  output logic         tx_held,
   output logic [159:0] tx_data,
   output logic [3:0]   tx_valid,
   input  logic [3:0]   tx_ready
@@ -30,6 +31,7 @@ module tx_path (
   // The whole path stalls while a lane queue is full or a due pair is missing.
   assign run = room && (rm_valid || !pair_due);
   assign rm_ready = room && pair_due;
+  assign tx_held = !room;
 
   // Transcode four blocks
   tx_transcode u_transcode (
