@@ -600,7 +600,7 @@ the rate-matching SRAMs, and at the top in the band north of the
 partitions, which the top's own cells, the interrupt registers among them,
 fill to about 5%.
 
-Five RTL changes came after that freeze, each for a failing run or a
+Six RTL changes came after that freeze, each for a failing run or a
 review finding, and the base is frozen again once it is signed off.
 
 =======  =====================================================  ==========================
@@ -619,6 +619,8 @@ fed7206  drop of the whole marker gap shortly before a          164 cycles at th
 46788e5  shallow drop 18 cycles after the received marker,      frames cut at seeds 11 to
          and lowering at a saturated count                      30 (DR-23), no lowering
                                                                 at large spacings (DR-24)
+9f981df  normal levels while the transmit side runs faster      frames cut at seeds 13,
+         than the line rate                                     17 and 27 (DR-23, DR-28)
 =======  =====================================================  ==========================
 
 The partition outline follows the netlist, so the changed partition has a

@@ -157,3 +157,52 @@ that codeword waits out the whole gap at any level. The run's watchdog
 stopped that sweep after 40 of 64 phases. The partner-fast figure is 160
 at seeds 2, 3, 4, 6, 8 and 10, as with the drop of 6. The sweep used
 simulation-only builds outside the project.
+
+Fast transmit side
+------------------
+
+The frame that ``interrupts`` cut at seeds 13, 17 and 27 was cut while the
+top testbench settled port 1's FIFO after a 600-cycle transmit stall, with
+``tx_ready`` held high for 1,500 cycles. The transmit side then takes a
+codeword every 49 cycles, and its markers came every 380 cycles against
+410 for the received ones. A trace of the matcher at seed 13 (time in ps):
+
+::
+
+  MON 3047000 tx_marker level=12 since_rx=255 run=1
+  MON 3168000 rx_marker level=16
+  MON 3187000 lowered=1 drop=2 level=2
+  MON 3189000 UNDERRUN level=2 out_frame=1 lowered=1 start=12
+
+The marker periods differ by 30 cycles, far more than a rate offset, so
+the prediction of the next gap no longer holds. The shallow drops before
+had let deletion trim the level to 16 entries, and the received gap at the
+faster output rate drained it inside a frame. With the levels fixed at 14
+and 17 the same seeds keep two more entries and pass.
+
+A line-rate ``tx_ready`` holds the transmit path on a full lane queue every
+few cycles, since the path is faster than the line. In the top testbench
+the longest stretch without a full queue was 23 cycles at the line rate.
+The matcher now takes 64 cycles without one as a fast transmit side and
+keeps the levels normal until the next transmit marker after a full queue
+is seen again, as it does after a stall (commit 9f981df). At seed 13 the
+watch trips 64 cycles after the settling starts and ends 31 cycles before
+the next transmit marker after it.
+
+=============================================  ==================  ==================
+Figure                                         Before (1c8e3fd)    After (9f981df)
+=============================================  ==================  ==================
+Top testbench, all 12 runs, seeds 1 to 30      3 failures          all 360 pass
+                                               (``interrupts`` at
+                                               13, 17 and 27)
+``tx_marker_frames``, seeds 1 to 10            157 to 159; fast    the same, seed
+                                               158 to 160; slow    by seed
+                                               156 to 159
+Workload (port), seeds 1 to 10                 156 to 158          the same
+Workload (top), seeds 1 to 30                  151                 151
+=============================================  ==================  ==================
+
+The port runs ``long_frames``, ``small_frames`` and ``rm_off`` pass at seeds
+1 to 10 on both. The 64-phase sweep at seed 1 prints the same log on both,
+line for line, up to its watchdog after 40 of 64 phases, with 161 cycles at
+worst, so the watch does not trip at the line rate there.
