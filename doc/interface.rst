@@ -279,15 +279,18 @@ or 255 cycles, whichever is less.
 The levels return to 14 and 17 at the next transmit marker group and
 while ``sts_aligned`` is 0. They also return to 14 and 17 when the
 transmit side stalls, that is after 24 cycles without a pair taken by it,
-and when it runs faster than the line rate, that is after 64 cycles in
-which no lane queue was full. At the line rate the port's transmit path
-is faster than ``tx_ready`` lets words leave, so the lane queues fill and
-hold it. With ``tx_ready`` high in 10 cycles of 16, spread evenly, the
-longest stretch without a full queue is 23 cycles. A ``tx_ready`` that
-stays high for longer, as while a SerDes catches up after a stall, lets 64
-cycles pass without one. The
+and when it runs faster than the line rate. The line takes 10 words a lane
+in 16 cycles, while the port can send up to 11, so at the line rate the
+lane queues fill and hold the transmit path. The transmit side counts as
+fast once lane 0 has sent 16 words more than 10 in 16 cycles allow since a
+lane queue was last full, as while a SerDes catches up after a stall with
+``tx_ready`` held at 1, which takes about 330 cycles. A ``tx_ready`` that
+comes in bursts keeps the lowered levels as long as it never lets 16
+words go ahead of that pace between two full queues, which a SerDes
+buffer of 12 words or fewer cannot. The
 levels then stay at 14 and 17 until the next transmit marker group after
-both conditions have ended. A received marker codeword counts when its readout
+a lane queue is full again and the transmit side has not stalled.
+A received marker codeword counts when its readout
 starts, about 108 cycles after its symbol 0 enters on ``rx_data``, and a
 transmit marker group about 10 cycles before its first bit leaves on
 ``tx_data``. The lowered levels are not visible at the ports except as

@@ -61,6 +61,7 @@ module pcs_port #(
   logic         tx_marker;
   logic         tx_marker_due;
   logic         tx_held;
+  logic         tx_taken;
 
   // Register the reset locally
   always_ff @(posedge clk_core) begin
@@ -164,6 +165,7 @@ module pcs_port #(
     .tx_marker     (tx_marker),
     .tx_marker_due (tx_marker_due),
     .tx_held       (tx_held),
+    .tx_taken      (tx_taken),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),
@@ -184,6 +186,7 @@ module pcs_port #(
     .tx_marker      (tx_marker),
     .tx_marker_due  (tx_marker_due),
     .tx_held        (tx_held),
+    .tx_taken       (tx_taken),
     .tx_data        (tx_data),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready)

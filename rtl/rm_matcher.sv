@@ -11,6 +11,7 @@ module rm_matcher (
   input  logic         tx_marker,
   input  logic         tx_marker_due,
   input  logic         tx_held,
+  input  logic         tx_taken,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   output logic [131:0] rm_data,
@@ -38,7 +39,8 @@ module rm_matcher (
   logic         lower_levels;
   logic         levels_lowered;
   logic [4:0]   since_transfer;
-  logic [6:0]   since_held;
+  logic [8:0]   ahead;
+  logic [9:0]   ahead_sum;
   logic         transmit_running;
   logic [7:0]   since_receive;
   logic         close_gaps;
@@ -134,19 +136,34 @@ module rm_matcher (
                         : previous_since == 8'hFF ? {1'b0, since_transmit} >= {1'b0, cfg_am_spacing[13:6]} + 9'd8
                         : {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
 
-  // Watch for a stalled transmit side, or one faster than the line
+  // Count lane words sent ahead of the line rate
+  // The line takes 10 words a lane in 16 cycles, and the transmit path is
+  // faster, so at the line rate a full lane queue holds the path every few
+  // cycles. Since the last full queue, each word sent adds 16 and each cycle
+  // takes 10 away, down to 0. A count of 256, 16 words ahead, means a
+  // transmit side faster than the line, as while a SerDes catches up after a
+  // stall, and it stands until a lane queue is full again.
+  assign ahead_sum = {1'b0, ahead} + (tx_taken ? 10'd16 : 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else if (tx_held) begin
+      ahead <= '0;
+    end else if (ahead != 9'd256) begin
+      ahead <= ahead_sum < 10'd10 ? 9'd0 : ahead_sum >= 10'd266 ? 9'd256 : 9'(ahead_sum - 10'd10);
+    end
+  end
+
+  // Watch for a stalled or fast transmit side
   // Without a transfer for 24 cycles, more than a marker group and a full
-  // lane queue take, the transmit markers no longer keep their period. At
-  // the line rate a full lane queue holds the transmit path every few
-  // cycles, since the path is faster. Without a hold for 64 cycles, more
-  // than a codeword at the line rate, the transmit side is catching up, and
-  // the received gaps can drain the lowered levels inside a frame. The
-  // levels stay normal from either event until the next transmit marker
-  // after both have ended.
+  // lane queue take, the transmit markers no longer keep their period, and a
+  // fast transmit side lets the received gaps drain the lowered levels
+  // inside a frame. The levels stay normal from either event until the next
+  // transmit marker after both have ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       since_transfer <= '0;
-      since_held <= '0;
       transmit_running <= 1'b0;
     end else begin
       if (transfer) begin
@@ -154,12 +171,7 @@ module rm_matcher (
       end else if (since_transfer != 5'd24) begin
         since_transfer <= since_transfer + 5'd1;
       end
-      if (tx_held) begin
-        since_held <= '0;
-      end else if (since_held != 7'd64) begin
-        since_held <= since_held + 7'd1;
-      end
-      if (since_transfer == 5'd24 || since_held == 7'd64) begin
+      if (since_transfer == 5'd24 || ahead == 9'd256) begin
         transmit_running <= 1'b0;
       end else if (tx_marker) begin
         transmit_running <= 1'b1;

@@ -11,6 +11,7 @@ module tx_path (
   output logic         tx_marker,
   output logic         tx_marker_due,
   output logic         tx_held,
+  output logic         tx_taken,
   output logic [159:0] tx_data,
   output logic [3:0]   tx_valid,
   input  logic [3:0]   tx_ready
@@ -32,6 +33,15 @@ module tx_path (
   assign run = room && (rm_valid || !pair_due);
   assign rm_ready = room && pair_due;
   assign tx_held = !room;
+
+  // Note each word that lane 0 sends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_taken <= 1'b0;
+    end else begin
+      tx_taken <= tx_valid[0] && tx_ready[0];
+    end
+  end
 
   // Transcode four blocks
   tx_transcode u_transcode (
