@@ -8,7 +8,8 @@ to DR-14 came from a second review of the plan, and each was then tested on
 the design as built. DR-15 is a fault of the built design, and DR-16 to
 DR-21 came from a review of its fix before the RTL was changed. DR-22 is a
 fault of that fix. Its own fix was reviewed after its RTL was written and
-committed, and DR-23 to DR-29 came from that review.
+committed, and DR-23 to DR-29 came from that review. DR-30 to DR-32 came
+from a review of the watch for a fast transmit side, the fix of DR-23.
 
 .. list-table::
    :header-rows: 1
@@ -264,12 +265,14 @@ committed, and DR-23 to DR-29 came from that review.
        ``rate_match`` at seed 18 and ``interrupts`` at seeds 13, 17, 24
        and 27 cut a frame on port 1.
      - major
-     - In part. The shallow drop now starts 18 cycles after the received
+     - The shallow drop now starts 18 cycles after the received
        marker, once its gap has passed the write side; the deep drop
        still starts at once, since a delay there gave 169 cycles again.
-       ``rate_match`` at seed 18 and ``interrupts`` at seed 24 now pass,
-       ``interrupts`` at seeds 13, 17 and 27 still cut a frame, and the
-       fault is listed.
+       ``rate_match`` at seed 18 and ``interrupts`` at seed 24 then
+       passed. The cuts left at seeds 13, 17 and 27 came while the
+       testbench settled the FIFO with ``tx_ready`` held high, and the
+       levels now stay normal while the transmit side runs faster than
+       the line rate (DR-30).
      - ``pcs_top_tb`` runs ``rate_match``, ``interrupts``, ``workload``,
        ``skew`` and ``counter_clear`` at seeds 1 to 30 by hand
        (runs/latency.rst).
@@ -318,8 +321,10 @@ committed, and DR-23 to DR-29 came from that review.
        runs the partner 10% fast and its transmit side catches up at
        7.7% after a stall.
      - minor
-     - Listed. The specification's guarantee of latency holds at equal
-       rates, and frame integrity is tested at the testbench's offsets.
+     - The specification's guarantee of latency holds at equal rates,
+       and frame integrity is tested at the testbench's offsets. A
+       transmit side faster than the line rate now keeps the levels
+       normal (DR-23, DR-30).
      - ``pcs_top_tb`` runs ``rate_match`` and ``interrupts``.
    * - DR-29
      - Review of DR-22. At the port testbench's spacing of 4 the marker
@@ -328,6 +333,57 @@ committed, and DR-23 to DR-29 came from that review.
      - minor
      - Listed. A unit testbench of the matcher's decision is proposed.
      - None yet.
+   * - DR-30
+     - Review of the watch for a fast transmit side (DR-23, DR-28). A
+       gearbox queue of 16 words a lane whose ``tx_ready`` falls when the
+       queue is full and rises again at 10 words averages exactly the line
+       rate, but holds ``tx_ready`` high for about 100 cycles at a time.
+       The port then goes up to 100 to 139 cycles without a full lane
+       queue, the watch trips about 1,700 times in a ``tx_marker_frames``
+       run and the levels stay at 14 and 17. At equal rates the worst
+       latency is 167, 173 and 167 cycles at seeds 1 to 3, against 160,
+       161 and 162 without the watch, at a transmit marker about 150
+       cycles after the received one. The runs also cut 9 to 13 frames,
+       nearly all on a full FIFO, against 0 to 2 without the watch. The
+       specification describes such a transmit side as faster than the
+       line rate.
+     - major
+     - The watch now counts lane 0's words since the last full queue
+       against 10 in 16 cycles and trips at 16 words ahead. That queue no
+       longer trips it, and the run gives 160, 161 and 162 cycles, as
+       without the watch. The latency section of the specification gives
+       the figures of bursty pacing, which stay listed with the latency.
+     - ``pcs_top_tb`` runs ``interrupts`` and ``rate_match`` at seeds 1
+       to 60 and ``pcs_port_tb`` run ``tx_marker_frames`` at seeds 1 to 3
+       with that queue, in a copy of the testbench, by hand.
+   * - DR-31
+     - Review of the watch for a fast transmit side. The interface
+       specification gives 23 cycles as the longest stretch without a full
+       lane queue when ``tx_ready`` is high in 10 cycles of 16, spread
+       evenly. The port testbench paces each lane that way at its own
+       phase, and ``tx_marker_frames`` gives 33, 44 and 40 cycles at seeds
+       1 to 3. The 23 cycles come from the top testbench, whose lanes are
+       paced in step, so the margin to the 64-cycle watch is 20 cycles and
+       not 41.
+     - minor
+     - The rule no longer counts cycles without a full queue, and the
+       figure has left the specification (DR-30).
+     - None yet. Seen in ``pcs_port_tb`` run ``tx_marker_frames`` at seeds
+       1 to 3, with the lane queues monitored in a copy of the testbench.
+   * - DR-32
+     - Review of the watch for a fast transmit side. Of runs
+       ``interrupts`` and ``rate_match`` of the top testbench at seeds 31
+       to 60, ``rate_match`` at seed 45 fails, with and without the watch
+       alike. On port 1, whose transmit side is stalled, 36 frames lost
+       blocks while its drop counter reads 35, and 2 error blocks were
+       added, so one frame was cut and not counted. No underrun was
+       reported on that port.
+     - major
+     - Listed. The frame is cut at normal levels, 9 cycles after the
+       testbench's settling at full speed ends, where a transmit side
+       7.7% faster than the line can drain the FIFO inside a frame and
+       no rule of the specification covers the case.
+     - ``pcs_top_tb`` run ``rate_match`` at seed 45, by hand.
 
 The review also recomputed budgets that close: the eleven SRAMs fit the
 north-edge row in 85.1 um with six channels of about 5 um; each half of the

@@ -420,6 +420,12 @@ cycles). At a rate offset, in the marker period in which the order of the
 two gaps swaps, codewords can take up to about 10 cycles more than at
 equal rates.
 
+The figures above hold for a ``tx_ready`` paced evenly at 10 words in 16
+cycles. A SerDes that releases words in bursts delays the refill after a
+transmit gap: with a buffer of 16 words a lane that raises ``tx_ready``
+again at 10 words the run gives up to 162 cycles, and at 4 words up to 165
+cycles (seeds 1 to 3).
+
 Top level ``pcs_top``
 ---------------------
 

@@ -270,12 +270,22 @@ line rate, as when ``tx_ready`` stays high while a SerDes catches up after
 a stall. The two marker periods then differ far more than a rate offset
 allows, and each received gap drains the FIFO further than at the line
 rate. At 49 cycles a codeword the level stood at 16 entries at a received
-marker and ran dry inside a frame 21 cycles later (DR-23, DR-28). At the line rate the transmit path is faster than ``tx_ready``
-lets words leave, so a full lane queue holds it every few cycles, and 23
-cycles was the longest stretch without one in the top testbench. The
-matcher takes 64 cycles without a full lane queue, more than a codeword at
-the line rate, as a fast transmit side, and the levels stay normal until
-the next transmit marker after a full queue is seen again.
+marker and ran dry inside a frame 21 cycles later (DR-23, DR-28).
+
+The line takes 10 words a lane in 16 cycles and the transmit path can send
+up to 11, so at the line rate the lane queues fill and hold the path. The
+matcher counts lane 0's words since a lane queue was last full, 16 for
+each word and 10 less for each cycle, and takes 16 words ahead of the line
+as a fast transmit side. The levels then stay normal until the next
+transmit marker after a lane queue is full again. A count of words rather
+than a run of cycles without a full queue lets a SerDes pace ``tx_ready``
+in bursts: a buffer of 16 words that raises ``tx_ready`` at 10 or at 4
+words goes 119 to 327 cycles without a full queue, yet the count reached
+at most 15 words (240 of 256) in those runs (DR-30). The margin is small,
+so a SerDes buffer of more than about 12 free words can trip the watch
+and give the latency of normal levels for a marker period. At full speed the port gains one word in 16
+cycles on the line, at 49 cycles a codeword a little less, so the count
+trips about 290 cycles after ``tx_ready`` is held high.
 
 The rule applies to the start as well, so after alignment the matcher
 starts at the lowered level when the first received marker lowers the

@@ -181,28 +181,53 @@ faster output rate drained it inside a frame. With the levels fixed at 14
 and 17 the same seeds keep two more entries and pass.
 
 A line-rate ``tx_ready`` holds the transmit path on a full lane queue every
-few cycles, since the path is faster than the line. In the top testbench
-the longest stretch without a full queue was 23 cycles at the line rate.
-The matcher now takes 64 cycles without one as a fast transmit side and
-keeps the levels normal until the next transmit marker after a full queue
-is seen again, as it does after a stall (commit 9f981df). At seed 13 the
-watch trips 64 cycles after the settling starts and ends 31 cycles before
-the next transmit marker after it.
+few cycles, since the path is faster than the line. The first watch
+(commit 9f981df) took 64 cycles without a full queue as a fast transmit
+side and kept the levels normal until the next transmit marker after a
+full queue. At seed 13 it tripped 64 cycles after the settling started.
 
-=============================================  ==================  ==================
-Figure                                         Before (1c8e3fd)    After (9f981df)
-=============================================  ==================  ==================
-Top testbench, all 12 runs, seeds 1 to 30      3 failures          all 360 pass
-                                               (``interrupts`` at
-                                               13, 17 and 27)
-``tx_marker_frames``, seeds 1 to 10            157 to 159; fast    the same, seed
-                                               158 to 160; slow    by seed
+A review of that watch (DR-30) paced ``tx_ready`` from a SerDes buffer of
+16 words a lane, drained at 10 words in 16 cycles and raising ``tx_ready``
+again at 10 words. That averages the line rate, but holds ``tx_ready`` high
+for about 100 cycles at a time, so the watch tripped about 1,700 times a
+run and the worst phase of ``tx_marker_frames`` gave 167, 173 and 167
+cycles at seeds 1 to 3, against 160, 161 and 162 without the watch. The
+watch now counts lane 0's words since the last full queue against 10 in
+16 cycles and trips at 16 words ahead (commit 9afadf0). The top
+testbench's settling at full speed trips it about 290 cycles after it
+starts.
+
+=============================================  ================  ================  ================
+Figure                                         1c8e3fd           9f981df           9afadf0
+=============================================  ================  ================  ================
+Top testbench, all 12 runs, seeds 1 to 30      3 failures        all 360 pass      all 360 pass
+                                               (``interrupts``
+                                               at 13, 17, 27)
+``interrupts`` and ``rate_match``, seeds 31    ``rate_match``    ``rate_match``    ``rate_match``
+to 60                                          fails at 45       fails at 45       fails at 45
+``tx_marker_frames``, seeds 1 to 10            157 to 159; fast  the same, seed    the same, seed
+                                               158 to 160; slow  by seed           by seed
                                                156 to 159
-Workload (port), seeds 1 to 10                 156 to 158          the same
-Workload (top), seeds 1 to 30                  151                 151
-=============================================  ==================  ==================
+Workload (port), seeds 1 to 10                 156 to 158        the same          the same
+Workload (top), seeds 1 to 30                  151               151               151
+``tx_marker_frames``, 16-word buffer raising   160, 161, 162     167, 173, 167     160, 161, 162
+``tx_ready`` at 10 words, seeds 1 to 3
+Same buffer raising ``tx_ready`` at 4 words    not run           not run           165, 165, 163
+=============================================  ================  ================  ================
 
 The port runs ``long_frames``, ``small_frames`` and ``rm_off`` pass at seeds
-1 to 10 on both. The 64-phase sweep at seed 1 prints the same log on both,
-line for line, up to its watchdog after 40 of 64 phases, with 161 cycles at
-worst, so the watch does not trip at the line rate there.
+1 to 10 on all three. The 64-phase sweep at seed 1 prints the same log on
+1c8e3fd and 9f981df, line for line, up to its watchdog after 40 of 64
+phases, with 161 cycles at worst. The buffered pacings ran in a copy of the
+port testbench that is not kept in the project, and their figures are
+above the limit without any watch, since a buffer that releases in bursts
+delays the transmit gap's refill. Both testbenches pace ``tx_ready``
+evenly, and the bursts' figures are listed with ``port_latency`` as misses
+of the limit. In the buffered runs the watch's count reached at most 240 of
+its 256 (15 words), and in the port testbench's own pacing 16 (one word),
+so a buffer with more free words than that one can trip it.
+
+At seed 45 of ``rate_match`` a frame is still cut on port 1, at normal
+levels, 9 cycles after the testbench's settling at full speed ends: a
+transmit side 7.7% faster than the line can drain even the normal levels
+inside a frame, which no rule of the specification covers (DR-32, listed).
