@@ -610,7 +610,7 @@ the rate-matching SRAMs, and at the top in the band north of the
 partitions, which the top's own cells, the interrupt registers among them,
 fill to about 5%.
 
-Six RTL changes came after that freeze, each for a failing run or a
+Seven RTL changes came after that freeze, each for a failing run or a
 review finding, and the base is frozen again once it is signed off.
 
 =======  =====================================================  ==========================
@@ -631,6 +631,9 @@ fed7206  drop of the whole marker gap shortly before a          164 cycles at th
                                                                 at large spacings (DR-24)
 9f981df  normal levels while the transmit side runs faster      frames cut at seeds 13,
          than the line rate                                     17 and 27 (DR-23, DR-28)
+9afadf0  fast transmit side taken from the words sent ahead     bursty line-rate pacing
+         of the line rate                                       tripped the first watch
+                                                                (DR-30)
 =======  =====================================================  ==========================
 
 The partition outline follows the netlist, so the changed partition has a
