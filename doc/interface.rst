@@ -290,6 +290,15 @@ words go ahead of that pace between two full queues, which a SerDes
 buffer of 12 words or fewer cannot. The
 levels then stay at 14 and 17 until the next transmit marker group after
 a lane queue is full again and the transmit side has not stalled.
+
+With the levels at 14 and 17, a start block is sent only while at least
+14 entries, 28 blocks, wait behind it in the FIFO, so a frame of up to 28
+blocks, start and terminate blocks included, is then already whole in the
+FIFO, and no underrun can cut it at any transmit rate. This holds where
+the start rule checks the level, that is for a start block that does not
+leave in the same pair as the terminate block before it. A longer frame
+can run dry when a received marker gap falls inside it while the
+transmit side runs faster than the line rate.
 A received marker codeword counts when its readout
 starts, about 108 cycles after its symbol 0 enters on ``rx_data``, and a
 transmit marker group about 10 cycles before its first bit leaves on

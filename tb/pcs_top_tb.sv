@@ -2910,6 +2910,51 @@ module pcs_top_tb;
     report_ports();
   endtask
 
+  // Frames of 28 blocks with tx_ready held at 1 on every port, none of which may be cut. Once the
+  // port takes its transmit side as fast, the levels stay at 14 and 17, and a start block then
+  // leaves with at least 28 blocks behind it in the FIFO, so the whole frame is already in.
+  // Lowered levels let a frame start inside a received marker gap and run dry. At a spacing of 4
+  // the transmit markers gain 15 cycles a marker period on the received ones, so 6000 cycles take
+  // them over every phase twice.
+  task automatic fast_transmit_trial();
+    int length_min [4];
+    int length_max [4];
+    int gap_max [4];
+    int frames_before [4];
+    int mismatches_before [4];
+
+    // Empty the ports at line rate, since longer frames in flight can run dry at full speed
+    $display("frames of 28 blocks with tx_ready held at 1");
+    drain_all(1'b1, 40, "fast transmit side");
+
+    // Send idles at full speed until lane 0 is 16 words ahead of the line, about 330 cycles
+    for (int p = 0; p < 4; p++) begin
+      length_min[p] = gen_length_min[p];
+      length_max[p] = gen_length_max[p];
+      gap_max[p] = gen_gap_max[p];
+      gen_length_min[p] = 26;
+      gen_length_max[p] = 26;
+      gen_gap_max[p] = 1;
+      frames_before[p] = gen_frame[p];
+      mismatches_before[p] = mismatches[p];
+      check_mode[p] = CHECK_STRICT;
+      tx_rate[p] = RATE_FULL;
+    end
+    wait_core(400);
+    resume_traffic(4'hF);
+    wait_core(6000);
+
+    // Restore the line rate and the run's frames
+    for (int p = 0; p < 4; p++) begin
+      tx_rate[p] = RATE_LINE;
+      gen_length_min[p] = length_min[p];
+      gen_length_max[p] = length_max[p];
+      gen_gap_max[p] = gap_max[p];
+      $display("port %0d: %0d frames of 28 blocks at full speed, %0d blocks out of place", p,
+               gen_frame[p] - frames_before[p], mismatches[p] - mismatches_before[p]);
+    end
+  endtask
+
   // AM_SPACING and RM_CTRL cross to the ports, and a spacing below 4
   task automatic run_config();
     int codewords_before;
@@ -3007,6 +3052,7 @@ module pcs_top_tb;
     for (int p = 0; p < 4; p++) begin
       check_mode[p] = CHECK_STRICT;
     end
+    fast_transmit_trial();
     drain_all(1'b0, 300, "config");
     report_ports();
   endtask
