@@ -292,3 +292,130 @@ mutant meets the RTL's figure at seed 4 of the workload and at four seeds
 of ``rm_off``. The interface document therefore states no floor, no check
 was added, and the mutant survives. The probe bench that took these figures
 is not kept in the project.
+
+Fast transmit watch
+-------------------
+
+The top's draw on the RTL of commit 9f981df leaves a survivor in the watch
+for a fast transmit side: bit 1 of ``since_held + 7'd1`` in ``rm_matcher``
+stuck at 1 in port 3. The count then steps from 63 to 66 and never equals
+64, so the watch never trips and port 3 works as the RTL did before that
+commit. The draw runs the top testbench at seed 1, where no frame runs dry
+at a lowered level. Without the watch, run ``test=interrupts`` cut a frame
+only at seeds 13, 17 and 27. Commit 9afadf0 replaced the cycle count with a
+count of the words sent ahead of the line rate, so the drawn mutant is
+gone. Its counterpart there is bit 1 of the next value of ``ahead`` stuck
+at 1, which keeps the count off 256. All twelve runs of the former
+testbench pass that counterpart at seed 1, in port 3 alone and in every
+port.
+
+Run ``test=config`` now ends with a trial at its last spacing of 4. The
+ports first empty at line rate, because frames of the run's usual length,
+up to 42 blocks, can run dry at full speed even at the normal levels
+(DR-32). ``tx_ready`` is then held at 1 on every port, and 400 cycles of
+idle blocks take lane 0 more than 16 words ahead of the line before any
+frame starts. For 6000 cycles after that, every port sends frames of
+exactly 28 blocks one idle block apart, checked strictly. At the normal
+levels a start block leaves only while the level is at least 14 entries,
+so the 28 blocks behind it are already in the FIFO, and no underrun can cut
+such a frame at any transmit rate. The interface document now states that
+bound of 28 blocks.
+
+Without the watch the levels still drop at received markers, to 4 and 7
+when the transmit marker follows within about a codeword. A frame that
+starts while the received gap drains the FIFO then runs dry about 20
+cycles after the marker. At full speed the transmit markers gain 15 cycles
+a marker period on the received ones, so the trial takes them over every
+phase twice. In a copy of the testbench with the start of the frames moved
+in twelve steps over 500 cycles, a trial of 4500 cycles let the mutant in
+every port pass at two of the starting phases, and one of 6000 cycles
+caught it at all twelve.
+
+======================================================  =============================  ===========================
+Mutant                                                  Before                         After
+======================================================  =============================  ===========================
+``since_held`` bit 1 stuck at 1, port 3 (9f981df,       survives                       caught, ``test=config``
+top draw)
+The same in every port, made by hand                    caught, ``test=interrupts``,   caught, ``test=config``,
+                                                        at seeds 13, 17 and 27 only    every port
+``ahead`` bit 1 stuck at 1 (9afadf0, made by hand),     survives                       caught, ``test=config``
+port 3 alone or every port
+======================================================  =============================  ===========================
+
+Every mutant of the table fails the run at each of seeds 1 to 30, and in
+every port where it is made. The first lines below are from the drawn
+mutant, made by hand in a copy of the RTL with the mutation on port 3 only,
+and the same lines come from the counterpart on 9afadf0. The run passes on
+the unchanged RTL of commit 9afadf0 in Verilator and in the simulator.
+
+::
+
+  ERROR 16003.5 ns: port 3: block 0f1e3c78f1e3c7879 left where 34c00000000013902 of codeword 306 was due
+  ERROR 18475.1 ns: port 3: block 0f1e3c78f1e3c7879 left where 34c00000000016f92 of codeword 354 was due
+
+Fast transmit watch in the partition
+------------------------------------
+
+The partition's draw on the RTL of commit 9afadf0 leaves a survivor in the
+same watch: bit 3 of the constant in ``ahead == 9'd256``, in the logic of
+``transmit_running`` in ``rm_matcher``, inverted. The compare becomes
+``ahead == 9'd264``. The count stops at 256, so the compare never holds,
+the watch never trips, and the levels still drop at received markers while
+the transmit side runs fast. The partition testbench held ``tx_ready`` at 1
+only for the pitch check of run ``test=workload``, with idle blocks alone,
+and all twelve runs passed the mutant at seed 1.
+
+Run ``test=lane_loss`` now ends with a trial at its spacing of 4, after its
+own checks. ``tx_ready`` is held at 1, and 400 cycles of idle blocks take
+lane 0 more than 16 words ahead of the line before any frame starts. For
+12000 cycles after that the partner sends frames of exactly 28 blocks, each
+behind one idle block, an ordered set and a second idle block. The trial
+requires no frame dropped, cut or continued, no drop pulse, skew error or
+lost block between packets, and at least 300 frames matched. At the normal
+levels a pair that holds a start block and follows a pair with no packet
+open is read only at a level of 14 entries or more, so the 28 blocks behind
+it hold the rest of the frame and no underrun can cut it. The ordered set
+keeps the pair before the start block free of an open packet, because
+deletion removes only idle blocks and could otherwise join the start block
+to the terminate block before it, where the level is not checked. The
+interface document gives the levels and the insertion rule, but it names no
+frame length that is safe at full speed.
+
+With the mutant the levels drop to 4 and 7 at a received marker that comes
+while the framer builds the codeword before its marker codeword. A start
+block read during the received gap then runs dry inside its frame. A trace
+of the matcher at seed 1 (time in cycles):
+
+::
+
+  11110 rx_marker level=16 since_transmit=163
+  11112 levels lowered by 10, level=14
+  11121 start block read at level=6
+  11132 underrun inside the frame at level=2
+  11142 tx_marker
+
+The transmit markers gain 15 cycles a marker period on the received ones,
+and a frame with its three blocks between packets moves 21 blocks against
+the received markers each period, so each pass over the phases meets such
+a start at some offsets only. In a copy of the testbench with the switch to
+full speed delayed in twelve steps over a marker period, a trial of 9000
+cycles cut one frame at the latest step and two or three at the others, and
+one of 12000 cycles cut at least two at every step. The copy is not kept in
+the project.
+
+=================================================  ========  ==========================
+Mutant                                             Before    After
+=================================================  ========  ==========================
+``ahead == 9'd264`` for ``transmit_running``       survives  caught, ``test=lane_loss``
+(partition draw, made by hand)
+=================================================  ========  ==========================
+
+The mutant made by hand in a copy of the RTL fails the run at each of seeds
+1 to 10 with three or four frames cut, in Verilator and at seed 1 in the
+simulator. The run passes on the unchanged RTL at seeds 1 to 10 in both,
+and all twelve runs pass at seed 1. The run takes about 1 s in Verilator
+in place of 0.55 s.
+
+::
+
+  [23006] FAIL fast transmit side: 0 frames dropped, 4 cut, 0 continued after an error block, 0 drop pulses

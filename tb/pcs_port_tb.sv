@@ -2296,8 +2296,47 @@ module pcs_port_tb;
     clear_counts();
   endtask
 
+  // Frames of 28 blocks with tx_ready held at 1, none of which may be cut
+  // Once the port takes its transmit side as fast, the levels stay at 14 and
+  // 17, so a start block leaves only with 28 blocks or more stored behind it
+  // and the whole frame is already in the FIFO. An ordered set before each
+  // frame keeps deletion from closing the gap up to the start block, which
+  // would let it leave without the level check. Lowered levels let a frame
+  // start in a received marker gap and run dry.
+  task automatic fast_transmit_trial();
+    int lost_before;
+    int frames_before;
+    $display("[%0d] frames of 28 blocks with tx_ready held at 1", cycle);
+    clear_counts();
+    lost_before = blocks_lost;
+    frames_before = frames_matched;
+
+    // Send idles at full speed until lane 0 is 16 words ahead of the line, about 330 cycles
+    tx_full = 1'b1;
+    wait_cycles(400);
+
+    // Sweep the transmit markers past the received ones
+    // At a spacing of 4 they gain 15 cycles a marker period, so 12000 cycles
+    // take them over every phase four times. A frame and its three blocks
+    // between packets take 31 blocks, which moves the frames by 21 blocks
+    // against the received markers each period.
+    set_frames(208, 208, 1, 1);
+    ordered_set_permille = 1000;
+    wait_cycles(12000);
+    drain(4000);
+    tx_full = 1'b0;
+    ordered_set_permille = 0;
+
+    $display("[%0d] fast transmit side: %0d frames matched, %0d dropped whole, %0d cut, %0d drop pulses", cycle,
+             frames_matched - frames_before, whole_drops, cut_frames, drop_pulses);
+    expect_intact_frames("fast transmit side", lost_before, 0);
+    if (frames_matched - frames_before < 300)
+      fail($sformatf("fast transmit side: only %0d frames matched", frames_matched - frames_before));
+  endtask
+
   // A receive lane loses its signal in the middle of a long frame and returns,
-  // then its markers go bad so that it loses lock in the middle of another
+  // then its markers go bad so that it loses lock in the middle of another.
+  // Short frames with tx_ready held at 1 follow.
   task automatic run_lane_loss();
     int codeword;
     int start;
@@ -2350,6 +2389,7 @@ module pcs_port_tb;
     check_drop_pulses(1'b0);
     $display("[%0d] %0d local fault ordered sets in all, link up %0d times", cycle, fault_blocks, link_ups);
     if (link_ups != 3) fail($sformatf("link up %0d times, expected 3", link_ups));
+    fast_transmit_trial();
   endtask
 
   // Marker period in cycles at the line rate, 33 lane words a codeword at 5/8
