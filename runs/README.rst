@@ -60,6 +60,10 @@ port-eco-a-3    cb5709a  ECO sign-off    +55.8     0         +8.7   -         0 
 top-signoff-7   cb5709a  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own), release 1.0
 top-eco-b-4     cb5709a  ECO sign-off    +56.7     0         +9.6   -         26    1,332 (71 added, 23 removed), release 1.0
 top-grid-1      6118fcb  sign-off        +59.1     0         +10.0  -         26    not recorded (own drop 1.48%)
+port-signoff-9  9afadf0  sign-off        +40.7     0         +7.5   -         0     10,044 (70,563 cells)
+port-eco-a-4    9afadf0  ECO sign-off    +40.7     0         +8.7   -         0     4 cells added, PASS
+top-signoff-8   9afadf0  sign-off        -17.9     -29.1 ps  -3.1   -         26    1,302 (10,303 cells, own), FAIL
+top-eco-b-5     9afadf0  ECO sign-off    -17.7     -28.8 ps  -3.1   -         26    1,311 (71 added, 23 removed), FAIL
 ==============  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -124,3 +128,7 @@ Records
   pins, and the register files' grid that misses it (top-grid-1).
 * ``eco_2.rst``: the top revision's electrical limits, and the patch's and
   stage's rules that fixed them (top-eco-b-2, top-eco-b-3).
+* ``whole_run_2.rst``: the whole run of the matcher's fast-transmit watch,
+  the top's lane timing and outline that the rebuilt partition missed, and
+  the top's own drop that the grid change closed (port-signoff-9,
+  port-eco-a-4, top-signoff-8, top-eco-b-5).

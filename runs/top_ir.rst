@@ -83,3 +83,19 @@ east halo and the core stripe at x = 472.39 um, fed from one side only.
 The change is on main after release 1.0 and has not been through a whole
 ``make signoff`` or the ECO stages, so the release's figures stand until
 that run.
+
+Whole run
+---------
+
+The whole run of commit 9afadf0 (``runs/whole_run_2.rst``) took the grid
+change through the base and change B's ECO stage:
+
+::
+
+  ir_top: VDD top 1.53% of 2%, with the partition's 0.87% 2.40% of 3%  ok
+  ir_top: VSS top 1.73% of 2%, with the partition's 0.87% 2.60% of 3%  ok
+
+The revision reads 1.52% and 1.73%. The worst node on both rails is now a
+clock buffer beside the lane register file, and the register file's own
+pin reads 8.86 mV on VDD, against 15.32 mV on release 1.0. The row
+``top_ir`` has left the pending list.

@@ -48,10 +48,11 @@ does not draw. The project's own estimate of the top's drop, with each
 block's current at its own supply pins (`make top-ir`), misses the top's
 2% share on VDD with 2.19% at a statistics register file, so the top's
 supply drop is a listed miss in both revisions. A grid change after the
-release reads 1.48% (below). Every proof of both changes passes, and flat
+release meets it in a whole run (below). Every proof of both changes passes, and flat
 timing, the scan shift through every chain, the four-state check and the
-top's targets pass on both revisions. Open items stand in `signoff/pending` with
-their figures, and the run records under `runs/` give their causes.
+top's targets pass on both revisions. The open items of main stand in
+`signoff/pending` with their figures, and the run records under `runs/` give
+their causes.
 
 | Target | Limit | Base | Revision ab |
 |---|---|---|---|
@@ -87,12 +88,35 @@ the hand-off views of both revisions.
 
 ### After release 1.0
 
-- The statistics register files' M5 stripes at the top stand 0.54 um
-  apart (commit 3c018fd). A rebuilt top reads 1.48% on VDD and 1.60% on
-  VSS with `make top-ir` (top-grid-1, `runs/top_ir.rst`), with slack,
-  grid, routing and electrical passing. It has not been through a whole
-  `make signoff` or the ECO stages yet.
-- `make signoff` now reaches the revision's own checks when the base's own
+Release 1.0 stays the hand-off. Main has moved on, and its last whole run
+(`runs/whole_run_2.rst`, commit 9afadf0, own checks on 4c38a20) signs off
+the partition in both revisions and leaves the top failing on timing that
+the rebuilt partition moved:
+
+| Level | Base | Revision ab |
+|---|---|---|
+| Partition | SIGNOFF PASS, 27 checks (port-signoff-9), setup +40.7 ps, hold +7.5 ps | SIGNOFF PASS, 28 checks (port-eco-a-4) |
+| Top | SIGNOFF FAIL (top-signoff-8): setup -17.9 ps at SS on `tx_ready`, hold -3.1 ps at FF on `rx_valid`, die 0.05 um2 over its outline; `ir` and `drc` open as 'tool:' rows | SIGNOFF FAIL (top-eco-b-5): the same, and two slews of change B's patch |
+| Flat timing | setup -26.5 ps at SS, hold +4.0 ps at FF | setup -26.8 ps, hold +4.7 ps |
+| Top supply drop, own estimate | 1.53% VDD, 1.73% VSS (met) | 1.52%, 1.73% (met) |
+
+- The rate matcher keeps its FIFO levels normal while the transmit side
+  runs faster than the line rate, which ends the frames that the top
+  testbench cut while it settled the FIFO at full speed (commits 9f981df and
+  9afadf0, `runs/latency.rst`, DR-23 and DR-30 to DR-32 in
+  `doc/design_review.rst`). All twelve top runs pass at seeds 1 to 30, the
+  port figures are unchanged, and both testbenches gained a trial that
+  fails without the watch.
+- The rebuilt partition widened its setup and hold window at the lane pins
+  by about 50 ps, so the top's hold repair and setup no longer fit at
+  `tx_ready[15]`, and its die came out at the freeze outline, which the
+  top's floorplan rounds 0.05 um2 over its own. These misses are listed in
+  `signoff/pending` and wait for a partition whose lane windows the top's
+  budget bounds on both sides.
+- The grid change over the statistics register files (commit 3c018fd)
+  meets the top's 2% share in a whole run on both rails and in both
+  revisions, and the row `top_ir` is gone.
+- `make signoff` reaches the revision's own checks when the base's own
   checks report a listed miss (commit 8d88b3d), and `make handoff` lists
   the Liberty views correctly (commit 7841705).
 
