@@ -119,3 +119,23 @@ partition and 151 at the top, and the eight marker phases give 159, 158 and
 control mutants, the top's 29 of 30 and 18 of 20. The partition's new
 survivor is the watch's compare ``ahead == 9'd256`` turned to 264, which
 run ``lane_loss`` of commit 4c38a20 catches (``runs/mutants.rst``).
+
+The function group of the command (design, bench, coverage, gate
+simulation, mutants) ran again on commit 4c38a20 with the same netlists,
+since that commit adds testbench trials:
+
+::
+
+  signoff run signoff/NAME.toml --only function -D build=build -j 4 --out build/signoff/fn_NAME
+
+================  ========================  ==================  =================
+Configuration     Mutants, all and control  Survivors           Line and branch
+                                                                coverage
+================  ========================  ==================  =================
+pcs_port          29 of 30, 17 of 20        21, 94, 98, 103     99.67%, 99.41%
+pcs_port_eco      29 of 30, 17 of 20        21, 94, 98, 103     99.67%, 99.41%
+pcs_top           29 of 30, 18 of 20        15, 96, 104         99.40%, 98.86%
+pcs_top_eco       29 of 30, 18 of 20        15, 96, 104         99.40%, 98.87%
+================  ========================  ==================  =================
+
+All five groups pass in each, and every bench run passes.

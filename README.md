@@ -106,7 +106,9 @@ the rebuilt partition moved:
   9afadf0, `runs/latency.rst`, DR-23 and DR-30 to DR-32 in
   `doc/design_review.rst`). All twelve top runs pass at seeds 1 to 30, the
   port figures are unchanged, and both testbenches gained a trial that
-  fails without the watch.
+  fails without the watch. With those trials (commit 4c38a20) the command's
+  function groups pass on all four configurations, with 29 of 30 mutants
+  caught at each level and 17 and 18 of 20 control mutants.
 - The rebuilt partition widened its setup and hold window at the lane pins
   by about 50 ps, so the top's hold repair and setup no longer fit at
   `tx_ready[15]`, and its die came out at the freeze outline, which the
