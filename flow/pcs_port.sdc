@@ -54,7 +54,14 @@ set outside [at_mean_arrival clk_core]
 set lane_budget 420.0
 set lane_inputs [get_ports {rx_data[*] rx_valid[*] tx_ready[*]}]
 set_input_delay {*}$outside -max $lane_budget $lane_inputs
-set_input_delay {*}$outside -min 0.0 $lane_inputs
+
+# Lane inputs may come 40 ps ahead of the mean clock arrival. The top's
+# registers meet the partitions' leaves at SS, but at FF they are clocked
+# about 40 ps ahead of them. The partition pads its own short lane paths,
+# because a delay cell in front of the pin at the top would also delay the
+# pin's longest path and take from its setup side.
+set lane_early -40.0
+set_input_delay {*}$outside -min $lane_early $lane_inputs
 set lane_outputs [get_ports {tx_data[*] tx_valid[*]}]
 set_output_delay {*}$outside -max $lane_budget $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
