@@ -522,7 +522,7 @@ SRAMs (11)                                             2,366
 This gives a core of 223.02 x 111.51 um (24,869 um2) and a die of
 227.34 x 115.83 um (26,333 um2) with a 2.16 um margin. The routed partition
 measured 45.7% by this definition (run port-route-6). The top die that
-follows is 943.70 x 163.35 um (0.154 mm2), with channels of 9.83 um between
+follows is 943.65 x 163.35 um (0.154 mm2), with channels of 9.83 um between
 the partitions.
 
 The eleven SRAMs stand in one row along the north edge in data-flow order:
@@ -603,7 +603,9 @@ do too, so that ``make`` rebuilds the frozen databases. A later change comes
 as an ECO: a script on the routed database, with any RTL or test change as a
 patch in ``eco/`` that make applies to a copy. The frozen partition outline
 is a core of 223.02 x 111.51 um in a die of 227.34 x 115.83 um
-(26,333 um2), and the top die is 943.70 x 163.35 um (0.154 mm2).
+(26,333 um2), and the top die is 943.70 x 163.35 um (0.154 mm2). The top's
+core width is rounded down to whole sites, so its die now comes out at
+943.65 um wide, inside that outline.
 Whitespace for the two late changes stays at 54% of the partition's free
 area, also in its north-east corner, where the compactor is placed beside
 the rate-matching SRAMs, and at the top in the band north of the

@@ -91,7 +91,10 @@ def top_outline(args, sizes, counts):
     planned_area = cell_area * (1 + REPAIR_SHARE) + scan_growth
 
     # Stand the partitions in one row and put the top's own logic above them
-    core_width = snap(partitions * partition_width + (partitions - 1) * PARTITION_CHANNEL, SITE_WIDTH)
+    # Round the width down to whole sites, since rounding up would take the
+    # die past the outline at the freeze. The floorplan script places the
+    # partitions at a pitch below the nominal channel, so they still fit.
+    core_width = math.floor((partitions * partition_width + (partitions - 1) * PARTITION_CHANNEL) / SITE_WIDTH + 1e-9) * SITE_WIDTH
     band_area = planned_area / TARGET_UTILIZATION + macro_area + keep_out
     band_height = max(band_area / core_width, macro_height + 2 * MACRO_HALO + 4 * ROW_HEIGHT)
     core_height = snap(partition_height + PARTITION_CHANNEL + band_height, ROW_HEIGHT)
