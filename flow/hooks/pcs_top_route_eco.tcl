@@ -24,9 +24,12 @@ foreach inst [$block getInsts] {
 # Repair hold at both corners
 # Setup keeps 10 ps, since no setup repair follows. Without it the lane
 # outputs that took hold buffers ended 0.4 ps from setup (top-route-14).
+# Ends that already meet the margin get no padding. By default the repair
+# went on padding ends that met it, and gave some 1,400 of its 1,841 hold
+# buffers to lane outputs with over 40 ps of hold slack at FF.
 set margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 10 -verbose
+repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin 10 -verbose
 
 # Find the new and resized cells
 set changed {}
