@@ -304,7 +304,10 @@ new cells are placed in the kept whitespace (``ECO_PORT_REGION``,
 ``ECO_TOP_REGION``) with every other cell locked, new flops hang on the
 nearest leaf of their clock tree that drives fewer than the constraints'
 32 sinks (``ECO_MAX_FANOUT``) and join the nearest chain, and only the
-touched nets are routed again. The revisions' sign-off configurations are
+touched nets are routed again. A touched net whose routed slew exceeds
+0.26 ns, 60 ps inside the library's limit, gets a buffer at the midpoint
+between its driver and the new cells' pins, because a new gate placed at
+the centre of its connections can hang a long branch on a far base driver. The revisions' sign-off configurations are
 ``signoff/pcs_port_eco.toml`` and ``signoff/pcs_top_eco.toml``.
 ``runs/eco_1.rst`` gives the figures of the first run and
 ``runs/eco_2.rst`` those of the current stage.

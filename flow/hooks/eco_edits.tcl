@@ -279,6 +279,37 @@ proc eco::route {report args} {
   return $markers
 }
 
+# Split a net in front of the named loads
+# A buffer at the midpoint between the driver and the loads' centre takes
+# them over, so the driver sees one short branch and the buffer the rest.
+proc eco::split_net {net loads master_name region name} {
+  set block [eco::block]
+  set driver [eco::driver $net]
+  if {$driver eq "NULL"} {
+    error "eco: [$net getName] has no driver to buffer"
+  }
+  set points [lmap iterm $loads {eco::center $iterm}]
+  set load_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [eco::center $driver] driver_x driver_y
+  lassign $region x0 y0 x1 y1
+  set master [[ord::get_db] findMaster $master_name]
+  set x [expr {max($x0, min($x1 - [$master getWidth], ($driver_x + $load_x) / 2))}]
+  set y [expr {max($y0, min($y1 - [$master getHeight], ($driver_y + $load_y) / 2))}]
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType SIGNAL
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $branch
+}
+
 # Find clock leaves below a net
 # A leaf drives at least one register. Clock gates end the walk, so a
 # flop on the free clock never lands behind a gate.

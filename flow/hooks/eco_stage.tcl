@@ -135,6 +135,75 @@ lassign [eco::slack_through_new] new_setup new_hold
 puts "eco: worst setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps;\
   through the new cells setup [format %.1f $new_setup] ps, hold [format %.1f $new_hold] ps"
 
+# Buffer the new cells' slow nets
+# The patch's gates are placed at the centre of their connections, so a
+# base driver far from the region can see a long branch added to its net.
+# Each net of a new cell whose slew comes within 60 ps of the limit gets a
+# buffer in front of the new cells' pins (or of every load when a new cell
+# drives it), and the split nets are routed again.
+set slew_target [expr {0.26 * [sta::time_sta_ui 1e-9]}]
+set new_cells [dict create]
+foreach name $eco::added {
+  dict set new_cells $name 1
+}
+set slow_nets {}
+foreach name [lsort -unique $eco::touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} {
+      error "eco: the timer has no pin [$iterm getName]"
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  if {$worst > $slew_target} {
+    lappend slow_nets [list $net $worst]
+  }
+}
+set split {}
+foreach item $slow_nets {
+  lassign $item net worst
+  set driver [eco::driver $net]
+  set driver_new [dict exists $new_cells [[$driver getInst] getName]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ($driver_new || [dict exists $new_cells [[$iterm getInst] getName]])} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set name eco_slew_buffer_[llength $split]
+  set branch [eco::split_net $net $loads BUFx4_ASAP7_75t_R $region $name]
+  puts "eco: [$net getName] at [format %.1f $worst] ps of slew, [llength $loads] loads behind $name"
+  lappend split $name
+  foreach routed [list $net $branch] {
+    if {[$routed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$routed getWire]
+    }
+  }
+}
+if {[llength $split] > 0} {
+  global_route -start_incremental
+  eco::legalize $split
+  global_route -end_incremental
+  eco::route $drc_report {*}$route_args
+  lappend eco::added {*}$split
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  }
+}
+puts "eco: [llength $split] nets split for slew"
+
 # Repair hold on the new paths
 # The margin is the level's own, but never above the base's worst hold, so
 # that only ends which the edit made worse take a buffer.
