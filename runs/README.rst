@@ -64,6 +64,9 @@ port-signoff-9  9afadf0  sign-off        +40.7     0         +7.5   -         0 
 port-eco-a-4    9afadf0  ECO sign-off    +40.7     0         +8.7   -         0     4 cells added, PASS
 top-signoff-8   9afadf0  sign-off        -17.9     -29.1 ps  -3.1   -         26    1,302 (10,303 cells, own), FAIL
 top-eco-b-5     9afadf0  ECO sign-off    -17.7     -28.8 ps  -3.1   -         26    1,311 (71 added, 23 removed), FAIL
+port-route-14   ce522f2  detailed route  +32.4     0         +3.0   -         -     10,095 (71,276 cells)
+top-route-17    ce522f2  detailed route  +22.9     0         +11.2  -         -     1,309 (10,615 cells, own)
+top-route-18    e596a66  detailed route  +22.5     0         +3.6   -         -     1,205 (8,951 cells, own)
 ==============  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -84,7 +87,9 @@ run (388 of M7.AUX.3 and 26 of M4.S.2). The ECO rows give the revisions'
 partial sign-off runs on the base of port-signoff-7 (``runs/eco_1.rst``,
 ``runs/eco_2.rst``); top-eco-b-2 was stopped after its electrical group
 failed. Port-route-11 and top-route-12 and -13 are on a draft
-of commit d3b7bb5 whose FIFO levels dropped by 10 entries.
+of commit d3b7bb5 whose FIFO levels dropped by 10 entries. Port-route-14
+and top-route-17 and -18 give sign-off's slack from runs of its ``slack``
+and ``electrical`` groups, and their cell areas leave out the tap cells.
 
 Records
 -------
@@ -132,3 +137,6 @@ Records
   the top's lane timing and outline that the rebuilt partition missed, and
   the top's own drop that the grid change closed (port-signoff-9,
   port-eco-a-4, top-signoff-8, top-eco-b-5).
+* ``lane_windows.rst``: the lane pins' hold window moved into the
+  partition, the top's hold repair held to ends that miss, the top's outline
+  and the patch's slews (port-route-14, top-route-17 and -18).
