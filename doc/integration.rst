@@ -244,7 +244,10 @@ Other outputs  shift     out  6.0 ns     as in function mode
 =============  ========  ===  =========  ==========================================================
 
 The partition's lane budget is the top's plus 30 ps for the top's port
-buffer and the short wire to the partition pin straight above it. The
+buffer and the short wire to the partition pin straight above it. Its lane
+inputs may arrive as early as 40 ps ahead of the reference register, where
+every other pin's minimum is 0, so the views need no hold padding at the
+top in front of a lane pin. The
 other pins go to and from registers of the top, which takes half the period
 ahead of a partition input and 60% of it behind a partition output.
 

@@ -470,7 +470,8 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the registers, with a
-minimum of 0. The top's budgets are the specification's:
+minimum of 0 except at the partition's lane inputs. The top's budgets are
+the specification's:
 
 ==================================  ========  =========
 Top ports                           In        Out
@@ -493,6 +494,14 @@ and outputs (``sts_*``, ``stat_*``, ``scan_out``) 60%, 582 ps, because the
 statistics engine and the synchronizers can lie across the top. Shift mode
 keeps the lane budgets and takes the same shares of its 10 ns period for the
 rest. Every input is driven by a BUFx4 and every output loads 4 fF.
+
+The partition's lane inputs may arrive 40 ps ahead of its mean clock
+arrival. The top's registers meet the partitions' leaves at SS, but at FF
+they are clocked about 40 ps ahead of them, since the two trees scale
+differently between the corners. The partition therefore pads its own
+short lane paths for hold. A delay cell in front of the pin at the top
+would delay the pin's longest path as well and take from its setup budget
+(``runs/lane_windows.rst``).
 
 Floorplan
 ---------
