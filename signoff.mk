@@ -38,8 +38,10 @@ signoff-top: top-handoff signoff-port
 # Own checks on the final layouts: $(1) partition's views, $(2) top's views,
 # $(3) partition views at the top, $(4) report folders' suffix, $(5) flat
 # timing target, $(6) four-state target, $(7) work suffix, $(8) more
-# arguments of targets.py for the partition, $(9) for the top, and $(10)
-# the target of the top's supply drop.
+# arguments of targets.py for the partition, $(9) for the top, $(10) the
+# target of the top's supply drop and $(11) its log. The partition's targets
+# read the top's share of the drop from that log, since the command's top
+# drop is a 'tool:' row of the pending list, so the drop runs first.
 # Each one runs even when an earlier one fails, and any failure fails the target.
 define own_checks
 	@status=0; \
@@ -51,12 +53,12 @@ define own_checks
 	python3 scripts/scan_shift.py $(2)/pcs_top.v $(3)/pcs_port.v --build $(BUILD)/scan_shift/pcs_top$(7) || status=1; \
 	echo "signoff: control outputs after reset"; \
 	$(MAKE) --no-print-directory CHECK_ONLY=1 $(6) || status=1; \
+	echo "signoff: top supply drop with each block's current at its own supply pins"; \
+	$(MAKE) --no-print-directory CHECK_ONLY=1 $(10) || status=1; \
 	echo "signoff: targets of pcs_port"; \
 	python3 scripts/targets.py --def $(1)/pcs_port.def --netlist $(1)/pcs_port.v \
 	  --partition-report $(SIGNOFF_REPORTS)/pcs_port$(4)/report.json \
-	  --top-report $(SIGNOFF_REPORTS)/pcs_top$(4)/report.json $(8) || status=1; \
-	echo "signoff: top supply drop with each block's current at its own supply pins"; \
-	$(MAKE) --no-print-directory CHECK_ONLY=1 $(10) || status=1; \
+	  --top-report $(SIGNOFF_REPORTS)/pcs_top$(4)/report.json --top-drop $(11) $(8) || status=1; \
 	echo "signoff: top supply drop with the partitions' load spread over their pins"; \
 	python3 scripts/ir_feed.py --def $(2)/pcs_top.def --lef $(3)/pcs_port.lef \
 	  --partition-report $(SIGNOFF_REPORTS)/pcs_port$(4)/report.json --top-ir $(SIGNOFF_REPORTS)/pcs_top$(4)/ir || status=1; \
@@ -72,7 +74,7 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks; echo $$? > $(OWN_CHECK_VERDICTS)/base
 
 own-checks: $(call check_needs,top-handoff)
-	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,,top-ir)
+	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,,top-ir,$(TOP)/ir/ir_top.log)
 
 # Revision sources, copied once all of the revision's layouts are built
 signoff-eco-sources: eco-port-a eco-top-b
@@ -94,7 +96,7 @@ ECO_PORT_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_port_eco/report.json
 ECO_TOP_TARGETS = --eco-report $(SIGNOFF_REPORTS)/pcs_top_eco/report.json
 
 own-checks-eco: $(call check_needs,eco-port-a eco-top-b)
-	$(call own_checks,$(ECO_PORT_A)/final,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,_eco,eco-flat-timing,eco-xcheck,_eco,$(ECO_PORT_TARGETS),$(ECO_TOP_TARGETS),eco-top-ir)
+	$(call own_checks,$(ECO_PORT_A)/final,$(ECO_TOP_B)/final,$(ECO_TOP_B)/port,_eco,eco-flat-timing,eco-xcheck,_eco,$(ECO_PORT_TARGETS),$(ECO_TOP_TARGETS),eco-top-ir,$(ECO_TOP_B)/ir/ir_top.log)
 
 # Equivalence of both revisions and of the base's routed netlists
 signoff-equivalence: eco-port-a eco-top-b

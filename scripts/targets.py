@@ -175,6 +175,23 @@ def rail_drops(report, path):
     return {"each rail": float(figure)}
 
 
+def stand_in_drops(path):
+    """The top's share of each rail from the log of scripts/ir_top.tcl (make top-ir)
+
+    It stands in for the command's top drop while that is pending as a
+    'tool:' row. The log must end its run with a verdict line, and give a
+    worst drop for each rail."""
+    text = Path(path).read_text()
+    if not re.search(r"^ir_top: (PASS|FAIL)\b", text, re.MULTILINE):
+        raise Miss(f"{path}: no verdict line, the run did not end")
+    drops = {}
+    for match in re.finditer(r"^ir_top: (\w+) worst drop (\d+(?:\.\d+)?) mV \((\d+(?:\.\d+)?)%\)", text, re.MULTILINE):
+        drops[match.group(1)] = float(match.group(3))
+    if not drops:
+        raise Miss(f"{path}: no worst drop of any rail")
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="layout DEF of the level")
@@ -183,6 +200,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="partition master (default pcs_port)")
     parser.add_argument("--partition-report", help="signoff report.json of the partition")
     parser.add_argument("--top-report", help="signoff report.json of the top")
+    parser.add_argument("--top-drop", help="log of make top-ir, whose drops stand in for the top report's")
     parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX_PCT)
     parser.add_argument("--eco-report", help="signoff report.json of the level's ECO revision")
     arguments = parser.parse_args()
@@ -249,7 +267,13 @@ def main():
     if len(reports) == 2:
         try:
             drops = {name: rail_drops(report, path) for name, (path, report) in reports.items()}
-            rails = sorted(set(drops["partition"]) | set(drops["top"]))
+            if arguments.top_drop:
+                # The command's top drop is a 'tool:' row of the pending list
+                print(f"targets: top drop from {arguments.top_drop}, in place of the top report's "
+                      + ", ".join(f"{rail} {value:.2f}%" for rail, value in sorted(drops["top"].items())))
+                drops["top"] = stand_in_drops(arguments.top_drop)
+            # A level that gives one figure for every rail counts it on each named rail
+            rails = sorted((set(drops["partition"]) | set(drops["top"])) - {"each rail"}) or ["each rail"]
             for rail in rails:
                 shares = {}
                 for name in ("partition", "top"):
@@ -260,7 +284,7 @@ def main():
                 detail = "  (" + ", ".join(f"{name} {value:.2f}% of {IR_DROP_SHARES_PCT[name]:g}%"
                                           for name, value in shares.items()) + ")"
                 judge(f"IR drop {rail}", sum(shares.values()), IR_DROP_TOTAL_MAX_PCT, "%", detail)
-        except Miss as error:
+        except (Miss, OSError) as error:
             unreadable("IR drop", error)
 
     # Port latency measured by the benches' workload runs
