@@ -5,69 +5,73 @@ One row a run of the partition or top flow. WNS and TNS are at SS with 5%
 on-chip variation and 30 ps uncertainty, on an ideal clock before the tree.
 Hold, overflow and DRC are given once the stage that produces them has run.
 
-==============  =======  ==============  ========  ========  =====  ========  ====  =================================
-Run             Commit   Stage reached   WNS (ps)  TNS       Hold   Overflow  DRC   Cell area (um2)
-==============  =======  ==============  ========  ========  =====  ========  ====  =================================
-port-place-1    0dcbaf2  placement       -218      -         -      -         -     not recorded
-port-place-2    0dcbaf2  placement       -28.5     -1.36 ns  -      -         -     9,722 (67,858 cells)
-port-place-3    ca37e21  placement       +42.0     0         -      -         -     9,693 (67,187 cells)
-port-route-1    ca37e21  detailed route  +25.5     0         -      25 edges  1080  not recorded
-port-route-2    ca37e21  detailed route  +22.1     0         +2.5   8 edges   0     10,089 (71,531 cells)
-port-route-3    ca37e21  detailed route  +43.5     0         +8.0   8 edges   0     10,034 (70,623 cells)
-port-signoff-1  ca37e21  sign-off        +60.6     0         +9.2   -         0     10,034 (70,623 cells)
-port-signoff-2  ac64090  sign-off        +24.1     0         +7.9   9 edges   0     10,048 (70,827 cells)
-port-route-4    54f5db4  detailed route  +39.6     0         +9.3   31 edges  0     10,044 (70,468 cells)
-port-signoff-3  54f5db4  sign-off        +49.1     0         +9.0   -         0     10,044 (70,468 cells)
-top-route-4     54f5db4  detailed route  +6.5      0         +6.2   13 edges  0     1,497 (12,172 cells, own)
-port-route-5    f82b563  detailed route  +57.1     0         -      54 edges  0     not recorded (46.3%)
-port-route-6    f82b563  detailed route  +31.2     0         +8.3   42 edges  0     10,077 (71,153 cells)
-port-signoff-4  f82b563  sign-off        +41.3     0         +7.8   -         0     10,077 (71,153 cells)
-top-route-5     f82b563  detailed route  +15.7     0         +5.4   -         0     1,455 (11,699 cells, own)
-port-route-7    f82b563  detailed route  +27.0     0         +7.7   87 edges  0     not recorded
-top-route-6     f82b563  detailed route  -3.3      -4.6 ps   +7.2   -         0     1,604 (13,432 cells, own)
-port-route-8    f82b563  detailed route  +48.7     0         -      54 edges  0     not recorded
-top-route-7     f82b563  detailed route  -0.8      -0.8 ps   +5.2   -         0     1,417 (11,373 cells, own)
-port-route-9    f82b563  detailed route  +44.1     0         -      46 edges  0     not recorded
-top-route-8     f82b563  detailed route  -8.2      -11.1 ps  +6.2   -         0     1,349 (10,497 cells, own)
-port-route-10   fb2e613  detailed route  +31.2     0         +8.3   42 edges  0     10,077 (71,153 cells)
-top-route-9     fb2e613  detailed route  +10.4     0         +7.7   2 edges   0     1,425 (11,302 cells, own)
-port-signoff-5  fb2e613  sign-off        +41.3     0         +7.8   -         0     10,077 (71,153 cells)
-top-signoff-1   ba84428  sign-off        +10.4     0         +7.7   -         -     1,425 (11,302 cells, own)
-top-route-10    3a057a6  detailed route  +36.4     0         +4.3   -         0     1,455 (11,736 cells, own)
-top-signoff-2   e5905c3  sign-off        +42.3     0         +4.3   -         422   1,455 (11,736 cells, own)
-top-signoff-3   f9a41cc  ir, drc         -         -         -      -         -     1,455 (11,736 cells, own)
-top-route-11    f9a41cc  detailed route  +22.6 f   0         +4.6   -         0     not recorded (3,771 hold buffers)
-port-route-11   d3b7bb5  detailed route  +15.0     0         +7.7   -         0     10,055 (71,401 cells)
-top-route-12    d3b7bb5  detailed route  +2.7 f    0         +2.2   -         0     not recorded (1,289 hold buffers)
-top-route-13    d3b7bb5  detailed route  -25.8 f   -25.8     -      -         0     not recorded
-port-route-12   d3b7bb5  detailed route  +32.9     0         +9.2   -         0     10,016 (71,201 cells)
-top-route-14    e024fb7  detailed route  +0.4      0         +7.9   -         0     1,282 (10,248 cells, own)
-top-signoff-4   e024fb7  ir, drc         -         -         -      -         -     1,282 (10,248 cells, own)
-top-route-15    beb4607  detailed route  +10.0     0         +7.9   -         0     1,281 (10,246 cells, own)
-port-signoff-6  7b6c751  sign-off        +39.9     0         +8.6   -         0     10,042 (70,971 cells)
-top-signoff-5   ba2e028  sign-off        +62.7     0         +10.1  -         337   1,491 (10,716 cells, own)
-port-route-13   e07a5bb  detailed route  +35.7     0         +9.7   -         -     not recorded
-top-route-16    37b5310  detailed route  +6.8 f    0         +8.7   -         414   not recorded (941 hold buffers)
-port-signoff-7  46788e5  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells)
-port-eco-a-1    f164cfb  ECO sign-off    +55.8     0         +8.7   -         -     2 cells added
-top-eco-b-1     a7f6cd4  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, 27 removed
-port-eco-a-2    20cc827  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, PASS
-top-signoff-6   46788e5  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own)
-top-eco-b-2     c645795  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, electrical fails
-top-eco-b-3     25c39b5  ECO sign-off    +56.7     0         +9.6   -         -     71 cells added, 23 removed
-port-signoff-8  cb5709a  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells), release 1.0
-port-eco-a-3    cb5709a  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, release 1.0
-top-signoff-7   cb5709a  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own), release 1.0
-top-eco-b-4     cb5709a  ECO sign-off    +56.7     0         +9.6   -         26    1,332 (71 added, 23 removed), release 1.0
-top-grid-1      6118fcb  sign-off        +59.1     0         +10.0  -         26    not recorded (own drop 1.48%)
-port-signoff-9  9afadf0  sign-off        +40.7     0         +7.5   -         0     10,044 (70,563 cells)
-port-eco-a-4    9afadf0  ECO sign-off    +40.7     0         +8.7   -         0     4 cells added, PASS
-top-signoff-8   9afadf0  sign-off        -17.9     -29.1 ps  -3.1   -         26    1,302 (10,303 cells, own), FAIL
-top-eco-b-5     9afadf0  ECO sign-off    -17.7     -28.8 ps  -3.1   -         26    1,311 (71 added, 23 removed), FAIL
-port-route-14   ce522f2  detailed route  +32.4     0         +3.0   -         -     10,095 (71,276 cells)
-top-route-17    ce522f2  detailed route  +22.9     0         +11.2  -         -     1,309 (10,615 cells, own)
-top-route-18    e596a66  detailed route  +22.5     0         +3.6   -         -     1,205 (8,951 cells, own)
-==============  =======  ==============  ========  ========  =====  ========  ====  =================================
+================  =======  ==============  ========  ========  =====  ========  ====  =================================
+Run               Commit   Stage reached   WNS (ps)  TNS       Hold   Overflow  DRC   Cell area (um2)
+================  =======  ==============  ========  ========  =====  ========  ====  =================================
+port-place-1      0dcbaf2  placement       -218      -         -      -         -     not recorded
+port-place-2      0dcbaf2  placement       -28.5     -1.36 ns  -      -         -     9,722 (67,858 cells)
+port-place-3      ca37e21  placement       +42.0     0         -      -         -     9,693 (67,187 cells)
+port-route-1      ca37e21  detailed route  +25.5     0         -      25 edges  1080  not recorded
+port-route-2      ca37e21  detailed route  +22.1     0         +2.5   8 edges   0     10,089 (71,531 cells)
+port-route-3      ca37e21  detailed route  +43.5     0         +8.0   8 edges   0     10,034 (70,623 cells)
+port-signoff-1    ca37e21  sign-off        +60.6     0         +9.2   -         0     10,034 (70,623 cells)
+port-signoff-2    ac64090  sign-off        +24.1     0         +7.9   9 edges   0     10,048 (70,827 cells)
+port-route-4      54f5db4  detailed route  +39.6     0         +9.3   31 edges  0     10,044 (70,468 cells)
+port-signoff-3    54f5db4  sign-off        +49.1     0         +9.0   -         0     10,044 (70,468 cells)
+top-route-4       54f5db4  detailed route  +6.5      0         +6.2   13 edges  0     1,497 (12,172 cells, own)
+port-route-5      f82b563  detailed route  +57.1     0         -      54 edges  0     not recorded (46.3%)
+port-route-6      f82b563  detailed route  +31.2     0         +8.3   42 edges  0     10,077 (71,153 cells)
+port-signoff-4    f82b563  sign-off        +41.3     0         +7.8   -         0     10,077 (71,153 cells)
+top-route-5       f82b563  detailed route  +15.7     0         +5.4   -         0     1,455 (11,699 cells, own)
+port-route-7      f82b563  detailed route  +27.0     0         +7.7   87 edges  0     not recorded
+top-route-6       f82b563  detailed route  -3.3      -4.6 ps   +7.2   -         0     1,604 (13,432 cells, own)
+port-route-8      f82b563  detailed route  +48.7     0         -      54 edges  0     not recorded
+top-route-7       f82b563  detailed route  -0.8      -0.8 ps   +5.2   -         0     1,417 (11,373 cells, own)
+port-route-9      f82b563  detailed route  +44.1     0         -      46 edges  0     not recorded
+top-route-8       f82b563  detailed route  -8.2      -11.1 ps  +6.2   -         0     1,349 (10,497 cells, own)
+port-route-10     fb2e613  detailed route  +31.2     0         +8.3   42 edges  0     10,077 (71,153 cells)
+top-route-9       fb2e613  detailed route  +10.4     0         +7.7   2 edges   0     1,425 (11,302 cells, own)
+port-signoff-5    fb2e613  sign-off        +41.3     0         +7.8   -         0     10,077 (71,153 cells)
+top-signoff-1     ba84428  sign-off        +10.4     0         +7.7   -         -     1,425 (11,302 cells, own)
+top-route-10      3a057a6  detailed route  +36.4     0         +4.3   -         0     1,455 (11,736 cells, own)
+top-signoff-2     e5905c3  sign-off        +42.3     0         +4.3   -         422   1,455 (11,736 cells, own)
+top-signoff-3     f9a41cc  ir, drc         -         -         -      -         -     1,455 (11,736 cells, own)
+top-route-11      f9a41cc  detailed route  +22.6 f   0         +4.6   -         0     not recorded (3,771 hold buffers)
+port-route-11     d3b7bb5  detailed route  +15.0     0         +7.7   -         0     10,055 (71,401 cells)
+top-route-12      d3b7bb5  detailed route  +2.7 f    0         +2.2   -         0     not recorded (1,289 hold buffers)
+top-route-13      d3b7bb5  detailed route  -25.8 f   -25.8     -      -         0     not recorded
+port-route-12     d3b7bb5  detailed route  +32.9     0         +9.2   -         0     10,016 (71,201 cells)
+top-route-14      e024fb7  detailed route  +0.4      0         +7.9   -         0     1,282 (10,248 cells, own)
+top-signoff-4     e024fb7  ir, drc         -         -         -      -         -     1,282 (10,248 cells, own)
+top-route-15      beb4607  detailed route  +10.0     0         +7.9   -         0     1,281 (10,246 cells, own)
+port-signoff-6    7b6c751  sign-off        +39.9     0         +8.6   -         0     10,042 (70,971 cells)
+top-signoff-5     ba2e028  sign-off        +62.7     0         +10.1  -         337   1,491 (10,716 cells, own)
+port-route-13     e07a5bb  detailed route  +35.7     0         +9.7   -         -     not recorded
+top-route-16      37b5310  detailed route  +6.8 f    0         +8.7   -         414   not recorded (941 hold buffers)
+port-signoff-7    46788e5  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells)
+port-eco-a-1      f164cfb  ECO sign-off    +55.8     0         +8.7   -         -     2 cells added
+top-eco-b-1       a7f6cd4  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, 27 removed
+port-eco-a-2      20cc827  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, PASS
+top-signoff-6     46788e5  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own)
+top-eco-b-2       c645795  ECO sign-off    +56.8     0         +7.8   -         -     78 cells added, electrical fails
+top-eco-b-3       25c39b5  ECO sign-off    +56.7     0         +9.6   -         -     71 cells added, 23 removed
+port-signoff-8    cb5709a  sign-off        +55.8     0         +8.7   -         0     9,994 (70,494 cells), release 1.0
+port-eco-a-3      cb5709a  ECO sign-off    +55.8     0         +8.7   -         0     2 cells added, release 1.0
+top-signoff-7     cb5709a  sign-off        +56.8     0         +10.4  -         26    1,323 (10,745 cells, own), release 1.0
+top-eco-b-4       cb5709a  ECO sign-off    +56.7     0         +9.6   -         26    1,332 (71 added, 23 removed), release 1.0
+top-grid-1        6118fcb  sign-off        +59.1     0         +10.0  -         26    not recorded (own drop 1.48%)
+port-signoff-9    9afadf0  sign-off        +40.7     0         +7.5   -         0     10,044 (70,563 cells)
+port-eco-a-4      9afadf0  ECO sign-off    +40.7     0         +8.7   -         0     4 cells added, PASS
+top-signoff-8     9afadf0  sign-off        -17.9     -29.1 ps  -3.1   -         26    1,302 (10,303 cells, own), FAIL
+top-eco-b-5       9afadf0  ECO sign-off    -17.7     -28.8 ps  -3.1   -         26    1,311 (71 added, 23 removed), FAIL
+port-route-14     ce522f2  detailed route  +32.4     0         +3.0   -         -     10,095 (71,276 cells)
+top-route-17      ce522f2  detailed route  +22.9     0         +11.2  -         -     1,309 (10,615 cells, own)
+top-route-18      e596a66  detailed route  +22.5     0         +3.6   -         -     1,205 (8,951 cells, own)
+port-signoff-10   a36319c  sign-off        +32.4     0         +3.0   -         0     10,095 (71,276 cells), PASS
+port-eco-a-5      a36319c  ECO sign-off    +32.4     0         +3.0   -         0     4 cells added, PASS
+top-signoff-9     a36319c  sign-off        +22.5     0         +3.6   -         26    1,205 (8,951 cells, own), OPEN
+top-eco-b-6       a36319c  ECO sign-off    +22.5     0         +3.6   -         26    73 cells added, 24 removed, OPEN
+================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
 hold is the worst of SS and FF. Overflow counts global-route edges over
@@ -140,3 +144,8 @@ Records
 * ``lane_windows.rst``: the lane pins' hold window moved into the
   partition, the top's hold repair held to ends that miss, the top's outline
   and the patch's slews (port-route-14, top-route-17 and -18).
+* ``whole_run_3.rst``: the whole run of the lane windows' fix, the
+  partition signed off and the top open only on the command's two 'tool:'
+  rows in both revisions, and the own checks, which all pass once the
+  partition's targets read the top's own drop estimate (port-signoff-10,
+  port-eco-a-5, top-signoff-9, top-eco-b-6).
