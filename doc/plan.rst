@@ -395,6 +395,12 @@ The top's own logic places 10% under its estimate, and the statistics
 engine is three quarters of it. Its placed count is twice its synthesized
 count because of the port and hold buffers.
 
+The figures above are those of the freeze at 306974a. In the whole run of
+commit a36319c the partition synthesizes to 63,128 cells and places
+71,276, and the top's own logic synthesizes to 5,570 and places 8,951,
+since its hold repair no longer pads lane nets (180 hold buffers against
+3,125). The core then places 294,055 cells, 0.8% under the planned size.
+
 The tables give the synthesized cells of each unit instance. They come from
 a synthesis that keeps the hierarchy, whose sums lie 0.14% (partition) and
 0.27% (top) above the flat netlists that the flow builds. SRAMs are counted
@@ -648,8 +654,18 @@ fed7206  drop of the whole marker gap shortly before a          164 cycles at th
 =======  =====================================================  ==========================
 
 The partition outline follows the netlist, so the changed partition has a
-die of 226.80 x 115.56 um (26,209 um2) and the top 941.54 x 163.08 um
-(0.154 mm2), both inside the outline at the freeze.
+die of 227.34 x 115.83 um (26,332.8 um2) and the top 943.65 x 163.35 um
+(154,145.2 um2), both inside the outline at the freeze.
+
+The RTL is frozen again at commit a36319c, whose RTL is that of 9afadf0.
+Its whole run (run record Whole run of commit a36319c) signs off the
+partition in both revisions and leaves the top open in both on the sign-off
+command's two faults alone, its supply drop and its DRC at the partitions'
+register files, for which the project's own checks stand in and pass. The
+remaining misses are listed with their figures in the pending list of the
+sign-off configuration. Changes A and B are made as ECOs on this base, and
+a later RTL change again needs a failing run or a review finding as its
+reason.
 
 Units
 -----

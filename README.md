@@ -86,41 +86,80 @@ the partition and change B 71 to the top, with 23 removed; none is moved
 or resized (`runs/eco_2.rst`). `doc/integration.rst` tells you how to use
 the hand-off views of both revisions.
 
-### After release 1.0
+## Main after release 1.0
 
-Release 1.0 stays the hand-off. Main has moved on, and its last whole run
-(`runs/whole_run_2.rst`, commit 9afadf0, own checks on 4c38a20) signs off
-the partition in both revisions and leaves the top failing on timing that
-the rebuilt partition moved:
+Release 1.0 stays the hand-off. Main's last whole run is that of commit
+a36319c (`runs/whole_run_3.rst`): one
+`make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone with
+an empty build folder, with the `signoff` command at version 1.6d. It signs
+off the partition in both revisions, and leaves the top open in both on the
+command's two 'tool:' rows alone:
 
 | Level | Base | Revision ab |
 |---|---|---|
-| Partition | SIGNOFF PASS, 27 checks (port-signoff-9), setup +40.7 ps, hold +7.5 ps | SIGNOFF PASS, 28 checks (port-eco-a-4) |
-| Top | SIGNOFF FAIL (top-signoff-8): setup -17.9 ps at SS on `tx_ready`, hold -3.1 ps at FF on `rx_valid`, die 0.05 um2 over its outline; `ir` and `drc` open as 'tool:' rows | SIGNOFF FAIL (top-eco-b-5): the same, and two slews of change B's patch |
-| Flat timing | setup -26.5 ps at SS, hold +4.0 ps at FF | setup -26.8 ps, hold +4.7 ps |
-| Top supply drop, own estimate | 1.53% VDD, 1.73% VSS (met) | 1.52%, 1.73% (met) |
+| Partition | SIGNOFF PASS, 27 checks (port-signoff-10) | SIGNOFF PASS, 28 checks (port-eco-a-5) |
+| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-9) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-6) |
+
+Make ended that run with exit 1 on one own check: the partition's targets
+summed the command's top drop, the figure of the 'tool:' row, with the
+partition's. Commit d9fc173 reads the top's share from the own estimate
+(`make top-ir`) that stands in for that row. The own checks of both
+revisions then ran again in the same clone on d9fc173 and all pass, so no
+whole run of d9fc173 itself has been made yet. Each figure below comes from
+the runs named above or from that second run of the own checks.
+
+| Target | Limit | Base | Revision ab |
+|---|---|---|---|
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +32.4 ps, hold +3.0 ps | the same |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +22.5 ps, hold +3.6 ps | the same |
+| Fabric clock (top only) | 4.0 ns | met in both modes | met in both modes |
+| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +20.9 ps at SS, hold +3.9 ps at FF | setup +20.9 ps at SS, hold +4.2 ps at FF |
+| Scan shift | 100 MHz | 8 chains (9,243 flops) and 36 (38,540) shift in simulation | 8 chains (9,243 flops) and 36 (38,556) shift in simulation |
+| Port latency, workload | 160 cycles | 157 (partition), 151 (top) | the same |
+| Port latency, worst transmit marker phase | 160 cycles | 159 at the run's eight phases (158 with the transmit side fast, 159 slow); 161 at one of 64 phases (listed miss) | 159 at the eight phases |
+| Decoder throughput | 48 cycles a codeword | 48 | 48 |
+| Partition utilization | 46% | 45.77% | 45.77% |
+| Channels between partitions | 12 um | 9.83 um | 9.83 um |
+| SLVT share | 32% | 1.91% partition, 6.61% top | 1.91% partition, 6.57% top |
+| Static IR drop, partition share | 1% | 0.870% | 0.870% |
+| Static IR drop, top share and sum | 2%, 3% | own estimate 1.28% VDD and 1.42% VSS, sum 2.15% and 2.29%; the command's 4.21% and 4.50% are a listed fault of the command | the same |
+| DRC | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed fault of the command) | the same |
+| Cells changed by an ECO | 300 a partition, 100 at the top | - | 4 added in the partition, 73 added and 24 removed at the top, none moved |
+| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 63,128 synthesized, 71,276 placed | 71,280 placed |
+| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,570 synthesized, 8,951 placed | 9,000 placed |
+| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 294,055 placed | 294,120 placed |
+| Power, workload | none | partition 101.4 mW; top 422.1 mW with its four partitions | the same |
+| Line and branch coverage | 90% | partition 99.67% and 99.41%; top 99.40% and 98.86% | partition the same; top 99.40% and 98.87% |
+| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | the same |
+
+What changed on main since release 1.0:
 
 - The rate matcher keeps its FIFO levels normal while the transmit side
   runs faster than the line rate, which ends the frames that the top
   testbench cut while it settled the FIFO at full speed (commits 9f981df and
   9afadf0, `runs/latency.rst`, DR-23 and DR-30 to DR-32 in
-  `doc/design_review.rst`). All twelve top runs pass at seeds 1 to 30, the
-  port figures are unchanged, and both testbenches gained a trial that
-  fails without the watch. With those trials (commit 4c38a20) the command's
-  function groups pass on all four configurations, with 29 of 30 mutants
-  caught at each level and 17 and 18 of 20 control mutants.
-- The rebuilt partition widened its setup and hold window at the lane pins
-  by about 50 ps, so the top's hold repair and setup no longer fit at
-  `tx_ready[15]`, and its die came out at the freeze outline, which the
-  top's floorplan rounds 0.05 um2 over its own. These misses are listed in
-  `signoff/pending` and wait for a partition whose lane windows the top's
-  budget bounds on both sides.
+  `doc/design_review.rst`).
+- The partition takes its lane inputs as early as 40 ps ahead of its mean
+  clock arrival and pads its own short lane paths, and the top's hold
+  repair after routing pads only ends that miss. The top's lane timing went
+  from -17.9 ps (setup) and -3.1 ps (hold) in top-signoff-8 to +22.5 and
+  +3.6 ps, flat timing from -26.5 ps to +20.9 ps, and the top's hold buffers
+  on lane chains from 1,243 of 1,703 to none of 180
+  (`runs/lane_windows.rst`).
+- The top's core width is rounded down to whole sites, so its die
+  (154,145.2 um2) lies inside its outline at the freeze, and the ECO stage
+  buffers the slow nets of change B's patch.
 - The grid change over the statistics register files (commit 3c018fd)
-  meets the top's 2% share in a whole run on both rails and in both
-  revisions, and the row `top_ir` is gone.
-- `make signoff` reaches the revision's own checks when the base's own
-  checks report a listed miss (commit 8d88b3d), and `make handoff` lists
-  the Liberty views correctly (commit 7841705).
+  meets the top's 2% share of supply drop in the own estimate.
+
+The command's two 'tool:' rows stand as at release 1.0. Its top drop hangs
+each partition's load on one node at the partition's centre, and
+`scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
+it. Its top DRC does not draw the partitions' register files, and the
+partition's own DRC stands in for it. The other rows of
+`signoff/pending` are listed misses and weaknesses: the latency at one of
+64 marker phases, the partition's hold buffers behind its lane inputs, two
+surviving control mutants and one frame cut at one seed of sixty.
 
 ## Building and testing
 
