@@ -164,41 +164,45 @@ Reset
 
 The port registers ``rst_core_n`` once more before its fan-out, so every
 register of the port returns to its reset state one clock edge after the
-first edge at which ``rst_core_n`` is low, and leaves it one edge after
-``rst_core_n`` rises. From then on until two cycles after ``rst_core_n``
-rises, ``tx_valid``, ``tx_data`` and all ``sts_*`` and ``stat_*`` outputs
-are 0, and ``rx_data`` is ignored. After reset the transmit lanes send
-local fault ordered sets (in codewords with markers) until received data
-reaches them (section Rate matching).
+first edge at which ``rst_core_n`` is low. The registers leave reset at the
+second ``clk_core`` edge at which ``rst_core_n`` is 1, and that edge takes
+the first ``rx_data`` word that counts. Until that edge, ``tx_valid``,
+``tx_data`` and all ``sts_*`` and ``stat_*`` outputs are 0, and ``rx_data``
+is ignored. After reset the transmit lanes send local fault ordered sets (in
+codewords with markers) until received data reaches them (section Rate
+matching).
 
 Receive
 ~~~~~~~
 
 Each lane searches its bit stream for its own pattern at every bit offset.
-Only words with ``rx_valid`` at 1 count. The search window holds the newest
-lane word in bits [79:40] and the valid word before it in bits [39:0], and
-at offset s (0 to 39) the candidate is bits [s+40:s+1] of the window, so
-every candidate ends in the newest word. When several offsets match, the
-lowest is taken. The lane locks when the pattern matches again at the same
-offset exactly ``cfg_am_spacing`` x 33 lane words later. If that compare
-misses but the pattern matches at another offset, the lane takes it as a new
-first match, and if the pattern matches nowhere, the lane searches again.
+Only words with ``rx_valid`` at 1 count. On each lane ``rx_valid`` may be 1
+in at most 33 of every 48 cycles on average, which is the decoder's rate.
+The line gives 5 in 8. The search window holds the newest lane word in bits
+[79:40] and the valid word before it in bits [39:0], and at offset s (0 to
+39) the candidate is bits [s+40:s+1] of the window, so every candidate ends
+in the newest word. When several offsets match, the lowest is taken. The
+lane locks when the pattern matches again at the same offset exactly
+``cfg_am_spacing`` x 33 lane words later. If that compare misses but the
+pattern matches at another offset, the lane takes it as a new first match,
+and if the pattern matches nowhere, the lane searches again.
 
 A locked lane cuts its stream into aligned words that start at the pattern,
 so that each holds four whole symbols. It counts lane words and checks the
 pattern at each expected marker position. It loses lock at the third
-expected marker in a row that fails to match, and then searches again. A
-lane does not look for the patterns of other lanes, so the lanes must
-arrive in order.
+expected marker in a row that fails to match, and then searches again.
+``sts_lane_locked[n]`` changes 3 cycles after the lane word on ``rx_data``
+that makes or loses the lock. A lane does not look for the patterns of other
+lanes, so the lanes must arrive in order.
 
 Each lane writes its aligned words into its own deskew buffer of 4096 bits
-(64 entries of 64 bits), starting with a marker word. After lock this is
-the marker word that completes the lock. Decoding starts once every lane
-has written its marker word, and ``sts_aligned`` rises one cycle later. The
-first codeword after alignment is a marker codeword, and the receiver
-counts every ``cfg_am_spacing``-th codeword after it as a marker codeword,
-whatever its content. The marker group of a marker codeword is not passed
-on.
+(64 entries of 64 bits), starting with a marker word. After lock this is the
+marker word that completes the lock. Decoding starts once every lane has
+written its marker word, and ``sts_aligned`` rises one cycle later, 5 cycles
+after the marker word of the last lane to start is on ``rx_data``. The first
+codeword after alignment is a marker codeword, and the receiver counts every
+``cfg_am_spacing``-th codeword after it as a marker codeword, whatever its
+content. The marker group of a marker codeword is not passed on.
 
 With ``rx_valid`` in the regular line-rate pattern, five valid words in
 every eight cycles, a lane can be up to 100 lane words (155 ns at
@@ -206,9 +210,11 @@ every eight cycles, a lane can be up to 100 lane words (155 ns at
 early in a burst take buffer room as well, so a burstier pattern lowers the
 tolerated skew. Five valid words in a row followed by three idle cycles
 still allow 100 words, and ten in a row followed by six idle cycles do not.
-The skew must also stay below ``cfg_am_spacing`` x 33 - 100 lane words, or
-the lanes can deskew to markers of different codewords. This limits the
-skew only at a spacing below 7 (31 lane words at a spacing of 4).
+The skew must also stay below ``cfg_am_spacing`` x 33 - 104 lane words, or a
+lane that starts one marker early can wait for the other lanes without an
+overflow. The port then deskews to markers of different codewords, and every
+codeword is uncorrectable while ``sts_aligned`` can stay 1. This limits the
+skew only at a spacing below 7 (27 lane words at a spacing of 4).
 
 Deskew restarts in two cases:
 
@@ -217,10 +223,11 @@ Deskew restarts in two cases:
   after alignment, and ``stat_skew_error`` pulses once.
 * A lane that has started writing loses lock. There is no pulse.
 
-On a restart ``sts_aligned`` falls, the buffers are emptied, and every
-locked lane starts again at its next marker word. While a lane relocks, the
-other lanes keep writing and can overflow, and every such overflow pulses
-``stat_skew_error``.
+On a restart ``sts_aligned`` falls, 5 cycles after the lane word on
+``rx_data`` that overflows a buffer or 4 cycles after the word that loses
+the lock. The buffers are emptied, and every locked lane starts again at its
+next marker word. While a lane relocks, the other lanes keep writing and can
+overflow, and every such overflow pulses ``stat_skew_error``.
 
 Decode
 ~~~~~~
@@ -353,14 +360,15 @@ Local fault). The local fault ordered set is the 66-bit control block of type
 * Local fault. The link is down from reset, and whenever ``sts_aligned`` is
   0, until the first pair that holds a received block is sent while
   ``sts_aligned`` is 1. While it is down, fill blocks are local fault
-  ordered sets. Blocks already decoded when alignment is lost still leave
-  in order. A frame open on the transmit side when the FIFO runs dry is
-  closed by the underrun rule's error block. When a lane stops delivering
-  words, the FIFO can run dry before the missing marker makes
-  ``sts_aligned`` fall, and idle fill is sent until then. From the fall of
-  ``sts_aligned`` on, local fault ordered sets are sent until realignment
-  and the first received block that the hunt keeps, normally the next
-  start block.
+  ordered sets. Blocks already decoded when alignment is lost still leave in
+  order. A frame open on the transmit side when the FIFO runs dry is closed
+  by the underrun rule's error block. When a lane stops delivering words,
+  the FIFO can run dry before the missing marker makes ``sts_aligned`` fall,
+  and idle fill is sent until then. When every lane stops, no marker is
+  missed, so ``sts_aligned`` stays 1 and idle fill is sent until words
+  arrive again. From the fall of ``sts_aligned`` on, local fault ordered
+  sets are sent until realignment and the first received block that the hunt
+  keeps, normally the next start block.
 
 In the cycle in which a waiting error block is stored beside a held-back
 block, only the first of the two blocks received in that cycle can be
@@ -377,11 +385,15 @@ Transmit
 The transmit side transcodes, inserts a marker codeword every
 ``cfg_am_spacing`` codewords (the first codeword after reset is one),
 RS-encodes, and distributes the symbols to the four lanes as above. It
-decides whether a codeword is a marker codeword while it builds the
-codeword before, when that codeword's last 257-bit block is taken. The next
-codeword is a marker codeword when its distance from the last marker
-codeword, in codewords, is at least the value of ``cfg_am_spacing`` at that
-moment. A new, smaller value therefore takes effect at once.
+decides whether a codeword is a marker codeword while it builds the codeword
+before, when that codeword's last 257-bit block is taken. The next codeword
+is a marker codeword when its distance from the last marker codeword, in
+codewords, is at least the value of ``cfg_am_spacing`` at that moment. A
+new, smaller value therefore takes effect at once. The first word of the
+codeword that a decision is for transfers on ``tx_data`` 8 to 10 cycles
+after the decision with ``tx_ready`` paced evenly at the line rate, 8 cycles
+after it with ``tx_ready`` held at 1, and later while ``tx_ready`` holds the
+lanes.
 
 Lane n's word transfers when ``tx_valid[n]`` and ``tx_ready[n]`` are both
 1, and ``tx_data`` holds the word until then. ``tx_valid`` never falls
@@ -397,9 +409,12 @@ Latency
 With lanes aligned, equal rates and no idle inserted, the first bit of a
 codeword's first 66-bit block is meant to leave on ``tx_data`` at most 160
 cycles after symbol 0 of that codeword enters on ``rx_data``. The first bit
-of a block is taken as bit 0 of the 257-bit block that carries it. This
-needs the default ``KES_PE`` = 22. Every smaller value adds 14 cycles or
-more.
+of a block is taken as bit 0 of the 257-bit block that carries it. The
+latency counts from the cycle in which the lane word that holds the first
+bit of symbol 0 is on ``rx_data`` with ``rx_valid`` at 1 to the cycle in
+which the lane word that holds the block's first bit transfers on
+``tx_data``. This needs the default ``KES_PE`` = 22. Every smaller value
+adds 14 cycles or more.
 
 The latency depends on where the transmit marker group falls against the
 received marker codeword at the FIFO. The port testbench measures the
@@ -529,9 +544,10 @@ AHB-Lite transfers
 
 The slave takes NONSEQ and SEQ transfers with ``hsel``, ``hready`` and
 ``htrans[1]`` at 1, and ignores ``haddr[1:0]``, ``hburst`` and ``hprot``. A
-write takes ``hwdata`` in its data phase. A transfer with ``hsize`` other
-than word gets the two-cycle ERROR response at any address. Addresses
-without a register read as zero and ignore writes, with OKAY.
+write takes ``hwdata`` in its data phase. A read returns the value that the
+register holds in the last cycle of its data phase. A transfer with
+``hsize`` other than word gets the two-cycle ERROR response at any address.
+Addresses without a register read as zero and ignore writes, with OKAY.
 
 Register accesses complete in one data-phase cycle without wait states.
 Core-side accesses are reads of a counter low word and writes to
@@ -580,12 +596,14 @@ zero. ``AM_SPACING`` reads back as written, and a value below 4 acts as 4.
 cycles after it, as seen through a synchronizer. ``CORE_STATUS[1]`` is 1
 while the statistics engine clears the counters. After a write of 1 to
 ``STAT_CTRL`` it reads 1 from the next transfer on until that clear has
-ended, and for 12 ``clk_fabric`` cycles at least. During a core reset the
-engine is idle, so ``CORE_STATUS[1]`` shows only that 12-cycle hold, and
-``PORT_STATUS`` reads 0x20202020. Status bits
-pass two-flop synchronizers and lag the ports by up to three ``clk_fabric``
-cycles and one ``clk_core`` cycle. A write to ``AM_SPACING`` or ``RM_CTRL``
-reaches every port within 12 ``clk_fabric`` cycles.
+ended, and for 12 ``clk_fabric`` cycles at least. A ``STAT_CTRL`` write that
+gets ERROR clears nothing and does not set ``CORE_STATUS[1]``. During a core
+reset the engine is idle, so ``CORE_STATUS[1]`` shows only the 12-cycle hold
+of a write taken while ``CORE_STATUS[0]`` was still 0, and ``PORT_STATUS``
+reads 0x20202020. Status bits pass two-flop synchronizers and lag the ports
+by up to three ``clk_fabric`` cycles and one ``clk_core`` cycle. A write to
+``AM_SPACING`` or ``RM_CTRL`` reaches every port within 12 ``clk_fabric``
+cycles.
 
 An uncorrectable codeword on port p sets ``INT_STATUS`` bit 4+p, and a frame
 dropped by port p sets bit 8+p, within five ``clk_fabric`` cycles of the
