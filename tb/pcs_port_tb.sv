@@ -4,9 +4,9 @@
 
 module pcs_port_tb;
 
-  localparam int MAX_CODEWORDS = 2048;
+  localparam int MAX_CODEWORDS = 8192;
   localparam int MAX_BLOCKS = MAX_CODEWORDS * 80;
-  localparam int MAX_FRAMES = 16384;
+  localparam int MAX_FRAMES = 65536;
   localparam int RX_RING = 4096;
   localparam int TX_RING = 1024;
   localparam int PEND_RING = 4096;
@@ -87,6 +87,7 @@ module pcs_port_tb;
   longint      cycle = 0;
   longint      watchdog_cycles = 60000;
   int          errors = 0;
+  int          error_limit = 50;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   // Clock
@@ -346,6 +347,10 @@ module pcs_port_tb;
   int          pending_write = 0;
   int          frames_made = 0;
 
+  // Give each frame and the gap before it blocks_per_frame blocks in all
+  bit          frame_fills_gap = 1'b0;
+  int          blocks_per_frame = 20;
+
   // Frames still to queue, no limit when negative
   int          frames_left = -1;
   int          frame_end_pending = 0;
@@ -381,7 +386,7 @@ module pcs_port_tb;
       push_pending(BLOCK_IDLE, 0);
     end
     frames_made++;
-    length = random_range(length_min, length_max);
+    length = frame_fills_gap ? 8 * (blocks_per_frame - 2 - gap) : random_range(length_min, length_max);
     for (int i = 0; i <= length / 8 + 1; i++) push_pending(frame_block(frames_made, length, i), (i == 0) ? frames_made : 0);
     frame_end_pending = pending_write;
     if (frames_left > 0) frames_left--;
@@ -741,6 +746,15 @@ module pcs_port_tb;
   int          tx_lane_spread = 0;
   int          tx_lane_spread_limit = 4;
 
+  // SerDes buffer of each transmit lane, drained at tx_rate
+  // tx_ready falls when the buffer holds serdes_depth words and rises again
+  // once it has drained to serdes_raise. A depth of 0 paces tx_ready evenly.
+  int          serdes_depth = 0;
+  int          serdes_raise = 0;
+  int          serdes_level [4] = '{0, 0, 0, 0};
+  bit          serdes_open [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  longint      serdes_dry = 0;
+
   // Comparator state
   logic [65:0] held_start;
   longint      held_start_time;
@@ -786,7 +800,11 @@ module pcs_port_tb;
   bit     out_raw_inside = 1'b0;
   bit     seek_first_start = 1'b0;
   bit     error_since_up = 1'b0;
+  int     fragments_joined = 0;
   int     hunt_lock_block = -1;
+  bit     fault_rule_watch = 1'b0;
+  bit     fault_rule_armed = 1'b0;
+  int     fault_rule_breaks = 0;
 
   // Watch of one frame that a loss of alignment cuts
   // 0 off, 1 waiting for the frame, 2 inside it, 3 closed by an error block,
@@ -871,6 +889,8 @@ module pcs_port_tb;
       carry_bits[lane][39:32] = 8'(random_word());
       rx_phase[lane] = random_word();
       tx_phase[lane] = random_word();
+      serdes_level[lane] = 0;
+      serdes_open[lane] = 1'b1;
     end
     frame_codeword = -1;
     frame_armed = 1'b0;
@@ -957,6 +977,7 @@ module pcs_port_tb;
   endfunction
 
   function automatic void matched(input logic [65:0] block, input longint sent);
+    if (count_gaps) count_gap_change(output_gap_idles - expected_gap_idles);
     if (count_gaps && output_gap_idles != expected_gap_idles) begin
       gap_differences++;
       idles_added += output_gap_idles - expected_gap_idles;
@@ -971,6 +992,15 @@ module pcs_port_tb;
     blocks_matched++;
     expected_step();
     note_output(block);
+  endfunction
+
+  // Fill blocks inserted and idle blocks deleted between packets
+  int     fill_inserted = 0;
+  int     idles_deleted = 0;
+
+  function automatic void count_gap_change(input int change);
+    if (change > 0) fill_inserted += change;
+    else idles_deleted -= change;
   endfunction
 
   // Find where a frame starts, -1 if unknown
@@ -1062,6 +1092,21 @@ module pcs_port_tb;
     fault = block == BLOCK_LOCAL_FAULT;
     came_up = 1'b0;
 
+    // Once a local fault ordered set follows a fall of sts_aligned, nothing else
+    // may leave until the port is aligned again
+    if (fault_rule_watch) begin
+      if (fault && link_fall_time > link_rise_time && sent > link_fall_time) begin
+        fault_rule_armed = 1'b1;
+      end else if (!fault && fault_rule_armed) begin
+        if (link_rise_time > link_fall_time && sent > link_rise_time) begin
+          fault_rule_armed = 1'b0;
+        end else begin
+          fault_rule_breaks++;
+          link_fail($sformatf("block %017h sent at %0d after a local fault ordered set and before realignment", block, sent));
+        end
+      end
+    end
+
     if (fault) begin
       fault_blocks++;
       if (out_raw_inside) link_fail($sformatf("local fault ordered set inside a frame, sent at %0d", sent));
@@ -1097,8 +1142,10 @@ module pcs_port_tb;
     if (seek_first_start && !fault) begin
       if (is_start(block)) seek_first_start = 1'b0;
       else if (block == BLOCK_ERROR) error_since_up = 1'b1;
-      else if (!error_since_up && frame_fragment(block))
-        link_fail($sformatf("block %017h sent after alignment before any start block", block));
+      else if (!error_since_up && frame_fragment(block)) begin
+        fragments_joined++;
+        link_fail($sformatf("block %017h sent at %0d after alignment before any start block", block, sent));
+      end
     end
 
     // A frame cut by a loss of alignment ends with an error block, and only
@@ -1423,7 +1470,7 @@ module pcs_port_tb;
         if (prefix_words[lane] > 0) begin
           prefix_words[lane]--;
         end else begin
-          while (rx_ring_read[lane] + 2 > rx_ring_write[lane] && errors < 50) build_codeword();
+          while (rx_ring_read[lane] + 2 > rx_ring_write[lane] && errors < error_limit) build_codeword();
           if (lane == 0 && rx_ring_read[0] % 33 == 0 && rx_ring_read[0] / 33 < MAX_CODEWORDS)
             codeword_rx_time[rx_ring_read[0] / 33] = cycle + 1;
           if (lane == 0 && frame_codeword >= 0 && rx_ring_read[0] == 33 * frame_codeword) rx_rate = frame_rate;
@@ -1460,7 +1507,17 @@ module pcs_port_tb;
     for (int lane = 0; lane < 4; lane++) begin
       sum = {1'b0, tx_phase[lane]} + {1'b0, tx_rate};
       tx_phase[lane] = sum[31:0];
-      ready[lane] = (sum[32] || tx_full) && tx_on && lane != tx_stall_lane;
+      if (serdes_depth > 0) begin
+        // Fill and drain the SerDes buffer, then apply its hysteresis
+        if (tx_valid[lane] && tx_ready[lane]) serdes_level[lane]++;
+        if (sum[32] && serdes_level[lane] > 0) serdes_level[lane]--;
+        else if (sum[32] && sts_aligned) serdes_dry++;
+        if (serdes_level[lane] >= serdes_depth) serdes_open[lane] = 1'b0;
+        else if (serdes_level[lane] <= serdes_raise) serdes_open[lane] = 1'b1;
+        ready[lane] = (serdes_open[lane] || tx_full) && tx_on && lane != tx_stall_lane;
+      end else begin
+        ready[lane] = (sum[32] || tx_full) && tx_on && lane != tx_stall_lane;
+      end
     end
     tx_ready <= ready;
 
@@ -1579,7 +1636,7 @@ module pcs_port_tb;
       locked_before = '0;
     end
 
-    if (errors >= 50) begin
+    if (errors >= error_limit) begin
       $display("[%0d] too many errors, run stopped", cycle);
       finish_run();
     end
@@ -2359,7 +2416,7 @@ module pcs_port_tb;
     // Lane 2 without signal for two marker periods from a codeword at least two
     // codewords into a frame with at least 400 blocks after it
     start = -1;
-    while (start < 0 && errors < 50) begin
+    while (start < 0 && errors < error_limit) begin
       @(negedge clk_core);
       if (rx_ring_read[2] % 33 != 0) continue;
       codeword = rx_ring_read[2] / 33;
@@ -2390,6 +2447,225 @@ module pcs_port_tb;
     $display("[%0d] %0d local fault ordered sets in all, link up %0d times", cycle, fault_blocks, link_ups);
     if (link_ups != 3) fail($sformatf("link up %0d times, expected 3", link_ups));
     fast_transmit_trial();
+  endtask
+
+  // Read a numeric plusarg, or take the default
+  function automatic int plusarg_or(input string name, input int value);
+    int given;
+    if ($value$plusargs({name, "=%d"}, given)) return given;
+    return value;
+  endfunction
+
+  // Carry frames for a number of cycles after alignment, then check that every
+  // frame left whole
+  // The run stops early at the first frame lost, since one is enough to fail.
+  task automatic rate_match_trial(input string name, input int cycles, input int phase);
+    int lost_before;
+    int done;
+    int step;
+    if (phase >= 0) start_at_marker_phase(phase);
+    else start_segment(5);
+    wait_aligned(4000);
+    clear_counts();
+    lost_before = blocks_lost;
+    fill_inserted = 0;
+    idles_deleted = 0;
+    serdes_dry = 0;
+    if (marker_phases_seen > 0) $display("[%0d] %s: transmit markers %0d cycles after received markers", cycle, name, marker_phase);
+
+    // Report every 10,000 cycles and stop at the first loss
+    done = 0;
+    while (done < cycles && errors == 0) begin
+      step = (cycles - done < 1000) ? cycles - done : 1000;
+      wait_cycles(step);
+      done += step;
+      if (done % 10000 == 0 || done >= cycles)
+        $display("[%0d] %s: %0d cycles, %0d frames matched, %0d fill blocks inserted, %0d idle blocks deleted", cycle, name,
+                 done, frames_matched, fill_inserted, idles_deleted);
+      if (whole_drops + cut_frames + continued + drop_pulses != 0 || blocks_lost != lost_before) begin
+        $display("[%0d] %s: frame lost after %0d cycles", cycle, name, done);
+        break;
+      end
+    end
+    drain(4000);
+    $display("[%0d] %s: %0d fill blocks inserted, %0d idle blocks deleted, %0d frames dropped whole, %0d cut, %0d drop pulses",
+             cycle, name, fill_inserted, idles_deleted, whole_drops, cut_frames, drop_pulses);
+    if (serdes_depth > 0) $display("[%0d] %s: SerDes buffers ran dry at %0d drain slots", cycle, name, serdes_dry);
+    expect_intact_frames(name, lost_before, 0);
+  endtask
+
+  // Equal rates with tx_ready from a SerDes buffer on each lane
+  // A depth of 12 raised again at 2 is the one that the specification allows
+  // for bursty tx_ready, and at equal rates no frame may be lost.
+  task automatic run_rm_paced();
+    int cycles;
+    spacing = plusarg_or("spacing", 6);
+    cfg_am_spacing = 14'(spacing);
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(8, 199, 1, 4);
+    serdes_depth = plusarg_or("serdes_depth", 12);
+    serdes_raise = plusarg_or("serdes_raise", 2);
+    cycles = plusarg_or("run_cycles", 40000);
+    watchdog_cycles = cycles + 20000;
+    $display("[%0d] spacing %0d, SerDes buffers of %0d words raised again at %0d, %0d cycles", cycle, spacing, serdes_depth,
+             serdes_raise, cycles);
+    rate_match_trial("paced tx_ready", cycles, plusarg_or("marker_phase", -1));
+  endtask
+
+  // Partner 100 ppm fast and local side 100 ppm slow
+  // Every gap holds more idle blocks than the offset needs, so no frame may be
+  // lost. A SerDes buffer paces tx_ready when +serdes_depth is given.
+  task automatic rate_match_ppm(input string name, input int spacing_default, input int cycles_default,
+                                input int phase_default);
+    int cycles;
+    spacing = plusarg_or("spacing", spacing_default);
+    cfg_am_spacing = 14'(spacing);
+    error_mode = 1;
+    background_percent = 30;
+    serdes_depth = plusarg_or("serdes_depth", 0);
+    serdes_raise = plusarg_or("serdes_raise", 4);
+    cycles = plusarg_or("run_cycles", cycles_default);
+    watchdog_cycles = cycles + 30000;
+    rx_rate = RATE_PLUS_100PPM;
+    tx_rate = RATE_MINUS_100PPM;
+    $display("[%0d] spacing %0d, partner 100 ppm fast, local side 100 ppm slow, %0d cycles", cycle, spacing, cycles);
+    rate_match_trial(name, cycles, plusarg_or("marker_phase", phase_default));
+  endtask
+
+  // Frames of 1,200 data blocks with two idle blocks between them
+  task automatic run_rm_ppm_long();
+    set_frames(9600, 9600, 2, 2);
+    rate_match_ppm("long frames at +-100 ppm", 11, 60000, 20);
+  endtask
+
+  // Every frame and the gap before it take 20 blocks, with one or two idle blocks
+  task automatic run_rm_ppm_short();
+    set_frames(128, 136, 1, 2);
+    frame_fills_gap = 1'b1;
+    blocks_per_frame = 20;
+    rate_match_ppm("short frames at +-100 ppm", 4, 60000, -1);
+  endtask
+
+  // A lane loses lock among idle blocks, and the port realigns inside a frame
+  // The blocks of that frame ahead of the next start or idle block must be
+  // discarded, and only local fault ordered sets may leave from the first one
+  // after the loss until realignment.
+  task automatic run_hunt();
+    int resume;
+    int rises;
+    int falls;
+    int waited;
+    spacing = 4;
+    cfg_am_spacing = 14'd4;
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(2400, 4800, 2, 10);
+    watchdog_cycles = 40000;
+    kill_lane = 2;
+    kill_first = -1;
+    kill_count = 0;
+    fault_rule_watch = 1'b1;
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(30);
+
+    // Send only idle blocks for about five marker periods around the loss
+    frames_on = 1'b0;
+    while (pending_read < frame_end_pending && errors < error_limit) @(negedge clk_core);
+    rises = aligned_rises;
+    falls = aligned_falls;
+    kill_first = codewords_built / effective_spacing() + 2;
+    kill_count = 3;
+    resume = (kill_first + 3) * effective_spacing() + 1;
+    $display("[%0d] markers %0d to %0d of lane %0d killed, frames again from codeword %0d", cycle, kill_first, kill_first + 2,
+             kill_lane, resume);
+    while (codewords_built < resume && errors < error_limit) @(negedge clk_core);
+
+    // Open a frame of 600 data blocks across the codewords where the port realigns
+    set_frames(4800, 4800, 2, 2);
+    frames_left = 1;
+    while (frames_left != 0 && errors < error_limit) @(negedge clk_core);
+    set_frames(2400, 4800, 2, 10);
+
+    // Wait for the loss and the realignment
+    waited = 0;
+    while (aligned_rises == rises && waited < 8000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (aligned_falls == falls) fail("alignment not lost after three bad markers");
+    if (aligned_rises == rises) fail("alignment not regained");
+    if (lock_falls[2] == 0) fail("lane 2 kept its lock after three bad markers");
+    $display("[%0d] realigned at codeword %0d", cycle, rx_ring_read[0] / 33);
+    wait_codewords(40);
+    drain(4000);
+    check_drop_pulses(1'b0);
+    $display("[%0d] %0d frame blocks joined after realignment ahead of a start block, %0d blocks other than local fault ordered sets before realignment",
+             cycle, fragments_joined, fault_rule_breaks);
+    if (link_ups != 2) fail($sformatf("link up %0d times on the transmit side, expected 2", link_ups));
+  endtask
+
+  // Core reset in which the spacing returns to 4096, and to the run's value
+  // sixty cycles after the release, with a marker reaching the lanes about 20
+  // cycles after the release
+  // After a normal reset the port aligns within two marker periods once the
+  // lanes see a marker: one to the first match and one to the locking compare,
+  // plus deskew. Allow the sixty cycles and four marker periods.
+  task automatic run_spacing_relock();
+    int     marker_word;
+    int     length;
+    int     rises;
+    int     bound;
+    longint released;
+    int     reset_spacing;
+    longint waited;
+    spacing = 5;
+    cfg_am_spacing = 14'd5;
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(64, 1518, 1, 8);
+    watchdog_cycles = 40000;
+    bound = 60 + 4 * marker_period_cycles();
+    reset_spacing = plusarg_or("reset_spacing", 4096);
+    start_segment(3);
+    wait_aligned(3000);
+    wait_codewords(20);
+    for (int round = 0; round < 2; round++) begin
+      length = (round == 0) ? 2 : 20;
+
+      // Release the reset about 20 cycles before the next marker codeword enters
+      marker_word = 33 * effective_spacing() * (rx_ring_read[0] / (33 * effective_spacing()) + 2);
+      while (rx_ring_read[0] < marker_word - 13 - (5 * length + 7) / 8) @(negedge clk_core);
+      rises = aligned_rises;
+      cfg_am_spacing = 14'(reset_spacing);
+      pulse_reset(length);
+      released = cycle;
+      wait_cycles(60);
+      cfg_am_spacing = 14'(spacing);
+      $display("[%0d] reset of %0d cycles, spacing %0d until 60 cycles after the release, marker codeword %0d entered %0d cycles after it",
+               cycle, length, reset_spacing, marker_word / 33, codeword_rx_time[marker_word / 33] - released);
+
+      // Wait for alignment well past the bound, to report how late it comes
+      waited = 0;
+      while (aligned_rises == rises && waited < 4 * bound) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (aligned_rises == rises) begin
+        fail($sformatf("reset of %0d cycles: not aligned %0d cycles after the release", length, cycle - released));
+        return;
+      end else begin
+        $display("[%0d] reset of %0d cycles: aligned %0d cycles after the release, bound %0d", cycle, length, link_rise_time - released,
+                 bound);
+        if (link_rise_time - released > bound)
+          fail($sformatf("reset of %0d cycles: aligned %0d cycles after the release, more than %0d", length,
+                         link_rise_time - released, bound));
+      end
+      wait_codewords(20);
+    end
+    drain(3000);
+    check_drop_pulses(1'b0);
   endtask
 
   // Marker period in cycles at the line rate, 33 lane words a codeword at 5/8
@@ -2465,9 +2741,9 @@ module pcs_port_tb;
     frame_rate = receive;
     frame_codeword = marker + 1;
     frame_armed = 1'b1;
-    while ((frame_armed || pending_read < frame_end_pending) && errors < 50) @(negedge clk_core);
+    while ((frame_armed || pending_read < frame_end_pending) && errors < error_limit) @(negedge clk_core);
     last_codeword = codewords_built - 1;
-    while (rx_ring_read[0] / 33 <= last_codeword && errors < 50) @(negedge clk_core);
+    while (rx_ring_read[0] / 33 <= last_codeword && errors < error_limit) @(negedge clk_core);
     rx_rate = fill;
   endtask
 
@@ -2517,9 +2793,9 @@ module pcs_port_tb;
   task automatic stop_frames();
     int last_codeword;
     frames_on = 1'b0;
-    while (pending_read < frame_end_pending && errors < 50) @(negedge clk_core);
+    while (pending_read < frame_end_pending && errors < error_limit) @(negedge clk_core);
     last_codeword = codewords_built - 1;
-    while (rx_ring_read[0] / 33 <= last_codeword && errors < 50) @(negedge clk_core);
+    while (rx_ring_read[0] / 33 <= last_codeword && errors < error_limit) @(negedge clk_core);
   endtask
 
   // Worst latency of each rate condition, its codeword, the time its first
@@ -2579,10 +2855,17 @@ module pcs_port_tb;
     error_mode = 1;
     background_percent = 50;
     prefix_spread = 0;
-    watchdog_cycles = 400000;
     period = marker_period_cycles();
     // Phases over the marker period, eight unless +phase_steps gives the number
     if (!$value$plusargs("phase_steps=%d", steps)) steps = 8;
+
+    // Allow about 16,000 cycles a phase
+    watchdog_cycles = (steps > 8) ? 150000 + 16000 * steps : 400000;
+
+    // Pace tx_ready by a SerDes buffer when +serdes_depth is given
+    serdes_depth = plusarg_or("serdes_depth", 0);
+    serdes_raise = plusarg_or("serdes_raise", 4);
+    if (serdes_depth > 0) $display("[%0d] tx_ready from SerDes buffers of %0d words raised again at %0d", cycle, serdes_depth, serdes_raise);
     names = '{"equal rates", "partner fast", "partner slow"};
     fill = '{RATE_LINE, 32'hB000_0000, 32'h9000_0000};
     receive = '{RATE_LINE, RATE_PLUS_100PPM, RATE_MINUS_100PPM};
@@ -2706,7 +2989,10 @@ module pcs_port_tb;
       $display("[%0d] %s: worst latency %0d cycles at codeword %0d (first block sent at %0d), transmit markers %0d cycles after received markers",
                cycle, names[condition], worst_latency[condition], worst_latency_codeword[condition], worst_latency_sent[condition],
                worst_latency_phase[condition]);
+    $display("[%0d] worst latency at equal rates over %0d phases: %0d cycles, transmit markers %0d cycles after received markers",
+             cycle, steps, worst_latency[0], worst_latency_phase[0]);
     $display("FIGURE tx_marker_latency_cycles %0d", worst_latency[0]);
+    $display("FIGURE tx_marker_latency_phase_cycles %0d", worst_latency_phase[0]);
     $display("FIGURE tx_marker_latency_fast_cycles %0d", worst_latency[1]);
     $display("FIGURE tx_marker_latency_slow_cycles %0d", worst_latency[2]);
 
@@ -2719,6 +3005,7 @@ module pcs_port_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     random_state = random_state ^ {32'(seed), 32'(seed * 7919)};
     for (int i = 0; i < 8; i++) void'(random_word());
     for (int i = 0; i < MAX_FRAMES; i++) frame_start[i] = -1;
@@ -2740,6 +3027,11 @@ module pcs_port_tb;
       "rm_off": run_rate_match_off();
       "tx_marker_frames": run_tx_marker_frames();
       "lane_loss": run_lane_loss();
+      "rm_paced": run_rm_paced();
+      "rm_ppm_long": run_rm_ppm_long();
+      "rm_ppm_short": run_rm_ppm_short();
+      "hunt": run_hunt();
+      "spacing_relock": run_spacing_relock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
