@@ -84,7 +84,7 @@ port-report: $(PORT)/stage/place.done
 	$(call layout_flow,flow/pcs_port.mk,$(PORT),RUN_SCRIPT=$(abspath flow/hooks/report_placed.tcl) run)
 
 # Floorplan and scan targets
-port-check: $(PORT)/stage/place.done
+port-check: $(call check_needs,$(PORT)/stage/place.done)
 	python3 scripts/check_floorplan.py --def $(PORT_RESULTS)/3_place.def \
 	  --settings flow/pcs_port.mk --floorplan $(PORT)/floorplan.mk --pins flow/pcs_port.pins
 

@@ -39,7 +39,8 @@ signoff-top: top-handoff signoff-port
 # $(3) partition views at the top, $(4) report folders' suffix, $(5) flat
 # timing target, $(6) four-state target, $(7) work suffix, $(8) more
 # arguments of targets.py for the partition, $(9) for the top, $(10) the
-# target of the top's supply drop and $(11) its log. The partition's targets
+# target of the top's supply drop, $(11) its log and $(12) the floorplan
+# checks, which the revision's layouts share with the base. The partition's targets
 # read the top's share of the drop from that log, since the command's top
 # drop is a 'tool:' row of the pending list, so the drop runs first.
 # Each one runs even when an earlier one fails, and any failure fails the target.
@@ -65,6 +66,7 @@ define own_checks
 	echo "signoff: targets of pcs_top"; \
 	python3 scripts/targets.py --def $(2)/pcs_top.def --netlist $(2)/pcs_top.v \
 	  --lef $(3)/pcs_port.lef $(9) || status=1; \
+	$(if $(12),echo "signoff: floorplans and keep-outs of both levels"; $(MAKE) --no-print-directory CHECK_ONLY=1 $(12) || status=1;) \
 	exit $$status
 endef
 
@@ -74,7 +76,7 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory CHECK_ONLY=1 own-checks; echo $$? > $(OWN_CHECK_VERDICTS)/base
 
 own-checks: $(call check_needs,top-handoff)
-	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,,top-ir,$(TOP)/ir/ir_top.log)
+	$(call own_checks,$(PORT)/final,$(TOP)/final,$(TOP_VIEWS),,flat-timing,xcheck,,,,top-ir,$(TOP)/ir/ir_top.log,port-check top-check)
 
 # Revision sources, copied once all of the revision's layouts are built
 signoff-eco-sources: eco-port-a eco-top-b

@@ -6,7 +6,7 @@ TOP_VIEW_FILES = pcs_port.lef pcs_port.gds pcs_port_slow.lib pcs_port_typ.lib pc
   pcs_port.v pcs_port.spef
 TOP_SETTINGS = flow/pcs_top.mk flow/pcs_top_route.mk
 
-.PHONY: top-views top-plan top-place top-cts top-grt top-route top-final top-report top-picture top-handoff
+.PHONY: top-views top-plan top-place top-check top-cts top-grt top-route top-final top-report top-picture top-handoff
 
 # Partition views, copied so that one top run reads one state of them
 top-views: $(TOP)/stage/views.done
@@ -49,6 +49,11 @@ $(TOP)/stage/place.done: $(TOP)/stage/plan.done $(TOP)/hash/place.sha
 	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-place)
 	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),RUN_SCRIPT=$(abspath flow/hooks/export_def.tcl) run)
 	@touch $@
+
+# Keep-out strips below the partitions
+top-check: $(call check_needs,$(TOP)/stage/place.done)
+	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def \
+	  --floorplan $(TOP)/floorplan.mk --port-lef $(TOP_VIEWS)/pcs_port.lef
 
 # Top clock trees and their timing repair
 top-cts: $(TOP)/stage/cts.done

@@ -292,7 +292,9 @@ one M5 wire (0.024 um) wide.
 
 A 14 x 14 um keep-out, blocked for placement and routing from M1 to M6, is
 centred on each partition's south edge and holds the port's thermal diode
-and process monitor.
+and process monitor. It starts at the partition's outline, and the top
+keeps the strip below it, down to the top's south edge, free of its cells
+and of its routing up to M6, so that the monitor faces the SerDes.
 
 In a partition, signals route on M2 to M6, and M1 carries the cell pins and
 rails. The top routes signals on M2 to M7, across the partitions on M7

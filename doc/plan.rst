@@ -551,23 +551,27 @@ each input needs room for about one hold buffer and the wires of its
 neighbours. The logic fills the band below the row, flowing west to east.
 
 A 14 x 14 um placement and routing blockage, M1 to M6, is centred on the
-south edge for the port's thermal diode and process monitor. Rows under it
-are split so that no tap lands cut off from its supply. The receive pins
-(164) take the south edge west of the blockage and the transmit pins (168)
-the south edge east of it, at a pitch of 0.48 um on M5, in lane order from
-the pin-order file. Clock, reset, configuration, status, statistics and
-scan pins (58) are on the north edge. Signals route on M2 to M6; M1 carries
-the cell pins and rails.
+south edge for the port's thermal diode and process monitor. It starts at
+the die's edge, not the core's, so that the monitor sits against the SerDes
+with no wire of the margin between them. Rows under it are split so that no
+tap lands cut off from its supply. The receive pins (164) take the south
+edge west of the blockage and the transmit pins (168) the south edge east
+of it, at a pitch of 0.48 um on M5, in lane order from the pin-order file.
+Clock, reset, configuration, status, statistics and scan pins (58) are on
+the north edge. Signals route on M2 to M6; M1 carries the cell pins and
+rails.
 
 The top places the four partitions 10 um apart (channels of 9.94 um), so
 that every top lane pin lies straight below its partition pin. The
 partitions stand 3.24 um above the core's south edge, over a strip of rows
-that holds each lane's port buffer under its pin. The top's own logic and
-its two SRAMs sit in a band north of the partitions, with the AHB-Lite,
-clock, reset and scan pins on the north edge; each partition's scan pins
-stand straight above its own. Every top pin is one M5 wire (0.024 um) wide.
-The top die is 984.74 x 168.48 um. The top routes signals up to M7, and M8
-and M9 carry only power.
+that holds each lane's port buffer under its pin. Below each partition's
+keep-out the top blocks this strip and its die margin, 14 um wide, for
+placement and for routing from M1 to M6, down to the top's south edge. The
+top's own logic and its two SRAMs sit in a band north of the partitions,
+with the AHB-Lite, clock, reset and scan pins on the north edge; each
+partition's scan pins stand straight above its own. Every top pin is one M5
+wire (0.024 um) wide. The top die is 984.74 x 168.48 um. The top routes
+signals up to M7, and M8 and M9 carry only power.
 
 Power grid
 ----------

@@ -109,6 +109,7 @@ def top_outline(args, sizes, counts):
         f"export CORE_AREA = {DIE_MARGIN:.3f} {DIE_MARGIN:.3f} {DIE_MARGIN + core_width:.3f} {DIE_MARGIN + core_height:.3f}",
         f"export PARTITION_CHANNEL = {PARTITION_CHANNEL:.3f}",
         f"export MACRO_HALO = {MACRO_HALO:.3f}",
+        f"export BLOCKAGE_SIDE = {BLOCKAGE_SIDE:.3f}",
     ]
     Path(args.mk).write_text("\n".join(lines) + "\n")
 

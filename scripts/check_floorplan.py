@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed partition against its floorplan and scan targets"""
+"""Placed partition against its floorplan and scan targets, and the top's keep-out strips"""
 
 import argparse
 import os
@@ -16,6 +16,7 @@ SIGNAL_LAYERS = ("M2", "M6")
 SUPPLY_PIN_LAYER = "M6"
 FILL_PREFIXES = ("FILLER", "DECAP")
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
+BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 
 
 def read_settings(paths):
@@ -122,9 +123,11 @@ def check_utilization(check, design, sizes, settings):
             blocked += (width + 2 * halo) * (height + 2 * halo)
         elif not entry["master"].startswith(FILL_PREFIXES):
             cell_area += width * height
+    # Count the blockage only inside the core, since it reaches the outline
     for kind, box in design["blockages"]:
         if kind == "PLACEMENT":
-            blocked += (box[2] - box[0]) * (box[3] - box[1])
+            blocked += max(0.0, min(box[2], core[2]) - max(box[0], core[0])) * \
+                max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
     placed = 100 * cell_area / (core_area - blocked)
     planned = float(settings["PLANNED_UTILIZATION"])
     print(f"check: utilization planned {planned:.1f}%, placed {placed:.1f}%")
@@ -178,18 +181,54 @@ def check_macros(check, design, sizes, settings):
 
 def check_blockage(check, design, settings):
     side = float(settings["BLOCKAGE_SIDE"])
-    core = [float(v) for v in settings["CORE_AREA"].split()]
+    die = design["die"]
     placement = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
-    layers = sorted(kind for kind, box in design["blockages"] if kind != "PLACEMENT")
+    routing = sorted((kind, box) for kind, box in design["blockages"] if kind != "PLACEMENT")
     if not check.expect(len(placement) == 1, "blockage: one placement blockage expected"):
         return None
     lx, ly, ux, uy = placement[0]
+    print(f"check: blockage {lx:.3f} {ly:.3f} {ux:.3f} {uy:.3f}")
     check.expect(abs(ux - lx - side) < 0.01 and abs(uy - ly - side) < 0.01,
                  f"blockage: {ux - lx:.2f} x {uy - ly:.2f} um, {side} expected")
-    check.expect(abs((lx + ux) / 2 - (core[0] + core[2]) / 2) < 0.06 and abs(ly - core[1]) < 0.01,
-                 "blockage: not centred on the south edge")
-    check.expect(layers == ["M1", "M2", "M3", "M4", "M5", "M6"], f"blockage: routing blocked on {layers}")
+    check.expect(abs((lx + ux) / 2 - (die[0] + die[2]) / 2) < 0.06, "blockage: not centred on the south edge")
+    check.expect(abs(ly - die[1]) < 0.01, f"blockage: starts {ly - die[1]:.2f} um above the outline's south edge")
+    check.expect([kind for kind, box in routing] == BLOCKED_LAYERS, f"blockage: routing blocked on {[k for k, b in routing]}")
+    for kind, box in routing:
+        check.expect(same_box(box, placement[0]), f"blockage: {kind} obstruction does not cover the placement blockage")
     return placement[0]
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 0.01 for a, b in zip(first, second))
+
+
+def check_top_strips(check, design, sizes, side):
+    die = design["die"]
+    partitions = sorted((name, entry) for name, entry in design["components"].items() if entry["master"] == "pcs_port")
+    check.expect(len(partitions) == 4, f"strips: {len(partitions)} partitions found, 4 expected")
+    strips = []
+    for name, entry in partitions:
+        centre = entry["x"] + sizes["pcs_port"][0] / 2
+        strip = (centre - side / 2, die[1], centre + side / 2, entry["y"])
+        strips.append(strip)
+        print(f"check: {name} strip {strip[0]:.3f} {strip[1]:.3f} {strip[2]:.3f} {strip[3]:.3f}")
+        missing = [kind for kind in ["PLACEMENT"] + BLOCKED_LAYERS
+                   if not any(k == kind and same_box(box, strip) for k, box in design["blockages"])]
+        check.expect(not missing, f"strips: {name} has no blockage on {' '.join(missing)} down to the outline")
+
+    # Keep the top's cells out of the strips
+    inside = 0
+    for name, entry in design["components"].items():
+        if entry["master"] == "pcs_port" or entry["x"] is None:
+            continue
+        width, height = sizes[entry["master"]]
+        for lx, ly, ux, uy in strips:
+            if entry["x"] < ux - 1e-3 and entry["x"] + width > lx + 1e-3 and \
+               entry["y"] < uy - 1e-3 and entry["y"] + height > ly + 1e-3:
+                inside += 1
+                if inside <= 5:
+                    check.failures.append(f"strips: {name} at {entry['x']:.2f} {entry['y']:.2f}")
+    check.expect(inside == 0, f"strips: {inside} cells inside a strip")
 
 
 def read_pin_order(path):
@@ -322,35 +361,43 @@ def check_layers(check, design, settings, pdn_script):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True, help="the flow's design settings")
+    parser.add_argument("--settings", help="the partition's flow settings")
     parser.add_argument("--floorplan", required=True, help="settings written by floorplan.py")
-    parser.add_argument("--pins", required=True)
+    parser.add_argument("--pins", help="the partition's pin order")
+    parser.add_argument("--port-lef", help="the partition's abstract, to check the top")
     args = parser.parse_args()
+    if not args.port_lef and not (args.settings and args.pins):
+        parser.error("a partition needs --settings and --pins")
 
-    settings = read_settings([args.settings, args.floorplan])
     lef_dir = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
     lefs = [lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     lefs += [lef_dir / f"{macro}.lef" for macro in MACRO_ORDER]
-    sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
     print(f"check: {len(design['components'])} components in {args.def_file}")
-
     check = Checker()
-    check_utilization(check, design, sizes, settings)
-    check_macros(check, design, sizes, settings)
-    blockage = check_blockage(check, design, settings)
-    check_pins(check, design, read_pin_order(args.pins), blockage)
-    check_chains(check, design)
-    flow_dir = Path(__file__).resolve().parents[1] / "flow"
-    pdn_script = settings["PDN_TCL"].replace("$(FLOW_CONFIG_DIR)", str(flow_dir))
-    check_layers(check, design, settings, pdn_script)
+
+    if args.port_lef:
+        sizes = read_lef_sizes(lefs + [args.port_lef])
+        settings = read_settings([args.floorplan])
+        check_top_strips(check, design, sizes, float(settings["BLOCKAGE_SIDE"]))
+    else:
+        sizes = read_lef_sizes(lefs)
+        settings = read_settings([args.settings, args.floorplan])
+        check_utilization(check, design, sizes, settings)
+        check_macros(check, design, sizes, settings)
+        blockage = check_blockage(check, design, settings)
+        check_pins(check, design, read_pin_order(args.pins), blockage)
+        check_chains(check, design)
+        flow_dir = Path(__file__).resolve().parents[1] / "flow"
+        pdn_script = settings["PDN_TCL"].replace("$(FLOW_CONFIG_DIR)", str(flow_dir))
+        check_layers(check, design, settings, pdn_script)
 
     for failure in check.failures:
         print(f"check: FAIL {failure}")
     if check.failures:
         print(f"check: {len(check.failures)} failures")
         sys.exit(1)
-    print("check: floorplan and scan targets met")
+    print("check: floorplan targets met" if args.port_lef else "check: floorplan and scan targets met")
 
 
 if __name__ == "__main__":

@@ -77,12 +77,15 @@ puts "floorplan: $macro_count macros"
 
 # Block the thermal diode and process monitor site
 # It is kept free of cells and of wires up to M6, centred on the south edge.
+# The site starts at the die's edge, not the core's, because the monitor
+# must sit against the SerDes, and the margin below the core would
+# otherwise carry wires between them.
 set side $::env(BLOCKAGE_SIDE)
 set centre [expr {($core_lx + $core_ux) / 2}]
 set blockage_lx [expr {round(($centre - $side / 2) * $dbu)}]
 set blockage_ux [expr {round(($centre + $side / 2) * $dbu)}]
-set blockage_ly [$core yMin]
-set blockage_uy [expr {[$core yMin] + round($side * $dbu)}]
+set blockage_ly [$die yMin]
+set blockage_uy [expr {[$die yMin] + round($side * $dbu)}]
 odb::dbBlockage_create $block $blockage_lx $blockage_ly $blockage_ux $blockage_uy
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   set layer [[ord::get_db_tech] findLayer $layer_name]

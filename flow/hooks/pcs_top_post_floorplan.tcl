@@ -1,4 +1,4 @@
-# Top level pins, buffer strip and scan swap
+# Top level buffer strip, keep-out, pins and scan swap
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +17,52 @@ foreach inst [$block getInsts] {
   $inst setLocation $x [expr {$y + $lift}]
   $inst setPlacementStatus FIRM
   puts "floorplan: [$inst getName] lifted to [format {%.3f %.3f} [expr {$x / double($dbu)}] [expr {($y + $lift) / double($dbu)}]]"
+}
+
+# Block the strip below each partition's monitor keep-out
+# The monitor must sit against the SerDes, so the top keeps its cells and
+# its wires up to M6 out of the strip between the partition's keep-out and
+# the die's south edge. Rows that cross the strip are split, as in the
+# partition, so that no tap lands under it cut off from the rails.
+set tech [ord::get_db_tech]
+set side [expr {round($::env(BLOCKAGE_SIDE) * $dbu)}]
+set die_ly [[$block getDieArea] yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pcs_port"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set strip_lx [expr {$x + [[$inst getMaster] getWidth] / 2 - $side / 2}]
+  set strip_ux [expr {$strip_lx + $side}]
+  odb::dbBlockage_create $block $strip_lx $die_ly $strip_ux $y
+  foreach layer_name {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $strip_lx $die_ly $strip_ux $y
+  }
+
+  set crossing {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y && [$box yMax] > $die_ly && [$box xMin] < $strip_ux && [$box xMax] > $strip_lx} {
+      lappend crossing $row
+    }
+  }
+  foreach row $crossing {
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set site_width [$site getWidth]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] row_x row_y
+    set west_sites [expr {($strip_lx - $row_x) / $site_width}]
+    set east_x [expr {$row_x + (($strip_ux - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {$count - ($east_x - $row_x) / $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+  }
+  puts "floorplan: [$inst getName] keep-out strip [format {%.3f %.3f %.3f %.3f} \
+    [expr {$strip_lx / double($dbu)}] [expr {$die_ly / double($dbu)}] [expr {$strip_ux / double($dbu)}] \
+    [expr {$y / double($dbu)}]], [llength $crossing] rows split"
 }
 
 # Put each partition's scan pins straight above it
