@@ -3639,6 +3639,234 @@ module pcs_top_tb;
     report_ports();
   endtask
 
+  // Lane words ahead of the next marker word on lane 0 of a port, or -1
+  function automatic int marker_words_ahead(input int port);
+    for (int i = 0; i < lane_queue[4 * port].size(); i++) begin
+      if (lane_queue[4 * port][i].marker_word) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  int  relock_worst = 0;
+
+  // Release a core reset of the given length so that a marker reaches the target port the given
+  // number of cycles after the release, while the ports wait for their configuration, and time
+  // each port's return to alignment on PORT_STATUS
+  task automatic relock_trial(input int cycles, input int target, input int lead, input int limit);
+    string       label;
+    longint      released;
+    longint      since;
+    int          ahead;
+    int          waited;
+    int          aligned_after [4];
+    logic [31:0] status;
+    logic [3:0]  stuck;
+    bit          done;
+
+    label = $sformatf("%0d-cycle core reset, marker on port %0d %0d cycles after the release", cycles, target, lead);
+
+    // Wait until the marker word is due at the wanted time
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      ahead = marker_words_ahead(target);
+    end while (!(ahead >= 0 && (ahead + 1) * 16 / RATE_LINE <= cycles + lead &&
+                 (ahead + 1) * 16 / RATE_LINE > cycles + lead - 3) && waited < 2000);
+    if (waited >= 2000) begin
+      fail($sformatf("%s: no marker word found on its way", label));
+      return;
+    end
+
+    // Pulse the reset with the partners' words running on
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b1;
+      held_cycles[p] = 0;
+      held_grace[p] = GRACE_CORE_RESET;
+    end
+    repeat (cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    released = core_cycle;
+
+    // Hold the checkers until the ports have surely entered reset, since they enter it up to four
+    // cycles after rst_core_n falls and leave it 12 cycles after it rises
+    wait_core(10);
+    for (int p = 0; p < 4; p++) begin
+      port_held[p] = 1'b0;
+      aligned_after[p] = -1;
+    end
+
+    // Poll once PORT_STATUS can no longer show the state from before the reset
+    wait_core(14);
+    do begin
+      reg_read(ADDR_PORT_STATUS, status);
+      since = core_cycle - released;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (aligned_after[p] < 0 && status[8 * p + 4] === 1'b1) begin
+          aligned_after[p] = int'(since);
+        end
+        if (aligned_after[p] < 0) begin
+          done = 1'b0;
+        end
+      end
+    end while (!done && since < longint'(limit));
+
+    stuck = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (aligned_after[p] < 0) begin
+        stuck[p] = 1'b1;
+        fail($sformatf("%s: port %0d not aligned %0d cycles after the release, %0d allowed", label, p, since, limit));
+      end else if (aligned_after[p] > relock_worst) begin
+        relock_worst = aligned_after[p];
+      end
+    end
+    $display("%s: aligned after %0d, %0d, %0d and %0d cycles", label, aligned_after[0], aligned_after[1],
+             aligned_after[2], aligned_after[3]);
+
+    // Restart a stuck port with PORT_RESET so that the next trial starts aligned
+    if (stuck != '0) begin
+      $display("%s: restarting ports %b", label, stuck);
+      hold_ports(stuck);
+      reg_write(ADDR_PORT_RESET, 32'(stuck));
+      wait_fabric(16);
+      for (int p = 0; p < 4; p++) begin
+        if (stuck[p]) begin
+          port_held[p] = 1'b0;
+          synced[p] = 1'b0;
+        end
+      end
+      reg_write(ADDR_PORT_RESET, 32'h0);
+      wait_aligned(4'hF, 4000);
+    end
+    wait_core(300);
+  endtask
+
+  // Core resets of 2 to 20 cycles with traffic running at AM_SPACING 5. After the release the
+  // ports run at the reset spacing of 4096 until the configuration is sent again, so a marker
+  // that arrives in that window must not hold a lane for a 4096-codeword period.
+  task automatic run_core_relock();
+    int lengths [7] = '{2, 3, 5, 8, 12, 16, 20};
+    int leads [3] = '{16, 30, 44};
+    int resend;
+    int period;
+    int limit;
+
+    // Bound the relock from the specification's figures. The configuration reaches the ports
+    // 12 core and 15 fabric cycles after the release at the latest. A lane then needs a marker
+    // period to its first match and one more to its locking compare, and one spare period covers
+    // a match taken on the way. PORT_STATUS lags by 3 fabric cycles and 1 core cycle, and a poll
+    // takes 3 fabric cycles.
+    resend = 12 + int'($ceil(15.0 * fabric_period_ns / core_period_ns));
+    period = 5 * 33 * 16 / RATE_LINE;
+    limit = resend + 3 * period + int'($ceil(6.0 * fabric_period_ns / core_period_ns)) + 1;
+    $display("relock bound %0d core cycles: %0d to the resend, marker period %0d", limit, resend, period);
+
+    bring_up(5, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    wait_core(600);
+
+    for (int t = 0; t < 7; t++) begin
+      relock_trial(lengths[t], t % 4, leads[t % 3], limit);
+    end
+
+    drain_all(1'b0, 300, "core relock");
+    $display("FIGURE relock_worst_cycles %0d", relock_worst);
+    report_ports();
+  endtask
+
+  // Pull rst_fabric_n low just after a fabric edge, so that the next edge alone samples it low,
+  // and raise it the given time after that edge
+  task automatic pulse_fabric_reset(input int release_ps);
+    @(posedge clk_fabric);
+    #0.1;
+    rst_fabric_n = 1'b0;
+    @(posedge clk_fabric);
+    #(real'(release_ps) / 1000.0);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  // Clear the counters, count for 2,500 cycles and apply a one-edge fabric reset. With 'resend'
+  // set, an RM_CTRL write ahead of STAT_CTRL flips the parity of the sends since the last fabric
+  // reset, so that one of each pair of trials leaves the send toggle at 1.
+  task automatic glitch_trial(input int release_ps, input bit resend);
+    string           label;
+    longint unsigned count_before [4];
+    longint unsigned count_after [4];
+
+    label = $sformatf("fabric reset released %0d ps after the edge, without an RM_CTRL write", release_ps);
+    if (resend) begin
+      label = $sformatf("fabric reset released %0d ps after the edge, with an RM_CTRL write", release_ps);
+      reg_write(ADDR_RM_CTRL, 32'h1);
+      wait_fabric(16);
+    end
+    reg_write(ADDR_STAT_CTRL, 32'h1);
+    wait_core_ready(100);
+    wait_core(2500);
+    for (int p = 0; p < 4; p++) begin
+      read_counter(16 * p + CNT_HISTOGRAM, count_before[p]);
+      if (count_before[p] < 40) begin
+        fail($sformatf("%s: counter %0d reads %0d before the reset", label, 16 * p + CNT_HISTOGRAM, count_before[p]));
+      end
+    end
+
+    // Keep AM_SPACING, written in the first cycle, and read the counters behind it
+    pulse_fabric_reset(release_ps);
+    transfers.delete();
+    transfers.push_back(make_transfer(1'b1, ADDR_AM_SPACING, 32'd8));
+    for (int p = 0; p < 4; p++) begin
+      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 * p + CNT_HISTOGRAM)), 32'h0));
+      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 * p + CNT_HISTOGRAM) + 4), 32'h0));
+    end
+    run_queue(1'b1);
+    for (int t = 0; t < transfers.size(); t++) begin
+      if (transfers[t].error) begin
+        fail($sformatf("%s: transfer %0d answered ERROR", label, t));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      count_after[p] = {transfers[2 + 2 * p].rdata, transfers[1 + 2 * p].rdata};
+      if (count_after[p] < count_before[p]) begin
+        fail($sformatf("%s: counter %0d reads %0d, %0d before the reset", label, 16 * p + CNT_HISTOGRAM,
+                       count_after[p], count_before[p]));
+      end
+    end
+    $display("%s: counters 2, 18, 34 and 50 read %0d, %0d, %0d and %0d, then %0d, %0d, %0d and %0d", label,
+             count_before[0], count_before[1], count_before[2], count_before[3], count_after[0], count_after[1], count_after[2], count_after[3]);
+    reg_expect(ADDR_AM_SPACING, 32'd8, $sformatf("%s: AM_SPACING", label));
+    reg_expect(ADDR_CORE_STATUS, 32'h0, $sformatf("%s: CORE_STATUS", label));
+    wait_fabric(16);
+  endtask
+
+  // One-edge fabric resets released 100 ps to 2 ns after the edge with counts in the counters.
+  // A fabric reset alone leaves the core working, so no counter may be cleared, and the ports
+  // keep their configuration and alignment.
+  task automatic run_fabric_glitch();
+    int releases [5] = '{100, 500, 1000, 1500, 2000};
+
+    bring_up(8, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+
+    for (int i = 0; i < 5; i++) begin
+      glitch_trial(releases[i], 1'b0);
+      glitch_trial(releases[i], 1'b1);
+    end
+
+    reg_expect(ADDR_PORT_STATUS, 32'h1F1F_1F1F, "PORT_STATUS after the fabric resets");
+    drain_all(1'b0, 300, "fabric glitch");
+    report_ports();
+  endtask
+
   // Run selection
 
   longint watchdog_ns = 50000;
@@ -3686,6 +3914,8 @@ module pcs_top_tb;
       "skew":             run_skew();
       "rate_match":       run_rate_match();
       "counter_clear":    run_counter_clear();
+      "core_relock":      run_core_relock();
+      "fabric_glitch":    run_fabric_glitch();
       default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
