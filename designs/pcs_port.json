@@ -66,7 +66,8 @@
       "+test=reset",
       "+test=rm_off",
       "+test=tx_marker_frames",
-      "+test=lane_loss"
+      "+test=lane_loss",
+      "+test=spacing_relock"
     ],
     "timescale": "1ns/1ps"
   },

@@ -155,9 +155,10 @@ them afresh at each use. A value of ``cfg_am_spacing`` below 4 acts as 4.
 A change of ``cfg_rm_enable`` acts on the next rate-matching decision. A
 change of ``cfg_am_spacing`` acts in the transmitter from its next marker
 decision (section Transmit), and in the receiver from the next expected
-marker of each lane. Blocks received around a change can be lost or
-corrupted until every lane has locked and deskewed again at the new
-spacing. To avoid this, hold the port in reset while the spacing changes.
+marker of each locked lane (section Receive). Blocks received around a
+change can be lost or corrupted until every lane has locked and deskewed
+again at the new spacing. To avoid this, hold the port in reset while the
+spacing changes.
 
 Reset
 ~~~~~
@@ -186,6 +187,8 @@ lane locks when the pattern matches again at the same offset exactly
 ``cfg_am_spacing`` x 33 lane words later. If that compare misses but the
 pattern matches at another offset, the lane takes it as a new first match,
 and if the pattern matches nowhere, the lane searches again.
+If the spacing in effect changes before that compare, the lane also
+searches again.
 
 A locked lane cuts its stream into aligned words that start at the pattern,
 so that each holds four whole symbols. It counts lane words and checks the

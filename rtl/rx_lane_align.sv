@@ -36,7 +36,9 @@ module rx_lane_align #(
   logic        cmp_valid;
 
   logic [13:0] spacing;
+  logic [19:0] period_next;
   logic [19:0] period;
+  logic        period_changed;
 
   state_t      state;
   state_t      state_next;
@@ -121,12 +123,15 @@ module rx_lane_align #(
 
   // Derive the marker period in lane words
   assign spacing = (cfg_am_spacing < pcs_pkg::AM_SPACING_MIN) ? pcs_pkg::AM_SPACING_MIN : cfg_am_spacing;
+  assign period_next = {1'b0, spacing, 5'd0} + {6'd0, spacing};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period <= '0;
+      period_changed <= 1'b0;
     end else begin
-      period <= {1'b0, spacing, 5'd0} + {6'd0, spacing};
+      period <= period_next;
+      period_changed <= (period_next != period);
     end
   end
 
@@ -191,6 +196,14 @@ module rx_lane_align #(
           end
         end
       endcase
+    end
+
+    // Search again when the spacing changes before the compare
+    // The compare distance is loaded at the first match. After a core reset the ports hold 4096
+    // until the configuration is sent again, and a lane that matched in that time would otherwise
+    // wait out 4096 x 33 words.
+    if (state == VERIFY && period_changed) begin
+      state_next = SEARCH;
     end
   end
 

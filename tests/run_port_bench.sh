@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 # Build folder, build/vport/verilator unless BUILD_DIR names another
 build=${BUILD_DIR:-build/vport/verilator}
-runs=(workload uncorrectable long_frames small_frames burst skew marker_loss random_errors reset rm_off tx_marker_frames lane_loss)
+runs=(workload uncorrectable long_frames small_frames burst skew marker_loss random_errors reset rm_off tx_marker_frames lane_loss spacing_relock)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
