@@ -87,7 +87,9 @@
       "+test=config",
       "+test=skew",
       "+test=rate_match",
-      "+test=counter_clear"
+      "+test=counter_clear",
+      "+test=core_relock",
+      "+test=fabric_glitch"
     ],
     "timescale": "1ns/1ps"
   },

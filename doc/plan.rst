@@ -964,15 +964,16 @@ Top-level units
 ~~~~~~~~~~~~~~~
 
 ``pcs_top`` holds ``top_ahb`` (AHB-Lite slave and register file,
-``clk_fabric``), ``top_cfg_cdc`` (configuration toggle crossing and reset
+``clk_fabric``), ``top_cfg_cdc`` (configuration pulse crossing and reset
 state crossings), ``top_stats`` (statistics engine with two
 ``ram_2p_64x64``, ``clk_core``), the core reset synchronizer, the port reset
 registers and the four ``pcs_port`` instances ``u_port0`` to ``u_port3``.
 
 A core running register rises 9 cycles after the synchronized core reset is
 released. The ``rst_fabric_n`` pin is synchronized into the core. The
-configuration crosses as held data without reset and a toggle, and the core
-takes it only while both domains run. Sends are at least 4 fabric cycles
+configuration crosses as held data without reset and a one-cycle send
+pulse, whose rising edge the core takes only while both domains run, so a
+fabric reset of any length can end a send but never make one. Sends are at least 4 fabric cycles
 apart. A send follows a fabric reset, every write to ``AM_SPACING`` or
 ``RM_CTRL``, and the moment the fabric sees the core start running, and the
 clear command rides on the same crossing. The fabric ignores interrupt

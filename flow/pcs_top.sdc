@@ -119,7 +119,7 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $core_period
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Clock domain crossings
-# Only synchronizer inputs and held data qualified by a synchronized toggle
+# Only synchronizer inputs and held data qualified by a synchronized pulse or toggle
 # cross from the fabric, bounded to one core period, within the two-flop latency.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core] $core_period
 # The same crossings are sampled at any time, so they have no hold check.

@@ -28,16 +28,16 @@ module top_cfg_cdc (
   logic        clear_pending;
   logic [1:0]  send_wait;
   logic        send;
-  logic        send_toggle;
+  logic        send_pulse;
   logic [13:0] held_am_spacing;
   logic        held_rm_enable;
   logic        held_clear;
 
   logic        fabric_running;
   logic [3:0]  start_count;
-  logic        toggle_sync;
-  logic        toggle_delayed;
-  logic        toggle_seen;
+  logic        send_sync;
+  logic        send_delayed;
+  logic        send_seen;
   logic        capture;
 
   // Core reset state into the fabric domain
@@ -94,12 +94,14 @@ module top_cfg_cdc (
     end
   end
 
-  // Flip the toggle with every send
+  // Raise the send pulse for one cycle with every send
+  // The core takes only its rising edge, and a fabric reset can only end a pulse, so no reset
+  // makes a send however short it is.
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
-      send_toggle <= 1'b0;
-    end else if (send) begin
-      send_toggle <= ~send_toggle;
+      send_pulse <= 1'b0;
+    end else begin
+      send_pulse <= send;
     end
   end
 
@@ -114,7 +116,6 @@ module top_cfg_cdc (
   end
 
   // Fabric reset state into the core domain
-  // The reset pin itself is synchronized, because it falls before the toggle can change, so the core always learns of a fabric reset no later than of the toggle edge it makes.
   sync_2ff u_fabric_running_sync (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
@@ -138,27 +139,27 @@ module top_cfg_cdc (
     end
   end
 
-  // Synchronize the toggle
-  sync_2ff u_toggle_sync (
+  // Synchronize the send pulse
+  sync_2ff u_send_sync (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
-    .async_in (send_toggle),
-    .sync_out (toggle_sync)
+    .async_in (send_pulse),
+    .sync_out (send_sync)
   );
 
-  // Delay the toggle one stage behind the fabric reset state
+  // Delay the pulse one stage behind the fabric reset state
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      toggle_delayed <= 1'b0;
-      toggle_seen <= 1'b0;
+      send_delayed <= 1'b0;
+      send_seen <= 1'b0;
     end else begin
-      toggle_delayed <= toggle_sync;
-      toggle_seen <= toggle_delayed;
+      send_delayed <= send_sync;
+      send_seen <= send_delayed;
     end
   end
 
-  // Take a toggle edge only while both domains run
-  assign capture = (toggle_delayed ^ toggle_seen) & core_running & fabric_running;
+  // Take a rising edge only while both domains run
+  assign capture = send_delayed & ~send_seen & core_running & fabric_running;
 
   // Capture the configuration
   always_ff @(posedge clk_core) begin

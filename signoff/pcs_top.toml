@@ -49,12 +49,12 @@ scheme = "reset"
 from = ["rst_fabric_n"]
 to = ["u_cfg_cdc.u_fabric_running_sync.stage1"]
 modes = ["func"]
-reason = "the fabric reset tells the core domain that the fabric is in reset through a two-flop synchronizer, so that no toggle edge of a fabric reset is taken"
+reason = "the fabric reset tells the core domain that the fabric is in reset through a two-flop synchronizer, so that no send of a fabric reset is taken"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["port_rst_n", "u_ahb.port_reset", "u_ahb.read_request", "u_cfg_cdc.core_running", "u_cfg_cdc.send_toggle", "u_stats.clear_busy", "u_stats.read_ack", "u_status_cdc.event_toggle", "u_status_cdc.port_status"]
-reason = "single-bit levels and toggles, each a register of its own domain, into two-flop synchronizers: port reset requests and states, the counter read handshake, the core running state, the configuration send toggle, the clear busy flag, the event toggles and the ports' status bits, which are read as independent bits"
+from = ["port_rst_n", "u_ahb.port_reset", "u_ahb.read_request", "u_cfg_cdc.core_running", "u_cfg_cdc.send_pulse", "u_stats.clear_busy", "u_stats.read_ack", "u_status_cdc.event_toggle", "u_status_cdc.port_status"]
+reason = "single-bit levels and toggles, each a register of its own domain, into two-flop synchronizers: port reset requests and states, the counter read handshake, the core running state, the configuration send pulse, the clear busy flag, the event toggles and the ports' status bits, which are read as independent bits"
 
 [[crossing]]
 scheme = "qualified"
@@ -66,7 +66,7 @@ reason = "the counter number is held in the fabric domain from before the read r
 scheme = "qualified"
 from = ["u_cfg_cdc.held_clear", "u_cfg_cdc.held_rm_enable", "u_cfg_cdc.held_am_spacing"]
 to = ["u_cfg_cdc.stat_clear", "u_cfg_cdc.cfg_rm_enable", "u_cfg_cdc.cfg_am_spacing"]
-reason = "the configuration is loaded with the send toggle and held for at least four fabric cycles, and the core captures it on the synchronized toggle edge, one stage behind"
+reason = "the configuration is loaded with the send pulse and held for at least four fabric cycles, and the core captures it on the synchronized pulse's rising edge, one stage behind"
 
 [[crossing]]
 scheme = "qualified"

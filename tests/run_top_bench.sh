@@ -4,7 +4,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/vtop}
-runs=(regs workload stats interrupts core_reset fabric_reset fabric_release port_reset config skew rate_match counter_clear)
+runs=(regs workload stats interrupts core_reset fabric_reset fabric_release port_reset config skew rate_match counter_clear core_relock fabric_glitch)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
