@@ -465,10 +465,46 @@ proc eco::chain_successors {net} {
       lappend found [list iterm $iterm]
     } elseif {[eco::is_repeater $inst] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL" &&
               [eco::reaches_scan [[$inst findITerm Y] getNet] 1]} {
-      lappend found [list iterm $iterm]
+      # A buffer that also drives logic keeps its input, and the link is
+      # taken behind it, or the logic would read the new flop
+      set out [[$inst findITerm Y] getNet]
+      if {[eco::scan_only $out 1]} {
+        lappend found [list iterm $iterm]
+      } elseif {![eco::is_inverter $inst]} {
+        lappend found {*}[eco::chain_successors $out]
+      }
     }
   }
   return $found
+}
+
+# Test for a net that reaches scan inputs alone
+proc eco::scan_only {net depth} {
+  if {$depth > 64} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {([eco::is_scan_flop $inst] && $pin eq "SI") ||
+        ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+      continue
+    }
+    if {[eco::is_repeater $inst] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL" &&
+        [eco::scan_only [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+      continue
+    }
+    return 0
+  }
+  return 1
 }
 
 proc eco::output_net {inst pin} {
@@ -484,6 +520,7 @@ proc eco::output_net {inst pin} {
 proc eco::move_successor {successor net} {
   variable touched
   lassign $successor kind term
+  lappend touched [[$term getNet] getName]
   $term disconnect
   $term connect $net
   lappend touched [$net getName]
