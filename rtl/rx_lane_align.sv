@@ -39,6 +39,7 @@ module rx_lane_align #(
   logic [19:0] period_next;
   logic [19:0] period;
   logic        period_changed;
+  logic        restart;
 
   state_t      state;
   state_t      state_next;
@@ -197,24 +198,29 @@ module rx_lane_align #(
         end
       endcase
     end
+  end
 
-    // Search again when the spacing changes before the compare
-    // The compare distance is loaded at the first match. After a core reset the ports hold 4096
-    // until the configuration is sent again, and a lane that matched in that time would otherwise
-    // wait out 4096 x 33 words.
-    if (state == VERIFY && period_changed) begin
-      state_next = SEARCH;
+  // Search again when the spacing changes before the compare
+  // The compare distance is loaded at the first match. After a core reset the ports hold 4096
+  // until the configuration is sent again, and a lane that matched in that time would otherwise
+  // wait out 4096 x 33 words. The restart clears the registers like the reset, so that it
+  // stays off the path from rx_valid, which has no cycle to spare at the top.
+  assign restart = (state == VERIFY) && period_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      state <= SEARCH;
+    end else begin
+      state <= state_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state  <= SEARCH;
       offset <= '0;
       count  <= '0;
       misses <= '0;
     end else begin
-      state  <= state_next;
       offset <= offset_next;
       count  <= count_next;
       misses <= misses_next;
@@ -224,7 +230,7 @@ module rx_lane_align #(
   // Finish the rotation and emit
   // The word that completes the lock is emitted as the first marker word.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       al_valid  <= 1'b0;
       al_marker <= 1'b0;
       al_locked <= 1'b0;
