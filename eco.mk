@@ -10,7 +10,7 @@ eco_patches_ab = $(eco_patches_a) $(eco_patches_b)
 
 # The port runs of the revision: the base's and the test of change A
 ECO_PORT_RUNS = workload uncorrectable long_frames small_frames burst skew marker_loss random_errors \
-  reset rm_off tx_marker_frames lane_loss spacing_relock
+  reset+spacing_relock rm_off tx_marker_frames lane_loss
 
 # Copy the sources and apply a revision's patches in order
 eco-sources: $(foreach r,$(ECO_REVISIONS),eco-sources-$(r))

@@ -63,11 +63,10 @@
       "+test=skew",
       "+test=marker_loss",
       "+test=random_errors",
-      "+test=reset",
+      "+test=reset +then=spacing_relock",
       "+test=rm_off",
       "+test=tx_marker_frames",
-      "+test=lane_loss",
-      "+test=spacing_relock"
+      "+test=lane_loss"
     ],
     "timescale": "1ns/1ps"
   },

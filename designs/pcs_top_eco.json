@@ -80,16 +80,14 @@
       "+test=workload",
       "+test=stats",
       "+test=interrupts",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset +then=core_relock",
+      "+test=fabric_reset +then=fabric_glitch",
       "+test=fabric_release",
       "+test=port_reset",
       "+test=config",
       "+test=skew",
       "+test=rate_match",
-      "+test=counter_clear",
-      "+test=core_relock",
-      "+test=fabric_glitch"
+      "+test=counter_clear"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,6 @@
 --- a/tb/pcs_port_tb.sv
 +++ b/tb/pcs_port_tb.sv
-@@ -350,6 +350,11 @@
+@@ -361,6 +361,11 @@
    int          frames_left = -1;
    int          frame_end_pending = 0;
  
@@ -12,7 +12,7 @@
    // One frame armed to start at codeword frame_codeword, with the receive rate
    // switched to frame_rate from that codeword
    bit          frame_armed = 1'b0;
-@@ -371,6 +376,10 @@
+@@ -382,6 +387,10 @@
        for (int i = 0; i < 8; i++) push_pending(BLOCK_IDLE, 0);
        return;
      end
@@ -23,7 +23,7 @@
      gap = random_range(gap_min, gap_max);
      for (int i = 0; i < gap; i++) push_pending(BLOCK_IDLE, 0);
      if (random_range(0, 999) < ordered_set_permille) begin
-@@ -455,6 +464,50 @@
+@@ -466,6 +475,50 @@
      return index % effective_spacing() == 0;
    endfunction
  
@@ -74,7 +74,7 @@
    // Add one symbol error unless the position is taken
    function automatic bit add_error(input int position, input logic [9:0] value);
      for (int i = 0; i < error_total; i++) begin
-@@ -745,6 +798,8 @@
+@@ -765,6 +818,8 @@
    logic [65:0] held_start;
    longint      held_start_time;
    bit          start_held = 1'b0;
@@ -83,7 +83,7 @@
    int     expected_pointer = 0;
    bit     expected_inside = 1'b0;
    bit     output_inside = 1'b0;
-@@ -764,6 +819,7 @@
+@@ -784,6 +839,7 @@
    int     expected_gap_idles = 0;
    int     gap_differences = 0;
    int     idles_added = 0;
@@ -91,7 +91,7 @@
    int     latency_first = MAX_CODEWORDS;
    int     latency_last = -1;
    longint latency_max = 0;
-@@ -771,6 +827,11 @@
+@@ -791,6 +847,11 @@
    longint latency_max_sent = -1;
    int     latency_samples = 0;
  
@@ -103,7 +103,7 @@
    // Link state as the transmit stream shows it
    // The link is down from reset and from each fall of sts_aligned until the
    // first received block is sent while sts_aligned is 1. Fill blocks are local
-@@ -889,6 +950,7 @@
+@@ -915,6 +976,7 @@
      end
      tx_codewords = 0;
      tx_waiting = '0;
@@ -111,7 +111,7 @@
  
      // The link is down from reset
      link_up_out = 1'b0;
-@@ -960,6 +1022,7 @@
+@@ -987,6 +1049,7 @@
      if (count_gaps && output_gap_idles != expected_gap_idles) begin
        gap_differences++;
        idles_added += output_gap_idles - expected_gap_idles;
@@ -119,7 +119,7 @@
        if ($test$plusargs("debug")) $display("[%0d] gap before block %0d: %0d idles sent for %0d", cycle, expected_pointer, output_gap_idles, expected_gap_idles);
      end
      output_gap_idles = 0;
-@@ -1049,6 +1112,31 @@
+@@ -1085,6 +1148,31 @@
      return block[1:0] == 2'b10 || ends_packet(block);
    endfunction
  
@@ -151,7 +151,7 @@
    function automatic void link_fail(input string message);
      link_failures++;
      if (link_failures <= 6) fail(message);
-@@ -1150,9 +1238,12 @@
+@@ -1203,9 +1291,12 @@
  
    // Compare one block from the transmit lanes
    function automatic void compare_block(input logic [65:0] block, input longint sent);
@@ -165,7 +165,7 @@
  
      // Fill blocks of a link that is down are free between packets
      check_link(block, sent);
-@@ -1192,6 +1283,7 @@
+@@ -1245,6 +1336,7 @@
      if (is_start(block) && !output_inside) begin
        held_start = block;
        held_start_time = sent;
@@ -173,7 +173,7 @@
        start_held = 1'b1;
        output_inside = 1'b1;
        return;
-@@ -1219,6 +1311,7 @@
+@@ -1272,6 +1364,7 @@
          output_inside = 1'b1;
          return;
        end
@@ -181,7 +181,7 @@
        matched(held_start, held_start_time);
      end
  
-@@ -1723,6 +1816,10 @@
+@@ -1786,6 +1879,10 @@
      $display("[%0d] %0d frames dropped whole, %0d cut, %0d continued after an error block, %0d blocks between packets lost, %0d drop pulses",
               cycle, whole_drops, cut_frames, continued, blocks_lost, drop_pulses);
      $display("[%0d] %0d local fault ordered sets sent, link up %0d times on the transmit side", cycle, fault_blocks, link_ups);
@@ -189,10 +189,10 @@
 +      for (int place = 0; place < 3; place++)
 +        $display("[%0d] %s: %0d seen, %0d deleted", cycle, place_name(place), idle_start_seen[place], idle_start_lost[place]);
 +    end
-     if (errors == 0) begin
-       $display("BENCH PASS");
-     end else begin
-@@ -1972,27 +2069,32 @@
+     if (errors == 0 && next_runs.size() > 0) begin
+       $display("[%0d] run %s passed", cycle, test_name);
+       return;
+@@ -2040,27 +2137,32 @@
  
    // Minimum frames at full load, partner fast and local slow
    task automatic run_small_frames();
@@ -233,7 +233,7 @@
  
      // Back-to-back frames with the partner ten percent fast
      // Frames of 10 and 11 blocks with no gap put a terminate block and the next
-@@ -2009,6 +2111,35 @@
+@@ -2077,6 +2179,35 @@
      if (continued != 0) fail($sformatf("%0d frames continued after an error block with the partner fast", continued));
      if (drop_pulses < 40) fail($sformatf("only %0d drop pulses with back-to-back frames", drop_pulses));
      expect_exact_pulses("back-to-back frames");
@@ -269,3 +269,39 @@
    endtask
  
    // Bursts of 14 symbols across codeword boundaries at the 48-cycle pitch
+@@ -3053,6 +3184,8 @@
+     frame_armed = 1'b0;
+     frame_codeword = -1;
+     frame_rate = '0;
++    probe_frames = 1'b0;
++    probe_place = 0;
+ 
+     // Receive stream and expected results
+     spacing = 8;
+@@ -3133,6 +3266,8 @@
+     held_start = '0;
+     held_start_time = 0;
+     start_held = 1'b0;
++    sent_last = '0;
++    sent_before_start = '0;
+     expected_pointer = 0;
+     expected_inside = 1'b0;
+     output_inside = 1'b0;
+@@ -3152,6 +3287,7 @@
+     expected_gap_idles = 0;
+     gap_differences = 0;
+     idles_added = 0;
++    idles_removed = 0;
+     latency_first = MAX_CODEWORDS;
+     latency_last = -1;
+     latency_max = 0;
+@@ -3160,6 +3296,9 @@
+     latency_samples = 0;
+     fill_inserted = 0;
+     idles_deleted = 0;
++    idle_start_check = 1'b0;
++    idle_start_seen = '{default: 0};
++    idle_start_lost = '{default: 0};
+ 
+     // Link state
+     link_up_out = 1'b0;

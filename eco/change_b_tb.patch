@@ -1,6 +1,6 @@
 --- a/tb/pcs_top_tb.sv
 +++ b/tb/pcs_top_tb.sv
-@@ -1786,6 +1786,20 @@
+@@ -1794,6 +1794,20 @@
      reg_write(ADDR_PORT_RESET, 32'h0);
    endtask
  
@@ -21,7 +21,7 @@
    // Reset both domains, program the fabric, then release the core
    task automatic bring_up(input int spacing, input bit rate_match);
      for (int p = 0; p < 4; p++) begin
-@@ -2095,8 +2109,10 @@
+@@ -2103,8 +2117,10 @@
      reg_expect(ADDR_RM_CTRL, 32'h0, "RM_CTRL cleared");
      reg_write(ADDR_RM_CTRL, 32'hFFFF_FFFF);
      reg_expect(ADDR_RM_CTRL, 32'h1, "RM_CTRL width");
@@ -33,7 +33,7 @@
      if (irq !== 1'b0) begin
        fail("irq set with INT_STATUS clear");
      end
-@@ -2510,6 +2526,15 @@
+@@ -2518,6 +2534,15 @@
      reg_write(ADDR_INT_STATUS, flag);
    endtask
  
@@ -49,7 +49,7 @@
    // INT_STATUS, INT_ENABLE and irq, and events against W1C writes
    task automatic run_interrupts();
      logic [31:0] value;
-@@ -2519,6 +2544,7 @@
+@@ -2527,6 +2552,7 @@
      longint unsigned dropped;
      int kept;
      int cleared;
@@ -57,7 +57,7 @@
  
      bring_up(8, 1'b1);
      for (int p = 0; p < 4; p++) begin
-@@ -2626,6 +2652,45 @@
+@@ -2634,6 +2660,45 @@
        held_drop_trial(p);
      end
      reg_expect(ADDR_INT_STATUS, 32'h0, "INT_STATUS after the held drops");
@@ -103,7 +103,7 @@
      drain_all(1'b0, 300, "interrupts");
  
      // Every frame that lost blocks in the stall counts once
-@@ -2651,7 +2716,12 @@
+@@ -2659,7 +2724,12 @@
      wait_core(500);
      counter_expect(16 * 3 + CNT_UNCORRECTABLE, 2, "port 3 uncorrectable before the reset");
      reg_write(ADDR_SCRATCH, 32'h5EED_1234);
@@ -117,7 +117,7 @@
      wait_fabric(2);
      if (irq !== 1'b1) fail("irq low before the core reset");
  
-@@ -2678,7 +2748,8 @@
+@@ -2686,7 +2756,8 @@
      reg_expect(ADDR_SCRATCH, 32'h5EED_1234, "SCRATCH in core reset");
      reg_expect(ADDR_AM_SPACING, 32'd8, "AM_SPACING in core reset");
      reg_expect(ADDR_PORT_STATUS, 32'h2020_2020, "PORT_STATUS in core reset");
@@ -127,7 +127,7 @@
      if (irq !== 1'b1) fail("irq low during the core reset");
  
      // A spacing written now must reach the ports after the reset
-@@ -2695,6 +2766,8 @@
+@@ -2703,6 +2774,8 @@
      transfers.delete();
      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 * 3 + CNT_UNCORRECTABLE)), 32'h0));
      transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
@@ -136,7 +136,7 @@
      @(negedge clk_fabric);
      rst_core_n = 1'b1;
      for (int p = 0; p < 4; p++) begin
-@@ -2706,12 +2779,16 @@
+@@ -2714,12 +2787,16 @@
      if (transfers[1].error || transfers[1].rdata !== 32'h5EED_1234) begin
        fail($sformatf("SCRATCH after the core reset reads %h", transfers[1].rdata));
      end
@@ -154,7 +154,7 @@
      wait_core(1200);
      drain_all(1'b0, 300, "core reset");
      for (int p = 0; p < 4; p++) begin
-@@ -2719,6 +2796,20 @@
+@@ -2727,6 +2804,20 @@
          fail($sformatf("port %0d sent %0d markers after the core reset", p, out_markers[p]));
        end
      end
@@ -175,7 +175,7 @@
      report_ports();
  
      // Short pulses against the fabric clock
-@@ -2741,7 +2832,12 @@
+@@ -2749,7 +2840,12 @@
      wait_core(500);
      counter_expect(16 + CNT_UNCORRECTABLE, 3, "port 1 uncorrectable");
      reg_write(ADDR_SCRATCH, 32'hCAFE_0001);
@@ -189,7 +189,7 @@
      wait_fabric(2);
      if (irq !== 1'b1) fail("irq low before the fabric reset");
  
-@@ -2764,6 +2860,8 @@
+@@ -2772,6 +2868,8 @@
      transfers.delete();
      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 + CNT_UNCORRECTABLE)), 32'h0));
      transfers.push_back(make_transfer(1'b0, ADDR_COUNTER + 12'(8 * (16 + CNT_UNCORRECTABLE) + 4), 32'h0));
@@ -198,7 +198,7 @@
      @(negedge clk_fabric);
      rst_fabric_n = 1'b1;
      for (int p = 0; p < 4; p++) begin
-@@ -2776,13 +2874,22 @@
+@@ -2784,13 +2882,22 @@
                       transfers[1].rdata, transfers[0].rdata, response_name(transfers[0].error),
                       transfers[0].waits));
      end
@@ -222,7 +222,7 @@
  
      // Ports run on; check strictly again once realigned
      wait_core(2500);
-@@ -2794,6 +2901,7 @@
+@@ -2802,6 +2909,7 @@
      end
      wait_core(1500);
      drain_all(1'b0, 300, "fabric reset");
@@ -230,7 +230,7 @@
      report_ports();
    endtask
  
-@@ -2824,18 +2932,21 @@
+@@ -2832,18 +2940,21 @@
        transfers.push_back(make_transfer(1'b1, ADDR_SCRATCH, pattern));
        transfers.push_back(make_transfer(1'b0, ADDR_SCRATCH, 32'h0));
        transfers.push_back(make_transfer(1'b0, ADDR_INT_ENABLE, 32'h0));
@@ -256,7 +256,7 @@
  
      // The spacing written at release must be the one the ports keep
      $display("ports after the releases");
-@@ -2857,9 +2968,123 @@
+@@ -2865,9 +2976,123 @@
      report_ports();
    endtask
  
@@ -380,7 +380,7 @@
  
      bring_up(8, 1'b1);
      for (int p = 0; p < 4; p++) begin
-@@ -2869,6 +3094,14 @@
+@@ -2877,6 +3102,14 @@
      wait_aligned(4'hF, 4000);
      wait_core(600);
  
@@ -395,7 +395,7 @@
      // Hold port 2 alone
      $display("port 2 held in reset");
      hold_ports(4'b0100);
-@@ -2878,17 +3111,46 @@
+@@ -2886,17 +3119,46 @@
      if (status[23:16] !== 8'h20 || status[4] !== 1'b1 || status[12] !== 1'b1 || status[28] !== 1'b1) begin
        fail($sformatf("PORT_STATUS %h with port 2 held", status));
      end
@@ -443,7 +443,7 @@
      reg_write(ADDR_AM_SPACING, 32'd12);
      for (int p = 0; p < 4; p++) begin
        gen_spacing[p] = 12;
-@@ -2901,9 +3163,12 @@
+@@ -2909,9 +3171,12 @@
        port_held[p] = 1'b0;
      end
      reg_write(ADDR_PORT_RESET, 32'h0);
@@ -456,3 +456,13 @@
      for (int p = 0; p < 4; p++) begin
        counter_expect(16 * p + CNT_SKEW, 0, "skew errors");
      end
+@@ -3949,6 +4214,9 @@
+     status_high_min = 1000;
+     trials_done = 0;
+     relock_worst = 0;
++    race_kept = 0;
++    race_early = 0;
++    race_cleared = 0;
+     pulse_started = 0.0;
+     pulse_core_phase = 0.0;
+     $display("run %s, seed %0d", test_name, seed);

@@ -82,6 +82,7 @@ module pcs_port_tb;
 
   // Run settings
   string       test_name = "workload";
+  string       next_runs [$];
   int          seed = 1;
   real         period_ns = 0.9697;
   longint      cycle = 0;
@@ -89,6 +90,11 @@ module pcs_port_tb;
   int          errors = 0;
   int          error_limit = 50;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  task automatic seed_random();
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), 32'(seed * 7919)};
+    for (int i = 0; i < 8; i++) void'(random_word());
+  endtask
 
   // Clock
   initial begin
@@ -1780,9 +1786,14 @@ module pcs_port_tb;
     $display("[%0d] %0d frames dropped whole, %0d cut, %0d continued after an error block, %0d blocks between packets lost, %0d drop pulses",
              cycle, whole_drops, cut_frames, continued, blocks_lost, drop_pulses);
     $display("[%0d] %0d local fault ordered sets sent, link up %0d times on the transmit side", cycle, fault_blocks, link_ups);
+    if (errors == 0 && next_runs.size() > 0) begin
+      $display("[%0d] run %s passed", cycle, test_name);
+      return;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
+      foreach (next_runs[i]) $display("[%0d] run %s not started", cycle, next_runs[i]);
       $display("BENCH FAIL");
       $error("run %s failed with %0d errors", test_name, errors);
     end
@@ -3002,18 +3013,231 @@ module pcs_port_tb;
                cycle, worst_latency[0], worst_latency_codeword[0], worst_latency_sent[0], worst_latency_phase[0]);
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("error_limit=%d", error_limit));
-    random_state = random_state ^ {32'(seed), 32'(seed * 7919)};
-    for (int i = 0; i < 8; i++) void'(random_word());
+  // Bring every bench variable back to its value at time 0 for a further run
+  // The reset falls at a falling clock edge with the clock count at 0, as at
+  // time 0, so that the run draws the same numbers and sees the same cycles as
+  // it would alone. The field tables and case files stay as loaded.
+  task automatic restart_bench(input string name);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    cfg_am_spacing = 14'd8;
+    cfg_rm_enable = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Run settings
+    test_name = name;
+    cycle = 0;
+    watchdog_cycles = 60000;
+    errors = 0;
+    seed_random();
+
+    // Traffic source
+    frames_on = 1'b0;
+    length_min = 64;
+    length_max = 1518;
+    gap_min = 1;
+    gap_max = 8;
+    ordered_set_permille = 0;
+    for (int i = 0; i < PEND_RING; i++) begin
+      pending_block[i] = '0;
+      pending_tag[i] = 0;
+    end
+    pending_read = 0;
+    pending_write = 0;
+    frames_made = 0;
+    frame_fills_gap = 1'b0;
+    blocks_per_frame = 20;
+    frames_left = -1;
+    frame_end_pending = 0;
+    frame_armed = 1'b0;
+    frame_codeword = -1;
+    frame_rate = '0;
+
+    // Receive stream and expected results
+    spacing = 8;
+    for (int i = 0; i < MAX_BLOCKS; i++) begin
+      expected_block[i] = '0;
+      block_codeword[i] = 0;
+    end
+    expected_count = 0;
+    last_frame_block = -1;
     for (int i = 0; i < MAX_FRAMES; i++) frame_start[i] = -1;
+    for (int i = 0; i < MAX_CODEWORDS; i++) begin
+      codeword_first_block[i] = 0;
+      codeword_rx_time[i] = 0;
+      codeword_verdict[i] = '0;
+    end
+    codewords_built = 0;
+    message = '0;
+
+    // Error injection
+    error_mode = 0;
+    background_percent = 0;
+    kill_lane = -1;
+    kill_first = -1;
+    kill_count = 0;
+    kill_armed = 1'b0;
+    error_positions = '{default: 0};
+    error_values = '{default: '0};
+    error_total = 0;
+    injected_verdict = '0;
+
+    // Receive and transmit lane rings
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < RX_RING; i++) rx_ring[lane][i] = '0;
+      for (int i = 0; i < TX_RING; i++) begin
+        tx_ring[lane][i] = '0;
+        tx_time[lane][i] = 0;
+      end
+    end
+    rx_ring_write = '{default: 0};
+    rx_ring_read = '{default: 0};
+    prefix_words = '{default: 0};
+    bit_offset = '{default: 0};
+    carry_bits = '{default: '0};
+    rx_phase = '{default: '0};
+    rx_rate = RATE_LINE;
+    rx_on = 1'b0;
+    rx_force = 1'b0;
+    skew_words = '{default: 0};
+    prefix_spread = 3;
+    same_offsets = 1'b0;
+    mute_lane = -1;
+    mute_words = 0;
+    rx_marker_last = -1;
+    rx_marker_before = -1;
+    rx_marker_last_index = -1;
+
+    // Transmit checker
+    tx_ring_write = '{default: 0};
+    tx_ring_read = '{default: 0};
+    tx_codewords = 0;
+    tx_waiting = '0;
+    tx_held = '0;
+    tx_phase = '{32'h0, 32'h4000_0000, 32'h8000_0000, 32'hC000_0000};
+    tx_rate = RATE_LINE;
+    tx_on = 1'b1;
+    tx_full = 1'b0;
+    tx_codeword_time = -1;
+    tx_stall_lane = -1;
+    tx_lane_spread = 0;
+    tx_lane_spread_limit = 4;
+    serdes_depth = 0;
+    serdes_raise = 0;
+    serdes_level = '{default: 0};
+    serdes_open = '{default: 1'b1};
+    serdes_dry = 0;
+
+    // Comparator
+    held_start = '0;
+    held_start_time = 0;
+    start_held = 1'b0;
+    expected_pointer = 0;
+    expected_inside = 1'b0;
+    output_inside = 1'b0;
+    hunting = 1'b1;
+    hunt_start_seen = 1'b0;
+    cut_pending = 1'b0;
+    frames_matched = 0;
+    blocks_matched = 0;
+    whole_drops = 0;
+    blocks_lost = 0;
+    cut_frames = 0;
+    continued = 0;
+    stray_errors = 0;
+    mismatches = 0;
+    count_gaps = 1'b0;
+    output_gap_idles = 0;
+    expected_gap_idles = 0;
+    gap_differences = 0;
+    idles_added = 0;
+    latency_first = MAX_CODEWORDS;
+    latency_last = -1;
+    latency_max = 0;
+    latency_max_codeword = -1;
+    latency_max_sent = -1;
+    latency_samples = 0;
+    fill_inserted = 0;
+    idles_deleted = 0;
+
+    // Link state
+    link_up_out = 1'b0;
+    link_up_time = -1;
+    link_fall_time = 0;
+    link_rise_time = -1;
+    faults_while_down = 0;
+    fault_blocks = 0;
+    link_ups = 0;
+    link_failures = 0;
+    out_raw_inside = 1'b0;
+    seek_first_start = 1'b0;
+    error_since_up = 1'b0;
+    fragments_joined = 0;
+    hunt_lock_block = -1;
+    fault_rule_watch = 1'b0;
+    fault_rule_armed = 1'b0;
+    fault_rule_breaks = 0;
+    loss_state = 0;
+    loss_frame_block = '0;
+    loss_faults = 0;
+    loss_end_time = -1;
+    loss_fall_time = -1;
+    loss_idles = 0;
+    loss_late_idles = 0;
+    loss_first_idle = -1;
+    loss_last_idle = -1;
+    loss_signal = 1'b0;
+    loss_seek_start = 1'b0;
+    marker_phase = -1;
+    marker_phases_seen = 0;
+    tx_marker_last = -1;
+
+    // Verdict checker
+    stat_hunting = 1'b1;
+    stat_low = 0;
+    stat_seen = '{default: '0};
+    stat_seen_time = '{default: 0};
+    stat_seen_count = 0;
+    stat_pointer = 0;
+    stat_checked = 0;
+    stat_corrected_symbols = 0;
+    stat_uncorrectable_count = 0;
+    first_anchor = -1;
+    last_anchor = -1;
+    throughput_first = MAX_CODEWORDS;
+    throughput_last = -1;
+    throughput_start_time = -1;
+    throughput_end_time = -1;
+    throughput_count = 0;
+
+    // Event counters and reset tracking
+    drop_pulses = 0;
+    skew_pulses = 0;
+    aligned_rises = 0;
+    aligned_falls = 0;
+    aligned_before = 1'b0;
+    locked_before = '0;
+    lock_falls = '{default: 0};
+    unlocked_aligned = 0;
+    last_verdict_time = -1;
+    reset_low_samples = 0;
+    release_samples = 100;
+    reset_acted = 1'b0;
+    first_word_pending = 1'b0;
+    first_word_checks = 0;
+
+    // Transmit marker figures
+    worst_latency = '{default: 0};
+    worst_latency_codeword = '{default: 0};
+    worst_latency_sent = '{default: 0};
+    worst_latency_phase = '{default: 0};
+    worst_sent = -1;
+
     $display("[0] run %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+  endtask
 
-    build_field();
-    load_cases();
-
+  task automatic run_selected();
     case (test_name)
       "workload": run_workload();
       "uncorrectable": run_uncorrectable();
@@ -3034,7 +3258,41 @@ module pcs_port_tb;
       "spacing_relock": run_spacing_relock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // Run the test, then each one that +then lists
+  // A further run starts only once the one before it has passed, so the first
+  // failure ends the simulation with BENCH FAIL.
+  initial begin
+    string later;
+    int    start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if ($value$plusargs("then=%s", later)) begin
+      start = 0;
+      for (int i = 0; i <= later.len(); i++) begin
+        if (i == later.len() || later[i] == ",") begin
+          if (i > start) next_runs.push_back(later.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      $display("[0] runs to follow: %s", later);
+    end
+    seed_random();
+    for (int i = 0; i < MAX_FRAMES; i++) frame_start[i] = -1;
+    $display("[0] run %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
+
+    build_field();
+    load_cases();
+
+    run_selected();
     finish_run();
+    while (next_runs.size() > 0) begin
+      restart_bench(next_runs.pop_front());
+      run_selected();
+      finish_run();
+    end
   end
 
 endmodule

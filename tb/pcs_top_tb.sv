@@ -136,6 +136,7 @@ module pcs_top_tb;
   // Run state
 
   string   test_name = "";
+  string   next_runs [$];
   int      seed = 1;
   int      errors = 0;
   longint  core_cycle = 0;
@@ -168,6 +169,13 @@ module pcs_top_tb;
   function automatic int rand_range(input int stream, input int low, input int high);
     return low + int'(rand32(stream) % (high - low + 1));
   endfunction
+
+  task automatic seed_streams();
+    for (int s = 0; s < 5; s++) begin
+      rng_state[s] = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 8) ^ longint'(s * 7919 + 1);
+      void'(rand32(s));
+    end
+  endtask
 
   // Clocks
 
@@ -3869,38 +3877,84 @@ module pcs_top_tb;
 
   // Run selection
 
-  longint watchdog_ns = 50000;
+  longint  watchdog_ns = 50000;
+  realtime watchdog_end;
 
   task automatic finish_run();
+    if (errors == 0 && next_runs.size() > 0) begin
+      $display("run %s passed", test_name);
+      return;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
+      foreach (next_runs[i]) begin
+        $display("run %s not started", next_runs[i]);
+      end
       $error("%0d checks failed in run %s", errors, test_name);
       $display("BENCH FAIL");
     end
     $finish;
   endtask
 
+  // Wait out the deadline, which each further run moves on
+  // The loop stops within a picosecond of it, since a shorter delay rounds to
+  // zero and would spin in one time step.
   initial begin
-    #(watchdog_ns * 1ns);
+    watchdog_end = watchdog_ns * 1ns;
+    while (watchdog_end - $realtime >= 0.001) begin
+      #(watchdog_end - $realtime);
+    end
     fail($sformatf("watchdog expired after %0d ns", watchdog_ns));
     finish_run();
   end
 
-  initial begin
-    gf_setup();
+  // Bring the bench back to its state at time 0 for a further run
+  // Both resets fall at once, as at time 0. The clocks run on, so the run
+  // starts at another phase of the fabric clock against the core clock.
+  task automatic restart_bench(input string name);
+    @(negedge clk_fabric);
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    core_checks_on = 1'b0;
+    fabric_checks_on = 1'b0;
+
+    // Run state and watchdog
+    test_name = name;
+    errors = 0;
+    core_cycle = 0;
+    fabric_cycle = 0;
+    seed_streams();
+    watchdog_end = $realtime + watchdog_ns * 1ns;
+
+    // Traffic, checkers and bus
     for (int p = 0; p < 4; p++) begin
       port_defaults(p);
+      output_time[p].delete();
+      uncorrectable_sent[p].delete();
+      fall_cycle[p] = 0;
+      fall_boundary[p] = 0;
+      faults_before_loss[p] = 0;
+      misses_done[p] = 1'b0;
     end
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    for (int s = 0; s < 5; s++) begin
-      rng_state[s] = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 8) ^ longint'(s * 7919 + 1);
-      void'(rand32(s));
-    end
+    transfers.delete();
+    bus_abandoned = 1'b0;
+    bus_hung = 1'b0;
     drive_idle();
-    $display("run %s, seed %0d", test_name, seed);
+    hwdata = '0;
 
+    // Figures and observers
+    irq_seen = 1'b0;
+    clear_read_waits_max = 0;
+    status_high_min = 1000;
+    trials_done = 0;
+    relock_worst = 0;
+    pulse_started = 0.0;
+    pulse_core_phase = 0.0;
+    $display("run %s, seed %0d", test_name, seed);
+  endtask
+
+  task automatic run_selected();
     case (test_name)
       "regs":             run_regs();
       "workload":         run_workload();
@@ -3918,7 +3972,43 @@ module pcs_top_tb;
       "fabric_glitch":    run_fabric_glitch();
       default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
+  endtask
+
+  // Run the test, then each one that +then lists
+  // A further run starts only once the one before it has passed, so the first
+  // failure ends the simulation with BENCH FAIL.
+  initial begin
+    string later;
+    int    start;
+    gf_setup();
+    for (int p = 0; p < 4; p++) begin
+      port_defaults(p);
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("then=%s", later)) begin
+      start = 0;
+      for (int i = 0; i <= later.len(); i++) begin
+        if (i == later.len() || later[i] == ",") begin
+          if (i > start) begin
+            next_runs.push_back(later.substr(start, i - 1));
+          end
+          start = i + 1;
+        end
+      end
+      $display("runs to follow: %s", later);
+    end
+    seed_streams();
+    drive_idle();
+    $display("run %s, seed %0d", test_name, seed);
+
+    run_selected();
     finish_run();
+    while (next_runs.size() > 0) begin
+      restart_bench(next_runs.pop_front());
+      run_selected();
+      finish_run();
+    end
   end
 
 endmodule

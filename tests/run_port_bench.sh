@@ -5,7 +5,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 # Build folder, build/vport/verilator unless BUILD_DIR names another
 build=${BUILD_DIR:-build/vport/verilator}
-runs=(workload uncorrectable long_frames small_frames burst skew marker_loss random_errors reset rm_off tx_marker_frames lane_loss spacing_relock)
+# A run joined to others by + (reset+spacing_relock) runs them in turn in one simulation
+runs=(workload uncorrectable long_frames small_frames burst skew marker_loss random_errors reset+spacing_relock rm_off tx_marker_frames lane_loss)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -31,9 +32,15 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 
 # Run each test
 failed=0
+total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
-  if "$build/pcs_port_tb" +test="$run" +seed=1 > "$build/$run.log" 2>&1 && grep -v "^- " "$build/$run.log" | tail -1 | grep -q "^BENCH PASS$"; then
+  plusargs=(+test="${run%%+*}")
+  if [ "$run" != "${run%%+*}" ]; then
+    later=${run#*+}
+    plusargs+=(+then="${later//+/,}")
+  fi
+  if "$build/pcs_port_tb" "${plusargs[@]}" +seed=1 > "$build/$run.log" 2>&1 && grep -v "^- " "$build/$run.log" | tail -1 | grep -q "^BENCH PASS$"; then
     verdict=PASS
   else
     verdict=FAIL
@@ -42,5 +49,6 @@ for run in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   printf '%-14s %s  %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -h '^FIGURE' "$build/$run.log" | tr '\n' ' ')"
 done
-echo "$failed of ${#runs[@]} runs failed"
+seconds=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf '%d of %d runs failed, %.1f s in all\n' "$failed" "${#runs[@]}" "$seconds"
 [ "$failed" -eq 0 ]

@@ -4,7 +4,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/vtop}
-runs=(regs workload stats interrupts core_reset fabric_reset fabric_release port_reset config skew rate_match counter_clear core_relock fabric_glitch)
+# A run joined to others by + (core_reset+core_relock) runs them in turn in one simulation
+runs=(regs workload stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset config skew rate_match counter_clear)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -30,7 +31,12 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   log="$build/$run.log"
-  "$build/obj/pcs_top_tb" +test="$run" +seed="$seed" > "$log" 2>&1 || true
+  plusargs=(+test="${run%%+*}")
+  if [ "$run" != "${run%%+*}" ]; then
+    later=${run#*+}
+    plusargs+=(+then="${later//+/,}")
+  fi
+  "$build/obj/pcs_top_tb" "${plusargs[@]}" +seed="$seed" > "$log" 2>&1 || true
   if [ "$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' "$log"; then
     verdict=PASS
   else
