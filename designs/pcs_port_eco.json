@@ -57,11 +57,11 @@
     "plusargs": [
       "+test=workload",
       "+test=uncorrectable",
-      "+test=long_frames",
-      "+test=small_frames",
-      "+test=burst",
+      "+test=long_frames +then=rm_ppm_long",
+      "+test=small_frames +then=rm_ppm_short",
+      "+test=burst +then=rm_paced",
       "+test=skew",
-      "+test=marker_loss",
+      "+test=marker_loss +then=hunt",
       "+test=random_errors",
       "+test=reset +then=spacing_relock",
       "+test=rm_off",

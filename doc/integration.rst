@@ -346,10 +346,19 @@ Rate matching and change A
 The rate-matching FIFO absorbs the offset between the partner's clock and
 the local transmit clock, each within +-100 ppm. It deletes idle blocks
 while its level is above high water, and inserts fill blocks between
-packets while the level is below low water.
-When it would still overflow, whole frames are dropped and counted (counter
-16p+10 and ``INT_STATUS`` bits [11:8]). The interface specification,
-section Rate matching, gives the levels and rules.
+packets while the level is below low water. The level that it compares is
+corrected for the alignment-marker gaps and for the words that the SerDes
+has drained since its buffer was last full, and it is averaged over 64
+cycles. When the FIFO would still overflow, whole frames are dropped and
+counted (counter 16p+10 and ``INT_STATUS`` bits [11:8]). The interface
+specification, section Rate matching, gives the levels and rules.
+
+The correction allows for a SerDes buffer that drops ``tx_ready`` when it
+is full and raises it again at most 10 words below its top. A buffer that
+holds back more, such as one of 16 words raised again at 4, can overflow
+the FIFO at some marker phases even at equal rates, and frames are then
+lost. Bursty ``tx_ready`` also adds to the latency (interface
+specification, section Latency).
 
 In revision a, rate matching never deletes an idle block that is
 immediately followed by a start block. The block after an idle block is

@@ -258,63 +258,56 @@ Rate matching
 Received blocks enter a FIFO of 32 entries of two blocks. When an odd
 number of blocks has arrived, the write side holds the last one back until
 its partner comes. The transmit side takes two blocks a transfer from a head
-queue of up to seven blocks, which the FIFO refills. The FIFO level counts
+queue of up to eight blocks, which the FIFO refills. The FIFO level counts
 the entries written and not yet read into the head queue. The head queue,
 two reads in flight and the pair waiting for the transmit side hold about
-4.5 entries more, which the level does not count. The rules compare the
-level with 14 entries (start and low water), 17 (high water) and 32 (full).
-With the uncounted entries the FIFO then holds about 18.5 entries at its
-start level.
+4.5 entries more, which the level does not count.
 
-A received marker codeword brings 20 blocks fewer, and a transmit marker
-codeword takes 20 blocks fewer, so at equal rates the level steps 10
-entries down and up once a marker period each. With ``cfg_rm_enable`` at 1,
-from 18 cycles after a received marker codeword is counted, when its gap
-has passed the FIFO's write side, to the next transmit marker group, start
-and low water stand at 12 entries and high water at 15, so that the
-transmit gap refills the level in place of part of the inserted idles.
-While the transmit side builds the codeword before its marker codeword,
-and the received marker codeword was counted less than 64 cycles earlier,
-they stand at 4 and 7, from the cycle after that marker codeword is
-counted. This holds only when that transmit marker group is
-predicted to come at least 8 cycles before the next received marker
-codeword. The prediction is made at each received marker codeword from the
-time since the last transmit marker group and the same figure at the
-received marker codeword before, which allows for a rate offset. Without the
-earlier figure (after reset, after ``sts_aligned`` falls, after the
-transmit side stalls or runs fast as below, and when the transmit marker
-group is more than 255 cycles away) the time since the last
-transmit marker group alone must reach ``cfg_am_spacing`` / 64 + 8 cycles,
-or 255 cycles, whichever is less.
-The levels return to 14 and 17 at the next transmit marker group and
-while ``sts_aligned`` is 0. They also return to 14 and 17 when the
-transmit side stalls, that is after 24 cycles without a pair taken by it,
-and when it runs faster than the line rate. The line takes 10 words a lane
-in 16 cycles, while the port can send up to 11, so at the line rate the
-lane queues fill and hold the transmit path. The transmit side counts as
-fast once lane 0 has sent 16 words more than 10 in 16 cycles allow since a
-lane queue was last full, as while a SerDes catches up after a stall with
-``tx_ready`` held at 1, which takes about 330 cycles. A ``tx_ready`` that
-comes in bursts keeps the lowered levels as long as it never lets 16
-words go ahead of that pace between two full queues, which a SerDes
-buffer of 12 words or fewer cannot. The
-levels then stay at 14 and 17 until the next transmit marker group after
-a lane queue is full again and the transmit side has not stalled.
+The start, insertion and deletion rules compare a corrected level with 16
+entries (start level and low water) and 17 (high water), and the drop and
+overflow rules compare the level itself with 32 (full). The corrected
+level is the level plus 10 entries while a received marker gap is open,
+less the words that the SerDes has drained since a lane queue was last
+full, at 155/2048 entry for each sixteenth of a lane word (1.21 entries a
+word). At equal rates it therefore stays nearly flat while the marker gaps
+and a bursty ``tx_ready`` move the level itself by 10 entries and more.
 
-With the levels at 14 and 17, a start block is sent only while at least
-14 entries, 28 blocks, wait behind it in the FIFO, so a frame of up to 28
-blocks, start and terminate blocks included, is then already whole in the
-FIFO, and no underrun can cut it at any transmit rate. This holds where
-the start rule checks the level, that is for a start block that does not
-leave in the same pair as the terminate block before it. A longer frame
-can run dry when a received marker gap falls inside it while the
-transmit side runs faster than the line rate.
-A received marker codeword counts when its readout
-starts, about 108 cycles after its symbol 0 enters on ``rx_data``, and a
-transmit marker group about 10 cycles before its first bit leaves on
-``tx_data``. The lowered levels are not visible at the ports except as
-fewer inserted idles, so you can verify them only through the latency and
-the absence of underruns.
+* Marker gaps. A received marker codeword brings 20 blocks fewer, and a
+  transmit marker codeword takes 20 blocks fewer, so at equal rates the
+  level steps 10 entries down and up once a marker period each. A received
+  marker codeword counts when its readout starts, about 108 cycles after
+  its symbol 0 enters on ``rx_data``, and opens the gap. A transmit marker
+  group counts about 10 cycles before its first bit leaves on ``tx_data``,
+  and closes the gap 16 cycles later, not counting cycles in which the lane
+  queues hold the transmit path. The close is skipped when a received marker
+  codeword has counted since that transmit marker group. A transmit marker
+  group that counts before the start level is reached closes the gap at once.
+* Drain count. The count restarts at 0 each time the lane queues fill and
+  hold the transmit path. Each cycle adds 10 sixteenths of a word, and each
+  code word dealt to the lane queues takes 11 away, down to 0 and up to 16
+  words. The line takes 10 words a lane in 16 cycles, while the port can
+  send up to 11.
+* Stalled or fast transmit side. The gap stays closed while ``sts_aligned``
+  is 0, while ``cfg_rm_enable`` is 0, and from a stall or a fast transmit
+  side to the next transmit marker group after both have ended. The
+  transmit side has stalled after 24 cycles without a transfer, where held
+  cycles count only while the drain count stands at 16 words. It is fast
+  once lane 0 has sent 16 words more than 10 in 16 cycles allow since a
+  lane queue was last full, as while a SerDes catches up after a stall with
+  ``tx_ready`` held at 1.
+
+Insertion and deletion follow the average of the corrected level over each
+whole window of 64 cycles, so that the decoder's readout ripple and the
+edges of the gaps do not move the FIFO. The start rule and a start block
+waiting at the head follow the corrected level itself. With
+``cfg_rm_enable`` at 0 the start level is 14 entries of the plain level.
+
+Rate matching absorbs 200 ppm between the partner and the local transmit
+clock with frames of up to 1,200 data blocks and two idle blocks between
+them. It loses no frame with ``tx_ready`` from a SerDes buffer drained at
+the line rate and raised again at most 10 words below its top. A buffer
+of 16 words raised again at 4 can overflow the FIFO at some marker phases
+at equal rates.
 
 Blocks that rate matching makes up itself are fill blocks. A fill block is
 an idle block, or a local fault ordered set while the link is down (rule
@@ -323,17 +316,23 @@ Local fault). The local fault ordered set is the 66-bit control block of type
 ``66'h0000000000400012D`` with the sync header in bits [1:0].
 
 * Start. After reset, and after an underrun, the transmit side sends fill
-  blocks until the level reaches the start level.
-* Insertion. With ``cfg_rm_enable`` at 1, while the level is below low water and no
+  blocks until the corrected level reaches the start level.
+* Insertion. With ``cfg_rm_enable`` and ``sts_aligned`` at 1, while no
   packet is open after the last block chosen for transmission, a pair of
-  fill blocks is sent in place of a FIFO read. Fill blocks can therefore
-  follow a terminate or error block at once.
-* Deletion. With ``cfg_rm_enable`` at 1, while the level is above high water, idle
+  fill blocks is sent in place of a FIFO read when the last window's
+  average and the corrected level are both below low water, or when a start
+  block is at the head and the corrected level is below low water. Fill
+  blocks can therefore follow a terminate or error block at once.
+* Deletion. With ``cfg_rm_enable`` at 1, while the last window's average
+  and the corrected level are both above high water, idle
   blocks are deleted as entries move from the FIFO into the head queue, and
   the gap is closed. An idle block is deleted only once the block after it
   has been read, whatever that block is, and only while at least four
   blocks stay queued or on their way. At most two blocks are deleted a
-  cycle.
+  cycle. Deletion is held for 31 cycles after each received marker
+  codeword counts, while its gap empties the FIFO. While deletion is
+  enabled the head queue reads one entry further ahead, because at the
+  full transfer rate the reads only just keep up.
 * Drop. A frame whose start block arrives while the FIFO is full is
   discarded whole, up to and including the next terminate or error block,
   and ``stat_frame_dropped`` pulses once. While a dropped frame passes, a
@@ -356,15 +355,18 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   frame (data, terminate and error blocks) are discarded at the FIFO head,
   up to two a transfer, while fill blocks are sent, until a block that can
   stand between packets or open one arrives there: a start, idle, ordered
-  set or other control block. A frame that an underrun cut, or whose start
-  was never sent, is therefore never continued, and after a loss of
-  alignment the old stream is never joined to the middle of a new frame.
-  The discarded blocks give no ``stat_frame_dropped`` pulse.
+  set or other control block. From each rise of ``sts_aligned``, the write
+  side discards the same blocks as they arrive, until the first block that
+  can stand between packets or open one. A frame that an underrun cut, or
+  whose start was never sent, is therefore never continued, and after a
+  loss of alignment the old stream is never joined to the middle of a new
+  frame. The discarded blocks give no ``stat_frame_dropped`` pulse.
 * Local fault. The link is down from reset, and whenever ``sts_aligned`` is
   0, until the first pair that holds a received block is sent while
   ``sts_aligned`` is 1. While it is down, fill blocks are local fault
   ordered sets. Blocks already decoded when alignment is lost still leave in
-  order. A frame open on the transmit side when the FIFO runs dry is closed
+  order, and no fill is inserted among them. A frame open on the transmit
+  side when the FIFO runs dry is closed
   by the underrun rule's error block. When a lane stops delivering words,
   the FIFO can run dry before the missing marker makes ``sts_aligned`` fall,
   and idle fill is sent until then. When every lane stops, no marker is
@@ -420,38 +422,36 @@ which the lane word that holds the block's first bit transfers on
 adds 14 cycles or more.
 
 The latency depends on where the transmit marker group falls against the
-received marker codeword at the FIFO. The port testbench measures the
-following maxima with back-to-back 9,600-byte frames at a spacing of 4
-(run ``test=tx_marker_frames``, eight phases, each given as the cycles from
-a received marker codeword on ``rx_data`` to the next transmit marker
-group on ``tx_data``, from alignment on and in steady state).
+received marker codeword at the FIFO. The port testbench measures it with
+back-to-back 9,600-byte frames at a spacing of 4 (run
+``test=tx_marker_frames``), from alignment on and in steady state, at phases
+spread evenly over the marker period. A phase is given as the cycles from a
+received marker codeword on ``rx_data`` to the next transmit marker group on
+``tx_data``. With ``tx_ready`` paced evenly at 10 words in 16 cycles the run
+gives the following maxima.
 
-===============================================  ===========
-Case                                             Latency
-===============================================  ===========
-Equal rates, transmit 20 to 100 cycles later     153 to 157
-Equal rates, transmit 125 cycles later           159
-Equal rates, transmit 150 to 180 cycles later    143 to 144
-Equal rates, transmit 204 cycles later           156
-Partner 200 ppm fast or slow, any phase          155 to 159
-Workload run                                     157
-===============================================  ===========
+==========================  ======================  ==================
+Case                        8 phases, seeds 1 to 3  64 phases, seed 1
+==========================  ======================  ==================
+Equal rates                 158 to 160              162
+Partner 200 ppm fast        157 to 159              164
+Partner 200 ppm slow        155 to 157              160
+==========================  ======================  ==================
 
-Over finer phases at equal rates (``+phase_steps=64``) the run gives up to
-161 cycles at a transmit marker 138 cycles after the received one, so the
-limit is missed at a few phases between the eight of the table. There the
-transmit marker group falls while the codeword before a received marker
-codeword is sent, and that marker codeword waits out the whole gap. The
-run's watchdog stops that sweep after 40 of the 64 phases (20 to 148
-cycles). At a rate offset, in the marker period in which the order of the
-two gaps swaps, codewords can take up to about 10 cycles more than at
-equal rates.
+The workload run of the port testbench gives 149 to 150 cycles (seeds 1 to
+3).
 
-The figures above hold for a ``tx_ready`` paced evenly at 10 words in 16
-cycles. A SerDes that releases words in bursts delays the refill after a
-transmit gap: with a buffer of 16 words a lane that raises ``tx_ready``
-again at 10 words the run gives up to 162 cycles, and at 4 words up to 165
-cycles (seeds 1 to 3).
+At equal rates the specification's limit of 160 cycles is therefore missed
+by up to 2 cycles at some phases between the eight, with the worst at a
+phase of 131 cycles. At phases of about 118 to 160 cycles the transmit
+marker group falls while the codeword just before a received marker codeword
+is sent, and that codeword waits out the whole group, about 12 cycles.
+
+A SerDes that releases words in bursts adds to the latency. With
+``tx_ready`` from a SerDes buffer of 16 words a lane that raises
+``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles (seed
+1). Raised again at 4 words, they give up to 169 cycles, and the FIFO
+overflows and frames are lost at phases of 148, 151, 161 and 204 cycles.
 
 Top level ``pcs_top``
 ---------------------
@@ -698,12 +698,16 @@ In the revision with change A, rate matching never deletes an idle block
 that is immediately followed by a start block. The deletion rule of section
 Rate matching reads as follows, and the other rules are unchanged.
 
-* Deletion. With ``cfg_rm_enable`` at 1, while the level is above high water, idle
-  blocks are deleted as entries move from the FIFO into the head queue, and
-  the gap is closed. An idle block is deleted only once the block after it
-  has been read, only if that block is not a start block, and only while at
-  least four blocks stay queued or on their way. At most two blocks are
-  deleted a cycle.
+* Deletion. With ``cfg_rm_enable`` at 1, while the last window's average
+  and the corrected level are both above high water, idle blocks are
+  deleted as entries move from the FIFO into the head queue, and the gap is
+  closed. An idle block is deleted only once the block after it has been
+  read, only if that block is not a start block, and only while at least
+  four blocks stay queued or on their way. At most two blocks are deleted a
+  cycle. Deletion is held for 31 cycles after each received marker codeword
+  counts, while its gap empties the FIFO. While deletion is enabled the
+  head queue reads one entry further ahead, because at the full transfer
+  rate the reads only just keep up.
 
 The block after an idle block is the next block stored in the FIFO. It can
 be the other block of the same entry or the first block of the next entry,

@@ -97,12 +97,12 @@ blocks, two a cycle, and drops the marker group. Three 32x46 SRAMs side by
 side form the rate-matching FIFO: 32 entries of two 66-bit blocks and six
 flag bits. A received marker codeword brings 20 fewer blocks, and the
 transmit markers keep their own spacing, so the FIFO must ride out a
-20-block gap in the middle of a frame. The start and low-water level
-therefore holds at least 15 entries (30 blocks), and the high-water level is
-17 entries (section Sizes and margins). The
-compactor at the FIFO head deletes idle blocks above high water and closes
-the gap, two blocks a cycle, and keeps the block after each candidate
-visible.
+20-block gap in the middle of a frame. The rate matcher compares a level
+corrected for that gap and for the SerDes pacing with a start and low-water
+level of 16 entries and a high-water level of 17 (section Sizes and
+margins). The compactor at the FIFO head deletes idle blocks above high
+water and closes the gap, two blocks a cycle, and keeps the block after
+each candidate visible.
 
 The transmit path transcodes four 66-bit blocks into one 257-bit block,
 inserts the marker group every ``AM_SPACING`` codewords, computes the 14
@@ -129,18 +129,27 @@ Key equation, 14 x 2 cycles and load (``KES_PE`` = 11)           30      15 at `
 Chien search and Forney, 22 positions a cycle                    27      27
 Buffer read and correction                                       3       1 after the verdict
 Unpack                                                           3       3
-Rate-matching FIFO at its start level (30 blocks, 1.52 a cycle)  20      about 20 to 34
+Rate-matching FIFO at its start level (30 blocks, 1.52 a cycle)  20      about 27, derived
 Transcode, parity, markers, lane distribution, output register   7       4 to 7
 Total                                                            154     not additive
 ===============================================================  ======  =========================
 
-``KES_PE`` = 22 saves 14 cycles, and ``KES_PE`` = 8 to 10 adds 14 and breaks
-the limit. The workload run of the port testbench measured 175 cycles at
-``KES_PE`` = 11 and 161 at 22, then 156 to 158 over four seeds once the
-rate matcher's start level counted what its SRAMs hold (below). The
-codewords that reach the maximum are those in transit while the transmit
-side sends its marker group, which delays them by 13 cycles; the others
-take 147 cycles or less.
+The workload run of the port testbench gives 149 to 150 cycles at
+``KES_PE`` = 22 (seeds 1 to 3). ``KES_PE`` = 11 to 21 adds 14 cycles and
+``KES_PE`` = 8 to 10 adds 28, so either would break the limit. The codewords
+that take longest are those in transit while the transmit side sends its
+marker group.
+
+The limit is missed at some phases of the transmit markers against the
+received ones. With back-to-back frames the level settles where the start
+blocks' wait for the start level leaves it, about 18 entries. At phases of
+about 118 to 160 cycles (from a received marker codeword on ``rx_data`` to
+the next transmit marker codeword on ``tx_data``) the transmit marker group
+falls while the codeword just before a received marker codeword is sent, so
+that codeword also waits out the whole group, about 12 cycles. Over 64
+phases at equal rates the marker-phase run of the port testbench gives at
+most 162 cycles (at 131), and 164 when a SerDes buffer of 16 words raised
+again at 10 paces ``tx_ready`` (interface specification, section Latency).
 
 The budget column is the plan. The measured column gives each unit's own
 figure at its ports, with lane words evenly spread at the line rate and
@@ -149,19 +158,20 @@ equal rates. Two units run over their budget:
 * Deskew and de-interleave take 5 to 7 cycles from the last lane word of a
   codeword to word 47 on ``dw_data``, against 6, and 9 to 11 when
   ``rx_valid`` comes in bursts.
-* The rate-matching FIFO holds a block longer than 20 cycles, by the phase
-  of the transmit markers. The FIFO level leaves out the head queue, the
-  reads in flight and the output pair, about 4.5 entries, so its start level
-  is 14 SRAM entries, about 18.5 entries in all (section Sizes and
-  margins).
+* The rate-matching FIFO holds a block about 27 cycles at its start level.
+  The marker gap and the readout ripple need 16 entries of the level that
+  the matcher compares, and the head queue, the reads in flight and the
+  output pair hold about 4.5 entries more, so about 20.5 entries (41
+  blocks) wait ahead of a block at 1.52 blocks a cycle (section Sizes and
+  margins). This figure is derived from the level and has not been
+  measured on its own.
 
 The key equation takes 29 cycles, one less than its budget, and the
-transmit path 4 to 7 (5.6 on average). A plain sum of the measured column
-gives 151 to 170 cycles, so the table no longer shows on its own that the
-limit of 160 is met. The FIFO figure is a spread over all blocks and marker
-phases rather than the wait of a codeword's first block, so the sum does not
-give the end-to-end latency either. The end-to-end figure is measured by the
-workload run of the port and top testbenches, which fails above 160 cycles.
+transmit path 4 to 7 (5.6 on average). The FIFO wait depends on the marker
+phase, so a sum of the measured column does not give the end-to-end
+latency. The end-to-end figure is measured by the workload run of the port
+and top testbenches, which fails above 160 cycles, and by the marker-phase
+run of the port testbench.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -184,158 +194,105 @@ than a codeword, in reserve. A word is overwritten 256 writes after its own
 write, so at least 256 cycles later, well after its readout.
 
 FIFO levels. A received marker codeword carries 15 transcoded blocks, 60
-66-bit blocks in place of 80, and the transmit markers keep their own
-spacing. Within a frame, where no idle can be inserted, the FIFO must
-therefore give 20 blocks (10 entries) more than it receives. The decoder
-also delivers each codeword's 80 blocks in 47 of the 52.8 cycles of a
-codeword, so the level swings by 5.8 x 1.52 = 8.8 blocks (4.4 entries)
-within every codeword. A frame can start at the top of that swing, so the
-start and low-water level must cover 10 + 4.4 = 14.4 entries, which gives
-15 entries of content. The level that the rate matcher compares counts only
-the entries in the SRAMs, and its head queue, the reads in flight and the
-output pair hold about 4.5 entries more, so its start level of 14 SRAM
-entries keeps about 18.5 entries, 4 more than the marker gap needs. A start
-level of 15 SRAM entries (19.5 in all) gave one to four cycles more
-latency and broke the 160-cycle limit whenever a transmit marker met a
-codeword in transit, while counting the head queue as well (15 in all) let
-a frame run dry at a 1% rate offset. A transmit marker codeword takes 20 blocks fewer in the same way. Both
-marker streams have the spacing ``cfg_am_spacing``, so at equal rates a
-received gap and a transmit gap alternate at a fixed phase, and the level
-steps 10 entries down at each received gap and 10 entries up at each
-transmit gap. If the matcher refilled the FIFO to its start level after
-each received gap, by inserting idles between frames, the next transmit
-gap would leave it 10 entries above that level, and inside a frame the
-codewords behind that gap would wait about 10 cycles longer until the frame
-ends. At the worst phase this gave 169 cycles.
+66-bit blocks in place of 80, so within a frame, where no idle can be
+inserted, the FIFO must give 20 blocks (10 entries) more than it receives.
+The decoder also delivers each codeword's 80 blocks in 47 of the 52.8 cycles
+of a codeword, so the level swings by 5.8 x 1.52 = 8.8 blocks (4.4 entries)
+within every codeword, and by about 5 entries at the worst pair timing. A
+frame can start at the top of that swing, so the level must hold 15 to 16
+entries at a start, and the start and low-water level is 16. The head queue,
+the two reads in flight and the output pair hold about 4.5 entries more,
+which the level leaves out and which are kept as margin.
 
-The matcher therefore follows both marker streams. From a received marker
-until the next transmit marker it lowers the start and high-water levels,
-so that it refills the received gap only in part and the transmit gap
-itself brings the level back. The drop depends on how soon the transmit
-gap follows. The transmit framer flags the codeword before each of its
-marker codewords. While that flag is up and less than 64 cycles have passed
-since a received marker, the transmit gap closely follows the received gap,
-and the level that it leaves inside a long frame would stand for most of a
-marker period, so the levels drop by the whole 10-entry gap (to 4 and 7
-SRAM entries) and the transmit gap lifts the level back to the start
-level. At other times
-between a received marker and the next transmit marker they drop by 2
-entries (to 12 and 15), because the next received gap can then follow the
-transmit gap inside the same frame, before a gap between frames lets the
-FIFO refill. That shallow drop starts 18 cycles after the received marker,
-when the marker's own gap has passed the FIFO's write side, so that a frame
-that starts inside the gap still finds the normal start level. The deep
-drop starts at once, because the transmit marker then often comes within
-those 18 cycles, and a delayed deep drop gave 169 cycles again. The deep
-levels stand only in the first 64 cycles after a received marker, so the
-decoder's readout ripple (below) meets them at most once.
+Corrected level. A transmit marker codeword takes 20 blocks fewer in the
+same way, and both marker streams have the same spacing, so at equal rates
+the level steps 10 entries down at each received gap and 10 entries up at
+each transmit gap, at a fixed phase. A matcher that followed the level
+itself would refill each received gap with idles, and the next transmit gap
+would then leave the FIFO 10 entries high, so that the codewords behind it
+inside a frame wait about 10 cycles longer. The matcher therefore compares a
+corrected level, the level plus 10 entries while a received gap is open.
 
-Three level policies came before this one. A drop of the whole gap from
-every received marker met the limit at every phase in the port testbench,
-but ran the FIFO dry inside frames in the top testbench, with short frames
-at rate offsets and after a stalled transmit side, because the lowered
-level stood for up to a marker period and the ripple met it many times. A
-drop of 8 entries still failed once. A drop of 6 passed every run at seed
-1, but cut frames in the top testbench at six of seeds 2 to 10, and a drop
-of 3 or 4 in place of the 2 still cut one, while no drop at all gave 161
-cycles in the workload run at seed 3. This policy first cut a frame in
-run ``interrupts`` of the top testbench at seeds 13, 17 and 27 of 1 to 30,
-while the testbench settled the FIFO with the transmit side at full speed
-(DR-23). The watch for a fast transmit side below ended that.
+The gap opens at ``rx_marker`` and closes when the transmit marker group has
+passed the read side. ``tx_marker`` comes four slots before the group, and
+the group's 10 missing pairs take about 12 more slots at 40 pairs in 49, so
+the gap closes 16 cycles after ``tx_marker``. Only cycles in which the lane
+queues do not hold the transmit path count, because a held path delays the
+group as well. A second received marker before a transmit one leaves the gap
+open, and a second transmit marker finds it closed. A held transmit side can
+push the close past the next received marker, so a received marker after the
+transmit marker cancels that close. Before the start the read side takes
+nothing, so a transmit marker group then closes the gap at once.
 
-Lowering is safe only while the next transmit gap comes before the next
-received gap. The matcher decides it at each
-received marker from ``s``, the cycles since the last transmit marker
-(counted whether or not the transmit side stalls, at most 255), and from
-``p``, the same figure at the received marker before. The two marker
-periods differ by ``p - s`` cycles, so the next figure will be about
-``2s - p``. The levels are lowered when ``s`` is 255, because the transmit
-marker is then further away than the drift of one marker period (173 cycles
-at 200 ppm and the largest spacing), or when ``2s - p`` is at least 8.
-Each marker pulse is placed to within about two cycles of its gap, so the
-prediction is good to about 6 cycles, and the 8 cycles cover it. Without
-``p`` (after reset, after ``sts_aligned`` falls, and after ``s`` has
-stood at 255), ``s`` alone decides, against the largest drift of a marker
-period (1/64 of the spacing, 64 cycles at 4096) plus the same 8 cycles, and
-``s`` at 255 always lowers them, since that bound would exceed 255 at
-spacings from 15,872 on while the drift stays below 173 cycles. The
-levels return to normal at the next transmit marker, whenever
-``sts_aligned`` is 0, and when the transmit side has taken no pair for 24
-cycles (longer than a marker group and a full lane queue take), since its
-markers then no longer keep their period. After such a stall they stay
-normal until the next transmit marker.
+Drain count. A SerDes that paces ``tx_ready`` in bursts moves the level as
+well. While ``tx_ready`` is low the lane queues fill and hold the transmit
+path, and the FIFO keeps the words that the draining buffer is missing. Once
+``tx_ready`` rises, the path sends up to 11 words a lane in 16 cycles
+against the line's 10 and takes those entries back. The matcher counts the
+words drained since a lane queue was last full, in sixteenths of a word:
+each cycle adds 10, and each code word dealt to the lane queues
+(``tx_loaded``) takes 11 away, within 0 and 16 words. A lane word carries
+80/33 blocks, so a word of the count is 1.21 entries (155/2048 entry a
+sixteenth), and the corrected level subtracts it. The corrected level is
+then the level that the FIFO would hold with the SerDes buffer full, and it
+stays nearly flat through the bursts.
 
-They also return to normal while the transmit side runs faster than the
-line rate, as when ``tx_ready`` stays high while a SerDes catches up after
-a stall. The two marker periods then differ far more than a rate offset
-allows, and each received gap drains the FIFO further than at the line
-rate. At 49 cycles a codeword the level stood at 16 entries at a received
-marker and ran dry inside a frame 21 cycles later (DR-23, DR-28).
+Window average. Insertion acts only while both the corrected level and its
+average over the last whole window of 64 cycles are below low water, and
+deletion only while both are above high water, so that the readout ripple,
+the SerDes bursts and the edges of the gaps do not move the FIFO. A start,
+and an insertion in front of a start block at the head, follow the corrected
+level alone, so that a frame opens only with the start level stored behind
+it. The edges of the gaps still bias the average by about 1.3 entries either
+way, against a dead band of one entry between 16 and 17, so the matcher
+inserts and deletes in turn at equal rates. The port testbench's run
+``rm_paced`` with a SerDes buffer of 12 words raised again at 2 inserted
+1,926 fill blocks and deleted 1,922 idle blocks in 40,000 cycles and lost no
+frame.
 
-The line takes 10 words a lane in 16 cycles and the transmit path can send
-up to 11, so at the line rate the lane queues fill and hold the path. The
-matcher counts lane 0's words since a lane queue was last full, 16 for
-each word and 10 less for each cycle, and takes 16 words ahead of the line
-as a fast transmit side. The levels then stay normal until the next
-transmit marker after a lane queue is full again. A count of words rather
-than a run of cycles without a full queue lets a SerDes pace ``tx_ready``
-in bursts: a buffer of 16 words that raises ``tx_ready`` at 10 or at 4
-words goes 119 to 327 cycles without a full queue, yet the count reached
-at most 15 words (240 of 256) in those runs (DR-30). The margin is small,
-so a SerDes buffer of more than about 12 free words can trip the watch
-and give the latency of normal levels for a marker period. At full speed the port gains one word in 16
-cycles on the line, at 49 cycles a codeword a little less, so the count
-trips about 290 cycles after ``tx_ready`` is held high.
+Deletion hold. At a received marker the corrected level rises by 10 at once,
+while the writes pause for about 20 cycles and the level itself falls by 10
+entries and the ripple. A deletion in that time would take the margin that
+keeps the head queue from running dry, so deletion is held for 31 cycles
+after each received marker.
 
-The rule applies to the start as well, so after alignment the matcher
-starts at the lowered level when the first received marker lowers the
-levels. With
-rate matching off the levels stay at 14 and 17, because nothing then
-refills the FIFO after a start from the lowered level. When a received and a transmit marker fall
-in the same cycle, the received one decides, with ``s`` as it stood. The
-received marker is taken at readout word 0 of a marker codeword, whose
-first pair reaches the FIFO 17 cycles later, against 5 for other
-codewords, and the transmit marker four slots before the marker group, so
-the two pulses lead their gaps by about the same time.
+High water. Above the corrected level the FIFO also holds the drain count
+and the ripple. The level peaks at the corrected level plus 1.21 entries a
+word of the SerDes buffer's hysteresis plus about 2.5 entries of ripple, and
+must stay below the 32 entries of the FIFO. High water is 17 entries, so a
+SerDes buffer that raises ``tx_ready`` again at most 10 words below its top
+keeps the FIFO below full (17 + 12.1 + 2.5 = 31.6). A buffer of 16 words
+raised again at 4 holds back 12 words, 14.5 entries, and needs a corrected
+level of 15 or less, while the floor needs 15 to 16. No level serves both,
+and such a buffer can overflow the FIFO at some marker phases. The drift
+over the longest frame (9,600 bytes, about 1,200 blocks) is only 0.24 blocks
+at 200 ppm.
 
-A wrong lowering lets a received gap meet a level 2 entries low, or 10
-entries low if it comes within a codeword of a received marker, which the
-marker spacing rules out. At 12 SRAM entries plus those outside them, the
-marker gap takes 10 and the ripple 4.4 (5.2 at the worst pair timing), so a
-received gap that comes ahead of the transmit gap leaves almost no margin.
-The prediction margin, not the FIFO, must therefore keep the order right. When
-the order swaps under a rate offset, it does so over a marker period in
-which ``2s - p`` falls through 8 or ``s`` wraps from 255, and the levels
-stay normal for that period. A second transmit gap before a received one,
-as when the transmit side is the faster, then leaves the level 10 entries
-high until that received gap, as in the base design, so at a rate offset
-some codewords take up to 10 cycles longer once in every few thousand
-marker periods. The latency limit applies at equal rates.
+Stalled or fast transmit side. The gap correction assumes that the transmit
+markers keep their period, so the gap stays closed from 24 cycles without a
+transfer, longer than a marker group and a full lane queue take, and while
+the transmit side runs ahead of the line, as while a SerDes catches up after
+a stall with ``tx_ready`` held high. Held cycles count toward the 24 only
+while the drain count stands at 16 words, because a SerDes buffer holds the
+path while it drains, and only a hold longer than a drain of 16 words is a
+stall. The transmit side counts as fast once lane 0 has sent 16 words more
+than the line rate allows since a lane queue was last full. The gap
+correction returns at the next transmit marker after both have ended. The
+gap also stays closed while ``sts_aligned`` is 0.
 
-At equal rates the received gap and the transmit gap keep their order, and
-the marker-phase run of the port testbench gives at most 159 cycles at its
-eight phases, the first marker period after alignment included (164 with
-the drop of 6). The workload figure rises from 151 to 157 cycles, because
-the shallow drop refills more of each received gap. Near the crossing of
-the two marker orders, one of 64 phases still gives 161 cycles in steady
-state (163 with the drop of 6). There the transmit gap falls while the
-codeword before a received marker codeword is sent, so that marker
-codeword waits out the whole gap at any level.
+Rate matching off. Nothing is inserted, so the start level alone sets the
+FIFO's content. The gap and the drain count are left out, and the start
+level is 14 entries of the plain level, which with the entries outside the
+SRAMs (18.5 in all) still covers a marker gap and the ripple (14.4).
 
-A spacing change reaches both marker streams at once, since the receiver
-counts marker codewords by ``cfg_am_spacing`` as well, so the two periods
-stay equal. Codewords received around the change can still give a received
-gap while the levels are lowered, which is one more reason to hold the
-port in reset while the spacing changes (interface specification, section
-Alignment markers).
-
-With a rate difference the level stands at high water between frames, and a
-frame can begin at the bottom of the decoder's readout ripple, so high water
-plus 10 entries for a transmit gap and 4.4 for the ripple must stay below
-the 32 entries of the FIFO. That gives 17.6, and high water is 17 entries,
-which leaves 0.6 entry for the drift over the longest frame (9,600 bytes,
-about 1,200 blocks, gain 0.24 blocks at 200 ppm). Deletion removes up to
-two blocks a cycle wherever idles exist.
+Head queue. The compactor's head queue holds 8 blocks. It reads a new entry
+while the blocks queued and on their way, after the pops of the cycle, stay
+at 5 or fewer, and 6 or fewer while deletion is enabled, and an entry lands
+two cycles after its read. An idle block is deleted only while at least four
+blocks stay queued or on their way, because the SRAM needs two cycles to
+refill the head. At the full transfer rate the reads only just keep pace,
+and at the lower limit too few blocks stay queued for any deletion, so the
+limit rises while deletion is enabled and the queue needs room for 8 blocks.
 
 Statistics engine. Each counter bank is one 64x64 SRAM whose read, add and
 write are pipelined, with a bypass for updates 2 to 4 cycles apart, so it
@@ -858,6 +815,9 @@ db_*           in      as rx_unpack drives them; no back-pressure
 rx_aligned     in  1   ``sts_aligned``
 rx_marker      in  1   readout of a received marker codeword starts
 tx_marker      in  1   the transmit side has chosen a marker codeword next
+tx_held        in  1   a lane queue is full and holds the transmit path
+tx_taken       in  1   lane 0 sent a word in the cycle before
+tx_loaded      in  1   a code word was dealt to the lane queues in the cycle before
 rm_data        out 132 two blocks, block 0 in [65:0] and sent first
 rm_valid       out 1   1 from the second cycle after reset on
 rm_ready       in  1   the transmit side takes the pair
@@ -878,14 +838,14 @@ A FIFO entry holds two blocks in bits [131:0] (block 0 low) and three flags
 a block, {end, start, idle} with end standing for terminate or error, in
 bits [134:132] for block 0 and [137:135] for block 1. RAM m holds bits
 [46m+45:46m]. The level counts the entries committed to the SRAMs and not
-yet read. It leaves out the 7-block head queue, the two reads in flight and
+yet read. It leaves out the 8-block head queue, the two reads in flight and
 the output pair, about 4.5 entries in all. The write side writes while the
 level is below 32 and drops a start block at 32. Start and insertion act
-below 14 SRAM entries (about 18.5 entries in all), and deletion above 17.
-From a received marker to the next transmit marker both levels can be 6
-entries lower while rate matching is on (section Sizes and margins). ``rx_marker`` comes from
-``dec_fec`` (``cw_first`` of a codeword with ``cw_marker``) and
-``tx_marker`` from ``tx_framer``, four slots before the marker group.
+below 16 entries of the corrected level, and deletion above 17 (section
+Sizes and margins). With rate matching off the start level is 14 entries of
+the plain level. ``rx_marker`` comes from ``dec_fec`` (``cw_first`` of a
+codeword with ``cw_marker``) and ``tx_marker`` from ``tx_framer``, four
+slots before the marker group.
 
 Insertion is judged by the packet state after the last block sent, so idle
 blocks can follow a terminate or error block at once. An idle block is
@@ -908,12 +868,19 @@ the head are popped without being sent. It ends at the first other block.
 The link-fault state is set while ``sts_aligned`` is 0 and ends at the first
 transfer of a pair that holds a received block. While it is set, the pairs
 that the matcher makes up carry local fault ordered sets in place of idles.
-Neither state touches the compactor, so change A stays on the delete
-decision alone.
+Nothing is inserted while ``sts_aligned`` is 0, so that no block of the old
+stream follows a local fault ordered set. Neither state touches the
+compactor, so change A stays on the delete decision alone.
 
-At equal rates a block takes 22 or 23 cycles at least from ``db_data`` to
-``rm_data``, 26 to 36 on average depending on the phase of the transmit
-markers, and 45 at most, against 20 in the budget (section Latency budget).
+The write side hunts as well. At each rise of ``sts_aligned`` it clears its
+drop state and discards data, terminate and error blocks as they arrive,
+until the first block that can stand between packets or open one. The
+stream that alignment starts therefore never joins the old one inside a
+frame, even when no underrun comes between them.
+
+At the start level a block waits about 27 cycles from ``db_data`` to
+``rm_data``, against 20 in the budget (section Latency budget). This is
+derived from the level and has not been measured on its own.
 
 tx_path
 ~~~~~~~
@@ -924,6 +891,10 @@ Port           Dir W   Meaning
 scan_en        in  1   clock gate test enable
 cfg_am_spacing in  14  marker spacing
 rm_*                   as rm_matcher drives them
+tx_marker      out 1   a marker codeword is chosen next, four slots before its marker group
+tx_held        out 1   a lane queue is full and holds the path
+tx_taken       out 1   lane 0 sent a word in the cycle before
+tx_loaded      out 1   a code word was dealt to the lane queues in the cycle before
 tx_data        out 160 lane n in [40n+39:40n]
 tx_valid       out 4   lane word valid
 tx_ready       in  4   lane word accepted

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/rm_compactor.sv b/rtl/rm_compactor.sv
 --- a/rtl/rm_compactor.sv
 +++ b/rtl/rm_compactor.sv
-@@ -59,9 +59,10 @@
+@@ -60,9 +60,10 @@
    // Delete idle blocks whose successor is in view
    // The tail waits for the next entry so that its successor is known, and a
    // deletion is taken only while at least four blocks stay queued or on their
@@ -14,11 +14,11 @@ diff -ruN a/rtl/rm_compactor.sv b/rtl/rm_compactor.sv
 +  assign delete_first = landing && delete_enable && arriving_idle[0] && !arriving[1].frame[0] && spare > {3'b000, delete_tail};
  
    // Append the arriving entry behind the surviving blocks
-   assign base = kept - {2'b00, delete_tail};
+   assign base = kept - {3'b000, delete_tail};
 diff -ruN a/model/port.py b/model/port.py
 --- a/model/port.py
 +++ b/model/port.py
-@@ -115,10 +115,12 @@
+@@ -132,10 +132,12 @@
                  return self._send(self.fill())
              self.filling = False
  

@@ -7,7 +7,8 @@ import lanes
 import rs
 
 FIFO_ENTRIES = 32
-START_LEVEL = 14
+START_LEVEL = 16
+OFF_START_LEVEL = 14
 HIGH_LEVEL = 17
 
 # Local fault ordered set: type 0x4B, D1 0x00, D2 0x00, D3 0x01, O0 0x0
@@ -45,7 +46,12 @@ class RateMatcher:
     while the receive side is not aligned, until the first received block is
     sent while it is aligned. After reset and after every underrun, blocks that
     belong inside a frame are discarded at the head until a block that can
-    stand between packets or open one arrives there.
+    stand between packets or open one arrives there. From each rise of the
+    alignment they are discarded in the same way as they arrive.
+
+    The levels are plain FIFO levels here. The hardware corrects its level for
+    the marker gaps and the transmit pacing, which a model without cycle
+    timing does not have.
     """
 
     def __init__(self, enable=True):
@@ -54,6 +60,7 @@ class RateMatcher:
         self.filling = True
         self.hunting = True
         self.aligned = False
+        self.seeking = False
         self.link_down = True
         self.received_inside = False
         self.sent_inside = False
@@ -64,6 +71,10 @@ class RateMatcher:
 
     def set_aligned(self, aligned):
         """Follow sts_aligned; a loss of alignment takes the link down at once."""
+        if aligned and not self.aligned:
+            self.seeking = True
+            self.received_inside = False
+            self.dropping = False
         self.aligned = aligned
         if not aligned:
             self.link_down = True
@@ -78,6 +89,12 @@ class RateMatcher:
         return len(self.fifo) >= 2 * FIFO_ENTRIES
 
     def push(self, block):
+        # Discard the rest of a frame that began before alignment
+        if self.seeking and inside_frame(block):
+            self.blocks_discarded += 1
+            return
+        self.seeking = False
+
         inside = self.received_inside
         if blocks.is_start(block):
             self.received_inside = True
@@ -111,7 +128,7 @@ class RateMatcher:
     def pop(self):
         """Next block for the transmit side."""
         if self.filling:
-            if self.level() < START_LEVEL:
+            if self.level() < (START_LEVEL if self.enable else OFF_START_LEVEL):
                 return self._send(self.fill())
             self.filling = False
 
@@ -122,8 +139,8 @@ class RateMatcher:
             self.fifo.popleft()
             deleted += 1
 
-        # Insert a fill block in place of a read between packets
-        if self.enable and self.level() < START_LEVEL and not self.sent_inside:
+        # Insert a fill block in place of a read between packets while aligned
+        if self.enable and self.aligned and self.level() < START_LEVEL and not self.sent_inside:
             return self._send(self.fill())
 
         # Hunt: discard a block inside a frame for each fill block sent

@@ -49,14 +49,12 @@ package pcs_pkg;
 
   // Rate-matching FIFO levels, in entries of two blocks
   localparam int RM_ENTRIES = 32;
-  localparam int RM_START_LEVEL = 14;
-  // High water leaves room for a transmit marker gap (10 entries) and the
-  // decoder's readout ripple (4.4 entries) inside a frame below full.
+  localparam int RM_START_LEVEL = 16;
+  localparam int RM_OFF_START_LEVEL = 14;
   localparam int RM_HIGH_LEVEL = 17;
-  localparam int RM_LEVEL_DROP = 2;
   localparam int RM_MARKER_ENTRIES = 10;
-  localparam int RM_CLOSE_CYCLES = 64;
-  localparam int RM_GAP_CYCLES = 18;
+  localparam int RM_TX_GAP_CYCLES = 16;
+  localparam int RM_BEHIND_LIMIT = 256;
   localparam int RM_DROP_LEVEL = 32;
 
   // Field multiply

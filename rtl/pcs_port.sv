@@ -62,6 +62,7 @@ module pcs_port #(
   logic         tx_marker_due;
   logic         tx_held;
   logic         tx_taken;
+  logic         tx_loaded;
 
   // Register the reset locally
   always_ff @(posedge clk_core) begin
@@ -159,13 +160,12 @@ module pcs_port #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .cfg_rm_enable (rm_enable),
-    .cfg_am_spacing(am_spacing),
     .rx_aligned    (sts_aligned),
     .rx_marker     (cw_valid && cw_first && cw_marker),
     .tx_marker     (tx_marker),
-    .tx_marker_due (tx_marker_due),
     .tx_held       (tx_held),
     .tx_taken      (tx_taken),
+    .tx_loaded     (tx_loaded),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .rm_data       (rm_data),
@@ -187,6 +187,7 @@ module pcs_port #(
     .tx_marker_due  (tx_marker_due),
     .tx_held        (tx_held),
     .tx_taken       (tx_taken),
+    .tx_loaded      (tx_loaded),
     .tx_data        (tx_data),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready)

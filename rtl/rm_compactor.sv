@@ -12,10 +12,10 @@ module rm_compactor (
   input  logic [1:0]   pop_count,
   output logic [131:0] head_data,
   output logic [3:0]   head_flags,
-  output logic [2:0]   head_count
+  output logic [3:0]   head_count
 );
 
-  localparam int QUEUE_BLOCKS = 7;
+  localparam int QUEUE_BLOCKS = 8;
 
   // Frame flags: [0] start, [1] terminate or error
   typedef struct packed {
@@ -25,7 +25,7 @@ module rm_compactor (
 
   // Head queue
   head_block_t   queue [QUEUE_BLOCKS];
-  logic [2:0]    count;
+  logic [3:0]    count;
   logic          tail_idle;
 
   // Read pipeline
@@ -35,13 +35,14 @@ module rm_compactor (
   logic [1:0]    arriving_idle;
 
   // Deletion and refill
-  logic [2:0]    kept;
+  logic [3:0]    kept;
   logic [3:0]    supply;
   logic [3:0]    spare;
   logic          delete_tail;
   logic          delete_first;
-  logic [2:0]    base;
-  logic [2:0]    next_count;
+  logic [3:0]    base;
+  logic [3:0]    next_count;
+  logic [3:0]    read_limit;
   head_block_t   shifted [QUEUE_BLOCKS];
   logic          queue_load;
   logic          queue_clk;
@@ -52,8 +53,8 @@ module rm_compactor (
   assign arriving_idle = {rd_data[135], rd_data[132]};
 
   // Count blocks left after the pop and those already promised
-  assign kept = count - {1'b0, pop_count};
-  assign supply = {1'b0, kept} + {2'b00, landing, 1'b0} + {2'b00, issued, 1'b0};
+  assign kept = count - {2'b00, pop_count};
+  assign supply = kept + {2'b00, landing, 1'b0} + {2'b00, issued, 1'b0};
   assign spare = supply >= 4'd4 ? supply - 4'd4 : 4'd0;
 
   // Delete idle blocks whose successor is in view
@@ -64,8 +65,8 @@ module rm_compactor (
   assign delete_first = landing && delete_enable && arriving_idle[0] && spare > {3'b000, delete_tail};
 
   // Append the arriving entry behind the surviving blocks
-  assign base = kept - {2'b00, delete_tail};
-  assign next_count = base + (landing ? (delete_first ? 3'd1 : 3'd2) : 3'd0);
+  assign base = kept - {3'b000, delete_tail};
+  assign next_count = base + (landing ? (delete_first ? 4'd1 : 4'd2) : 4'd0);
 
   always_comb begin
     for (int i = 0; i < QUEUE_BLOCKS; i++) begin
@@ -83,7 +84,11 @@ module rm_compactor (
   end
 
   // Read ahead while the queue and the reads in flight leave room
-  assign rd_en = entry_available && {1'b0, next_count} + {2'b00, issued, 1'b0} <= 4'd5;
+  // While deletion is enabled the queue is kept one entry deeper. At full
+  // transfer rate the RAM only just keeps up, so without the extra entry a
+  // deletion leaves too few blocks queued to allow another one.
+  assign read_limit = delete_enable ? 4'd6 : 4'd5;
+  assign rd_en = entry_available && next_count + {2'b00, issued, 1'b0} <= read_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

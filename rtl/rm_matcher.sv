@@ -5,13 +5,12 @@ module rm_matcher (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         cfg_rm_enable,
-  input  logic [13:0]  cfg_am_spacing,
   input  logic         rx_aligned,
   input  logic         rx_marker,
   input  logic         tx_marker,
-  input  logic         tx_marker_due,
   input  logic         tx_held,
   input  logic         tx_taken,
+  input  logic         tx_loaded,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   output logic [131:0] rm_data,
@@ -33,21 +32,27 @@ module rm_matcher (
   logic         delete_enable;
   logic         entry_available;
 
-  // Marker-aware levels
-  logic [7:0]   since_transmit;
-  logic [7:0]   previous_since;
-  logic         lower_levels;
-  logic         levels_lowered;
+  // Level corrected for the marker gaps and the transmit pacing
+  logic         transmit_running;
   logic [4:0]   since_transfer;
   logic [8:0]   ahead;
   logic [9:0]   ahead_sum;
-  logic         transmit_running;
-  logic [7:0]   since_receive;
-  logic         close_gaps;
-  logic         lower_pending;
-  logic [5:0]   level_drop;
-  logic [5:0]   start_level;
-  logic [5:0]   high_level;
+  logic         held_before;
+  logic [8:0]   behind;
+  logic [9:0]   behind_sum;
+  logic [7:0]   behind_entries;
+  logic         gap_open;
+  logic         received_late;
+  logic [4:0]   since_received;
+  logic [4:0]   transmit_gap;
+  logic [7:0]   corrected;
+  logic [5:0]   window;
+  logic [13:0]  level_sum;
+  logic         average_low;
+  logic         average_high;
+  logic         stays_low;
+  logic         stays_high;
+  logic         start_ahead;
 
   // RAM ports
   logic         wr_en;
@@ -60,7 +65,7 @@ module rm_matcher (
   // Head of the FIFO
   logic [131:0] head_data;
   logic [3:0]   head_flags;
-  logic [2:0]   head_count;
+  logic [3:0]   head_count;
   logic [1:0]   pop_count;
 
   // Output side
@@ -83,6 +88,7 @@ module rm_matcher (
   rm_writer u_writer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rx_aligned    (rx_aligned),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .room          (room),
@@ -120,22 +126,6 @@ module rm_matcher (
   // An entry is readable once its write cycle has passed
   assign entry_available = level > 6'(wr_en);
 
-  // Time the transmit markers against the received ones
-  // The levels drop from 18 cycles after a received marker, once its gap
-  // has passed the FIFO's write side, or at once while the framer flags its
-  // next codeword as the one before a marker, until the next transmit marker,
-  // but only when that transmit marker is due at least 8 cycles before the
-  // next received one. That time is predicted as 2s - p from the last two
-  // received markers, which allows for the drift between the two marker
-  // periods, and the 8 cycles cover the timing noise of the three markers.
-  // Without a figure from the marker before, s must reach the largest
-  // drift, 1/64 of the spacing, plus the same 8 cycles, or saturate at 255,
-  // which is above the drift of the largest spacing.
-  assign lower_levels = !transmit_running ? 1'b0
-                        : since_transmit == 8'hFF ? 1'b1
-                        : previous_since == 8'hFF ? {1'b0, since_transmit} >= {1'b0, cfg_am_spacing[13:6]} + 9'd8
-                        : {1'b0, since_transmit, 1'b0} >= {2'b00, previous_since} + 10'd8;
-
   // Count lane words sent ahead of the line rate
   // The line takes 10 words a lane in 16 cycles, and the transmit path is
   // faster, so at the line rate a full lane queue holds the path every few
@@ -158,8 +148,8 @@ module rm_matcher (
   // Watch for a stalled or fast transmit side
   // Without a transfer for 24 cycles, more than a marker group and a full
   // lane queue take, the transmit markers no longer keep their period, and a
-  // fast transmit side lets the received gaps drain the lowered levels
-  // inside a frame. The levels stay normal from either event until the next
+  // fast transmit side drains the FIFO faster than the received gaps allow
+  // for. The marker correction stays off from either event until the next
   // transmit marker after both have ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +158,7 @@ module rm_matcher (
     end else begin
       if (transfer) begin
         since_transfer <= '0;
-      end else if (since_transfer != 5'd24) begin
+      end else if (since_transfer != 5'd24 && (!tx_held || behind == 9'(RM_BEHIND_LIMIT))) begin
         since_transfer <= since_transfer + 5'd1;
       end
       if (since_transfer == 5'd24 || ahead == 9'd256) begin
@@ -179,76 +169,116 @@ module rm_matcher (
     end
   end
 
+  // Count lane words the SerDes has drained since its buffer was last full
+  // A lane queue fills when tx_ready falls, that is when the SerDes buffer is
+  // at its top. From then on each cycle adds 10 sixteenths of a word and each
+  // code word dealt to the lane queues takes 11 away, so the count follows
+  // the words missing from that buffer and the lane queues, which the FIFO
+  // holds in their place until the transmit side catches up.
+  assign behind_sum = {1'b0, behind} + 10'd10;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      since_transmit <= '0;
-      previous_since <= 8'hFF;
-      levels_lowered <= 1'b0;
-      lower_pending <= 1'b0;
+      held_before <= 1'b0;
+      behind <= '0;
     end else begin
-      if (tx_marker) begin
-        since_transmit <= '0;
-      end else if (since_transmit != 8'hFF) begin
-        since_transmit <= since_transmit + 8'd1;
-      end
-      if (!rx_aligned || !transmit_running) begin
-        previous_since <= 8'hFF;
-      end else if (rx_marker) begin
-        previous_since <= since_transmit;
-      end
-      if (!rx_aligned || !transmit_running) begin
-        levels_lowered <= 1'b0;
-        lower_pending <= 1'b0;
-      end else if (rx_marker) begin
-        levels_lowered <= 1'b0;
-        lower_pending <= lower_levels;
-      end else if (tx_marker) begin
-        levels_lowered <= 1'b0;
-        lower_pending <= 1'b0;
-      end else if (lower_pending && (since_receive == 8'(RM_GAP_CYCLES) || tx_marker_due)) begin
-        levels_lowered <= 1'b1;
-        lower_pending <= 1'b0;
+      held_before <= tx_held;
+      if (tx_held && !held_before) begin
+        behind <= '0;
+      end else if (tx_loaded) begin
+        behind <= behind_sum < 10'd11 ? 9'd0 : 9'(behind_sum - 10'd11);
+      end else begin
+        behind <= behind_sum >= 10'(RM_BEHIND_LIMIT) ? 9'(RM_BEHIND_LIMIT) : 9'(behind_sum);
       end
     end
   end
 
-  // Count cycles since the last received marker
+  // A lane word carries 80/33 blocks, 1.21 entries, so 155/2048 entry a count
+  assign behind_entries = 8'((18'(behind) * 18'd155) >> 11);
+
+  // Pair each received marker gap with the next transmit marker gap
+  // The gap is open from the received marker until the transmit marker
+  // group has passed the FIFO's read side, 16 transfer cycles after the
+  // transmit marker. A second received marker before a transmit one leaves
+  // the gap open, and a second transmit marker finds it closed. A held
+  // transmit side can delay the close past the next received marker, so a
+  // received marker since the transmit marker cancels the close. Before the
+  // start the transmit marker group reads nothing and closes the gap at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      since_receive <= 8'hFF;
-      close_gaps <= 1'b0;
+      gap_open <= 1'b0;
+      received_late <= 1'b0;
+      transmit_gap <= '0;
+      since_received <= '1;
     end else begin
       if (rx_marker) begin
-        since_receive <= '0;
-      end else if (since_receive != 8'hFF) begin
-        since_receive <= since_receive + 8'd1;
+        since_received <= '0;
+      end else if (since_received != '1) begin
+        since_received <= since_received + 5'd1;
       end
-      close_gaps <= tx_marker_due && transmit_running && since_receive < 8'(RM_CLOSE_CYCLES);
+      if (tx_marker) begin
+        transmit_gap <= 5'(RM_TX_GAP_CYCLES);
+      end else if (transmit_gap != '0 && !tx_held) begin
+        transmit_gap <= transmit_gap - 5'd1;
+      end
+      if (tx_marker) begin
+        received_late <= 1'b0;
+      end else if (rx_marker) begin
+        received_late <= 1'b1;
+      end
+      if (!rx_aligned || !transmit_running || !cfg_rm_enable) begin
+        gap_open <= 1'b0;
+      end else if (rx_marker) begin
+        gap_open <= 1'b1;
+      end else if (tx_marker && !started) begin
+        gap_open <= 1'b0;
+      end else if (transmit_gap == 5'd1 && !tx_held && !received_late) begin
+        gap_open <= 1'b0;
+      end
     end
   end
 
-  // Size the drop by the distance between the gaps
-  // The framer flags the codeword before its marker codeword. When that
-  // flag comes within 64 cycles of a received marker, the level that the
-  // transmit gap leaves stands for most of a marker period, so the levels
-  // drop by the whole 10-entry gap. Later in the period the next received
-  // gap can follow inside the same frame, before a frame gap lets the FIFO
-  // refill, so the drop is then only 2 entries.
-  assign level_drop = close_gaps ? 6'(RM_MARKER_ENTRIES) : 6'(RM_LEVEL_DROP);
+  // Correct the level for an open gap and the SerDes buffer's drain
+  // The sum is offset by 64 to keep it positive.
+  assign corrected = 8'd64 + 8'(level) + (gap_open ? 8'(RM_MARKER_ENTRIES) : 8'd0)
+                     - (cfg_rm_enable ? behind_entries : 8'd0);
 
-  // Lower the levels only while rate matching is on
-  // With insertion off nothing refills a received gap, and a start from the
-  // lowered level has too little left for the readout ripple.
-  assign start_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_START_LEVEL) - level_drop : 6'(RM_START_LEVEL);
-  assign high_level = (levels_lowered && cfg_rm_enable) ? 6'(RM_HIGH_LEVEL) - level_drop : 6'(RM_HIGH_LEVEL);
+  // Average the corrected level over windows of 64 cycles
+  // Insertion and deletion follow the average of the last whole window, which
+  // keeps the decoder's readout ripple, the SerDes bursts and the edges of the
+  // gaps from moving the FIFO. The sum carries the offset of 64 as well.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= '0;
+      level_sum <= '0;
+      average_low <= 1'b0;
+      average_high <= 1'b0;
+    end else begin
+      window <= window + 6'd1;
+      if (window == '1) begin
+        level_sum <= '0;
+        average_low <= level_sum + 14'(corrected) < 14'(64 * (64 + RM_START_LEVEL));
+        average_high <= level_sum + 14'(corrected) > 14'(64 * (64 + RM_HIGH_LEVEL));
+      end else begin
+        level_sum <= level_sum + 14'(corrected);
+      end
+    end
+  end
+
+  assign stays_low = average_low && corrected < 8'(64 + RM_START_LEVEL);
+  assign stays_high = average_high && corrected > 8'(64 + RM_HIGH_LEVEL);
 
   // Compare the level with the rate-matching thresholds
-  // Blocks already prefetched towards the output are not counted, which keeps
-  // about four entries of margin over a received marker gap.
+  // A start block waits for the corrected level itself, so a frame opens
+  // only with the start level stored behind it.
   assign room = level < 6'(RM_ENTRIES);
   assign drop_start = level >= 6'(RM_DROP_LEVEL);
-  assign low_level = level < start_level;
-  assign delete_enable = cfg_rm_enable && level > high_level;
+  assign low_level = corrected < (cfg_rm_enable ? 8'(64 + RM_START_LEVEL) : 8'(64 + RM_OFF_START_LEVEL));
+  // Hold deletion while a received gap empties the FIFO
+  // The writes pause for about 20 cycles after a received marker, and the
+  // level falls by 10 entries and the readout ripple. A deletion then takes
+  // the margin that keeps the head queue from running dry.
+  assign delete_enable = cfg_rm_enable && stays_high && since_received == '1;
 
   // Read side
   rm_compactor u_compactor (
@@ -268,7 +298,10 @@ module rm_matcher (
 
   // Choose the pair that follows the one on the output
   assign transfer = rm_valid && rm_ready;
-  assign insert = cfg_rm_enable && low_level && !out_frame;
+  assign start_ahead = head_flags[0] || head_flags[2];
+  // Insert nothing while alignment is lost, so that no block of the old
+  // stream follows a local fault ordered set.
+  assign insert = cfg_rm_enable && rx_aligned && !out_frame && (stays_low || (low_level && start_ahead));
   assign middle_frame = head_flags[0] || (out_frame && !head_flags[1]);
 
   // Blocks that belong inside a frame: data, terminate or error
@@ -288,17 +321,17 @@ module rm_matcher (
     run_empty = 1'b0;
     if (!started || insert) begin
       next_pair = {fill_block, fill_block};
-    end else if (hunting && head_count != 3'd0 && fragment[0]) begin
+    end else if (hunting && head_count != 4'd0 && fragment[0]) begin
       // After an underrun, discard the rest of a frame whose start was not sent
       next_pair = {fill_block, fill_block};
-      pop_count = !transfer ? 2'd0 : (head_count >= 3'd2 && fragment[1]) ? 2'd2 : 2'd1;
-    end else if (head_count >= 3'd2) begin
+      pop_count = !transfer ? 2'd0 : (head_count >= 4'd2 && fragment[1]) ? 2'd2 : 2'd1;
+    end else if (head_count >= 4'd2) begin
       next_pair = head_data;
       next_out_frame = head_flags[2] || (middle_frame && !head_flags[3]);
       next_hunting = 1'b0;
       forward = 1'b1;
       pop_count = transfer ? 2'd2 : 2'd0;
-    end else if (head_count == 3'd1) begin
+    end else if (head_count == 4'd1) begin
       // Close an open packet behind the last block
       next_pair = {middle_frame ? BLOCK_ERROR : fill_block, head_data[65:0]};
       next_hunting = 1'b1;
@@ -333,7 +366,7 @@ module rm_matcher (
       end
       if (transfer && run_empty) begin
         started <= 1'b0;
-      end else if (!low_level && head_count >= 3'd2) begin
+      end else if (!low_level && head_count >= 4'd2) begin
         started <= 1'b1;
       end
       if (!rx_aligned) begin

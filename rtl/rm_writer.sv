@@ -3,6 +3,7 @@
 module rm_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rx_aligned,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   input  logic         room,
@@ -35,6 +36,8 @@ module rm_writer (
   logic          discarding;
   logic          error_pending;
   logic          in_frame;
+  logic          aligned_before;
+  logic          seeking;
   logic [1:0]    drops_pending;
 
   // Placement
@@ -47,6 +50,7 @@ module rm_writer (
   logic          next_discarding;
   logic          next_error_pending;
   logic          next_in_frame;
+  logic          next_seeking;
   logic [1:0]    drop_events;
   logic          write;
   tagged_block_t slot [3];
@@ -89,7 +93,10 @@ module rm_writer (
     end
   end
 
-  // Apply drop and overflow rules block by block
+  // Apply the hunt, drop and overflow rules block by block
+  // From each rise of rx_aligned, blocks that belong inside a frame are
+  // discarded until a block that can stand between packets or open one, so
+  // the stream that alignment starts never joins the old one inside a frame.
   assign capacity = room ? 2'd3 : 2'd1;
 
   always_comb begin
@@ -97,6 +104,7 @@ module rm_writer (
     next_discarding = discarding;
     next_error_pending = error_pending;
     next_in_frame = in_frame;
+    next_seeking = seeking;
     drop_events = '0;
     place_error = 1'b0;
 
@@ -109,7 +117,10 @@ module rm_writer (
     for (int k = 0; k < 2; k++) begin
       place[k] = 1'b0;
       position[k] = used;
-      if (in_valid[k]) begin
+      if (in_valid[k] && next_seeking && (in_block[k].data[1:0] == SYNC_DATA || in_block[k].flags[2])) begin
+        // Discard the rest of a frame that began before alignment
+      end else if (in_valid[k]) begin
+        next_seeking = 1'b0;
         if (next_discarding) begin
           next_discarding = !in_block[k].flags[2];
           next_in_frame = !in_block[k].flags[2];
@@ -170,13 +181,23 @@ module rm_writer (
       discarding <= 1'b0;
       error_pending <= 1'b0;
       in_frame <= 1'b0;
+      aligned_before <= 1'b0;
+      seeking <= 1'b0;
       wr_en <= 1'b0;
       wr_addr <= '0;
     end else begin
       hold_valid <= used[0];
-      discarding <= next_discarding;
       error_pending <= next_error_pending;
-      in_frame <= next_in_frame;
+      aligned_before <= rx_aligned;
+      if (rx_aligned && !aligned_before) begin
+        discarding <= 1'b0;
+        in_frame <= 1'b0;
+        seeking <= 1'b1;
+      end else begin
+        discarding <= next_discarding;
+        in_frame <= next_in_frame;
+        seeking <= next_seeking;
+      end
       wr_en <= write;
       if (wr_en) begin
         wr_addr <= wr_addr + 5'd1;

@@ -12,6 +12,7 @@ module tx_path (
   output logic         tx_marker_due,
   output logic         tx_held,
   output logic         tx_taken,
+  output logic         tx_loaded,
   output logic [159:0] tx_data,
   output logic [3:0]   tx_valid,
   input  logic [3:0]   tx_ready
@@ -34,12 +35,14 @@ module tx_path (
   assign rm_ready = room && pair_due;
   assign tx_held = !room;
 
-  // Note each word that lane 0 sends
+  // Note each word that lane 0 sends and each code word dealt to the lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_taken <= 1'b0;
+      tx_loaded <= 1'b0;
     end else begin
       tx_taken <= tx_valid[0] && tx_ready[0];
+      tx_loaded <= run && code_valid;
     end
   end
 
