@@ -588,7 +588,7 @@ the rate-matching SRAMs, and at the top in the band north of the
 partitions, which the top's own cells, the interrupt registers among them,
 fill to about 5%.
 
-Seven RTL changes came after that freeze, each for a failing run or a
+Eleven RTL changes came after that freeze, each for a failing run or a
 review finding, and the base is frozen again once it is signed off.
 
 =======  =====================================================  ==========================
@@ -612,21 +612,36 @@ fed7206  drop of the whole marker gap shortly before a          164 cycles at th
 9afadf0  fast transmit side taken from the words sent ahead     bursty line-rate pacing
          of the line rate                                       tripped the first watch
                                                                 (DR-30)
+4d3a19a  a lane that has matched once searches again when the   run ``spacing_relock``:
+         spacing changes before its locking compare             no alignment for 4,096
+                                                                marker periods after a
+                                                                core reset
+6d37205  configuration send crossed as a pulse, not a toggle    run ``fabric_glitch``: a
+                                                                short fabric reset
+                                                                cleared every counter
+59f9a64  that restart taken as a synchronous clear              top setup -0.7 ps from
+                                                                ``rx_valid[11]`` in the
+                                                                trial whole run of
+                                                                6d37205
+d5792e0  rules from a corrected level, an 8-block head queue    runs ``rm_paced``,
+         and a write-side hunt at each rise of ``sts_aligned``  ``rm_ppm_long`` and
+                                                                ``hunt``: frames lost at
+                                                                equal rates and at 200
+                                                                ppm, and a frame joined
+                                                                without its start
 =======  =====================================================  ==========================
 
 The partition outline follows the netlist, so the changed partition has a
 die of 227.34 x 115.83 um (26,332.8 um2) and the top 943.65 x 163.35 um
 (154,145.2 um2), both inside the outline at the freeze.
 
-The RTL is frozen again at commit a36319c, whose RTL is that of 9afadf0.
-Its whole run (run record Whole run of commit a36319c) signs off the
-partition in both revisions and leaves the top open in both on the sign-off
-command's two faults alone, its supply drop and its DRC at the partitions'
-register files, for which the project's own checks stand in and pass. The
-remaining misses are listed with their figures in the pending list of the
-sign-off configuration. Changes A and B are made as ECOs on this base, and
-a later RTL change again needs a failing run or a review finding as its
-reason.
+The RTL was frozen again at commit a36319c, whose whole run (run record
+Whole run of commit a36319c) signed off the partition in both revisions.
+The last four rows above opened it again for faults of the rate matcher,
+the hunt, the relock after a core reset and a short fabric reset. The base
+is frozen again once a whole run of the new RTL signs it off, and changes A
+and B are made as ECOs on that base. A later RTL change again needs a
+failing run or a review finding as its reason.
 
 Units
 -----

@@ -71,6 +71,9 @@ port-signoff-10   a36319c  sign-off        +32.4     0         +3.0   -         
 port-eco-a-5      a36319c  ECO sign-off    +32.4     0         +3.0   -         0     4 cells added, PASS
 top-signoff-9     a36319c  sign-off        +22.5     0         +3.6   -         26    1,205 (8,951 cells, own), OPEN
 top-eco-b-6       a36319c  ECO sign-off    +22.5     0         +3.6   -         26    73 cells added, 24 removed, OPEN
+port-trial-11     6d37205  sign-off        +43.4     0         +6.6   -         0     10,109 (71,990 cells), FAIL
+top-trial-10      6d37205  sign-off        -0.7      -0.7 ps   +4.3   -         26    1,219 (8,842 cells, own), FAIL
+top-route-19      59f9a64  final views     +5.6      0         +3.6   -         -     not recorded
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -149,3 +152,9 @@ Records
   rows in both revisions, and the own checks, which all pass once the
   partition's targets read the top's own drop estimate (port-signoff-10,
   port-eco-a-5, top-signoff-9, top-eco-b-6).
+* ``rate_match.rst``: four designs of the rate matcher against frames lost
+  with a paced ``tx_ready`` and at 200 ppm, and the hunt after a loss of
+  alignment; the fourth is commit d5792e0 (port testbench runs only).
+* ``whole_run_4.rst``: the trial whole run of 6d37205, which found the
+  bench's run count, an ECO stitch through a shared buffer and a 0.7 ps lane
+  miss at the top, each mended (port-trial-11, top-trial-10, top-route-19).

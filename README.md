@@ -88,8 +88,15 @@ the hand-off views of both revisions.
 
 ## Main after release 1.0
 
-Release 1.0 stays the hand-off. Main's last whole run is that of commit
-a36319c (`runs/whole_run_3.rst`): one
+Release 1.0 stays the hand-off. Main's RTL has changed since its last
+complete whole run, for faults of rate matching, of the hunt after a loss
+of alignment, of the relock after a core reset and of a short fabric
+reset, and the monitor keep-out now reaches the south edge at both levels
+(below). No whole run of that RTL has completed yet, so the table below
+still describes commit a36319c and not main.
+
+Main's last complete whole run is that of commit a36319c
+(`runs/whole_run_3.rst`): one
 `make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone with
 an empty build folder, with the `signoff` command at version 1.6d. It signs
 off the partition in both revisions, and leaves the top open in both on the
@@ -132,7 +139,34 @@ the runs named above or from that second run of the own checks.
 | Line and branch coverage | 90% | partition 99.67% and 99.41%; top 99.40% and 98.86% | partition the same; top 99.40% and 98.87% |
 | Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | the same |
 
-What changed on main since release 1.0:
+What changed on main after that run:
+
+- Rate matching takes its start, insertion and deletion rules from a
+  corrected level that leaves out the marker gaps and the SerDes buffer's
+  drain, deletes idles at the line rate with an 8-block head queue, and
+  discards the rest of a frame after each rise of `sts_aligned` (commit
+  d5792e0, `runs/rate_match.rst`). The port testbench no longer loses
+  frames at equal rates with a SerDes buffer raised again at most 10 words
+  below its top, nor at 200 ppm with two idles between 9,600-byte frames.
+  The workload's latency fell to 150 cycles, but the worst of 64 evenly
+  paced marker phases rose from 161 to 162, a buffer raised again at 4
+  words still loses frames at four phases, and the top testbench's
+  `rate_match` run now cuts a frame at 5 of 60 seeds (pending list).
+- A lane that has matched once searches again when the marker spacing
+  changes before its locking compare, so a port aligns within a few marker
+  periods after a core reset (4d3a19a, 59f9a64). The configuration crosses
+  into the core as a pulse, so a short fabric reset no longer clears the
+  statistics counters (6d37205).
+- The monitor keep-out starts at the partition's outline, and the top keeps
+  the strip below it free of its cells and wires up to M6; the floorplan
+  check compares both with the outline (d5279e4).
+- The ECO stage no longer moves a buffer that drives both a scan input and
+  logic when it stitches a new flop (f22ac9c), a fault that the trial whole
+  run of 6d37205 found (`runs/whole_run_4.rst`).
+- The testbenches run new checks as segments behind existing runs, which
+  keeps twelve runs a bench for the sign-off command (5fc65bf).
+
+What changed on main between release 1.0 and that run:
 
 - The rate matcher keeps its FIFO levels normal while the transmit side
   runs faster than the line rate, which ends the frames that the top
@@ -157,9 +191,12 @@ each partition's load on one node at the partition's centre, and
 `scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
 it. Its top DRC does not draw the partitions' register files, and the
 partition's own DRC stands in for it. The other rows of
-`signoff/pending` are listed misses and weaknesses: the latency at one of
-64 marker phases, the partition's hold buffers behind its lane inputs, two
-surviving control mutants and one frame cut at one seed of sixty.
+`signoff/pending` are listed misses and weaknesses: the latency at the worst
+of 64 marker phases (162 cycles, 164 and 169 with a SerDes-paced
+`tx_ready`), frames lost with a SerDes buffer raised again 12 words below
+its top, fill inserted and deleted in nearly equal numbers at equal rates,
+the partition's hold buffers behind its lane inputs, two surviving control
+mutants, and frames cut at 5 of 60 seeds of the top's `rate_match` run.
 
 ## Building and testing
 
