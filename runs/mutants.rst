@@ -179,6 +179,12 @@ loads the flag of the first block in place of the second, and the twelve
 runs of the partition testbench pass on the mutant made by hand. The
 harness is not kept in the project.
 
+In the draw of commit d5792e0 the same mutant is number 29 of the
+partition's. Its head queue holds 8 blocks and reads further ahead while
+deletion is enabled, but the tail flag, the wrappers' read register and
+``delete_tail`` keep the roles above, so the argument stands. The model
+check was not run again on the new compactor.
+
 ================================================================  ========  ============================
 Mutant                                                            Before    After
 ================================================================  ========  ============================
@@ -188,6 +194,29 @@ Mutant                                                            Before    Afte
 ``!transmit_running`` stuck at 0 for ``previous_since`` (top 15)  survives  survives
 ``tail_idle`` loaded in every cycle (partition 28)                survives  proved equivalent
 ================================================================  ========  ============================
+
+New survivors of commit d5792e0
+-------------------------------
+
+The CI run of commit d5792e0 leaves two survivors in the top's draw that
+are new with the rate matcher. Both were worked through by reading; no
+model check was run on either.
+
+* Mutant 20 sets bit 3 of ``corrected`` in the compare
+  ``corrected < 8'(64 + RM_START_LEVEL)`` of ``stays_low``. The biased
+  level is compared with 80, binary 1010000. Setting bit 3 adds 8 only to
+  a value whose bit 3 is 0, and every such value below 80 stays below 80,
+  while a value of 80 or more stays there. The compare, and so the
+  matcher, is unchanged.
+* Mutant 27 gives ``tx_taken`` in ``tx_path`` a reset value of 1. Its only
+  reader is the matcher's count of words sent ahead of the line rate, which
+  is in reset in the same cycles. In the first cycle after the reset the
+  count takes 16 and loses 10, and it is back at 0 a cycle later, against
+  the 256 that mark a fast transmit side. Nothing at the ports changes.
+
+The partition's draw keeps its old survivors under new numbers (95 and 99
+for the control mutants 94 and 98), with 29 for the tail flag above; the
+top's control survivor 96 is now 99.
 
 Miss counter and bus address
 ----------------------------
