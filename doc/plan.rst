@@ -631,9 +631,11 @@ d5792e0  rules from a corrected level, an 8-block head queue    runs ``rm_paced`
                                                                 without its start
 =======  =====================================================  ==========================
 
-The partition outline follows the netlist, so the changed partition has a
-die of 227.34 x 115.83 um (26,332.8 um2) and the top 943.65 x 163.35 um
-(154,145.2 um2), both inside the outline at the freeze.
+The floorplan script holds both outlines at these sizes, a partition die
+of 227.34 x 115.83 um (26,332.8 um2) and a top die of 943.65 x 163.35 um
+(154,145.2 um2), and prints beside them the core that a changed netlist
+would ask for at 46%. The netlist of d5792e0 asks for a partition core of
+224.10 x 112.05 um and plans 46.5% at the frozen one.
 
 The RTL was frozen again at commit a36319c, whose whole run (run record
 Whole run of commit a36319c) signed off the partition in both revisions.

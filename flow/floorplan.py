@@ -28,6 +28,13 @@ REGISTERS_PER_CLOCK_BUFFER = 20.0
 REPAIR_SHARE = 0.065
 CHANNEL_DENSITY = 0.5
 
+# Outlines at the RTL freeze (plan, section RTL freeze)
+# The outlines, pins and macro places stay as they were frozen, so a changed
+# netlist only changes the utilization. The sizes found from the netlist are
+# still printed beside them.
+FROZEN_PARTITION_CORE = (223.02, 111.51)
+FROZEN_TOP_CORE = (939.33, 159.03)
+
 
 def read_lef_sizes(paths):
     sizes = {}
@@ -98,6 +105,8 @@ def top_outline(args, sizes, counts):
     band_area = planned_area / TARGET_UTILIZATION + macro_area + keep_out
     band_height = max(band_area / core_width, macro_height + 2 * MACRO_HALO + 4 * ROW_HEIGHT)
     core_height = snap(partition_height + PARTITION_CHANNEL + band_height, ROW_HEIGHT)
+    print(f"floorplan: the netlist asks for a core of {core_width:.3f} x {core_height:.3f} um")
+    core_width, core_height = FROZEN_TOP_CORE
     die_width = core_width + 2 * DIE_MARGIN
     die_height = core_height + 2 * DIE_MARGIN
     print(f"floorplan: {partitions} partitions of {partition_width:.3f} x {partition_height:.3f} um")
@@ -180,6 +189,10 @@ def main():
         core_width = snap(ASPECT * core_height, SITE_WIDTH)
         rows = round(core_height / ROW_HEIGHT)
         tap_area = rows * (core_width / TAP_PITCH + 2) * tap_width * ROW_HEIGHT
+    print(f"floorplan: the netlist asks for a core of {core_width:.3f} x {core_height:.3f} um")
+    core_width, core_height = FROZEN_PARTITION_CORE
+    rows = round(core_height / ROW_HEIGHT)
+    tap_area = rows * (core_width / TAP_PITCH + 2) * tap_width * ROW_HEIGHT
     if row_width > core_width:
         sys.exit(f"floorplan: the macro row needs {row_width:.1f} um, the core is {core_width:.1f} um wide")
 
