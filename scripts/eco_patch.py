@@ -1136,6 +1136,8 @@ class Patch:
         values[old] = values[base_bit]
         self.table.setdefault(values[old].tobytes(), []).append(old)
         for bit in fan_out:
+            if bit not in values:
+                continue
             entry = self.table.get(values[bit].tobytes(), [])
             if bit in entry:
                 entry.remove(bit)
