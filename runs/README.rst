@@ -74,6 +74,8 @@ top-eco-b-6       a36319c  ECO sign-off    +22.5     0         +3.6   -         
 port-trial-11     6d37205  sign-off        +43.4     0         +6.6   -         0     10,109 (71,990 cells), FAIL
 top-trial-10      6d37205  sign-off        -0.7      -0.7 ps   +4.3   -         26    1,219 (8,842 cells, own), FAIL
 top-route-19      59f9a64  final views     +5.6      0         +3.6   -         -     not recorded
+port-route-16     f856c77  final views     +34.8     0         +8.0   -         -     10,366 with taps (46.47%)
+top-route-20      f856c77  final views     -12.1     -24.1 ps  +2.7   -         -     not recorded
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -157,4 +159,6 @@ Records
   alignment; the fourth is commit d5792e0 (port testbench runs only).
 * ``whole_run_4.rst``: the trial whole run of 6d37205, which found the
   bench's run count, an ECO stitch through a shared buffer and a 0.7 ps lane
-  miss at the top, each mended (port-trial-11, top-trial-10, top-route-19).
+  miss at the top, each mended (port-trial-11, top-trial-10, top-route-19),
+  the stopped whole run of d5792e0 and the layout check of f856c77
+  (port-route-16, top-route-20).

@@ -85,3 +85,46 @@ on the same missing load and on the slack above. Coverage was 99.40% of
 lines and 98.86% of branches, and mutants 29 of 30 and 18 of 20.
 
 Not run in this trial: the revisions' sign-off runs and the own checks.
+
+Whole run of d5792e0, stopped
+-----------------------------
+
+A whole run of commit d5792e0, with the new rate matcher, was started in
+the same way and stopped after 20 minutes on two faults:
+
+::
+
+  [ERROR MPL-0034] Cannot place u_port3 at (717.552, 2.16) (945.972, 118.53), outside of the core (2.16, 2.16) (945.81, 161.73).
+  KeyError: 'eco_a_n98'
+
+The floorplan script had sized the partition from its grown netlist, 1.08
+um wider than the frozen outline, and the ECO patch of change A stopped on
+a net without a simulated value. Commit f856c77 holds both outlines at
+their frozen sizes and a30d22d mends the patch script. Run on that
+netlist, the patch then ends, but with 1,879 cells added and 1,642
+removed, against 2 added on the netlist before: its first rounds mend no
+sink of the 435 that change A moves in the new compactor.
+
+Layout check of f856c77
+-----------------------
+
+Both levels were laid out again from a clean clone of f856c77 to the top's
+views (``make -j2 top-handoff THREADS=4``), with the floorplan checks and
+``signoff run --only slack,electrical`` at each level:
+
+=====================================  =======================  ==========================
+Check                                  Partition                Top
+=====================================  =======================  ==========================
+Outline                                227.34 x 115.83 um       943.65 x 163.35 um
+Floorplan and keep-out checks          met                      met, four strips
+Setup at SS, hold at FF                +34.8 ps, +8.0 ps        -12.1 ps, +2.7 ps
+Utilization (``scripts/targets.py``)   46.47%, limit 46%        -
+=====================================  =======================  ==========================
+
+The top misses at three lane inputs, worst from ``tx_ready[9]`` to
+``u_port2/tx_ready[1]``, where the partition's view takes 207 ps of setup
+and the top's balanced clock reaches ``u_port2`` 18 ps earlier than in the
+trial. The new matcher and head queue add 111 um2 to the synthesized
+partition (64,313 cells against 63,641), which takes its utilization from
+45.82% to 46.47%. These two misses and the size of change A's patch stand
+in the pending list (``relayout_open``) until the next whole run.

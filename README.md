@@ -165,6 +165,12 @@ What changed on main after that run:
   run of 6d37205 found (`runs/whole_run_4.rst`).
 - The testbenches run new checks as segments behind existing runs, which
   keeps twelve runs a bench for the sign-off command (5fc65bf).
+- The floorplan script holds both outlines at their frozen sizes (f856c77).
+  A layout check of that commit meets timing in the partition, but the
+  partition holds 46.47% of its free area against the 46% target, the top
+  misses setup by 12.1 ps at three lane inputs, and the ECO patch of
+  change A on the new netlist is far over its 300 cells
+  (`runs/whole_run_4.rst`, pending row `relayout_open`).
 
 What changed on main between release 1.0 and that run:
 
@@ -191,7 +197,8 @@ each partition's load on one node at the partition's centre, and
 `scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
 it. Its top DRC does not draw the partitions' register files, and the
 partition's own DRC stands in for it. The other rows of
-`signoff/pending` are listed misses and weaknesses: the latency at the worst
+`signoff/pending` are listed misses and weaknesses: the open relayout of the
+new base, the latency at the worst
 of 64 marker phases (162 cycles, 164 and 169 with a SerDes-paced
 `tx_ready`), frames lost with a SerDes buffer raised again 12 words below
 its top, fill inserted and deleted in nearly equal numbers at equal rates,
