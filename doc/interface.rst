@@ -430,13 +430,15 @@ received marker codeword on ``rx_data`` to the next transmit marker group on
 ``tx_data``. With ``tx_ready`` paced evenly at 10 words in 16 cycles the run
 gives the following maxima.
 
-==========================  ======================  ==================
-Case                        8 phases, seeds 1 to 3  64 phases, seed 1
-==========================  ======================  ==================
-Equal rates                 158 to 160              162
-Partner 200 ppm fast        157 to 159              164
-Partner 200 ppm slow        155 to 157              160
-==========================  ======================  ==================
+=========================================  ======================  ==================
+Case                                       8 phases, seeds 1 to 3  64 phases, seed 1
+=========================================  ======================  ==================
+Equal rates                                158 to 160              162
+Partner's idles 10% fast, transmit slow    157 to 159              164
+Partner's idles 10% slow, transmit fast    155 to 157              160
+=========================================  ======================  ==================
+
+The transmit side runs 100 ppm off the line rate in the last two cases.
 
 The workload run of the port testbench gives 149 to 150 cycles (seeds 1 to
 3).
