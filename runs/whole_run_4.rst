@@ -119,9 +119,13 @@ Outline                                227.34 x 115.83 um       943.65 x 163.35 
 Floorplan and keep-out checks          met                      met, four strips
 Setup at SS, hold at FF                +34.8 ps, +8.0 ps        -12.1 ps, +2.7 ps
 Utilization (``scripts/targets.py``)   46.47%, limit 46%        -
+Flat timing (``make flat-timing``)     -                        setup -7.1 ps at SS (TNS
+                                                                -9.8 ps), hold +5.0 ps at
+                                                                FF
 =====================================  =======================  ==========================
 
-The top misses at three lane inputs, worst from ``tx_ready[9]`` to
+Flat timing across the hierarchy misses setup at SS as well. The top
+misses at three lane inputs, worst from ``tx_ready[9]`` to
 ``u_port2/tx_ready[1]``, where the partition's view takes 207 ps of setup
 and the top's balanced clock reaches ``u_port2`` 18 ps earlier than in the
 trial. The new matcher and head queue add 111 um2 to the synthesized
