@@ -168,7 +168,8 @@ What changed on main after that run:
 - The floorplan script holds both outlines at their frozen sizes (f856c77).
   A layout check of that commit meets timing in the partition, but the
   partition holds 46.47% of its free area against the 46% target, the top
-  misses setup by 12.1 ps at three lane inputs, and the ECO patch of
+  misses setup by 12.1 ps at three lane inputs and flat timing by 7.1 ps,
+  and the ECO patch of
   change A on the new netlist is far over its 300 cells
   (`runs/whole_run_4.rst`, pending row `relayout_open`).
 
