@@ -19,8 +19,13 @@ endef
 
 # Layout flow: $(1) design settings, $(2) build folder, $(3) targets
 # The DFFHQx4 bar must stand on the command line, since the platform sets
-# the list with '=' after the design settings are read.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# the list with '=' after the design settings are read. The weak xp cells
+# stay barred by name, but the hold buffers HB1xp67 to HB4xp67 are free: at
+# FF the HB4xp67 gives about twice the delay per area of BUFx2, and the
+# partition's hold repair had taken 3,950 BUFx2 cells (333 um2).
+LAYOUT_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp5_ASAP7* HAxp5_ASAP7* INVxp*_ASAP7* \
+  MAJIxp5_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1Ixp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp5_ASAP7* XOR2xp5_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7*
 define layout_flow
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2))/orfs \
