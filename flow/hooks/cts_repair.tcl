@@ -37,11 +37,13 @@ while {[llength $queue] > 0} {
 }
 puts "cts: [llength $leaves] leaf buffers on the register tree"
 
-# Give each register file a copy of its nearest leaf buffer
-# The copy hangs on the same branch, so that the macro is clocked with the
-# registers around it. Leaves already drive up to the fanout limit, so the
-# macro's pins get a buffer of their own. Detailed placement below moves
-# the copy to a legal site beside the pin edge.
+# Give each register file a copy of its nearest leaf buffer's driver
+# The copy hangs one level above the leaf, so that the macro is clocked one
+# buffer ahead of the registers around it. Its inputs need 50 ps of hold at
+# every corner, and clocked with the registers they took some 1,900 delay
+# cells, while their setup has time to spare. Leaves already drive up to
+# the fanout limit, so the macro's pins get a buffer of their own. Detailed
+# placement below moves the copy to a legal site beside the pin edge.
 set macro_pins [dict create]
 foreach iterm $::macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
@@ -71,10 +73,25 @@ dict for {macro pins} $macro_pins {
       set nearest $leaf
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_regfile_$index]
+  # Find the leaf's driver
+  set leaf_net [[$nearest findITerm A] getNet]
+  set parent ""
+  foreach other [$leaf_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set parent [$other getInst]
+    }
+  }
+  if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set source_net [[$parent findITerm A] getNet]
+    set master [$parent getMaster]
+  } else {
+    set source_net $leaf_net
+    set master [$nearest getMaster]
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_regfile_$index]
   set net [odb::dbNet_create $block clk_regfile_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
