@@ -50,8 +50,10 @@ set outside [at_mean_arrival clk_core]
 
 # Lane pins
 # The top's 390 ps outside its lane pins, plus 30 ps for the port buffer and
-# short wire between a top pin and the partition pin straight above it.
-set lane_budget 420.0
+# short wire between a top pin and the partition pin straight above it, and
+# 45 ps for the derate between the top's reference register and this
+# partition's leaves, whose clock paths share only the root.
+set lane_budget 465.0
 set lane_inputs [get_ports {rx_data[*] rx_valid[*] tx_ready[*]}]
 set_input_delay {*}$outside -max $lane_budget $lane_inputs
 
