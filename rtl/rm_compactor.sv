@@ -38,8 +38,10 @@ module rm_compactor (
   logic [3:0]    kept;
   logic [3:0]    supply;
   logic [3:0]    spare;
-  logic          delete_tail;
-  logic          delete_first;
+  // Keep the deletion decisions as nets, so that a late change to the
+  // deletion rule can be patched in at one gate each
+  (* keep *) logic delete_tail;
+  (* keep *) logic delete_first;
   logic [3:0]    base;
   logic [3:0]    next_count;
   logic [3:0]    read_limit;
