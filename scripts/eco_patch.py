@@ -22,6 +22,23 @@ WORDS = 128
 SAT_TIMEOUT = 20
 PROOF_BUDGET = 120
 
+# Names that synthesis, repair and clock tree synthesis number on their own
+# They are assigned afresh in each run, so a base net and a revised net that
+# share such a name have nothing in common.
+GENERATED = re.compile(r"_\d+_|net\d+|clknet_\w+|.*\$.*")
+
+# Single gates on a net's old value A and another net B
+GATES = {
+    "same": ("var", "B"),
+    "not": ("not", ("var", "B")),
+    "and": ("and", ("var", "A"), ("var", "B")),
+    "and_not": ("and", ("var", "A"), ("not", ("var", "B"))),
+    "or": ("or", ("var", "A"), ("var", "B")),
+    "or_not": ("or", ("var", "A"), ("not", ("var", "B"))),
+    "xor": ("xor", ("var", "A"), ("var", "B")),
+}
+GATE_COSTS = {"same": 0, "not": 1, "and": 1, "or": 1, "xor": 1, "and_not": 2, "or_not": 2}
+
 
 def log(message):
     print(f"eco: {message}", flush=True)
@@ -656,8 +673,12 @@ class Prover:
             clauses += [[-out, left, right], [-out, -left, -right], [out, -left, right], [out, left, -right]]
             outputs.append(out)
         clauses.append(outputs)
+        return self.run(counter[0], clauses)
+
+    @staticmethod
+    def run(variables, clauses):
         with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
-            handle.write(f"p cnf {counter[0]} {len(clauses)}\n")
+            handle.write(f"p cnf {variables} {len(clauses)}\n")
             handle.write("".join(" ".join(map(str, c)) + " 0\n" for c in clauses))
             cnf = handle.name
         try:
@@ -666,6 +687,14 @@ class Prover:
         finally:
             os.unlink(cnf)
         return {"UNSATISFIABLE": "unsat", "SATISFIABLE": "sat"}.get(result[1] if len(result) > 1 else "", "unknown")
+
+    def count(self, verdict):
+        if verdict == "unsat":
+            self.proved += 1
+        elif verdict == "sat":
+            self.refuted += 1
+        else:
+            self.unknown += 1
 
     def equal(self, revised_bit, base_bit, inverted=False):
         """True where the two nets are proved equal (or complementary)."""
@@ -684,24 +713,28 @@ class Prover:
         if inverted:
             right = -right
         clauses += [[left, right], [-left, -right]]
-        with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
-            handle.write(f"p cnf {counter[0]} {len(clauses)}\n")
-            handle.write("".join(" ".join(map(str, c)) + " 0\n" for c in clauses))
-            cnf = handle.name
-        try:
-            result = subprocess.run(["z3", f"-T:{SAT_TIMEOUT}", "-dimacs", cnf],
-                                    capture_output=True, text=True).stdout.split()
-        finally:
-            os.unlink(cnf)
-        verdict = {"UNSATISFIABLE": "unsat", "SATISFIABLE": "sat"}.get(result[1] if len(result) > 1 else "", "unknown")
-        if verdict == "unsat":
-            self.proved += 1
-        elif verdict == "sat":
-            self.refuted += 1
-        else:
-            self.unknown += 1
+        verdict = self.run(counter[0], clauses)
+        self.count(verdict)
         self.cache[key] = verdict == "unsat"
         return self.cache[key]
+
+    def equal_gate(self, revised_bit, operation, old, other):
+        """True where the revised net is proved to be one gate of two base nets."""
+        variables = {}
+        clauses = []
+        counter = [0]
+        revised_done = {}
+        base_done = {}
+        self.cone_clauses(self.graphs[0], revised_bit, variables, clauses, revised_done, counter)
+        for bit in (old, other):
+            self.cone_clauses(self.graphs[1], bit, variables, clauses, base_done, counter)
+        left = revised_done[self.graphs[0].resolve(revised_bit)]
+        inputs = {"A": base_done[self.graphs[1].resolve(old)], "B": base_done[self.graphs[1].resolve(other)]}
+        right = self.encode(GATES[operation], inputs, clauses, counter)
+        clauses += [[left, right], [-left, -right]]
+        verdict = self.run(counter[0], clauses)
+        self.count(verdict)
+        return verdict == "unsat"
 
 
 # Patch construction
@@ -945,10 +978,28 @@ class Patch:
         for bit in self.revised.driver:
             self.revised_table.add(self.revised_value(bit).tobytes())
         self.topological = {name: i for i, name in enumerate(self.base.order())}
+        named = self.named_points()
+        log(f"{len(named)} nets keep their names in both netlists")
         rounds = 0
         while changed and rounds < 50:
             rounds += 1
             started = time.time()
+
+            # Mend named nets first, upstream first
+            # Each is known to need its revised function, so it is taken on
+            # its own proof, even where other changes still mask its sinks.
+            best = self.mend_named(named)
+            if best is not None:
+                place, operation, other, signature = best
+                result = self.trial(place, signature, set(changed))
+                mends = "an unknown number" if result is None else result[0]
+                log(f"round {rounds}: {len(changed)} sinks differ; named net {plain_name(place)} becomes {operation} "
+                    f"of itself and {plain_name(other)}, proved, which mends {mends} ({time.time() - started:.0f} s)")
+                self.substitute(place, signature=signature,
+                                build=lambda old: self.build_gate(operation, old, other))
+                changed, _ = self.compare_sinks(quiet=True)
+                continue
+
             best = self.resubstitute(changed)
             if best is not None:
                 rank, place, operation, other, signature = best
@@ -965,6 +1016,58 @@ class Patch:
                     f"{plain_name(revised_bit)}, which mends {fixed} ({time.time() - started:.0f} s)")
                 self.substitute(base_bit, revised_bit)
             changed, _ = self.compare_sinks(quiet=True)
+
+    # Inner nets of the same name in both netlists, each driven by logic
+    def named_points(self):
+        ports = {bit for graph in (self.base, self.revised) for name in graph.netlist.ports
+                 for bit in graph.netlist.port_bits(name)}
+        points = []
+        for bit, (kind, _) in self.base.driver.items():
+            if GENERATED.fullmatch(plain_name(bit)) or bit in self.clock_nets or bit in ports:
+                continue
+            if kind in ("port", "assign") or not self.base.combinational(kind):
+                continue
+            revised_kind = self.revised.driver.get(self.revised.resolve(bit), (None,))[0]
+            if revised_kind in (None, "port", "assign") or not self.revised.combinational(revised_kind):
+                continue
+            points.append((self.topological.get(kind, 0), bit))
+        self.named_tried = set()
+        return [bit for _, bit in sorted(points)]
+
+    def mend_named(self, named):
+        for place in named:
+            if place in self.named_tried or place not in self.base.driver:
+                continue
+            revised_bit = self.revised.resolve(place)
+            target = self.revised_value(revised_bit)
+            if np.array_equal(self.base_value(place), target):
+                continue
+            self.named_tried.add(place)
+            choice = self.fit(place, revised_bit, target)
+            if choice is not None:
+                return (place,) + choice
+            log(f"named net {plain_name(place)} differs and no single gate on it is proved")
+        return None
+
+    # One gate that gives a net the revised function, tried cheapest first
+    def fit(self, place, revised_bit, target, tries=3):
+        fan_out = self.fanout_nets(place)
+        pool = sorted({bit for nets in self.table.values() for bit in nets
+                       if bit in self.base.driver and bit not in fan_out and bit not in self.clock_nets},
+                      key=self.preference)
+        if not pool:
+            return None
+        pool_values = np.stack([self.base_value(bit) for bit in pool])
+        old = self.base_value(place)[None, :]
+        ones = self.base_value.ones
+        for operation in sorted(GATES, key=GATE_COSTS.get):
+            signatures = evaluate(GATES[operation], {"A": old, "B": pool_values}, ones)
+            hits = np.nonzero(np.all(signatures == target, axis=1))[0]
+            for index in hits[:tries]:
+                other = pool[int(index)]
+                if self.prover.equal_gate(revised_bit, operation, place, other):
+                    return operation, other, signatures[index]
+        return None
 
     def matched(self, bit):
         signature = self.revised_value(bit)
