@@ -233,8 +233,8 @@ Partition (reference register of ``pcs_port``, clock ``clk_core``):
 =============  ========  ===  =========  ==========================================================
 Group          Mode      Dir  Budget     Pins
 =============  ========  ===  =========  ==========================================================
-Lane inputs    both      in   420 ps     ``rx_data``, ``rx_valid``, ``tx_ready``
-Lane outputs   both      out  420 ps     ``tx_data``, ``tx_valid``
+Lane inputs    both      in   465 ps     ``rx_data``, ``rx_valid``, ``tx_ready``
+Lane outputs   both      out  465 ps     ``tx_data``, ``tx_valid``
 Other inputs   function  in   484.85 ps  ``rst_core_n``, ``cfg_am_spacing``, ``cfg_rm_enable``,
                                          ``scan_en``, ``scan_in``
 Other outputs  function  out  581.82 ps  ``sts_lane_locked``, ``sts_aligned``, ``stat_*``,
@@ -244,7 +244,9 @@ Other outputs  shift     out  6.0 ns     as in function mode
 =============  ========  ===  =========  ==========================================================
 
 The partition's lane budget is the top's plus 30 ps for the top's port
-buffer and the short wire to the partition pin straight above it. Its lane
+buffer and the short wire to the partition pin straight above it, and
+45 ps for the 5% derate between the top's reference register and the
+partition's leaves, whose clock paths share only the root. Its lane
 inputs may arrive as early as 40 ps ahead of the reference register, where
 every other pin's minimum is 0, so the views need no hold padding at the
 top in front of a lane pin. The

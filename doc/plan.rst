@@ -449,8 +449,13 @@ Scan, fabric chains                 50%       50%
 A partition's budgets follow from the top's. Each partition lane pin sits
 straight above its top pin, 5.40 um away, with only the top's port buffer
 (about 20 ps at SS) and a few microns of wire between them, so 30 ps covers
-both and the partition's lane budget is 420 ps in and out. That leaves about
-520 ps of the period for the partition's first or last stage. The other
+both. The top times a lane pin from its own reference register, whose clock
+path shares only the root with the partition's leaves, so the 5% derate on
+both paths takes another 45 ps or so. The partition's lane budget is
+therefore 465 ps in and out, which leaves about 475 ps of the period for the
+partition's first or last stage. With 420 ps, the partition's hold repair
+padded the trunk of a ``tx_ready`` pin that also feeds a long path, and the
+top missed setup there by 12 ps. The other
 partition pins go to and from registers of the top: inputs (``rst_core_n``,
 ``cfg_*``, ``scan_en``, ``scan_in``) get half of the period outside, 485 ps,
 and outputs (``sts_*``, ``stat_*``, ``scan_out``) 60%, 582 ps, because the
