@@ -26,6 +26,11 @@ endef
 LAYOUT_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp5_ASAP7* HAxp5_ASAP7* INVxp*_ASAP7* \
   MAJIxp5_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1Ixp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp5_ASAP7* XOR2xp5_ASAP7* \
   SDF* ICG* DFFHQx4_ASAP7*
+
+# Clock tree step: no hold buffer cell in a tree
+# The top's tree builder took an HB3xp67 into its trunk, where the balance
+# hook's walk to the leaves stops. The repair behind the tree frees them.
+CLOCK_TREE_DONT_USE = $(LAYOUT_DONT_USE) HB*xp67_ASAP7*
 define layout_flow
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2))/orfs \
