@@ -103,7 +103,7 @@ $(PORT)/hash/cts.sha: FORCE
 
 $(PORT)/stage/cts.done: $(PORT)/stage/place.done $(PORT)/hash/cts.sha
 	@echo "flow: clock tree of pcs_port"
-	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),do-4_1_cts do-4_cts)
+	$(call layout_flow,flow/pcs_port_route.mk,$(PORT),DONT_USE_CELLS="$(CLOCK_TREE_DONT_USE)" do-4_1_cts do-4_cts)
 	@touch $@
 
 # Port global route and its timing repair

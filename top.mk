@@ -63,7 +63,7 @@ $(TOP)/hash/cts.sha: FORCE
 
 $(TOP)/stage/cts.done: $(TOP)/stage/place.done $(TOP)/hash/cts.sha
 	@echo "flow: clock trees of pcs_top"
-	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),do-4_1_cts do-4_cts)
+	$(call layout_flow,flow/pcs_top_route.mk,$(TOP),DONT_USE_CELLS="$(CLOCK_TREE_DONT_USE)" do-4_1_cts do-4_cts)
 	@touch $@
 
 # Top global route

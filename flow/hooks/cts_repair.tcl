@@ -131,6 +131,8 @@ source $::env(PCS_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair setup and hold at both corners
+# The tree step bars the hold buffer cells, which the repair may use.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
