@@ -76,6 +76,13 @@ top-trial-10      6d37205  sign-off        -0.7      -0.7 ps   +4.3   -         
 top-route-19      59f9a64  final views     +5.6      0         +3.6   -         -     not recorded
 port-route-16     f856c77  final views     +34.8     0         +8.0   -         -     10,366 with taps (46.47%)
 top-route-20      f856c77  final views     -12.1     -24.1 ps  +2.7   -         -     not recorded
+port-route-17     f856c77  final views     -         -         -      -         -     10,350 with taps (46.40%)
+port-route-18     f856c77  final views     -         -         -      -         -     10,368 with taps (46.48%)
+port-route-19     f856c77  final views     -         -         -      -         -     10,282 with taps (46.09%)
+port-route-20     cc0a752  final views     +29.0     0         +9.6   -         -     10,176 with taps (45.62%)
+top-route-21      f856c77  final views     -         -         -      -         -     not recorded
+port-route-21     fdd7af6  final views     +42.4     0         +8.4   -         -     not recorded (45.70%)
+top-route-22      fdd7af6  final views     +29.6     0         +0.9   -         -     not recorded
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -162,3 +169,7 @@ Records
   miss at the top, each mended (port-trial-11, top-trial-10, top-route-19),
   the stopped whole run of d5792e0 and the layout check of f856c77
   (port-route-16, top-route-20).
+* ``layout_misses.rst``: the partition's area, the top's lane timing and
+  change A's patch on the new rate matcher's netlist, and the first whole
+  run of their fixes, stopped in the top's clock tree (port-route-17 to
+  -21, top-route-21 and -22).
