@@ -32,6 +32,8 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Outline, macro channel and blockage size are written by floorplan.py.
 include $(PCS_BUILD)/floorplan.mk
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/hooks/dont_use.tcl
+# The compactor's deletion decisions, where change A adds its terms
+export KEEP_NETS = u_rate_match.u_compactor.delete_tail u_rate_match.u_compactor.delete_first
 export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/hooks/pcs_port_floorplan.tcl
 export PIN_ORDER_FILE = $(FLOW_CONFIG_DIR)/pcs_port.pins
 export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/hooks/scan_swap.tcl
