@@ -55,6 +55,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $cleared] fill cells cleared in $::env(PCS_ECO_REGION) um"
 
+# Free the nets kept for late changes, which the edits reconnect
+set freed 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "eco: $freed kept nets freed for the edits"
+
 # Apply the netlist edits
 global_route -start_incremental
 source $::env(PCS_ECO_EDITS)
