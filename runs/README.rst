@@ -83,6 +83,7 @@ port-route-20     cc0a752  final views     +29.0     0         +9.6   -         
 top-route-21      f856c77  final views     -         -         -      -         -     not recorded
 port-route-21     fdd7af6  final views     +42.4     0         +8.4   -         -     not recorded (45.70%)
 top-route-22      fdd7af6  final views     +29.6     0         +0.9   -         -     not recorded
+port-signoff-11   57c3751  sign-off        +38.0     0         +9.7   -         0     45.80% with taps, PASS
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -170,6 +171,7 @@ Records
   the stopped whole run of d5792e0 and the layout check of f856c77
   (port-route-16, top-route-20).
 * ``layout_misses.rst``: the partition's area, the top's lane timing and
-  change A's patch on the new rate matcher's netlist, and the first whole
-  run of their fixes, stopped in the top's clock tree (port-route-17 to
-  -21, top-route-21 and -22).
+  change A's patch on the new rate matcher's netlist, and two whole runs of
+  their fixes: one stopped in the top's clock tree, the other signed off
+  the partition and stopped at change A's patch (port-route-17 to -21,
+  top-route-21 and -22, port-signoff-11).

@@ -112,8 +112,8 @@ Still open from these trials: after the patch, most suspect sinks are
 judged by their simulated values within the script's proof budget, and
 only the equivalence check proves them.
 
-First whole run
----------------
+Whole runs
+----------
 
 The first whole run of these changes (commit c4fd136) stopped in the top's
 clock tree step: the tree builder, now free to use the hold buffer cells,
@@ -121,3 +121,40 @@ took an HB3xp67 into the top's trunk, and the balance hook's walk from the
 root found no register leaf behind it. Commits 3e56cb2 and 57c3751 give
 the tree steps a list that bars these cells, and the partition's repair
 behind its tree frees them again.
+
+A second whole run, of commit 57c3751 (one ``make -j2 signoff
+SIGNOFF_FLAGS=--record THREADS=6 SIGNOFF_JOBS=6`` from a clean clone with
+an empty build folder, ``signoff`` 1.6d), signed off the partition
+(port-signoff-11):
+
+::
+
+  SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its setup slack was +38.0 ps at SS and its hold slack +9.7 ps at FF, its
+workload power 101.15 mW, and it held 45.80% of its free area. The mutant
+survivors were those of d5792e0 (21, 29, 95 and 99). The run then stopped
+at change A's patch:
+
+::
+
+  eco: 1 nets keep their names in both netlists
+  eco: 1609 cells added, 1295 removed, 0 clock and 0 scan connections to make
+
+Synthesis had kept both deletion nets, but the layout's repair rebuilt the
+cone of ``delete_first`` across its kept net, so the routed netlist no
+longer had it. Commit f266bba marks the nets in ``KEEP_NETS`` as
+untouchable before the floorplan's first repair. The partition laid out
+again from that build folder with this change keeps both nets, holds
+45.79% of its free area, and change A's patch mends all 435 sinks in two
+rounds:
+
+::
+
+  eco: round 1: 435 sinks differ; named net u_rate_match.u_compactor.delete_tail becomes and of itself and _001617_, proved, which mends 42 (1 s)
+  eco: round 2: 398 sinks differ; named net u_rate_match.u_compactor.delete_first becomes and of itself and _001620_, proved, which mends 398 (1 s)
+  eco: 2 cells added, 0 removed, 2 nets
+
+Not run on the new base: the top's sign-off, both revisions' layouts and
+sign-off, the equivalence of the routed revisions, the own checks and the
+'tool:' rows.

@@ -93,7 +93,10 @@ complete whole run, for faults of rate matching, of the hunt after a loss
 of alignment, of the relock after a core reset and of a short fabric
 reset, and the monitor keep-out now reaches the south edge at both levels
 (below). No whole run of that RTL has completed yet, so the table below
-still describes commit a36319c and not main.
+still describes commit a36319c and not main. A whole run of commit 57c3751
+signed off the new partition (SIGNOFF PASS, 27 checks: setup +38.0 ps,
+hold +9.7 ps, 45.80% of its free area) and then stopped at change A's
+patch, which commit f266bba mends (`runs/layout_misses.rst`).
 
 Main's last complete whole run is that of commit a36319c
 (`runs/whole_run_3.rst`): one
@@ -166,12 +169,17 @@ What changed on main after that run:
 - The testbenches run new checks as segments behind existing runs, which
   keeps twelve runs a bench for the sign-off command (5fc65bf).
 - The floorplan script holds both outlines at their frozen sizes (f856c77).
-  A layout check of that commit meets timing in the partition, but the
-  partition holds 46.47% of its free area against the 46% target, the top
-  misses setup by 12.1 ps at three lane inputs and flat timing by 7.1 ps,
-  and the ECO patch of
-  change A on the new netlist is far over its 300 cells
-  (`runs/whole_run_4.rst`, pending row `relayout_open`).
+  A layout check of that commit missed the partition's 46% utilization
+  (46.47%), the top's setup at three lane inputs (-12.1 ps) and change A's
+  300 cells. The kit's hold buffer cells are free for hold repair and the
+  register files are clocked one tree level ahead of their registers
+  (b25052a, cc0a752, 3e56cb2, 57c3751), the partition's lane budget counts
+  the derate between the two levels' clock paths (fdd7af6), and the
+  compactor's deletion decisions stay nets through synthesis and layout,
+  where the ECO patch mends them first (c4fd136, 8e06b27, f266bba). Trial
+  layouts then give 45.62% to 45.80%, top setup +29.6 ps and hold +0.9 ps,
+  flat timing +28.0 ps and +5.3 ps, and a patch of 2 cells for change A
+  (`runs/layout_misses.rst`, pending row `relayout_open`).
 
 What changed on main between release 1.0 and that run:
 
