@@ -155,6 +155,15 @@ rounds:
   eco: round 2: 398 sinks differ; named net u_rate_match.u_compactor.delete_first becomes and of itself and _001620_, proved, which mends 398 (1 s)
   eco: 2 cells added, 0 removed, 2 nets
 
-Not run on the new base: the top's sign-off, both revisions' layouts and
-sign-off, the equivalence of the routed revisions, the own checks and the
-'tool:' rows.
+The ECO stage, after commit 77cc887 frees the kept nets that the edits
+reconnect, then laid out revision a on that partition with the 2 cells,
+and the routed revision is equivalent to its RTL. Its timing on the
+extracted wires misses setup through the new cells, which is not yet
+repaired:
+
+::
+
+  eco: worst setup -89.6 ps, hold 9.0 ps; through the new cells setup -89.6 ps, hold 79.5 ps
+
+Not run on the new base: the top's sign-off, revision b's layout, both
+revisions' sign-off, the own checks and the 'tool:' rows.
