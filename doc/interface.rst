@@ -393,12 +393,13 @@ RS-encodes, and distributes the symbols to the four lanes as above. It
 decides whether a codeword is a marker codeword while it builds the codeword
 before, when that codeword's last 257-bit block is taken. The next codeword
 is a marker codeword when its distance from the last marker codeword, in
-codewords, is at least the value of ``cfg_am_spacing`` at that moment. A
-new, smaller value therefore takes effect at once. The first word of the
-codeword that a decision is for transfers on ``tx_data`` 8 to 10 cycles
-after the decision with ``tx_ready`` paced evenly at the line rate, 8 cycles
-after it with ``tx_ready`` held at 1, and later while ``tx_ready`` holds the
-lanes.
+codewords, is at least the value of ``cfg_am_spacing`` that decides. A
+new, smaller value therefore takes effect at once. The value that decides
+is the one that ``cfg_am_spacing`` holds in the cycle 10 to 12 cycles
+before the first word of the codeword that it decides transfers on
+``tx_data`` with ``tx_ready`` paced evenly at the line rate, 10 cycles
+before it with ``tx_ready`` held at 1, and earlier while ``tx_ready`` holds
+the lanes.
 
 Lane n's word transfers when ``tx_valid[n]`` and ``tx_ready[n]`` are both
 1, and ``tx_data`` holds the word until then. ``tx_valid`` never falls
