@@ -347,6 +347,10 @@ module pcs_port_tb;
   int          gap_min = 1;
   int          gap_max = 8;
   int          ordered_set_permille = 0;
+  // A share of long frames, in frames a thousand, with their lengths in bytes
+  int          long_permille = 0;
+  int          long_min = 1600;
+  int          long_max = 9607;
   logic [65:0] pending_block [PEND_RING];
   int          pending_tag [PEND_RING];
   int          pending_read = 0;
@@ -393,6 +397,7 @@ module pcs_port_tb;
     end
     frames_made++;
     length = frame_fills_gap ? 8 * (blocks_per_frame - 2 - gap) : random_range(length_min, length_max);
+    if (long_permille > 0 && random_range(0, 999) < long_permille) length = random_range(long_min, long_max);
     for (int i = 0; i <= length / 8 + 1; i++) push_pending(frame_block(frames_made, length, i), (i == 0) ? frames_made : 0);
     frame_end_pending = pending_write;
     if (frames_left > 0) frames_left--;
@@ -2278,6 +2283,49 @@ module pcs_port_tb;
     $display("[%0d] %0d frames cut by underruns, each ended by an error block and the rest discarded", cycle, cut_frames);
   endtask
 
+  // Rate matching off at equal rates with evenly paced tx_ready, 96 short
+  // segments at spacings of 4 to 12, frames of 1 to 24 data blocks with 1 to 4 idle
+  // blocks between them and 2% of 200 to 1,200 data blocks
+  // Nothing is inserted or deleted, so the start level alone must carry the
+  // FIFO through the received marker gaps and the decoder's readout ripple from
+  // alignment on. Every segment runs whole, and the segments that lose a frame
+  // are listed.
+  task automatic run_rm_off_equal();
+    int    segments;
+    int    cycles;
+    int    lost_before;
+    int    losses;
+    string lost_segments;
+    cfg_rm_enable = 1'b0;
+    segments = plusarg_or("segments", 96);
+    cycles = plusarg_or("run_cycles", 1500);
+    watchdog_cycles = segments * (cycles + 9000);
+    losses = 0;
+    lost_segments = "";
+    for (int segment = 0; segment < segments; segment++) begin
+      spacing = 4 + segment % 9;
+      cfg_am_spacing = 14'(spacing);
+      set_frames(8, 199, 1, 4);
+      long_permille = plusarg_or("long_permille", 20);
+      start_segment(5);
+      wait_aligned(4000);
+      clear_counts();
+      lost_before = blocks_lost;
+      wait_cycles(cycles);
+      drain(4000);
+      $display("[%0d] rate matching off, segment %0d at spacing %0d: %0d frames matched, %0d dropped whole, %0d cut, %0d drop pulses",
+               cycle, segment, spacing, frames_matched, whole_drops, cut_frames, drop_pulses);
+      if (whole_drops + cut_frames + continued + drop_pulses != 0 || blocks_lost != lost_before) begin
+        losses++;
+        lost_segments = {lost_segments, $sformatf(" %0d (spacing %0d)", segment, spacing)};
+      end
+    end
+    $display("[%0d] rate matching off at equal rates: %0d of %0d segments lost frames:%s", cycle, losses, segments,
+             lost_segments);
+    $display("FIGURE rm_off_equal_lost_segments %0d", losses);
+    if (losses != 0) fail($sformatf("%0d of %0d segments lost frames with rate matching off at equal rates", losses, segments));
+  endtask
+
   // Start of the frame open at a block, -1 if none is open there
   function automatic int frame_open_at(input int index);
     for (int g = index - 1; g >= 0 && g >= index - 4096; g--) begin
@@ -2556,6 +2604,36 @@ module pcs_port_tb;
     frame_fills_gap = 1'b1;
     blocks_per_frame = 20;
     rate_match_ppm("short frames at +-100 ppm", 4, 60000, -1);
+  endtask
+
+  // Partner 100 ppm slow and local side 100 ppm fast, both evenly paced,
+  // frames of 1 to 24 data blocks with 2 to 6 idle blocks between them and 2%
+  // of 200 to 1,200 data blocks, in segments drawn from seeds 1 to 8
+  // Insertion has room in every gap, so no frame may be lost. A long frame that
+  // meets a received marker gap at a low level runs the FIFO dry only at some
+  // starts, so each segment starts from its own seed as a run of its own would.
+  task automatic run_rm_ppm_slow();
+    int cycles;
+    int segments;
+    int run_seed;
+    run_seed = seed;
+    spacing = plusarg_or("spacing", 8);
+    cfg_am_spacing = 14'(spacing);
+    segments = plusarg_or("segments", 8);
+    cycles = plusarg_or("run_cycles", 60000);
+    watchdog_cycles = segments * (cycles + 10000);
+    $display("[%0d] spacing %0d, partner 100 ppm slow, local side 100 ppm fast, %0d segments of %0d cycles", cycle,
+             spacing, segments, cycles);
+    for (int segment = 0; segment < segments && errors == 0; segment++) begin
+      seed = plusarg_or("first_seed", 1) + segment;
+      seed_random();
+      rx_rate = RATE_MINUS_100PPM;
+      tx_rate = RATE_PLUS_100PPM;
+      set_frames(8, 199, 2, 6);
+      long_permille = plusarg_or("long_permille", 20);
+      rate_match_trial($sformatf("partner slow, seed %0d", seed), cycles, plusarg_or("marker_phase", -1));
+    end
+    seed = run_seed;
   endtask
 
   // A lane loses lock among idle blocks, and the port realigns inside a frame
@@ -3039,6 +3117,9 @@ module pcs_port_tb;
     gap_min = 1;
     gap_max = 8;
     ordered_set_permille = 0;
+    long_permille = 0;
+    long_min = 1600;
+    long_max = 9607;
     for (int i = 0; i < PEND_RING; i++) begin
       pending_block[i] = '0;
       pending_tag[i] = 0;
@@ -3256,6 +3337,8 @@ module pcs_port_tb;
       "rm_ppm_short": run_rm_ppm_short();
       "hunt": run_hunt();
       "spacing_relock": run_spacing_relock();
+      "rm_ppm_slow": run_rm_ppm_slow();
+      "rm_off_equal": run_rm_off_equal();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
