@@ -777,6 +777,23 @@ module pcs_top_tb;
   int  tx_phase [4];
   bit  tx_lane_hold [16];
 
+  // SerDes buffer of each transmit lane, drained at tx_rate
+  // tx_ready falls when the buffer holds serdes_depth words and rises again once it has drained to
+  // serdes_raise. A depth of 0 paces tx_ready evenly at tx_rate.
+  int  serdes_depth [4];
+  int  serdes_raise [4];
+  int  serdes_level [16];
+  bit  serdes_open [16];
+  int  serdes_taken [16];
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < 16; i++) begin
+      if (tx_valid[i] && tx_ready[i]) begin
+        serdes_taken[i]++;
+      end
+    end
+  end
+
   always @(negedge clk_core) begin
     for (int p = 0; p < 4; p++) begin
       bit give;
@@ -787,7 +804,22 @@ module pcs_top_tb;
         give = 1'b1;
       end
       for (int n = 0; n < 4; n++) begin
-        tx_ready[4 * p + n] = give && !tx_lane_hold[4 * p + n];
+        if (serdes_depth[p] > 0) begin
+          // Fill and drain the buffer, then apply its hysteresis
+          serdes_level[4 * p + n] += serdes_taken[4 * p + n];
+          if (give && serdes_level[4 * p + n] > 0) begin
+            serdes_level[4 * p + n]--;
+          end
+          if (serdes_level[4 * p + n] >= serdes_depth[p]) begin
+            serdes_open[4 * p + n] = 1'b0;
+          end else if (serdes_level[4 * p + n] <= serdes_raise[p]) begin
+            serdes_open[4 * p + n] = 1'b1;
+          end
+          tx_ready[4 * p + n] = serdes_open[4 * p + n] && !tx_lane_hold[4 * p + n];
+        end else begin
+          tx_ready[4 * p + n] = give && !tx_lane_hold[4 * p + n];
+        end
+        serdes_taken[4 * p + n] = 0;
       end
     end
   end
@@ -1718,6 +1750,8 @@ module pcs_top_tb;
     gen_tail_idles[port] = 0;
     gen_tail_target[port] = 40;
     gen_gap_max[port] = 6;
+    serdes_depth[port] = 0;
+    serdes_raise[port] = 0;
     gen_length_min[port] = 1;
     gen_length_max[port] = 40;
     frame_budget[port] = -1;
@@ -1767,6 +1801,9 @@ module pcs_top_tb;
       lane_previous[4 * port + n] = '0;
       tx_lane_hold[4 * port + n] = 1'b0;
       tx_stalled_prev[4 * port + n] = 1'b0;
+      serdes_level[4 * port + n] = 0;
+      serdes_open[4 * port + n] = 1'b1;
+      serdes_taken[4 * port + n] = 0;
     end
     reset_checker(port);
   endtask
@@ -3288,6 +3325,310 @@ module pcs_top_tb;
     report_ports();
   endtask
 
+  // Read a numeric plusarg, or take the default
+  function automatic int plusarg_or(input string name, input int value);
+    int given;
+    if ($value$plusargs({name, "=%d"}, given)) begin
+      return given;
+    end
+    return value;
+  endfunction
+
+  // Lane words of a port's stream past its last marker word, 0 when the marker word is next
+  function automatic int marker_offset(input int port);
+    return (33 * gen_codeword[port] - lane_queue[4 * port].size()) % (33 * gen_spacing[port]);
+  endfunction
+
+  // Cycles from the last received marker codeword on rx_data to a transmit marker group on tx_data
+  function automatic int marker_phase(input int port, input longint sent);
+    int codeword;
+    if (!input_time[port].last(codeword)) begin
+      return -1;
+    end
+    codeword -= codeword % gen_spacing[port];
+    while (codeword >= 0 && input_time[port].exists(codeword) && input_time[port][codeword] > sent) begin
+      codeword -= gen_spacing[port];
+    end
+    if (codeword < 0 || !input_time[port].exists(codeword)) begin
+      return -1;
+    end
+    return int'(sent - input_time[port][codeword]);
+  endfunction
+
+  // Lane word of each partner's marker period at the port's first transmit word after a release
+  int  release_offset [4];
+  bit  release_watch [4];
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      if (release_watch[p] && !port_held[p] && tx_valid[4 * p +: 4] != 4'b0) begin
+        release_offset[p] = marker_offset(p);
+        release_watch[p] = 1'b0;
+      end
+    end
+  end
+
+  // Hold every port through PORT_RESET and release them with one write, so that port p's partner has
+  // sent offsets[p] lane words of its marker period when the port's first transmit word leaves.
+  // Zero words on a held port's lanes hold its stream back: first to set the ports apart, then, at
+  // the fabric edge before the write, to take out the fabric clock's phase against the lane words.
+  // RELEASE_WORDS is the lane words from that edge to the first transmit word.
+  localparam int RELEASE_WORDS = 11;
+
+  task automatic release_at_offsets(input int offsets [4]);
+    int period;
+    int shift;
+    int target;
+    period = 33 * gen_spacing[0];
+    hold_ports(4'hF);
+    reg_write(ADDR_PORT_RESET, 32'hF);
+    wait_fabric(16);
+
+    // Set ports 1 to 3 apart from port 0
+    @(posedge clk_core);
+    for (int p = 1; p < 4; p++) begin
+      shift = ((marker_offset(p) - marker_offset(0) - offsets[p] + offsets[0]) % period + 2 * period) % period;
+      for (int n = 0; n < 4; n++) begin
+        lane_delay[4 * p + n] = shift;
+      end
+    end
+    while (lane_delay[4] + lane_delay[8] + lane_delay[12] != 0) begin
+      @(posedge clk_core);
+    end
+
+    // Wait until port 0 is a word ahead of its aim, then hold every stream back to it at a fabric edge
+    target = ((offsets[0] - RELEASE_WORDS + 1) % period + period) % period;
+    while (marker_offset(0) != target) begin
+      @(posedge clk_core);
+    end
+    @(negedge clk_fabric);
+    for (int p = 0; p < 4; p++) begin
+      shift = ((marker_offset(p) + RELEASE_WORDS - offsets[p]) % period + period) % period;
+      if (shift > period / 2) begin
+        shift = 0;
+      end
+      for (int n = 0; n < 4; n++) begin
+        lane_delay[4 * p + n] = shift;
+      end
+      port_held[p] = 1'b0;
+      synced[p] = 1'b0;
+      release_watch[p] = 1'b1;
+      release_offset[p] = -1;
+    end
+    reg_write(ADDR_PORT_RESET, 32'h0);
+  endtask
+
+  // Release the ports at count offsets spread over the marker period, four at a time, and require
+  // every frame whole for the given cycles after alignment. The fabric clock's phase can put a port
+  // a lane word off its aim, so an offset missed is aimed at again in a later round, up to half as
+  // many rounds again. The offsets that lose a frame and those never reached are listed.
+  task automatic offset_trials(input string name, input int count, input int cycles);
+    int    period;
+    int    rounds;
+    int    round;
+    int    offsets [4];
+    int    mismatches_before [4];
+    int    losses;
+    bit    reached [int];
+    int    waiting [$];
+    string lost_offsets;
+    string missed;
+    period = 33 * gen_spacing[0];
+    rounds = (count + 3) / 4;
+    losses = 0;
+    lost_offsets = "";
+    for (int i = 0; i < count; i++) begin
+      reached[period * i / count] = 1'b0;
+    end
+    round = 0;
+    while (round < rounds + rounds / 2) begin
+
+      // Aim at the first offsets not yet reached
+      waiting.delete();
+      foreach (reached[offset]) begin
+        if (!reached[offset]) begin
+          waiting.push_back(offset);
+        end
+      end
+      if (waiting.size() == 0) begin
+        break;
+      end
+      for (int p = 0; p < 4; p++) begin
+        offsets[p] = waiting[(p * waiting.size()) / 4];
+      end
+      round++;
+
+      release_at_offsets(offsets);
+      wait_aligned(4'hF, 4000);
+      for (int p = 0; p < 4; p++) begin
+        mismatches_before[p] = mismatches[p];
+      end
+      wait_core(cycles);
+      for (int p = 0; p < 4; p++) begin
+        if (reached.exists(release_offset[p])) begin
+          reached[release_offset[p]] = 1'b1;
+        end
+        if (mismatches[p] != mismatches_before[p]) begin
+          losses++;
+          lost_offsets = {lost_offsets, $sformatf(" %0d (port %0d)", release_offset[p], p)};
+          fail($sformatf("%s: port %0d released at lane word %0d lost frames, %0d blocks out of place",
+                         name, p, release_offset[p], mismatches[p] - mismatches_before[p]));
+        end
+      end
+      $display("%s: round %0d, released at lane words %0d, %0d, %0d and %0d of %0d, %0d releases lost frames so far",
+               name, round, release_offset[0], release_offset[1], release_offset[2], release_offset[3], period, losses);
+    end
+    missed = "";
+    foreach (reached[offset]) begin
+      if (!reached[offset]) begin
+        missed = {missed, $sformatf(" %0d", offset)};
+      end
+    end
+    $display("%s: %0d releases in %0d rounds, %0d of them lost frames:%s", name, 4 * round, round, losses, lost_offsets);
+    if (missed != "") begin
+      $display("%s: offsets never reached:%s", name, missed);
+    end
+    $display("FIGURE %s_lost_offsets %0d", name, losses);
+  endtask
+
+  // Back-to-back frames of 1,200 data blocks with one or two idle blocks between them at equal rates
+  // and AM_SPACING 4, with every port released through PORT_RESET at each of the 132 lane-word offsets
+  // of a marker period. The FIFO must never run dry inside a frame.
+  task automatic run_rm_offsets();
+    allow_time(300000);
+    bring_up(4, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      gen_length_min[p] = 1200;
+      gen_length_max[p] = 1200;
+      gen_gap_max[p] = 2;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    offset_trials("rm_offsets", 132, 4000);
+    drain_all(1'b1, 300, "rm offsets");
+    report_ports();
+  endtask
+
+  // The same frames with tx_ready from a SerDes buffer of 16 words a lane, drained at exactly the
+  // line rate and raised again at 4 words, at 64 offsets of the marker period
+  task automatic run_serdes_offsets();
+    allow_time(200000);
+    bring_up(4, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      serdes_depth[p] = 16;
+      serdes_raise[p] = 4;
+      gen_length_min[p] = 1200;
+      gen_length_max[p] = 1200;
+      gen_gap_max[p] = 2;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    offset_trials("serdes_offsets", 64, 4000);
+    drain_all(1'b1, 300, "SerDes buffer offsets");
+    report_ports();
+  endtask
+
+  // Latency of frames of 1 to 24 data blocks at equal rates and AM_SPACING 4, with tx_ready from a
+  // SerDes buffer of 16 words raised again at a given level, over trials in which every port is
+  // released at an offset of its partner's stream. The offsets are spread evenly over the marker
+  // period, or drawn at random from lane words low to high. The worst latency and its marker phase
+  // are reported, and the run fails above the limit.
+  task automatic serdes_latency_trials(input string name, input int raise, input int trials, input bit sweep,
+                                       input int low, input int high, input int limit);
+    int period;
+    int rounds;
+    int offsets [4];
+    int phase;
+    int worst;
+    int worst_phase;
+    int worst_offset;
+    period = 33 * gen_spacing[0];
+    rounds = (trials + 3) / 4;
+    worst = 0;
+    worst_phase = -1;
+    worst_offset = -1;
+    for (int p = 0; p < 4; p++) begin
+      serdes_depth[p] = 16;
+      serdes_raise[p] = raise;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        offsets[p] = sweep ? period * (round + rounds * p) / trials : rand_range(4, low, high);
+      end
+      release_at_offsets(offsets);
+      wait_aligned(4'hF, 4000);
+      wait_core(400);
+      for (int p = 0; p < 4; p++) begin
+        latency_worst[p] = 0;
+        latency_count[p] = 0;
+        latency_on[p] = 1'b1;
+      end
+      wait_core(plusarg_or("latency_cycles", 2000));
+      for (int p = 0; p < 4; p++) begin
+        latency_on[p] = 1'b0;
+        phase = (marker_starts[p].size() > 0) ? marker_phase(p, marker_starts[p][$]) : -1;
+        $display("%s: port %0d released at lane word %0d, transmit markers %0d cycles after received markers, worst latency %0d cycles over %0d codewords",
+                 name, p, release_offset[p], phase, latency_worst[p], latency_count[p]);
+        if (latency_count[p] < 20) begin
+          fail($sformatf("%s: port %0d measured only %0d codewords", name, p, latency_count[p]));
+        end
+        if (latency_worst[p] > worst) begin
+          worst = latency_worst[p];
+          worst_phase = phase;
+          worst_offset = release_offset[p];
+        end
+      end
+    end
+    $display("%s: worst latency %0d cycles over %0d trials, transmit markers %0d cycles after received markers, released at lane word %0d",
+             name, worst, 4 * rounds, worst_phase, worst_offset);
+    $display("FIGURE %s_cycles %0d", name, worst);
+    $display("FIGURE %s_phase_cycles %0d", name, worst_phase);
+    if (worst > limit) begin
+      fail($sformatf("%s: latency %0d cycles over %0d, transmit markers %0d cycles after received markers",
+                     name, worst, limit, worst_phase));
+    end
+    for (int p = 0; p < 4; p++) begin
+      serdes_depth[p] = 0;
+    end
+  endtask
+
+  // SerDes buffers raised again at 10 words, 12 sets of four trials at random offsets. The offsets
+  // are drawn from lane words 80 to 112, which put the transmit marker group 110 to 160 cycles after
+  // a received marker codeword, where the codeword before that marker codeword waits out the group.
+  // The limit is the figure stated for this buffer before the rate matcher's rework.
+  task automatic run_serdes_latency();
+    allow_time(150000);
+    bring_up(4, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      gen_length_max[p] = 24;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    serdes_latency_trials("serdes_latency_16_10", 10, plusarg_or("trials", 48), plusarg_or("sweep", 0) != 0,
+                          plusarg_or("offset_low", 80), plusarg_or("offset_high", 112), 162);
+    drain_all(1'b1, 300, "SerDes latency");
+    report_ports();
+  endtask
+
+  // SerDes buffers raised again at 4 words, 64 offsets over the marker period with a core clock of
+  // 970 ps, against the limit of 160 cycles
+  task automatic run_serdes_latency_sweep();
+    real period_saved;
+    allow_time(200000);
+    period_saved = core_period_ns;
+    core_period_ns = 0.970;
+    bring_up(4, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      gen_length_max[p] = 24;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    serdes_latency_trials("serdes_latency_16_4", 4, 64, 1'b1, 0, 131, 160);
+    drain_all(1'b1, 300, "SerDes latency sweep");
+    report_ports();
+    core_period_ns = period_saved;
+  endtask
+
   // Counters that the clear reaches late in each bank, port 3 bin 0 and port 3 lane 3
   localparam int LATE_COUNTER = 16 * 3 + CNT_HISTOGRAM;
   localparam int LATE_LANE_COUNTER = CNT_LANE + 16 * 3 + 3;
@@ -3909,6 +4250,12 @@ module pcs_top_tb;
     finish_run();
   end
 
+  // Allow a long run more time than the default
+  task automatic allow_time(input longint ns);
+    watchdog_ns = ns;
+    watchdog_end = $realtime + ns * 1ns;
+  endtask
+
   // Bring the bench back to its state at time 0 for a further run
   // Both resets fall at once, as at time 0. The clocks run on, so the run
   // starts at another phase of the fabric clock against the core clock.
@@ -3925,6 +4272,7 @@ module pcs_top_tb;
     core_cycle = 0;
     fabric_cycle = 0;
     seed_streams();
+    watchdog_ns = 50000;
     watchdog_end = $realtime + watchdog_ns * 1ns;
 
     // Traffic, checkers and bus
@@ -3970,6 +4318,10 @@ module pcs_top_tb;
       "counter_clear":    run_counter_clear();
       "core_relock":      run_core_relock();
       "fabric_glitch":    run_fabric_glitch();
+      "rm_offsets":       run_rm_offsets();
+      "serdes_offsets":   run_serdes_offsets();
+      "serdes_latency":   run_serdes_latency();
+      "serdes_latency_sweep": run_serdes_latency_sweep();
       default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
   endtask
