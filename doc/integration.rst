@@ -356,11 +356,13 @@ counted (counter 16p+10 and ``INT_STATUS`` bits [11:8]). The interface
 specification, section Rate matching, gives the levels and rules.
 
 The correction allows for a SerDes buffer that drops ``tx_ready`` when it
-is full and raises it again at most 10 words below its top. A buffer that
-holds back more, such as one of 16 words raised again at 4, can overflow
-the FIFO at some marker phases even at equal rates, and frames are then
-lost. Bursty ``tx_ready`` also adds to the latency (interface
-specification, section Latency).
+is full and raises it again at most 10 words below its top. Even so, the
+present rate matcher can cut a frame by an underrun shortly after a
+received marker codeword at some start offsets, also at equal rates and
+with rate matching off, and a buffer of 16 words raised again at 4 can
+also overflow the FIFO at some marker phases (interface specification,
+section Rate matching). Bursty ``tx_ready`` also adds to the latency
+(interface specification, section Latency).
 
 In revision a, rate matching never deletes an idle block that is
 immediately followed by a start block. The block after an idle block is

@@ -302,12 +302,15 @@ edges of the gaps do not move the FIFO. The start rule and a start block
 waiting at the head follow the corrected level itself. With
 ``cfg_rm_enable`` at 0 the start level is 14 entries of the plain level.
 
-Rate matching absorbs 200 ppm between the partner and the local transmit
-clock with frames of up to 1,200 data blocks and two idle blocks between
-them. It loses no frame with ``tx_ready`` from a SerDes buffer drained at
-the line rate and raised again at most 10 words below its top. A buffer
-of 16 words raised again at 4 can overflow the FIFO at some marker phases
-at equal rates.
+Rate matching is meant to absorb 200 ppm between the partner and the
+local transmit clock with frames of up to 1,200 data blocks and two idle
+blocks between them, and to lose no frame with ``tx_ready`` from a SerDes
+buffer drained at the line rate. The present rate matcher falls short of
+this: a frame can be cut by an underrun shortly after a received marker
+codeword at some start offsets, with ``tx_ready`` paced evenly or from a
+SerDes buffer and with rate matching off, and a buffer of 16 words raised
+again at 4 also loses frames by overflow at some marker phases. These are
+listed misses of the design.
 
 Blocks that rate matching makes up itself are fill blocks. A fill block is
 an idle block, or a local fault ordered set while the link is down (rule
@@ -455,6 +458,10 @@ A SerDes that releases words in bursts adds to the latency. With
 ``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles (seed
 1). Raised again at 4 words, they give up to 169 cycles, and the FIFO
 overflows and frames are lost at phases of 148, 151, 161 and 204 cycles.
+At the top, random start offsets give up to 163 cycles with the buffer
+raised again at 10 words and up to 170 raised again at 4 (core period
+970 ps, phase 154). Every figure above 160 cycles misses the requirement
+and is a listed miss.
 
 Top level ``pcs_top``
 ---------------------

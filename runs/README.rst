@@ -164,7 +164,9 @@ Records
   port-eco-a-5, top-signoff-9, top-eco-b-6).
 * ``rate_match.rst``: four designs of the rate matcher against frames lost
   with a paced ``tx_ready`` and at 200 ppm, and the hunt after a loss of
-  alignment; the fourth is commit d5792e0 (port testbench runs only).
+  alignment; the fourth is commit d5792e0 (port testbench runs only). Two
+  trials of a fifth, swing-tracking design against the underruns of issue
+  26, not kept, with the second's RTL in ``rate_match_tracker.diff``.
 * ``whole_run_4.rst``: the trial whole run of 6d37205, which found the
   bench's run count, an ECO stitch through a shared buffer and a 0.7 ps lane
   miss at the top, each mended (port-trial-11, top-trial-10, top-route-19),

@@ -100,3 +100,79 @@ faster than the line while it settles, cuts a frame on port 1 at seeds 2,
 
 Not run: the sweeps at seeds 2 and 3, and the partner-slow variants of
 ``rm_paced``, for which the bench has no setting.
+
+Fifth design: swing tracking (trial, not kept)
+----------------------------------------------
+
+Issue 26's faults share one cause. The corrected level adds the 10
+entries of a received marker gap as soon as the marker counts, while the
+level itself falls over the next 20 cycles, and the decoder's readout and
+the transmit side's bursts take it 5 to 7 entries lower still. Traces of
+the port show a real swing of about 15 entries down after a received
+marker and 12 to 14 up after a transmit marker group, on top of the
+SerDes hysteresis, against 36 entries from an empty head queue to a full
+FIFO.
+
+The trial drops the corrected level. It counts a swing, each block the
+decoder delivers less two for each pair the transmit side takes, so that
+fill, deletion, drops and the hunt leave it alone, and keeps the swing's
+lowest and highest values over the current window and the last one (one
+received marker to the next). Seen from the present swing, they give the
+lowest and highest blocks held that the same stream brings at the present
+level, whatever the marker phase and the SerDes buffer. Insertion and the
+start rule follow the lowest value (6 entries, 9 with rate matching off),
+and deletion follows a lowest value 4 blocks above that or a highest value
+above 60 blocks. Decoding starts at a marker codeword, so the first window
+opens with a received gap and start-up needs no allowance. The last
+window's extremes are moved by its drift, and until a gap has been seen,
+or with a stalled or fast transmit side, the rules fall back on the blocks
+held less an allowance of 16 blocks (32 while the transmit side is fast).
+
+Port runs, in a copy of the testbench with frames of 1,200 data blocks and
+one or two idles where not stated, each case at its own seeds:
+
+==============================================  =============  =============
+Case                                            fd9a3dc        first trial
+==============================================  =============  =============
+SerDes 16/4, spacing 4, marker phases           32 of 33       132 of 132
+                                                (phase 128)
+SerDes 16/10, spacing 4, marker phases          17 of 17       132 of 132
+Rate matching off, frames of 1 to 24 blocks,    48 of 48       96 of 96
+spacing 4 to 12
+Two idles or 20-block frames, +-100 ppm both    12 of 12       40 of 40
+ways, spacing 4 to 64
+Partner 100 ppm slow, spacing 4 to 12,          12 of 12       12 of 12
+300,000 cycles
+Port bench list with ``rm_ppm_slow`` and        10 of 12       12 of 12
+``rm_off_equal``
+Workload latency                                150            148
+==============================================  =============  =============
+
+The copy of the bench reproduced only one of the issue's cases on
+fd9a3dc, so the upper rows show no regression rather than a repair. The
+issue's own cases are the new bench runs ``rm_ppm_slow``,
+``rm_off_equal``, ``rm_offsets``, ``serdes_offsets``, ``serdes_latency``
+and ``serdes_latency_sweep``, which fail on fd9a3dc.
+
+The first trial failed 8 of the top bench's 12 entries. The top runs
+change rates in steps (a partner 10% fast, a stalled or full-speed
+transmit side, spacing and ``RM_CTRL`` changes), and the windows then
+carry extremes that no longer hold: a partner that pauses while the lanes
+stay aligned drove the swing 1,500 blocks down, and a window drifting 58
+blocks left a highest value that kept deletion on while the level fell.
+A second trial restarts the windows after a swing beyond 96 blocks, falls
+back after a window drifting more than 16 blocks, and lets insertion win
+over a high prediction. It passes ``stats`` and ``counter_clear`` but
+still fails six top entries (``workload+serdes_latency``,
+``interrupts``, ``core_reset+core_relock``,
+``port_reset+serdes_offsets``, ``config+serdes_latency_sweep`` and
+``rate_match+rm_offsets``) and two port entries (``burst+rm_paced`` and
+``tx_marker_frames``). Its 64-phase sweeps of ``tx_marker_frames`` give
+161 cycles with even ``tx_ready``, 166 with the 16/10 buffer and 167 with
+16/4, with frames cut at some phases, so it is no better than fd9a3dc
+there either.
+
+Neither trial was kept. The second trial's RTL is kept as
+``runs/rate_match_tracker.diff`` against fd9a3dc, outside the build, for
+the next attempt: the steady-state prediction holds, and what fails is
+the handling of rate steps and restarts.

@@ -212,7 +212,13 @@ of 64 marker phases (162 cycles, 164 and 169 with a SerDes-paced
 `tx_ready`), frames lost with a SerDes buffer raised again 12 words below
 its top, fill inserted and deleted in nearly equal numbers at equal rates,
 the partition's hold buffers behind its lane inputs, two surviving control
-mutants, and frames cut at 5 of 60 seeds of the top's `rate_match` run.
+mutants, frames cut at 5 of 60 seeds of the top's `rate_match` run, and
+frames cut by underruns shortly after a received marker codeword, also at
+equal rates and with rate matching off. The testbench runs that show the
+last (`rm_ppm_slow`, `rm_off_equal`, `rm_offsets`, `serdes_offsets`,
+`serdes_latency` and `serdes_latency_sweep`) fail on main and run by name
+outside the sign-off lists (`tests/run_port_bench.sh NAME`,
+`tests/run_top_bench.sh NAME`) until the rate matcher passes them.
 
 ## Building and testing
 
