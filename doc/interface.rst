@@ -458,10 +458,11 @@ A SerDes that releases words in bursts adds to the latency. With
 ``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles (seed
 1). Raised again at 4 words, they give up to 169 cycles, and the FIFO
 overflows and frames are lost at phases of 148, 151, 161 and 204 cycles.
-At the top, random start offsets give up to 163 cycles with the buffer
-raised again at 10 words and up to 170 raised again at 4 (core period
-970 ps, phase 154). Every figure above 160 cycles misses the requirement
-and is a listed miss.
+At the top, runs ``serdes_latency`` and ``serdes_latency_sweep`` of the
+top testbench give up to 163 cycles with the buffer raised again at 10
+words and up to 164 raised again at 4 (core period 970 ps), and 170 cycles
+have been seen at a phase of 154 cycles. Every figure above 160 cycles
+misses the requirement and is a listed miss.
 
 Top level ``pcs_top``
 ---------------------
