@@ -214,6 +214,28 @@ if {[llength $split] > 0} {
 }
 puts "eco: [llength $split] nets split for slew"
 
+# Repair setup on the new paths
+# Only threshold-voltage swaps are taken. A swap keeps the cell's footprint
+# and pins, so no base cell moves and the routed wires stay valid. The base
+# met setup, so only paths through the new cells take swaps.
+if {$new_setup < 0} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  lassign [eco::slack_through_new] new_setup new_hold
+  puts "eco: $swapped cells swapped for setup; worst setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps,\
+    through the new cells [format %.1f $new_setup] ps"
+}
+
 # Repair hold on the new paths
 # The margin is the level's own, but never above the base's worst hold, so
 # that only ends which the edit made worse take a buffer.
