@@ -84,6 +84,7 @@ top-route-21      f856c77  final views     -         -         -      -         
 port-route-21     fdd7af6  final views     +42.4     0         +8.4   -         -     not recorded (45.70%)
 top-route-22      fdd7af6  final views     +29.6     0         +0.9   -         -     not recorded
 port-signoff-11   57c3751  sign-off        +38.0     0         +9.7   -         0     45.80% with taps, PASS
+port-eco-a-6      fd8145b  ECO checks      +10.5     0         +9.0   -         -     2 added, 186 resized (slack, electrical, frozen PASS)
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and

@@ -165,5 +165,26 @@ repaired:
 
   eco: worst setup -89.6 ps, hold 9.0 ps; through the new cells setup -89.6 ps, hold 79.5 ps
 
+The worst path runs from ``u_rate_match.behind[2]`` through both new
+gates, which sit in series on the deletion path (``eco_a_g1`` feeds the
+logic of ``delete_first``), to the head queue. The two RVT AND2x2 gates
+take 49 and 51 ps, and the path had about 10 ps to spare without them.
+Commit fd8145b lets the stage swap threshold voltages on new paths that
+miss setup (``repair_timing`` with the ``vt_swap`` sequence alone, to 5
+ps), which keeps every footprint, so no base cell moves and the routed
+wires stay valid. On a clean clone of main the stage then reports:
+
+::
+
+  eco: 188 cells swapped for setup; worst setup 5.1 ps, hold 9.0 ps, through the new cells 5.1 ps
+  eco: cells added 2, moved 0, resized 186, removed 0
+
+``signoff run signoff/pcs_port_eco.toml --only slack,electrical,frozen``
+on that revision passes (port-eco-a-6: setup +10.5 ps, hold +9.0 ps), and
+``make eco-equiv-final-a`` proves it equivalent to its RTL. A margin of
+10 ps took 280 swaps, near the 300 cells that an ECO may change, and a
+margin of 0 took 130 for +0.3 ps. The whole ECO sign-off of revision a
+was not run.
+
 Not run on the new base: the top's sign-off, revision b's layout, both
 revisions' sign-off, the own checks and the 'tool:' rows.
