@@ -179,7 +179,10 @@ What changed on main after that run:
   where the ECO patch mends them first (c4fd136, 8e06b27, f266bba). Trial
   layouts then give 45.62% to 45.80%, top setup +29.6 ps and hold +0.9 ps,
   flat timing +28.0 ps and +5.3 ps, and a patch of 2 cells for change A
-  (`runs/layout_misses.rst`, pending row `relayout_open`).
+  (`runs/layout_misses.rst`, pending row `relayout_open`). The ECO stage
+  swaps threshold voltages on new paths that miss setup (fd8145b), and
+  revision a then passes the command's slack, electrical and frozen checks
+  with 2 cells added and 186 resized (port-eco-a-6).
 
 What changed on main between release 1.0 and that run:
 
