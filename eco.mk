@@ -9,8 +9,8 @@ eco_patches_ab = $(eco_patches_a) $(eco_patches_b)
 .PHONY: eco-sources eco-bench eco-port-a eco-top-b
 
 # The port runs of the revision: the base's and the test of change A
-ECO_PORT_RUNS = workload uncorrectable long_frames+rm_ppm_long small_frames+rm_ppm_short burst+rm_paced skew marker_loss+hunt random_errors \
-  reset+spacing_relock rm_off tx_marker_frames lane_loss
+ECO_PORT_RUNS = workload uncorrectable long_frames+rm_ppm_long+rm_ppm_slow small_frames+rm_ppm_short burst+rm_paced skew marker_loss+hunt random_errors \
+  reset+spacing_relock rm_off+rm_off_equal tx_marker_frames lane_loss
 
 # Copy the sources and apply a revision's patches in order
 eco-sources: $(foreach r,$(ECO_REVISIONS),eco-sources-$(r))

@@ -57,14 +57,14 @@
     "plusargs": [
       "+test=workload",
       "+test=uncorrectable",
-      "+test=long_frames +then=rm_ppm_long",
+      "+test=long_frames +then=rm_ppm_long,rm_ppm_slow",
       "+test=small_frames +then=rm_ppm_short",
       "+test=burst +then=rm_paced",
       "+test=skew",
       "+test=marker_loss +then=hunt",
       "+test=random_errors",
       "+test=reset +then=spacing_relock",
-      "+test=rm_off",
+      "+test=rm_off +then=rm_off_equal",
       "+test=tx_marker_frames",
       "+test=lane_loss"
     ],

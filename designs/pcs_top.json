@@ -77,16 +77,16 @@
     "seconds": 20,
     "plusargs": [
       "+test=regs",
-      "+test=workload",
+      "+test=workload +then=serdes_latency",
       "+test=stats",
       "+test=interrupts",
       "+test=core_reset +then=core_relock",
       "+test=fabric_reset +then=fabric_glitch",
       "+test=fabric_release",
-      "+test=port_reset",
+      "+test=port_reset +then=serdes_offsets",
       "+test=config",
       "+test=skew",
-      "+test=rate_match",
+      "+test=rate_match +then=rm_offsets",
       "+test=counter_clear"
     ],
     "timescale": "1ns/1ps"

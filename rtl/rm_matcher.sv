@@ -54,6 +54,46 @@ module rm_matcher (
   logic         stays_high;
   logic         start_ahead;
 
+  // Blocks held ahead, from the swings of the last marker periods
+  logic [7:0]   drained;
+  logic [1:0]   in_flight;
+  logic [6:0]   held_blocks;
+  logic         receiving;
+  logic         rm_enable_seen;
+  logic         restart;
+  logic [11:0]  swing;
+  logic [11:0]  swing_next;
+  logic         swing_wild;
+  logic [11:0]  swing_low;
+  logic [11:0]  window_low;
+  logic [11:0]  window_high;
+  logic [11:0]  window_cycles;
+  logic         window_gap;
+  logic         first_window;
+  logic [11:0]  last_low;
+  logic [11:0]  last_high;
+  logic         last_clean;
+  logic         window_clean;
+  logic         recovering;
+  logic         window_broken;
+  logic         breaks;
+  logic [11:0]  swing_lowest;
+  logic [11:0]  swing_highest;
+  logic [11:0]  low_excess;
+  logic [11:0]  high_excess;
+  logic         steady;
+  logic [12:0]  floor_blocks;
+  logic [12:0]  top_blocks;
+  logic         floor_low;
+  logic         top_near;
+  logic         top_full;
+  logic         floor_spare;
+  logic         top_high;
+  logic         swing_low_level;
+  logic         spare_level;
+  logic         high_level;
+  logic         level_low;
+
   // RAM ports
   logic         wr_en;
   logic [4:0]   wr_addr;
@@ -194,7 +234,14 @@ module rm_matcher (
   end
 
   // A lane word carries 80/33 blocks, 1.21 entries, so 155/2048 entry a count
-  assign behind_entries = 8'((18'(behind) * 18'd155) >> 11);
+  // Registered, so the count reaches the rules one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind_entries <= '0;
+    end else begin
+      behind_entries <= 8'((18'(behind) * 18'd155) >> 11);
+    end
+  end
 
   // Pair each received marker gap with the next transmit marker gap
   // The gap is open from the received marker until the transmit marker
@@ -268,17 +315,167 @@ module rm_matcher (
   assign stays_low = average_low && corrected < 8'(64 + RM_START_LEVEL);
   assign stays_high = average_high && corrected > 8'(64 + RM_HIGH_LEVEL);
 
+  // Count blocks held: FIFO, reads in flight and head queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= {in_flight[0], rd_en};
+    end
+  end
+
+  assign held_blocks = {level, 1'b0} + 7'(head_count) + {5'd0, in_flight[1], 1'b0} + {5'd0, in_flight[0], 1'b0};
+  assign drained = cfg_rm_enable ? behind_entries : 8'd0;
+
+  // Note the first marker or block after alignment
+  // Decoding starts at a marker codeword, so its gap opens the first window.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rx_aligned) begin
+      receiving <= 1'b0;
+    end else if (rx_marker || db_valid != '0) begin
+      receiving <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rm_enable_seen <= 1'b0;
+    end else begin
+      rm_enable_seen <= cfg_rm_enable;
+    end
+  end
+
+  // Follow the swing that the stream itself makes
+  // The swing adds each block the decoder delivers and takes two for each
+  // pair the transmit side takes, so fill, deletion, drops and the hunt leave
+  // it alone. A window runs from one received marker codeword to the next,
+  // or 4,095 cycles without one. The lowest swing leaves out the words the
+  // SerDes has drained, which the FIFO holds only for a while.
+  assign swing_next = swing + 12'(db_valid[0]) + 12'(db_valid[1]) - (transfer ? 12'd2 : 12'd0);
+  assign swing_wild = $signed(swing) > $signed(12'(RM_WILD_BLOCKS)) || $signed(swing) < -$signed(12'(RM_WILD_BLOCKS));
+  assign swing_low = swing - {3'd0, drained, 1'b0};
+
+  // Start the windows again after alignment, a stalled or fast transmit
+  // side, a swing far beyond any marker gap and SerDes buffer, or a change
+  // of RM_CTRL. Only the windows after alignment start with a received gap.
+  assign restart = !receiving || since_transfer == 5'd24 || ahead == 9'd256 || swing_wild
+                   || (cfg_rm_enable != rm_enable_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      swing <= '0;
+      window_low <= '0;
+      window_high <= '0;
+      last_low <= '0;
+      last_high <= '0;
+      last_clean <= 1'b0;
+      recovering <= receiving;
+      window_broken <= 1'b0;
+      window_cycles <= '0;
+      window_gap <= rst_n && rx_aligned && rx_marker;
+      first_window <= !receiving;
+    end else if (rx_marker || window_cycles == '1) begin
+      swing <= '0;
+      window_low <= '0;
+      window_high <= '0;
+      last_low <= ($signed(window_low) < $signed(swing_low) ? window_low : swing_low) - swing;
+      last_high <= ($signed(window_high) > $signed(swing) ? window_high : swing) - swing;
+      last_clean <= window_clean;
+      if (window_clean && last_clean) begin
+        recovering <= 1'b0;
+      end
+      window_broken <= 1'b0;
+      window_cycles <= '0;
+      window_gap <= rx_marker;
+      first_window <= 1'b0;
+    end else begin
+      swing <= swing_next;
+      window_low <= ($signed(window_low) < $signed(swing_low)) ? window_low : swing_low;
+      window_high <= ($signed(window_high) > $signed(swing)) ? window_high : swing;
+      window_cycles <= window_cycles + 12'd1;
+      window_broken <= window_broken || breaks;
+    end
+  end
+
+  // A window is clean when it runs from one received marker codeword to the
+  // next, stays in the last window's range and drifts little
+  assign window_clean = window_gap && rx_marker && !window_broken && !breaks
+                        && $signed(swing) <= $signed(12'(RM_DRIFT_BLOCKS))
+                        && $signed(swing) >= -$signed(12'(RM_DRIFT_BLOCKS));
+
+  // Extremes of the last and the present window, from the present window's
+  // start. The last window's extremes keep the swing at which they were
+  // seen, so the drift of a window, which is mostly where its marker falls
+  // in the decoder's bursts, moves none of them.
+  assign swing_lowest = first_window ? window_low
+                      : ($signed(last_low) < $signed(window_low)) ? last_low : window_low;
+  assign swing_highest = first_window ? window_high
+                       : ($signed(last_high) > $signed(window_high)) ? last_high : window_high;
+
+  // A swing that leaves the last window's range by more than the drift a
+  // window may have breaks the prediction until a whole window has passed
+  assign breaks = !first_window && last_clean
+                  && ($signed(swing_low) < $signed(last_low - 12'(RM_DRIFT_BLOCKS))
+                      || $signed(swing) > $signed(last_high + 12'(RM_DRIFT_BLOCKS)));
+
+  // Lowest and highest blocks held ahead
+  // Seen from the present swing, the extremes of the current and the last
+  // window give the blocks held that the same stream brings at the present
+  // level, whatever the marker phase and the SerDes pacing. They hold after
+  // a clean window while the swing stays in that window's range, after two
+  // clean windows when the windows started again for a stall, a fast
+  // transmit side, a wild swing or a change of RM_CTRL,
+  // and in the window that alignment starts once its received gap has
+  // passed. Until that window has seen the decoder's readout ripple, the
+  // lowest is taken lower by the ripple's depth.
+  assign steady = first_window ? (window_gap && since_received == '1)
+                               : (last_clean && !recovering && !window_broken && !breaks);
+  // A window that goes beyond the last one's extremes may be the start of a
+  // trend, so the excess counts twice.
+  assign low_excess = (!first_window && $signed(window_low) < $signed(last_low)) ? last_low - window_low : 12'd0;
+  assign high_excess = (!first_window && $signed(window_high) > $signed(last_high)) ? window_high - last_high : 12'd0;
+  assign floor_blocks = 13'(held_blocks) + {swing_lowest[11], swing_lowest} - {swing[11], swing} - {1'b0, low_excess}
+                        - ((first_window && window_cycles < 12'(RM_FIRST_CYCLES)) ? 13'(RM_RIPPLE_BLOCKS) : 13'd0);
+  assign top_blocks = 13'(held_blocks) + {swing_highest[11], swing_highest} - {swing[11], swing} + {1'b0, high_excess};
+  assign floor_spare = $signed(floor_blocks) > $signed(13'(2 * RM_LOW_LEVEL + RM_SPARE_BLOCKS));
+  assign top_high = $signed(top_blocks) > $signed(13'(RM_HIGH_BLOCKS));
+  assign top_full = $signed(top_blocks) > $signed(13'(RM_TOP_BLOCKS));
+
+  // Deletion takes its comparisons one cycle late, as does the choice of
+  // low water. When the swing spans nearly the whole FIFO, the low water
+  // gives way to the high water by one entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_level <= 1'b0;
+      high_level <= 1'b0;
+      top_near <= 1'b0;
+    end else begin
+      spare_level <= floor_spare;
+      high_level <= top_high;
+      top_near <= top_full;
+    end
+  end
+
+  assign floor_low = $signed(floor_blocks) < (!cfg_rm_enable ? $signed(13'(2 * RM_OFF_LOW_LEVEL))
+                                              : top_near ? $signed(13'(2 * RM_LOW_LEVEL - 2))
+                                              : $signed(13'(2 * RM_LOW_LEVEL)));
+  assign swing_low_level = floor_low;
+
   // Compare the level with the rate-matching thresholds
-  // A start block waits for the corrected level itself, so a frame opens
-  // only with the start level stored behind it.
+  // A steady stream follows its lowest and highest blocks held. Otherwise a
+  // start block waits for the corrected level itself, so a frame opens only
+  // with the start level stored behind it, and nothing starts in the first
+  // window before its received gap has passed.
   assign room = level < 6'(RM_ENTRIES);
   assign drop_start = level >= 6'(RM_DROP_LEVEL);
-  assign low_level = corrected < (cfg_rm_enable ? 8'(64 + RM_START_LEVEL) : 8'(64 + RM_OFF_START_LEVEL));
+  assign level_low = corrected < (cfg_rm_enable ? 8'(64 + RM_START_LEVEL) : 8'(64 + RM_OFF_START_LEVEL));
+  assign low_level = steady ? swing_low_level : (first_window || level_low);
   // Hold deletion while a received gap empties the FIFO
   // The writes pause for about 20 cycles after a received marker, and the
   // level falls by 10 entries and the readout ripple. A deletion then takes
   // the margin that keeps the head queue from running dry.
-  assign delete_enable = cfg_rm_enable && stays_high && since_received == '1;
+  assign delete_enable = cfg_rm_enable && since_received == '1
+                         && (steady ? (!swing_low_level && (high_level || spare_level)) : stays_high);
 
   // Read side
   rm_compactor u_compactor (
@@ -301,7 +498,8 @@ module rm_matcher (
   assign start_ahead = head_flags[0] || head_flags[2];
   // Insert nothing while alignment is lost, so that no block of the old
   // stream follows a local fault ordered set.
-  assign insert = cfg_rm_enable && rx_aligned && !out_frame && (stays_low || (low_level && start_ahead));
+  assign insert = cfg_rm_enable && rx_aligned && !out_frame
+                  && (steady ? swing_low_level : (stays_low || (level_low && start_ahead)));
   assign middle_frame = head_flags[0] || (out_frame && !head_flags[1]);
 
   // Blocks that belong inside a frame: data, terminate or error
