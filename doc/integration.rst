@@ -346,23 +346,26 @@ Rate matching and change A
 --------------------------
 
 The rate-matching FIFO absorbs the offset between the partner's clock and
-the local transmit clock, each within +-100 ppm. It deletes idle blocks
-while its level is above high water, and inserts fill blocks between
-packets while the level is below low water. The level that it compares is
-corrected for the alignment-marker gaps and for the words that the SerDes
-has drained since its buffer was last full, and it is averaged over 64
-cycles. When the FIFO would still overflow, whole frames are dropped and
-counted (counter 16p+10 and ``INT_STATUS`` bits [11:8]). The interface
-specification, section Rate matching, gives the levels and rules.
+the local transmit clock, each within +-100 ppm. It inserts fill blocks
+between packets and deletes idle blocks to keep the blocks it holds
+between what the coming marker period takes out and what it brings in. In
+a steady stream it learns that swing from the stream itself, over the last
+marker periods: the alignment-marker gaps, the decoder's readout ripple and
+the words that the SerDes drains in bursts. After a stall, while the
+transmit side is fast, and while the stream changes, it falls back on a
+level corrected for the marker gaps and averaged over 64 cycles. When the
+FIFO would still overflow, whole frames are dropped and counted (counter
+16p+10 and ``INT_STATUS`` bits [11:8]). The interface specification,
+section Rate matching, gives the levels and rules.
 
-The correction allows for a SerDes buffer that drops ``tx_ready`` when it
-is full and raises it again at most 10 words below its top. Even so, the
-present rate matcher can cut a frame by an underrun shortly after a
-received marker codeword at some start offsets, also at equal rates and
-with rate matching off, and a buffer of 16 words raised again at 4 can
-also overflow the FIFO at some marker phases (interface specification,
-section Rate matching). Bursty ``tx_ready`` also adds to the latency
-(interface specification, section Latency).
+It loses no frame at equal rates with ``tx_ready`` paced evenly or from a
+SerDes buffer that drops ``tx_ready`` when it is full and raises it again
+at most 10 words below its top. A buffer of 16 words raised again at 4
+swings the FIFO across nearly all of its room, and frames can still be
+lost by overflow with it at some release offsets and marker phases; a
+transmit side that catches up after a long stall can also cut a frame
+(interface specification, section Rate matching). Bursty ``tx_ready`` also
+adds to the latency (interface specification, section Latency).
 
 In revision a, rate matching never deletes an idle block that is
 immediately followed by a start block. The block after an idle block is

@@ -263,54 +263,86 @@ the entries written and not yet read into the head queue. The head queue,
 two reads in flight and the pair waiting for the transmit side hold about
 4.5 entries more, which the level does not count.
 
-The start, insertion and deletion rules compare a corrected level with 16
-entries (start level and low water) and 17 (high water), and the drop and
-overflow rules compare the level itself with 32 (full). The corrected
-level is the level plus 10 entries while a received marker gap is open,
-less the words that the SerDes has drained since a lane queue was last
-full, at 155/2048 entry for each sixteenth of a lane word (1.21 entries a
-word). At equal rates it therefore stays nearly flat while the marker gaps
-and a bursty ``tx_ready`` move the level itself by 10 entries and more.
+The start, insertion and deletion rules follow the blocks held: twice the
+level, plus the blocks in the head queue and in the two reads in flight.
+At equal rates the marker gaps, the decoder's readout ripple and a bursty
+``tx_ready`` move the blocks held by 20 to about 58 blocks over a marker
+period, in a pattern that repeats from one period to the next. In a steady
+stream the rules therefore predict the lowest and the highest blocks held
+that the stream brings, the floor and the top, from what the last marker
+periods did. Elsewhere they follow a corrected level.
 
 * Marker gaps. A received marker codeword brings 20 blocks fewer, and a
-  transmit marker codeword takes 20 blocks fewer, so at equal rates the
-  level steps 10 entries down and up once a marker period each. A received
-  marker codeword counts when its readout starts, about 108 cycles after
-  its symbol 0 enters on ``rx_data``, and opens the gap. A transmit marker
-  group counts about 10 cycles before its first bit leaves on ``tx_data``,
-  and closes the gap 16 cycles later, not counting cycles in which the lane
-  queues hold the transmit path. The close is skipped when a received marker
-  codeword has counted since that transmit marker group. A transmit marker
-  group that counts before the start level is reached closes the gap at once.
+  transmit marker codeword takes 20 blocks fewer. A received marker
+  codeword counts when its readout starts, about 108 cycles after its
+  symbol 0 enters on ``rx_data``. A transmit marker group counts about 10
+  cycles before its first bit leaves on ``tx_data``.
+* Swing. Each block that the decoder delivers adds one to the swing, and
+  each pair that the transmit side takes removes two, so that fill,
+  deletion, drops and the hunt leave it alone. The low swing is the swing
+  less two blocks for each entry of the drain count, since the FIFO holds
+  the blocks of the words that the SerDes has drained only until the
+  SerDes takes them again in a burst.
+* Windows. A window runs from one received marker codeword to the next, or
+  for 4,095 cycles without one, and keeps its lowest low swing and its
+  highest swing. A window is clean when it runs from one received marker
+  codeword to the next, ends within 8 blocks of the swing at its start, and
+  stays within 8 blocks of the last window's lowest and highest values. The
+  windows start again while ``sts_aligned`` is 0 and until the first marker
+  codeword or block after alignment, when the transmit side stalls or is
+  fast, when the swing passes 96 blocks either way, and when
+  ``cfg_rm_enable`` changes.
+* Floor and top. Seen from the present swing, the lowest and highest values
+  of the present window and of the last one give the floor and the top:
+  the blocks held at the lowest and at the highest point that the same
+  stream brings from the present level. Where the present window goes
+  below the last one's lowest or above its highest, the excess counts
+  twice. In the first window after alignment, which starts at a received
+  marker codeword since decoding starts at one, only that window counts,
+  and for its first 96 cycles the floor is taken 4 blocks lower.
+* Steady stream. The floor and the top rule in the first window after
+  alignment from 31 cycles after its marker codeword, and in a window that
+  follows a clean one while the swing stays within 8 blocks of that
+  window's lowest and highest values. After the windows start again for
+  any cause but alignment, two clean windows in a row are needed first.
+* Corrected level. Outside a steady stream the rules compare a corrected
+  level with 16 entries (start level and low water) and 17 (high water).
+  The corrected level is the level plus 10 entries while a received marker
+  gap is open, less the drain count. The gap opens at a received marker
+  codeword and closes 16 cycles after the next transmit marker group, not
+  counting cycles in which the lane queues hold the transmit path; the
+  close is skipped when a received marker codeword has counted since that
+  transmit marker group, and a transmit marker group that counts before
+  the start closes the gap at once. The gap stays closed while
+  ``sts_aligned`` or ``cfg_rm_enable`` is 0, and from a stall or a fast
+  transmit side to the next transmit marker group after both have ended.
+  Insertion and deletion follow the average of the corrected level over
+  each whole window of 64 cycles, and the start rule and a start block
+  waiting at the head follow the corrected level itself. With
+  ``cfg_rm_enable`` at 0 the start level is 14 entries of the plain level.
 * Drain count. The count restarts at 0 each time the lane queues fill and
   hold the transmit path. Each cycle adds 10 sixteenths of a word, and each
   code word dealt to the lane queues takes 11 away, down to 0 and up to 16
-  words. The line takes 10 words a lane in 16 cycles, while the port can
-  send up to 11.
-* Stalled or fast transmit side. The gap stays closed while ``sts_aligned``
-  is 0, while ``cfg_rm_enable`` is 0, and from a stall or a fast transmit
-  side to the next transmit marker group after both have ended. The
-  transmit side has stalled after 24 cycles without a transfer, where held
-  cycles count only while the drain count stands at 16 words. It is fast
-  once lane 0 has sent 16 words more than 10 in 16 cycles allow since a
-  lane queue was last full, as while a SerDes catches up after a stall with
-  ``tx_ready`` held at 1.
+  words. It counts as 155/2048 entry for each sixteenth of a word (1.21
+  entries a word), one cycle after the count. The line takes 10 words a
+  lane in 16 cycles, while the port can send up to 11.
+* Stalled or fast transmit side. The transmit side has stalled after 24
+  cycles without a transfer, where held cycles count only while the drain
+  count stands at 16 words. It is fast once lane 0 has sent 16 words more
+  than 10 in 16 cycles allow since a lane queue was last full, as while a
+  SerDes catches up after a stall with ``tx_ready`` held at 1.
 
-Insertion and deletion follow the average of the corrected level over each
-whole window of 64 cycles, so that the decoder's readout ripple and the
-edges of the gaps do not move the FIFO. The start rule and a start block
-waiting at the head follow the corrected level itself. With
-``cfg_rm_enable`` at 0 the start level is 14 entries of the plain level.
-
-Rate matching is meant to absorb 200 ppm between the partner and the
-local transmit clock with frames of up to 1,200 data blocks and two idle
-blocks between them, and to lose no frame with ``tx_ready`` from a SerDes
-buffer drained at the line rate. The present rate matcher falls short of
-this: a frame can be cut by an underrun shortly after a received marker
-codeword at some start offsets, with ``tx_ready`` paced evenly or from a
-SerDes buffer and with rate matching off, and a buffer of 16 words raised
-again at 4 also loses frames by overflow at some marker phases. These are
-listed misses of the design.
+Rate matching absorbs 200 ppm between the partner and the local transmit
+clock with frames of up to 1,200 data blocks and two idle blocks between
+them, and loses no frame at equal rates with ``tx_ready`` paced evenly or
+from a SerDes buffer drained at the line rate and raised again at most 10
+words below its top. A buffer of 16 words raised again at 4, 12 words of
+hysteresis, makes the blocks held swing by about 56 of the 72 blocks that
+the FIFO and the head queue hold, and frames can still be lost by overflow
+with it: at about one release offset in 64 with back-to-back frames of
+1,200 data blocks, and with the partner 100 ppm fast at some marker
+phases. A transmit side that catches up after a long stall can also cut a
+frame by an underrun. These are listed misses of the design.
 
 Blocks that rate matching makes up itself are fill blocks. A fill block is
 an idle block, or a local fault ordered set while the link is down (rule
@@ -319,20 +351,27 @@ Local fault). The local fault ordered set is the 66-bit control block of type
 ``66'h0000000000400012D`` with the sync header in bits [1:0].
 
 * Start. After reset, and after an underrun, the transmit side sends fill
-  blocks until the corrected level reaches the start level.
+  blocks until the floor reaches low water in a steady stream (12 blocks,
+  or 18 with ``cfg_rm_enable`` at 0), or the corrected level reaches the
+  start level otherwise. In the first window
+  after alignment nothing starts before the stream is steady.
 * Insertion. With ``cfg_rm_enable`` and ``sts_aligned`` at 1, while no
   packet is open after the last block chosen for transmission, a pair of
-  fill blocks is sent in place of a FIFO read when the last window's
-  average and the corrected level are both below low water, or when a start
-  block is at the head and the corrected level is below low water. Fill
-  blocks can therefore follow a terminate or error block at once.
-* Deletion. With ``cfg_rm_enable`` at 1, while the last window's average
-  and the corrected level are both above high water, idle
-  blocks are deleted as entries move from the FIFO into the head queue, and
-  the gap is closed. An idle block is deleted only once the block after it
-  has been read, whatever that block is, and only while at least four
-  blocks stay queued or on their way. At most two blocks are deleted a
-  cycle. Deletion is held for 31 cycles after each received marker
+  fill blocks is sent in place of a FIFO read. In a steady stream that is
+  while the floor is below low water: 12 blocks, or 10 while the top stood
+  above 64 blocks in the cycle before. Otherwise it is while the last
+  window's average and the corrected level are both below 16 entries, or
+  while a start block is at the head and the corrected level is below 16.
+  Fill blocks can therefore follow a terminate or error block at once.
+* Deletion. With ``cfg_rm_enable`` at 1, idle blocks are deleted as entries
+  move from the FIFO into the head queue, and the gap is closed. In a
+  steady stream that is while the floor is at low water or above and, in
+  the cycle before, the floor stood above 16 blocks or the top above 60.
+  Otherwise it is while the last window's average and the corrected level
+  are both above 17 entries. An idle block is deleted only once the block
+  after it has been read, whatever that block is, and only while at least
+  four blocks stay queued or on their way. At most two blocks are deleted
+  a cycle. Deletion is held for 31 cycles after each received marker
   codeword counts, while its gap empties the FIFO. While deletion is
   enabled the head queue reads one entry further ahead, because at the
   full transfer rate the reads only just keep up.
@@ -437,32 +476,32 @@ gives the following maxima.
 =========================================  ======================  ==================
 Case                                       8 phases, seeds 1 to 3  64 phases, seed 1
 =========================================  ======================  ==================
-Equal rates                                158 to 160              162
-Partner's idles 10% fast, transmit slow    157 to 159              164
+Equal rates                                151 to 153              161
+Partner's idles 10% fast, transmit slow    158 to 160              166
 Partner's idles 10% slow, transmit fast    155 to 157              160
 =========================================  ======================  ==================
 
 The transmit side runs 100 ppm off the line rate in the last two cases.
 
-The workload run of the port testbench gives 149 to 150 cycles (seeds 1 to
-3).
+The workload run of the port testbench gives 147 to 149 cycles (seeds 1 to
+3), and that of the top testbench 149.
 
 At equal rates the specification's limit of 160 cycles is therefore missed
-by up to 2 cycles at some phases between the eight, with the worst at a
-phase of 131 cycles. At phases of about 118 to 160 cycles the transmit
-marker group falls while the codeword just before a received marker codeword
-is sent, and that codeword waits out the whole group, about 12 cycles.
+by 1 cycle at some phases between the eight, with the worst at a phase of
+139 cycles, and by up to 6 cycles with the partner fast. At those phases
+the transmit marker group falls while the codeword just before a received
+marker codeword is sent, and that codeword waits out the whole group,
+about 12 cycles.
 
 A SerDes that releases words in bursts adds to the latency. With
 ``tx_ready`` from a SerDes buffer of 16 words a lane that raises
-``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles (seed
-1). Raised again at 4 words, they give up to 169 cycles, and the FIFO
-overflows and frames are lost at phases of 148, 151, 161 and 204 cycles.
-At the top, runs ``serdes_latency`` and ``serdes_latency_sweep`` of the
-top testbench give up to 163 cycles with the buffer raised again at 10
-words and up to 164 raised again at 4 (core period 970 ps), and 170 cycles
-have been seen at a phase of 154 cycles. Every figure above 160 cycles
-misses the requirement and is a listed miss.
+``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles at
+equal rates (seed 1), and run ``serdes_latency`` of the top testbench gives
+160 to 162 cycles at seeds 1 to 3 (phases of 126 to 130 cycles). Raised
+again at 4 words, the 64 phases give up to 167 cycles (phase 154), and run
+``serdes_latency_sweep`` of the top testbench gives 162 cycles at seeds 1
+to 3 (phase 146, core period 970 ps). Every figure above 160 cycles misses
+the requirement and is a listed miss.
 
 Top level ``pcs_top``
 ---------------------
@@ -709,12 +748,12 @@ In the revision with change A, rate matching never deletes an idle block
 that is immediately followed by a start block. The deletion rule of section
 Rate matching reads as follows, and the other rules are unchanged.
 
-* Deletion. With ``cfg_rm_enable`` at 1, while the last window's average
-  and the corrected level are both above high water, idle blocks are
-  deleted as entries move from the FIFO into the head queue, and the gap is
-  closed. An idle block is deleted only once the block after it has been
-  read, only if that block is not a start block, and only while at least
-  four blocks stay queued or on their way. At most two blocks are deleted a
+* Deletion. With ``cfg_rm_enable`` at 1, idle blocks are deleted as
+  entries move from the FIFO into the head queue, and the gap is closed,
+  while the rules of section Rate matching call for deletion. An idle
+  block is deleted only once the block after it has been read, only if
+  that block is not a start block, and only while at least four blocks
+  stay queued or on their way. At most two blocks are deleted a
   cycle. Deletion is held for 31 cycles after each received marker codeword
   counts, while its gap empties the FIFO. While deletion is enabled the
   head queue reads one entry further ahead, because at the full transfer

@@ -210,8 +210,10 @@ the level steps 10 entries down at each received gap and 10 entries up at
 each transmit gap, at a fixed phase. A matcher that followed the level
 itself would refill each received gap with idles, and the next transmit gap
 would then leave the FIFO 10 entries high, so that the codewords behind it
-inside a frame wait about 10 cycles longer. The matcher therefore compares a
-corrected level, the level plus 10 entries while a received gap is open.
+inside a frame wait about 10 cycles longer. Outside a steady stream the
+matcher therefore compares a corrected level, the level plus 10 entries
+while a received gap is open (section Swing tracking below for a steady
+stream).
 
 The gap opens at ``rx_marker`` and closes when the transmit marker group has
 passed the read side. ``tx_marker`` comes four slots before the group, and
@@ -267,6 +269,28 @@ level of 15 or less, while the floor needs 15 to 16. No level serves both,
 and such a buffer can overflow the FIFO at some marker phases. The drift
 over the longest frame (9,600 bytes, about 1,200 blocks) is only 0.24 blocks
 at 200 ppm.
+
+Swing tracking. The corrected level adds the 10 entries of a received gap
+at once, while the level itself falls over the next 20 cycles and the
+ripple and the transmit bursts take it 5 to 7 entries lower, and a buffer
+of 16 words raised again at 4 leaves no level that serves both ends. In a
+steady stream the matcher therefore follows the stream's own swing: each
+block delivered adds one and each pair taken removes two, so that fill,
+deletion and drops leave it alone. The lowest swing less the drain count
+and the highest swing over the present and the last marker period, seen
+from the present swing, give the lowest and highest blocks held that the
+same stream brings (the floor and the top), whatever the marker phase and
+the SerDes pacing. Start and insertion keep the floor at 12 blocks, which
+the port's sweeps need (10 and 8 blocks cut frames at 200 ppm), and
+deletion acts above a floor of 16 or a top of 60 blocks. The FIFO and the
+head queue hold 72 blocks, and with the 16/4 buffer the swing spans about
+56 of them, so that case keeps only a few blocks of margin at each end.
+The stream counts as steady from 31 cycles into the first window after
+alignment, which starts at a marker codeword, and after a clean window,
+one that runs from marker to marker and stays within 8 blocks of the last
+one's range; after a stall, a fast transmit side, a wild swing or a change
+of ``RM_CTRL``, two clean windows are needed (``runs/rate_match.rst``,
+section Sixth design).
 
 Stalled or fast transmit side. The gap correction assumes that the transmit
 markers keep their period, so the gap stays closed from 24 cycles without a
@@ -634,6 +658,12 @@ d5792e0  rules from a corrected level, an 8-block head queue    runs ``rm_paced`
                                                                 equal rates and at 200
                                                                 ppm, and a frame joined
                                                                 without its start
+676361b  rules from the stream's own swing in a steady stream,  runs ``rm_ppm_slow``,
+         the corrected level elsewhere                          ``rm_off_equal``,
+                                                                ``rm_offsets`` and
+                                                                ``serdes_offsets``:
+                                                                frames cut by underruns
+                                                                after a received marker
 =======  =====================================================  ==========================
 
 The floorplan script holds both outlines at these sizes, a partition die
@@ -862,10 +892,13 @@ bits [134:132] for block 0 and [137:135] for block 1. RAM m holds bits
 [46m+45:46m]. The level counts the entries committed to the SRAMs and not
 yet read. It leaves out the 8-block head queue, the two reads in flight and
 the output pair, about 4.5 entries in all. The write side writes while the
-level is below 32 and drops a start block at 32. Start and insertion act
-below 16 entries of the corrected level, and deletion above 17 (section
-Sizes and margins). With rate matching off the start level is 14 entries of
-the plain level. ``rx_marker`` comes from ``dec_fec`` (``cw_first`` of a
+level is below 32 and drops a start block at 32. Outside a steady stream
+start and insertion act below 16 entries of the corrected level, and
+deletion above 17 (section Sizes and margins). With rate matching off the
+start level is then 14 entries of the plain level. In a steady stream the start and the insertion act below a
+floor of 12 blocks (18 with rate matching off) and deletion above a floor of
+16 or a top of 60 blocks (section Sizes and margins, Swing tracking).
+``rx_marker`` comes from ``dec_fec`` (``cw_first`` of a
 codeword with ``cw_marker``) and ``tx_marker`` from ``tx_framer``, four
 slots before the marker group.
 

@@ -176,3 +176,92 @@ Neither trial was kept. The second trial's RTL is kept as
 ``runs/rate_match_tracker.diff`` against fd9a3dc, outside the build, for
 the next attempt: the steady-state prediction holds, and what fails is
 the handling of rate steps and restarts.
+
+Sixth design: swing tracking when steady, the corrected level otherwise
+-----------------------------------------------------------------------
+
+The sixth design keeps the swing tracking of the fifth for a steady stream
+and falls back on the corrected level of the fourth design wherever the
+windows cannot be trusted: after a stall, a fast transmit side, a wild
+swing or a change of ``RM_CTRL``, and while a window leaves the last one's
+range. Each step below was run on the whole top bench and the port
+sweeps, and each answered a failure of the step before it. The top runs
+took a probe bound into the rate matcher that prints the 200 cycles
+before each underrun or overflow.
+
+========  ==================================================  ================================================
+Step      Change                                              Result
+========  ==================================================  ================================================
+1         Tracker in a steady stream, fourth design's rules   Port list passes with ``rm_ppm_slow`` and
+          otherwise; steady after a whole clean window or     ``rm_off_equal``; top fails ``interrupts`` and
+          31 cycles into the window that alignment starts     ``rate_match`` (underruns after a stall),
+                                                              ``rm_offsets`` 6 releases, ``serdes_offsets`` 2
+2         Steady from the start of a window after a clean     All 12 top entries pass; ``rm_offsets`` 1,
+          one; a swing 8 blocks outside the last window's     ``serdes_offsets`` 2 by overflow; port 16/4
+          range breaks it                                     sweep 130 of 132
+3         Last window's extremes taken as seen, not moved     Port sweeps all pass: the drift of a window is
+          by its drift                                        mostly where its marker falls in the decoder's
+                                                              bursts, up to 6 blocks either way, and moving
+                                                              the extremes by it inserted fill that 1,200-block
+                                                              frames with one or two idles never gave back
+4         Floor 8 blocks lower for the first 96 cycles of     ``rm_offsets`` passes; ``serdes_offsets`` 4
+          the first window, until the readout ripple shows    (the allowance left the FIFO too full for 16/4)
+5         Excess beyond the last window's range counts        ``rate_match`` passes
+          twice
+6         Windows restart on a stall or fast transmit side    a port reset no longer loses the first window;
+          only, not until the next transmit marker            ``serdes_offsets`` 3
+7         Allowance 4 blocks                                  ``serdes_offsets`` 0 at seed 1; one overflow in
+                                                              ``serdes_latency_sweep`` (short frames, 16/4)
+8         Low water 10 blocks while the top is above 64       ``serdes_latency_sweep`` loses no frame
+9         Two clean windows after a restart for any cause     ``interrupts`` passes at seeds 3, 4, 7 and 8
+          but alignment                                       (a transmit side catching up after a stall);
+                                                              asked after every broken window as well, it
+                                                              cost 3 releases of ``serdes_offsets``
+10        Drain count registered; deletion's comparisons      synthesis estimate of the partition from a
+          and the choice of low water one cycle late          296 ps miss back to 66 ps; the floor's own
+                                                              comparison stays in the cycle, since taken
+                                                              late as well it cost 3 releases of
+                                                              ``serdes_offsets``
+========  ==================================================  ================================================
+
+Step 10 is commit 676361b. Its runs, in builds of the project's own
+testbenches (top runs by name, each at its seed), and in the copy of the
+port testbench for the sweeps:
+
+==============================================  ==================================  ==========================
+Run                                             676361b                             1892c46 (main before)
+==============================================  ==================================  ==========================
+Port list with ``rm_ppm_slow`` and              all pass                            ``rm_ppm_slow`` and
+``rm_off_equal``, seeds 1 to 3                                                      ``rm_off_equal`` fail
+Top list with ``rm_offsets``,                   all pass but ``rate_match`` at      ``rm_offsets`` 5 releases,
+``serdes_offsets`` and ``serdes_latency``,      seed 2 and ``serdes_offsets`` at    ``serdes_offsets`` 5
+seeds 1 to 3                                    seed 2 (1 of 64 releases)           (seed 1)
+``serdes_offsets``, seeds 4 to 6                1 of 64 releases each
+``rm_offsets``, seeds 4 to 6                    all pass
+``rate_match``, seeds 1 to 60                   seeds 2, 4, 42, 55 and 57 fail      the same five seeds
+``interrupts``, seeds 1 to 12                   seeds 9 and 12 fail                 seed 9 fails
+Port sweeps: 16/4 and 16/10 over 132 phases,    555 of 555 pass
+rate matching off (96), +-100 ppm (40),
+partner slow over 300,000 cycles (12), the
+issue's cases (143)
+``tx_marker_frames``, 64 phases, 16/4           3 frames cut with the partner       frames lost at equal rates
+                                                fast, 1 in the crossing case        (phases 148 to 204)
+Workload latency, port (top)                    147 to 149 (149)                    149 to 150
+``tx_marker_frames``, 8 phases, equal rates     151 to 153                          158 to 160
+``tx_marker_frames``, 64 phases: equal, fast,   161, 166, 160                       162, 164, 160
+slow
+16/10 buffer: 64 phases; top                    164; 160 to 162                     164; 162 to 163
+``serdes_latency``
+16/4 buffer: 64 phases; top                     167; 162                            169; 163 to 164
+``serdes_latency_sweep``
+==============================================  ==================================  ==========================
+
+The 16/4 buffer keeps the FIFO within a few blocks of both ends: the
+swing spans about 56 of the 72 blocks that the FIFO and the head queue
+hold, the floor needs 12 (10 and 8 cut frames in the port sweeps), and a
+SerDes hold that meets the top of the marker swing only every few periods
+can lie beyond the top that the last two windows show. With frames of
+1,200 data blocks and one or two idles between them, deletion rarely finds
+an idle to take, so a start a few blocks high stays high. The stall cases
+fail where the transmit side runs faster than the line for several
+marker periods after the stall while each window still looks clean.

@@ -144,17 +144,23 @@ the runs named above or from that second run of the own checks.
 
 What changed on main after that run:
 
-- Rate matching takes its start, insertion and deletion rules from a
-  corrected level that leaves out the marker gaps and the SerDes buffer's
-  drain, deletes idles at the line rate with an 8-block head queue, and
-  discards the rest of a frame after each rise of `sts_aligned` (commit
-  d5792e0, `runs/rate_match.rst`). The port testbench no longer loses
-  frames at equal rates with a SerDes buffer raised again at most 10 words
-  below its top, nor at 200 ppm with two idles between 9,600-byte frames.
-  The workload's latency fell to 150 cycles, but the worst of 64 evenly
-  paced marker phases rose from 161 to 162, a buffer raised again at 4
-  words still loses frames at four phases, and the top testbench's
-  `rate_match` run now cuts a frame at 5 of 60 seeds (pending list).
+- Rate matching follows the stream's own swing in a steady stream: the
+  lowest and highest blocks held over the last marker periods, whatever the
+  marker phase and the SerDes pacing; after a stall, a fast transmit side
+  and while the stream changes it falls back on a level corrected for the
+  marker gaps and the SerDes buffer's drain (commit 676361b, issue 26, after
+  d5792e0, `runs/rate_match.rst`). It deletes idles at the line rate with an
+  8-block head queue and discards the rest of a frame after each rise of
+  `sts_aligned`. The testbenches no longer lose frames at equal rates with
+  `tx_ready` paced evenly or from a SerDes buffer raised again at most 10
+  words below its top, with rate matching off, nor at 200 ppm with two idles
+  between 9,600-byte frames. The workload's latency is 147 to 149 cycles and
+  the worst of 64 evenly paced marker phases 161. A buffer raised again at 4
+  words still loses frames at about one release offset in 64 at some seeds,
+  and its latency is 162 cycles at the top and 167 in the port's 64-phase
+  sweep; the top testbench's `rate_match` run cuts a frame at 5 of 60 seeds
+  as before, and its `interrupts` run at 2 of 12 (pending list). The
+  partition grows by about 1,000 cells in synthesis.
 - A lane that has matched once searches again when the marker spacing
   changes before its locking compare, so a port aligns within a few marker
   periods after a core reset (4d3a19a, 59f9a64). The configuration crosses
@@ -210,18 +216,16 @@ each partition's load on one node at the partition's centre, and
 it. Its top DRC does not draw the partitions' register files, and the
 partition's own DRC stands in for it. The other rows of
 `signoff/pending` are listed misses and weaknesses: the open relayout of the
-new base, the latency at the worst
-of 64 marker phases (162 cycles, 164 and 169 with a SerDes-paced
-`tx_ready`), frames lost with a SerDes buffer raised again 12 words below
-its top, fill inserted and deleted in nearly equal numbers at equal rates,
-the partition's hold buffers behind its lane inputs, two surviving control
-mutants, frames cut at 5 of 60 seeds of the top's `rate_match` run, and
-frames cut by underruns shortly after a received marker codeword, also at
-equal rates and with rate matching off. The testbench runs that show the
-last (`rm_ppm_slow`, `rm_off_equal`, `rm_offsets`, `serdes_offsets`,
-`serdes_latency` and `serdes_latency_sweep`) fail on main and run by name
-outside the sign-off lists (`tests/run_port_bench.sh NAME`,
-`tests/run_top_bench.sh NAME`) until the rate matcher passes them.
+new base, the latency at the worst of 64 marker phases (161 cycles, 166
+with the partner fast, 164 and 167 with a SerDes-paced `tx_ready`, 162 at
+the top with a buffer raised again at 4), frames lost at some seeds with a
+SerDes buffer raised again 12 words below its top, fill inserted and
+deleted in nearly equal numbers at equal rates, the partition's hold
+buffers behind its lane inputs, two surviving control mutants, and frames
+cut at 5 of 60 seeds of the top's `rate_match` run and at 2 of 12 of its
+`interrupts` run after a transmit stall. The top testbench's run
+`serdes_latency_sweep` fails its limit of 160 cycles and runs by name
+outside the sign-off list (`tests/run_top_bench.sh serdes_latency_sweep`).
 
 ## Building and testing
 
