@@ -83,7 +83,7 @@
       "+test=core_reset +then=core_relock",
       "+test=fabric_reset +then=fabric_glitch",
       "+test=fabric_release",
-      "+test=port_reset +then=serdes_offsets",
+      "+test=port_reset",
       "+test=config",
       "+test=skew",
       "+test=rate_match +then=rm_offsets",

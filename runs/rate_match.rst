@@ -256,6 +256,11 @@ slow
 ``serdes_latency_sweep``
 ==============================================  ==================================  ==========================
 
+Joined behind ``port_reset``, as the sign-off list ran it,
+``serdes_offsets`` lost 1 of 64 releases at seed 1 in the CI run of
+676361b, so it stays out of the list and runs by
+name, as ``serdes_latency_sweep`` does.
+
 The 16/4 buffer keeps the FIFO within a few blocks of both ends: the
 swing spans about 56 of the 72 blocks that the FIFO and the head queue
 hold, the floor needs 12 (10 and 8 cut frames in the port sweeps), and a

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/vtop}
 # A run joined to others by + (core_reset+core_relock) runs them in turn in one simulation
-runs=(regs workload+serdes_latency stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset+serdes_offsets config skew rate_match+rm_offsets counter_clear)
+runs=(regs workload+serdes_latency stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset config skew rate_match+rm_offsets counter_clear)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -223,9 +223,11 @@ SerDes buffer raised again 12 words below its top, fill inserted and
 deleted in nearly equal numbers at equal rates, the partition's hold
 buffers behind its lane inputs, two surviving control mutants, and frames
 cut at 5 of 60 seeds of the top's `rate_match` run and at 2 of 12 of its
-`interrupts` run after a transmit stall. The top testbench's run
-`serdes_latency_sweep` fails its limit of 160 cycles and runs by name
-outside the sign-off list (`tests/run_top_bench.sh serdes_latency_sweep`).
+`interrupts` run after a transmit stall. The top testbench's runs
+`serdes_latency_sweep`, which fails its limit of 160 cycles, and
+`serdes_offsets`, which loses frames at 1 of 64 releases behind
+`port_reset`, run by name outside the sign-off list
+(`tests/run_top_bench.sh NAME`).
 
 ## Building and testing
 
