@@ -86,6 +86,8 @@ module rm_matcher (
   logic [12:0]  top_blocks;
   logic         floor_low;
   logic         top_near;
+  logic         floor_short;
+  logic         steady_late;
   logic         top_full;
   logic         floor_spare;
   logic         top_high;
@@ -441,18 +443,22 @@ module rm_matcher (
   assign top_high = $signed(top_blocks) > $signed(13'(RM_HIGH_BLOCKS));
   assign top_full = $signed(top_blocks) > $signed(13'(RM_TOP_BLOCKS));
 
-  // Deletion takes its comparisons one cycle late, as does the choice of
-  // low water. When the swing spans nearly the whole FIFO, the low water
-  // gives way to the high water by one entry.
+  // Deletion takes its comparisons and the steady state one cycle late, as
+  // does the choice of low water. When the swing spans nearly the whole
+  // FIFO, the low water gives way to the high water by one entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_level <= 1'b0;
       high_level <= 1'b0;
       top_near <= 1'b0;
+      floor_short <= 1'b1;
+      steady_late <= 1'b0;
     end else begin
       spare_level <= floor_spare;
       high_level <= top_high;
       top_near <= top_full;
+      floor_short <= floor_low;
+      steady_late <= steady;
     end
   end
 
@@ -475,7 +481,7 @@ module rm_matcher (
   // level falls by 10 entries and the readout ripple. A deletion then takes
   // the margin that keeps the head queue from running dry.
   assign delete_enable = cfg_rm_enable && since_received == '1
-                         && (steady ? (!swing_low_level && (high_level || spare_level)) : stays_high);
+                         && (steady_late ? (!floor_short && (high_level || spare_level)) : stays_high);
 
   // Read side
   rm_compactor u_compactor (
