@@ -364,10 +364,10 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   while a start block is at the head and the corrected level is below 16.
   Fill blocks can therefore follow a terminate or error block at once.
 * Deletion. With ``cfg_rm_enable`` at 1, idle blocks are deleted as entries
-  move from the FIFO into the head queue, and the gap is closed. In a
-  steady stream that is while the floor is at low water or above and, in
-  the cycle before, the floor stood above 16 blocks or the top above 60.
-  Otherwise it is while the last window's average and the corrected level
+  move from the FIFO into the head queue, and the gap is closed. When the
+  stream was steady in the cycle before, that is while in that cycle the
+  floor stood at low water or above and either above 16 blocks or the top
+  above 60. Otherwise it is while the last window's average and the corrected level
   are both above 17 entries. An idle block is deleted only once the block
   after it has been read, whatever that block is, and only while at least
   four blocks stay queued or on their way. At most two blocks are deleted
@@ -499,8 +499,8 @@ A SerDes that releases words in bursts adds to the latency. With
 equal rates (seed 1), and run ``serdes_latency`` of the top testbench gives
 160 to 162 cycles at seeds 1 to 3 (phases of 126 to 130 cycles). Raised
 again at 4 words, the 64 phases give up to 167 cycles (phase 154), and run
-``serdes_latency_sweep`` of the top testbench gives 162 cycles at seeds 1
-to 3 (phase 146, core period 970 ps). Every figure above 160 cycles misses
+``serdes_latency_sweep`` of the top testbench gives 162 to 163 cycles at
+seeds 1 to 3 (phases of 146 and 134 cycles, core period 970 ps). Every figure above 160 cycles misses
 the requirement and is a listed miss.
 
 Top level ``pcs_top``

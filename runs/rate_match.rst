@@ -224,7 +224,13 @@ Step      Change                                              Result
                                                               ``serdes_offsets``
 ========  ==================================================  ================================================
 
-Step 10 is commit 676361b. Its runs, in builds of the project's own
+Step 10 is commit 676361b. A trial whole run of it (ab16d48, stopped)
+signed off the base partition's slack, but revision a missed setup by
+46.0 ps from ``last_low`` to the FIFO RAM's read enable: the deletion
+enable still took the floor's comparison and the steady state in the same
+cycle, and change A's two gates sit behind it. Commit 36e6ae9 takes both
+from registers for deletion; its runs equal those below, but for
+``serdes_latency_sweep`` at seed 3 (163 cycles). The runs of 676361b, in builds of the project's own
 testbenches (top runs by name, each at its seed), and in the copy of the
 port testbench for the sweeps:
 

@@ -157,10 +157,10 @@ What changed on main after that run:
   between 9,600-byte frames. The workload's latency is 147 to 149 cycles and
   the worst of 64 evenly paced marker phases 161. A buffer raised again at 4
   words still loses frames at about one release offset in 64 at some seeds,
-  and its latency is 162 cycles at the top and 167 in the port's 64-phase
+  and its latency is 162 to 163 cycles at the top and 167 in the port's 64-phase
   sweep; the top testbench's `rate_match` run cuts a frame at 5 of 60 seeds
   as before, and its `interrupts` run at 2 of 12 (pending list). The
-  partition grows by about 1,000 cells in synthesis.
+  partition grows by about 1,300 cells in synthesis (36e6ae9).
 - A lane that has matched once searches again when the marker spacing
   changes before its locking compare, so a port aligns within a few marker
   periods after a core reset (4d3a19a, 59f9a64). The configuration crosses
@@ -217,8 +217,8 @@ it. Its top DRC does not draw the partitions' register files, and the
 partition's own DRC stands in for it. The other rows of
 `signoff/pending` are listed misses and weaknesses: the open relayout of the
 new base, the latency at the worst of 64 marker phases (161 cycles, 166
-with the partner fast, 164 and 167 with a SerDes-paced `tx_ready`, 162 at
-the top with a buffer raised again at 4), frames lost at some seeds with a
+with the partner fast, 164 and 167 with a SerDes-paced `tx_ready`, 162 to
+163 at the top with a buffer raised again at 4), frames lost at some seeds with a
 SerDes buffer raised again 12 words below its top, fill inserted and
 deleted in nearly equal numbers at equal rates, the partition's hold
 buffers behind its lane inputs, two surviving control mutants, and frames
