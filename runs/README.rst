@@ -85,6 +85,8 @@ port-route-21     fdd7af6  final views     +42.4     0         +8.4   -         
 top-route-22      fdd7af6  final views     +29.6     0         +0.9   -         -     not recorded
 port-signoff-11   57c3751  sign-off        +38.0     0         +9.7   -         0     45.80% with taps, PASS
 port-eco-a-6      fd8145b  ECO checks      +10.5     0         +9.0   -         -     2 added, 186 resized (slack, electrical, frozen PASS)
+port-signoff-12   36e6ae9  sign-off        +15.3     0         +9.6   -         0     10,279 (73,532 cells), PASS
+port-eco-a-7      36e6ae9  sign-off        -25.5     -1.69 ns  +9.6   -         0     2 added, 13 resized, FAIL on slack
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -178,3 +180,7 @@ Records
   their fixes: one stopped in the top's clock tree, the other signed off
   the partition and stopped at change A's patch (port-route-17 to -21,
   top-route-21 and -22, port-signoff-11).
+* ``whole_run_5.rst``: two trial whole runs of the rate matcher of issue
+  26; revision a's setup miss through the deletion path that 36e6ae9
+  answers, and its miss through the insertion path on 36e6ae9's layout,
+  with the base partition signed off (port-signoff-12, port-eco-a-7).

@@ -93,7 +93,12 @@ complete whole run, for faults of rate matching, of the hunt after a loss
 of alignment, of the relock after a core reset and of a short fabric
 reset, and the monitor keep-out now reaches the south edge at both levels
 (below). No whole run of that RTL has completed yet, so the table below
-still describes commit a36319c and not main. A whole run of commit 57c3751
+still describes commit a36319c and not main. A trial whole run of the
+rate matcher of issue 26 (36e6ae9) signed off the base partition
+(port-signoff-12: SIGNOFF PASS, setup +15.3 ps, hold +9.6 ps), but change
+A's revision misses setup by 25.5 ps through the insertion path
+(port-eco-a-7), and the top's run did not complete
+(`runs/whole_run_5.rst`, pending row `relayout_open`). A whole run of commit 57c3751
 signed off the new partition (SIGNOFF PASS, 27 checks: setup +38.0 ps,
 hold +9.7 ps, 45.80% of its free area) and then stopped at change A's
 patch, which commit f266bba mends (`runs/layout_misses.rst`).
