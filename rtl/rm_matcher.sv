@@ -77,10 +77,19 @@ module rm_matcher (
   logic         recovering;
   logic         window_broken;
   logic         breaks;
-  logic [11:0]  swing_lowest;
-  logic [11:0]  swing_highest;
-  logic [11:0]  low_excess;
-  logic [11:0]  high_excess;
+  logic [11:0]  swing_n;
+  logic [11:0]  window_low_n;
+  logic [11:0]  window_high_n;
+  logic [11:0]  last_low_n;
+  logic [11:0]  last_high_n;
+  logic [11:0]  window_cycles_n;
+  logic         first_window_n;
+  logic [11:0]  lowest_n;
+  logic [11:0]  highest_n;
+  logic [11:0]  low_excess_n;
+  logic [11:0]  high_excess_n;
+  logic [12:0]  floor_offset;
+  logic [12:0]  top_offset;
   logic         steady;
   logic [12:0]  floor_blocks;
   logic [12:0]  top_blocks;
@@ -363,38 +372,58 @@ module rm_matcher (
   assign restart = !receiving || since_transfer == 5'd24 || ahead == 9'd256 || swing_wild
                    || (cfg_rm_enable != rm_enable_seen);
 
+  // Next state of the swing and its windows
+  always_comb begin
+    swing_n = swing_next;
+    window_low_n = ($signed(window_low) < $signed(swing_low)) ? window_low : swing_low;
+    window_high_n = ($signed(window_high) > $signed(swing)) ? window_high : swing;
+    last_low_n = last_low;
+    last_high_n = last_high;
+    window_cycles_n = window_cycles + 12'd1;
+    first_window_n = first_window;
+    if (!rst_n || restart) begin
+      swing_n = '0;
+      window_low_n = '0;
+      window_high_n = '0;
+      last_low_n = '0;
+      last_high_n = '0;
+      window_cycles_n = '0;
+      first_window_n = !receiving;
+    end else if (rx_marker || window_cycles == '1) begin
+      swing_n = '0;
+      window_low_n = '0;
+      window_high_n = '0;
+      last_low_n = ($signed(window_low) < $signed(swing_low) ? window_low : swing_low) - swing;
+      last_high_n = ($signed(window_high) > $signed(swing) ? window_high : swing) - swing;
+      window_cycles_n = '0;
+      first_window_n = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    swing <= swing_n;
+    window_low <= window_low_n;
+    window_high <= window_high_n;
+    last_low <= last_low_n;
+    last_high <= last_high_n;
+    window_cycles <= window_cycles_n;
+    first_window <= first_window_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
-      swing <= '0;
-      window_low <= '0;
-      window_high <= '0;
-      last_low <= '0;
-      last_high <= '0;
       last_clean <= 1'b0;
       recovering <= receiving;
       window_broken <= 1'b0;
-      window_cycles <= '0;
       window_gap <= rst_n && rx_aligned && rx_marker;
-      first_window <= !receiving;
     end else if (rx_marker || window_cycles == '1) begin
-      swing <= '0;
-      window_low <= '0;
-      window_high <= '0;
-      last_low <= ($signed(window_low) < $signed(swing_low) ? window_low : swing_low) - swing;
-      last_high <= ($signed(window_high) > $signed(swing) ? window_high : swing) - swing;
       last_clean <= window_clean;
       if (window_clean && last_clean) begin
         recovering <= 1'b0;
       end
       window_broken <= 1'b0;
-      window_cycles <= '0;
       window_gap <= rx_marker;
-      first_window <= 1'b0;
     end else begin
-      swing <= swing_next;
-      window_low <= ($signed(window_low) < $signed(swing_low)) ? window_low : swing_low;
-      window_high <= ($signed(window_high) > $signed(swing)) ? window_high : swing;
-      window_cycles <= window_cycles + 12'd1;
       window_broken <= window_broken || breaks;
     end
   end
@@ -404,15 +433,6 @@ module rm_matcher (
   assign window_clean = window_gap && rx_marker && !window_broken && !breaks
                         && $signed(swing) <= $signed(12'(RM_DRIFT_BLOCKS))
                         && $signed(swing) >= -$signed(12'(RM_DRIFT_BLOCKS));
-
-  // Extremes of the last and the present window, from the present window's
-  // start. The last window's extremes keep the swing at which they were
-  // seen, so the drift of a window, which is mostly where its marker falls
-  // in the decoder's bursts, moves none of them.
-  assign swing_lowest = first_window ? window_low
-                      : ($signed(last_low) < $signed(window_low)) ? last_low : window_low;
-  assign swing_highest = first_window ? window_high
-                       : ($signed(last_high) > $signed(window_high)) ? last_high : window_high;
 
   // A swing that leaves the last window's range by more than the drift a
   // window may have breaks the prediction until a whole window has passed
@@ -432,13 +452,29 @@ module rm_matcher (
   // lowest is taken lower by the ripple's depth.
   assign steady = first_window ? (window_gap && since_received == '1)
                                : (last_clean && !recovering && !window_broken && !breaks);
-  // A window that goes beyond the last one's extremes may be the start of a
-  // trend, so the excess counts twice.
-  assign low_excess = (!first_window && $signed(window_low) < $signed(last_low)) ? last_low - window_low : 12'd0;
-  assign high_excess = (!first_window && $signed(window_high) > $signed(last_high)) ? window_high - last_high : 12'd0;
-  assign floor_blocks = 13'(held_blocks) + {swing_lowest[11], swing_lowest} - {swing[11], swing} - {1'b0, low_excess}
-                        - ((first_window && window_cycles < 12'(RM_FIRST_CYCLES)) ? 13'(RM_RIPPLE_BLOCKS) : 13'd0);
-  assign top_blocks = 13'(held_blocks) + {swing_highest[11], swing_highest} - {swing[11], swing} + {1'b0, high_excess};
+  // Extremes of the last and the present window, from the present window's
+  // start. The last window's extremes keep the swing at which they were
+  // seen, so the drift of a window, which is mostly where its marker falls
+  // in the decoder's bursts, moves none of them. A window that goes beyond
+  // the last one's extremes may be the start of a trend, so the excess
+  // counts twice. The floor and the top less the blocks held are taken from
+  // the next state of the windows into registers, so that only the blocks
+  // held are added in the cycle of the comparison.
+  assign lowest_n = first_window_n ? window_low_n
+                  : ($signed(last_low_n) < $signed(window_low_n)) ? last_low_n : window_low_n;
+  assign highest_n = first_window_n ? window_high_n
+                   : ($signed(last_high_n) > $signed(window_high_n)) ? last_high_n : window_high_n;
+  assign low_excess_n = (!first_window_n && $signed(window_low_n) < $signed(last_low_n)) ? last_low_n - window_low_n : 12'd0;
+  assign high_excess_n = (!first_window_n && $signed(window_high_n) > $signed(last_high_n)) ? window_high_n - last_high_n : 12'd0;
+
+  always_ff @(posedge clk) begin
+    floor_offset <= {lowest_n[11], lowest_n} - {swing_n[11], swing_n} - {1'b0, low_excess_n}
+                    - ((first_window_n && window_cycles_n < 12'(RM_FIRST_CYCLES)) ? 13'(RM_RIPPLE_BLOCKS) : 13'd0);
+    top_offset <= {highest_n[11], highest_n} - {swing_n[11], swing_n} + {1'b0, high_excess_n};
+  end
+
+  assign floor_blocks = 13'(held_blocks) + floor_offset;
+  assign top_blocks = 13'(held_blocks) + top_offset;
   assign floor_spare = $signed(floor_blocks) > $signed(13'(2 * RM_LOW_LEVEL + RM_SPARE_BLOCKS));
   assign top_high = $signed(top_blocks) > $signed(13'(RM_HIGH_BLOCKS));
   assign top_full = $signed(top_blocks) > $signed(13'(RM_TOP_BLOCKS));
