@@ -87,6 +87,7 @@ port-signoff-11   57c3751  sign-off        +38.0     0         +9.7   -         
 port-eco-a-6      fd8145b  ECO checks      +10.5     0         +9.0   -         -     2 added, 186 resized (slack, electrical, frozen PASS)
 port-signoff-12   36e6ae9  sign-off        +15.3     0         +9.6   -         0     10,279 (73,532 cells), PASS
 port-eco-a-7      36e6ae9  sign-off        -25.5     -1.69 ns  +9.6   -         0     2 added, 13 resized, FAIL on slack
+port-eco-a-8      88e0b05  ECO checks      +13.4     0         +9.5   -         -     2 added, 163 resized (slack, electrical, frozen PASS)
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -183,4 +184,6 @@ Records
 * ``whole_run_5.rst``: two trial whole runs of the rate matcher of issue
   26; revision a's setup miss through the deletion path that 36e6ae9
   answers, and its miss through the insertion path on 36e6ae9's layout,
-  with the base partition signed off (port-signoff-12, port-eco-a-7).
+  with the base partition signed off (port-signoff-12, port-eco-a-7), and
+  the layout trial of 88e0b05 whose revision a passes the command's slack,
+  electrical and frozen checks (port-eco-a-8).

@@ -230,7 +230,13 @@ signed off the base partition's slack, but revision a missed setup by
 enable still took the floor's comparison and the steady state in the same
 cycle, and change A's two gates sit behind it. Commit 36e6ae9 takes both
 from registers for deletion; its runs equal those below, but for
-``serdes_latency_sweep`` at seed 3 (163 cycles). The runs of 676361b, in builds of the project's own
+``serdes_latency_sweep`` at seed 3 (163 cycles). Its layout then missed
+setup in revision a by 25.5 ps through the insertion path, and commit
+88e0b05 takes the floor and the top less the blocks held from the next
+state of the windows into registers. Its rules are those of 36e6ae9: a
+probe that recomputed the old sums in every cycle of the port sweeps and
+the top bench found no difference, and its runs equal those of 36e6ae9.
+The runs of 676361b, in builds of the project's own
 testbenches (top runs by name, each at its seed), and in the copy of the
 port testbench for the sweeps:
 

@@ -65,3 +65,27 @@ partition meets the same path with 10 to 15 ps to spare.
 
 The routed partition of 36e6ae9 is ``pcs_port_routed_trial.png``. The
 release's pictures stay as they were.
+
+Commit 88e0b05: layout trial of the partition and revision a
+------------------------------------------------------------
+
+88e0b05 takes the floor and the top less the blocks held from the next
+state of the windows into registers, so that the insertion path keeps one
+add and the comparison. The rules are unchanged (``rate_match.rst``,
+section Sixth design). ``make eco-port-a THREADS=8`` from a clean clone
+built the partition and revision a; ``signoff run
+signoff/pcs_port_eco.toml --only slack,electrical,frozen`` and ``make
+eco-equiv-final-a`` then checked the revision (port-eco-a-8):
+
+==============================  ==============================================
+Step                            Result
+==============================  ==============================================
+Synthesis                       65,777 cells, 11,263.3 um2; estimate 33 ps
+                                short on the decoder's path, as on main
+ECO stage of revision a         base +12.1 ps; patched -59.8 ps; +5.0 ps
+                                after 165 threshold-voltage swaps (2 cells
+                                added, 163 resized)
+Slack, electrical, frozen       pass: setup +13.4 ps, hold +9.5 ps
+Equivalence of the patched      equivalent
+netlist with revision a
+==============================  ==============================================

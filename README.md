@@ -96,9 +96,12 @@ reset, and the monitor keep-out now reaches the south edge at both levels
 still describes commit a36319c and not main. A trial whole run of the
 rate matcher of issue 26 (36e6ae9) signed off the base partition
 (port-signoff-12: SIGNOFF PASS, setup +15.3 ps, hold +9.6 ps), but change
-A's revision misses setup by 25.5 ps through the insertion path
-(port-eco-a-7), and the top's run did not complete
-(`runs/whole_run_5.rst`, pending row `relayout_open`). A whole run of commit 57c3751
+A's revision missed setup by 25.5 ps through the insertion path
+(port-eco-a-7), and the top's run did not complete. Commit 88e0b05 takes
+the floor's sums from registers; in its layout trial revision a passes the
+command's slack, electrical and frozen checks (port-eco-a-8: setup +13.4
+ps, hold +9.5 ps) and its equivalence proof, but no whole run of it has
+been made (`runs/whole_run_5.rst`, pending row `relayout_open`). A whole run of commit 57c3751
 signed off the new partition (SIGNOFF PASS, 27 checks: setup +38.0 ps,
 hold +9.7 ps, 45.80% of its free area) and then stopped at change A's
 patch, which commit f266bba mends (`runs/layout_misses.rst`).
@@ -165,7 +168,7 @@ What changed on main after that run:
   and its latency is 162 to 163 cycles at the top and 167 in the port's 64-phase
   sweep; the top testbench's `rate_match` run cuts a frame at 5 of 60 seeds
   as before, and its `interrupts` run at 2 of 12 (pending list). The
-  partition grows by about 1,300 cells in synthesis (36e6ae9).
+  partition grows by about 1,500 cells in synthesis (88e0b05).
 - A lane that has matched once searches again when the marker spacing
   changes before its locking compare, so a port aligns within a few marker
   periods after a core reset (4d3a19a, 59f9a64). The configuration crosses
