@@ -88,6 +88,8 @@ port-eco-a-6      fd8145b  ECO checks      +10.5     0         +9.0   -         
 port-signoff-12   36e6ae9  sign-off        +15.3     0         +9.6   -         0     10,279 (73,532 cells), PASS
 port-eco-a-7      36e6ae9  sign-off        -25.5     -1.69 ns  +9.6   -         0     2 added, 13 resized, FAIL on slack
 port-eco-a-8      88e0b05  ECO checks      +13.4     0         +9.5   -         -     2 added, 163 resized (slack, electrical, frozen PASS)
+top-trial-11      88e0b05  final views     +62.1     0         +2.7   -         -     not recorded (slack, electrical PASS)
+top-eco-b-7       88e0b05  ECO checks      +62.0     0         +2.7   -         -     slack, electrical, frozen PASS
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and

@@ -89,3 +89,11 @@ Slack, electrical, frozen       pass: setup +13.4 ps, hold +9.5 ps
 Equivalence of the patched      equivalent
 netlist with revision a
 ==============================  ==============================================
+
+In the same clone, ``make top-handoff eco-top-b THREADS=8`` then laid out
+the top and revision b on that partition, and ``signoff run`` with
+``--only slack,electrical`` (``pcs_top``) and ``--only
+slack,electrical,frozen`` (``pcs_top_eco``) checked them (top-trial-11,
+top-eco-b-7): all pass, with setup +62.1 ps and hold +2.7 ps at the top
+and +62.0 ps and +2.7 ps in revision b. The other checks of both levels,
+the own checks and the 'tool:' rows were not run on 88e0b05.

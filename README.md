@@ -100,8 +100,10 @@ A's revision missed setup by 25.5 ps through the insertion path
 (port-eco-a-7), and the top's run did not complete. Commit 88e0b05 takes
 the floor's sums from registers; in its layout trial revision a passes the
 command's slack, electrical and frozen checks (port-eco-a-8: setup +13.4
-ps, hold +9.5 ps) and its equivalence proof, but no whole run of it has
-been made (`runs/whole_run_5.rst`, pending row `relayout_open`). A whole run of commit 57c3751
+ps, hold +9.5 ps) and its equivalence proof, and the top and revision b
+laid out on it pass their slack and electrical checks (setup +62.1 ps,
+hold +2.7 ps), but no whole run of it has been made
+(`runs/whole_run_5.rst`, pending row `relayout_open`). A whole run of commit 57c3751
 signed off the new partition (SIGNOFF PASS, 27 checks: setup +38.0 ps,
 hold +9.7 ps, 45.80% of its free area) and then stopped at change A's
 patch, which commit f266bba mends (`runs/layout_misses.rst`).
