@@ -341,8 +341,10 @@ hysteresis, makes the blocks held swing by about 56 of the 72 blocks that
 the FIFO and the head queue hold, and frames can still be lost by overflow
 with it: at about one release offset in 64 with back-to-back frames of
 1,200 data blocks, and with the partner 100 ppm fast at some marker
-phases. A transmit side that catches up after a long stall can also cut a
-frame by an underrun. These are listed misses of the design.
+phases. A transmit side that takes words faster than the line rate, as
+while a SerDes catches up after a stall of any length with ``tx_ready``
+held at 1, can also cut a frame by an underrun. These are listed misses of
+the design.
 
 Blocks that rate matching makes up itself are fill blocks. A fill block is
 an idle block, or a local fault ordered set while the link is down (rule
