@@ -4,7 +4,7 @@
 
 module pcs_port_tb;
 
-  localparam int MAX_CODEWORDS = 8192;
+  localparam int MAX_CODEWORDS = 16384;
   localparam int MAX_BLOCKS = MAX_CODEWORDS * 80;
   localparam int MAX_FRAMES = 65536;
   localparam int RX_RING = 4096;
@@ -89,6 +89,7 @@ module pcs_port_tb;
   longint      watchdog_cycles = 60000;
   int          errors = 0;
   int          error_limit = 50;
+  int          align_limit = 4000;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
   task automatic seed_random();
@@ -406,6 +407,9 @@ module pcs_port_tb;
   // Receive stream and expected results
 
   int          spacing = 8;
+  // Received marker codewords sit this many codewords past each multiple of
+  // the spacing, so the first one can arrive well after the stream starts
+  int          rx_marker_shift = 0;
   logic [65:0] expected_block [MAX_BLOCKS];
   int          block_codeword [MAX_BLOCKS];
   int          expected_count = 0;
@@ -469,6 +473,10 @@ module pcs_port_tb;
 
   function automatic bit is_marker_codeword(input int index);
     return index % effective_spacing() == 0;
+  endfunction
+
+  function automatic bit is_rx_marker_codeword(input int index);
+    return index % effective_spacing() == rx_marker_shift % effective_spacing();
   endfunction
 
   // Add one symbol error unless the position is taken
@@ -675,7 +683,7 @@ module pcs_port_tb;
       fail("stream longer than the bench can hold");
       return;
     end
-    marker = is_marker_codeword(index);
+    marker = is_rx_marker_codeword(index);
     quads = marker ? 15 : 20;
     base = marker ? 1285 : 0;
     first_block = expected_count;
@@ -1401,6 +1409,7 @@ module pcs_port_tb;
   function automatic void check_verdict(input logic [15:0] verdict, input longint now);
     int  anchor;
     int  candidates;
+    int  first;
     bit  ok;
 
     if (stat_hunting) begin
@@ -1412,7 +1421,8 @@ module pcs_port_tb;
       // Find the marker codeword whose verdicts follow, waiting while several fit
       anchor = -1;
       candidates = 0;
-      for (int c = stat_low - stat_low % effective_spacing(); c < stat_low + 8 * effective_spacing(); c += effective_spacing()) begin
+      first = stat_low - (stat_low % effective_spacing() - rx_marker_shift % effective_spacing() + effective_spacing()) % effective_spacing();
+      for (int c = first; c < stat_low + 8 * effective_spacing(); c += effective_spacing()) begin
         ok = (c >= 0) && (c + stat_seen_count <= codewords_built);
         for (int i = 0; i < stat_seen_count && ok; i++) begin
           if (codeword_verdict[c + i] != stat_seen[i]) ok = 1'b0;
@@ -1485,7 +1495,7 @@ module pcs_port_tb;
           if (lane == 0 && rx_ring_read[0] % 33 == 0 && rx_ring_read[0] / 33 < MAX_CODEWORDS)
             codeword_rx_time[rx_ring_read[0] / 33] = cycle + 1;
           if (lane == 0 && frame_codeword >= 0 && rx_ring_read[0] == 33 * frame_codeword) rx_rate = frame_rate;
-          if (lane == 0 && rx_ring_read[0] % 33 == 0 && is_marker_codeword(rx_ring_read[0] / 33)) begin
+          if (lane == 0 && rx_ring_read[0] % 33 == 0 && is_rx_marker_codeword(rx_ring_read[0] / 33)) begin
             rx_marker_before = rx_marker_last;
             rx_marker_last = cycle + 1;
             rx_marker_last_index = rx_ring_read[0] / 33;
@@ -2524,7 +2534,7 @@ module pcs_port_tb;
     int step;
     if (phase >= 0) start_at_marker_phase(phase);
     else start_segment(5);
-    wait_aligned(4000);
+    wait_aligned(align_limit);
     clear_counts();
     lost_before = blocks_lost;
     fill_inserted = 0;
@@ -2590,6 +2600,30 @@ module pcs_port_tb;
     tx_rate = RATE_MINUS_100PPM;
     $display("[%0d] spacing %0d, partner 100 ppm fast, local side 100 ppm slow, %0d cycles", cycle, spacing, cycles);
     rate_match_trial(name, cycles, plusarg_or("marker_phase", phase_default));
+  endtask
+
+  // Equal rates at the reset marker spacing of 4096 codewords, with tx_ready
+  // from a SerDes buffer of 16 words a lane raised again at 4 and back-to-back
+  // frames of 1,200 data blocks with one or two idle blocks between them
+  // The first received marker codeword arrives 1 to 2,000 codewords after the
+  // reset, so alignment takes up to two marker periods and the wait for it
+  // grows to match.
+  task automatic run_rm_serdes_spacing();
+    int cycles;
+    spacing = 4096;
+    cfg_am_spacing = 14'(spacing);
+    rx_marker_shift = plusarg_or("first_marker", random_range(1, 2000));
+    error_mode = 1;
+    background_percent = 30;
+    set_frames(9600, 9600, 1, 2);
+    serdes_depth = plusarg_or("serdes_depth", 16);
+    serdes_raise = plusarg_or("serdes_raise", 4);
+    cycles = plusarg_or("run_cycles", 450000);
+    align_limit = (rx_marker_shift + 2 * effective_spacing()) * 33 * 8 / 5;
+    watchdog_cycles = align_limit + cycles + 30000;
+    $display("[%0d] spacing %0d, first received marker at codeword %0d, SerDes buffers of %0d words raised again at %0d, %0d cycles",
+             cycle, spacing, rx_marker_shift, serdes_depth, serdes_raise, cycles);
+    rate_match_trial("SerDes buffer at the reset spacing", cycles, -1);
   endtask
 
   // Frames of 1,200 data blocks with two idle blocks between them
@@ -3108,6 +3142,7 @@ module pcs_port_tb;
     cycle = 0;
     watchdog_cycles = 60000;
     errors = 0;
+    align_limit = 4000;
     seed_random();
 
     // Traffic source
@@ -3137,6 +3172,7 @@ module pcs_port_tb;
 
     // Receive stream and expected results
     spacing = 8;
+    rx_marker_shift = 0;
     for (int i = 0; i < MAX_BLOCKS; i++) begin
       expected_block[i] = '0;
       block_codeword[i] = 0;
@@ -3333,6 +3369,7 @@ module pcs_port_tb;
       "tx_marker_frames": run_tx_marker_frames();
       "lane_loss": run_lane_loss();
       "rm_paced": run_rm_paced();
+      "rm_serdes_spacing": run_rm_serdes_spacing();
       "rm_ppm_long": run_rm_ppm_long();
       "rm_ppm_short": run_rm_ppm_short();
       "hunt": run_hunt();
