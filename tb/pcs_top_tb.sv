@@ -3531,17 +3531,26 @@ module pcs_top_tb;
   // Latency of frames of 1 to 24 data blocks at equal rates and AM_SPACING 4, with tx_ready from a
   // SerDes buffer of 16 words raised again at a given level, over trials in which every port is
   // released at an offset of its partner's stream. The offsets are spread evenly over the marker
-  // period, or drawn at random from lane words low to high. The worst latency and its marker phase
-  // are reported, and the run fails above the limit.
+  // period, or drawn at random from lane words low to high. The fabric clock's phase can put a port
+  // a lane word off its aim, so a sweep aims again at the offsets it missed, in up to half as many
+  // rounds again. Each measurement starts settle cycles after the ports align, or after their
+  // release when from_release is set, and lasts measure cycles. The worst latency and its marker
+  // phase are reported, and the run fails above the limit.
   task automatic serdes_latency_trials(input string name, input int raise, input int trials, input bit sweep,
-                                       input int low, input int high, input int limit);
-    int period;
-    int rounds;
-    int offsets [4];
-    int phase;
-    int worst;
-    int worst_phase;
-    int worst_offset;
+                                       input int low, input int high, input int limit, input bit from_release,
+                                       input int settle, input int measure);
+    longint released;
+    int     period;
+    int     rounds;
+    int     round;
+    int     offsets [4];
+    int     phase;
+    int     worst;
+    int     worst_phase;
+    int     worst_offset;
+    bit     reached [int];
+    int     waiting [$];
+    string  missed;
     period = 33 * gen_spacing[0];
     rounds = (trials + 3) / 4;
     worst = 0;
@@ -3551,19 +3560,60 @@ module pcs_top_tb;
       serdes_depth[p] = 16;
       serdes_raise[p] = raise;
     end
-    for (int round = 0; round < rounds; round++) begin
-      for (int p = 0; p < 4; p++) begin
-        offsets[p] = sweep ? period * (round + rounds * p) / trials : rand_range(4, low, high);
+    if (sweep) begin
+      for (int i = 0; i < trials; i++) begin
+        reached[period * i / trials] = 1'b0;
       end
+    end
+
+    round = 0;
+    while (round < rounds + (sweep ? rounds / 2 : 0)) begin
+
+      // Aim at the sweep's offsets, then at those still missed
+      if (round < rounds) begin
+        for (int p = 0; p < 4; p++) begin
+          offsets[p] = sweep ? period * (round + rounds * p) / trials : rand_range(4, low, high);
+        end
+      end else begin
+        waiting.delete();
+        foreach (reached[offset]) begin
+          if (!reached[offset]) begin
+            waiting.push_back(offset);
+          end
+        end
+        if (waiting.size() == 0) begin
+          break;
+        end
+        for (int p = 0; p < 4; p++) begin
+          offsets[p] = waiting[(p * waiting.size()) / 4];
+        end
+        $display("%s: round %0d aims again at %0d offsets missed so far", name, round, waiting.size());
+      end
+      round++;
+
       release_at_offsets(offsets);
+      released = core_cycle;
       wait_aligned(4'hF, 4000);
-      wait_core(400);
+
+      // Settle from the release or from alignment
+      if (from_release) begin
+        if (core_cycle - released > longint'(settle)) begin
+          $display("%s: ports aligned %0d cycles after the release, so the measurement starts late", name,
+                   core_cycle - released);
+        end
+        while (core_cycle - released < longint'(settle)) begin
+          @(posedge clk_core);
+        end
+      end else begin
+        wait_core(settle);
+      end
+
       for (int p = 0; p < 4; p++) begin
         latency_worst[p] = 0;
         latency_count[p] = 0;
         latency_on[p] = 1'b1;
       end
-      wait_core(plusarg_or("latency_cycles", 2000));
+      wait_core(measure);
       for (int p = 0; p < 4; p++) begin
         latency_on[p] = 1'b0;
         phase = (marker_starts[p].size() > 0) ? marker_phase(p, marker_starts[p][$]) : -1;
@@ -3577,10 +3627,24 @@ module pcs_top_tb;
           worst_phase = phase;
           worst_offset = release_offset[p];
         end
+        if (reached.exists(release_offset[p])) begin
+          reached[release_offset[p]] = 1'b1;
+        end
       end
     end
+
+    // Results
+    missed = "";
+    foreach (reached[offset]) begin
+      if (!reached[offset]) begin
+        missed = {missed, $sformatf(" %0d", offset)};
+      end
+    end
+    if (missed != "") begin
+      $display("%s: offsets never reached:%s", name, missed);
+    end
     $display("%s: worst latency %0d cycles over %0d trials, transmit markers %0d cycles after received markers, released at lane word %0d",
-             name, worst, 4 * rounds, worst_phase, worst_offset);
+             name, worst, 4 * round, worst_phase, worst_offset);
     $display("FIGURE %s_cycles %0d", name, worst);
     $display("FIGURE %s_phase_cycles %0d", name, worst_phase);
     if (worst > limit) begin
@@ -3605,16 +3669,18 @@ module pcs_top_tb;
     end
     wait_aligned(4'hF, 4000);
     serdes_latency_trials("serdes_latency_16_10", 10, plusarg_or("trials", 48), plusarg_or("sweep", 0) != 0,
-                          plusarg_or("offset_low", 80), plusarg_or("offset_high", 112), 162);
+                          plusarg_or("offset_low", 80), plusarg_or("offset_high", 112), 162, 1'b0, 400,
+                          plusarg_or("latency_cycles", 2000));
     drain_all(1'b1, 300, "SerDes latency");
     report_ports();
   endtask
 
-  // SerDes buffers raised again at 4 words, 64 offsets over the marker period with a core clock of
-  // 970 ps, against the limit of 160 cycles
+  // SerDes buffers raised again at 4 words, all 132 offsets of the marker period with a core clock
+  // of 970 ps, against the limit of 160 cycles. Each measurement starts 1,200 cycles after the
+  // release and lasts 3,200 cycles.
   task automatic run_serdes_latency_sweep();
     real period_saved;
-    allow_time(200000);
+    allow_time(300000);
     period_saved = core_period_ns;
     core_period_ns = 0.970;
     bring_up(4, 1'b1);
@@ -3623,7 +3689,8 @@ module pcs_top_tb;
       start_traffic(p);
     end
     wait_aligned(4'hF, 4000);
-    serdes_latency_trials("serdes_latency_16_4", 4, 64, 1'b1, 0, 131, 160);
+    serdes_latency_trials("serdes_latency_16_4", 4, 132, 1'b1, 0, 131, 160, 1'b1, 1200,
+                          plusarg_or("latency_cycles", 3200));
     drain_all(1'b1, 300, "SerDes latency sweep");
     report_ports();
     core_period_ns = period_saved;
