@@ -55,12 +55,13 @@ package pcs_pkg;
   localparam int RM_MARKER_ENTRIES = 10;
   localparam int RM_TX_GAP_CYCLES = 16;
   // Rules of a steady stream, on the blocks held: low water in entries,
-  // the rest in blocks and cycles
+  // the rest in blocks and cycles, and the long spacing in codewords
   localparam int RM_LOW_LEVEL = 6;
   localparam int RM_OFF_LOW_LEVEL = 9;
   localparam int RM_SPARE_BLOCKS = 4;
   localparam int RM_HIGH_BLOCKS = 60;
-  localparam int RM_TOP_BLOCKS = 64;
+  localparam int RM_SUM_BLOCKS = 72;
+  localparam int RM_LONG_SPACING = 78;
   localparam int RM_WILD_BLOCKS = 96;
   localparam int RM_DRIFT_BLOCKS = 8;
   localparam int RM_FIRST_CYCLES = 96;

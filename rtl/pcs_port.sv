@@ -156,22 +156,23 @@ module pcs_port #(
 
   // Rate matching
   rm_matcher u_rate_match (
-    .clk           (clk_core),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .cfg_rm_enable (rm_enable),
-    .rx_aligned    (sts_aligned),
-    .rx_marker     (cw_valid && cw_first && cw_marker),
-    .tx_marker     (tx_marker),
-    .tx_held       (tx_held),
-    .tx_taken      (tx_taken),
-    .tx_loaded     (tx_loaded),
-    .db_data       (db_data),
-    .db_valid      (db_valid),
-    .rm_data       (rm_data),
-    .rm_valid      (rm_valid),
-    .rm_ready      (rm_ready),
-    .frame_dropped (stat_frame_dropped)
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .cfg_rm_enable  (rm_enable),
+    .cfg_am_spacing (am_spacing),
+    .rx_aligned     (sts_aligned),
+    .rx_marker      (cw_valid && cw_first && cw_marker),
+    .tx_marker      (tx_marker),
+    .tx_held        (tx_held),
+    .tx_taken       (tx_taken),
+    .tx_loaded      (tx_loaded),
+    .db_data        (db_data),
+    .db_valid       (db_valid),
+    .rm_data        (rm_data),
+    .rm_valid       (rm_valid),
+    .rm_ready       (rm_ready),
+    .frame_dropped  (stat_frame_dropped)
   );
 
   // Transmit

@@ -5,6 +5,7 @@ module rm_matcher (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         cfg_rm_enable,
+  input  logic [13:0]  cfg_am_spacing,
   input  logic         rx_aligned,
   input  logic         rx_marker,
   input  logic         tx_marker,
@@ -51,6 +52,9 @@ module rm_matcher (
   logic         average_low;
   logic         average_high;
   logic         stays_low;
+  logic         below_start;
+  logic         below_off_start;
+  logic         above_high;
   logic         stays_high;
   logic         start_ahead;
 
@@ -65,10 +69,17 @@ module rm_matcher (
   logic [11:0]  swing_next;
   logic         swing_wild;
   logic [11:0]  swing_low;
+  logic         long_spacing;
+  logic         gap_edge;
+  logic [11:0]  gap_blocks;
+  logic [11:0]  top_gap_blocks;
+  logic [11:0]  swing_top;
+  logic [11:0]  low_shift;
   logic [11:0]  window_low;
   logic [11:0]  window_high;
   logic [11:0]  window_cycles;
   logic         window_gap;
+  logic         window_end;
   logic         first_window;
   logic [11:0]  last_low;
   logic [11:0]  last_high;
@@ -89,15 +100,22 @@ module rm_matcher (
   logic [11:0]  low_excess_n;
   logic [11:0]  high_excess_n;
   logic [12:0]  floor_offset;
+  logic [12:0]  floor_offset_n;
+  logic [12:0]  water_off;
+  logic [12:0]  water_low;
+  logic [12:0]  water_empty;
   logic [12:0]  top_offset;
+  logic [12:0]  reach_offset;
   logic         steady;
   logic [12:0]  floor_blocks;
   logic [12:0]  top_blocks;
   logic         floor_low;
-  logic         top_near;
+  logic [13:0]  sum_offset;
+  logic [13:0]  sum_blocks;
+  logic         sum_low;
+  logic         sum_over;
   logic         floor_short;
   logic         steady_late;
-  logic         top_full;
   logic         floor_spare;
   logic         top_high;
   logic         swing_low_level;
@@ -323,8 +341,21 @@ module rm_matcher (
     end
   end
 
-  assign stays_low = average_low && corrected < 8'(64 + RM_START_LEVEL);
-  assign stays_high = average_high && corrected > 8'(64 + RM_HIGH_LEVEL);
+  // Compare the corrected level one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      below_start <= 1'b1;
+      below_off_start <= 1'b1;
+      above_high <= 1'b0;
+    end else begin
+      below_start <= corrected < 8'(64 + RM_START_LEVEL);
+      below_off_start <= corrected < 8'(64 + RM_OFF_START_LEVEL);
+      above_high <= corrected > 8'(64 + RM_HIGH_LEVEL);
+    end
+  end
+
+  assign stays_low = average_low && below_start;
+  assign stays_high = average_high && above_high;
 
   // Count blocks held: FIFO, reads in flight and head queue
   always_ff @(posedge clk) begin
@@ -364,7 +395,27 @@ module rm_matcher (
   // SerDes has drained, which the FIFO holds only for a while.
   assign swing_next = swing + 12'(db_valid[0]) + 12'(db_valid[1]) - (transfer ? 12'd2 : 12'd0);
   assign swing_wild = $signed(swing) > $signed(12'(RM_WILD_BLOCKS)) || $signed(swing) < -$signed(12'(RM_WILD_BLOCKS));
-  assign swing_low = swing - {3'd0, drained, 1'b0};
+  assign swing_low = swing + low_shift;
+
+  // Take the received gap out of the swing at long marker spacings
+  // Beyond 77 codewords a marker period outlasts a window, so the windows
+  // close on time and a received gap may stay open through several of them.
+  // The swing then counts the gap's blocks as held, and the floor allows for
+  // the next gap instead. The highs leave the gap's edges out, where the
+  // FIFO is still falling or already refilling.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      long_spacing <= 1'b0;
+    end else begin
+      long_spacing <= cfg_rm_enable && cfg_am_spacing >= 14'(RM_LONG_SPACING);
+    end
+  end
+
+  assign gap_blocks = (long_spacing && gap_open) ? 12'(2 * RM_MARKER_ENTRIES) : 12'd0;
+  assign gap_edge = since_received != '1 || transmit_gap != '0;
+  assign top_gap_blocks = gap_edge ? 12'd0 : gap_blocks;
+  assign swing_top = swing + top_gap_blocks;
+  assign low_shift = gap_blocks - {3'd0, drained, 1'b0};
 
   // Start the windows again after alignment, a stalled or fast transmit
   // side, a swing far beyond any marker gap and SerDes buffer, or a change
@@ -372,29 +423,33 @@ module rm_matcher (
   assign restart = !receiving || since_transfer == 5'd24 || ahead == 9'd256 || swing_wild
                    || (cfg_rm_enable != rm_enable_seen);
 
+  // End a window at a received marker codeword or after 4,095 cycles
+  // At long spacings the windows run on time alone.
+  assign window_end = (rx_marker && !long_spacing) || window_cycles == '1;
+
   // Next state of the swing and its windows
   always_comb begin
     swing_n = swing_next;
     window_low_n = ($signed(window_low) < $signed(swing_low)) ? window_low : swing_low;
-    window_high_n = ($signed(window_high) > $signed(swing)) ? window_high : swing;
+    window_high_n = ($signed(window_high) > $signed(swing_top)) ? window_high : swing_top;
     last_low_n = last_low;
     last_high_n = last_high;
     window_cycles_n = window_cycles + 12'd1;
     first_window_n = first_window;
     if (!rst_n || restart) begin
       swing_n = '0;
-      window_low_n = '0;
-      window_high_n = '0;
+      window_low_n = low_shift;
+      window_high_n = top_gap_blocks;
       last_low_n = '0;
       last_high_n = '0;
       window_cycles_n = '0;
       first_window_n = !receiving;
-    end else if (rx_marker || window_cycles == '1) begin
+    end else if (window_end) begin
       swing_n = '0;
-      window_low_n = '0;
-      window_high_n = '0;
+      window_low_n = low_shift;
+      window_high_n = top_gap_blocks;
       last_low_n = ($signed(window_low) < $signed(swing_low) ? window_low : swing_low) - swing;
-      last_high_n = ($signed(window_high) > $signed(swing) ? window_high : swing) - swing;
+      last_high_n = ($signed(window_high) > $signed(swing_top) ? window_high : swing_top) - swing;
       window_cycles_n = '0;
       first_window_n = 1'b0;
     end
@@ -416,7 +471,7 @@ module rm_matcher (
       recovering <= receiving;
       window_broken <= 1'b0;
       window_gap <= rst_n && rx_aligned && rx_marker;
-    end else if (rx_marker || window_cycles == '1) begin
+    end else if (window_end) begin
       last_clean <= window_clean;
       if (window_clean && last_clean) begin
         recovering <= 1'b0;
@@ -430,15 +485,17 @@ module rm_matcher (
 
   // A window is clean when it runs from one received marker codeword to the
   // next, stays in the last window's range and drifts little
-  assign window_clean = window_gap && rx_marker && !window_broken && !breaks
-                        && $signed(swing) <= $signed(12'(RM_DRIFT_BLOCKS))
-                        && $signed(swing) >= -$signed(12'(RM_DRIFT_BLOCKS));
+  assign window_clean = !window_broken && !breaks
+                        && (long_spacing || (window_gap && rx_marker
+                                             && $signed(swing) <= $signed(12'(RM_DRIFT_BLOCKS))
+                                             && $signed(swing) >= -$signed(12'(RM_DRIFT_BLOCKS))));
 
   // A swing that leaves the last window's range by more than the drift a
-  // window may have breaks the prediction until a whole window has passed
+  // window may have breaks the prediction from the next cycle until a whole
+  // window has passed
   assign breaks = !first_window && last_clean
                   && ($signed(swing_low) < $signed(last_low - 12'(RM_DRIFT_BLOCKS))
-                      || $signed(swing) > $signed(last_high + 12'(RM_DRIFT_BLOCKS)));
+                      || $signed(swing_top) > $signed(last_high + 12'(RM_DRIFT_BLOCKS)));
 
   // Lowest and highest blocks held ahead
   // Seen from the present swing, the extremes of the current and the last
@@ -451,7 +508,7 @@ module rm_matcher (
   // passed. Until that window has seen the decoder's readout ripple, the
   // lowest is taken lower by the ripple's depth.
   assign steady = first_window ? (window_gap && since_received == '1)
-                               : (last_clean && !recovering && !window_broken && !breaks);
+                               : (last_clean && !recovering && !window_broken);
   // Extremes of the last and the present window, from the present window's
   // start. The last window's extremes keep the swing at which they were
   // seen, so the drift of a window, which is mostly where its marker falls
@@ -467,40 +524,65 @@ module rm_matcher (
   assign low_excess_n = (!first_window_n && $signed(window_low_n) < $signed(last_low_n)) ? last_low_n - window_low_n : 12'd0;
   assign high_excess_n = (!first_window_n && $signed(window_high_n) > $signed(last_high_n)) ? window_high_n - last_high_n : 12'd0;
 
+  assign floor_offset_n = {lowest_n[11], lowest_n} - {swing_n[11], swing_n} - {1'b0, low_excess_n}
+                          - ((first_window_n && window_cycles_n < 12'(RM_FIRST_CYCLES)) ? 13'(RM_RIPPLE_BLOCKS) : 13'd0)
+                          - (long_spacing ? 13'(2 * RM_MARKER_ENTRIES) : 13'd0);
+
+  // Low waters as blocks held
+  // Each low water less the floor's next state is registered, so that the
+  // insertion compares the blocks held alone.
   always_ff @(posedge clk) begin
-    floor_offset <= {lowest_n[11], lowest_n} - {swing_n[11], swing_n} - {1'b0, low_excess_n}
-                    - ((first_window_n && window_cycles_n < 12'(RM_FIRST_CYCLES)) ? 13'(RM_RIPPLE_BLOCKS) : 13'd0);
+    floor_offset <= floor_offset_n;
+    water_off <= 13'(2 * RM_OFF_LOW_LEVEL) - floor_offset_n;
+    water_low <= 13'(2 * RM_LOW_LEVEL) - floor_offset_n;
+    water_empty <= -floor_offset_n;
+  end
+
+  always_ff @(posedge clk) begin
     top_offset <= {highest_n[11], highest_n} - {swing_n[11], swing_n} + {1'b0, high_excess_n};
+    reach_offset <= {highest_n[11], highest_n} - {swing_n[11], swing_n};
   end
 
   assign floor_blocks = 13'(held_blocks) + floor_offset;
   assign top_blocks = 13'(held_blocks) + top_offset;
   assign floor_spare = $signed(floor_blocks) > $signed(13'(2 * RM_LOW_LEVEL + RM_SPARE_BLOCKS));
   assign top_high = $signed(top_blocks) > $signed(13'(RM_HIGH_BLOCKS));
-  assign top_full = $signed(top_blocks) > $signed(13'(RM_TOP_BLOCKS));
 
-  // Deletion takes its comparisons and the steady state one cycle late, as
-  // does the choice of low water. When the swing spans nearly the whole
-  // FIFO, the low water gives way to the high water by one entry.
+  // Floor and reach together
+  // When the swing spans more than the FIFO leaves for both margins, the
+  // rules keep the floor as far above empty as the reach is below the
+  // FIFO's room. The reach is the top without the counted trend.
+  always_ff @(posedge clk) begin
+    sum_offset <= {floor_offset[12], floor_offset} + {reach_offset[12], reach_offset};
+  end
+
+  assign sum_blocks = {6'd0, held_blocks, 1'b0} + sum_offset;
+
+  // Take the comparisons for deletion and the low water one cycle late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_level <= 1'b0;
       high_level <= 1'b0;
-      top_near <= 1'b0;
+      sum_low <= 1'b1;
+      sum_over <= 1'b0;
       floor_short <= 1'b1;
       steady_late <= 1'b0;
     end else begin
       spare_level <= floor_spare;
       high_level <= top_high;
-      top_near <= top_full;
+      sum_low <= first_window || $signed(sum_blocks) < $signed(14'(RM_SUM_BLOCKS));
+      sum_over <= first_window || $signed(sum_blocks) > $signed(14'(RM_SUM_BLOCKS + 2));
       floor_short <= floor_low;
       steady_late <= steady;
     end
   end
 
-  assign floor_low = $signed(floor_blocks) < (!cfg_rm_enable ? $signed(13'(2 * RM_OFF_LOW_LEVEL))
-                                              : top_near ? $signed(13'(2 * RM_LOW_LEVEL - 2))
-                                              : $signed(13'(2 * RM_LOW_LEVEL)));
+  // Low water of the floor
+  // With the floor and the reach summing above the FIFO's room, insertion
+  // waits for a floor below empty.
+  assign floor_low = $signed({6'd0, held_blocks}) < $signed(!cfg_rm_enable ? water_off
+                                                          : sum_low ? water_low
+                                                          : water_empty);
   assign swing_low_level = floor_low;
 
   // Compare the level with the rate-matching thresholds
@@ -510,14 +592,14 @@ module rm_matcher (
   // window before its received gap has passed.
   assign room = level < 6'(RM_ENTRIES);
   assign drop_start = level >= 6'(RM_DROP_LEVEL);
-  assign level_low = corrected < (cfg_rm_enable ? 8'(64 + RM_START_LEVEL) : 8'(64 + RM_OFF_START_LEVEL));
+  assign level_low = cfg_rm_enable ? below_start : below_off_start;
   assign low_level = steady ? swing_low_level : (first_window || level_low);
   // Hold deletion while a received gap empties the FIFO
   // The writes pause for about 20 cycles after a received marker, and the
   // level falls by 10 entries and the readout ripple. A deletion then takes
   // the margin that keeps the head queue from running dry.
   assign delete_enable = cfg_rm_enable && since_received == '1
-                         && (steady_late ? (!floor_short && (high_level || spare_level)) : stays_high);
+                         && (steady_late ? (!floor_short && ((high_level && sum_over) || spare_level)) : stays_high);
 
   // Read side
   rm_compactor u_compactor (
