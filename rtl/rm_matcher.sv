@@ -55,6 +55,15 @@ module rm_matcher (
   logic         below_start;
   logic         below_off_start;
   logic         above_high;
+  logic [7:0]   corrected_base_n;
+  logic         gap_open_n;
+  logic         read_late;
+  logic         below_start_kept;
+  logic         below_start_read;
+  logic         below_off_kept;
+  logic         below_off_read;
+  logic         above_high_kept;
+  logic         above_high_read;
   logic         stays_high;
   logic         start_ahead;
 
@@ -280,6 +289,19 @@ module rm_matcher (
   // transmit side can delay the close past the next received marker, so a
   // received marker since the transmit marker cancels the close. Before the
   // start the transmit marker group reads nothing and closes the gap at once.
+  always_comb begin
+    gap_open_n = gap_open;
+    if (!rx_aligned || !transmit_running || !cfg_rm_enable) begin
+      gap_open_n = 1'b0;
+    end else if (rx_marker) begin
+      gap_open_n = 1'b1;
+    end else if (tx_marker && !started) begin
+      gap_open_n = 1'b0;
+    end else if (transmit_gap == 5'd1 && !tx_held && !received_late) begin
+      gap_open_n = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap_open <= 1'b0;
@@ -302,15 +324,7 @@ module rm_matcher (
       end else if (rx_marker) begin
         received_late <= 1'b1;
       end
-      if (!rx_aligned || !transmit_running || !cfg_rm_enable) begin
-        gap_open <= 1'b0;
-      end else if (rx_marker) begin
-        gap_open <= 1'b1;
-      end else if (tx_marker && !started) begin
-        gap_open <= 1'b0;
-      end else if (transmit_gap == 5'd1 && !tx_held && !received_late) begin
-        gap_open <= 1'b0;
-      end
+      gap_open <= gap_open_n;
     end
   end
 
@@ -341,18 +355,37 @@ module rm_matcher (
     end
   end
 
-  // Compare the corrected level one cycle late
+  // Compare the corrected level from registers
+  // The next corrected level is taken without this cycle's read and
+  // compared twice, as it stands and one entry lower, so that the read
+  // registered beside it picks the compare of the corrected level itself,
+  // but in the cycle after cfg_rm_enable changes.
+  assign corrected_base_n = 8'd64 + 8'(level) + 8'(commit) + (gap_open_n ? 8'(RM_MARKER_ENTRIES) : 8'd0)
+                            - (cfg_rm_enable ? 8'((18'(behind) * 18'd155) >> 11) : 8'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      below_start <= 1'b1;
-      below_off_start <= 1'b1;
-      above_high <= 1'b0;
+      read_late <= 1'b0;
+      below_start_kept <= 1'b1;
+      below_start_read <= 1'b1;
+      below_off_kept <= 1'b1;
+      below_off_read <= 1'b1;
+      above_high_kept <= 1'b0;
+      above_high_read <= 1'b0;
     end else begin
-      below_start <= corrected < 8'(64 + RM_START_LEVEL);
-      below_off_start <= corrected < 8'(64 + RM_OFF_START_LEVEL);
-      above_high <= corrected > 8'(64 + RM_HIGH_LEVEL);
+      read_late <= rd_en;
+      below_start_kept <= corrected_base_n < 8'(64 + RM_START_LEVEL);
+      below_start_read <= corrected_base_n < 8'(64 + RM_START_LEVEL + 1);
+      below_off_kept <= corrected_base_n < 8'(64 + RM_OFF_START_LEVEL);
+      below_off_read <= corrected_base_n < 8'(64 + RM_OFF_START_LEVEL + 1);
+      above_high_kept <= corrected_base_n > 8'(64 + RM_HIGH_LEVEL);
+      above_high_read <= corrected_base_n > 8'(64 + RM_HIGH_LEVEL + 1);
     end
   end
+
+  assign below_start = read_late ? below_start_read : below_start_kept;
+  assign below_off_start = read_late ? below_off_read : below_off_kept;
+  assign above_high = read_late ? above_high_read : above_high_kept;
 
   assign stays_low = average_low && below_start;
   assign stays_high = average_high && above_high;
