@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 # Build folder, build/vport/verilator unless BUILD_DIR names another
 build=${BUILD_DIR:-build/vport/verilator}
 # A run joined to others by + (reset+spacing_relock) runs them in turn in one simulation
-runs=(workload uncorrectable long_frames+rm_ppm_long+rm_ppm_slow small_frames+rm_ppm_short burst+rm_paced skew marker_loss+hunt random_errors reset+spacing_relock rm_off+rm_off_equal tx_marker_frames lane_loss)
+runs=(workload uncorrectable long_frames+rm_ppm_long+rm_ppm_slow small_frames+rm_ppm_short burst+rm_paced+rm_serdes_spacing skew marker_loss+hunt random_errors reset+spacing_relock rm_off+rm_off_equal tx_marker_frames lane_loss)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
