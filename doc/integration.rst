@@ -362,8 +362,9 @@ It loses no frame at equal rates with ``tx_ready`` paced evenly or from a
 SerDes buffer that drops ``tx_ready`` when it is full and raises it again
 at most 10 words below its top. A buffer of 16 words raised again at 4
 swings the FIFO across nearly all of its room, and frames can still be
-lost by overflow with it at some release offsets and marker phases; a
-transmit side that takes words faster than the line rate, as after a stall
+lost with it at equal rates after a port reset at some release offsets and
+in rare long runs at long marker spacings, and with the partner 100 ppm
+fast at some marker phases; a transmit side that takes words faster than the line rate, as after a stall
 of any length, can also cut a frame by an underrun (interface specification, section Rate matching). Bursty ``tx_ready`` also
 adds to the latency (interface specification, section Latency).
 

@@ -282,15 +282,23 @@ periods did. Elsewhere they follow a corrected level.
   deletion, drops and the hunt leave it alone. The low swing is the swing
   less two blocks for each entry of the drain count, since the FIFO holds
   the blocks of the words that the SerDes has drained only until the
-  SerDes takes them again in a burst.
+  SerDes takes them again in a burst. The high swing is the swing itself.
+* Long spacing. With ``cfg_am_spacing`` at 78 codewords or more and
+  ``cfg_rm_enable`` at 1, a marker period outlasts a window, and a received
+  marker gap can stay open through several windows. The low and the high
+  swing then count the 20 blocks of an open gap (rule Corrected level) as
+  held. The high swing leaves them out for 31 cycles after the received
+  marker codeword counts and from the transmit marker group until the gap
+  closes, while the FIFO is still falling or already refilling.
 * Windows. A window runs from one received marker codeword to the next, or
   for 4,095 cycles without one, and keeps its lowest low swing and its
-  highest swing. A window is clean when it runs from one received marker
-  codeword to the next, ends within 8 blocks of the swing at its start, and
-  stays within 8 blocks of the last window's lowest and highest values. The
-  windows start again while ``sts_aligned`` is 0 and until the first marker
-  codeword or block after alignment, when the transmit side stalls or is
-  fast, when the swing passes 96 blocks either way, and when
+  highest high swing. At a long spacing every window runs for 4,095 cycles.
+  A window is clean when it stays within 8 blocks of the last window's
+  lowest and highest values and, below a long spacing, runs from one
+  received marker codeword to the next and ends within 8 blocks of the swing
+  at its start. The windows start again while ``sts_aligned`` is 0 and until
+  the first marker codeword or block after alignment, when the transmit side
+  stalls or is fast, when the swing passes 96 blocks either way, and when
   ``cfg_rm_enable`` changes.
 * Floor and top. Seen from the present swing, the lowest and highest values
   of the present window and of the last one give the floor and the top:
@@ -299,12 +307,15 @@ periods did. Elsewhere they follow a corrected level.
   below the last one's lowest or above its highest, the excess counts
   twice. In the first window after alignment, which starts at a received
   marker codeword since decoding starts at one, only that window counts,
-  and for its first 96 cycles the floor is taken 4 blocks lower.
+  and for its first 96 cycles the floor is taken 4 blocks lower. At a long
+  spacing the floor is taken 20 blocks lower, for the next received gap.
+  The reach is the top without the excess.
 * Steady stream. The floor and the top rule in the first window after
   alignment from 31 cycles after its marker codeword, and in a window that
-  follows a clean one while the swing stays within 8 blocks of that
-  window's lowest and highest values. After the windows start again for
-  any cause but alignment, two clean windows in a row are needed first.
+  follows a clean one until the cycle after the swing first goes more than 8
+  blocks beyond that window's lowest or highest value. After the windows
+  start again for any cause but alignment, two clean windows in a row are
+  needed first.
 * Corrected level. Outside a steady stream the rules compare a corrected
   level with 16 entries (start level and low water) and 17 (high water).
   The corrected level is the level plus 10 entries while a received marker
@@ -337,14 +348,17 @@ clock with frames of up to 1,200 data blocks and two idle blocks between
 them, and loses no frame at equal rates with ``tx_ready`` paced evenly or
 from a SerDes buffer drained at the line rate and raised again at most 10
 words below its top. A buffer of 16 words raised again at 4, 12 words of
-hysteresis, makes the blocks held swing by about 56 of the 72 blocks that
-the FIFO and the head queue hold, and frames can still be lost by overflow
-with it: at about one release offset in 64 with back-to-back frames of
-1,200 data blocks, and with the partner 100 ppm fast at some marker
-phases. A transmit side that takes words faster than the line rate, as
-while a SerDes catches up after a stall of any length with ``tx_ready``
-held at 1, can also cut a frame by an underrun. These are listed misses of
-the design.
+hysteresis, makes the blocks held swing by about 58 of the 72 blocks that
+the FIFO and the head queue hold, and frames can still be lost with it at
+equal rates: after a port reset, at about one release offset in 64 with
+back-to-back frames of 1,200 data blocks, since the windows recorded while
+the write side's hunt discards a frame misplace the stream's swing; and by
+an underrun in about one long run in 16 at marker spacings of 240 codewords
+and more. With the partner 100 ppm fast, and where the marker order
+crosses, it also loses frames at some marker phases. A transmit side that
+takes words faster than the line rate, as while a SerDes catches up after a
+stall of any length with ``tx_ready`` held at 1, can also cut a frame by an
+underrun. These are listed misses of the design.
 
 Blocks that rate matching makes up itself are fill blocks. A fill block is
 an idle block, or a local fault ordered set while the link is down (rule
@@ -353,30 +367,35 @@ Local fault). The local fault ordered set is the 66-bit control block of type
 ``66'h0000000000400012D`` with the sync header in bits [1:0].
 
 * Start. After reset, and after an underrun, the transmit side sends fill
-  blocks until the floor reaches low water in a steady stream (12 blocks,
-  or 18 with ``cfg_rm_enable`` at 0), or the corrected level reaches the
-  start level otherwise. In the first window
+  blocks until the floor reaches low water in a steady stream (rule
+  Insertion, or 18 blocks with ``cfg_rm_enable`` at 0), or the corrected
+  level reaches the start level otherwise. In the first window
   after alignment nothing starts before the stream is steady.
 * Insertion. With ``cfg_rm_enable`` and ``sts_aligned`` at 1, while no
   packet is open after the last block chosen for transmission, a pair of
   fill blocks is sent in place of a FIFO read. In a steady stream that is
-  while the floor is below low water: 12 blocks, or 10 while the top stood
-  above 64 blocks in the cycle before. Otherwise it is while the last
+  while the floor is below low water: 12 blocks, or 0 blocks while the floor
+  and the reach stood at 72 blocks or more together in the cycle before,
+  outside the first window after alignment. The FIFO and the head queue hold
+  about 72 blocks, so the second low water keeps the floor as far above
+  empty as the reach stands below full. Otherwise it is while the last
   window's average and the corrected level are both below 16 entries, or
   while a start block is at the head and the corrected level is below 16.
   Fill blocks can therefore follow a terminate or error block at once.
 * Deletion. With ``cfg_rm_enable`` at 1, idle blocks are deleted as entries
   move from the FIFO into the head queue, and the gap is closed. When the
   stream was steady in the cycle before, that is while in that cycle the
-  floor stood at low water or above and either above 16 blocks or the top
-  above 60. Otherwise it is while the last window's average and the corrected level
-  are both above 17 entries. An idle block is deleted only once the block
-  after it has been read, whatever that block is, and only while at least
-  four blocks stay queued or on their way. At most two blocks are deleted
-  a cycle. Deletion is held for 31 cycles after each received marker
-  codeword counts, while its gap empties the FIFO. While deletion is
-  enabled the head queue reads one entry further ahead, because at the
-  full transfer rate the reads only just keep up.
+  floor stood at low water or above and either above 16 blocks, or the top
+  above 60 blocks with the floor and the reach above 74 together, or in the
+  first window after alignment, the top above 60 alone. Otherwise it is
+  while the last window's average and the corrected level are both above 17
+  entries. An idle block is deleted only once the block after it has been
+  read, whatever that block is, and only while at least four blocks stay
+  queued or on their way. At most two blocks are deleted a cycle. Deletion
+  is held for 31 cycles after each received marker codeword counts, while
+  its gap empties the FIFO. While deletion is enabled the head queue reads
+  one entry further ahead, because at the full transfer rate the reads only
+  just keep up.
 * Drop. A frame whose start block arrives while the FIFO is full is
   discarded whole, up to and including the next terminate or error block,
   and ``stat_frame_dropped`` pulses once. While a dropped frame passes, a
@@ -499,11 +518,14 @@ A SerDes that releases words in bursts adds to the latency. With
 ``tx_ready`` from a SerDes buffer of 16 words a lane that raises
 ``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles at
 equal rates (seed 1), and run ``serdes_latency`` of the top testbench gives
-160 to 162 cycles at seeds 1 to 3 (phases of 126 to 130 cycles). Raised
+161 to 162 cycles at seeds 1 to 3 (phases of 127 to 149 cycles). Raised
 again at 4 words, the 64 phases give up to 167 cycles (phase 154), and run
-``serdes_latency_sweep`` of the top testbench gives 162 to 163 cycles at
-seeds 1 to 3 (phases of 146 and 134 cycles, core period 970 ps). Every figure above 160 cycles misses
-the requirement and is a listed miss.
+``serdes_latency_sweep`` of the top testbench, over all 132 release offsets
+of a marker period, gives 162 to 163 cycles at seeds 1 to 4 (phase 151,
+core period 970 ps). A measurement of that case outside the testbench gave
+up to 170 cycles at phases of 155 to 158, which the run does not
+reproduce, so 170 cycles stands as the worst figure for this buffer. Every
+figure above 160 cycles misses the requirement and is a listed miss.
 
 Top level ``pcs_top``
 ---------------------

@@ -284,13 +284,21 @@ the SerDes pacing. Start and insertion keep the floor at 12 blocks, which
 the port's sweeps need (10 and 8 blocks cut frames at 200 ppm), and
 deletion acts above a floor of 16 or a top of 60 blocks. The FIFO and the
 head queue hold 72 blocks, and with the 16/4 buffer the swing spans about
-56 of them, so that case keeps only a few blocks of margin at each end.
-The stream counts as steady from 31 cycles into the first window after
-alignment, which starts at a marker codeword, and after a clean window,
-one that runs from marker to marker and stays within 8 blocks of the last
-one's range; after a stall, a fast transmit side, a wild swing or a change
-of ``RM_CTRL``, two clean windows are needed (``runs/rate_match.rst``,
-section Sixth design).
+58 of them, so that case keeps only a few blocks of margin at each end.
+Where the floor and the reach (the top without the excess of the present
+window) stand at 72 blocks or more together, insertion waits for a floor
+of 0 and deletion on the top needs them above 74, so that the floor stays
+as far above empty as the reach stays below full. The stream counts as
+steady from 31 cycles into the first window after alignment, which starts
+at a marker codeword, and after a clean window, one that runs from marker
+to marker and stays within 8 blocks of the last one's range; after a
+stall, a fast transmit side, a wild swing or a change of ``RM_CTRL``, two
+clean windows are needed. At marker spacings of 78 codewords and more a
+marker period outlasts a window of 4,095 cycles, so the windows end on
+time and a window is clean when it stays within 8 blocks of the last
+one's range; the 20 blocks of an open received gap then count as held in
+the swing, and the floor is taken 20 blocks lower for the next gap
+(``runs/rate_match.rst``, sections Sixth design and Seventh design).
 
 Stalled or fast transmit side. The gap correction assumes that the transmit
 markers keep their period, so the gap stays closed from 24 cycles without a

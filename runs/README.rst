@@ -171,8 +171,8 @@ Records
 * ``rate_match.rst``: four designs of the rate matcher against frames lost
   with a paced ``tx_ready`` and at 200 ppm, and the hunt after a loss of
   alignment; the fourth is commit d5792e0 (port testbench runs only). Two
-  trials of a fifth, swing-tracking design against the underruns of issue
-  26, not kept, with the second's RTL in ``rate_match_tracker.diff``.
+  trials of a fifth, swing-tracking design against underruns inside
+  frames, not kept, with the second's RTL in ``rate_match_tracker.diff``.
 * ``whole_run_4.rst``: the trial whole run of 6d37205, which found the
   bench's run count, an ECO stitch through a shared buffer and a 0.7 ps lane
   miss at the top, each mended (port-trial-11, top-trial-10, top-route-19),
@@ -183,8 +183,8 @@ Records
   their fixes: one stopped in the top's clock tree, the other signed off
   the partition and stopped at change A's patch (port-route-17 to -21,
   top-route-21 and -22, port-signoff-11).
-* ``whole_run_5.rst``: two trial whole runs of the rate matcher of issue
-  26; revision a's setup miss through the deletion path that 36e6ae9
+* ``whole_run_5.rst``: two trial whole runs of the swing-tracking rate
+  matcher; revision a's setup miss through the deletion path that 36e6ae9
   answers, and its miss through the insertion path on 36e6ae9's layout,
   with the base partition signed off (port-signoff-12, port-eco-a-7), and
   the layout trial of 88e0b05 whose revision a passes the command's slack,

@@ -448,3 +448,23 @@ in place of 0.55 s.
 ::
 
   [23006] FAIL fast transmit side: 0 frames dropped, 4 cut, 0 continued after an error block, 0 drop pulses
+
+Windows on time at long spacings
+--------------------------------
+
+The partition's draw on commit 768109b leaves survivors 21, 95 and 99 (CI
+run of that commit: 29 of 30 and 18 of 20 caught, as the command's
+``mutants`` group reports them). Numbers 21 and 95 are the
+``ram_2p_64x64`` and ``dec_chien_forney`` survivors above. Number 99 is
+the control mutant ``window_cycles == '1`` stuck at 0 in ``window_end`` of
+``rm_matcher``: the windows then never end on time, so at marker spacings
+of 78 codewords and more no window closes, the stream never counts as
+steady and the corrected level rules throughout. No run of the sign-off
+list uses a long spacing with a SerDes-paced ``tx_ready``. The port bench
+run ``rm_serdes_spacing`` (spacing 4,096, a 16-word SerDes buffer raised
+again at 4) fails on it: a build of the port testbench with the mutant
+written into the RTL cut a frame at the reset spacing at seed 1, where the
+unchanged RTL passes seeds 1 to 12. That run takes 14 to 23 seconds, and
+the sign-off list's runs must stay under 40 seconds together, so it runs
+in the default list of ``tests/run_port_bench.sh`` and by name, and the
+mutant stays a survivor of the command's draw.

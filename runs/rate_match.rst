@@ -104,7 +104,7 @@ Not run: the sweeps at seeds 2 and 3, and the partner-slow variants of
 Fifth design: swing tracking (trial, not kept)
 ----------------------------------------------
 
-Issue 26's faults share one cause. The corrected level adds the 10
+The faults of the reworked matcher share one cause. The corrected level adds the 10
 entries of a received marker gap as soon as the marker counts, while the
 level itself falls over the next 20 cycles, and the decoder's readout and
 the transmit side's bursts take it 5 to 7 entries lower still. Traces of
@@ -148,9 +148,9 @@ Port bench list with ``rm_ppm_slow`` and        10 of 12       12 of 12
 Workload latency                                150            148
 ==============================================  =============  =============
 
-The copy of the bench reproduced only one of the issue's cases on
+The copy of the bench reproduced only one of the reported cases on
 fd9a3dc, so the upper rows show no regression rather than a repair. The
-issue's own cases are the new bench runs ``rm_ppm_slow``,
+reported cases themselves are the new bench runs ``rm_ppm_slow``,
 ``rm_off_equal``, ``rm_offsets``, ``serdes_offsets``, ``serdes_latency``
 and ``serdes_latency_sweep``, which fail on fd9a3dc.
 
@@ -255,7 +255,7 @@ seeds 1 to 3                                    seed 2 (1 of 64 releases)       
 Port sweeps: 16/4 and 16/10 over 132 phases,    555 of 555 pass
 rate matching off (96), +-100 ppm (40),
 partner slow over 300,000 cycles (12), the
-issue's cases (143)
+reported cases (143)
 ``tx_marker_frames``, 64 phases, 16/4           3 frames cut with the partner       frames lost at equal rates
                                                 fast, 1 in the crossing case        (phases 148 to 204)
 Workload latency, port (top)                    147 to 149 (149)                    149 to 150
@@ -282,3 +282,119 @@ can lie beyond the top that the last two windows show. With frames of
 an idle to take, so a start a few blocks high stays high. The stall cases
 fail where the transmit side runs faster than the line for several
 marker periods after the stall while each window still looks clean.
+
+Seventh design: windows on time at long spacings, floor and reach apart
+-----------------------------------------------------------------------
+
+With ``tx_ready`` from a SerDes buffer of 16 words raised again at 4, the
+sixth design still lost frames by overflow at equal rates, most often at
+the reset spacing of 4,096 codewords. Port run ``rm_serdes_spacing`` (spacing
+4,096, back-to-back frames of 1,200 data blocks with one or two idles, the
+first marker 1 to 2,000 codewords after reset, 450,000 cycles) fails seeds
+1 and 5 of 1 to 8 on 19cb4f0. At 78 codewords and more a marker period
+outlasts a window of 4,095 cycles, so no window ran from marker to marker,
+none was clean and the corrected level ruled throughout; its start level
+and high water hold the level near 16 entries, and a SerDes hold of 12
+words (14.5 entries) on top of it and the ripple reached the 32 entries.
+At short spacings a hold that meets the top of the marker swing only every
+few periods lay beyond the top of the last two windows.
+
+The design ends windows on time at a long spacing, counts the 20 blocks of
+an open received gap as held there (taken off the high swing at the gap's
+edges) and takes the floor 20 blocks lower for the next gap, and keeps the
+floor and the reach (the top without the present window's excess) apart:
+where they stand at 72 blocks or more together, insertion waits for a
+floor of 0 and deletion on the top needs them above 74. Each trial below
+ran the project's port and top lists and sweeps in a copy of the port
+testbench; the layout trials are of the partition and revision a, with
+the ECO stage's threshold-voltage swaps.
+
+=====  ===============================================  ================================================
+Trial  Change                                           Result
+=====  ===============================================  ================================================
+1, 2   Gap-corrected swing in every window, and the     losses at medium spacings and just after
+       level centred between floor and top              alignment; not kept
+3      Windows on time and the gap taken out of the     spacing 4,096 clean; revision a 3.7 ps and
+       swing at long spacings, floor and reach summed   30.5 ps short after the swaps in two layout
+                                                        trials, on paths through the long-spacing
+                                                        flag, the breaks of the prediction and the
+                                                        corrected-level compares
+4      Low water of 8 blocks in the first window        underruns just after alignment; not kept
+5      Windows started again after the write side's     rate-matching-off sweeps lose frames; not kept
+       hunt, gap correction in the blind window
+6      Breaks act on insertion from the next cycle;     layout trial: base +17.5 ps setup, +10.2 ps
+       corrected-level compares one cycle late          hold; revision a +17.1 ps and +10.2 ps after
+       (465e8bb)                                        5 swaps (slack, electrical and frozen pass);
+                                                        top run ``interrupts`` cuts a frame at seed 1
+7      Sum limit 75 in place of 72                      overflow in one long run at 4,096, and
+                                                        ``serdes_offsets`` at seed 6; not kept
+8      Compares of the corrected level from registers   ``interrupts`` passes at seed 1; a probe found
+       in their own cycle (768109b)                     the compares equal to the corrected level's
+                                                        in every cycle of the port list
+=====  ===============================================  ================================================
+
+In trial 6, after the stall on port 1 and the testbench's 1,500 cycles at
+the full transmit rate, the level rose from 15 to 31 entries within 40
+cycles of the return to line-rate pacing, and a frame was dropped after
+the drop flag had been cleared; trial 8 judges the corrected level of the
+same cycle again, as the sixth design did, with the compare itself taken
+from registers: the next corrected level without the cycle's read is
+compared as it stands and one entry lower, and the registered read picks
+one.
+
+Runs of 768109b in builds of the project's testbenches (top runs by name,
+each at its seed), and sweeps in a copy of the port testbench on the trial
+RTL of these rules:
+
+==============================================  ==================================  ==========================
+Run                                             768109b                             19cb4f0 (main before)
+==============================================  ==================================  ==========================
+Port list with ``rm_serdes_spacing``, seed 1    all pass                            ``rm_serdes_spacing``
+                                                                                    fails
+``rm_serdes_spacing``, seeds 1 to 12            all pass                            seeds 1 and 5 of 1 to 8
+                                                                                    fail
+Top list, seeds 1 to 3                          all pass but ``rate_match`` at      the same
+                                                seed 2
+``serdes_offsets``, seeds 1 to 6                1 of 64 releases at seeds 2, 4      1 of 64 at seeds 2, 4, 5
+                                                and 5; behind ``port_reset`` 1 at   and 6
+                                                seed 1
+``rm_offsets``, seeds 4 to 6                    all pass                            all pass
+``rate_match``, seeds 1 to 60                   seeds 2, 4, 42, 55 and 57 fail      the same five seeds
+``interrupts``, seeds 1 to 12                   seeds 9 and 12 fail                 seeds 9 and 12 fail
+Sweep: spacing 4,096, 16/4, 8 seeds             8 clean                             6 clean
+Sweep: spacings 80 to 256, 16/4, 12 runs        11 clean (an underrun at 240)       9 clean
+Sweep: spacing 4,096, 16/4, 16 seeds            15 clean (an underrun after
+                                                324,000 cycles)
+Sweep: spacings 78 to 2,048, 16/10, even        36 of 36                            spacing 78 with 16/4
+pacing and 16/4                                                                     loses frames
+Sweep: spacing 4,096 with +-100 ppm, 16/10      16 of 16
+with ppm, rate matching off
+Sweeps at short spacings (16/4 and 16/10        all pass                            all pass
+over 132 phases, rate matching off, +-100
+ppm, the reported cases)
+``tx_marker_frames``, 64 phases, 16/4           3 frames cut with the partner       the same
+                                                fast, 1 in the crossing case
+Workload latency, port (top)                    147 to 149 (149)                    147 to 149 (149)
+``tx_marker_frames``, 8 phases: equal, fast,    151 to 153, 158 to 160, 155 to 157  the same
+slow
+``tx_marker_frames``, 64 phases: equal, fast,   161, 166, 160                       the same
+slow
+16/10 buffer: 64 phases; top                    164; 161 to 162 (phases 127 to      164; 160 to 162
+``serdes_latency``, seeds 1 to 3                149)
+16/4 buffer: 64 phases; top                     167 (phase 154); 162 to 163         167; 163 at seeds 1 to 4
+``serdes_latency_sweep`` over 132 offsets,      (phase 151)
+seeds 1 to 4
+==============================================  ==================================  ==========================
+
+The main-before column gives the runs of the sixth design's commits
+(676361b to 88e0b05, whose rules give equal runs) and of 19cb4f0 for the
+new bench runs; blank cells were not run there. A port reset
+still loses a frame at about one release offset in 64 with the 16/4
+buffer: after the reset the write side's hunt discards up to a 1,200-block
+frame while the swing counts those blocks, so the windows recorded during
+the hunt misplace the first frame's start, and one or two idles per
+frame cannot bring it back. Trial 5 answered that and broke the sweeps
+with rate matching off. The underruns at long spacings come from the
+drain count, which undercounts by about 2.5 words at the end of a SerDes
+catch-up, against a margin of 4 to 8 blocks left by a swing of about 58 of
+the 72 blocks that the FIFO and the head queue hold.

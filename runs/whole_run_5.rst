@@ -1,5 +1,5 @@
-Trial whole runs of the rate matcher of issue 26
-================================================
+Trial whole runs of the swing-tracking rate matcher
+===================================================
 
 Two runs of ``make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6`` started
 from clean clones with empty build folders, each beside a CI run, with the
