@@ -385,10 +385,13 @@ engine is three quarters of it. Its placed count is twice its synthesized
 count because of the port and hold buffers.
 
 The figures above are those of the freeze at 306974a. In the whole run of
-commit a36319c the partition synthesizes to 63,128 cells and places
-71,276, and the top's own logic synthesizes to 5,570 and places 8,951,
-since its hold repair no longer pads lane nets (180 hold buffers against
-3,125). The core then places 294,055 cells, 0.8% under the planned size.
+commit 768109b the partition synthesizes to 65,974 cells and places
+74,025, and the top's own logic synthesizes to 5,526 and places 8,999,
+since its hold repair no longer pads lane nets. The core then places
+305,099 cells, 3.0% over the planned size; the rate matcher's rework adds
+about 2,850 cells to each partition, and the partition's cells fill 46.90%
+of its free area against the 46% of the specification (run record Whole
+run of the seventh rate matcher).
 
 The tables give the synthesized cells of each unit instance. They come from
 a synthesis that keeps the hierarchy, whose sums lie 0.14% (partition) and

@@ -90,6 +90,11 @@ port-eco-a-7      36e6ae9  sign-off        -25.5     -1.69 ns  +9.6   -         
 port-eco-a-8      88e0b05  ECO checks      +13.4     0         +9.5   -         -     2 added, 163 resized (slack, electrical, frozen PASS)
 top-trial-11      88e0b05  final views     +62.1     0         +2.7   -         -     not recorded (slack, electrical PASS)
 top-eco-b-7       88e0b05  ECO checks      +62.0     0         +2.7   -         -     slack, electrical, frozen PASS
+port-trial-12     465e8bb  ECO checks      +17.1     0         +10.2  -         -     base +17.5; 5 resized in revision a (slack, electrical, frozen PASS)
+port-signoff-13   768109b  sign-off        +32.5     0         +9.3   -         0     10,348 (74,025 cells, 46.90%), PASS
+port-eco-a-9      768109b  sign-off        +12.5     0         +9.3   -         0     2 added, 44 resized, PASS
+top-signoff-11    768109b  sign-off        +44.7     0         +3.3   -         26    1,193 (8,999 cells, own), OPEN on 'tool:' rows
+top-eco-b-8       768109b  sign-off        +44.3     0         +3.5   -         26    74 added, 27 removed, OPEN on 'tool:' rows
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -189,3 +194,9 @@ Records
   with the base partition signed off (port-signoff-12, port-eco-a-7), and
   the layout trial of 88e0b05 whose revision a passes the command's slack,
   electrical and frozen checks (port-eco-a-8).
+* ``whole_run_6.rst``: the whole run of 768109b, the seventh rate matcher:
+  both partition revisions signed off, the top open on the command's two
+  'tool:' rows alone, every proof and own check passing but the
+  partition's utilization (46.90% against 46%) (port-signoff-13,
+  port-eco-a-9, top-signoff-11, top-eco-b-8), and the stopped start on
+  465e8bb.

@@ -468,3 +468,19 @@ unchanged RTL passes seeds 1 to 12. That run takes 14 to 23 seconds, and
 the sign-off list's runs must stay under 40 seconds together, so it runs
 in the default list of ``tests/run_port_bench.sh`` and by name, and the
 mutant stays a survivor of the command's draw.
+
+The top's draw on commit 768109b leaves survivors 95 and 99, both control
+mutants (30 of 30 and 18 of 20 caught). Number 99 is the ``top_ahb``
+survivor above. Number 95 is ``transmit_gap != '0`` stuck at 1 in the
+logic of ``transmit_gap`` in ``rm_matcher`` (port 0): the count then runs
+on past 0 and wraps, so it is 0 in one cycle of 32 only. Its gap close at
+a count of 1 still needs ``received_late`` at 0, which the next received
+marker sets and only a transmit marker clears, so below the long spacing
+the received gap opens and closes as before. At spacings of 78 codewords
+and more the count is the second term of the high swing's gap edge, which
+then stands nearly always, so the high swing never counts the open gap's
+20 blocks. A build of the port testbench with the mutant written into the
+RTL passes the whole default list at seed 1 and ``rm_serdes_spacing`` at
+seeds 2 to 9, so no run of either testbench shows that rule of the high
+swing to matter; that is a weakness of the testbenches, listed as pending
+row ``top_mutant_95``.

@@ -88,89 +88,94 @@ the hand-off views of both revisions.
 
 ## Main after release 1.0
 
-Release 1.0 stays the hand-off. Main's RTL has changed since its last
-complete whole run, for faults of rate matching, of the hunt after a loss
-of alignment, of the relock after a core reset and of a short fabric
-reset, and the monitor keep-out now reaches the south edge at both levels
-(below). No whole run of that RTL has completed yet, so the table below
-still describes commit a36319c and not main. A trial whole run of the
-rate matcher of issue 26 (36e6ae9) signed off the base partition
-(port-signoff-12: SIGNOFF PASS, setup +15.3 ps, hold +9.6 ps), but change
-A's revision missed setup by 25.5 ps through the insertion path
-(port-eco-a-7), and the top's run did not complete. Commit 88e0b05 takes
-the floor's sums from registers; in its layout trial revision a passes the
-command's slack, electrical and frozen checks (port-eco-a-8: setup +13.4
-ps, hold +9.5 ps) and its equivalence proof, and the top and revision b
-laid out on it pass their slack and electrical checks (setup +62.1 ps,
-hold +2.7 ps), but no whole run of it has been made
-(`runs/whole_run_5.rst`, pending row `relayout_open`). A whole run of commit 57c3751
-signed off the new partition (SIGNOFF PASS, 27 checks: setup +38.0 ps,
-hold +9.7 ps, 45.80% of its free area) and then stopped at change A's
-patch, which commit f266bba mends (`runs/layout_misses.rst`).
-
-Main's last complete whole run is that of commit a36319c
-(`runs/whole_run_3.rst`): one
-`make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone with
-an empty build folder, with the `signoff` command at version 1.6d. It signs
-off the partition in both revisions, and leaves the top open in both on the
-command's two 'tool:' rows alone:
+Release 1.0 stays the hand-off. Main's RTL has changed since, for faults of
+rate matching, of the hunt after a loss of alignment, of the relock after a
+core reset and of a short fabric reset, and the monitor keep-out now
+reaches the south edge at both levels (below). One
+`make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone of
+commit 768109b, with an empty build folder and the `signoff` command at
+version 1.6d, laid that RTL out once at the frozen outlines, pins and macro
+placement, made changes A and B by their scripted ECO stages on the new
+routed databases, proved both, ran the command whole on all four
+configurations and ran the project's own checks (`runs/whole_run_6.rst`).
+Every figure in this section comes from that run; the commits after
+768109b change documents and test scripts only.
 
 | Level | Base | Revision ab |
 |---|---|---|
-| Partition | SIGNOFF PASS, 27 checks (port-signoff-10) | SIGNOFF PASS, 28 checks (port-eco-a-5) |
-| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-9) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-6) |
+| Partition | SIGNOFF PASS, 27 checks (port-signoff-13) | SIGNOFF PASS, 28 checks, frozen among them (port-eco-a-9) |
+| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-11) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-8) |
 
-Make ended that run with exit 1 on one own check: the partition's targets
-summed the command's top drop, the figure of the 'tool:' row, with the
-partition's. Commit d9fc173 reads the top's share from the own estimate
-(`make top-ir`) that stands in for that row. The own checks of both
-revisions then ran again in the same clone on d9fc173 and all pass, so no
-whole run of d9fc173 itself has been made yet. Each figure below comes from
-the runs named above or from that second run of the own checks.
+The partition is signed off in both revisions. The top stays open in both
+on the command's two 'tool:' rows alone, as at release 1.0: its supply drop
+hangs each partition's load on one node at the partition's centre, and its
+DRC does not draw the partitions' register files (pending list).
+`scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
+the first and pass, and the partition's own DRC stands in for the second.
+Make ended the run with exit 1 on one own check of each revision: the
+partition's utilization, 46.90% against the specification's 46% (pending
+row `partition_utilization`). Every proof of both changes passes, and flat
+timing, the scan shift through every chain, the four-state check and the
+top's targets pass on both revisions.
 
 | Target | Limit | Base | Revision ab |
 |---|---|---|---|
-| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +32.4 ps, hold +3.0 ps | the same |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +22.5 ps, hold +3.6 ps | the same |
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +32.5 ps, hold +9.3 ps | setup +12.5 ps, hold +9.3 ps |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +44.7 ps, hold +3.3 ps | setup +44.3 ps, hold +3.5 ps |
 | Fabric clock (top only) | 4.0 ns | met in both modes | met in both modes |
-| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +20.9 ps at SS, hold +3.9 ps at FF | setup +20.9 ps at SS, hold +4.2 ps at FF |
-| Scan shift | 100 MHz | 8 chains (9,243 flops) and 36 (38,540) shift in simulation | 8 chains (9,243 flops) and 36 (38,556) shift in simulation |
-| Port latency, workload | 160 cycles | 157 (partition), 151 (top) | the same |
-| Port latency, worst transmit marker phase | 160 cycles | 159 at the run's eight phases (158 with the transmit side fast, 159 slow); 161 at one of 64 phases (listed miss) | 159 at the eight phases |
+| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +24.8 ps at SS, hold +4.1 ps at FF | setup +5.0 ps at SS, hold +3.9 ps at FF |
+| Scan shift | 100 MHz | 8 chains (9,531 flops) and 36 (39,692) shift in simulation | 8 chains (9,531 flops) and 36 (39,708) shift in simulation |
+| Port latency, workload | 160 cycles | 148 (partition), 149 (top) | the same |
+| Port latency, worst transmit marker phase | 160 cycles | 153 at the run's eight phases (158 with the partner fast, 155 with it slow); 161 at one of 64 phases (listed miss) | the same |
 | Decoder throughput | 48 cycles a codeword | 48 | 48 |
-| Partition utilization | 46% | 45.77% | 45.77% |
+| Partition utilization | 46% | 46.90% (listed miss) | 46.90% (listed miss) |
 | Channels between partitions | 12 um | 9.83 um | 9.83 um |
-| SLVT share | 32% | 1.91% partition, 6.61% top | 1.91% partition, 6.57% top |
-| Static IR drop, partition share | 1% | 0.870% | 0.870% |
-| Static IR drop, top share and sum | 2%, 3% | own estimate 1.28% VDD and 1.42% VSS, sum 2.15% and 2.29%; the command's 4.21% and 4.50% are a listed fault of the command | the same |
+| SLVT share | 32% | 5.78% partition, 17.59% top | 5.82% partition, 17.46% top |
+| Static IR drop, partition share | 1% | 0.871% | 0.871% |
+| Static IR drop, top share and sum | 2%, 3% | own estimate 1.49% VDD and 1.66% VSS, sum 2.36% and 2.53%; the command's 4.21% and 4.49% are a listed fault of the command | own estimate 1.50% and 1.67%, sum 2.37% and 2.54%; the command's figure is the same fault |
 | DRC | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed fault of the command) | the same |
-| Cells changed by an ECO | 300 a partition, 100 at the top | - | 4 added in the partition, 73 added and 24 removed at the top, none moved |
-| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 63,128 synthesized, 71,276 placed | 71,280 placed |
-| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,570 synthesized, 8,951 placed | 9,000 placed |
-| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 294,055 placed | 294,120 placed |
-| Power, workload | none | partition 101.4 mW; top 422.1 mW with its four partitions | the same |
-| Line and branch coverage | 90% | partition 99.67% and 99.41%; top 99.40% and 98.86% | partition the same; top 99.40% and 98.87% |
-| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 17 of 20; top 29 of 30, 18 of 20 | the same |
+| Cells changed by an ECO | 300 a partition, 100 at the top | - | 2 added in the partition, 74 added and 27 removed at the top, none moved |
+| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 65,974 synthesized, 74,025 placed | 74,027 placed |
+| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,526 synthesized, 8,999 placed | 9,046 placed |
+| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 305,099 placed | 305,154 placed |
+| Power, workload | none | partition 101.3 mW; top 421.9 mW with its four partitions | the same |
+| Line and branch coverage | 90% | partition 99.71% and 99.48%; top 99.45% and 98.95% | partition the same; top 99.46% and 98.96% |
+| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 18 of 20; top 30 of 30, 18 of 20 | the same |
 
-What changed on main after that run:
+The figures come from the command's reports of the four runs named above,
+`scripts/targets.py`, `make top-ir`, `make flat-timing` and
+`scripts/scan_shift.py` in the whole run. Timing and power through the
+register files are estimates, since they have only a typical view. The
+partition's utilization misses because the rate matcher's rework adds about
+2,850 cells in synthesis in an outline frozen at its size; no layout
+attempt to win the 0.9 points back has been made yet. No ECO script or
+patch was set aside for this layout: the patches in `eco/` and the ECO
+stages in `flow/hooks/` ran in it as they stand.
+
+What changed on main since release 1.0:
 
 - Rate matching follows the stream's own swing in a steady stream: the
   lowest and highest blocks held over the last marker periods, whatever the
   marker phase and the SerDes pacing; after a stall, a fast transmit side
   and while the stream changes it falls back on a level corrected for the
-  marker gaps and the SerDes buffer's drain (commit 676361b, issue 26, after
-  d5792e0, `runs/rate_match.rst`). It deletes idles at the line rate with an
-  8-block head queue and discards the rest of a frame after each rise of
-  `sts_aligned`. The testbenches no longer lose frames at equal rates with
-  `tx_ready` paced evenly or from a SerDes buffer raised again at most 10
-  words below its top, with rate matching off, nor at 200 ppm with two idles
-  between 9,600-byte frames. The workload's latency is 147 to 149 cycles and
-  the worst of 64 evenly paced marker phases 161. A buffer raised again at 4
-  words still loses frames at about one release offset in 64 at some seeds,
-  and its latency is 162 to 163 cycles at the top and 167 in the port's 64-phase
-  sweep; the top testbench's `rate_match` run cuts a frame at 5 of 60 seeds
-  as before, and its `interrupts` run at 2 of 12 (pending list). The
-  partition grows by about 1,500 cells in synthesis (88e0b05).
+  marker gaps and the SerDes buffer's drain (commits 676361b to 88e0b05,
+  after d5792e0). At marker spacings of 78 codewords and more, the reset
+  spacing of 4,096 among them, its windows end on time and count the open
+  received gap as held, and the floor and the reach are kept apart so that
+  a SerDes buffer's hold and the marker swing fit the FIFO together
+  (465e8bb, 768109b, `runs/rate_match.rst`). It deletes idles at the line
+  rate with an 8-block head queue and discards the rest of a frame after
+  each rise of `sts_aligned`. The testbenches no longer lose frames at
+  equal rates with `tx_ready` paced evenly or from a SerDes buffer raised
+  again at most 10 words below its top, with rate matching off, nor at 200
+  ppm with two idles between 9,600-byte frames, nor with a 16-word buffer
+  raised again at 4 at the reset spacing (port run `rm_serdes_spacing`,
+  seeds 1 to 12). With that buffer a port reset still loses a frame at
+  about one release offset in 64 at some seeds, long runs at long spacings
+  lose one in about 16, and its latency is 162 to 163 cycles at the top,
+  167 in the port's 64-phase sweep and up to 170 in a measurement outside
+  the testbench; the top testbench's `rate_match` run cuts a frame at 5 of
+  60 seeds as before, and its `interrupts` run at 2 of 12 (pending list).
 - A lane that has matched once searches again when the marker spacing
   changes before its locking compare, so a port aligns within a few marker
   periods after a core reset (4d3a19a, 59f9a64). The configuration crosses
@@ -180,64 +185,42 @@ What changed on main after that run:
   the strip below it free of its cells and wires up to M6; the floorplan
   check compares both with the outline (d5279e4).
 - The ECO stage no longer moves a buffer that drives both a scan input and
-  logic when it stitches a new flop (f22ac9c), a fault that the trial whole
-  run of 6d37205 found (`runs/whole_run_4.rst`).
+  logic when it stitches a new flop (f22ac9c), and it swaps threshold
+  voltages on new paths that miss setup (fd8145b); the compactor's deletion
+  decisions stay nets through synthesis and layout, where change A's patch
+  mends them (c4fd136, 8e06b27, f266bba).
+- The floorplan script holds both outlines at their frozen sizes (f856c77),
+  the kit's hold buffer cells are free for hold repair, the register files
+  are clocked one tree level ahead of their registers (b25052a, cc0a752,
+  3e56cb2, 57c3751), and the partition's lane budget counts the derate
+  between the two levels' clock paths (fdd7af6).
+- The rate matcher keeps its FIFO levels normal while the transmit side
+  runs faster than the line rate (9f981df, 9afadf0, `runs/latency.rst`),
+  the partition takes its lane inputs as early as 40 ps ahead of its mean
+  clock arrival and pads its own short lane paths (`runs/lane_windows.rst`),
+  the top's core width is rounded down to whole sites, and the grid over
+  the statistics register files meets the top's 2% share of supply drop in
+  the own estimate (3c018fd).
 - The testbenches run new checks as segments behind existing runs, which
   keeps twelve runs a bench for the sign-off command (5fc65bf).
-- The floorplan script holds both outlines at their frozen sizes (f856c77).
-  A layout check of that commit missed the partition's 46% utilization
-  (46.47%), the top's setup at three lane inputs (-12.1 ps) and change A's
-  300 cells. The kit's hold buffer cells are free for hold repair and the
-  register files are clocked one tree level ahead of their registers
-  (b25052a, cc0a752, 3e56cb2, 57c3751), the partition's lane budget counts
-  the derate between the two levels' clock paths (fdd7af6), and the
-  compactor's deletion decisions stay nets through synthesis and layout,
-  where the ECO patch mends them first (c4fd136, 8e06b27, f266bba). Trial
-  layouts then give 45.62% to 45.80%, top setup +29.6 ps and hold +0.9 ps,
-  flat timing +28.0 ps and +5.3 ps, and a patch of 2 cells for change A
-  (`runs/layout_misses.rst`, pending row `relayout_open`). The ECO stage
-  swaps threshold voltages on new paths that miss setup (fd8145b), and
-  revision a then passes the command's slack, electrical and frozen checks
-  with 2 cells added and 186 resized (port-eco-a-6).
 
-What changed on main between release 1.0 and that run:
-
-- The rate matcher keeps its FIFO levels normal while the transmit side
-  runs faster than the line rate, which ends the frames that the top
-  testbench cut while it settled the FIFO at full speed (commits 9f981df and
-  9afadf0, `runs/latency.rst`, DR-23 and DR-30 to DR-32 in
-  `doc/design_review.rst`).
-- The partition takes its lane inputs as early as 40 ps ahead of its mean
-  clock arrival and pads its own short lane paths, and the top's hold
-  repair after routing pads only ends that miss. The top's lane timing went
-  from -17.9 ps (setup) and -3.1 ps (hold) in top-signoff-8 to +22.5 and
-  +3.6 ps, flat timing from -26.5 ps to +20.9 ps, and the top's hold buffers
-  on lane chains from 1,243 of 1,703 to none of 180
-  (`runs/lane_windows.rst`).
-- The top's core width is rounded down to whole sites, so its die
-  (154,145.2 um2) lies inside its outline at the freeze, and the ECO stage
-  buffers the slow nets of change B's patch.
-- The grid change over the statistics register files (commit 3c018fd)
-  meets the top's 2% share of supply drop in the own estimate.
-
-The command's two 'tool:' rows stand as at release 1.0. Its top drop hangs
-each partition's load on one node at the partition's centre, and
-`scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
-it. Its top DRC does not draw the partitions' register files, and the
-partition's own DRC stands in for it. The other rows of
-`signoff/pending` are listed misses and weaknesses: the open relayout of the
-new base, the latency at the worst of 64 marker phases (161 cycles, 166
-with the partner fast, 164 and 167 with a SerDes-paced `tx_ready`, 162 to
-163 at the top with a buffer raised again at 4), frames lost at some seeds with a
-SerDes buffer raised again 12 words below its top, fill inserted and
-deleted in nearly equal numbers at equal rates, the partition's hold
-buffers behind its lane inputs, two surviving control mutants, and frames
-cut at 5 of 60 seeds of the top's `rate_match` run and at 2 of 12 of its
-`interrupts` run after a transmit stall. The top testbench's runs
-`serdes_latency_sweep`, which fails its limit of 160 cycles, and
-`serdes_offsets`, which loses frames at 1 of 64 releases behind
-`port_reset`, run by name outside the sign-off list
-(`tests/run_top_bench.sh NAME`).
+The earlier whole runs and trials on the way are recorded in
+`runs/whole_run_3.rst` to `runs/whole_run_5.rst` and
+`runs/layout_misses.rst`. The other rows of `signoff/pending` are listed
+misses and weaknesses: the latency at the worst of 64 marker phases (161
+cycles, 166 with the partner fast, 164 and 167 with a SerDes-paced
+`tx_ready`, 162 to 163 at the top with a buffer raised again at 4, and 170
+in a measurement outside the testbench), frames lost with a SerDes buffer
+raised again 12 words below its top, fill inserted and deleted in nearly
+equal numbers at equal rates, the partition's hold buffers behind its lane
+inputs, four surviving control mutants, and frames cut at 5 of 60 seeds of
+the top's `rate_match` run and at 2 of 12 of its `interrupts` run after a
+transmit stall. The top testbench's runs `serdes_latency_sweep`, which
+fails its limit of 160 cycles, and `serdes_offsets`, which loses frames at
+1 of 64 releases behind `port_reset`, run by name outside the sign-off list
+(`tests/run_top_bench.sh NAME`), and the port run `rm_serdes_spacing` runs
+in the default list of `tests/run_port_bench.sh`, outside the sign-off list
+for its length.
 
 ## Building and testing
 
