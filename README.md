@@ -127,7 +127,7 @@ top's targets pass on both revisions.
 | Flat timing, top with its partitions, both modes | 0.9697 ns | setup +24.8 ps at SS, hold +4.1 ps at FF | setup +5.0 ps at SS, hold +3.9 ps at FF |
 | Scan shift | 100 MHz | 8 chains (9,531 flops) and 36 (39,692) shift in simulation | 8 chains (9,531 flops) and 36 (39,708) shift in simulation |
 | Port latency, workload | 160 cycles | 148 (partition), 149 (top) | the same |
-| Port latency, worst transmit marker phase | 160 cycles | 153 at the run's eight phases (158 with the partner fast, 155 with it slow); 161 at one of 64 phases (listed miss) | the same |
+| Port latency, worst transmit marker phase | 160 cycles | 153 at the run's eight phases (158 with the partner fast, 155 with it slow); 161 at one of 64 phases (listed miss) | 153 at the eight phases (158 and 155); the 64 phases not run on the revision |
 | Decoder throughput | 48 cycles a codeword | 48 | 48 |
 | Partition utilization | 46% | 46.90% (listed miss) | 46.90% (listed miss) |
 | Channels between partitions | 12 um | 9.83 um | 9.83 um |
