@@ -38,12 +38,8 @@ the top's checks below were made afterwards in a copy of the build folder
 (``whole15b``), on the same databases.
 
 ECO stitching. The routed revision ab was not equivalent to its RTL, while
-its patched netlist was:
-
-::
-
-  [eqcheck] diagnosis: suspect: hrdata[0] (pin) net hrdata[0]
-  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+its patched netlist was: the proof named the output pin and net
+``hrdata[0]`` as the suspect and ended not equivalent (exit 1).
 
 The ECO stage had stitched the new INT_STATUS bit 0 flop behind bit 11
 through ``load_slew2334``, a buffer whose output also drove logic, and
