@@ -11,7 +11,7 @@ the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 
 ![Routed port partition](runs/pcs_port_routed.png)
 
-The picture shows the routed partition (226.8 x 115.6 um) of the whole run
+The picture shows the routed partition (227.3 x 115.8 um) of the whole run
 of commit 768109b (below):
 the eleven SRAMs in a row along the north edge in data-flow order, the
 monitor keep-out on the south edge, receive pins west of it and transmit
