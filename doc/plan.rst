@@ -686,10 +686,12 @@ would ask for at 46%. The netlist of d5792e0 asks for a partition core of
 The RTL was frozen again at commit a36319c, whose whole run (run record
 Whole run of commit a36319c) signed off the partition in both revisions.
 The last four rows above opened it again for faults of the rate matcher,
-the hunt, the relock after a core reset and a short fabric reset. The base
-is frozen again once a whole run of the new RTL signs it off, and changes A
-and B are made as ECOs on that base. A later RTL change again needs a
-failing run or a review finding as its reason.
+the hunt, the relock after a core reset and a short fabric reset. The whole
+run of commit 768109b (run record Whole run of the seventh rate matcher)
+signed off the new base partition in both revisions and left the top open
+on the sign-off command's two faults alone, so the base is frozen again at
+768109b, with changes A and B made as ECOs on it. A later RTL change again
+needs a failing run or a review finding as its reason.
 
 Units
 -----
