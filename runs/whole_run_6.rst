@@ -90,9 +90,19 @@ design's registers add about 2,850 cells in synthesis (65,974 against
 63,128) in an outline frozen at the specification's size, and the
 floorplan script already planned 47.3% from the netlist. In the routed
 partition the scan flops take 3,477 um2, the hold buffers 240 um2 (3,837
-cells) and the other buffers 203 um2. No layout attempt to win back the
-0.9 points has been made; the miss stands in the pending list
-(``partition_utilization``).
+cells) and the other buffers 203 um2. Timing-driven global placement
+kept 270 um2 (2.8%) of its own repairs: 2,155 inverters and 562 buffers
+more than synthesis left.
+
+One attempt followed, a layout of the partition and revision a (``make
+eco-port-a THREADS=6`` in a clean clone of 0aed3a5 with
+``GPL_KEEP_OVERFLOW = 0`` in ``flow/pcs_port.mk``, so that placement keeps
+none of those repairs). The routed base held 10,291.7 um2 of cells (72,675)
+against 10,348.0, about 46.6% with the taps, since the later repairs added
+613 buffers back; the flow's own timing fell from +24.8 to +12.4 ps setup
+and from +9.3 to +4.4 ps hold, and revision a missed setup by 21.1 ps after
+32 swaps in the ECO stage. The change was not kept, and the miss stands in
+the pending list (``partition_utilization``).
 
 The routed partition and top of this run are the pictures in
 ``runs/pcs_port_routed.png`` and ``runs/pcs_top_routed.png``.

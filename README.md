@@ -148,8 +148,9 @@ The figures come from the command's reports of the four runs named above,
 `scripts/scan_shift.py` in the whole run. Timing and power through the
 register files are estimates, since they have only a typical view. The
 partition's utilization misses because the rate matcher's rework adds about
-2,850 cells in synthesis in an outline frozen at its size; no layout
-attempt to win the 0.9 points back has been made yet. No ECO script or
+2,850 cells in synthesis in an outline frozen at its size; one layout
+attempt, placement without its timing-driven repairs, gave about 46.6% at
+a cost in setup that revision a could not meet, and was not kept. No ECO script or
 patch was set aside for this layout: the patches in `eco/` and the ECO
 stages in `flow/hooks/` ran in it as they stand.
 
