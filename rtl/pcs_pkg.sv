@@ -60,7 +60,7 @@ package pcs_pkg;
   localparam int RM_OFF_LOW_LEVEL = 9;
   localparam int RM_SPARE_BLOCKS = 4;
   localparam int RM_HIGH_BLOCKS = 60;
-  localparam int RM_SUM_BLOCKS = 72;
+  localparam int RM_SUM_BLOCKS = 68;
   localparam int RM_LONG_SPACING = 78;
   localparam int RM_WILD_BLOCKS = 96;
   localparam int RM_DRIFT_BLOCKS = 8;
