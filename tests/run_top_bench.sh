@@ -4,8 +4,9 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/vtop}
-# A run joined to others by + (core_reset+core_relock) runs them in turn in one simulation
-runs=(regs workload+serdes_latency stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset config skew rate_match+rm_offsets counter_clear)
+# A run joined to others by + (core_reset+core_relock) runs them in turn in one simulation,
+# and a seed after @ (serdes_offsets@2) replaces SEED for that run
+runs=(regs workload+serdes_latency stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset config skew rate_match+rm_offsets counter_clear serdes_offsets@2)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -31,12 +32,18 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   log="$build/$run.log"
-  plusargs=(+test="${run%%+*}")
-  if [ "$run" != "${run%%+*}" ]; then
-    later=${run#*+}
+  run_seed=$seed
+  tests=$run
+  if [ "$run" != "${run%@*}" ]; then
+    run_seed=${run##*@}
+    tests=${run%@*}
+  fi
+  plusargs=(+test="${tests%%+*}")
+  if [ "$tests" != "${tests%%+*}" ]; then
+    later=${tests#*+}
     plusargs+=(+then="${later//+/,}")
   fi
-  "$build/obj/pcs_top_tb" "${plusargs[@]}" +seed="$seed" > "$log" 2>&1 || true
+  "$build/obj/pcs_top_tb" "${plusargs[@]}" +seed="$run_seed" > "$log" 2>&1 || true
   if [ "$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' "$log"; then
     verdict=PASS
   else
