@@ -93,10 +93,13 @@ eco-equiv-fault-%: $(call check_needs,eco-synth-%) FORCE
 	@echo "eco: equivalence of revision $* with one connection of the patch dropped"
 	@mkdir -p $(ECO)/$*/fault
 	$(call eco_patch_run,$*,$(ECO)/$*/fault,--drop-connection 0)
+	@# Only a proof that finds a difference counts, never a search that ran out of time
 	@for check in fault unpatched; do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$$check-check-$*; then \
-	    echo "eco: FAIL: the $$check netlist passed"; exit 1; \
-	  else echo "eco: the $$check netlist fails, as it must"; fi; \
+	  rm -f $(ECO)/$*/$$check/equivalence/verdict; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-$$check-check-$* || true; \
+	  verdict=$$(cat $(ECO)/$*/$$check/equivalence/verdict 2>/dev/null || echo missing); \
+	  if [ "$$verdict" = different ]; then echo "eco: the $$check netlist differs, as it must"; \
+	  else echo "eco: FAIL: the $$check netlist was not shown to differ ($$verdict)"; exit 1; fi; \
 	done
 
 eco-fault-check-%: FORCE
