@@ -42,5 +42,7 @@ define eco_equivalence_check
 	  "budget_wall_s: $(EQ_BUDGET)" \
 	  "threads: $(THREADS)" > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; echo "equivalence: exit $$status"; test $$status -eq 0
+	  status=$$?; tail -5 eqcheck.log; echo "equivalence: exit $$status"; \
+	  case $$status in 0) echo equivalent ;; 1|3) echo different ;; *) echo undecided ;; esac > verdict; \
+	  test $$status -eq 0
 endef
