@@ -350,11 +350,11 @@ from a SerDes buffer drained at the line rate and raised again at most 10
 words below its top. A buffer of 16 words raised again at 4, 12 words of
 hysteresis, makes the blocks held swing by about 58 of the 72 blocks that
 the FIFO and the head queue hold, and frames can still be lost with it at
-equal rates: after a port reset, at about one release offset in 64 with
-back-to-back frames of 1,200 data blocks, since the windows recorded while
-the write side's hunt discards a frame misplace the stream's swing; and by
-an underrun in about one long run in 16 at marker spacings of 240 codewords
-and more. With the partner 100 ppm fast, and where the marker order
+equal rates: by overflow when a port is reset at some release offsets with
+back-to-back frames of 1,200 data blocks, where the first frame starts in
+the first window after alignment before that window has seen a SerDes
+hold; and by an underrun in about one long run in 16 at marker spacings of
+240 codewords and more. With the partner 100 ppm fast, and where the marker order
 crosses, it also loses frames at some marker phases. A transmit side that
 takes words faster than the line rate, as while a SerDes catches up after a
 stall of any length with ``tx_ready`` held at 1, can also cut a frame by an
@@ -375,10 +375,13 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   packet is open after the last block chosen for transmission, a pair of
   fill blocks is sent in place of a FIFO read. In a steady stream that is
   while the floor is below low water: 12 blocks, or 0 blocks while the floor
-  and the reach stood at 72 blocks or more together in the cycle before,
+  and the reach stood at 68 blocks or more together in the cycle before,
   outside the first window after alignment. The FIFO and the head queue hold
-  about 72 blocks, so the second low water keeps the floor as far above
-  empty as the reach stands below full. Otherwise it is while the last
+  about 72 blocks, so the second low water keeps the floor about as far
+  above empty as the reach stands below full. The limit lies 4 blocks below
+  the 72 because the sum is compared two cycles late while the FIFO fills
+  behind fill blocks, and because the top of a SerDes-paced stream can
+  grow by several blocks after the start. Otherwise it is while the last
   window's average and the corrected level are both below 16 entries, or
   while a start block is at the head and the corrected level is below 16.
   Fill blocks can therefore follow a terminate or error block at once.
@@ -386,7 +389,7 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   move from the FIFO into the head queue, and the gap is closed. When the
   stream was steady in the cycle before, that is while in that cycle the
   floor stood at low water or above and either above 16 blocks, or the top
-  above 60 blocks with the floor and the reach above 74 together, or in the
+  above 60 blocks with the floor and the reach above 70 together, or in the
   first window after alignment, the top above 60 alone. Otherwise it is
   while the last window's average and the corrected level are both above 17
   entries. An idle block is deleted only once the block after it has been
@@ -518,11 +521,11 @@ A SerDes that releases words in bursts adds to the latency. With
 ``tx_ready`` from a SerDes buffer of 16 words a lane that raises
 ``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles at
 equal rates (seed 1), and run ``serdes_latency`` of the top testbench gives
-161 to 162 cycles at seeds 1 to 3 (phases of 127 to 149 cycles). Raised
-again at 4 words, the 64 phases give up to 167 cycles (phase 154), and run
+160 to 163 cycles at seeds 1 to 12, 163 at seed 7 (phase 128). Raised
+again at 4 words, the 64 phases give up to 163 cycles (phase 138), and run
 ``serdes_latency_sweep`` of the top testbench, over all 132 release offsets
-of a marker period, gives 162 to 163 cycles at seeds 1 to 4 (phase 151,
-core period 970 ps). A measurement of that case outside the testbench gave
+of a marker period, gives 161 cycles at seeds 1 to 4 (phase 149, core
+period 970 ps). A measurement of that case outside the testbench gave
 up to 170 cycles at phases of 155 to 158, which the run does not
 reproduce, so 170 cycles stands as the worst figure for this buffer. Every
 figure above 160 cycles misses the requirement and is a listed miss.

@@ -286,9 +286,10 @@ deletion acts above a floor of 16 or a top of 60 blocks. The FIFO and the
 head queue hold 72 blocks, and with the 16/4 buffer the swing spans about
 58 of them, so that case keeps only a few blocks of margin at each end.
 Where the floor and the reach (the top without the excess of the present
-window) stand at 72 blocks or more together, insertion waits for a floor
-of 0 and deletion on the top needs them above 74, so that the floor stays
-as far above empty as the reach stays below full. The stream counts as
+window) stand at 68 blocks or more together, insertion waits for a floor
+of 0 and deletion on the top needs them above 70, so that the floor stays
+about as far above empty as the reach stays below full, with 4 blocks for
+the late compare and the top's growth after a start. The stream counts as
 steady from 31 cycles into the first window after alignment, which starts
 at a marker codeword, and after a clean window, one that runs from marker
 to marker and stays within 8 blocks of the last one's range; after a

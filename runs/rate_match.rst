@@ -398,3 +398,64 @@ with rate matching off. The underruns at long spacings come from the
 drain count, which undercounts by about 2.5 words at the end of a SerDes
 catch-up, against a margin of 4 to 8 blocks left by a swing of about 58 of
 the 72 blocks that the FIFO and the head queue hold.
+
+Eighth design: the floor-and-reach limit at 68 blocks
+-----------------------------------------------------
+
+The seventh design still lost a frame by overflow in ``serdes_offsets``
+at seeds 2, 4 and 5 (port 0, released at lane word 6). A probe bound into
+the rate matcher of a top testbench build, printing the 4,600 cycles
+before each overflow, showed the cause. After the port reset the write
+side's hunt ended about 500 cycles after alignment, the transmit marker group
+and a SerDes hold held the transmit side, and the FIFO filled from 0 to 18
+entries in 30 cycles behind fill blocks. The start rule let the first
+frame go once the floor reached 12 blocks, because the floor-and-reach
+compare is taken from registers two cycles late and the sum had passed
+72 blocks only in those cycles. The stream started with 12 blocks below
+the floor and 4 above the top, and over the next 700 cycles the top grew
+by 10 blocks as the SerDes hold drifted against the marker period:
+
+::
+
+   cycle  level  held  floor offset  top offset  deletion  in a frame
+   25791     18    42           -30          24         0           0
+   25885     31    70           -56          -2         1           1
+   26519     32    72           -58           2         1           1
+
+With back-to-back frames of 1,200 data blocks, deletion found no idle to
+take, and the next block of the frame being received could not be
+stored. Insertion now waits for a floor of 0 once the floor and the reach
+stand at 68 blocks or more together, and deletion on the top needs them
+above 70.
+
+Runs of builds of the project's testbenches on the RTL of 61036e7 and of
+a limit of 66, each run at its seed:
+
+==============================================  =====================  =====================  ==================
+Run                                             768109b                61036e7 (68)           limit 66
+==============================================  =====================  =====================  ==================
+``serdes_offsets``, seeds 1 to 10               fails 2, 4 and 5       all pass               all pass
+``port_reset+serdes_offsets``, seeds 1 to 3     fails 1                fails 1                fails 1
+Top list, seeds 1 to 3                          fails ``rate_match``   the same               the same
+                                                at seed 2
+``rm_offsets``, seeds 1 to 6                    all pass               all pass               all pass
+``rate_match``, seeds 1 to 60                   fails 2, 4, 42, 55,    the same               the same
+                                                57
+``interrupts``, seeds 1 to 12                   fails 9 and 12         the same               the same
+Port list, seeds 1 to 3                         all pass               all pass               ``rm_serdes_spacing``
+                                                                                              fails at seed 1
+``rm_serdes_spacing``, seeds 1 to 16            1 to 12 pass           all pass               fails 1, 5, 11, 13
+``serdes_latency``, seeds 1 to 12               160 to 163             160 to 163             160 to 163
+``serdes_latency_sweep``, seeds 1 to 4          162 to 163             161                    161 to 162
+64 phases: even, 16/10, 16/4 (seed 1)           161, 164, 167          161, 164, 163          161, 164, 163
+Workload latency, port, seeds 1 to 3            147 to 149             147 to 149             147 to 149
+==============================================  =====================  =====================  ==================
+
+The limit of 66 was not kept. Behind ``port_reset`` at seed 1 the loss
+that remains is of another kind: the hunt ends inside the first window
+after alignment, where the sum rule is off because the window has not
+yet seen the stream's top, and the first frame starts with the floor at
+14 blocks and the top at 68 before that window has seen a SerDes hold.
+Trial 4 of the seventh design, a lower low water in the first window, cut
+frames just after alignment instead. Not run on 61036e7: the spacing
+sweeps in a copy of the port testbench.
