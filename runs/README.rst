@@ -95,6 +95,12 @@ port-signoff-13   768109b  sign-off        +32.5     0         +9.3   -         
 port-eco-a-9      768109b  sign-off        +12.5     0         +9.3   -         0     2 added, 44 resized, PASS
 top-signoff-11    768109b  sign-off        +44.7     0         +3.3   -         26    1,193 (8,999 cells, own), OPEN on 'tool:' rows
 top-eco-b-8       768109b  sign-off        +44.3     0         +3.5   -         26    74 added, 27 removed, OPEN on 'tool:' rows
+port-trial-13     768109b  ECO checks      +24.6     0         +5.5   -         -     10,280.5 (72,741 cells, 46.59%), chains stitched by clock leaf; revision a +18.3
+port-trial-14     768109b  ECO checks      +17.6     0         +9.6   -         -     10,251.6 (70,359 cells, 46.46%), higher synthesis effort; revision a +14.3
+port-signoff-14   ea6d8a2  sign-off        +20.6     0         +9.3   -         0     10,340.6 (73,922 cells, 46.86%), PASS
+port-eco-a-10     ea6d8a2  sign-off        +13.8     0         +9.3   -         0     2 added, 2 resized, PASS
+top-signoff-12    ea6d8a2  sign-off        +48.7     0         +3.4   -         26    1,187 (8,942 cells, own), OPEN on 'tool:' rows
+top-eco-b-9       ea6d8a2  sign-off        +48.4     0         +3.4   -         26    74 added, 30 removed, OPEN on 'tool:' rows
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -200,3 +206,9 @@ Records
   partition's utilization (46.90% against 46%) (port-signoff-13,
   port-eco-a-9, top-signoff-11, top-eco-b-8), and the stopped start on
   465e8bb.
+* ``whole_run_7.rst``: the whole run of ea6d8a2, the eighth rate matcher:
+  both partition revisions signed off, the top open on the command's two
+  'tool:' rows alone, every own check passing but the partition's
+  utilization (46.86%), and the check of the unpatched partition netlist
+  undecided (port-signoff-14, port-eco-a-10, top-signoff-12, top-eco-b-9);
+  the two further utilization attempts (port-trial-13, port-trial-14).

@@ -57,8 +57,12 @@ mode, which leaves ``scan_en`` free at the function period, so its own
 figure (-239.4 ps before the edits, -242.0 ps after) is that path's (record
 Top route 3) and not the function mode's; it swapped nothing. Every proof
 passes: both patched netlists and both routed revisions against their RTL,
-the routed bases against the base RTL, and the checks that must fail (a
-patch connection dropped, the unpatched netlist) fail.
+and the routed bases against the base RTL. Of the checks that must fail,
+both netlists with a patch connection dropped are refused and the
+unpatched top netlist is shown to differ, but the search on the unpatched
+partition netlist ran out of its 480 s without an answer, which the
+check's rule of that commit took as the wanted failure (the next whole
+run gives the rule that replaced it).
 
 Own checks
 ----------

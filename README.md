@@ -12,7 +12,7 @@ the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 ![Routed port partition](runs/pcs_port_routed.png)
 
 The picture shows the routed partition (227.3 x 115.8 um) of the whole run
-of commit 768109b (below):
+of commit ea6d8a2 (below):
 the eleven SRAMs in a row along the north edge in data-flow order, the
 monitor keep-out on the south edge, receive pins west of it and transmit
 pins east of it. The routed top, with its four partitions in a row, is in
@@ -94,18 +94,19 @@ rate matching, of the hunt after a loss of alignment, of the relock after a
 core reset and of a short fabric reset, and the monitor keep-out now
 reaches the south edge at both levels (below). One
 `make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone of
-commit 768109b, with an empty build folder and the `signoff` command at
+commit ea6d8a2, with an empty build folder and the `signoff` command at
 version 1.6d, laid that RTL out once at the frozen outlines, pins and macro
 placement, made changes A and B by their scripted ECO stages on the new
-routed databases, proved both, ran the command whole on all four
-configurations and ran the project's own checks (`runs/whole_run_6.rst`).
-Every figure in this section comes from that run; the commits after
-768109b change documents and test scripts only.
+routed databases and proved both; it stopped on one equivalence check
+that must fail, and `make -k` with the same arguments in the same clone
+ran the command whole on all four configurations and the project's own
+checks (`runs/whole_run_7.rst`). Every figure in this section comes from
+that run; the commits after ea6d8a2 change documents only.
 
 | Level | Base | Revision ab |
 |---|---|---|
-| Partition | SIGNOFF PASS, 27 checks (port-signoff-13) | SIGNOFF PASS, 28 checks, frozen among them (port-eco-a-9) |
-| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-11) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-8) |
+| Partition | SIGNOFF PASS, 27 checks (port-signoff-14) | SIGNOFF PASS, 28 checks, frozen among them (port-eco-a-10) |
+| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-12) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-9) |
 
 The partition is signed off in both revisions. The top stays open in both
 on the command's two 'tool:' rows alone, as at release 1.0: its supply drop
@@ -113,33 +114,35 @@ hangs each partition's load on one node at the partition's centre, and its
 DRC does not draw the partitions' register files (pending list).
 `scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
 the first and pass, and the partition's own DRC stands in for the second.
-Make ended the run with exit 1 on one own check of each revision: the
-partition's utilization, 46.90% against the specification's 46% (pending
-row `partition_utilization`). Every proof of both changes passes, and flat
-timing, the scan shift through every chain, the four-state check and the
-top's targets pass on both revisions.
+Make ended the run with exit 2 on two items: the partition's
+utilization, 46.86% against the specification's 46%, in both revisions
+(pending row `partition_utilization`), and the check that the unpatched
+partition netlist differs from revision a, whose search ends without an
+answer (pending row `eco_unpatched_a`). Every other proof of both changes
+passes, and flat timing, the scan shift through every chain, the
+four-state check and the top's targets pass on both revisions.
 
 | Target | Limit | Base | Revision ab |
 |---|---|---|---|
-| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +32.5 ps, hold +9.3 ps | setup +12.5 ps, hold +9.3 ps |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +44.7 ps, hold +3.3 ps | setup +44.3 ps, hold +3.5 ps |
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +20.6 ps, hold +9.3 ps | setup +13.8 ps, hold +9.3 ps |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +48.7 ps, hold +3.4 ps | setup +48.4 ps, hold +3.4 ps |
 | Fabric clock (top only) | 4.0 ns | met in both modes | met in both modes |
-| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +24.8 ps at SS, hold +4.1 ps at FF | setup +5.0 ps at SS, hold +3.9 ps at FF |
+| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +11.8 ps at SS, hold +5.4 ps at FF | setup +7.1 ps at SS, hold +5.4 ps at FF |
 | Scan shift | 100 MHz | 8 chains (9,531 flops) and 36 (39,692) shift in simulation | 8 chains (9,531 flops) and 36 (39,708) shift in simulation |
 | Port latency, workload | 160 cycles | 148 (partition), 149 (top) | the same |
 | Port latency, worst transmit marker phase | 160 cycles | 153 at the run's eight phases (158 with the partner fast, 155 with it slow); 161 at one of 64 phases (listed miss) | 153 at the eight phases (158 and 155); the 64 phases not run on the revision |
 | Decoder throughput | 48 cycles a codeword | 48 | 48 |
-| Partition utilization | 46% | 46.90% (listed miss) | 46.90% (listed miss) |
+| Partition utilization | 46% | 46.86% (listed miss) | 46.86% (listed miss) |
 | Channels between partitions | 12 um | 9.83 um | 9.83 um |
-| SLVT share | 32% | 5.78% partition, 17.59% top | 5.82% partition, 17.46% top |
+| SLVT share | 32% | 6.89% partition, 16.73% top | 6.90% partition, 16.60% top |
 | Static IR drop, partition share | 1% | 0.871% | 0.871% |
-| Static IR drop, top share and sum | 2%, 3% | own estimate 1.49% VDD and 1.66% VSS, sum 2.36% and 2.53%; the command's 4.21% and 4.49% are a listed fault of the command | own estimate 1.50% and 1.67%, sum 2.37% and 2.54%; the command's figure is the same fault |
+| Static IR drop, top share and sum | 2%, 3% | own estimate 1.33% VDD and 1.48% VSS, sum 2.20% and 2.35%; the command's 4.22% and 4.50% are a listed fault of the command | own estimate 1.33% and 1.49%, sum 2.20% and 2.36%; the command's figure is the same fault |
 | DRC | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed fault of the command) | the same |
-| Cells changed by an ECO | 300 a partition, 100 at the top | - | 2 added in the partition, 74 added and 27 removed at the top, none moved |
-| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 65,974 synthesized, 74,025 placed | 74,027 placed |
-| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,526 synthesized, 8,999 placed | 9,046 placed |
+| Cells changed by an ECO | 300 a partition, 100 at the top | - | 2 added in the partition, 74 added and 30 removed at the top, none moved |
+| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 66,107 synthesized, 73,922 placed | 73,924 placed |
+| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,526 synthesized, 8,942 placed | 8,986 placed |
 | Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 305,099 placed | 305,154 placed |
-| Power, workload | none | partition 101.3 mW; top 421.9 mW with its four partitions | the same |
+| Power, workload | none | partition 101.5 mW; top 422.4 mW with its four partitions | the same |
 | Line and branch coverage | 90% | partition 99.71% and 99.48%; top 99.45% and 98.95% | partition the same; top 99.46% and 98.96% |
 | Mutants caught, all and control | 85%, 70% | partition 29 of 30, 18 of 20; top 30 of 30, 18 of 20 | the same |
 
@@ -148,9 +151,11 @@ The figures come from the command's reports of the four runs named above,
 `scripts/scan_shift.py` in the whole run. Timing and power through the
 register files are estimates, since they have only a typical view. The
 partition's utilization misses because the rate matcher's rework adds about
-2,850 cells in synthesis in an outline frozen at its size; one layout
-attempt, placement without its timing-driven repairs, gave about 46.6% at
-a cost in setup that revision a could not meet, and was not kept. No ECO script or
+2,850 cells in synthesis in an outline frozen at its size; three layout
+attempts (placement without its timing-driven repairs, scan chains stitched
+again by clock leaf, synthesis at a higher mapping effort) gave 46.6%,
+46.59% and 46.46% at a cost in setup, and none was kept
+(`runs/whole_run_7.rst`). No ECO script or
 patch was set aside for this layout: the patches in `eco/` and the ECO
 stages in `flow/hooks/` ran in it as they stand.
 
@@ -165,18 +170,20 @@ What changed on main since release 1.0:
   spacing of 4,096 among them, its windows end on time and count the open
   received gap as held, and the floor and the reach are kept apart so that
   a SerDes buffer's hold and the marker swing fit the FIFO together
-  (465e8bb, 768109b, `runs/rate_match.rst`). It deletes idles at the line
+  (465e8bb, 768109b, 61036e7, `runs/rate_match.rst`). It deletes idles at the line
   rate with an 8-block head queue and discards the rest of a frame after
   each rise of `sts_aligned`. The testbenches no longer lose frames at
   equal rates with `tx_ready` paced evenly or from a SerDes buffer raised
   again at most 10 words below its top, with rate matching off, nor at 200
   ppm with two idles between 9,600-byte frames, nor with a 16-word buffer
   raised again at 4 at the reset spacing (port run `rm_serdes_spacing`,
-  seeds 1 to 12). With that buffer a port reset still loses a frame at
-  about one release offset in 64 at some seeds, long runs at long spacings
-  lose one in about 16, and its latency is 162 to 163 cycles at the top,
-  167 in the port's 64-phase sweep and up to 170 in a measurement outside
-  the testbench; the top testbench's `rate_match` run cuts a frame at 5 of
+  seeds 1 to 16) and at short spacings after a port reset (top run
+  `serdes_offsets`, seeds 1 to 10). With that buffer a port reset behind
+  `port_reset` still loses a frame at one release offset in 64 at seed 1,
+  where the first frame starts before the first window has seen a SerDes
+  hold, long runs at long spacings lose one in about 16, and its latency
+  is 161 cycles at the top, 163 in the port's 64-phase sweep and up to 170
+  in a measurement outside the testbench; the top testbench's `rate_match` run cuts a frame at 5 of
   60 seeds as before, and its `interrupts` run at 2 of 12 (pending list).
 - A lane that has matched once searches again when the marker spacing
   changes before its locking compare, so a port aligns within a few marker
@@ -207,20 +214,22 @@ What changed on main since release 1.0:
   keeps twelve runs a bench for the sign-off command (5fc65bf).
 
 The earlier whole runs and trials on the way are recorded in
-`runs/whole_run_3.rst` to `runs/whole_run_5.rst` and
+`runs/whole_run_3.rst` to `runs/whole_run_6.rst` and
 `runs/layout_misses.rst`. The other rows of `signoff/pending` are listed
 misses and weaknesses: the latency at the worst of 64 marker phases (161
-cycles, 166 with the partner fast, 164 and 167 with a SerDes-paced
-`tx_ready`, 162 to 163 at the top with a buffer raised again at 4, and 170
-in a measurement outside the testbench), frames lost with a SerDes buffer
+cycles, 166 with the partner fast, 164 and 163 with a SerDes-paced
+`tx_ready`, 163 at the top at one seed in 12 with a buffer raised again at
+10 and 161 with one raised again at 4, and 170 in a measurement outside
+the testbench), frames lost with a SerDes buffer
 raised again 12 words below its top, fill inserted and deleted in nearly
 equal numbers at equal rates, the partition's hold buffers behind its lane
 inputs, four surviving control mutants, and frames cut at 5 of 60 seeds of
 the top's `rate_match` run and at 2 of 12 of its `interrupts` run after a
-transmit stall. The top testbench's runs `serdes_latency_sweep`, which
-fails its limit of 160 cycles, and `serdes_offsets`, which loses frames at
-1 of 64 releases behind `port_reset`, run by name outside the sign-off list
-(`tests/run_top_bench.sh NAME`), and the port run `rm_serdes_spacing` runs
+transmit stall, and the undecided proof of the unpatched partition
+netlist. The top testbench's runs `serdes_latency_sweep`, which fails its
+limit of 160 cycles, and `serdes_offsets`, which loses frames at 1 of 64
+releases behind `port_reset`, run outside the sign-off list, the second at
+seed 2 in the default list of `tests/run_top_bench.sh`, and the port run `rm_serdes_spacing` runs
 in the default list of `tests/run_port_bench.sh`, outside the sign-off list
 for its length.
 
