@@ -358,13 +358,15 @@ FIFO would still overflow, whole frames are dropped and counted (counter
 16p+10 and ``INT_STATUS`` bits [11:8]). The interface specification,
 section Rate matching, gives the levels and rules.
 
-It loses no frame at equal rates with ``tx_ready`` paced evenly or from a
-SerDes buffer that drops ``tx_ready`` when it is full and raises it again
-at most 10 words below its top. A buffer of 16 words raised again at 4
+After alignment it stores nothing, and sends fill, until it has seen the
+received marker gap and a transmit hold in the first marker period, so
+that the first frame starts where the swing that it has seen allows. It loses no frame at equal rates with
+``tx_ready`` paced evenly or from a SerDes buffer that drops ``tx_ready``
+when it is full and raises it again at most 10 words below its top. A buffer of 16 words raised again at 4
 swings the FIFO across nearly all of its room, and frames can still be
-lost with it at equal rates after a port reset at some release offsets and
-in rare long runs at long marker spacings, and with the partner 100 ppm
-fast at some marker phases; a transmit side that takes words faster than the line rate, as after a stall
+lost with it at equal rates by an underrun after a port reset at some
+release offsets and in rare long runs at long marker spacings, and with
+the partner 100 ppm fast at some marker phases; a transmit side that takes words faster than the line rate, as after a stall
 of any length, can also cut a frame by an underrun (interface specification, section Rate matching). Bursty ``tx_ready`` also
 adds to the latency (interface specification, section Latency).
 

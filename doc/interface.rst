@@ -295,8 +295,9 @@ periods did. Elsewhere they follow a corrected level.
   highest high swing. At a long spacing every window runs for 4,095 cycles.
   A window is clean when it stays within 8 blocks of the last window's
   lowest and highest values and, below a long spacing, runs from one
-  received marker codeword to the next and ends within 8 blocks of the swing
-  at its start. The windows start again while ``sts_aligned`` is 0 and until
+  received marker codeword to the next and ends with its low swing within 8
+  blocks of the low swing at its start, so that a SerDes hold at either end
+  does not count as drift. The windows start again while ``sts_aligned`` is 0 and until
   the first marker codeword or block after alignment, when the transmit side
   stalls or is fast, when the swing passes 96 blocks either way, and when
   ``cfg_rm_enable`` changes.
@@ -311,11 +312,12 @@ periods did. Elsewhere they follow a corrected level.
   spacing the floor is taken 20 blocks lower, for the next received gap.
   The reach is the top without the excess.
 * Steady stream. The floor and the top rule in the first window after
-  alignment from 31 cycles after its marker codeword, and in a window that
-  follows a clean one until the cycle after the swing first goes more than 8
-  blocks beyond that window's lowest or highest value. After the windows
-  start again for any cause but alignment, two clean windows in a row are
-  needed first.
+  alignment from 31 cycles after its marker codeword once a transmit hold
+  has ended in it, that is once the lane queues have held the transmit
+  path and let it go again, and in a window that follows a clean one until
+  the cycle after the swing first goes more than 8 blocks beyond that
+  window's lowest or highest value. After the windows start again for any
+  cause but alignment, two clean windows in a row are needed first.
 * Corrected level. Outside a steady stream the rules compare a corrected
   level with 16 entries (start level and low water) and 17 (high water).
   The corrected level is the level plus 10 entries while a received marker
@@ -350,11 +352,15 @@ from a SerDes buffer drained at the line rate and raised again at most 10
 words below its top. A buffer of 16 words raised again at 4, 12 words of
 hysteresis, makes the blocks held swing by about 58 of the 72 blocks that
 the FIFO and the head queue hold, and frames can still be lost with it at
-equal rates: by overflow when a port is reset at some release offsets with
-back-to-back frames of 1,200 data blocks, where the first frame starts in
-the first window after alignment before that window has seen a SerDes
-hold; and by an underrun in about one long run in 16 at marker spacings of
-240 codewords and more. With the partner 100 ppm fast, and where the marker order
+equal rates by an underrun. Where the floor and the reach stand at 68
+blocks or more together, insertion waits for a floor of 0 blocks held
+(rule Insertion), but the transmit side runs dry with up to 6 blocks held,
+the reads in flight and the entries written too recently to be read, so a
+port reset at some release offsets with back-to-back frames of 1,200 data
+blocks can end in an underrun at the stream's lowest point; placing such a
+stream higher loses it by overflow instead. Long runs at marker spacings of
+240 codewords and more have also ended in an underrun, in about one run
+in 16. With the partner 100 ppm fast, and where the marker order
 crosses, it also loses frames at some marker phases. A transmit side that
 takes words faster than the line rate, as while a SerDes catches up after a
 stall of any length with ``tx_ready`` held at 1, can also cut a frame by an
@@ -370,13 +376,14 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   blocks until the floor reaches low water in a steady stream (rule
   Insertion, or 18 blocks with ``cfg_rm_enable`` at 0), or the corrected
   level reaches the start level otherwise. In the first window
-  after alignment nothing starts before the stream is steady.
+  after alignment nothing is stored before the stream is steady (rule
+  Learning), so nothing starts before it.
 * Insertion. With ``cfg_rm_enable`` and ``sts_aligned`` at 1, while no
   packet is open after the last block chosen for transmission, a pair of
   fill blocks is sent in place of a FIFO read. In a steady stream that is
   while the floor is below low water: 12 blocks, or 0 blocks while the floor
-  and the reach stood at 68 blocks or more together in the cycle before,
-  outside the first window after alignment. The FIFO and the head queue hold
+  and the reach stood at 68 blocks or more together in the cycle before.
+  The FIFO and the head queue hold
   about 72 blocks, so the second low water keeps the floor about as far
   above empty as the reach stands below full. The limit lies 4 blocks below
   the 72 because the sum is compared two cycles late while the FIFO fills
@@ -389,8 +396,7 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   move from the FIFO into the head queue, and the gap is closed. When the
   stream was steady in the cycle before, that is while in that cycle the
   floor stood at low water or above and either above 16 blocks, or the top
-  above 60 blocks with the floor and the reach above 70 together, or in the
-  first window after alignment, the top above 60 alone. Otherwise it is
+  above 60 blocks with the floor and the reach above 70 together. Otherwise it is
   while the last window's average and the corrected level are both above 17
   entries. An idle block is deleted only once the block after it has been
   read, whatever that block is, and only while at least four blocks stay
@@ -417,13 +423,20 @@ Local fault). The local fault ordered set is the 66-bit control block of type
   otherwise. With no block left, an error block and a fill block are sent
   if a packet is open, or two fill blocks otherwise. The start rule then
   applies again.
+* Learning. From each rise of ``sts_aligned`` until the stream is steady
+  in the first window after it, or until that window ends, the write side
+  stores no block. Where the first window becomes steady, the first frame
+  therefore starts from an empty FIFO under the rules of a steady stream,
+  once the window has seen the top that a SerDes hold brings. Fill blocks are sent meanwhile, local fault
+  ordered sets until the link comes up (rule Local fault). The discarded
+  blocks give no ``stat_frame_dropped`` pulse.
 * Hunt. After reset and after every underrun, blocks that belong inside a
   frame (data, terminate and error blocks) are discarded at the FIFO head,
   up to two a transfer, while fill blocks are sent, until a block that can
   stand between packets or open one arrives there: a start, idle, ordered
-  set or other control block. From each rise of ``sts_aligned``, the write
-  side discards the same blocks as they arrive, until the first block that
-  can stand between packets or open one. A frame that an underrun cut, or
+  set or other control block. From the end of learning, the write side
+  discards the same blocks as they arrive, until the first block
+  that can stand between packets or open one. A frame that an underrun cut, or
   whose start was never sent, is therefore never continued, and after a
   loss of alignment the old stream is never joined to the middle of a new
   frame. The discarded blocks give no ``stat_frame_dropped`` pulse.

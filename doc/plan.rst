@@ -289,11 +289,14 @@ Where the floor and the reach (the top without the excess of the present
 window) stand at 68 blocks or more together, insertion waits for a floor
 of 0 and deletion on the top needs them above 70, so that the floor stays
 about as far above empty as the reach stays below full, with 4 blocks for
-the late compare and the top's growth after a start. The stream counts as
-steady from 31 cycles into the first window after alignment, which starts
-at a marker codeword, and after a clean window, one that runs from marker
-to marker and stays within 8 blocks of the last one's range; after a
-stall, a fast transmit side, a wild swing or a change of ``RM_CTRL``, two
+the late compare and the top's growth after a start. The stream counts
+as steady from 31 cycles into the first window after alignment, which
+starts at a marker codeword, once a transmit hold has ended in it, and
+nothing is stored before then, so that the first frame starts from an
+empty FIFO after the rules have seen a SerDes hold's top. It counts as
+steady after a clean window too, one that runs from marker to marker,
+stays within 8 blocks of the last one's range and whose low swing drifts
+by 8 blocks at most; after a stall, a fast transmit side, a wild swing or a change of ``RM_CTRL``, two
 clean windows are needed. At marker spacings of 78 codewords and more a
 marker period outlasts a window of 4,095 cycles, so the windows end on
 time and a window is clean when it stays within 8 blocks of the last

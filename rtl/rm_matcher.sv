@@ -94,6 +94,10 @@ module rm_matcher (
   logic [11:0]  last_high;
   logic         last_clean;
   logic         window_clean;
+  logic         hold_seen;
+  logic         learning;
+  logic [11:0]  window_shift;
+  logic [11:0]  window_drift;
   logic         recovering;
   logic         window_broken;
   logic         breaks;
@@ -167,6 +171,7 @@ module rm_matcher (
     .clk           (clk),
     .rst_n         (rst_n),
     .rx_aligned    (rx_aligned),
+    .learning      (learning),
     .db_data       (db_data),
     .db_valid      (db_valid),
     .room          (room),
@@ -488,6 +493,32 @@ module rm_matcher (
     end
   end
 
+  // Note a transmit hold that has ended since the window started, so that
+  // the first window after alignment has seen the top that a SerDes hold
+  // brings before a frame starts in it
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart || window_end) begin
+      hold_seen <= 1'b0;
+    end else if (held_before && !tx_held) begin
+      hold_seen <= 1'b1;
+    end
+  end
+
+  // Store nothing from alignment until the first window is steady, so that
+  // the first frame starts from an empty FIFO under the rules of a steady
+  // stream
+  assign learning = rx_aligned && first_window && !steady;
+
+  // Drift of the low swing over the window, so that a SerDes hold at either
+  // end moves it no more than the drain count's error
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart || window_end) begin
+      window_shift <= low_shift;
+    end
+  end
+
+  assign window_drift = swing_low - window_shift;
+
   always_ff @(posedge clk) begin
     swing <= swing_n;
     window_low <= window_low_n;
@@ -517,11 +548,11 @@ module rm_matcher (
   end
 
   // A window is clean when it runs from one received marker codeword to the
-  // next, stays in the last window's range and drifts little
+  // next, stays in the last window's range and its low swing drifts little
   assign window_clean = !window_broken && !breaks
                         && (long_spacing || (window_gap && rx_marker
-                                             && $signed(swing) <= $signed(12'(RM_DRIFT_BLOCKS))
-                                             && $signed(swing) >= -$signed(12'(RM_DRIFT_BLOCKS))));
+                                             && $signed(window_drift) <= $signed(12'(RM_DRIFT_BLOCKS))
+                                             && $signed(window_drift) >= -$signed(12'(RM_DRIFT_BLOCKS))));
 
   // A swing that leaves the last window's range by more than the drift a
   // window may have breaks the prediction from the next cycle until a whole
@@ -538,9 +569,10 @@ module rm_matcher (
   // clean windows when the windows started again for a stall, a fast
   // transmit side, a wild swing or a change of RM_CTRL,
   // and in the window that alignment starts once its received gap has
-  // passed. Until that window has seen the decoder's readout ripple, the
-  // lowest is taken lower by the ripple's depth.
-  assign steady = first_window ? (window_gap && since_received == '1)
+  // passed and a transmit hold has ended. Until that window has seen the
+  // decoder's readout ripple, the lowest is taken lower by the ripple's
+  // depth. The floor-and-reach rule holds in every steady window.
+  assign steady = first_window ? (window_gap && since_received == '1 && hold_seen)
                                : (last_clean && !recovering && !window_broken);
   // Extremes of the last and the present window, from the present window's
   // start. The last window's extremes keep the swing at which they were
@@ -603,8 +635,8 @@ module rm_matcher (
     end else begin
       spare_level <= floor_spare;
       high_level <= top_high;
-      sum_low <= first_window || $signed(sum_blocks) < $signed(14'(RM_SUM_BLOCKS));
-      sum_over <= first_window || $signed(sum_blocks) > $signed(14'(RM_SUM_BLOCKS + 2));
+      sum_low <= $signed(sum_blocks) < $signed(14'(RM_SUM_BLOCKS));
+      sum_over <= $signed(sum_blocks) > $signed(14'(RM_SUM_BLOCKS + 2));
       floor_short <= floor_low;
       steady_late <= steady;
     end

@@ -4,6 +4,7 @@ module rm_writer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rx_aligned,
+  input  logic         learning,
   input  logic [131:0] db_data,
   input  logic [1:0]   db_valid,
   input  logic         room,
@@ -94,7 +95,8 @@ module rm_writer (
   end
 
   // Apply the hunt, drop and overflow rules block by block
-  // From each rise of rx_aligned, blocks that belong inside a frame are
+  // While learning, from each rise of rx_aligned until the stream is steady,
+  // nothing is stored. From then on, blocks that belong inside a frame are
   // discarded until a block that can stand between packets or open one, so
   // the stream that alignment starts never joins the old one inside a frame.
   assign capacity = room ? 2'd3 : 2'd1;
@@ -117,7 +119,9 @@ module rm_writer (
     for (int k = 0; k < 2; k++) begin
       place[k] = 1'b0;
       position[k] = used;
-      if (in_valid[k] && next_seeking && (in_block[k].data[1:0] == SYNC_DATA || in_block[k].flags[2])) begin
+      if (in_valid[k] && learning) begin
+        // Store nothing while the rules learn the stream's swing
+      end else if (in_valid[k] && next_seeking && (in_block[k].data[1:0] == SYNC_DATA || in_block[k].flags[2])) begin
         // Discard the rest of a frame that began before alignment
       end else if (in_valid[k]) begin
         next_seeking = 1'b0;
@@ -189,7 +193,7 @@ module rm_writer (
       hold_valid <= used[0];
       error_pending <= next_error_pending;
       aligned_before <= rx_aligned;
-      if (rx_aligned && !aligned_before) begin
+      if ((rx_aligned && !aligned_before) || learning) begin
         discarding <= 1'b0;
         in_frame <= 1'b0;
         seeking <= 1'b1;
