@@ -3696,6 +3696,28 @@ module pcs_top_tb;
     core_period_ns = period_saved;
   endtask
 
+  // SerDes buffers raised again at 10 words, all 132 offsets of the marker period with a core clock
+  // of 970 ps, against the 162 cycles stated for this buffer before the rate matcher's rework. Each
+  // measurement starts 1,400 cycles after the release and lasts 2,000 cycles, and every frame must
+  // leave whole.
+  task automatic run_serdes_latency_16_10_sweep();
+    real period_saved;
+    allow_time(300000);
+    period_saved = core_period_ns;
+    core_period_ns = 0.970;
+    bring_up(4, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      gen_length_max[p] = 24;
+      start_traffic(p);
+    end
+    wait_aligned(4'hF, 4000);
+    serdes_latency_trials("serdes_latency_16_10_sweep", 10, 132, 1'b1, 0, 131, 162, 1'b1, 1400,
+                          plusarg_or("latency_cycles", 2000));
+    drain_all(1'b1, 300, "SerDes latency sweep 16/10");
+    report_ports();
+    core_period_ns = period_saved;
+  endtask
+
   // Counters that the clear reaches late in each bank, port 3 bin 0 and port 3 lane 3
   localparam int LATE_COUNTER = 16 * 3 + CNT_HISTOGRAM;
   localparam int LATE_LANE_COUNTER = CNT_LANE + 16 * 3 + 3;
@@ -4389,6 +4411,7 @@ module pcs_top_tb;
       "serdes_offsets":   run_serdes_offsets();
       "serdes_latency":   run_serdes_latency();
       "serdes_latency_sweep": run_serdes_latency_sweep();
+      "serdes_latency_16_10_sweep": run_serdes_latency_16_10_sweep();
       default:            fail($sformatf("unknown run '%s'", test_name));
     endcase
   endtask

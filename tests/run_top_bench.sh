@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/vtop}
 # A run joined to others by + (core_reset+core_relock) runs them in turn in one simulation,
 # and a seed after @ (serdes_offsets@2) replaces SEED for that run
-runs=(regs workload+serdes_latency stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset config skew rate_match+rm_offsets counter_clear serdes_offsets@2)
+runs=(regs workload+serdes_latency stats interrupts core_reset+core_relock fabric_reset+fabric_glitch fabric_release port_reset config skew rate_match+rm_offsets counter_clear serdes_offsets@2 port_reset+serdes_offsets@1)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
