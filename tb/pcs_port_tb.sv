@@ -2299,18 +2299,21 @@ module pcs_port_tb;
   // Nothing is inserted or deleted, so the start level alone must carry the
   // FIFO through the received marker gaps and the decoder's readout ripple from
   // alignment on. Every segment runs whole, and the segments that lose a frame
-  // are listed.
+  // are listed. No gap between packets may change either, since with rate
+  // matching off nothing is inserted or deleted.
   task automatic run_rm_off_equal();
     int    segments;
     int    cycles;
     int    lost_before;
     int    losses;
+    int    changed;
     string lost_segments;
     cfg_rm_enable = 1'b0;
     segments = plusarg_or("segments", 96);
     cycles = plusarg_or("run_cycles", 1500);
     watchdog_cycles = segments * (cycles + 9000);
     losses = 0;
+    changed = 0;
     lost_segments = "";
     for (int segment = 0; segment < segments; segment++) begin
       spacing = 4 + segment % 9;
@@ -2329,7 +2332,13 @@ module pcs_port_tb;
         losses++;
         lost_segments = {lost_segments, $sformatf(" %0d (spacing %0d)", segment, spacing)};
       end
+      if (gap_differences != 0) begin
+        changed++;
+        $display("[%0d] rate matching off, segment %0d: %0d gaps changed, %0d fill blocks inserted, %0d idles deleted",
+                 cycle, segment, gap_differences, fill_inserted, idles_deleted);
+      end
     end
+    if (changed != 0) fail($sformatf("%0d of %0d segments changed gaps between packets with rate matching off", changed, segments));
     $display("[%0d] rate matching off at equal rates: %0d of %0d segments lost frames:%s", cycle, losses, segments,
              lost_segments);
     $display("FIGURE rm_off_equal_lost_segments %0d", losses);
