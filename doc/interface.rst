@@ -347,9 +347,10 @@ periods did. Elsewhere they follow a corrected level.
 
 Rate matching absorbs 200 ppm between the partner and the local transmit
 clock with frames of up to 1,200 data blocks and two idle blocks between
-them, and loses no frame at equal rates with ``tx_ready`` paced evenly or
-from a SerDes buffer drained at the line rate and raised again at most 10
-words below its top. A buffer of 16 words raised again at 4, 12 words of
+them, and loses no frame at equal rates with ``tx_ready`` paced evenly, nor
+in a steady stream with ``tx_ready`` from a SerDes buffer drained at the
+line rate and raised again at most 10 words below its top. A buffer of 16
+words raised again at 4, 12 words of
 hysteresis, makes the blocks held swing by about 58 of the 72 blocks that
 the FIFO and the head queue hold, and frames can still be lost with it at
 equal rates by an underrun. Where the floor and the reach stand at 68
@@ -360,7 +361,12 @@ port reset at some release offsets with back-to-back frames of 1,200 data
 blocks can end in an underrun at the stream's lowest point; placing such a
 stream higher loses it by overflow instead. Long runs at marker spacings of
 240 codewords and more have also ended in an underrun, in about one run
-in 16. With the partner 100 ppm fast, and where the marker order
+in 16. With a 16-word buffer raised again at 10, frames can be lost after a
+port reset too: the buffer refills from empty, the first window after
+alignment can end without a transmit hold, and the first frame then starts
+under the corrected level before any hold has been seen (top run
+``serdes_latency_16_10_sweep``); one sweep over all release offsets in the
+top testbench also cut a frame by an underrun. With the partner 100 ppm fast, and where the marker order
 crosses, it also loses frames at some marker phases. A transmit side that
 takes words faster than the line rate, as while a SerDes catches up after a
 stall of any length with ``tx_ready`` held at 1, can also cut a frame by an
@@ -534,8 +540,11 @@ A SerDes that releases words in bursts adds to the latency. With
 ``tx_ready`` from a SerDes buffer of 16 words a lane that raises
 ``tx_ready`` again at 10 words, the 64 phases give up to 164 cycles at
 equal rates (seed 1), and run ``serdes_latency`` of the top testbench gives
-160 to 163 cycles at seeds 1 to 12, 163 at seed 7 (phase 128). Raised
-again at 4 words, the 64 phases give up to 163 cycles (phase 138), and run
+160 to 163 cycles at seeds 1 to 12, 163 at seed 7 (phase 128), and 162 to
+163 over all 132 release offsets (163 at seed 3 of 1 to 10). Run
+``serdes_latency_16_10_sweep``, measured from 1,400 to 3,400 cycles after
+each release at a core period of 970 ps, gives 161 cycles at seeds 1 to 4.
+Raised again at 4 words, the 64 phases give up to 163 cycles (phase 138), and run
 ``serdes_latency_sweep`` of the top testbench, over all 132 release offsets
 of a marker period, gives 161 cycles at seeds 1 to 4 (phase 149, core
 period 970 ps). A measurement of that case outside the testbench gave

@@ -484,3 +484,34 @@ RTL passes the whole default list at seed 1 and ``rm_serdes_spacing`` at
 seeds 2 to 9, so no run of either testbench shows that rule of the high
 swing to matter; that is a weakness of the testbenches, listed as pending
 row ``top_mutant_95``.
+
+Draws on the ninth rate matcher
+-------------------------------
+
+The rate matcher's change of 8ec01ca redraws both sets. In a run of the
+command's ``mutants`` group on b2fbc69 (``--only
+lock,design,bench,coverage,mutants``, as CI runs it) the partition's draw
+catches 28 of 30 and 17 of 20, one more control mutant proved equivalent,
+and leaves survivors 21 (``ram_2p_64x64``, above), 23, 93, 95
+(``dec_chien_forney``, above) and 99 (``window_end``, above). The top's
+draw catches 30 of 30 and 18 of 20 and leaves 95 (``transmit_gap``,
+above) and 99 (``top_ahb``, above).
+
+Number 23 of the partition's draw is ``rm_enable`` stuck at 1 in
+``pcs_port``: rate matching then stays on with ``RM_CTRL`` at 0. The port
+bench's run ``rm_off_equal`` counted only lost frames, and fill inserted
+and idles deleted between frames left every frame whole. Since 82546cc it
+also fails on any gap between packets that changed with rate matching
+off. A build of the port testbench with the mutant written in fails
+``rm_off+rm_off_equal`` at seed 1, 5 to 14 gaps changed a segment, and the
+unchanged RTL passes seeds 1 to 3.
+
+Number 93 is the condition ``drops_pending + drop_events != '0`` stuck at
+0 in ``rm_writer``, which then never changes ``drops_pending``. The
+write side's placement loop can raise at most one drop event a cycle: a
+drop by the drop rule or by overflow sets the discard state, and the
+second block of the pair then falls into the discard branch, which raises
+none. ``drops_pending`` therefore stays 0 with or without the mutant, and
+``frame_dropped`` is the same in every cycle; the command's proof of
+equivalence did not settle it, and no test can tell them apart. It stays a
+survivor (pending row ``mutant_drops_pending``).

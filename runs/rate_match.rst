@@ -459,3 +459,112 @@ yet seen the stream's top, and the first frame starts with the floor at
 Trial 4 of the seventh design, a lower low water in the first window, cut
 frames just after alignment instead. Not run on 61036e7: the spacing
 sweeps in a copy of the port testbench.
+
+Ninth design: the first frame after alignment waits for a transmit hold
+------------------------------------------------------------------------
+
+With ``tx_ready`` from a SerDes buffer of 16 words raised again at 4, the
+eighth design still lost a frame by overflow behind ``port_reset``. Top
+run ``port_reset+serdes_offsets`` on 05d57c0 (the RTL of 61036e7) loses
+one frame at seeds 1, 10, 16, 17 and 36 of seeds 1 to 36. A probe bound
+into the rate matcher of a build of the top testbench, printing the 1,600
+cycles before each loss, showed the same course at seed 1 (port 3, lane
+word 125): the first window after alignment opened at the received marker
+codeword at cycle 98,850, counted as steady 31 cycles later, and the first
+frame started at 98,945 with 56 blocks held, the floor at 14 blocks and
+the reach at 68, the floor-and-reach rule being forced off in that window.
+The window's first SerDes hold came at 99,036, and the blocks held reached
+72 at 99,052; the next block of the frame could not be stored.
+
+The ninth design (8ec01ca) counts the first window as steady only once a
+transmit hold has ended in it as well as after its received gap, stores
+nothing from the rise of ``sts_aligned`` until then (or until the window
+ends), so that the first frame starts from an empty FIFO under the rules
+of a steady stream, keeps the floor-and-reach rule in the first window,
+and takes a window's drift for the clean check on the low swing, the swing
+less the drain count, so that a SerDes hold at either end of a window does
+not make it unclean. Each trial below ran in builds of the project's
+testbenches with the trial RTL; the matrix was the top runs
+``port_reset+serdes_offsets`` (seeds 1 to 20), ``serdes_offsets`` (1 to 8),
+``serdes_latency`` (1 to 12) and its 132-offset sweep (1 to 3),
+``serdes_latency_sweep`` (1 and 2), the top list at seed 1, and the port
+list at seed 1 with ``rm_serdes_spacing`` and the 64-phase sweeps.
+
+=====  ===============================================  ================================================
+Trial  Change                                           Result
+=====  ===============================================  ================================================
+1      Nothing stored in the whole first window after   ``port_reset+serdes_offsets`` passes seeds 1 to
+       alignment; drift on the low swing                36; the port workload measures 160 codewords
+                                                        against the 164 it needs, and
+                                                        ``core_reset+core_relock`` cuts a frame at seeds
+                                                        3 to 8 (a restart for the configuration that
+                                                        arrives after the core reset ends the window
+                                                        early, and the corrected level then starts the
+                                                        frame just ahead of a received gap); not kept
+2      As 1, and the second window too when the first   ``core_reset+core_relock`` still cuts frames at
+       was not clean                                    seeds 3 to 8; not kept
+3      Nothing stored until the stream is steady, up    ``rate_match`` fails at every seed (no drop
+       to four window ends, with and without a wait     under its stall) and ``core_reset+core_relock``
+       for the received gap after the last              at every seed (first kept codeword after the
+                                                        relock bound); not kept
+4      Low water of 10 blocks in place of 12            ``serdes_latency`` still 163 at seed 7, and its
+                                                        132-offset sweep cuts a frame at seed 1; not kept
+5      No floor-of-0 target where floor and reach sum   overflow in 8 of 20 ``port_reset+serdes_offsets``
+       to 68 blocks or more (low water 12 throughout)   runs and 6 of 8 ``serdes_offsets`` runs; not kept
+6      Excess below the last window counted once        ``serdes_latency`` 159 to 162 at seeds 1 to 12,
+                                                        but ``rate_match`` cuts a frame at seed 1 (in the
+                                                        sign-off list); not kept
+7      First window steady only after a transmit hold   kept (8ec01ca), below
+       has ended in it, nothing stored before; sum
+       rule in the first window; drift on the low
+       swing
+=====  ===============================================  ================================================
+
+Runs of builds of the project's testbenches, each at its seed:
+
+==============================================  ==================================  ==================================
+Run                                             8ec01ca                             05d57c0 (main before)
+==============================================  ==================================  ==================================
+``port_reset+serdes_offsets``, seeds 1 to 36    all pass                            fails 1, 10, 16, 17 and 36
+``serdes_offsets``, seeds 1 to 16               all pass                            1 to 32 pass
+``rm_offsets``, seeds 1 to 6                    all pass                            all pass
+Top list, seeds 1 to 3                          all pass but ``rate_match`` at      the same
+                                                seed 2
+``core_reset+core_relock``, seeds 1 to 16       all pass                            2 to 8 pass
+``rate_match``, seeds 1 to 60                   fails 2, 4, 42, 55 and 57           the same
+``interrupts``, seeds 1 to 12                   fails 9 and 12                      the same
+Port list, seeds 1 to 3                         all pass                            all pass
+``rm_serdes_spacing``, seeds 1 to 16            all pass                            1 to 6 pass
+``serdes_latency``, seeds 1 to 12               160 to 163 (163 at seed 7)          160 to 163 (163 at seed 7)
+``serdes_latency`` over 132 offsets (+sweep=1   162, but 163 at seed 3; a frame  162 at each; the same cut
++trials=132 +offset_low=0 +offset_high=131),    cut at seed 1                       at seed 1
+seeds 1 to 10
+``serdes_latency_16_10_sweep``, seeds 1 to 4    161; a frame lost on port 0 at      161; the same loss
+                                                each seed
+``serdes_latency_sweep``, seeds 1 to 4          161                                 161
+64 phases: even, 16/10, 16/4 (seed 1)           161, 164, 163                       161, 164, 163
+Workload latency, port, seeds 1 to 3            147 to 149                          147 to 149
+``tx_marker_frames``, 8 phases, seeds 1 to 3    151 to 153, 158 to 160, 155 to 157  the same
+==============================================  ==================================  ==================================
+
+Still open. Where the floor and the reach stand at 68 blocks or more
+together, insertion waits for a floor of 0 blocks held, but the transmit
+side runs dry with up to 6 blocks held, the reads in flight and the
+entries written too recently to be read; a sweep outside the project's
+testbenches (32 sweeps of 64 release offsets behind a port reset, 4,200
+cycles a release) lost frames by such an underrun in 2 sweeps on 05d57c0,
+which the project's runs have not reproduced. Trial 5 shows the other side
+of it: with the low water kept at 12 blocks those streams overflow, since
+their swing and its growth after the start exceed what the 72 blocks less
+the read pipeline's 6 leave. The 16/10 losses are of the kind that this
+design mends only in part: after a port reset the SerDes buffer model
+refills from empty, so the first window can end without a transmit hold
+(the first one comes about 256 cycles after the transmit side restarts),
+and the first frame then starts under the corrected level before any hold
+has been seen; at seed 1 of ``serdes_latency_16_10_sweep`` it started with
+44 blocks held and reached 70 at the next hold and transmit marker group.
+The latency with the 16/10 buffer stays at 163 cycles at seed 7 of
+``serdes_latency`` and 164 in the port's 64-phase sweep, and one
+132-offset sweep of ``serdes_latency`` moved from 162 to 163 cycles at
+seed 3. Not run on 8ec01ca: the long-spacing sweeps in a copy of the port
+testbench.
