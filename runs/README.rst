@@ -101,6 +101,10 @@ port-signoff-14   ea6d8a2  sign-off        +20.6     0         +9.3   -         
 port-eco-a-10     ea6d8a2  sign-off        +13.8     0         +9.3   -         0     2 added, 2 resized, PASS
 top-signoff-12    ea6d8a2  sign-off        +48.7     0         +3.4   -         26    1,187 (8,942 cells, own), OPEN on 'tool:' rows
 top-eco-b-9       ea6d8a2  sign-off        +48.4     0         +3.4   -         26    74 added, 30 removed, OPEN on 'tool:' rows
+port-signoff-15   b2fbc69  sign-off        +21.8     0         +9.2   -         0     10,320.1 (73,192 cells, 46.77%), PASS
+port-eco-a-11     b2fbc69  sign-off        +12.2     0         +9.2   -         0     2 added, 10 resized, PASS
+top-signoff-13    b2fbc69  sign-off        +47.6     0         +3.5   -         26    1,184 (8,840 cells, own), OPEN on 'tool:' rows
+top-eco-b-10      b2fbc69  sign-off        +47.4     0         +3.5   -         26    74 added, 21 removed, OPEN on 'tool:' rows
 ================  =======  ==============  ========  ========  =====  ========  ====  =================================
 
 From the clock tree on, WNS is on propagated clocks after extraction, and
@@ -212,3 +216,8 @@ Records
   utilization (46.86%), and the check of the unpatched partition netlist
   undecided (port-signoff-14, port-eco-a-10, top-signoff-12, top-eco-b-9);
   the two further utilization attempts (port-trial-13, port-trial-14).
+* ``whole_run_8.rst``: the whole run of b2fbc69, the ninth rate matcher:
+  both partition revisions signed off, the top open on the command's two
+  'tool:' rows alone, every own check passing but the partition's
+  utilization (46.77%), and the check of the unpatched partition netlist
+  undecided (port-signoff-15, port-eco-a-11, top-signoff-13, top-eco-b-10).

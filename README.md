@@ -12,7 +12,7 @@ the clock-domain crossings. The design is SystemVerilog for the ASAP7 kit at
 ![Routed port partition](runs/pcs_port_routed.png)
 
 The picture shows the routed partition (227.3 x 115.8 um) of the whole run
-of commit ea6d8a2 (below):
+of commit b2fbc69 (below):
 the eleven SRAMs in a row along the north edge in data-flow order, the
 monitor keep-out on the south edge, receive pins west of it and transmit
 pins east of it. The routed top, with its four partitions in a row, is in
@@ -93,20 +93,20 @@ Release 1.0 stays the hand-off. Main's RTL has changed since, for faults of
 rate matching, of the hunt after a loss of alignment, of the relock after a
 core reset and of a short fabric reset, and the monitor keep-out now
 reaches the south edge at both levels (below). One
-`make -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone of
-commit ea6d8a2, with an empty build folder and the `signoff` command at
+`make -k -j4 signoff SIGNOFF_FLAGS=--record THREADS=6` from a clean clone
+of commit b2fbc69, with an empty build folder and the `signoff` command at
 version 1.6d, laid that RTL out once at the frozen outlines, pins and macro
 placement, made changes A and B by their scripted ECO stages on the new
-routed databases and proved both; it stopped on one equivalence check
-that must fail, and `make -k` with the same arguments in the same clone
-ran the command whole on all four configurations and the project's own
-checks (`runs/whole_run_7.rst`). Every figure in this section comes from
-that run; the commits after ea6d8a2 change documents only.
+routed databases, proved both, ran the command whole on all four
+configurations and ran the project's own checks (`runs/whole_run_8.rst`).
+Every figure in this section comes from that run; the commits after
+b2fbc69 change the port testbench (a check of rate matching off, 82546cc)
+and documents only.
 
 | Level | Base | Revision ab |
 |---|---|---|
-| Partition | SIGNOFF PASS, 27 checks (port-signoff-14) | SIGNOFF PASS, 28 checks, frozen among them (port-eco-a-10) |
-| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-12) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-9) |
+| Partition | SIGNOFF PASS, 27 checks (port-signoff-15) | SIGNOFF PASS, 28 checks, frozen among them (port-eco-a-11) |
+| Top | SIGNOFF OPEN, 26 checks pass, `ir` and `drc` open as 'tool:' rows (top-signoff-13) | SIGNOFF OPEN, 27 checks pass, the same rows open (top-eco-b-10) |
 
 The partition is signed off in both revisions. The top stays open in both
 on the command's two 'tool:' rows alone, as at release 1.0: its supply drop
@@ -115,7 +115,7 @@ DRC does not draw the partitions' register files (pending list).
 `scripts/ir_top.tcl` (`make top-ir`) and `scripts/ir_feed.py` stand in for
 the first and pass, and the partition's own DRC stands in for the second.
 Make ended the run with exit 2 on two items: the partition's
-utilization, 46.86% against the specification's 46%, in both revisions
+utilization, 46.77% against the specification's 46%, in both revisions
 (pending row `partition_utilization`), and the check that the unpatched
 partition netlist differs from revision a, whose search ends without an
 answer (pending row `eco_unpatched_a`). Every other proof of both changes
@@ -124,27 +124,27 @@ four-state check and the top's targets pass on both revisions.
 
 | Target | Limit | Base | Revision ab |
 |---|---|---|---|
-| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +20.6 ps, hold +9.3 ps | setup +13.8 ps, hold +9.3 ps |
-| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +48.7 ps, hold +3.4 ps | setup +48.4 ps, hold +3.4 ps |
+| Core clock, partition, SS with 5% OCV and 30 ps uncertainty | 0.9697 ns | setup +21.8 ps, hold +9.2 ps | setup +12.2 ps, hold +9.2 ps |
+| Core clock, top, both modes, SS and FF | 0.9697 ns | setup +47.6 ps, hold +3.5 ps | setup +47.4 ps, hold +3.5 ps |
 | Fabric clock (top only) | 4.0 ns | met in both modes | met in both modes |
-| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +11.8 ps at SS, hold +5.4 ps at FF | setup +7.1 ps at SS, hold +5.4 ps at FF |
-| Scan shift | 100 MHz | 8 chains (9,531 flops) and 36 (39,692) shift in simulation | 8 chains (9,531 flops) and 36 (39,708) shift in simulation |
+| Flat timing, top with its partitions, both modes | 0.9697 ns | setup +17.2 ps at SS, hold +5.0 ps at FF | setup +5.4 ps at SS, hold +5.1 ps at FF |
+| Scan shift | 100 MHz | 8 chains (9,544 flops) and 36 (39,744) shift in simulation | 8 chains (9,544 flops) and 36 (39,760) shift in simulation |
 | Port latency, workload | 160 cycles | 148 (partition), 149 (top) | the same |
 | Port latency, worst transmit marker phase | 160 cycles | 153 at the run's eight phases (158 with the partner fast, 155 with it slow); 161 at one of 64 phases (listed miss) | 153 at the eight phases (158 and 155); the 64 phases not run on the revision |
 | Decoder throughput | 48 cycles a codeword | 48 | 48 |
-| Partition utilization | 46% | 46.86% (listed miss) | 46.86% (listed miss) |
+| Partition utilization | 46% | 46.77% (listed miss) | 46.77% (listed miss) |
 | Channels between partitions | 12 um | 9.83 um | 9.83 um |
-| SLVT share | 32% | 6.89% partition, 16.73% top | 6.90% partition, 16.60% top |
+| SLVT share | 32% | 6.74% partition, 16.71% top | 6.73% partition, 16.56% top |
 | Static IR drop, partition share | 1% | 0.871% | 0.871% |
-| Static IR drop, top share and sum | 2%, 3% | own estimate 1.33% VDD and 1.48% VSS, sum 2.20% and 2.35%; the command's 4.22% and 4.50% are a listed fault of the command | own estimate 1.33% and 1.49%, sum 2.20% and 2.36%; the command's figure is the same fault |
+| Static IR drop, top share and sum | 2%, 3% | own estimate 1.35% VDD and 1.49% VSS, sum 2.22% and 2.36%; the command's 4.22% and 4.50% are a listed fault of the command | own estimate 1.35% and 1.50%, sum 2.22% and 2.37%; the command's figure is the same fault |
 | DRC | none beyond a stock block's | partition clean; top 26 markers of M4.S.2 (listed fault of the command) | the same |
-| Cells changed by an ECO | 300 a partition, 100 at the top | - | 2 added in the partition, 74 added and 30 removed at the top, none moved |
-| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 66,107 synthesized, 73,922 placed | 73,924 placed |
-| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,526 synthesized, 8,942 placed | 8,986 placed |
-| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 305,099 placed | 305,154 placed |
-| Power, workload | none | partition 101.5 mW; top 422.4 mW with its four partitions | the same |
-| Line and branch coverage | 90% | partition 99.71% and 99.48%; top 99.45% and 98.95% | partition the same; top 99.46% and 98.96% |
-| Mutants caught, all and control | 85%, 70% | partition 29 of 30, 18 of 20; top 30 of 30, 18 of 20 | the same |
+| Cells changed by an ECO | 300 a partition, 100 at the top | - | 2 added in the partition, 74 added and 21 removed at the top, none moved |
+| Partition cells | 28,000 planned (56,000 in the limits); 63,201 synthesized and 71,153 placed in the corrected plan | 66,016 synthesized, 73,192 placed | 73,194 placed |
+| Top cells of its own | 13,000 planned; 11,736 placed in the corrected plan | 5,526 synthesized, 8,840 placed | 8,893 placed |
+| Cells in all | about 125,000 (estimate); 296,348 in the corrected plan | 301,608 placed | 301,669 placed |
+| Power, workload | none | partition 101.5 mW; top 422.5 mW with its four partitions | the same |
+| Line and branch coverage | 90% | partition 99.71% and 99.48%; top 99.46% and 98.96% | partition the same; top 99.46% and 98.97% |
+| Mutants caught, all and control | 85%, 70% | partition 28 of 30, 17 of 20 (survivor 23 caught since 82546cc); top 30 of 30, 18 of 20 | partition 28 of 30, 18 of 20; top the same |
 
 The figures come from the command's reports of the four runs named above,
 `scripts/targets.py`, `make top-ir`, `make flat-timing` and
@@ -172,19 +172,27 @@ What changed on main since release 1.0:
   a SerDes buffer's hold and the marker swing fit the FIFO together
   (465e8bb, 768109b, 61036e7, `runs/rate_match.rst`). It deletes idles at the line
   rate with an 8-block head queue and discards the rest of a frame after
-  each rise of `sts_aligned`. The testbenches no longer lose frames at
-  equal rates with `tx_ready` paced evenly or from a SerDes buffer raised
-  again at most 10 words below its top, with rate matching off, nor at 200
-  ppm with two idles between 9,600-byte frames, nor with a 16-word buffer
-  raised again at 4 at the reset spacing (port run `rm_serdes_spacing`,
-  seeds 1 to 16) and at short spacings after a port reset (top run
-  `serdes_offsets`, seeds 1 to 10). With that buffer a port reset behind
-  `port_reset` still loses a frame at one release offset in 64 at seed 1,
-  where the first frame starts before the first window has seen a SerDes
-  hold, long runs at long spacings lose one in about 16, and its latency
-  is 161 cycles at the top, 163 in the port's 64-phase sweep and up to 170
-  in a measurement outside the testbench; the top testbench's `rate_match` run cuts a frame at 5 of
-  60 seeds as before, and its `interrupts` run at 2 of 12 (pending list).
+  each rise of `sts_aligned`. After alignment it stores nothing until the
+  first window counts as steady, which now needs a transmit hold to have
+  ended in it, so that the first frame starts from an empty FIFO after the
+  rules have seen a SerDes hold's top (8ec01ca). The testbenches no longer
+  lose frames at equal rates with `tx_ready` paced evenly, with rate
+  matching off, nor at 200 ppm with two idles between 9,600-byte frames,
+  nor with a 16-word buffer raised again at 4 at the reset spacing (port
+  run `rm_serdes_spacing`, seeds 1 to 16) and after a port reset at short
+  spacings (top runs `serdes_offsets`, seeds 1 to 16, and
+  `port_reset+serdes_offsets`, seeds 1 to 36). Still lost: with that buffer,
+  frames by an underrun where the floor and the reach stand at 68 blocks
+  or more (seen outside the testbenches) and in rare long runs at long
+  spacings; with a buffer raised again at 10, the first frame after a port
+  reset where the first window sees no transmit hold (top run
+  `serdes_latency_16_10_sweep`) and one frame in one sweep of 132 release
+  offsets; the latency with those buffers is 163 cycles at the top and 164
+  in the port's 64-phase sweep (raised again at 10), and 161 at the top
+  and 163 in the sweep raised again at 4, up to 170 in a measurement
+  outside the testbench; the top testbench's `rate_match` run cuts a frame
+  at 5 of 60 seeds as before, and its `interrupts` run at 2 of 12 (pending
+  list).
 - A lane that has matched once searches again when the marker spacing
   changes before its locking compare, so a port aligns within a few marker
   periods after a core reset (4d3a19a, 59f9a64). The configuration crosses
@@ -214,24 +222,26 @@ What changed on main since release 1.0:
   keeps twelve runs a bench for the sign-off command (5fc65bf).
 
 The earlier whole runs and trials on the way are recorded in
-`runs/whole_run_3.rst` to `runs/whole_run_6.rst` and
+`runs/whole_run_3.rst` to `runs/whole_run_7.rst` and
 `runs/layout_misses.rst`. The other rows of `signoff/pending` are listed
 misses and weaknesses: the latency at the worst of 64 marker phases (161
 cycles, 166 with the partner fast, 164 and 163 with a SerDes-paced
 `tx_ready`, 163 at the top at one seed in 12 with a buffer raised again at
 10 and 161 with one raised again at 4, and 170 in a measurement outside
 the testbench), frames lost with a SerDes buffer
-raised again 12 words below its top, fill inserted and deleted in nearly
+raised again 12 words below its top and with one raised again 6 words
+below it after a port reset, fill inserted and deleted in nearly
 equal numbers at equal rates, the partition's hold buffers behind its lane
-inputs, four surviving control mutants, and frames cut at 5 of 60 seeds of
+inputs, five surviving control mutants, and frames cut at 5 of 60 seeds of
 the top's `rate_match` run and at 2 of 12 of its `interrupts` run after a
 transmit stall, and the undecided proof of the unpatched partition
 netlist. The top testbench's runs `serdes_latency_sweep`, which fails its
-limit of 160 cycles, and `serdes_offsets`, which loses frames at 1 of 64
-releases behind `port_reset`, run outside the sign-off list, the second at
-seed 2 in the default list of `tests/run_top_bench.sh`, and the port run `rm_serdes_spacing` runs
-in the default list of `tests/run_port_bench.sh`, outside the sign-off list
-for its length.
+limit of 160 cycles, `serdes_latency_16_10_sweep`, which loses a frame,
+and `serdes_offsets` run outside the sign-off list; `serdes_offsets` at
+seed 2 and behind `port_reset` at seed 1 run in the default list of
+`tests/run_top_bench.sh`, and the port run `rm_serdes_spacing` runs in the
+default list of `tests/run_port_bench.sh`, outside the sign-off list for
+its length.
 
 ## Building and testing
 
