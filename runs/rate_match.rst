@@ -535,8 +535,10 @@ Top list, seeds 1 to 3                          all pass but ``rate_match`` at  
 ``interrupts``, seeds 1 to 12                   fails 9 and 12                      the same
 Port list, seeds 1 to 3                         all pass                            all pass
 ``rm_serdes_spacing``, seeds 1 to 16            all pass                            1 to 6 pass
+``rm_serdes_spacing``, seeds 17 to 48           all pass but 18 (a frame cut by an  the same
+                                                underrun at the reset spacing)
 ``serdes_latency``, seeds 1 to 12               160 to 163 (163 at seed 7)          160 to 163 (163 at seed 7)
-``serdes_latency`` over 132 offsets (+sweep=1   162, but 163 at seed 3; a frame  162 at each; the same cut
+``serdes_latency`` over 132 offsets (+sweep=1   162, but 163 at seed 3; a frame     162 at each; the same cut
 +trials=132 +offset_low=0 +offset_high=131),    cut at seed 1                       at seed 1
 seeds 1 to 10
 ``serdes_latency_16_10_sweep``, seeds 1 to 4    161; a frame lost on port 0 at      161; the same loss
